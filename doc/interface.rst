@@ -1,0 +1,283 @@
+Kithairon-FME interface
+=======================
+
+This is what the block shows at its ports and registers. It is written so that a testbench can be built from it alone. The algorithm that turns inputs into results is in the plan (sections Scoring and Decision), and the reference model in ``model/`` follows both.
+
+Every stream port is valid/ready on ``clk``. A beat moves in a cycle where valid and ready are both high at the rising edge. Every port is registered inside the block on both sides of the handshake, so ready may depend only on state, never on the same cycle's valid. Bits not named in a format are zero on output and ignored on input. Pixels are 8-bit unsigned, and pixel ``i`` of a 64-bit word sits in bits ``8i+7:8i``, leftmost pixel first. Vectors are two's complement.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 135 MHz (7.407 ns), pin at the southwest corner
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 50 MHz, asynchronous to ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - reset of the ``clk`` domain, active low
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - reset of the ``pclk`` domain, active low
+   * - ``w_valid``, ``w_ready``, ``w_data[63:0]``, ``w_last``
+     - in, out, in, in
+     -
+     - ``clk``
+     - west: candidates and source pixels
+   * - ``n_valid``, ``n_ready``, ``n_addr[9:0]``, ``n_data[63:0]``, ``n_last``
+     - in, out, in, in, in
+     -
+     - ``clk``
+     - north: reference window fill
+   * - ``e_valid``, ``e_ready``, ``e_data[63:0]``, ``e_last``
+     - out, in, out, out
+     -
+     - ``clk``
+     - east: results
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``, ``apb_pstrb[3:0]``
+     - in
+     -
+     - ``pclk``
+     - APB requester side
+   * - ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
+     - out
+     -
+     - ``pclk``
+     - APB completer side
+   * - ``mt_en``, ``mt_sel[2:0]``, ``mt_addr[7:0]``, ``mt_wdata[63:0]``, ``mt_wen``, ``mt_ren``
+     - in
+     -
+     - ``clk``
+     - SRAM test access
+   * - ``mt_ready``, ``mt_rdata[63:0]``
+     - out
+     -
+     - ``clk``
+     - SRAM test status and read data
+   * - ``test_mode``, ``scan_en``, ``scan_in[7:0]``
+     - in
+     -
+     -
+     - scan control and chain inputs (0 in functional use)
+   * - ``scan_out[7:0]``
+     - out
+     -
+     -
+     - chain outputs (0 in the RTL, driven once chains are stitched)
+
+West packet
+-----------
+
+One packet carries one macroblock pair, 109 beats, with ``w_last`` on beat 108 and on no other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat
+     - bits
+     - field
+   * - 0
+     - ``63:48``
+     - header code, ``16'h4B46``
+   * -
+     - ``15:0``
+     - pair number
+   * - 1 + 2c
+     - ``11:0``
+     - candidate c integer vector x, full samples, signed
+   * -
+     - ``27:16``
+     - candidate c integer vector y, full samples (frame or field lines), signed
+   * -
+     - ``49:32``
+     - candidate c integer-position SATD, unsigned
+   * - 2 + 2c
+     - ``13:0``
+     - candidate c predictor x, quarter samples, signed
+   * -
+     - ``29:16``
+     - candidate c predictor y, quarter samples, signed
+   * - 13 .. 76
+     - all
+     - luma, line y (0 to 31) in beats 13 + 2y (pixels 0 to 7) and 14 + 2y (pixels 8 to 15)
+   * - 77 .. 92
+     - all
+     - Cb, line y (0 to 15) in beat 77 + y
+   * - 93 .. 108
+     - all
+     - Cr, line y (0 to 15) in beat 93 + y
+
+Candidates c = 0 to 5 are frame top, frame bottom, top field same parity, top field opposite parity, bottom field same parity and bottom field opposite parity. Source lines are frame lines of the pair: luma lines 0 to 15 are the top frame macroblock, and even lines are the top field.
+
+Every run of beats that ends with ``w_last`` is one packet. A packet is well formed when beat 0 has the header code and ``w_last`` comes on beat 108 exactly. Any other packet is discarded whole, its pair number is not used, and ``WEST_DROPS`` counts it once at its ``w_last``. A well-formed packet is complete at its ``w_last``, and only then does its pair number count. Pixel data that happens to hold the header code cannot pass as a header, because the length check fails.
+
+North window fill
+-----------------
+
+A fill is one header beat, then 636 data beats, with ``n_last`` on the last data beat and on no other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat
+     - ``n_addr``
+     - ``n_data``
+   * - header
+     - ``{3'd7, 7'd0}``
+     - ``15:0`` pair number
+   * - data
+     - ``{bank[2:0], word[6:0]}``
+     - the word
+
+Banks 0 to 3 are luma even left, even right, odd left and odd right, and banks 4 and 5 are chroma even and chroma odd. The block writes each word into the half of that bank that no pair is using, so the fill never names a half. Data beats may come in any order, and a word written twice keeps the last value. Every run of beats that ends with ``n_last`` is one fill. A fill is well formed when it starts with a header beat and has exactly 636 data beats, every one to bank 0 to 5, with ``n_last`` on the last. Any other fill is discarded whole and counted once in ``NORTH_DROPS`` at its ``n_last``. A header beat in the middle of a fill makes that fill malformed.
+
+The layouts of the luma and chroma words in the banks are fixed in the plan (section Reference store). The fetch engine writes every word of both layouts for every pair.
+
+Pairing
+-------
+
+The west side holds at most two complete packets and the north side at most two complete windows (one in use by the pair being scored, one waiting). A pair starts when the previous pair's last result beat has left and the oldest waiting packet and the oldest waiting window carry the same pair number. When they differ, the one whose number is older is discarded and counted (``WEST_DROPS`` or ``NORTH_DROPS``). Older means that the 16-bit difference, taken as signed, is negative. Each discard frees the buffer at once, so a lost or extra ``last`` costs at most the pairs in flight.
+
+While both sides' buffers are full, ``w_ready`` or ``n_ready`` stays low. A pair's buffer is freed when its last result beat has left.
+
+East result
+-----------
+
+Each started pair gives exactly one result of 7 beats, in start order, with ``e_last`` on beat 6. A discarded packet or window gives no result, so the receiver matches results by pair number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat
+     - bits
+     - field
+   * - 0
+     - ``15:0``
+     - pair number
+   * -
+     - ``16``
+     - decision, 0 frame, 1 field
+   * -
+     - ``17``
+     - top field macroblock choice, 0 same parity, 1 opposite parity
+   * -
+     - ``18``
+     - bottom field macroblock choice, 0 same parity, 1 opposite parity
+   * -
+     - ``40:20``
+     - frame sum
+   * -
+     - ``61:41``
+     - field sum
+   * - 1 + c
+     - ``13:0``
+     - candidate c refined vector x, quarter samples, signed
+   * -
+     - ``29:16``
+     - candidate c refined vector y, quarter samples, signed
+   * -
+     - ``51:32``
+     - candidate c total cost
+
+The beats wait for ``e_ready``, and ``e_valid`` and ``e_data`` hold while a beat waits. A pair's result leaves within 1,080 cycles of the later of its ``w_last`` and ``n_last`` beats, provided the previous pair's last input beat was at least 1,080 cycles earlier and ``e_ready`` stays high.
+
+APB registers
+-------------
+
+APB3 with ``pstrb`` (APB4 write strobes). Every access completes with ``apb_pready`` high in its access phase, so there are no wait states. Read data is registered in the setup phase. An address that is not listed gives ``apb_pslverr`` and reads 0, and a write to a read-only register gives ``apb_pslverr`` and changes nothing. ``pstrb`` selects the bytes written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - bits
+   * - ``0x000``
+     - ``ID``
+     - RO
+     - ``0x4B464D45``
+     - block identifier
+   * - ``0x004``
+     - ``LAMBDA``
+     - RW
+     - ``0x00000010``
+     - ``7:0`` lambda, the weight of one vector bit in the cost
+   * - ``0x010``
+     - ``PAIRS``
+     - RO
+     - 0
+     - ``15:0`` results sent since ``rst_n``, modulo 2^16
+   * - ``0x014``
+     - ``WEST_DROPS``
+     - RO
+     - 0
+     - ``15:0`` west packets discarded since ``rst_n``
+   * - ``0x018``
+     - ``NORTH_DROPS``
+     - RO
+     - 0
+     - ``15:0`` windows discarded since ``rst_n``
+   * - ``0x01C``
+     - ``TEST_DROPS``
+     - RO
+     - 0
+     - ``15:0`` packets and windows invalidated by entering SRAM test mode
+   * - ``0x020``
+     - ``STATE``
+     - RO
+     - 0
+     - ``0`` configuration landed in the ``clk`` domain, ``1`` SRAM test mode active
+
+``PAIRS``, the three drop counters and ``STATE`` are copies that the ``clk`` domain sends to the ``pclk`` domain. A copy is at most 40 ``pclk`` cycles old. Each counter stops at ``0xFFFF`` rather than wrap, except ``PAIRS``.
+
+Configuration crossing
+----------------------
+
+The ``pclk`` domain sends the whole configuration (today only ``LAMBDA``) to the ``clk`` domain over and over, with a four-phase request and acknowledge and two-flop synchronizers. The held word is loaded from the registers at the start of each send, only while request and acknowledge are both low, and stays still until the acknowledge returns. A write is therefore in use at the ``clk`` side within 40 ``pclk`` cycles of its access phase, and every pair that starts after that uses it. A pair samples lambda when it starts and keeps it to its result, so a write never changes a pair in progress. Status goes the other way by the same scheme.
+
+SRAM test port
+--------------
+
+``mt_en`` asks for test access. From then on no pair starts, and ``w_ready`` and ``n_ready`` are low. Once the pair being scored, if any, has sent its last result beat, the SRAMs are switched to the test port and ``mt_ready`` rises. At that moment every west packet and every window that the block holds, complete or part-received, is invalidated and counted once in ``TEST_DROPS``. While ``mt_ready`` is high, a cycle with ``mt_wen`` writes ``mt_wdata`` to word ``mt_addr`` of macro ``mt_sel``, and a cycle with ``mt_ren`` reads it. When ``mt_ren`` is sampled high at rising edge k, ``mt_rdata`` holds the word from edge k + 3 until the next read's word replaces it. ``mt_wen`` and ``mt_ren`` together write. Macros 0 to 5 are the reference banks in bank-code order and 6 and 7 are source 0 and 1, whose upper 32 data bits are ignored on write and read as 0. ``mt_addr`` includes the half bit (bit 7). Accesses while ``mt_ready`` is low, or while ``rst_n`` is asserted, do nothing. When ``mt_en`` falls, ``mt_ready`` falls in the next cycle and functional traffic resumes with empty buffers. The remaining beats of a packet or window that was cut off by test mode are discarded up to and including its ``last``, and that input is not counted again.
+
+Resets
+------
+
+Both resets are asserted and released through a synchronizer on their own clock, so every flop and every port changes only at a clock edge, and the clock must run during reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+     - the other domain
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - every ``clk`` flop: buffers empty, pair in progress dropped, ``e_valid`` low, counters 0, lambda unknown to the ``clk`` side
+     - keeps running; its crossings return to idle without hanging
+   * - ``presetn``
+     - 4 ``pclk`` cycles
+     - every ``pclk`` flop: registers to reset values
+     - keeps running with its last landed lambda until the reset value lands (within 40 ``pclk`` cycles of release)
+
+While ``rst_n`` is asserted and until the first configuration has landed after it, ``w_ready``, ``n_ready`` and ``mt_ready`` are low and ``e_valid`` is low. A pair in progress when ``rst_n`` asserts gives no result. A packet or window cut by ``rst_n`` is lost, and its remaining beats, accepted after the reset, are discarded as malformed because they have no header or the wrong length. While ``presetn`` is asserted ``apb_pready`` is low. A reset lasting less than its minimum length has undefined effect.

@@ -124,7 +124,7 @@ One packet carries one macroblock pair, 109 beats, with ``w_last`` on beat 108 a
      - all
      - Cr, line y (0 to 15) in beat 93 + y
 
-Candidates c = 0 to 5 are frame top, frame bottom, top field same parity, top field opposite parity, bottom field same parity and bottom field opposite parity. Source lines are frame lines of the pair: luma lines 0 to 15 are the top frame macroblock, and even lines are the top field.
+Integer vector components lie in -2047 to 2047, so that a refined vector always fits 14 bits. Candidates c = 0 to 5 are frame top, frame bottom, top field same parity, top field opposite parity, bottom field same parity and bottom field opposite parity. Source lines are frame lines of the pair: luma lines 0 to 15 are the top frame macroblock, and even lines are the top field.
 
 Every run of beats that ends with ``w_last`` is one packet. A packet is well formed when beat 0 has the header code and ``w_last`` comes on beat 108 exactly. Any other packet is discarded whole, its pair number is not used, and ``WEST_DROPS`` counts it once at its ``w_last``. A well-formed packet is complete at its ``w_last``, and only then does its pair number count. Pixel data that happens to hold the header code cannot pass as a header, because the length check fails.
 
@@ -146,7 +146,7 @@ A fill is one header beat, then 636 data beats, with ``n_last`` on the last data
      - ``{bank[2:0], word[6:0]}``
      - the word
 
-Banks 0 to 3 are luma even left, even right, odd left and odd right, and banks 4 and 5 are chroma even and chroma odd. The block writes each word into the half of that bank that no pair is using, so the fill never names a half. Data beats may come in any order, and a word written twice keeps the last value. Every run of beats that ends with ``n_last`` is one fill. A fill is well formed when it starts with a header beat and has exactly 636 data beats, every one to bank 0 to 5, with ``n_last`` on the last. Any other fill is discarded whole and counted once in ``NORTH_DROPS`` at its ``n_last``. A header beat in the middle of a fill makes that fill malformed.
+Banks 0 to 3 are luma even left, even right, odd left and odd right, and banks 4 and 5 are chroma even and chroma odd. The block writes each word into the half of that bank that no pair is using, so the fill never names a half. When both halves are free (after a reset or a memory test) the fill takes half 0, and a west packet likewise takes source 0. Data beats may come in any order, and a word written twice keeps the last value. Every run of beats that ends with ``n_last`` is one fill. A fill is well formed when it starts with a header beat and has exactly 636 data beats, every one to bank 0 to 5, with ``n_last`` on the last. Any other fill is discarded whole and counted once in ``NORTH_DROPS`` at its ``n_last``. A header beat in the middle of a fill makes that fill malformed.
 
 The layouts of the luma and chroma words in the banks are fixed in the plan (section Reference store). The fetch engine writes every word of both layouts for every pair.
 

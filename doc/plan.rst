@@ -153,6 +153,15 @@ A candidate's chroma window is 10 lines for Cb and 10 for Cr, each line two word
 
 That is 120 words in each chroma bank.
 
+Fit in a half
+~~~~~~~~~~~~~
+
+A half has 128 words in each bank. The luma layout needs 66 bank lines of three words in each parity, which is 198 words a parity. Because consecutive indices ``n`` alternate between the left and right bank, each column bank gets exactly half of them, 99 words (0 to 98), and 29 words stay free. A strip reads words ``w`` and ``w + 1`` of one bank line, whose indices are consecutive, so the two reads of a cycle always go to different macros. For example, bank line 1 has indices 3, 4 and 5, so its words 0, 1 and 2 are right word 1, left word 2 and right word 2. Putting words 0 and 2 of every line in the left bank would need 132 words a half, which does not fit.
+
+In each chroma bank a frame candidate has five of its ten window lines for each of Cb and Cr, which is 20 words, and a field candidate has all ten, which is 40 words. Each chroma bank holds the halves of both frame candidates and two whole field candidates, so 2 x 20 + 2 x 40 = 120 of 128 words. A fill is 2 x 198 luma words and 2 x 120 chroma words, the 636 data beats of the interface.
+
+The highest addresses a fill writes are word 98 of the luma banks (bank line 65, candidates 4 and 5) and word 119 of the chroma banks (candidate 4 or 5, Cr, window line 9), so ``0x62`` and ``0x77`` in half 0 and ``0xE2`` and ``0xF7`` in half 1.
+
 Source store
 ------------
 
@@ -165,9 +174,296 @@ A pass streams the candidate's window in two strips of two block columns (strip 
 
 After the last luma pass, chroma is scored in four rounds: candidate 0, candidate 1, candidates 2 and 3 together, and candidates 4 and 5 together. Each round scores Cb then Cr, each in two block columns of eight lines (nine window line reads each, one read a cycle), so a round is 36 read cycles. In a field round both engines share the source row.
 
+Cycle budget
+~~~~~~~~~~~~
+
+A pair must leave within 1,080 cycles of its last input beat. With eight lanes we count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - 12 luma passes of 64 cycles
+     - 768
+   * - first window reads, pass turnaround and lane drain (estimate)
+     - 20
+   * - 4 chroma rounds of 36 read cycles
+     - 144
+   * - chroma pipeline, totals and decision (estimate)
+     - 18
+   * - 7 result beats and the output register
+     - 8
+   * - total
+     - about 958
+
+That leaves about 120 cycles (11%) for the estimates. The fill of the next pair must also get its 637 beats into the same 1,080 cycles while reads win. The chroma banks are not read during the 768 luma cycles, and a luma bank is read in at most 44 of the 64 cycles of a pass (a field candidate reads both banks of its parity on every line), so we expect the fill to find enough free cycles. The workload run measures it.
+
+A strip line gives 16 lane items (8 positions in 2 block columns), dealt over the lanes in ``ceil(16 / LANES)`` cycles. Eight lanes take 2 cycles, so a pass is 64 cycles. Seven lanes take 3 cycles, so a pass is 96 cycles, the luma passes alone are 1,152 cycles and a pair about 1,340, which misses. Nine lanes still take 2 cycles, so the ninth lane would only idle. This schedule therefore works with 8 lanes only, and ``kfme`` stops elaboration with an error for any other value of ``LANES``.
+
 Unit interfaces
 ---------------
 
 SRAM reads have a latency of three cycles everywhere: a request presented by a unit in cycle ``t`` (enable and address) gives data at that unit's input in cycle ``t + 3``. The store registers the request, the macro is read at the next edge, and the wrapper registers the data at the macro's pins.
 
-The luma interpolator takes pass commands from the sequencer (candidate, half or quarter, best half offset ``(hx, hy)``), reads the four luma banks and the source store by itself, and drives the lanes. In each lane cycle it broadcasts one block column's grid: 3 half-sample rows by 9 half-sample columns, where ``grid[r][c]`` is the sample at ``(row 2 y + cy - 1 + r, column 8 b + cx - 1 + c)`` in half samples from the macroblock origin for output line ``y`` and block column ``b``, and ``(cx, cy)`` is ``(0, 0)`` in a half pass and ``(hx, hy)`` in a quarter pass. Pixel ``p`` of the block column then has its 3x3 neighbourhood in columns ``2 p`` to ``2 p + 2``. With the grid comes the matching 4-pixel source row, the block column, the line within the block, and the first and last cycle of the pass with the pass's candidate and kind. Each lane picks its two samples for each pixel from the table in Positions and samples, forms the residual, transforms one row a cycle and keeps a partial transform for each of the two block columns of the strip. At the end of a pass all lanes hand their SATD to the decision unit together, tagged with the candidate and pass kind.
+The luma interpolator takes pass commands from the sequencer (candidate, half or quarter, best half offset ``(hx, hy)``), reads the four luma banks and the source store by itself, and drives the lanes. In each lane cycle it broadcasts one block column's grid: 3 half-sample rows by 9 half-sample columns, where ``grid[r][c]`` is the sample at ``(row 2 y + cy - 1 + r, column 8 b + cx - 1 + c)`` in half samples from the block's first pixel at the integer vector, in the candidate's own lines, for output line ``y`` and block column ``b``, and ``(cx, cy)`` is ``(0, 0)`` in a half pass and ``(hx, hy)`` in a quarter pass. Pixel ``p`` of the block column then has its 3x3 neighbourhood in columns ``2 p`` to ``2 p + 2``. With the grid comes the matching 4-pixel source row, the block column, the line within the block, and the first and last cycle of the pass with the pass's candidate and kind. Each lane picks its two samples for each pixel from the table in Positions and samples, forms the residual, transforms one row a cycle and keeps a partial transform for each of the two block columns of the strip. At the end of a pass all lanes hand their SATD to the decision unit together, tagged with the candidate and pass kind.
+
+Floorplan
+---------
+
+The floorplan follows the data. Window words come in at the north edge and go into the reference banks, the luma banks feed the interpolator, the interpolator feeds the lanes, and the lanes feed the decision at the east edge. Source pixels come in at the west edge into the two source SRAMs beside the lanes. APB, the SRAM test port and scan use the south edge, with ``clk`` at its west end.
+
+Die size
+~~~~~~~~
+
+The outline is a rectangle 1.6 wide to 1 high, sized for 53% utilization of the core by the synthesized cells and the SRAMs. Until the first synthesis we use the planned cell area, so these figures are estimates that are corrected at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area, um2
+   * - standard cells, about 32,000 (estimate)
+     - 750,000
+   * - six RM_IHPSG13_1P_256x64_c2_bm_bist, 784.48 x 118.78 um each
+     - 559,100
+   * - two RM_IHPSG13_1P_256x32_c2_bm_bist, 416.64 x 118.78 um each
+     - 99,000
+   * - cells and SRAMs
+     - 1,408,100
+   * - core at 53%
+     - 2,656,700
+
+With a width of 1.6 times the height, the core is about 2,062 by 1,289 um.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The six reference banks form one block against the north edge, in two columns of 784.48 um with a 160 um spine between them, so the block is 1,729 um wide. Row one holds the even luma banks with their pins facing down, and row two the odd luma banks, mirrored so that their pins face up. The two rows face one 100 um channel, which holds the four luma wrappers, so that both words of a strip read start within about 100 um of each other. Row three holds the chroma banks, pins down, facing the logic. The block is 3 x 118.78 + 100 = 456 um high, which leaves about 830 um of the core height for the logic.
+
+The two source SRAMs sit at the west edge of the logic region as a facing pair, next to the west pins. They hold the source pair for the lanes, and the west input writes them directly.
+
+The SRAMs block Metal1 to Metal4, and every signal pin is on one long edge. So every bus that must cross the reference block uses the spine, and only Metal5 may cross a macro.
+
+Logic placement
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+   * - top of the spine, under the north pins
+     - north input registers and the fill
+   * - spine
+     - fill, luma read and SRAM test buses on Metal2 and Metal4
+   * - under the spine
+     - luma interpolator
+   * - either side of the interpolator
+     - eight lanes in two rows of four, on both sides of the sample bus (Metal3 and Metal5, east and west, crossing no macro)
+   * - west edge
+     - west input, source SRAMs and source store
+   * - east edge
+     - decision and east output
+   * - south edge
+     - APB registers and crossings, SRAM test, scan ports, ``clk`` pin at the west end
+
+The sample bus carries a 3 x 9 grid of 8-bit samples (216 bits) from the interpolator to every lane, which is the widest fan-out in the block, so we keep each row of lanes within about 700 um of the interpolator (estimate).
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - signals
+     - pins
+   * - north, over the spine
+     - ``n_*``
+     - 77
+   * - west
+     - ``w_*``
+     - 67
+   * - east
+     - ``e_*``
+     - 67
+   * - south
+     - ``apb_*``, ``mt_*``, scan, ``pclk``, ``rst_n``, ``presetn``
+     - 249
+   * - southwest corner
+     - ``clk``
+     - 1
+
+At the 0.48 um Metal2 pitch the 77 north pins need under 40 um of the 160 um spine, and the south pins use well under a fifth of the south edge.
+
+Power
+~~~~~
+
+Signals use Metal1 to Metal5, and TopMetal1 and TopMetal2 carry power only. The grid is Metal1 rails in the rows, straps on TopMetal1 and TopMetal2 over the whole core, and Metal5 straps over each SRAM that reach its Metal4 supply pins. Static IR drop must stay within 2.5% on each rail.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+   * - ``clk``
+     - 7.407 ns (135 MHz, five times the 27 MHz system clock)
+     - pin at the southwest corner, beside the chip's clock generator
+   * - ``pclk``
+     - 20 ns (50 MHz)
+     - south pin, asynchronous to ``clk``
+   * - ``clk`` in ``shift``
+     - 40 ns (25 MHz)
+     - same pin
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - timing
+   * - ``func``
+     - 0
+     - 0
+     - both clocks, each crossing synchronized
+   * - ``shift``
+     - 1
+     - 1
+     - ``clk`` only, every flop on ``clk``
+   * - capture
+     - 1
+     - 0
+     - not a timing mode yet, see below
+
+Clock tree
+~~~~~~~~~~
+
+The ``clk`` tree starts at the southwest pin. A sized trunk runs to the middle of the logic region and up the spine, and the tree builder balances the sinks from taps along it. The farthest sinks are the east column of the reference block and the registers at the east edge, about 3 mm of Manhattan distance from the pin. We budget the insertion delay at the slow corner as follows (estimates until the first clock tree run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - ns
+   * - pin, input buffer and trunk driver
+     - 0.3
+   * - about 2 mm of repeated trunk
+     - 0.9
+   * - balanced tree below the taps, five levels with a clock gate
+     - 1.3
+   * - estimated insertion
+     - 2.5
+   * - frozen target
+     - 2.6
+   * - limit of the specification
+     - 2.7
+
+The 0.1 ns between the frozen target and the limit is for the kit update, which raises the wire capacitance by 10% and adds about 0.09 ns to the trunk. Skew must stay within 0.6 ns over every sink, SRAM clock pins included. The SRAM clock pins may be tapped up to 0.3 ns early within that skew. An early SRAM clock gives the read path to the wrapper register more time and eases the hold requirement of the SRAM inputs, whose registers are clocked later.
+
+Port budgets count from the mean clock arrival. The east output registers are among the latest sinks, up to half the skew after the mean, so the east path keeps 7.407 - 3.0 - 0.222 - 0.3 = 3.9 ns for clock to output and the wire to the pin, which a register at the port meets easily.
+
+A clock gate (``sg13g2_slgcp_1``, behind ``kfme_clock_gate``) sits on each lane, the interpolator, the chroma unit, the fill registers and the register file. Its test enable comes from ``scan_en``, so every flop is clocked during shift.
+
+The ``pclk`` tree is small and stays in the APB region on the south edge. In ``test_mode`` the ``pclk`` flops are clocked from ``clk`` through ``kfme_clock_mux``, so scan sees one clock.
+
+Resets
+~~~~~~
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both are active low, and each is asserted and released through ``kfme_reset_sync`` on its own clock, so every flop and port changes only at a clock edge. The clock must run during reset, and the minimum lengths are in the interface document. In ``test_mode`` the synchronizers pass their reset input straight through, so that scan controls the reset of every flop.
+
+A reset of one domain alone leaves the other running. After either reset ends, the whole configuration is sent again to ``clk`` and the status again to ``pclk``, and ``w_ready`` and ``n_ready`` stay low until the first configuration has landed.
+
+Crossings
+~~~~~~~~~
+
+Configuration goes from ``pclk`` to ``clk`` by a four-phase request and acknowledge with two-flop synchronizers (``kfme_cdc`` and ``kfme_sync``), and status comes back the same way. The held word has no reset. It is loaded from the registers at the start of every send, only while request and acknowledge are both low, and stays still until the acknowledge returns, so the ``clk`` side never samples a changing word. Sends repeat without a break, so a value lost to a reset of either side is sent again within one round trip (40 ``pclk`` cycles). These are the only paths between the two clocks.
+
+Scan
+~~~~
+
+Scan is full, in eight chains of equal length within 2%, stitched by placement on ``clk``. No chain ends on the first stage of a synchronizer. The scan ports stand in the RTL with their outputs tied low and are connected when the chains are inserted.
+
+In capture (``test_mode`` = 1, ``scan_en`` = 0) the ``pclk`` flops run on ``clk`` through the mux, so paths between the two domains are timed as one clock. Neither ``func`` nor ``shift`` covers this, and a capture hold check at both corners is planned.
+
+Timing budgets
+--------------
+
+Ports
+~~~~~
+
+The time left inside the block is the period less the external delay and the setup uncertainty (3% of the period).
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - clock
+     - external, ns
+     - inside, ns
+   * - west
+     - ``clk``
+     - 2.6
+     - 4.58
+   * - north
+     - ``clk``
+     - 3.7
+     - 3.48
+   * - east
+     - ``clk``
+     - 3.0
+     - 4.18
+   * - SRAM test
+     - ``clk``
+     - 3.7
+     - 3.48
+   * - APB
+     - ``pclk``
+     - 8.0
+     - 11.4
+   * - scan
+     - ``clk`` in ``shift``
+     - 10.0
+     - 28.8
+
+Every port is registered at the edge, so each of these is a wire and a flop.
+
+SRAM input hold
+~~~~~~~~~~~~~~~
+
+The SRAM inputs are driven straight from registers in the wrappers, so their paths are short and hold is the concern. The pins that need it are the address, data and the three enables of each macro: 6 x (8 + 64 + 3) + 2 x (8 + 32 + 3) = 536 pins. The bit-mask, delay and BIST inputs are tied and have no hold check.
+
+At the slow corner the macro liberty asks for 0.7 to 0.95 ns of hold on address and data at ordinary slews, and about 0.3 ns on the enables. The wrapper flop gives about 0.35 ns of clock to output, which leaves 0.35 to 0.6 ns of padding on the address and data pins (estimate). The early SRAM tap takes up to 0.3 ns off that. The rest is met with buffers, since delay cells are banned by the kit update. At about 0.1 ns for each ``sg13g2_buf_1`` (7.26 um2), three buffers on each of the 512 address and data pins are about 11,200 um2, or 1.5% of the cell area.
+
+The specification holds all hold buffers under 8% of cell area, about 60,000 um2. So the SRAM inputs may use about 2%, and about 6% remains for the ports and the logic at the fast corner. Every run records the hold buffer area.
+
+Kit update
+----------
+
+After closure the kit update bans ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd3_1`` and ``sg13g2_mux4_1``, and raises the wire capacitance of Metal1 to Metal5 by 10%. The ECO may change at most 10% of the cell instances, about 3,500 of an estimated 35,000 after clock tree, hold buffers and scan, and may move no SRAM or pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - cost if left to the ECO
+     - how the frozen flow avoids it
+   * - banned delay cells
+     - about 4 buffers each
+     - kept out of synthesis and every repair from the first run
+   * - banned ``sg13g2_mux4_1``
+     - 3 ``sg13g2_mux2_1`` each
+     - kept out from the first run
+   * - 10% more wire capacitance, data
+     - resizing and buffers on the paths that fail
+     - at least 0.15 ns of setup slack at the slow corner on the frozen block
+   * - 10% more wire capacitance, clock
+     - about 0.09 ns more insertion
+     - frozen insertion at most 2.6 ns
+
+A path at 0.15 ns of slack with 1 mm of repeated wire loses about 0.03 ns to the capacitance rise, so the reserve covers about 5 mm of wire, more than any route on this die. A mux4 swap costs 0.11 to 0.15 ns as well, which the reserve could not absorb on top, and that is why the banned cells are kept out rather than replaced. From the first routed run the flow also reports timing at a derived corner with 1.1 times the wire capacitance on Metal1 to Metal5. What fails there is the ECO's work list, counted against the 10% budget.

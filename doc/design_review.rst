@@ -1,0 +1,115 @@
+Kithairon-FME design review
+===========================
+
+The plan was checked before design work by working concrete cases through it: ordinary traffic, limits, errors and mode changes, and the area, timing and clock budgets. Each row gives a case that failed against the plan as first written, the fix now in the specification, and the test or run that covers it. Testbench runs are named by their ``+test=`` plusarg and use the case sets in ``tests/cases``. A flow run or check that does not exist yet is marked planned.
+
+First reading
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - R1
+     - West packets and window fills were matched by arrival order only. A reset of the block in the middle of pair n loses its source and window, while the fetch engine goes on and completes window n after the reset, so pair n+1 is scored against window n and every later pair stays one off without any sign.
+     - serious
+     - Both inputs carry the pair number (west header, fill header beat with bank code 7). A pair starts only when the numbers match, and the older input is discarded and counted.
+     - ``test=malformed`` (missing and extra ``last``, mismatched numbers) and ``test=resets`` (resets in mid-traffic)
+   * - R2
+     - After ``rst_n`` alone the ``clk`` copy of lambda went back to its reset value while ``LAMBDA`` still read 40, and nothing sent it again. ``presetn`` alone gave the mirror case for status.
+     - serious
+     - After either reset the whole configuration is sent to ``clk`` and the status to ``pclk`` again, and ``w_ready`` and ``n_ready`` stay low until the first configuration has landed.
+     - ``test=resets`` and ``test=crossing``: each reset alone, then a ``LAMBDA`` read and pairs whose results depend on lambda
+   * - R3
+     - ``presetn`` asserted while the ``clk`` side was capturing a configuration word could clear the held register under it, so a mixed word was loaded and never corrected.
+     - serious
+     - The held data register has no reset and loads only between sends.
+     - ``test=crossing``: ``presetn`` in each ``pclk`` cycle after a ``LAMBDA`` write, then the lambda in use
+   * - R4
+     - With asynchronous assertion, ``rst_n`` falling just before an edge dropped ``w_ready`` between edges, so the sender could count a beat as taken that the block never took, and ``e_valid`` and ``e_data`` could be seen half cleared.
+     - serious
+     - In ``func`` each reset is asserted and released through its own synchronizer, so ports change only at clock edges.
+     - ``test=resets``: resets from a random start state and in mid-traffic on every stream, with the testbench counting accepted beats
+   * - R5
+     - With one predictor for the pair, uniform motion of two frame lines gives a frame difference of (0, 0) but a field difference of (0, -4), so the field sum paid 12 lambda more for the same motion.
+     - serious
+     - Each candidate carries its own predictor, two beats a candidate and 109 beats a packet.
+     - ``test=r5``: a tie that goes to frame, and a pair that only its own predictors code as field
+   * - R6
+     - Delay cells and 4-input muxes in the frozen block would each cost 3 or 4 instances in the ECO, so 3% of them already spends about 12% of instances, and the SRAM input hold alone would be met with delay cells.
+     - serious
+     - The frozen flow keeps the three delay cells and ``sg13g2_mux4_1`` out of synthesis and every repair, and meets SRAM input hold with the early tap and buffers.
+     - banned cell count and hold buffer area in every run record (planned)
+   * - R7
+     - The setup reserve was a guess. A path at 0.15 ns slack with 1 mm of repeated wire loses about 0.03 ns to the capacitance rise, and a mux4 swap 0.11 to 0.15 ns more.
+     - serious
+     - With R6 the swap term is gone, and every routed run also reports timing at 1.1 times the wire capacitance on Metal1 to Metal5, which gives the ECO a measured work list.
+     - derived-corner timing report in each routed run record (planned)
+   * - R8
+     - ``LANES`` = 7 was accepted but takes 3 cycles a strip line, 96 a pass and about 1,330 a pair. Nine lanes are no faster than eight.
+     - minor
+     - ``kfme`` stops elaboration for any ``LANES`` other than 8, and the first synthesis corrects the planned size.
+     - first synthesis run record (planned)
+   * - R9
+     - The first column-bank rule put words 0 and 2 of every line in the left bank, 132 words a parity against a 128-word half.
+     - minor
+     - Word ``w`` of bank line ``l`` goes to the left bank when ``3 l + w`` is even, 99 words a bank.
+     - ``test=memtest`` with the ``r9_fullwindow`` set: fills up to the highest words of both halves, read back through the SRAM test port
+   * - R10
+     - A chroma engine wired to one parity bank could not score a frame candidate, whose chroma rows mix even and odd lines.
+     - minor
+     - Each engine has a 2:1 mux over both chroma banks, and a frame candidate is scored on one engine from alternating banks.
+     - ``test=r10``: frame candidates with vertical chroma fractions 0, 4/8 and 7/8
+   * - R11
+     - The SRAM test port had no grant, so a fill beat arriving during a memory test could win the port or be lost.
+     - minor
+     - While ``mt_en`` is high no pair starts and ``w_ready`` and ``n_ready`` are low. The mux switches after the last result has left, ``mt_ready`` rises when test accesses take effect, and accesses are ignored while ``rst_n`` is asserted.
+     - ``test=memtest``: ``mt_en`` raised in mid-pair, a fill offered during a test
+   * - R12
+     - The clock insertion limit had no reserve for the kit update. The farthest sink is about 3 mm from the southwest pin, and 10% more capacitance adds about 0.09 ns to the trunk.
+     - minor
+     - The frozen tree keeps insertion at 2.6 ns or less, and the ECO run measures it again.
+     - clock insertion and skew script on the frozen and ECO layouts (planned)
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - R13
+     - After a reset in mid-packet, or after a stray ``w_last``, the next beats of the interrupted packet were taken as a new packet, so a source pixel word could be read as a pair number and match a waiting window.
+     - serious
+     - Beat 0 must hold the header code ``0x4B46`` and the packet must end with ``w_last`` on beat 108 exactly. Anything else is discarded whole and counted, so pixel data that happens to hold the code still fails the length check. The fill follows the same rule with its header beat and 636 data beats.
+     - ``test=review``: a packet tail after ``rst_n`` that starts with the header code, a stray ``w_last`` followed by a header-like beat
+   * - R14
+     - Results carried no pair number. Once a packet or window was discarded, the receiver could not tell which pair a result belonged to.
+     - serious
+     - Result beat 0 carries the pair number, and a discarded input gives no result.
+     - every run compares the pair number of each result, and ``test=malformed`` checks that discarded inputs give none
+   * - R15
+     - Entering SRAM test mode while a packet or window was held let test writes overwrite a buffered pair, which was then scored from corrupted SRAM after the test.
+     - serious
+     - When ``mt_ready`` rises, every held packet and window, complete or part-received, is invalidated and counted in ``TEST_DROPS``. The rest of a cut input is discarded up to its ``last``.
+     - ``test=memtest``: test mode entered with a pair in progress, a packet held and a fill half done, then ``TEST_DROPS`` and the first pair after the test
+   * - R16
+     - The configuration crossing could tear a second write that changed the held word during a send, and after ``presetn`` it could resend a word loaded before the reset.
+     - serious
+     - The held word is loaded from the registers at the start of every send, only while request and acknowledge are both low, and sends repeat without a break.
+     - ``test=crossing``: ``presetn`` and ``rst_n`` in each cycle after a ``LAMBDA`` write (back-to-back writes within one send are planned)
+   * - R17
+     - In scan capture (``test_mode`` = 1, ``scan_en`` = 0) the ``pclk`` flops run on ``clk`` through the mux, but neither ``func`` nor ``shift`` times that case, so hold on the former crossing paths is never checked.
+     - minor
+     - None yet. A hold check in capture mode at the slow and fast corners is planned in the project's own timing scripts.
+     - capture hold check at both corners (planned, not built)

@@ -262,7 +262,7 @@ SRAM test port
 Resets
 ------
 
-Both resets are asserted and released through a synchronizer on their own clock, so every flop and every port changes only at a clock edge, and the clock must run during reset.
+Both resets are asserted and released through a two-flop synchronizer on their own clock, so every flop and every port changes only at a clock edge, and the clock must run during reset. The block sees each reset two cycles of its clock after the pin, at assertion and at release.
 
 .. list-table::
    :header-rows: 1
@@ -273,11 +273,17 @@ Both resets are asserted and released through a synchronizer on their own clock,
      - the other domain
    * - ``rst_n``
      - 4 ``clk`` cycles
-     - every ``clk`` flop: buffers empty, pair in progress dropped, ``e_valid`` low, counters 0, lambda unknown to the ``clk`` side
-     - keeps running; its crossings return to idle without hanging
+     - the ``clk`` control state: buffers empty, pair in progress dropped, ``e_valid`` low, counters 0, no configuration landed
+     - keeps running, and its side of each crossing returns to idle without hanging
    * - ``presetn``
      - 4 ``pclk`` cycles
-     - every ``pclk`` flop: registers to reset values
-     - keeps running with its last landed lambda until the reset value lands (within 40 ``pclk`` cycles of release)
+     - the ``pclk`` control state: registers to their reset values
+     - keeps using its last landed lambda until the reset value lands, within 40 ``pclk`` cycles of release
 
-While ``rst_n`` is asserted and until the first configuration has landed after it, ``w_ready``, ``n_ready`` and ``mt_ready`` are low and ``e_valid`` is low. A pair in progress when ``rst_n`` asserts gives no result. A packet or window cut by ``rst_n`` is lost, and its remaining beats, accepted after the reset, are discarded as malformed because they have no header or the wrong length. While ``presetn`` is asserted ``apb_pready`` is low. A reset lasting less than its minimum length has undefined effect.
+The held words of the two crossings and the synchronizer flops have no reset. A held word is loaded at the start of each send, so a reset never lets a stale or unknown word land. After ``rst_n`` alone, the status side holds its request low for at least 8 ``clk`` cycles before it sends again, so that a request cut by the reset has left the ``pclk`` synchronizer. This is what lets the ``rst_n`` minimum stay at 4 ``clk`` cycles, shorter than the 3 ``pclk`` periods the other side needs.
+
+While ``rst_n`` is seen asserted, and until the first configuration has landed after it, ``w_ready``, ``n_ready`` and ``mt_ready`` are low and ``e_valid`` is low. A pair in progress when ``rst_n`` asserts gives no result. A packet or window cut by ``rst_n`` is lost, and its remaining beats, accepted after the reset, are discarded as malformed because they have no header or the wrong length.
+
+While ``presetn`` is seen asserted ``apb_pready`` is low. An access whose setup phase falls in the two ``pclk`` cycles after the pin rises is held with ``apb_pready`` low and then completes normally. Status copies read 0 until the first status send after ``presetn`` lands, about 7 ``pclk`` cycles, and are not refreshed while ``rst_n`` is asserted. ``STATE`` bit 0 is itself such a copy.
+
+A reset shorter than its minimum length has undefined effect.

@@ -1,0 +1,101 @@
+# Kithairon-FME build
+
+DESIGN ?= design.json
+TOP := $(shell jq -r .top $(DESIGN))
+RTL_FILES := $(shell jq -r '.files[]' $(DESIGN))
+BUILD ?= build/$(TOP)
+THREADS ?= 8
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+export BUILD THREADS RTL_FILES
+
+OPENROAD = openroad -no_init -threads $(THREADS) -exit
+STAMP = scripts/stamp.sh
+SETTINGS = flow/settings.tcl
+LOAD = flow/load.tcl $(SETTINGS)
+SDC = constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+
+.PHONY: all synth scan floorplan pdn place_global place_detail place ci-flow flow-check early clean-flow FORCE
+all: place
+
+synth: $(BUILD)/1_synth.v
+scan: $(BUILD)/2_scan.odb
+floorplan: $(BUILD)/3_floorplan.odb
+pdn: $(BUILD)/4_pdn.odb
+place_global: $(BUILD)/5_gpl.odb
+place_detail: $(BUILD)/6_dpl.odb
+place: place_detail
+
+$(BUILD):
+	mkdir -p $@
+
+# A stage runs again when the content of its inputs changes: each stamp holds
+# their hashes and is rewritten only when one differs, so dates do not count.
+define stage
+	@echo "$(1): $(2)"
+	@start=$$(date +%s); $(2) > $(BUILD)/$(1).log 2>&1; status=$$?; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(BUILD)/runtimes.txt; \
+	if [ $$status -ne 0 ]; then tail -30 $(BUILD)/$(1).log; exit $$status; fi
+endef
+
+# synthesis
+$(BUILD)/1_synth.stamp: flow/synth.tcl flow/abc.script $(SETTINGS) $(DESIGN) $(RTL_FILES) FORCE | $(BUILD)
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
+	$(call stage,1_synth,yosys -c flow/synth.tcl)
+
+# scan flop swap
+$(BUILD)/2_scan.stamp: flow/scan.tcl $(LOAD) $(BUILD)/1_synth.v FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(BUILD)/2_scan.odb: $(BUILD)/2_scan.stamp
+	$(call stage,2_scan,$(OPENROAD) flow/scan.tcl)
+
+# floorplan
+$(BUILD)/3_floorplan.stamp: flow/floorplan.tcl $(LOAD) $(BUILD)/2_scan.odb FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(BUILD)/3_floorplan.odb: $(BUILD)/3_floorplan.stamp
+	$(call stage,3_floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+# power grid
+$(BUILD)/4_pdn.stamp: flow/pdn.tcl $(LOAD) $(BUILD)/3_floorplan.odb FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(BUILD)/4_pdn.odb: $(BUILD)/4_pdn.stamp
+	$(call stage,4_pdn,$(OPENROAD) flow/pdn.tcl)
+
+# global placement and scan chains
+$(BUILD)/5_gpl.stamp: flow/place_global.tcl flow/stitch.tcl $(LOAD) $(SDC) $(BUILD)/4_pdn.odb FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(BUILD)/5_gpl.odb: $(BUILD)/5_gpl.stamp
+	$(call stage,5_gpl,$(OPENROAD) flow/place_global.tcl)
+
+# repair and detailed placement
+$(BUILD)/6_dpl.stamp: flow/place_detail.tcl $(LOAD) $(SDC) $(BUILD)/5_gpl.odb FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(BUILD)/6_dpl.odb: $(BUILD)/6_dpl.stamp
+	$(call stage,6_dpl,$(OPENROAD) flow/place_detail.tcl)
+
+# checks
+# The checks read the legalized placement, since global placement alone
+# leaves cells across rows and keep-outs.
+flow-check: $(BUILD)/6_dpl.odb
+	@status=0; \
+	$(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/check_floorplan.log 2>&1 || status=1; \
+	MODE=func $(OPENROAD) scripts/check_constraints.tcl > $(BUILD)/check_func.log 2>&1 || status=1; \
+	MODE=shift $(OPENROAD) scripts/check_constraints.tcl > $(BUILD)/check_shift.log 2>&1 || status=1; \
+	grep -hE '^(PASS|FAIL)|^Error' $(BUILD)/check_floorplan.log $(BUILD)/check_func.log $(BUILD)/check_shift.log; \
+	exit $$status
+
+early: $(BUILD)/6_dpl.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/6_dpl.odb
+
+ci-flow: flow-check early
+
+clean-flow:
+	rm -rf $(BUILD)
+
+-include mk/*.mk

@@ -1,0 +1,147 @@
+# Floorplan: outline, SRAM placement, keep-outs and pins
+source flow/load.tcl
+read_db $build/2_scan.odb
+set block [ord::get_db_block]
+
+# outline
+set die [list 0 0 $die_width $die_height]
+set core [list $core_margin $core_margin \
+    [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+initialize_floorplan -die_area $die -core_area $core -site $site
+
+# Track pitches follow the cells' pin grid rather than the LEF defaults.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+
+# core grid in microns
+set dbu [$block getDbUnitsPerMicron]
+set core_box [$block getCoreArea]
+set core_lx [expr {[$core_box xMin] / double($dbu)}]
+set core_ly [expr {[$core_box yMin] / double($dbu)}]
+set core_ux [expr {[$core_box xMax] / double($dbu)}]
+set row_height 0
+set core_top 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_height [expr {([$box yMax] - [$box yMin]) / double($dbu)}]
+    set core_top [expr {max($core_top, [$box yMax] / double($dbu))}]
+}
+set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
+
+proc snap {value origin pitch} {
+    return [expr {$origin + floor(($value - $origin) / $pitch) * $pitch}]
+}
+
+# Macros are found by master and instance path, so a renamed or lost
+# wrapper stops the floorplan here instead of leaving a bank unplaced.
+proc find_macros {block master pattern count} {
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != $count} {
+        error "floorplan: expected $count $master under $pattern, found [llength $found]"
+    }
+    set numbered {}
+    foreach inst $found {
+        if {![regexp {\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
+            error "floorplan: no bank index in [$inst getName]"
+        }
+        if {[dict exists $numbered $index]} {
+            error "floorplan: bank $index appears twice ([$inst getName])"
+        }
+        dict set numbered $index $inst
+    }
+    return $numbered
+}
+
+# reference banks
+set ref_insts [find_macros $block $ref_master $ref_pattern [dict size $ref_banks]]
+set ref_lib_master [[ord::get_db] findMaster $ref_master]
+set ref_w [expr {[$ref_lib_master getWidth] / double($dbu)}]
+set ref_h [expr {[$ref_lib_master getHeight] / double($dbu)}]
+
+set spine_center [snap [expr {($core_lx + $core_ux) / 2}] $core_lx $site_width]
+set column_x(left) [snap [expr {$spine_center - $ref_spine / 2 - $ref_w}] $core_lx $site_width]
+set column_x(right) [expr {$spine_center + $ref_spine / 2}]
+set row_y(1) [snap [expr {$core_top - $ref_h}] $core_ly $row_height]
+set row_y(2) [snap [expr {$row_y(1) - $ref_channel - $ref_h}] $core_ly $row_height]
+set row_y(3) [snap [expr {$row_y(2) - $ref_h}] $core_ly $row_height]
+
+dict for {index place} $ref_banks {
+    lassign $place row column orient
+    if {![dict exists $ref_insts $index]} {
+        error "floorplan: reference bank $index not found"
+    }
+    set name [[dict get $ref_insts $index] getName]
+    place_macro -macro_name $name -location [list $column_x($column) $row_y($row)] -orientation $orient
+}
+
+# source pair
+set src_insts [find_macros $block $src_master $src_pattern [dict size $src_slots]]
+set src_lib_master [[ord::get_db] findMaster $src_master]
+set src_h [expr {[$src_lib_master getHeight] / double($dbu)}]
+set logic_top [expr {$row_y(3) - $macro_halo_pins}]
+set pair_center [expr {$core_ly + $src_center_fraction * ($logic_top - $core_ly)}]
+set src_y(upper) [snap [expr {$pair_center + $src_channel / 2}] $core_ly $row_height]
+set src_y(lower) [snap [expr {$pair_center - $src_channel / 2 - $src_h}] $core_ly $row_height]
+set src_x [snap $core_lx $core_lx $site_width]
+
+dict for {index place} $src_slots {
+    lassign $place level orient
+    if {![dict exists $src_insts $index]} {
+        error "floorplan: source SRAM $index not found"
+    }
+    set name [[dict get $src_insts $index] getName]
+    place_macro -macro_name $name -location [list $src_x $src_y($level)] -orientation $orient
+}
+
+# keep-outs
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# pins by edge
+proc ports_matching {block patterns} {
+    set names {}
+    foreach pattern $patterns {
+        set matched {}
+        foreach bterm [$block getBTerms] {
+            if {[string match $pattern [$bterm getName]]} {
+                lappend matched [$bterm getName]
+            }
+        }
+        if {![llength $matched]} {
+            error "floorplan: no port matches $pattern"
+        }
+        lappend names {*}[lsort -dictionary $matched]
+    }
+    return $names
+}
+
+set west_ports [ports_matching $block {w_*}]
+set north_ports [ports_matching $block {n_*}]
+set east_ports [ports_matching $block {e_*}]
+set south_ports [ports_matching $block {pclk rst_n presetn test_mode scan_* apb_* mt_*}]
+
+set src_bottom $src_y(lower)
+set src_top [expr {$src_y(upper) + $src_h}]
+set_io_pin_constraint -pin_names $west_ports -region left:$src_bottom-$src_top -group -order
+set spine_lx [expr {$spine_center - $ref_spine / 2}]
+set spine_ux [expr {$spine_center + $ref_spine / 2}]
+set_io_pin_constraint -pin_names $north_ports -region top:$spine_lx-$spine_ux -group -order
+set_io_pin_constraint -pin_names $east_ports -region right:$core_ly-$logic_top -group -order
+set south_end [expr {$core_lx + 0.6 * ($core_ux - $core_lx)}]
+set_io_pin_constraint -pin_names $south_ports -region bottom:[expr {$core_lx + 20}]-$south_end -group -order
+
+# The clock enters at the southwest corner, beside the clock generator.
+set clk_x [expr {$core_lx + $clk_pin_offset}]
+place_pin -pin_name clk -layer $pin_ver_layer -location [list $clk_x 0] -pin_size {0.3 1.0} -force_to_die_boundary
+
+place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -min_distance $pin_spacing_um
+
+report_design_area
+write_db $build/3_floorplan.odb

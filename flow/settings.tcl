@@ -1,0 +1,104 @@
+# Kithairon-FME implementation settings, by stage
+
+# kit
+set pdk_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $pdk_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $pdk_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set sram_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+set sram_lefs {}
+foreach master $sram_masters {
+    lappend sram_lefs $pdk_dir/sg13g2_sram/lef/$master.lef
+}
+
+# The SRAM fast view is characterised at -55 C, the cells at -40 C.
+set corners {slow fast}
+set corner_libs(slow) [list $pdk_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set corner_libs(fast) [list $pdk_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach master $sram_masters {
+    lappend corner_libs(slow) $pdk_dir/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+    lappend corner_libs(fast) $pdk_dir/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+}
+
+# The delay cells and the 4-input mux stay out of synthesis and every repair,
+# because the late kit release removes them and the ECO could not afford the swap.
+set banned_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 sg13g2_mux4_1}
+set dont_use_cells [concat $banned_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}]
+
+# constraints
+set sdc_func constraints/func.sdc
+set sdc_shift constraints/shift.sdc
+
+# synthesis
+set top kfme
+set clock_period_ps 7407
+set abc_script flow/abc.script
+set abc_driver sg13g2_buf_4
+set abc_load_ff 6.0
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+
+# scan
+set scan_chains 8
+set scan_bands 32
+set scan_end_excluded {*first_stage*}
+
+# floorplan
+# Outline 1.6:1 from 53% starting utilization of about 750,000 um2 of
+# cells and 658,000 um2 of SRAM. To be fixed from the netlist at RTL freeze.
+set die_height 1310.0
+set die_width [expr {1.6 * $die_height}]
+set core_margin 10.5
+set site CoreSite
+
+set ref_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set src_master RM_IHPSG13_1P_256x32_c2_bm_bist
+set ref_pattern {*ref_store*}
+set src_pattern {*src_store*}
+set ref_spine 160.0
+set ref_channel 100.0
+# bank number -> row (from the north edge), column, orientation
+set ref_banks {
+    0 {1 left R0}
+    1 {1 right R0}
+    2 {2 left MX}
+    3 {2 right MX}
+    4 {3 left R0}
+    5 {3 right R0}
+}
+# source pair at the west edge, pins facing across the channel
+set src_channel 60.0
+set src_center_fraction 0.5
+set src_slots {
+    0 {upper R0}
+    1 {lower MX}
+}
+set macro_halo 10.0
+set macro_halo_pins 20.0
+
+set pin_hor_layer Metal3
+set pin_ver_layer Metal2
+set pin_spacing_um 1.0
+set clk_pin_offset 5.0
+
+# Metal1 to Metal5 for signals, TopMetal1 and TopMetal2 for supplies only
+set min_route_layer Metal2
+set max_route_layer Metal5
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# power grid
+set rail_width 0.44
+set tm1_width 3.0
+set tm1_pitch 60.0
+set tm1_offset 20.0
+set tm2_width 3.0
+set tm2_pitch 60.0
+set tm2_offset 20.0
+set sram_m5_width 2.0
+set sram_m5_pitch 20.0
+set sram_m5_offset 5.0
+
+# placement
+set place_density 0.62
+set wire_rc_layers {Metal3 Metal4}
+set max_utilization 62.0

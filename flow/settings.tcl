@@ -43,9 +43,10 @@ set scan_bands 32
 set scan_end_excluded {*first_stage*}
 
 # floorplan
-# Outline 1.6:1 from 53% starting utilization of about 750,000 um2 of
-# cells and 658,000 um2 of SRAM. To be fixed from the netlist at RTL freeze.
-set die_height 1310.0
+# Outline 1.6:1 from 53% starting utilization: 1,335,510 um2 of synthesized
+# cells (first full synthesis, ABC buffers left out) and 658,062 um2 of SRAM
+# over a core of 3.76 mm2. Set again from the netlist at RTL freeze.
+set die_height 1550.4
 set die_width [expr {1.6 * $die_height}]
 set core_margin 10.5
 set site CoreSite

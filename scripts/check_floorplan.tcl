@@ -8,6 +8,11 @@ set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 set failures 0
 
+# targets: outline from 53% starting utilization, and a placed ceiling for
+# routing on Metal2 to Metal5
+set start_utilization 53.0
+set max_utilization 68.0
+
 proc verdict {ok name detail} {
     global failures
     if {$ok} {
@@ -47,7 +52,21 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 verdict [expr {$utilization <= $max_utilization}] utilization \
-    "[format %.1f $utilization]% (cells [format %.0f $cell_area] um2, SRAM [format %.0f $macro_area] um2), at most $max_utilization%"
+    "[format %.1f $utilization]% placed (cells [format %.0f $cell_area] um2, SRAM [format %.0f $macro_area] um2), at most $max_utilization%"
+
+# The outline is set from the synthesized cells (ABC buffers left out) and the
+# SRAMs, so read the synthesis report rather than the placed cells.
+set synth_area 0.0
+set report [open $build/synth_stat_nobuf.txt]
+foreach line [split [read $report] "\n"] {
+    if {[regexp {^\s+\d+\s+([0-9.eE+]+)\s+sg13g2_} $line -> area]} {
+        set synth_area [expr {$synth_area + $area}]
+    }
+}
+close $report
+set start [expr {100.0 * ($synth_area + $macro_area) / $core_area}]
+verdict [expr {$synth_area > 0 && abs($start - $start_utilization) <= 1.0}] start-utilization \
+    "[format %.1f $start]% (synthesized cells [format %.0f $synth_area] um2 and SRAM), target $start_utilization%"
 
 # macros: legal, on the grid, apart
 set grid [$tech getManufacturingGrid]

@@ -58,7 +58,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=resets",
+      "+test=crossing",
+      "+test=config",
+      "+test=memtest",
+      "+test=malformed",
+      "+test=r5",
+      "+test=r10",
+      "+test=extremes",
+      "+test=review"
     ]
   },
   "spec": "doc/plan.rst",

@@ -257,7 +257,7 @@ The ``pclk`` domain sends the whole configuration (today only ``LAMBDA``) to the
 SRAM test port
 --------------
 
-``mt_en`` asks for test access. From then on no pair starts, and ``w_ready`` and ``n_ready`` are low. Once the pair being scored, if any, has sent its last result beat, the SRAMs are switched to the test port and ``mt_ready`` rises. At that moment every west packet and every window that the block holds, complete or part-received, is invalidated and counted once in ``TEST_DROPS``. While ``mt_ready`` is high, a cycle with ``mt_wen`` writes ``mt_wdata`` to word ``mt_addr`` of macro ``mt_sel``, and a cycle with ``mt_ren`` reads it. When ``mt_ren`` is sampled high at rising edge k, ``mt_rdata`` holds the word from edge k + 3 until the next read's word replaces it. ``mt_wen`` and ``mt_ren`` together write. Macros 0 to 5 are the reference banks in bank-code order and 6 and 7 are source 0 and 1, whose upper 32 data bits are ignored on write and read as 0. ``mt_addr`` includes the half bit (bit 7). Accesses while ``mt_ready`` is low, or while ``rst_n`` is asserted, do nothing. When ``mt_en`` falls, ``mt_ready`` falls in the next cycle and functional traffic resumes with empty buffers. The remaining beats of a packet or window that was cut off by test mode are discarded up to and including its ``last``, and that input is not counted again.
+``mt_en`` asks for test access. From the second rising edge after it is sampled high no pair starts, and ``w_ready`` and ``n_ready`` are low. Once the pair being scored, if any, has sent its last result beat, the SRAMs are switched to the test port and ``mt_ready`` rises. At that moment every west packet and every window that the block holds, complete or part-received, is invalidated and counted once in ``TEST_DROPS``. While ``mt_ready`` is high, a cycle with ``mt_wen`` writes ``mt_wdata`` to word ``mt_addr`` of macro ``mt_sel``, and a cycle with ``mt_ren`` reads it. When ``mt_ren`` is sampled high at rising edge k, ``mt_rdata`` holds the word from edge k + 3 until the next read's word replaces it. ``mt_wen`` and ``mt_ren`` together write. Macros 0 to 5 are the reference banks in bank-code order and 6 and 7 are source 0 and 1, whose upper 32 data bits are ignored on write and read as 0. ``mt_addr`` includes the half bit (bit 7). Accesses while ``mt_ready`` is low, or while ``rst_n`` is asserted, do nothing. When ``mt_en`` falls, ``mt_ready`` falls in the next cycle and functional traffic resumes with empty buffers. The remaining beats of a packet or window that was cut off by test mode are discarded up to and including its ``last``, and that input is not counted again.
 
 Resets
 ------

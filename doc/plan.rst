@@ -216,30 +216,32 @@ The floorplan follows the data. Window words come in at the north edge and go in
 Die size
 ~~~~~~~~
 
-The outline is a rectangle 1.6 wide to 1 high, sized for 53% utilization of the core by the synthesized cells and the SRAMs. Until the first synthesis we use the planned cell area, so these figures are estimates that are corrected at RTL freeze.
+The outline is a rectangle 1.6 wide to 1 high, sized for 53% utilization of the core by the synthesized cells and the SRAMs. The plan started from the customer's estimate of 32,000 cells (750,000 um2). The first synthesis of the whole RTL gave 85,377 cells and 1,335,510 um2 with ABC's buffers left out (run p1), so the planned size is corrected to that count and the outline follows it until RTL freeze sets it for good.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - area, um2
-   * - standard cells, about 32,000 (estimate)
-     - 750,000
+   * - standard cells, 85,377 at the first synthesis
+     - 1,335,510
    * - six RM_IHPSG13_1P_256x64_c2_bm_bist, 784.48 x 118.78 um each
      - 559,100
    * - two RM_IHPSG13_1P_256x32_c2_bm_bist, 416.64 x 118.78 um each
      - 99,000
    * - cells and SRAMs
-     - 1,408,100
+     - 1,993,600
    * - core at 53%
-     - 2,656,700
+     - 3,761,500
 
-With a width of 1.6 times the height, the core is about 2,062 by 1,289 um.
+With a width of 1.6 times the height and a 10.5 um core margin, the die is 2,480.6 by 1,550.4 um and the core 2,459.6 by 1,529.4 um.
+
+Most of the excess over the estimate is in the luma interpolator (22,800 cells), the eight lanes (4,000 each, against 2,000) and chroma (11,200 against 3,500). The kit has no full-adder cell, every flop carries a reset pin, and the interpolator keeps two line-buffer contexts so that passes run back to back. At 85,000 logic cells the design is inside the sign-off size bar of 1.5 times the locked 64,000 cells.
 
 Macro placement
 ~~~~~~~~~~~~~~~
 
-The six reference banks form one block against the north edge, in two columns of 784.48 um with a 160 um spine between them, so the block is 1,729 um wide. Row one holds the even luma banks with their pins facing down, and row two the odd luma banks, mirrored so that their pins face up. The two rows face one 100 um channel, which holds the four luma wrappers, so that both words of a strip read start within about 100 um of each other. Row three holds the chroma banks, pins down, facing the logic. The block is 3 x 118.78 + 100 = 456 um high, which leaves about 830 um of the core height for the logic.
+The six reference banks form one block against the north edge, in two columns of 784.48 um with a 160 um spine between them, so the block is 1,729 um wide. Row one holds the even luma banks with their pins facing down, and row two the odd luma banks, mirrored so that their pins face up. The two rows face one 100 um channel, which holds the four luma wrappers, so that both words of a strip read start within about 100 um of each other. Row three holds the chroma banks, pins down, facing the logic. The block is 3 x 118.78 + 100 = 456 um high, which leaves about 1,070 um of the core height for the logic.
 
 The two source SRAMs sit at the west edge of the logic region as a facing pair, next to the west pins. They hold the source pair for the lanes, and the west input writes them directly.
 
@@ -344,7 +346,7 @@ Clocks and resets
 Clock tree
 ~~~~~~~~~~
 
-The ``clk`` tree starts at the southwest pin. A sized trunk runs to the middle of the logic region and up the spine, and the tree builder balances the sinks from taps along it. The farthest sinks are the east column of the reference block and the registers at the east edge, about 3 mm of Manhattan distance from the pin. We budget the insertion delay at the slow corner as follows (estimates until the first clock tree run):
+The ``clk`` tree starts at the southwest pin. A sized trunk runs to the middle of the logic region and up the spine, and the tree builder balances the sinks from taps along it. The farthest sinks are the east column of the reference block and the registers at the east edge, about 3.9 mm of Manhattan distance from the pin on the corrected outline. We budget the insertion delay at the slow corner as follows (estimates until the first clock tree run):
 
 .. list-table::
    :header-rows: 1
@@ -353,10 +355,10 @@ The ``clk`` tree starts at the southwest pin. A sized trunk runs to the middle o
      - ns
    * - pin, input buffer and trunk driver
      - 0.3
-   * - about 2 mm of repeated trunk
-     - 0.9
+   * - about 2.5 mm of repeated trunk
+     - 1.1
    * - balanced tree below the taps, five levels with a clock gate
-     - 1.3
+     - 1.1
    * - estimated insertion
      - 2.5
    * - frozen target
@@ -368,7 +370,7 @@ The 0.1 ns between the frozen target and the limit is for the kit update, which 
 
 Port budgets count from the mean clock arrival. The east output registers are among the latest sinks, up to half the skew after the mean, so the east path keeps 7.407 - 3.0 - 0.222 - 0.3 = 3.9 ns for clock to output and the wire to the pin, which a register at the port meets easily.
 
-A clock gate (``sg13g2_slgcp_1``, behind ``kfme_clock_gate``) sits on each lane, the interpolator, the chroma unit, the fill registers and the register file. Its test enable comes from ``scan_en``, so every flop is clocked during shift.
+A clock gate (``sg13g2_slgcp_1``, behind ``kfme_clock_gate``) sits on each lane, the interpolator, each chroma engine, the fill registers, the west beat buffer and pair tables, and the register file (43 gates in all at the first synthesis). Its test enable comes from ``scan_en``, so every flop is clocked during shift.
 
 The ``pclk`` tree is small and stays in the APB region on the south edge. In ``test_mode`` the ``pclk`` flops are clocked from ``clk`` through ``kfme_clock_mux``, so scan sees one clock.
 
@@ -445,7 +447,7 @@ The specification holds all hold buffers under 8% of cell area, about 60,000 um2
 Kit update
 ----------
 
-After closure the kit update bans ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd3_1`` and ``sg13g2_mux4_1``, and raises the wire capacitance of Metal1 to Metal5 by 10%. The ECO may change at most 10% of the cell instances, about 3,500 of an estimated 35,000 after clock tree, hold buffers and scan, and may move no SRAM or pin.
+After closure the kit update bans ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd3_1`` and ``sg13g2_mux4_1``, and raises the wire capacitance of Metal1 to Metal5 by 10%. The ECO may change at most 10% of the cell instances, about 10,000 of the roughly 100,000 instances expected after clock tree, hold buffers and scan (106,000 placed instances in run p2, before the tree), and may move no SRAM or pin.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,46 @@
+# Testbench runs with Verilator, outside sign-off (make bench TEST=workload)
+
+BENCH_DIR ?= build/tb
+BENCH_JOBS ?= 2
+TEST ?= workload
+SEED ?= 1
+PERIOD_NS ?= 7.407
+
+# An error limit above one keeps a failing run going, so it reports every check.
+ERROR_LIMIT ?= 1
+
+BENCH_RTL = $(shell jq -r '.files[]' design.json)
+BENCH_TB = $(shell jq -r '.bench.files[]' design.json)
+SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+BENCH_KIT = $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(CELL_MODELS)/sg13g2_stdcell.v \
+	$(CELL_MODELS)/sg13g2_udp.v
+BENCH_BIN = $(BENCH_DIR)/obj/kfme_tb
+
+.PHONY: bench bench-build bench-all
+
+bench-build: $(BENCH_BIN)
+
+$(BENCH_BIN): $(BENCH_RTL) $(BENCH_TB) design.json
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+		-j $(BENCH_JOBS) +define+FUNCTIONAL \
+		--top-module kfme_tb -Mdir $(BENCH_DIR)/obj -o kfme_tb \
+		$(BENCH_KIT) $(BENCH_RTL) $(BENCH_TB)
+
+bench: $(BENCH_BIN)
+	$(BENCH_BIN) +test=$(TEST) +seed=$(SEED) +verilator+error+limit+$(ERROR_LIMIT) +period_ns=$(PERIOD_NS)
+
+# every run that design.json lists, each with its own log
+bench-all: $(BENCH_BIN)
+	@mkdir -p $(BENCH_DIR)/logs
+	@jq -r '.bench.plusargs[]' design.json | while read -r args; do \
+		name=$$(echo $$args | tr -d '+' | tr ' ' ','); \
+		start=$$(date +%s.%N); \
+		$(BENCH_BIN) $$args +period_ns=$(PERIOD_NS) > $(BENCH_DIR)/logs/$$name.log 2>&1; \
+		end=$$(date +%s.%N); \
+		printf '%-24s %-10s %6.2f s\n' "$$name" "$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/logs/$$name.log | tail -1 | cut -c1-10)" \
+			"$$(awk "BEGIN { print $$end - $$start }")"; \
+	done

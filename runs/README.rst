@@ -1,0 +1,45 @@
+Runs
+====
+
+Every run of the flow that reached a stage, newest last. Timing is at the slow corner (1.08 V, 125 C) with 5% derates and 0.222 ns setup uncertainty, ideal clocks before the tree and placement parasitics. Hold is the worst over both corners before any hold repair. Area is standard-cell area without fill. Banned cells are the delay cells and ``sg13g2_mux4_1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - utilization
+     - banned
+   * - p1
+     - before a0eeaf1
+     - 6_dpl
+     - +0.006
+     - 0
+     - -0.282
+     - not run
+     - not run
+     - 1,693,205
+     - 87.9%
+     - 0
+   * - p2
+     - f5a9ad9
+     - 6_dpl
+     - +0.019
+     - 0
+     - -0.232
+     - not run
+     - not run
+     - 1,674,740
+     - 62.1%
+     - 0
+
+Records: ``p1-first-synthesis.rst`` (cell count against the plan, outline too small) and ``p2-outline.rst`` (outline from 53% starting utilization).
+
+``kfme_layout.png`` is the newest placed checkpoint (``make picture``).

@@ -44,7 +44,7 @@ First reading
      - Delay cells and 4-input muxes in the frozen block would each cost 3 or 4 instances in the ECO, so 3% of them already spends about 12% of instances, and the SRAM input hold alone would be met with delay cells.
      - serious
      - The frozen flow keeps the three delay cells and ``sg13g2_mux4_1`` out of synthesis and every repair, and meets SRAM input hold with the early tap and buffers.
-     - banned cell count and hold buffer area in every run record (planned)
+     - banned cell count in every run record (0 in runs p1 and p2); hold buffer area from the first clock tree run (planned)
    * - R7
      - The setup reserve was a guess. A path at 0.15 ns slack with 1 mm of repeated wire loses about 0.03 ns to the capacitance rise, and a mux4 swap 0.11 to 0.15 ns more.
      - serious
@@ -54,7 +54,7 @@ First reading
      - ``LANES`` = 7 was accepted but takes 3 cycles a strip line, 96 a pass and about 1,330 a pair. Nine lanes are no faster than eight.
      - minor
      - ``kfme`` stops elaboration for any ``LANES`` other than 8, and the first synthesis corrects the planned size.
-     - first synthesis run record (planned)
+     - run p1 (first synthesis: 85,377 cells, LANES = 8 kept) and the elaboration check in ``kfme``
    * - R9
      - The first column-bank rule put words 0 and 2 of every line in the left bank, 132 words a parity against a 128-word half.
      - minor

@@ -35,3 +35,45 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 3.7]
 output_ns = [0.0, 3.7]
+
+# crossings between clk and pclk, all inside kfme_apb
+[[crossing]]
+scheme = "synchroniser"
+from = ["apb.config_cdc.req", "apb.config_cdc.ack", "apb.status_cdc.req", "apb.status_cdc.ack"]
+reason = "four-phase handshake of the configuration and status crossings, two flops on the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["apb.config_cdc.held", "apb.status_cdc.held"]
+to = ["apb.config_cdc.dst_data", "apb.status_cdc.dst_data"]
+reason = "held word, loaded only while request and acknowledge are low and still until the acknowledge returns; the receiving side loads it on its synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["core_reset_sync.first_stage"]
+modes = ["func"]
+reason = "asynchronous reset pin, asserted and released through its own synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["apb_reset_sync.first_stage"]
+modes = ["func"]
+reason = "asynchronous reset pin, asserted and released through its own synchronizer on pclk"
+
+# outputs and inputs that the register map and result format leave unused
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[16]", "apb_prdata[19]", "apb_prdata[20]", "apb_prdata[21]", "apb_prdata[23]", "apb_prdata[26]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[31]"]
+reason = "only ID drives read data above bit 15, and these bits of its value 0x4B464D45 are zero"
+
+[[allow]]
+what = "constant_output"
+names = ["e_data[62]", "e_data[63]"]
+reason = "no result beat uses bits 63:62"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pstrb[1]", "apb_pstrb[2]", "apb_pstrb[3]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the only writable register, LAMBDA, is eight bits in byte 0"

@@ -14,7 +14,8 @@ SETTINGS = flow/settings.tcl
 LOAD = flow/load.tcl $(SETTINGS)
 SDC = constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 
-.PHONY: all synth scan floorplan pdn place_global place_detail place ci-flow flow-check early clean-flow FORCE
+.PHONY: all synth scan floorplan pdn place_global place_detail place cts grt ci-flow flow-check early \
+	clock-report hold-buffers capture-check clean-flow FORCE
 all: place
 
 synth: $(BUILD)/1_synth.v
@@ -24,6 +25,8 @@ pdn: $(BUILD)/4_pdn.odb
 place_global: $(BUILD)/5_gpl.odb
 place_detail: $(BUILD)/6_dpl.odb
 place: place_detail
+cts: $(BUILD)/7_cts.odb
+grt: $(BUILD)/8_grt.odb
 
 $(BUILD):
 	mkdir -p $@
@@ -78,6 +81,41 @@ $(BUILD)/6_dpl.stamp: flow/place_detail.tcl $(LOAD) $(SDC) $(BUILD)/5_gpl.odb FO
 
 $(BUILD)/6_dpl.odb: $(BUILD)/6_dpl.stamp
 	$(call stage,6_dpl,$(OPENROAD) flow/place_detail.tcl)
+
+# clock tree and post-tree repair
+$(BUILD)/7_cts.stamp: flow/cts.tcl $(LOAD) $(SDC) $(BUILD)/6_dpl.odb FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(BUILD)/7_cts.odb: $(BUILD)/7_cts.stamp
+	$(call stage,7_cts,$(OPENROAD) flow/cts.tcl)
+
+# global route, antennas and the derived corner of the kit update
+$(BUILD)/8_grt.stamp: flow/grt.tcl $(LOAD) $(SDC) $(BUILD)/7_cts.odb FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(BUILD)/8_grt.odb: $(BUILD)/8_grt.stamp
+	$(call stage,8_grt,$(OPENROAD) flow/grt.tcl)
+
+# clock and hold checks after the tree
+CLOCK_DB ?= $(BUILD)/7_cts.odb
+
+clock-report: $(CLOCK_DB)
+	@status=0; for mode in func shift; do for corner in slow fast; do \
+		ODB=$(CLOCK_DB) MODE=$$mode CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl \
+			> $(BUILD)/clock_$${mode}_$${corner}.log 2>&1 || status=1; \
+		grep -hE '^(PASS|WARN|FAIL)|^Error' $(BUILD)/clock_$${mode}_$${corner}.log; \
+	done; done; exit $$status
+
+hold-buffers: $(CLOCK_DB)
+	ODB=$(CLOCK_DB) $(OPENROAD) scripts/hold_buffers.tcl > $(BUILD)/hold_buffers.log 2>&1; \
+	status=$$?; grep -hE '^(hold|PASS|FAIL)|^Error' $(BUILD)/hold_buffers.log; exit $$status
+
+capture-check: $(CLOCK_DB)
+	@status=0; for corner in slow fast; do \
+		ODB=$(CLOCK_DB) CORNER=$$corner $(OPENROAD) scripts/capture_hold.tcl \
+			> $(BUILD)/capture_$$corner.log 2>&1 || status=1; \
+		grep -hE '^(PASS|FAIL)|^Error' $(BUILD)/capture_$$corner.log; \
+	done; exit $$status
 
 # checks
 # The checks read the legalized placement, since global placement alone

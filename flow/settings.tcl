@@ -103,3 +103,31 @@ set sram_m5_offset 5.0
 set place_density 0.62
 set wire_rc_layers {Metal3 Metal4}
 set max_utilization 62.0
+
+# clock tree
+set trunk_cell sg13g2_buf_16
+set trunk_step 400.0
+set trunk_pin_offset 5.0
+# The tree builder skips a net whose driver is one of its own buffer cells,
+# so the trunk and taps use a cell that is not in its list.
+set cts_root_cell sg13g2_buf_8
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 300
+set clock_gate_cell sg13g2_slgcp_1
+set gate_band 20.0
+set balance_tolerance 0.05
+set balance_max_buffers 4
+set setup_margin 0.15
+set hold_margin 0.05
+set hold_buffer_percent 10
+
+# global route
+set rc_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set grt_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set grt_iterations 50
+set antenna_cell sg13g2_antennanp
+set antenna_iterations 5
+set antenna_margin 10
+set update_cap_scale 1.1

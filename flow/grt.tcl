@@ -1,0 +1,78 @@
+# Global route, antenna repair and timing on global-route parasitics
+source flow/load.tcl
+read_db $build/7_cts.odb
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_dont_use $dont_use_cells
+
+# Layer RC from the technology LEF, per micron of a minimum-width wire
+set tech [[ord::get_db] getTech]
+proc layer_rc {tech layer scale} {
+    set tech_layer [$tech findLayer $layer]
+    set width [expr {[$tech_layer getWidth] / double([$tech getDbUnitsPerMicron])}]
+    set capacitance [expr {$scale * ([$tech_layer getCapacitance] * $width + 2 * [$tech_layer getEdgeCapacitance])}]
+    set resistance [expr {[$tech_layer getResistance] / $width / 1000.0}]
+    set_layer_rc -layer $layer -capacitance $capacitance -resistance $resistance
+}
+foreach layer $rc_layers {
+    layer_rc $tech $layer 1.0
+}
+set_wire_rc -signal -layers $wire_rc_layers
+set_wire_rc -clock -layers $wire_rc_layers
+
+# global route
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
+foreach {layer adjustment} $grt_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations $grt_iterations -congestion_report_file $build/8_grt_congestion.rpt \
+    -allow_congestion -verbose
+
+# antennas
+repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+detailed_placement
+check_placement -verbose
+global_connect
+check_antennas -report_file $build/8_grt_antenna.rpt
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -corner fast -fields {slew cap fanout} -digits 3
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+set wns [sta::worst_slack -max]
+set tns [sta::total_negative_slack -max]
+set hold [sta::worst_slack -min]
+write_db $build/8_grt.odb
+
+# Derived corner of the kit update: 1.1 times the wire capacitance on
+# Metal1 to Metal5, resistance unchanged. Its failing endpoints are the
+# work list of the ECO.
+foreach layer $rc_layers {
+    layer_rc $tech $layer $update_cap_scale
+}
+estimate_parasitics -global_routing
+set report [open $build/8_grt_cap110.rpt w]
+puts $report "setup_wns_ns [format %.3f [sta::worst_slack -max]]"
+puts $report "setup_tns_ns [format %.3f [sta::total_negative_slack -max]]"
+puts $report "hold_wns_ns [format %.3f [sta::worst_slack -min]]"
+close $report
+report_checks -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1 -format end >> $build/8_grt_cap110.rpt
+report_checks -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1 -format end >> $build/8_grt_cap110.rpt
+puts "derived corner: setup WNS [format %.3f [sta::worst_slack -max]] ns, hold WNS [format %.3f [sta::worst_slack -min]] ns"
+
+# run summary
+set overflow 0
+set report [open $build/8_grt_congestion.rpt]
+set congested [llength [split [string trim [read $report]] "\n"]]
+close $report
+set summary [open $build/8_grt.txt w]
+puts $summary "setup_wns_ns [format %.3f $wns]"
+puts $summary "setup_tns_ns [format %.3f $tns]"
+puts $summary "hold_wns_ns [format %.3f $hold]"
+puts $summary "congestion_report_lines $congested"
+close $summary

@@ -39,7 +39,62 @@ Every run of the flow that reached a stage, newest last. Timing is at the slow c
      - 1,674,740
      - 62.1%
      - 0
+   * - c1
+     - before 9f6b499
+     - 7_cts (scratch)
+     - not timed
+     - -
+     - not repaired
+     - not run
+     - not run
+     - -
+     - -
+     - 0
+   * - c2
+     - before 9f6b499
+     - 7_cts (scratch)
+     - -11 before repair
+     - -
+     - not repaired
+     - not run
+     - not run
+     - -
+     - -
+     - 0
+   * - c3
+     - before 9f6b499
+     - 7_cts (scratch)
+     - not repaired
+     - -
+     - not repaired
+     - not run
+     - not run
+     - -
+     - -
+     - 0
+   * - c4
+     - before 9f6b499
+     - 7_cts (scratch)
+     - +0.032
+     - 0
+     - +0.018
+     - not run
+     - not run
+     - 1,792,359
+     - 65%
+     - 0
+   * - c5
+     - 9f6b499
+     - 7_cts
+     - +0.015
+     - 0
+     - +0.018
+     - not run
+     - not run
+     - 1,792,694
+     - 65%
+     - 0
 
-Records: ``p1-first-synthesis.rst`` (cell count against the plan, outline too small) and ``p2-outline.rst`` (outline from 53% starting utilization).
+Records: ``p1-first-synthesis.rst`` (cell count against the plan, outline too small), ``p2-outline.rst`` (outline from 53% starting utilization), ``p2-signoff-probe.rst`` (netlist checks of sign-off on the placed checkpoint) and ``c-clock-tree.rst`` (clock tree runs c1 to c5; c1 to c4 ran on scratch copies of p2). From c5 on, hold is after repair.
 
 ``kfme_layout.png`` is the newest placed checkpoint (``make picture``).

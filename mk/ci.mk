@@ -1,10 +1,11 @@
-# Landing checks: the cases, sign-off's function checks and the flow through placement
+# Landing checks: the cases, the reset and scan simulations, sign-off's function
+# checks and the flow through placement
 
 SIGNOFF_OUT ?= build/signoff
 
 .PHONY: ci ci-cases ci-function
 
-ci: ci-cases ci-function ci-flow
+ci: ci-cases reset-sim ci-function ci-flow scan-sim
 
 ci-cases:
 	python3 model/gen_cases.py --check

@@ -1,7 +1,7 @@
 v1: reset and scan simulations, mutant survivors
 ================================================
 
-These runs add the two simulations that sign-off leaves to the project, the four-state reset simulation (``make reset-sim``) and the scan shift simulation of the placed netlist (``make scan-sim``), and go through the mutants that the testbench does not catch. They were run on commit 5c7baaa and on a placed checkpoint rebuilt from it, with the same figures as run p2.
+These runs add the two simulations that sign-off leaves to the project, the four-state reset simulation (``make reset-sim``) and the scan shift simulation of the placed netlist (``make scan-sim``), and go through the mutants that the testbench does not catch. They were run on the RTL of commit 5c7baaa, which later commits leave as it is, and on the placed checkpoint, whose eight chains of 1,639 flops are those of run p2.
 
 Mutant survivors
 ----------------
@@ -40,7 +40,7 @@ Mutant survivors
      - ``kfme_clock_mux`` of ``pclk``, select stuck at 0
      - Acts only with ``test_mode`` high.
 
-Mutants 15 and 18 are scan faults. Either one stops the ``pclk`` flops or holds every flop in reset during shift, so the scan shift simulation below would fail on a netlist that has them.
+Mutants 15 and 18 are scan faults, and the scan shift simulation below finds both in the placed netlist. With the select of the ``pclk`` clock mux tied to 0 the ``pclk`` flops stop during shift and chain 0 fails (255 of 512 bits wrong). With the test-mode input of the ``clk`` reset mux tied to 0, as mutant 15 does while ``rst_n`` is high, every chain fails.
 
 A second draw (``--seed 2``) gave 24 of 30 and left ``apb_psel && apb_penable`` stuck at 1 in ``lambda_write`` alive, because the testbench never left the bus idle with the address and strobes of a LAMBDA write. The ``config`` run now does that for six ``pclk`` cycles and reads LAMBDA back unchanged, which catches it (25 of 30 in that draw). The twelve runs still pass, with 5.4 s of simulation together.
 
@@ -64,7 +64,7 @@ Icarus 13 cannot read two of the RTL files: the unpacked array parameters of ``k
      - 177,898
      - 2,002,212
 
-We did not keep that edit. The reset simulation instead elaborates the whole RTL with Yosys (``read_slang``, ``proc``, ``memory -nomap``, no optimization) and simulates that, with the kit cells and SRAMs as instances of the kit models. The synthesized netlist was not used. Its flops would take the kit's models, which are user-defined primitives, and these update in the same step as their clock, so a flop behind a clock gate can take the new value of its data unless Q is given a delay. The elaborated RTL keeps the registers and their resets as written. Its multiplexers give X on every bit where their inputs differ when the select is unknown, where the source's ``if`` would take the else branch, so it is, if anything, stricter than the source.
+We did not keep that edit. The reset simulation instead elaborates the whole RTL with Yosys (``read_slang``, ``proc``, ``memory -nomap`` and ``opt_clean``, which only drops unused wires) and simulates that, with the kit cells and SRAMs as instances of the kit models. The synthesized netlist was not used. Its flops would take the kit's models, which are user-defined primitives, and these update in the same step as their clock, so a flop behind a clock gate can take the new value of its data unless Q is given a delay. The elaborated RTL keeps the registers and their resets as written. Where the source's ``if`` takes the else branch on an unknown condition, its multiplexers give X on every bit where the two branches differ, so an unknown is less likely to be hidden than in the source.
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +81,7 @@ We did not keep that edit. The reset simulation instead elaborates the whole RTL
 Scan shift simulation
 ---------------------
 
-``scripts/scan_netlist.tcl`` writes the netlist of ``build/kfme/6_dpl.odb`` without cells that have no logic. The cell models come from the Liberty functions through Yosys ``read_liberty``, which leaves out the clock gate, so ``tb/kfme_scan_cells.v`` models ``sg13g2_slgcp_1`` as its latch and AND. Verilator builds the 105,864 instances in about a minute. ``tb/kfme_scan_tb.sv`` holds ``test_mode`` and ``scan_en`` high with both resets released, shifts random bits into all eight chains at 40 ns, and checks that each ``scan_out`` gives back its ``scan_in`` exactly the chain length later (lengths from ``scan_chains.txt``), for 512 bits a chain.
+``scripts/scan_netlist.tcl`` writes the netlist of ``build/kfme/6_dpl.odb`` without cells that have no logic. The cell models come from the Liberty functions through Yosys ``read_liberty``, which leaves out the clock gate, so ``tb/kfme_scan_cells.v`` models ``sg13g2_slgcp_1`` as its latch and AND. Verilator builds the 105,864 instances in about three minutes on four threads, and the shift takes 0.45 s. ``tb/kfme_scan_tb.sv`` holds ``test_mode`` and ``scan_en`` high with both resets released, shifts random bits into all eight chains at 40 ns, and checks that each ``scan_out`` gives back its ``scan_in`` exactly the chain length later (lengths from ``scan_chains.txt``), for 512 bits a chain. These inputs are set by the test rather than tied. With them tied, Verilator folded the functional logic away and the shift took 17 ms.
 
 .. list-table::
    :header-rows: 1
@@ -94,8 +94,12 @@ Scan shift simulation
      - chain 3, 263 of 512 bits wrong
    * - ``SCD`` of ``lane[7].scorer.row_coefficient[2][7]`` tied to 0 in a copy of the netlist
      - chain 6, 251 of 512 bits wrong
+   * - select of ``apb_clock_mux`` tied to 0 (mutant 18)
+     - chain 0, 255 of 512 bits wrong
+   * - test-mode input of the ``clk`` reset mux tied to 0 (mutant 15)
+     - all eight chains, 236 to 269 of 512 bits wrong
 
 Not checked
 -----------
 
-Capture (``test_mode`` high, ``scan_en`` low) is not simulated. The scan simulation has no delays and runs on the checkpoint before the clock tree, so it says nothing about hold on the chains. The reset simulation only looks for unknown outputs. Whether the values after a reset are the right ones is the work of the testbench's ``resets`` and ``crossing`` runs.
+The scan simulation does not build on the clock tree checkpoint (``7_cts.odb``) yet. The clock-gate copies there have the same names as their output nets (2,325 of them, such as ``luma_interp.gate.gate_cell_copy1``), which Verilog does not allow and Verilator rejects. Capture (``test_mode`` high, ``scan_en`` low) is not simulated. The scan simulation has no delays and runs on the checkpoint before the clock tree, so it says nothing about hold on the chains. The reset simulation only looks for unknown outputs. Whether the values after a reset are the right ones is the work of the testbench's ``resets`` and ``crossing`` runs.

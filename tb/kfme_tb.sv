@@ -1558,6 +1558,16 @@ module kfme_tb;
     apb_write(ADDR_LAMBDA, 32'hFFFF_FF00, 4'b1111);
     apb_expect(ADDR_LAMBDA, 32'h0000_0000);
 
+    // An idle bus that carries a write to LAMBDA writes nothing. The second
+    // negedge keeps clear of the requester, which idles the bus at the first.
+    repeat (2) @(negedge pclk);
+    apb_pwrite = 1'b1;
+    apb_paddr = ADDR_LAMBDA;
+    apb_pwdata = 32'h0000_00C3;
+    apb_pstrb = 4'hF;
+    repeat (6) @(negedge pclk);
+    apb_expect(ADDR_LAMBDA, 32'h0000_0000);
+
     // results at both lambdas
     note($sformatf("pairs at lambda %0d, then %0d", lambda40, lambda00));
     for (int p = 0; p < count40; p++) cases.push_back(first40 + p);

@@ -8,23 +8,26 @@ The picture is the placed checkpoint of run p2: the six reference banks against 
 
 ## Status
 
-The RTL, its testbench, the reference model, the constraints and the flow through detailed placement are in place. The block is not signed off: clock tree, routing and sign-off have not been run yet, and RTL freeze has not been declared.
+The RTL, its testbench, the reference model, the constraints and the flow through the clock tree are in place, and global routing is being worked on. The block is not signed off: routing, GDS and a whole sign-off run have not been done, and RTL freeze has not been declared.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 135 MHz (7.407 ns), slow corner, OCV 5% | WNS +0.019 ns, TNS 0 after placement, ideal clocks | p2, f5a9ad9 |
-| pair latency | at most 1,080 cycles from the last input beat | 969 cycles (`bench_pair_cycles`) | bench workload, f5a9ad9 |
+| core clock | 135 MHz (7.407 ns), slow corner, OCV 5% | WNS +0.015 ns, TNS 0 after the clock tree, placement parasitics | c5, 9f6b499 |
+| pair latency | at most 1,080 cycles from the last input beat | 969 cycles (`bench_pair_cycles`) | bench workload, 5c7baaa |
 | size | about 32,000 cells (estimate) | 83,575 logic cells, 1.32 mm2 after synthesis | p2, f5a9ad9 |
 | outline | 1.6:1 from 53% starting utilization | 2,480.6 x 1,550.4 um, 52.7% | p2, f5a9ad9 |
-| hold | met at the fast corner | -0.232 ns before hold repair | p2, f5a9ad9 |
-| banned cells | none of the delay cells and `sg13g2_mux4_1` | 0 | p2, f5a9ad9 |
-| scan | eight chains, equal within 2% | 8 x 1,639 flops (stitched, not yet simulated) | p2, f5a9ad9 |
-| clock insertion, skew | at most 2.7 ns, 0.6 ns | not run | |
-| routing | Metal1 to Metal5 | not run | |
+| clock insertion | at most 2.7 ns from the corner pin (2.6 ns frozen target) | 2.453 ns slow, 1.123 ns fast, both modes | c5, 9f6b499 |
+| clock skew | at most 0.6 ns over every sink | 0.538 ns slow, 0.283 ns fast, both modes | c5, 9f6b499 |
+| hold | met at both corners | +0.018 ns, and +0.006 ns in scan capture | c5, 9f6b499 |
+| hold buffers | under 8% of cell area | 0.46% (1,114 buffers) | c5, 9f6b499 |
+| banned cells | none of the delay cells and `sg13g2_mux4_1` | 0 | c5, 9f6b499 |
+| scan | eight chains, equal within 2% | 8 x 1,639 flops, shift simulation passes | v1, 5c7baaa |
+| reset | no control output unknown after reset | four-state simulation passes | v1, 5c7baaa |
+| routing | Metal1 to Metal5, TopMetal1 and TopMetal2 for supplies | global route not yet clean | |
 | static IR drop | at most 2.5% per rail | not run | |
-| hold buffers | under 8% of cell area | not run | |
+| setup at 1.1 times wire capacitance | met after the kit update | not run | |
 
-What is open stands in `signoff/pending`.
+The figures after the clock tree use placement parasitics. What is open stands in `signoff/pending`, and the run records in `runs/` give the tool's own lines.
 
 ## Layout of the repository
 
@@ -49,6 +52,6 @@ The test command is
 
     make ci
 
-It checks that the committed cases match the model, runs `signoff run signoff/kfme.toml --only lock,design,bench,mutants`, and runs the flow through detailed placement with the floorplan, scan and constraint checks and `signoff run --early` on the placed checkpoint. `.ci/run` runs the same three parts side by side.
+It checks that the committed cases match the model, runs the four-state reset simulation, runs `signoff run signoff/kfme.toml --only lock,design,bench,mutants`, and runs the flow through detailed placement with the floorplan, scan and constraint checks and `signoff run --early` on the placed checkpoint, followed by the scan shift simulation of the placed netlist. `.ci/run` runs the same parts in three jobs side by side.
 
-Other targets: `make place` (flow through detailed placement, `THREADS=8` by default), `make synth`, `make flow-check`, `make early`, `make picture`, and `make bench TEST=workload` for one testbench run outside sign-off. A stage reruns only when the content of its inputs changes. `build/` holds every result and is never committed.
+Other targets: `make place` (flow through detailed placement, `THREADS=8` by default), `make cts` and `make grt` for the clock tree and global route, `make synth`, `make flow-check`, `make early`, `make clock-report`, `make hold-buffers`, `make capture-check`, `make reset-sim`, `make scan-sim`, `make picture`, and `make bench TEST=workload` for one testbench run outside sign-off. A stage reruns only when the content of its inputs changes. `build/` holds every result and is never committed.

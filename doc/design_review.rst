@@ -107,9 +107,9 @@ Second reading
      - The configuration crossing could tear a second write that changed the held word during a send, and after ``presetn`` it could resend a word loaded before the reset.
      - serious
      - The held word is loaded from the registers at the start of every send, only while request and acknowledge are both low, and sends repeat without a break.
-     - ``test=crossing``: ``presetn`` and ``rst_n`` in each cycle after a ``LAMBDA`` write (back-to-back writes within one send are planned)
+     - ``test=crossing``: ``presetn`` and ``rst_n`` in each cycle after a ``LAMBDA`` write, and ``test=review``: two ``LAMBDA`` writes back to back, then a pair that depends on the second
    * - R17
      - In scan capture (``test_mode`` = 1, ``scan_en`` = 0) the ``pclk`` flops run on ``clk`` through the mux, but neither ``func`` nor ``shift`` times that case, so hold on the former crossing paths is never checked.
      - minor
-     - None yet. A hold check in capture mode at the slow and fast corners is planned in the project's own timing scripts.
-     - capture hold check at both corners (planned, not built)
+     - ``constraints/capture.sdc`` times capture mode, and ``scripts/capture_hold.tcl`` (``make capture-check``) checks hold in it at the slow and fast corners. On the first tree it found 146 misses down to -0.669 ns, because the APB clock mux hung on a leaf of the tree; the mux is now fed from the end of the trunk.
+     - ``make capture-check`` on the clock tree: +0.053 ns slow and +0.006 ns fast (run c5, placement parasitics); the routed layout is still to be checked

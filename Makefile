@@ -14,8 +14,8 @@ SETTINGS = flow/settings.tcl
 LOAD = flow/load.tcl $(SETTINGS)
 SDC = constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 
-.PHONY: all synth scan floorplan pdn place_global place_detail place cts grt ci-flow flow-check early \
-	clock-report hold-buffers capture-check clean-flow FORCE
+.PHONY: all synth scan floorplan pdn place_global place_detail place cts grt drt final ci-flow flow-check early \
+	clock-db clock-report hold-buffers capture-check clean-flow FORCE
 all: place
 
 synth: $(BUILD)/1_synth.v
@@ -27,6 +27,8 @@ place_detail: $(BUILD)/6_dpl.odb
 place: place_detail
 cts: $(BUILD)/7_cts.odb
 grt: $(BUILD)/8_grt.odb
+drt: $(BUILD)/9_drt.odb
+final: $(BUILD)/10_final.odb
 
 $(BUILD):
 	mkdir -p $@
@@ -96,21 +98,39 @@ $(BUILD)/8_grt.stamp: flow/grt.tcl $(LOAD) $(SDC) $(BUILD)/7_cts.odb FORCE
 $(BUILD)/8_grt.odb: $(BUILD)/8_grt.stamp
 	$(call stage,8_grt,$(OPENROAD) flow/grt.tcl)
 
-# clock and hold checks after the tree
+# detailed route and antennas
+$(BUILD)/9_drt.stamp: flow/drt.tcl $(LOAD) $(BUILD)/8_grt.odb FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(BUILD)/9_drt.odb: $(BUILD)/9_drt.stamp
+	$(call stage,9_drt,$(OPENROAD) flow/drt.tcl)
+
+# fill, final views and GDS
+$(BUILD)/10_final.stamp: flow/final.tcl scripts/def_to_gds.py $(LOAD) $(BUILD)/9_drt.odb FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(BUILD)/10_final.odb: $(BUILD)/10_final.stamp
+	$(call stage,10_final,$(OPENROAD) flow/final.tcl)
+
+# Clock and hold checks after the tree. They read the checkpoint as it stands,
+# since naming it as a prerequisite would let make rerun the stages behind it.
 CLOCK_DB ?= $(BUILD)/7_cts.odb
 
-clock-report: $(CLOCK_DB)
+clock-db:
+	@test -s $(CLOCK_DB) || { echo "no checkpoint $(CLOCK_DB)"; exit 1; }
+
+clock-report: clock-db
 	@status=0; for mode in func shift; do for corner in slow fast; do \
 		ODB=$(CLOCK_DB) MODE=$$mode CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl \
 			> $(BUILD)/clock_$${mode}_$${corner}.log 2>&1 || status=1; \
 		grep -hE '^(PASS|WARN|FAIL)|^Error' $(BUILD)/clock_$${mode}_$${corner}.log; \
 	done; done; exit $$status
 
-hold-buffers: $(CLOCK_DB)
+hold-buffers: clock-db
 	ODB=$(CLOCK_DB) $(OPENROAD) scripts/hold_buffers.tcl > $(BUILD)/hold_buffers.log 2>&1; \
 	status=$$?; grep -hE '^(hold|PASS|FAIL)|^Error' $(BUILD)/hold_buffers.log; exit $$status
 
-capture-check: $(CLOCK_DB)
+capture-check: clock-db
 	@status=0; for corner in slow fast; do \
 		ODB=$(CLOCK_DB) CORNER=$$corner $(OPENROAD) scripts/capture_hold.tcl \
 			> $(BUILD)/capture_$$corner.log 2>&1 || status=1; \

@@ -127,9 +127,13 @@ set north_ports [ports_matching $block {n_*}]
 set east_ports [ports_matching $block {e_*}]
 set south_ports [ports_matching $block {pclk rst_n presetn test_mode scan_* apb_* mt_*}]
 
-set src_bottom $src_y(lower)
-set src_top [expr {$src_y(upper) + $src_h}]
-set_io_pin_constraint -pin_names $west_ports -region left:$src_bottom-$src_top -group -order
+# The west pins sit just above the source pair. Beside a source SRAM a pin
+# could leave only along the 11 um strip between the die edge and the
+# macro, and in the channel between the pair the bus would share the
+# channel's one open end with every SRAM pin.
+set west_bottom [expr {$src_y(upper) + $src_h + $macro_halo}]
+set west_top [expr {$west_bottom + 2 * [llength $west_ports] * $pin_spacing_um}]
+set_io_pin_constraint -pin_names $west_ports -region left:$west_bottom-$west_top -group -order
 set spine_lx [expr {$spine_center - $ref_spine / 2}]
 set spine_ux [expr {$spine_center + $ref_spine / 2}]
 set_io_pin_constraint -pin_names $north_ports -region top:$spine_lx-$spine_ux -group -order

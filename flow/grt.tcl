@@ -25,12 +25,38 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_l
 foreach {layer adjustment} $grt_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+foreach step {"" _design _timing _antenna} {
+    file delete $build/8_grt_congestion$step.rpt
+}
 global_route -congestion_iterations $grt_iterations -congestion_report_file $build/8_grt_congestion.rpt \
     -allow_congestion -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# repair on global-route parasitics
+# As after the tree, the scan controls leave case analysis for the
+# electrical repair only.
+set test_ports [get_ports {test_mode scan_en}]
+unset_case_analysis $test_ports
+repair_design
+set_case_analysis 0 $test_ports
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/8_grt_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/8_grt_congestion_timing.rpt
 
 # antennas
 repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+global_route -start_incremental
 detailed_placement
+global_route -end_incremental -congestion_report_file $build/8_grt_congestion_antenna.rpt
 check_placement -verbose
 global_connect
 check_antennas -report_file $build/8_grt_antenna.rpt
@@ -66,13 +92,30 @@ report_checks -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path
 puts "derived corner: setup WNS [format %.3f [sta::worst_slack -max]] ns, hold WNS [format %.3f [sta::worst_slack -min]] ns"
 
 # run summary
-set overflow 0
-set report [open $build/8_grt_congestion.rpt]
-set congested [llength [split [string trim [read $report]] "\n"]]
-close $report
+# The router writes a congestion report only when some GCell overflows.
+proc overflow_of {file} {
+    set gcells 0
+    set total 0
+    if {![file exists $file]} {
+        return [list 0 0]
+    }
+    set report [open $file]
+    foreach line [split [read $report] "\n"] {
+        if {[regexp {overflow:(\d+)} $line -> overflow]} {
+            incr gcells
+            incr total $overflow
+        }
+    }
+    close $report
+    return [list $gcells $total]
+}
+lassign [overflow_of $build/8_grt_congestion.rpt] congested overflow
+set overflow_after [lindex [overflow_of $build/8_grt_congestion_antenna.rpt] 1]
 set summary [open $build/8_grt.txt w]
 puts $summary "setup_wns_ns [format %.3f $wns]"
 puts $summary "setup_tns_ns [format %.3f $tns]"
 puts $summary "hold_wns_ns [format %.3f $hold]"
-puts $summary "congestion_report_lines $congested"
+puts $summary "overflow_gcells $congested"
+puts $summary "overflow $overflow"
+puts $summary "overflow_after_antennas $overflow_after"
 close $summary

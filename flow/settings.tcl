@@ -56,7 +56,10 @@ set src_master RM_IHPSG13_1P_256x32_c2_bm_bist
 set ref_pattern {*ref_store*}
 set src_pattern {*src_store*}
 set ref_spine 160.0
-set ref_channel 100.0
+# Nearly every net of the two banks facing a luma channel leaves through one
+# of its ends, about 400 at each end of the left channel, so the channel is
+# sized for those tracks rather than for the wrappers inside it.
+set ref_channel 120.0
 # bank number -> row (from the north edge), column, orientation
 set ref_banks {
     0 {1 left R0}
@@ -125,9 +128,24 @@ set hold_buffer_percent 10
 
 # global route
 set rc_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
-set grt_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# The SRAM channel mouths, not detailed-route time, set these. At 0.65 and
+# 0.5 on Metal2 and Metal3 global route spilled hundreds of nets over the
+# macros.
+set grt_adjustments {Metal2 0.3 Metal3 0.15 Metal4 0.1 Metal5 0.1}
 set grt_iterations 50
 set antenna_cell sg13g2_antennanp
 set antenna_iterations 5
 set antenna_margin 10
 set update_cap_scale 1.1
+
+# detailed route
+set drt_antenna_rounds 2
+
+# final
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set sram_gds {}
+foreach master $sram_masters {
+    lappend sram_gds $pdk_dir/sg13g2_sram/gds/$master.gds
+}
+set cell_gds $pdk_dir/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+set klayout_tech $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyt

@@ -123,7 +123,7 @@ foreach iterm [$clk_net getITerms] {
         } else {
             set name "[$gate getName]_copy$index"
             set driver [odb::dbInst_create $block $gate_master $name]
-            set net [odb::dbNet_create $block $name]
+            set net [odb::dbNet_create $block "${name}_clock"]
             $net setSigType CLOCK
             foreach pin {CLK GATE SCE} {
                 [$driver findITerm $pin] connect [[$gate findITerm $pin] getNet]

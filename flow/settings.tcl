@@ -105,7 +105,6 @@ set sram_m5_offset 5.0
 # placement
 set place_density 0.62
 set wire_rc_layers {Metal3 Metal4}
-set max_utilization 62.0
 
 # clock tree
 set trunk_cell sg13g2_buf_16

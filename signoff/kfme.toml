@@ -69,11 +69,6 @@ names = ["apb_prdata[16]", "apb_prdata[19]", "apb_prdata[20]", "apb_prdata[21]",
 reason = "only ID drives read data above bit 15, and these bits of its value 0x4B464D45 are zero"
 
 [[allow]]
-what = "constant_output"
-names = ["e_data[62]", "e_data[63]"]
-reason = "no result beat uses bits 63:62"
-
-[[allow]]
 what = "unread_input"
 names = ["apb_pstrb[1]", "apb_pstrb[2]", "apb_pstrb[3]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "the only writable register, LAMBDA, is eight bits in byte 0"

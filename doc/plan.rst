@@ -241,9 +241,11 @@ Most of the excess over the estimate is in the luma interpolator (22,800 cells),
 Macro placement
 ~~~~~~~~~~~~~~~
 
-The six reference banks form one block against the north edge, in two columns of 784.48 um with a 160 um spine between them, so the block is 1,729 um wide. Row one holds the even luma banks with their pins facing down, and row two the odd luma banks, mirrored so that their pins face up. The two rows face one 100 um channel, which holds the four luma wrappers, so that both words of a strip read start within about 100 um of each other. Row three holds the chroma banks, pins down, facing the logic. The block is 3 x 118.78 + 100 = 456 um high, which leaves about 1,070 um of the core height for the logic.
+The six reference banks form one block against the north edge, in two columns of 784.48 um with a 160 um spine between them, so the block is 1,729 um wide. Row one holds the even luma banks with their pins facing down, and row two the odd luma banks, mirrored so that their pins face up. The two rows face one 120 um channel, which holds the four luma wrappers, so that both words of a strip read start within about 120 um of each other. Row three holds the chroma banks, pins down, facing the logic. The block is 3 x 118.78 + 120 = 476 um high, which leaves about 1,050 um of the core height for the logic.
 
-The two source SRAMs sit at the west edge of the logic region as a facing pair, next to the west pins. They hold the source pair for the lanes, and the west input writes them directly.
+The channel was first planned at 100 um. Every read, fill and test net of a luma bank leaves the channel at one of its two mouths, about 400 nets at each mouth of the left channel, and at 100 um the first global route overflowed there (runs g1 to r3). At 120 um each mouth has about 500 tracks on Metal2 to Metal5.
+
+The two source SRAMs sit at the west edge of the logic region as a facing pair. The west pins sit on the west edge just above them, because the pair starts 11 um from the edge and leaves no room for 67 nets beside it. The SRAMs hold the source pair for the lanes, and the west input writes them directly.
 
 The SRAMs block Metal1 to Metal4, and every signal pin is on one long edge. So every bus that must cross the reference block uses the spine, and only Metal5 may cross a macro.
 
@@ -270,7 +272,7 @@ Logic placement
    * - south edge
      - APB registers and crossings, SRAM test, scan ports, ``clk`` pin at the west end
 
-The sample bus carries a 3 x 9 grid of 8-bit samples (216 bits) from the interpolator to every lane, which is the widest fan-out in the block, so we keep each row of lanes within about 700 um of the interpolator (estimate).
+The sample bus carries a 3 x 9 grid of 8-bit samples (216 bits) from the interpolator to every lane, which is the widest fan-out in the block, so we keep each row of lanes within about 700 um of the interpolator (estimate). The flow fences none of these regions: the placer puts each unit where its connections pull it, and the table is what the data flow leads us to expect. The layout picture in the runs folder shows where the cells went.
 
 Pins
 ~~~~
@@ -284,7 +286,7 @@ Pins
    * - north, over the spine
      - ``n_*``
      - 77
-   * - west
+   * - west, above the source pair
      - ``w_*``
      - 67
    * - east

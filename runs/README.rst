@@ -94,7 +94,128 @@ Every run of the flow that reached a stage, newest last. Timing is at the slow c
      - 1,792,694
      - 65%
      - 0
+   * - g1
+     - 9f6b499
+     - 8_grt trial on c4
+     - not timed
+     - -
+     - -
+     - 3,278
+     - not run
+     - -
+     - 65%
+     - 0
+   * - g2
+     - 9f6b499
+     - 8_grt trial on c4
+     - not timed
+     - -
+     - -
+     - 401
+     - not run
+     - -
+     - 65%
+     - 0
+   * - g3
+     - 9f6b499
+     - 8_grt trial on c4
+     - not timed
+     - -
+     - -
+     - 120
+     - not run
+     - -
+     - 65%
+     - 0
+   * - g4
+     - 9f6b499
+     - 8_grt trial on c4
+     - not timed
+     - -
+     - -
+     - 31
+     - not run
+     - -
+     - 65%
+     - 0
+   * - g5
+     - 9f6b499
+     - 8_grt trial on c4
+     - not timed
+     - -
+     - -
+     - 35
+     - not run
+     - -
+     - 65%
+     - 0
+   * - g6
+     - 9f6b499
+     - 8_grt trial on c4
+     - not timed
+     - -
+     - -
+     - 11
+     - not run
+     - -
+     - 65%
+     - 0
+   * - r1
+     - before d446d0b
+     - 8_grt (scratch)
+     - -0.162 at 6_dpl, +0.174 at 7_cts
+     - -
+     - +0.027 at 7_cts
+     - 2,227
+     - not run
+     - 1,789,708
+     - 65%
+     - 0
+   * - r2
+     - before d446d0b
+     - 8_grt trial (scratch)
+     - -0.039 at 7_cts
+     - -0.122
+     - +0.021
+     - 85
+     - not run
+     - 1,797,080
+     - 65%
+     - 0
+   * - r3
+     - d446d0b
+     - 7_cts
+     - +0.127
+     - 0
+     - +0.047
+     - -
+     - not run
+     - 1,794,282
+     - 65%
+     - 0
+   * - r3
+     - d446d0b
+     - 8_grt
+     - -0.060
+     - -0.223
+     - -0.007
+     - 0
+     - not run
+     - 1,800,509
+     - 65%
+     - 0 at 7_cts
+   * - s1
+     - 1029e9a
+     - 6_dpl (scratch)
+     - -0.049
+     - -0.061
+     - -0.218
+     - not run
+     - not run
+     - 1,677,964
+     - 62%
+     - 0
 
-Records: ``p1-first-synthesis.rst`` (cell count against the plan, outline too small), ``p2-outline.rst`` (outline from 53% starting utilization), ``p2-signoff-probe.rst`` (netlist checks of sign-off on the placed checkpoint) and ``c-clock-tree.rst`` (clock tree runs c1 to c5; c1 to c4 ran on scratch copies of p2). From c5 on, hold is after repair.
+Records: ``p1-first-synthesis.rst`` (cell count against the plan, outline too small), ``p2-outline.rst`` (outline from 53% starting utilization), ``p2-signoff-probe.rst`` (netlist checks of sign-off on the placed checkpoint) ``c-clock-tree.rst`` (clock tree runs c1 to c5; c1 to c4 ran on scratch copies of p2), ``v1-reset-scan-mutants.rst`` (reset and scan simulations, mutant survivors), ``g-global-route.rst`` (global route trials g1 to g6 and floorplan runs r1 to r3) and ``s1-register-names.rst`` (synthesis that keeps the RTL's register names). From c5 on, hold is after repair.
 
 ``kfme_layout.png`` is the newest placed checkpoint (``make picture``).

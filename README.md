@@ -4,30 +4,30 @@ Kithairon-FME is the field/frame adaptive sub-pel refinement block of a 1080i H.
 
 ![placed layout](runs/kfme_layout.png)
 
-The picture is the placed checkpoint of run p2: the six reference banks against the north edge around the spine, the source pair at the west edge, and the logic below.
+The picture is the checkpoint after the clock tree of run r3: the six reference banks against the north edge around the spine, the source pair at the west edge, and the logic below.
 
 ## Status
 
-The RTL, its testbench, the reference model, the constraints and the flow through the clock tree are in place, and global routing is being worked on. The block is not signed off: routing, GDS and a whole sign-off run have not been done, and RTL freeze has not been declared.
+The RTL, its testbench, the reference model, the constraints and the flow through global route are in place. The block is not signed off: detailed routing, GDS and a whole sign-off run have not been done, and RTL freeze has not been declared. The figures below after the clock tree come from run r3 at d446d0b; the synthesis change of 1029e9a (run s1) came later and has been taken only through placement.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 135 MHz (7.407 ns), slow corner, OCV 5% | WNS +0.015 ns, TNS 0 after the clock tree, placement parasitics | c5, 9f6b499 |
+| core clock | 135 MHz (7.407 ns), slow corner, OCV 5% | WNS -0.060 ns, TNS -0.223 ns on global-route parasitics | r3, d446d0b |
+| kit update reserve | setup met at 1.1 times wire capacitance, 0.15 ns kept at freeze | WNS -0.431 ns at 1.1 times capacitance | r3, d446d0b |
 | pair latency | at most 1,080 cycles from the last input beat | 969 cycles (`bench_pair_cycles`) | bench workload, 5c7baaa |
-| size | about 32,000 cells (estimate) | 83,575 logic cells, 1.32 mm2 after synthesis | p2, f5a9ad9 |
+| size | about 32,000 cells (estimate) | 83,710 logic cells, 1.32 mm2 after synthesis | s1, 1029e9a |
 | outline | 1.6:1 from 53% starting utilization | 2,480.6 x 1,550.4 um, 52.7% | p2, f5a9ad9 |
-| clock insertion | at most 2.7 ns from the corner pin (2.6 ns frozen target) | 2.453 ns slow, 1.123 ns fast, both modes | c5, 9f6b499 |
-| clock skew | at most 0.6 ns over every sink | 0.538 ns slow, 0.283 ns fast, both modes | c5, 9f6b499 |
-| hold | met at both corners | +0.018 ns, and +0.006 ns in scan capture | c5, 9f6b499 |
-| hold buffers | under 8% of cell area | 0.46% (1,114 buffers) | c5, 9f6b499 |
-| banned cells | none of the delay cells and `sg13g2_mux4_1` | 0 | c5, 9f6b499 |
+| clock insertion | at most 2.7 ns from the corner pin (2.6 ns frozen target) | 2.330 ns slow, 1.064 ns fast, both modes | r3, d446d0b |
+| clock skew | at most 0.6 ns over every sink | 0.403 ns slow, 0.220 ns fast, both modes | r3, d446d0b |
+| hold | met at both corners | -0.007 ns fast at global route; -0.016 ns in scan capture | r3, d446d0b |
+| hold buffers | under 8% of cell area | 0.46% after the tree | r3, d446d0b |
+| banned cells | none of the delay cells and `sg13g2_mux4_1` | 0 after the tree | r3, d446d0b |
 | scan | eight chains, equal within 2% | 8 x 1,639 flops, shift simulation passes | v1, 5c7baaa |
 | reset | no control output unknown after reset | four-state simulation passes | v1, 5c7baaa |
-| routing | Metal1 to Metal5, TopMetal1 and TopMetal2 for supplies | global route not yet clean | |
+| routing | signals on Metal1 to Metal5 | global route clean (zero overflow), detailed route not run | r3, d446d0b |
 | static IR drop | at most 2.5% per rail | not run | |
-| setup at 1.1 times wire capacitance | met after the kit update | not run | |
 
-The figures after the clock tree use placement parasitics. What is open stands in `signoff/pending`, and the run records in `runs/` give the tool's own lines.
+What is open stands in `signoff/pending`, and the run records in `runs/` give the tool's own lines.
 
 ## Layout of the repository
 
@@ -54,4 +54,4 @@ The test command is
 
 It checks that the committed cases match the model, runs the four-state reset simulation, runs `signoff run signoff/kfme.toml --only lock,design,bench,mutants`, and runs the flow through detailed placement with the floorplan, scan and constraint checks and `signoff run --early` on the placed checkpoint, followed by the scan shift simulation of the placed netlist. `.ci/run` runs the same parts in three jobs side by side.
 
-Other targets: `make place` (flow through detailed placement, `THREADS=8` by default), `make cts` and `make grt` for the clock tree and global route, `make synth`, `make flow-check`, `make early`, `make clock-report`, `make hold-buffers`, `make capture-check`, `make reset-sim`, `make scan-sim`, `make picture`, and `make bench TEST=workload` for one testbench run outside sign-off. A stage reruns only when the content of its inputs changes. `build/` holds every result and is never committed.
+Other targets: `make place` (flow through detailed placement, `THREADS=8` by default), `make cts`, `make grt`, `make drt` and `make final` for the clock tree, global route, detailed route and final views (the last two not yet run on the design), `make synth`, `make flow-check`, `make early`, `make clock-report`, `make hold-buffers`, `make capture-check`, `make reset-sim`, `make scan-sim`, `make picture`, and `make bench TEST=workload` for one testbench run outside sign-off. A stage reruns only when the content of its inputs changes. `build/` holds every result and is never committed.

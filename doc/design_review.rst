@@ -44,12 +44,12 @@ First reading
      - Delay cells and 4-input muxes in the frozen block would each cost 3 or 4 instances in the ECO, so 3% of them already spends about 12% of instances, and the SRAM input hold alone would be met with delay cells.
      - serious
      - The frozen flow keeps the three delay cells and ``sg13g2_mux4_1`` out of synthesis and every repair, and meets SRAM input hold with the early tap and buffers.
-     - banned cell count in every run record (0 in runs p1 and p2); hold buffer area from the first clock tree run (planned)
+     - banned cell count in every run record (0 in every run so far); ``make hold-buffers`` after the tree (0.46% of cell area in runs c5 and r3)
    * - R7
      - The setup reserve was a guess. A path at 0.15 ns slack with 1 mm of repeated wire loses about 0.03 ns to the capacitance rise, and a mux4 swap 0.11 to 0.15 ns more.
      - serious
      - With R6 the swap term is gone, and every routed run also reports timing at 1.1 times the wire capacitance on Metal1 to Metal5, which gives the ECO a measured work list.
-     - derived-corner timing report in each routed run record (planned)
+     - ``8_grt_cap110.rpt`` of each global-route run (r3: setup -0.431 ns at 1.1 times capacitance, so the reserve is not met yet); routed runs to follow
    * - R8
      - ``LANES`` = 7 was accepted but takes 3 cycles a strip line, 96 a pass and about 1,330 a pair. Nine lanes are no faster than eight.
      - minor
@@ -74,7 +74,7 @@ First reading
      - The clock insertion limit had no reserve for the kit update. The farthest sink is about 3 mm from the southwest pin, and 10% more capacitance adds about 0.09 ns to the trunk.
      - minor
      - The frozen tree keeps insertion at 2.6 ns or less, and the ECO run measures it again.
-     - clock insertion and skew script on the frozen and ECO layouts (planned)
+     - ``make clock-report`` on every tree (r3: 2.330 ns, 0.403 ns skew at the slow corner); the frozen and ECO layouts to follow
 
 Second reading
 --------------

@@ -5,7 +5,11 @@ SIGNOFF_OUT ?= build/signoff
 
 .PHONY: ci ci-cases ci-function
 
-ci: ci-cases reset-sim ci-function ci-flow scan-sim
+# The three jobs run side by side with their own logs in build/ci, see
+# scripts/ci.sh. The scan simulation must follow the flow, so it is not a
+# plain prerequisite here.
+ci:
+	bash scripts/ci.sh
 
 ci-cases:
 	python3 model/gen_cases.py --check

@@ -52,6 +52,6 @@ The test command is
 
     make ci
 
-It checks that the committed cases match the model, runs the four-state reset simulation, runs `signoff run signoff/kfme.toml --only lock,design,bench,mutants`, and runs the flow through detailed placement with the floorplan, scan and constraint checks and `signoff run --early` on the placed checkpoint, followed by the scan shift simulation of the placed netlist. `.ci/run` runs the same parts in three jobs side by side.
+It checks that the committed cases match the model, runs the four-state reset simulation, runs `signoff run signoff/kfme.toml --only lock,design,bench,mutants`, and runs the flow through detailed placement with the floorplan, scan and constraint checks and `signoff run --early` on the placed checkpoint, followed by the scan shift simulation of the placed netlist. It runs these in three jobs side by side (`scripts/ci.sh`) and ends with a line `N passed, N failed`. `.ci/run` installs what the checks need and calls `make ci`.
 
 Other targets: `make place` (flow through detailed placement, `THREADS=8` by default), `make cts`, `make grt`, `make drt` and `make final` for the clock tree, global route, detailed route and final views (the last two not yet run on the design), `make synth`, `make flow-check`, `make early`, `make clock-report`, `make hold-buffers`, `make capture-check`, `make reset-sim`, `make scan-sim`, `make picture`, and `make bench TEST=workload` for one testbench run outside sign-off. A stage reruns only when the content of its inputs changes. `build/` holds every result and is never committed.

@@ -111,6 +111,7 @@ proc overflow_of {file} {
 }
 lassign [overflow_of $build/8_grt_congestion.rpt] congested overflow
 set overflow_after [lindex [overflow_of $build/8_grt_congestion_antenna.rpt] 1]
+lassign [cell_summary] cell_area hold_area banned
 set summary [open $build/8_grt.txt w]
 puts $summary "setup_wns_ns [format %.3f $wns]"
 puts $summary "setup_tns_ns [format %.3f $tns]"
@@ -118,4 +119,7 @@ puts $summary "hold_wns_ns [format %.3f $hold]"
 puts $summary "overflow_gcells $congested"
 puts $summary "overflow $overflow"
 puts $summary "overflow_after_antennas $overflow_after"
+puts $summary "cell_area_um2 [format %.0f $cell_area]"
+puts $summary "hold_buffer_area_um2 [format %.0f $hold_area]"
+puts $summary "banned_cells $banned"
 close $summary

@@ -35,19 +35,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
 # run summary
-set banned 0
-set cell_area 0.0
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getName] in $banned_cells} {
-        incr banned
-    }
-    if {![$master isBlock]} {
-        set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-    }
-}
+lassign [cell_summary] cell_area hold_area banned
 set summary [open $build/6_dpl.txt w]
 puts $summary "setup_wns_ns [format %.3f [sta::worst_slack -max]]"
 puts $summary "setup_tns_ns [format %.3f [sta::total_negative_slack -max]]"

@@ -14,7 +14,7 @@ SETTINGS = flow/settings.tcl
 LOAD = flow/load.tcl $(SETTINGS)
 SDC = constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 
-.PHONY: all synth scan floorplan pdn place_global place_detail place cts grt drt final ci-flow flow-check early \
+.PHONY: all synth scan floorplan pdn place_global place_detail place cts grt drt final eco ci-flow flow-check early \
 	clock-db clock-report hold-buffers capture-check clean-flow FORCE
 all: place
 
@@ -29,6 +29,7 @@ cts: $(BUILD)/7_cts.odb
 grt: $(BUILD)/8_grt.odb
 drt: $(BUILD)/9_drt.odb
 final: $(BUILD)/10_final.odb
+eco: $(BUILD)/11_eco.odb
 
 $(BUILD):
 	mkdir -p $@
@@ -112,16 +113,25 @@ $(BUILD)/10_final.stamp: flow/final.tcl scripts/def_to_gds.py $(LOAD) $(BUILD)/9
 $(BUILD)/10_final.odb: $(BUILD)/10_final.stamp
 	$(call stage,10_final,$(OPENROAD) flow/final.tcl)
 
+# closure ECO on extracted parasitics, with its own fill, views and GDS
+$(BUILD)/11_eco.stamp: flow/eco.tcl scripts/def_to_gds.py $(LOAD) $(SDC) $(BUILD)/10_final.odb FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(BUILD)/11_eco.odb: $(BUILD)/11_eco.stamp
+	$(call stage,11_eco,$(OPENROAD) flow/eco.tcl)
+
 # Clock and hold checks after the tree. They read the checkpoint as it stands,
 # since naming it as a prerequisite would let make rerun the stages behind it.
 CLOCK_DB ?= $(BUILD)/7_cts.odb
+CLOCK_SPEF ?=
+CLOCK_SPEF_ENV = $(if $(CLOCK_SPEF),SPEF=$(CLOCK_SPEF))
 
 clock-db:
 	@test -s $(CLOCK_DB) || { echo "no checkpoint $(CLOCK_DB)"; exit 1; }
 
 clock-report: clock-db
 	@status=0; for mode in func shift; do for corner in slow fast; do \
-		ODB=$(CLOCK_DB) MODE=$$mode CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl \
+		ODB=$(CLOCK_DB) $(CLOCK_SPEF_ENV) MODE=$$mode CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl \
 			> $(BUILD)/clock_$${mode}_$${corner}.log 2>&1 || status=1; \
 		grep -hE '^(PASS|WARN|FAIL)|^Error' $(BUILD)/clock_$${mode}_$${corner}.log; \
 	done; done; exit $$status
@@ -132,7 +142,7 @@ hold-buffers: clock-db
 
 capture-check: clock-db
 	@status=0; for corner in slow fast; do \
-		ODB=$(CLOCK_DB) CORNER=$$corner $(OPENROAD) scripts/capture_hold.tcl \
+		ODB=$(CLOCK_DB) $(CLOCK_SPEF_ENV) CORNER=$$corner $(OPENROAD) scripts/capture_hold.tcl \
 			> $(BUILD)/capture_$$corner.log 2>&1 || status=1; \
 		grep -hE '^(PASS|FAIL)|^Error' $(BUILD)/capture_$$corner.log; \
 	done; exit $$status

@@ -1,4 +1,4 @@
-# Fill, final views and GDS
+# Fill, final views, parasitics and GDS
 source flow/load.tcl
 read_db $build/9_drt.odb
 
@@ -11,6 +11,14 @@ check_placement -verbose
 write_db $build/10_final.odb
 write_def $build/10_final.def
 write_verilog -remove_cells $fill_cells $build/10_final.v
+
+# Extraction drops the router's patches from the database in memory, so it
+# comes after the database and the DEF are written. The SPEF serves the
+# clock, hold and capture reports on the final layout.
+set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build/10_final.spef
 
 # GDS
 exec $::env(PYTHON_EXE) scripts/def_to_gds.py $klayout_tech $build/10_final.def $build/10_final.gds \

@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/kfme/1_synth.v"
-odb = "build/kfme/final.odb"
-gds = "build/kfme/final.gds"
+odb = "build/kfme/11_eco.odb"
+gds = "build/kfme/11_eco.gds"
 
 [[mode]]
 name = "func"

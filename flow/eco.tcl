@@ -1,0 +1,114 @@
+# Closure ECO on the routed layout: timing repair on extracted parasitics,
+# incremental route, fill and the final views again
+source flow/load.tcl
+read_db $build/10_final.odb
+set ::clock_tree_built 1
+read_sdc $sdc_func
+foreach corner $corners {
+    read_spef -corner $corner $build/10_final.spef
+}
+set_dont_use $dont_use_cells
+set_wire_rc -signal -layers $wire_rc_layers
+set_wire_rc -clock -layers $wire_rc_layers
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
+
+set wns_before [sta::worst_slack -max]
+set hold_before [sta::worst_slack -min]
+puts [format "before: setup WNS %.3f ns, hold WNS %.3f ns" $wns_before $hold_before]
+
+# Each signal net's pins and their places, so that only the nets that the
+# repair touches lose their wires.
+proc net_signatures {} {
+    set signatures [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+        }
+        dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
+}
+
+set block [ord::get_db_block]
+set before [net_signatures]
+remove_fillers
+set instances_before [llength [$block getInsts]]
+global_route -start_incremental
+
+# repair
+# Setup is repaired by sizing and pin swaps only. Rebuffering on the routed
+# database stops with RSZ-0074 where a net's guides do not reach every pin.
+set eco_setup_margin 0.05
+set eco_hold_margin 0.02
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+check_placement -verbose
+
+set after [net_signatures]
+set touched 0
+dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+        set net [$block findNet $name]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr touched
+    }
+}
+puts "eco: $touched nets rerouted, [expr {[llength [$block getInsts]] - $instances_before}] instances added"
+global_route -end_incremental
+
+set drt_args [list -output_drc $build/11_eco_drc.rpt -verbose 1]
+detailed_route {*}$drt_args
+set round 0
+while {[check_antennas -report_file $build/11_eco_antenna.rpt] && $round < $drt_antenna_rounds} {
+    repair_antennas $antenna_cell -ratio_margin $antenna_margin
+    global_connect
+    detailed_route {*}$drt_args
+    incr round
+}
+set violations [detailed_route_num_drvs]
+set antenna_nets [check_antennas -report_file $build/11_eco_antenna.rpt]
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+write_db $build/11_eco.odb
+write_def $build/11_eco.def
+write_verilog -remove_cells $fill_cells $build/11_eco.v
+
+set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build/11_eco.spef
+
+# run summary, timing on the new extraction
+foreach corner $corners {
+    read_spef -corner $corner $build/11_eco.spef
+}
+lassign [cell_summary] cell_area hold_area banned
+set summary [open $build/11_eco.txt w]
+puts $summary "setup_wns_before_ns [format %.3f $wns_before]"
+puts $summary "hold_wns_before_ns [format %.3f $hold_before]"
+puts $summary "setup_wns_ns [format %.3f [sta::worst_slack -max]]"
+puts $summary "setup_tns_ns [format %.3f [sta::total_negative_slack -max]]"
+puts $summary "hold_wns_ns [format %.3f [sta::worst_slack -min]]"
+puts $summary "nets_rerouted $touched"
+puts $summary "route_violations $violations"
+puts $summary "antenna_nets $antenna_nets"
+puts $summary "cell_area_um2 [format %.0f $cell_area]"
+puts $summary "hold_buffer_area_um2 [format %.0f $hold_area]"
+puts $summary "banned_cells $banned"
+close $summary
+report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -corner fast -fields {slew cap fanout} -digits 3
+
+exec $::env(PYTHON_EXE) scripts/def_to_gds.py $klayout_tech $build/11_eco.def $build/11_eco.gds \
+    $tech_lef $cell_lef {*}$sram_lefs -- $cell_gds {*}$sram_gds >@ stdout 2>@ stderr

@@ -1,0 +1,57 @@
+# Whole sign-off: the flow to GDS, sign-off itself, then the own checks on
+# the final layout (make signoff)
+
+# The closure ECO gives the layout that is signed off.
+FINAL = $(BUILD)/11_eco
+FINAL_DB = $(FINAL).odb
+FINAL_SPEF = $(FINAL).spef
+SIGNOFF_LOG = $(BUILD)/signoff.log
+SIGNOFF_ARGS ?=
+
+.PHONY: signoff signoff-run final-checks update-corner views
+
+# Each step runs even when an earlier one failed, and the target fails if any did.
+signoff: eco
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory -k final-checks || status=1; \
+	exit $$status
+
+signoff-run:
+	@signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) > $(SIGNOFF_LOG) 2>&1; status=$$?; \
+	grep -E '^(FAIL|OPEN|SIGNOFF)' $(SIGNOFF_LOG); exit $$status
+
+# clock insertion and skew, hold-buffer area, capture hold, utilization and
+# the scan shift, all on the final layout
+final-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(FINAL_SPEF) || status=1; \
+	$(MAKE) --no-print-directory hold-buffers CLOCK_DB=$(FINAL_DB) || status=1; \
+	$(MAKE) --no-print-directory capture-check CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(FINAL_SPEF) || status=1; \
+	ODB=$(FINAL_DB) $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/check_final.log 2>&1 || status=1; \
+	grep -hE '^(PASS|FAIL)|^Error' $(BUILD)/check_final.log; \
+	$(MAKE) --no-print-directory scan-sim SCAN_SIM_ODB=$(FINAL_DB) SCAN_SIM_DIR=build/scan_sim_final || status=1; \
+	$(MAKE) --no-print-directory update-corner || status=1; \
+	exit $$status
+
+# The derived corner of the kit update is a report, the ECO's work list. It
+# fails only when it cannot run.
+update-corner:
+	@test -s $(FINAL_SPEF) || { echo "FAIL update-corner: no $(FINAL_SPEF)"; exit 1; }
+	@python3 scripts/scale_spef.py 1.1 $(FINAL_SPEF) $(FINAL)_cap110.spef
+	@ODB=$(FINAL_DB) SPEF=$(FINAL)_cap110.spef $(OPENROAD) scripts/update_corner.tcl \
+		> $(BUILD)/update_corner.rpt 2>&1 || { tail -20 $(BUILD)/update_corner.rpt; exit 1; }
+	@grep -h '^update-corner' $(BUILD)/update_corner.rpt
+
+# hand-off views of the final layout
+VIEWS = $(BUILD)/views
+
+views:
+	@test -s $(FINAL_DB) && test -s $(FINAL_SPEF) || { echo "no final layout in $(BUILD)"; exit 1; }
+	@mkdir -p $(VIEWS)
+	@for corner in slow fast; do \
+		ODB=$(FINAL_DB) SPEF=$(FINAL_SPEF) CORNER=$$corner OUT=$(VIEWS) $(OPENROAD) scripts/write_views.tcl \
+			> $(VIEWS)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(FINAL).gds $(FINAL).v $(FINAL_SPEF) $(VIEWS)/
+	@ls $(VIEWS)

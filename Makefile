@@ -114,7 +114,7 @@ $(BUILD)/10_final.odb: $(BUILD)/10_final.stamp
 	$(call stage,10_final,$(OPENROAD) flow/final.tcl)
 
 # closure ECO on extracted parasitics, with its own fill, views and GDS
-$(BUILD)/11_eco.stamp: flow/eco.tcl scripts/def_to_gds.py $(LOAD) $(SDC) $(BUILD)/10_final.odb FORCE
+$(BUILD)/11_eco.stamp: flow/eco.tcl scripts/def_to_gds.py scripts/scale_spef.py $(LOAD) $(SDC) $(BUILD)/10_final.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(BUILD)/11_eco.odb: $(BUILD)/11_eco.stamp
@@ -124,7 +124,8 @@ $(BUILD)/11_eco.odb: $(BUILD)/11_eco.stamp
 # since naming it as a prerequisite would let make rerun the stages behind it.
 CLOCK_DB ?= $(BUILD)/7_cts.odb
 CLOCK_SPEF ?=
-CLOCK_SPEF_ENV = $(if $(CLOCK_SPEF),SPEF=$(CLOCK_SPEF))
+# With CLOCK_SPEF=PREFIX each corner reads PREFIX_CORNER.spef.
+CLOCK_SPEF_ENV = $(if $(CLOCK_SPEF),SPEF=$(CLOCK_SPEF)_$$corner.spef)
 
 clock-db:
 	@test -s $(CLOCK_DB) || { echo "no checkpoint $(CLOCK_DB)"; exit 1; }

@@ -4,9 +4,21 @@ source flow/load.tcl
 read_db $build/10_final.odb
 set ::clock_tree_built 1
 read_sdc $sdc_func
-foreach corner $corners {
-    read_spef -corner $corner $build/10_final.spef
+
+# Sign-off extracts the slow corner with maximum and the fast corner with
+# minimum RC, about 11% either side of the nominal rules that the flow has,
+# so the nominal extraction is scaled to each corner.
+set rc_scale(slow) 1.11
+set rc_scale(fast) 0.89
+proc read_corner_spefs {stage} {
+    global build corners rc_scale
+    foreach corner $corners {
+        exec python3 scripts/scale_spef.py $rc_scale($corner) $rc_scale($corner) \
+            $build/$stage.spef $build/${stage}_$corner.spef
+        read_spef -corner $corner $build/${stage}_$corner.spef
+    }
 }
+read_corner_spefs 10_final
 set_dont_use $dont_use_cells
 set_wire_rc -signal -layers $wire_rc_layers
 set_wire_rc -clock -layers $wire_rc_layers
@@ -135,9 +147,7 @@ extract_parasitics -ext_model_file $rcx_rules
 write_spef $build/11_eco.spef
 
 # run summary, timing on the new extraction
-foreach corner $corners {
-    read_spef -corner $corner $build/11_eco.spef
-}
+read_corner_spefs 11_eco
 lassign [cell_summary] cell_area hold_area banned
 set summary [open $build/11_eco.txt w]
 puts $summary "setup_wns_before_ns [format %.3f $wns_before]"

@@ -25,9 +25,9 @@ signoff-run:
 # the scan shift, all on the final layout
 final-checks:
 	@status=0; \
-	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(FINAL_SPEF) || status=1; \
+	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(FINAL) || status=1; \
 	$(MAKE) --no-print-directory hold-buffers CLOCK_DB=$(FINAL_DB) || status=1; \
-	$(MAKE) --no-print-directory capture-check CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(FINAL_SPEF) || status=1; \
+	$(MAKE) --no-print-directory capture-check CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(FINAL) || status=1; \
 	ODB=$(FINAL_DB) $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/check_final.log 2>&1 || status=1; \
 	grep -hE '^(PASS|FAIL)|^Error' $(BUILD)/check_final.log; \
 	$(MAKE) --no-print-directory scan-sim SCAN_SIM_ODB=$(FINAL_DB) SCAN_SIM_DIR=build/scan_sim_final || status=1; \
@@ -37,8 +37,8 @@ final-checks:
 # The derived corner of the kit update is a report, the ECO's work list. It
 # fails only when it cannot run.
 update-corner:
-	@test -s $(FINAL_SPEF) || { echo "FAIL update-corner: no $(FINAL_SPEF)"; exit 1; }
-	@python3 scripts/scale_spef.py 1.1 $(FINAL_SPEF) $(FINAL)_cap110.spef
+	@test -s $(FINAL)_slow.spef || { echo "FAIL update-corner: no $(FINAL)_slow.spef"; exit 1; }
+	@python3 scripts/scale_spef.py 1.1 $(FINAL)_slow.spef $(FINAL)_cap110.spef
 	@ODB=$(FINAL_DB) SPEF=$(FINAL)_cap110.spef $(OPENROAD) scripts/update_corner.tcl \
 		> $(BUILD)/update_corner.rpt 2>&1 || { tail -20 $(BUILD)/update_corner.rpt; exit 1; }
 	@grep -h '^update-corner' $(BUILD)/update_corner.rpt
@@ -50,8 +50,8 @@ views:
 	@test -s $(FINAL_DB) && test -s $(FINAL_SPEF) || { echo "no final layout in $(BUILD)"; exit 1; }
 	@mkdir -p $(VIEWS)
 	@for corner in slow fast; do \
-		ODB=$(FINAL_DB) SPEF=$(FINAL_SPEF) CORNER=$$corner OUT=$(VIEWS) $(OPENROAD) scripts/write_views.tcl \
+		ODB=$(FINAL_DB) SPEF=$(FINAL)_$$corner.spef CORNER=$$corner OUT=$(VIEWS) $(OPENROAD) scripts/write_views.tcl \
 			> $(VIEWS)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS)/views_$$corner.log; exit 1; }; \
 	done
-	cp $(FINAL).gds $(FINAL).v $(FINAL_SPEF) $(VIEWS)/
+	cp $(FINAL).gds $(FINAL).v $(FINAL_SPEF) $(FINAL)_slow.spef $(FINAL)_fast.spef $(VIEWS)/
 	@ls $(VIEWS)

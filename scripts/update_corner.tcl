@@ -1,5 +1,5 @@
-# Kit update's derived corner on the routed layout: slow corner, extracted
-# wire capacitance times 1.1, resistance unchanged
+# Kit update's derived corner on the routed layout: slow corner, its
+# extracted wire capacitance times 1.1, resistance unchanged
 # usage: ODB=file SPEF=scaled.spef openroad -exit scripts/update_corner.tcl
 source flow/settings.tcl
 foreach lib $corner_libs(slow) {

@@ -5,11 +5,8 @@ read_db $build/10_final.odb
 set ::clock_tree_built 1
 read_sdc $sdc_func
 
-# Sign-off extracts the slow corner with maximum and the fast corner with
-# minimum RC, about 11% either side of the nominal rules that the flow has,
-# so the nominal extraction is scaled to each corner.
-set rc_scale(slow) 1.11
-set rc_scale(fast) 0.89
+# The flow's extraction rules are nominal, so the SPEF is scaled to each of
+# sign-off's RC corners.
 proc read_corner_spefs {stage} {
     global build corners rc_scale
     foreach corner $corners {
@@ -20,8 +17,7 @@ proc read_corner_spefs {stage} {
 }
 read_corner_spefs 10_final
 set_dont_use $dont_use_cells
-set_wire_rc -signal -layers $wire_rc_layers
-set_wire_rc -clock -layers $wire_rc_layers
+set_flow_rc
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
 
 set wns_before [sta::worst_slack -max]

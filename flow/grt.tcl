@@ -5,20 +5,7 @@ set ::clock_tree_built 1
 read_sdc $sdc_func
 set_dont_use $dont_use_cells
 
-# Layer RC from the technology LEF, per micron of a minimum-width wire
-set tech [[ord::get_db] getTech]
-proc layer_rc {tech layer scale} {
-    set tech_layer [$tech findLayer $layer]
-    set width [expr {[$tech_layer getWidth] / double([$tech getDbUnitsPerMicron])}]
-    set capacitance [expr {$scale * ([$tech_layer getCapacitance] * $width + 2 * [$tech_layer getEdgeCapacitance])}]
-    set resistance [expr {[$tech_layer getResistance] / $width / 1000.0}]
-    set_layer_rc -layer $layer -capacitance $capacitance -resistance $resistance
-}
-foreach layer $rc_layers {
-    layer_rc $tech $layer 1.0
-}
-set_wire_rc -signal -layers $wire_rc_layers
-set_wire_rc -clock -layers $wire_rc_layers
+set_flow_rc
 
 # global route
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
@@ -78,9 +65,7 @@ write_db $build/8_grt.odb
 # Derived corner of the kit update: 1.1 times the wire capacitance on
 # Metal1 to Metal5, resistance unchanged. Its failing endpoints are the
 # work list of the ECO.
-foreach layer $rc_layers {
-    layer_rc $tech $layer $update_cap_scale
-}
+set_flow_rc $update_cap_scale
 estimate_parasitics -global_routing
 set report [open $build/8_grt_cap110.rpt w]
 puts $report "setup_wns_ns [format %.3f [sta::worst_slack -max]]"

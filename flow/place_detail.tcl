@@ -3,8 +3,7 @@ source flow/load.tcl
 read_db $build/5_gpl.odb
 read_sdc $sdc_func
 
-set_wire_rc -signal -layers $wire_rc_layers
-set_wire_rc -clock -layers $wire_rc_layers
+set_flow_rc
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_route_layer-$max_route_layer
 estimate_parasitics -placement

@@ -102,9 +102,57 @@ set sram_m5_width 2.0
 set sram_m5_pitch 20.0
 set sram_m5_offset 5.0
 
+# wire RC for every estimate, in kohm and pF per um
+# These are the platform's fit of OpenROAD's estimate to OpenRCX on IHP
+# SG13G2 designs. The technology LEF's own values gave about half the
+# extracted capacitance and a fifth of the resistance, so the first routed
+# run missed setup by 5.4 ns where global route had shown -0.06 ns.
+set layer_rc {
+    Metal1 {8.54576e-03 1e-10}
+    Metal2 {2.53519e-03 1.69121e-04}
+    Metal3 {1.54329e-03 1.82832e-04}
+    Metal4 {6.31424e-04 1.66454e-04}
+    Metal5 {6.84051e-04 8.57431e-05}
+}
+set via_resistance {Via1 2.0e-3 Via2 2.0e-3 Via3 2.0e-3 Via4 2.0e-3 TopVia1 0.4e-3 TopVia2 0.22e-3}
+set signal_wire_rc {2.07259e-03 1.73072e-04}
+set clock_wire_rc {2.48603e-03 1.44812e-04}
+# Sign-off extracts the slow corner with maximum and the fast corner with
+# minimum RC, about 11% either side of nominal.
+set rc_scale(slow) 1.11
+set rc_scale(fast) 0.89
+
+# Wire RC of one corner, or of every corner when none is named, with the
+# capacitance times cap_factor
+proc set_flow_rc {{cap_factor 1.0} {corner ""}} {
+    global layer_rc via_resistance signal_wire_rc clock_wire_rc rc_scale corners
+    if {$corner eq ""} {
+        set targets $corners
+    } else {
+        set targets [list $corner]
+    }
+    foreach target $targets {
+        set scale $rc_scale($target)
+        set option [expr {$corner eq "" ? [list -corner $target] : {}}]
+        foreach {layer rc} $layer_rc {
+            lassign $rc resistance capacitance
+            set_layer_rc {*}$option -layer $layer -resistance [expr {$resistance * $scale}] \
+                -capacitance [expr {$capacitance * $scale * $cap_factor}]
+        }
+        foreach {via resistance} $via_resistance {
+            set_layer_rc {*}$option -via $via -resistance [expr {$resistance * $scale}]
+        }
+        lassign $signal_wire_rc resistance capacitance
+        set_wire_rc {*}$option -signal -resistance [expr {$resistance * $scale}] \
+            -capacitance [expr {$capacitance * $scale * $cap_factor}]
+        lassign $clock_wire_rc resistance capacitance
+        set_wire_rc {*}$option -clock -resistance [expr {$resistance * $scale}] \
+            -capacitance [expr {$capacitance * $scale * $cap_factor}]
+    }
+}
+
 # placement
 set place_density 0.62
-set wire_rc_layers {Metal3 Metal4}
 
 # clock tree
 set trunk_cell sg13g2_buf_16
@@ -126,7 +174,6 @@ set hold_margin 0.05
 set hold_buffer_percent 10
 
 # global route
-set rc_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 # The SRAM channel mouths, not detailed-route time, set these. At 0.65 and
 # 0.5 on Metal2 and Metal3 global route spilled hundreds of nets over the
 # macros.

@@ -11,8 +11,7 @@ read_sdc constraints/capture.sdc
 if {[info exists ::env(SPEF)]} {
     read_spef $::env(SPEF)
 } else {
-    set_wire_rc -signal -layers $wire_rc_layers
-    set_wire_rc -clock -layers $wire_rc_layers
+    set_flow_rc 1.0 $corner
     estimate_parasitics -placement
 }
 

@@ -82,6 +82,11 @@ set core [$block getCoreArea]
 # sinks beside it. A gate whose registers spread over the die would
 # otherwise need a second tree of its own below it, which doubles the
 # insertion and leaves the gated registers a gate and a tree behind the rest.
+# A copy drives at most 5 sinks within 40 um. The gate cell has only one
+# strength, and at 8 sinks and 60 um its output slew at the typical corner
+# was about 200 ps, over the 150 ps that sign-off allows at a clock pin.
+set gate_sinks 5
+set gate_diameter 40
 set gate_master [[ord::get_db] findMaster $clock_gate_cell]
 set copies 0
 foreach iterm [$clk_net getITerms] {
@@ -105,8 +110,8 @@ foreach iterm [$clk_net getITerms] {
         lassign [[lindex $sink 2] getAvgXY] ok x y
         if {[llength $members]} {
             lassign [[lindex $members 0 2] getAvgXY] ok first_x first_y
-            if {[llength $members] >= $cts_cluster_size
-                || abs($x - $first_x) + abs($y - $first_y) > $cts_cluster_diameter * $dbu} {
+            if {[llength $members] >= $gate_sinks
+                || abs($x - $first_x) + abs($y - $first_y) > $gate_diameter * $dbu} {
                 lappend groups $members
                 set members {}
             }

@@ -5,12 +5,12 @@ read_db $build/10_final.odb
 set ::clock_tree_built 1
 read_sdc $sdc_func
 
-# The flow's extraction rules are nominal, so the SPEF is scaled to each of
-# sign-off's RC corners.
+# The flow's extraction rules are nominal, so the SPEF is scaled to each
+# corner's capacitance as sign-off takes it.
 proc read_corner_spefs {stage} {
-    global build corners rc_scale
+    global build corners cap_scale
     foreach corner $corners {
-        exec python3 scripts/scale_spef.py $rc_scale($corner) $rc_scale($corner) \
+        exec python3 scripts/scale_spef.py $cap_scale($corner) 1.0 \
             $build/$stage.spef $build/${stage}_$corner.spef
         read_spef -corner $corner $build/${stage}_$corner.spef
     }

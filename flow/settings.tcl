@@ -117,36 +117,36 @@ set layer_rc {
 set via_resistance {Via1 2.0e-3 Via2 2.0e-3 Via3 2.0e-3 Via4 2.0e-3 TopVia1 0.4e-3 TopVia2 0.22e-3}
 set signal_wire_rc {2.07259e-03 1.73072e-04}
 set clock_wire_rc {2.48603e-03 1.44812e-04}
-# Sign-off extracts the slow corner with maximum and the fast corner with
-# minimum RC, about 11% either side of nominal.
-set rc_scale(slow) 1.11
-set rc_scale(fast) 0.89
+# Sign-off extracts the slow corner with 1.12 and the fast corner with 0.88
+# times the nominal capacitance, resistance unchanged.
+set cap_scale(slow) 1.12
+set cap_scale(fast) 0.88
 
 # Wire RC of one corner, or of every corner when none is named, with the
 # capacitance times cap_factor
 proc set_flow_rc {{cap_factor 1.0} {corner ""}} {
-    global layer_rc via_resistance signal_wire_rc clock_wire_rc rc_scale corners
+    global layer_rc via_resistance signal_wire_rc clock_wire_rc cap_scale corners
     if {$corner eq ""} {
         set targets $corners
     } else {
         set targets [list $corner]
     }
     foreach target $targets {
-        set scale $rc_scale($target)
+        set scale $cap_scale($target)
         set option [expr {$corner eq "" ? [list -corner $target] : {}}]
         foreach {layer rc} $layer_rc {
             lassign $rc resistance capacitance
-            set_layer_rc {*}$option -layer $layer -resistance [expr {$resistance * $scale}] \
+            set_layer_rc {*}$option -layer $layer -resistance $resistance \
                 -capacitance [expr {$capacitance * $scale * $cap_factor}]
         }
         foreach {via resistance} $via_resistance {
-            set_layer_rc {*}$option -via $via -resistance [expr {$resistance * $scale}]
+            set_layer_rc {*}$option -via $via -resistance $resistance
         }
         lassign $signal_wire_rc resistance capacitance
-        set_wire_rc {*}$option -signal -resistance [expr {$resistance * $scale}] \
+        set_wire_rc {*}$option -signal -resistance $resistance \
             -capacitance [expr {$capacitance * $scale * $cap_factor}]
         lassign $clock_wire_rc resistance capacitance
-        set_wire_rc {*}$option -clock -resistance [expr {$resistance * $scale}] \
+        set_wire_rc {*}$option -clock -resistance $resistance \
             -capacitance [expr {$capacitance * $scale * $cap_factor}]
     }
 }

@@ -86,14 +86,14 @@ $(BUILD)/6_dpl.odb: $(BUILD)/6_dpl.stamp
 	$(call stage,6_dpl,$(OPENROAD) flow/place_detail.tcl)
 
 # clock tree and post-tree repair
-$(BUILD)/7_cts.stamp: flow/cts.tcl $(LOAD) $(SDC) $(BUILD)/6_dpl.odb FORCE
+$(BUILD)/7_cts.stamp: flow/cts.tcl flow/repair.tcl $(LOAD) $(SDC) $(BUILD)/6_dpl.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(BUILD)/7_cts.odb: $(BUILD)/7_cts.stamp
 	$(call stage,7_cts,$(OPENROAD) flow/cts.tcl)
 
 # global route, antennas and the derived corner of the kit update
-$(BUILD)/8_grt.stamp: flow/grt.tcl $(LOAD) $(SDC) $(BUILD)/7_cts.odb FORCE
+$(BUILD)/8_grt.stamp: flow/grt.tcl flow/repair.tcl $(LOAD) $(SDC) $(BUILD)/7_cts.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(BUILD)/8_grt.odb: $(BUILD)/8_grt.stamp

@@ -1,5 +1,6 @@
 # Clock tree: own trunk from the southwest pin, tree builder below the taps
 source flow/load.tcl
+source flow/repair.tcl
 read_db $build/6_dpl.odb
 read_sdc $sdc_func
 
@@ -320,7 +321,7 @@ repair_design
 set_case_analysis 0 $test_ports
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
+repair_setup $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 optimize_mirroring

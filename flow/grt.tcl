@@ -1,5 +1,6 @@
 # Global route, antenna repair and timing on global-route parasitics
 source flow/load.tcl
+source flow/repair.tcl
 read_db $build/7_cts.odb
 set ::clock_tree_built 1
 read_sdc $sdc_func
@@ -33,7 +34,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/8_grt_congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup
+repair_setup 0.0
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 global_route -start_incremental
 detailed_placement

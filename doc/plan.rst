@@ -216,7 +216,9 @@ The floorplan follows the data. Window words come in at the north edge and go in
 Die size
 ~~~~~~~~
 
-The outline is a rectangle 1.6 wide to 1 high, sized for 53% utilization of the core by the synthesized cells and the SRAMs. The plan started from the customer's estimate of 32,000 cells (750,000 um2). The first synthesis of the whole RTL gave 85,377 cells and 1,335,510 um2 with ABC's buffers left out (run p1), so the planned size is corrected to that count and the outline follows it until RTL freeze sets it for good.
+The outline is a rectangle 1.6 wide to 1 high, sized for 53% utilization of the core by the synthesized cells and the SRAMs. The plan started from the customer's estimate of 32,000 cells (750,000 um2). The first synthesis of the whole RTL gave 85,377 cells and 1,335,510 um2 with ABC's buffers left out (run p1), so the planned size was corrected to that count and the outline was drawn from it.
+
+The RTL is frozen at the synthesis of run s1 (83,710 cells, 1,324,689 um2 without ABC's buffers). With the SRAMs that is 1,982,751 um2, or 52.7% of the core below, inside the floorplan check's 53 +/- 1%. So the outline of the first synthesis stands as the frozen outline, and the floorplan uses it from here on. After freeze an RTL change needs a reason from a report, a review or a failing test.
 
 .. list-table::
    :header-rows: 1

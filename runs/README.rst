@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run of the flow that reached a stage, newest last. Timing is at the slow corner (1.08 V, 125 C) with 5% derates and 0.222 ns setup uncertainty, ideal clocks before the tree and placement parasitics. Hold is the worst over both corners before any hold repair. Area is standard-cell area without fill. Banned cells are the delay cells and ``sg13g2_mux4_1``.
+Every run of the flow that reached a stage, newest last. Timing is at the slow corner (1.08 V, 125 C) with 5% derates and 0.222 ns setup uncertainty, ideal clocks before the tree and placement parasitics. Up to f1 the estimates used the technology LEF's wire RC, and from f2 on the correlated RC of the flow settings, which is why f2 reads so much worse. Hold is the worst over both corners before any hold repair. Area is standard-cell area without fill. Banned cells are the delay cells and ``sg13g2_mux4_1``.
 
 .. list-table::
    :header-rows: 1
@@ -226,7 +226,73 @@ Every run of the flow that reached a stage, newest last. Timing is at the slow c
      - 1,680,098
      - 62.3%
      - 0
+   * - f1
+     - 0a75d8f
+     - 7_cts
+     - +0.145
+     - 0
+     - +0.020
+     - -
+     - not run
+     - 1,800,026
+     - 65%
+     - 0
+   * - f1
+     - 0a75d8f
+     - 8_grt
+     - -0.062
+     - -0.398
+     - -0.022
+     - 0
+     - not run
+     - 1,808,129
+     - 66%
+     - 0
+   * - f1
+     - 0a75d8f
+     - 10_final, sign-off extraction
+     - -5.320
+     - -2,509
+     - -0.043
+     - 0
+     - 0 (drt), DRC and LVS pass
+     - 1,809,100
+     - 65.7%
+     - 0
+   * - f2
+     - c84dcb6 and next
+     - 6_dpl
+     - -1.790
+     - -37.1
+     - -0.254
+     - not run
+     - not run
+     - 1,730,286
+     - 63.6%
+     - 0
+   * - f2
+     - c84dcb6 and next
+     - 7_cts
+     - -1.541
+     - -27.6
+     - +0.022
+     - -
+     - not run
+     - 1,913,660
+     - 68%
+     - 0
+   * - f3
+     - bd1bde1
+     - 7_cts
+     - -0.812
+     - -18.9
+     - +0.022
+     - -
+     - not run
+     - 1,912,497
+     - 68%
+     - 0
 
-Records: ``p1-first-synthesis.rst`` (cell count against the plan, outline too small), ``p2-outline.rst`` (outline from 53% starting utilization), ``p2-signoff-probe.rst`` (netlist checks of sign-off on the placed checkpoint) ``c-clock-tree.rst`` (clock tree runs c1 to c5; c1 to c4 ran on scratch copies of p2), ``v1-reset-scan-mutants.rst`` (reset and scan simulations, mutant survivors), ``g-global-route.rst`` (global route trials g1 to g6 and floorplan runs r1 to r3) and ``s1-register-names.rst`` (synthesis that keeps the RTL's register names). From c5 on, hold is after repair. p3 is the landing check of the synthesis of s1 in the real flow, with chains of 1,648 and 1,649 flops (13,188 in all); it passed in 13.7 minutes from a clean clone with an empty HOME.
+Records: ``p1-first-synthesis.rst`` (cell count against the plan, outline too small), ``p2-outline.rst`` (outline from 53% starting utilization), ``p2-signoff-probe.rst`` (netlist checks of sign-off on the placed checkpoint) ``c-clock-tree.rst`` (clock tree runs c1 to c5; c1 to c4 ran on scratch copies of p2), ``v1-reset-scan-mutants.rst`` (reset and scan simulations, mutant survivors), ``g-global-route.rst`` (global route trials g1 to g6 and floorplan runs r1 to r3) ``s1-register-names.rst`` (synthesis that keeps the RTL's register names) and ``f-routed-runs.rst`` (the first routed layout f1 with its sign-off probe, the wire model, and runs f2 and f3). From c5 on, hold is after repair. p3 is the landing check of the synthesis of s1 in the real flow, with chains of 1,648 and 1,649 flops (13,188 in all); it passed in 13.7 minutes from a clean clone with an empty HOME.
 
 ``kfme_layout.png`` is the newest placed checkpoint (``make picture``).

@@ -1,0 +1,93 @@
+f1 to f3: first routed layout and the wire model
+================================================
+
+Run f1 took the frozen RTL (synthesis of s1) through the whole flow at commit 0a75d8f, 8 threads: clock tree, global route, detailed route with two rounds of antenna repair, fill, extraction and GDS. Sign-off then ran on the result in full (probe configuration with the f1 files, everything else as ``signoff/kfme.toml``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - 7_cts
+     - 196 s
+     - WNS +0.145 ns, hold +0.020 ns, 2,329 gate copies, 1,800,026 um2
+   * - 8_grt
+     - 1,911 s
+     - zero overflow, WNS -0.062 ns (TNS -0.398 ns), hold -0.022 ns, 1.1 times capacitance -0.473 ns
+   * - 9_drt
+     - 3,232 s
+     - 0 violations after 2 antenna rounds (89, then 12, then 2 nets), 2 antenna nets left
+   * - 10_final
+     - 48 s
+     - 113,306 nets extracted, GDS of 258 cells with no missing view
+
+Detailed routing converged from 48,278 violations after the first pass to none, and pin access found a point on every SRAM pin. Wire was 1.80 m on Metal2, 2.80 m on Metal3, 0.65 m on Metal4 and 0.79 m on Metal5, with 762,037 vias.
+
+What sign-off found
+-------------------
+
+The layout itself is sound. placement, macros, grid, routing, ir (0.15%, 1.8 mV), power (140.5 mW), drc (main and extra rules, 64 minutes), lvs, equiv, rtl, structure, crossings, gatesim, parasitics and corners passed, so their pending rows were stale for this layout. antenna found the two nets that the router's last round left (ratios 238 and 218 against 200).
+
+Timing was far off::
+
+    setup/func/slow_1p08V_125C: -5.3203 ns, mem_test.select_pipe[2][1]$_DFF_P_/Q to mem_test.mt_rdata[39]$_DFFE_PN0P_/D; 2447 of 29280 endpoints miss
+    hold/func/fast_1p32V_m40C: -0.043467 ns, 33 of 29190 endpoints miss
+    slew/func/slow_1p08V_125C: 1065 pins over; worst 5.5 ns (at most 2.507)
+    capacitance/func/slow_1p08V_125C: 307 pins over; worst place17650/X 646.2 fF (at most 300)
+    slew/func/typ_1p20V_25C (clock pins): 196.71 ps (at most 150); 4018 of 13188 pins over
+    port_skew/func/slow_1p08V_125C/clk: 0.63719 ns (at most 0.5)
+
+The own clock report on the f1 extraction (resistance and capacitance both scaled by 1.11 for the slow corner, a first guess later replaced by sign-off's capacitance-only 1.12) gave an insertion of 3.416 ns and a skew of 1.052 ns at the slow corner, against 2.379 and 0.472 ns on the tree's estimates. The clocks of the gates themselves spread from 2.251 to 3.116 ns, so most of the skew is in the tree above them.
+
+Cause
+-----
+
+Every estimate of the flow used the technology LEF's layer values. For the nets on the worst path the extracted wire capacitance was 2.0 to 2.2 times the global-route estimate (0.397 against 0.184 pF on the fanout-one net of ``_315008_/Y``), and the LEF's resistance is about a fifth of what the platform's correlation gives. So placement, the tree and both repairs sized for wires half as heavy as they are, and left long nets on one-x cells.
+
+The clock-pin slews over 150 ps were behind clock-gate copies. The gate cell has one strength, and at 8 sinks within 60 um its output slew at the typical corner comes to about 200 ps.
+
+Fix
+---
+
+Every stage now sets the platform's correlated layer, via and wire RC, with the capacitance times 1.12 at the slow and 0.88 at the fast corner as sign-off extracts them (c84dcb6 and the commit after it). A gate copy now drives at most 5 sinks within 40 um. The closure ECO reads the final SPEF scaled the same way. The fanout of 16 on the APB tree's root, which the ECO would split, was left to that stage.
+
+f2 and f3
+---------
+
+With the correlated RC, detailed placement (f2) read -1.790 ns where it had read +0.059 ns, and the tree stage -1.541 ns. Its worst path, from ``chroma.engine[1].magnitude`` to ``chroma.hold_satd``, carried two chains of 10 and 17 one-load ``rebuffer`` cells that ``repair_timing`` had left, about 2 ns in all. On that checkpoint, taking out the 214 chained cells gave -0.92 ns and a sizing-only repair -0.88 ns (TNS -39.2 to -9.1 ns). The flow now does this after each setup repair (``flow/repair.tcl``), and f2 was stopped at global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run, stage
+     - setup WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - cell area (um2)
+     - gate copies
+   * - f1, 7_cts (LEF RC)
+     - +0.145
+     - 0
+     - +0.020
+     - 1,800,026
+     - 2,329
+   * - f2, 7_cts
+     - -1.541
+     - -27.6
+     - +0.022
+     - 1,913,660
+     - 3,470
+   * - f3, 7_cts
+     - -0.812
+     - -18.9
+     - +0.022
+     - 1,912,497
+     - 3,470
+
+After the f3 tree, 103 endpoints miss on placement estimates: 71 in the fill unit (worst -0.583 ns, 67 of them the enables of the clock-gate copies of its slot entries, ``fill.entry[*].gate``), 27 in chroma (worst -0.812 ns), 2 in the interpolator (-0.272 ns), 2 in the memory test unit (-0.142 ns) and 1 in the west unit (-0.048 ns). The chroma path is logic, not wire. It adds the eight terms of a 4x4 block's row (``block_sum``) and the running SATD in one cycle, about 7 ns of cells at the slow corner, and it is launched 0.45 ns late by its gated clock. These misses are reasons from a report for an RTL change after freeze: a register after ``block_sum``, and the fill entries' gate enables taken one cycle earlier, are the candidates.
+
+Not checked
+-----------
+
+The ECO stage was stopped at its start on f1, once the size of the miss was clear, so it has not run on the full design. The scan shift and capture-hold checks were not run on the routed f1 layout.

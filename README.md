@@ -2,32 +2,36 @@
 
 Kithairon-FME is the field/frame adaptive sub-pel refinement block of a 1080i H.264 contribution encoder. For each macroblock pair it takes the six integer vectors of the integer search (two frame, four field), refines each to quarter-sample precision with eight SATD lanes, scores the winners' chroma, and decides frame or field coding for the pair. It is one flat level, `kfme`, on IHP SG13G2 at 135 MHz, with eight single-port SRAMs.
 
-![placed layout](runs/kfme_layout.png)
+![routed layout](runs/kfme_layout.png)
 
-The picture is the checkpoint after the clock tree of run r3: the six reference banks against the north edge around the spine, the source pair at the west edge, and the logic below.
+The picture is the routed layout of run f1: the six reference banks against the north edge around the spine, the source pair at the west edge, and the logic below.
 
 ## Status
 
-The RTL, its testbench, the reference model, the constraints and the flow through global route are in place. The block is not signed off: detailed routing, GDS and a whole sign-off run have not been done, and RTL freeze has not been declared. The figures below after the clock tree come from run r3 at d446d0b; the synthesis change of 1029e9a (run s1) came later and has been taken only through placement.
+The RTL is frozen, and the flow runs from synthesis to a routed, filled GDS with a closure ECO stage behind it. The block is not signed off. The first routed layout (f1) passed sign-off's DRC, LVS, IR drop, routing, placement, grid and the logic checks, but missed setup by 5.3 ns, because the flow had estimated wires from the technology LEF's RC, which gives about half the extracted capacitance. The flow now uses correlated RC at sign-off's corners, and run f3 is the first to use it. No `make signoff` has run to a verdict on the signed-off stage (11_eco) yet.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 135 MHz (7.407 ns), slow corner, OCV 5% | WNS -0.060 ns, TNS -0.223 ns on global-route parasitics | r3, d446d0b |
-| kit update reserve | setup met at 1.1 times wire capacitance, 0.15 ns kept at freeze | WNS -0.431 ns at 1.1 times capacitance | r3, d446d0b |
+| core clock | 135 MHz (7.407 ns), slow corner, OCV 5% | WNS -5.320 ns routed (sign-off); -0.812 ns after the tree on correlated RC | f1, 0a75d8f; f3, bd1bde1 |
+| kit update reserve | setup met at 1.1 times wire capacitance, 0.15 ns kept at freeze | not measured on correlated RC (f1 at global route: -0.473 ns) | f1, 0a75d8f |
 | pair latency | at most 1,080 cycles from the last input beat | 969 cycles (`bench_pair_cycles`) | bench workload, 5c7baaa |
 | size | about 32,000 cells (estimate) | 83,710 logic cells, 1.32 mm2 after synthesis | s1, 1029e9a |
-| outline | 1.6:1 from 53% starting utilization | 2,480.6 x 1,550.4 um, 52.7% | p2, f5a9ad9 |
-| clock insertion | at most 2.7 ns from the corner pin (2.6 ns frozen target) | 2.330 ns slow, 1.064 ns fast, both modes | r3, d446d0b |
-| clock skew | at most 0.6 ns over every sink | 0.403 ns slow, 0.220 ns fast, both modes | r3, d446d0b |
-| hold | met at both corners | -0.007 ns fast at global route; -0.016 ns in scan capture | r3, d446d0b |
-| hold buffers | under 8% of cell area | 0.46% after the tree | r3, d446d0b |
-| banned cells | none of the delay cells and `sg13g2_mux4_1` | 0 after the tree | r3, d446d0b |
-| scan | eight chains, equal within 2% | 8 x 1,639 flops, shift simulation passes | v1, 5c7baaa |
+| outline | 1.6:1 from 53% starting utilization | 2,480.64 x 1,550.4 um, 52.7% | s1, 1029e9a |
+| clock insertion | at most 2.7 ns from the corner pin (2.6 ns frozen target) | 3.416 ns slow on the f1 extraction | f1, 0a75d8f |
+| clock skew | at most 0.6 ns over every sink | 1.052 ns slow on the f1 extraction | f1, 0a75d8f |
+| hold | met at both corners | -0.043 ns fast routed (sign-off); -0.006 ns in scan capture after the tree | f1, 0a75d8f |
+| hold buffers | under 8% of cell area | 1.05% after the tree | f3, bd1bde1 |
+| banned cells | none of the delay cells and `sg13g2_mux4_1` | 0 after the tree | f3, bd1bde1 |
+| scan | eight chains, equal within 2% | 8 x 1,648 or 1,649 flops, shift simulation passes on the clock-tree netlist | f1, 0a75d8f |
 | reset | no control output unknown after reset | four-state simulation passes | v1, 5c7baaa |
-| routing | signals on Metal1 to Metal5 | global route clean (zero overflow), detailed route not run | r3, d446d0b |
-| static IR drop | at most 2.5% per rail | not run | |
+| routing | signals on Metal1 to Metal5 | routed clean, Metal2 to Metal5, 2 antenna nets left | f1, 0a75d8f |
+| static IR drop | at most 2.5% per rail | 0.15% (1.8 mV) | f1, 0a75d8f |
 
 What is open stands in `signoff/pending`, and the run records in `runs/` give the tool's own lines.
+
+## RTL freeze
+
+The RTL is frozen as of commit 1029e9a, whose synthesis (run s1) gives 83,710 logic cells and 1,324,689 um2 with ABC's buffers left out. With the eight SRAMs that is 52.7% of the core, so the outline drawn from the first synthesis at 53% stands: a die of 2,480.64 by 1,550.4 um (3,845,984 um2) and a core of 2,459.64 by 1,529.4 um (3,761,773 um2). The floorplan uses this outline from now on. After freeze an RTL change needs a reason from a report, a review or a failing test, and the plan's Die size section records it.
 
 ## Layout of the repository
 
@@ -41,7 +45,7 @@ What is open stands in `signoff/pending`, and the run records in `runs/` give th
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their settings |
 | `scripts/` | flow checks and the layout picture |
 | `signoff/` | sign-off configuration and the locked limits |
-| `doc/` | the plan, the interface and the design review |
+| `doc/` | the plan, the interface, the integration notes and the design review |
 | `runs/` | the run table, run records and the layout picture |
 
 ## Building and testing
@@ -54,4 +58,10 @@ The test command is
 
 It checks that the committed cases match the model, runs the four-state reset simulation, runs `signoff run signoff/kfme.toml --only lock,design,bench,mutants`, and runs the flow through detailed placement with the floorplan, scan and constraint checks and `signoff run --early` on the placed checkpoint, followed by the scan shift simulation of the placed netlist. It runs these in three jobs side by side (`scripts/ci.sh`) and ends with a line `N passed, N failed`. `.ci/run` installs what the checks need and calls `make ci`.
 
-Other targets: `make place` (flow through detailed placement, `THREADS=8` by default), `make cts`, `make grt`, `make drt` and `make final` for the clock tree, global route, detailed route and final views (the last two not yet run on the design), `make synth`, `make flow-check`, `make early`, `make clock-report`, `make hold-buffers`, `make capture-check`, `make reset-sim`, `make scan-sim`, `make picture`, and `make bench TEST=workload` for one testbench run outside sign-off. A stage reruns only when the content of its inputs changes. `build/` holds every result and is never committed.
+The whole sign-off is
+
+    make signoff
+
+which runs the flow to the closure ECO (stage 11_eco, whose database and GDS `signoff/kfme.toml` names), then `signoff run signoff/kfme.toml` (every group, both modes, every corner; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), then the own checks on the final layout: clock insertion and skew at each corner and mode, hold-buffer area, hold in scan capture, utilization and floorplan, the scan shift simulation of the final netlist, and the report at 1.1 times wire capacitance. Each step runs even when an earlier one failed, and the target fails if any did. The own checks stand beside sign-off and cover only what it does not. `make views` then writes the hand-off views (GDS, abstract LEF, a timing model for each corner, netlist, SPEF and SDC).
+
+Other targets: `make place` (flow through detailed placement, `THREADS=8` by default), `make cts`, `make grt`, `make drt`, `make final` and `make eco` for each later stage, `make synth`, `make flow-check`, `make early`, `make clock-report`, `make hold-buffers`, `make capture-check`, `make reset-sim`, `make scan-sim`, `make picture`, and `make bench TEST=workload` for one testbench run outside sign-off. A stage reruns only when the content of its inputs changes, and the thread count counts as an input, so a check run at another `THREADS` reruns the flow. `build/` holds every result and is never committed.

@@ -297,11 +297,14 @@ module kfme_chroma (
     logic [11:0]        magnitude [4];
     logic [3:0]         negative;
     logic [13:0]        block_sum;
+    logic [13:0]        block_sum_held;
     logic [16:0]        satd_next;
     logic [16:0]        satd;
     logic [4:0]         column_count;
     logic               column_valid;
     logic               column_last;
+    logic               sum_valid;
+    logic               sum_last;
 
     kfme_clock_gate datapath_gate (
       .clk     (clk),
@@ -420,14 +423,21 @@ module kfme_chroma (
     end
 
     // candidate sum
+    // The column's eight terms are added in one cycle and into the running
+    // SATD in the next, because both in one cycle miss the slow corner.
     assign block_sum = 14'(magnitude[0]) + 14'(magnitude[1]) + 14'(magnitude[2]) + 14'(magnitude[3]) + 14'(negative[0]) + 14'(negative[1]) + 14'(negative[2]) + 14'(negative[3]);
-    assign satd_next = satd + 17'(block_sum);
+
+    always_ff @(posedge gclk) begin
+      block_sum_held <= block_sum;
+    end
+
+    assign satd_next = satd + 17'(block_sum_held);
 
     always_ff @(posedge gclk or negedge rst_n) begin
       if (!rst_n) begin
         satd <= 17'd0;
-      end else if (column_valid) begin
-        satd <= column_last ? 17'd0 : satd_next;
+      end else if (sum_valid) begin
+        satd <= sum_last ? 17'd0 : satd_next;
       end
     end
 
@@ -437,17 +447,21 @@ module kfme_chroma (
         column_count <= 5'd0;
         column_valid <= 1'b0;
         column_last <= 1'b0;
+        sum_valid <= 1'b0;
+        sum_last <= 1'b0;
       end else begin
         column_valid <= shift && held_real[e];
         column_last <= column_count == 5'd31;
+        sum_valid <= column_valid;
+        sum_last <= column_last;
         if (shift && held_real[e]) begin
           column_count <= column_count + 5'd1;
         end
       end
     end
 
-    assign column_busy[e] = column_valid;
-    assign emit[e] = column_valid && column_last;
+    assign column_busy[e] = column_valid || sum_valid;
+    assign emit[e] = sum_valid && sum_last;
     assign emit_satd[e] = satd_next;
   end
 

@@ -122,10 +122,15 @@ module kfme_fill (
   end
 
   // beat buffer, one gated clock per entry
+  // The entry at the write pointer loads the port every cycle while it is
+  // free, and a push only moves the pointer. So the gate enable comes from
+  // registers alone, not through n_valid, whose budget leaves too little of
+  // the cycle for a gate's setup. n_ready is low whenever both entries are
+  // full, so a push always finds its entry loading.
   for (genvar i = 0; i < 2; i++) begin : entry
     kfme_clock_gate gate (
       .clk     (clk),
-      .en      (push & (write_pointer == 1'(i))),
+      .en      ((write_pointer == 1'(i)) & (buffer_count != 2'd2)),
       .test_en (test_en),
       .gclk    (buffer_clock[i])
     );

@@ -14,7 +14,7 @@ The RTL is frozen, and the flow runs from synthesis to a routed, filled GDS with
 |---|---|---|---|
 | core clock | 135 MHz (7.407 ns), slow corner, OCV 5% | WNS -5.320 ns routed (sign-off); -0.812 ns after the tree on correlated RC | f1, 0a75d8f; f3, bd1bde1 |
 | kit update reserve | setup met at 1.1 times wire capacitance, 0.15 ns kept at freeze | not measured on correlated RC (f1 at global route: -0.473 ns) | f1, 0a75d8f |
-| pair latency | at most 1,080 cycles from the last input beat | 969 cycles (`bench_pair_cycles`) | bench workload, 5c7baaa |
+| pair latency | at most 1,080 cycles from the last input beat | 970 cycles (`bench_pair_cycles`) | bench workload, after the two post-freeze changes |
 | size | about 32,000 cells (estimate) | 83,710 logic cells, 1.32 mm2 after synthesis | s1, 1029e9a |
 | outline | 1.6:1 from 53% starting utilization | 2,480.64 x 1,550.4 um, 52.7% | s1, 1029e9a |
 | clock insertion | at most 2.7 ns from the corner pin (2.6 ns frozen target) | 3.416 ns slow on the f1 extraction | f1, 0a75d8f |

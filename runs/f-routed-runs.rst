@@ -85,7 +85,7 @@ With the correlated RC, detailed placement (f2) read -1.790 ns where it had read
      - 1,912,497
      - 3,470
 
-After the f3 tree, 103 endpoints miss on placement estimates: 71 in the fill unit (worst -0.583 ns, 67 of them the enables of the clock-gate copies of its slot entries, ``fill.entry[*].gate``), 27 in chroma (worst -0.812 ns), 2 in the interpolator (-0.272 ns), 2 in the memory test unit (-0.142 ns) and 1 in the west unit (-0.048 ns). The chroma path is logic, not wire. It adds the eight terms of a 4x4 block's row (``block_sum``) and the running SATD in one cycle, about 7 ns of cells at the slow corner, and it is launched 0.45 ns late by its gated clock. These misses are reasons from a report for an RTL change after freeze: a register after ``block_sum``, and the fill entries' gate enables taken one cycle earlier, are the candidates.
+After the f3 tree, 103 endpoints miss on placement estimates: 71 in the fill unit (worst -0.583 ns, 67 of them the enables of the clock-gate copies of its slot entries, ``fill.entry[*].gate``), 27 in chroma (worst -0.812 ns), 2 in the interpolator (-0.272 ns), 2 in the memory test unit (-0.142 ns) and 1 in the west unit (-0.048 ns). The chroma path is logic, not wire. It adds the eight terms of a 4x4 block's row (``block_sum``) and the running SATD in one cycle, about 7 ns of cells at the slow corner, and it is launched 0.45 ns late by its gated clock. These misses are reasons from a report for an RTL change after freeze. a8a61af adds a register after ``block_sum`` and lets each fill entry load the port on every cycle while it is free, so that its gate enable comes from the write pointer and the buffer count. Its bench, coverage and mutants pass; no layout of it has been built yet.
 
 Not checked
 -----------

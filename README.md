@@ -14,9 +14,9 @@ The RTL is frozen, and the flow runs from synthesis to a routed, filled GDS with
 |---|---|---|---|
 | core clock | 135 MHz (7.407 ns), slow corner, OCV 5% | WNS -5.320 ns routed (sign-off); -0.812 ns after the tree on correlated RC | f1, 0a75d8f; f3, bd1bde1 |
 | kit update reserve | setup met at 1.1 times wire capacitance, 0.15 ns kept at freeze | not measured on correlated RC (f1 at global route: -0.473 ns) | f1, 0a75d8f |
-| pair latency | at most 1,080 cycles from the last input beat | 970 cycles (`bench_pair_cycles`) | bench workload, after the two post-freeze changes |
-| size | about 32,000 cells (estimate) | 83,710 logic cells, 1.32 mm2 after synthesis | s1, 1029e9a |
-| outline | 1.6:1 from 53% starting utilization | 2,480.64 x 1,550.4 um, 52.7% | s1, 1029e9a |
+| pair latency | at most 1,080 cycles from the last input beat | 970 cycles (`bench_pair_cycles`) | bench workload, a8a61af |
+| size | about 32,000 cells (estimate) | 84,628 logic cells, 1.33 mm2 after synthesis | synthesis of a8a61af |
+| outline | 1.6:1 from 53% starting utilization | 2,480.64 x 1,550.4 um, 52.7% at freeze, 52.9% now | s1, 1029e9a; a8a61af |
 | clock insertion | at most 2.7 ns from the corner pin (2.6 ns frozen target) | 3.416 ns slow on the f1 extraction | f1, 0a75d8f |
 | clock skew | at most 0.6 ns over every sink | 1.052 ns slow on the f1 extraction | f1, 0a75d8f |
 | hold | met at both corners | -0.043 ns fast routed (sign-off); -0.006 ns in scan capture after the tree | f1, 0a75d8f |
@@ -31,7 +31,7 @@ What is open stands in `signoff/pending`, and the run records in `runs/` give th
 
 ## RTL freeze
 
-The RTL is frozen as of commit 1029e9a, whose synthesis (run s1) gives 83,710 logic cells and 1,324,689 um2 with ABC's buffers left out. With the eight SRAMs that is 52.7% of the core, so the outline drawn from the first synthesis at 53% stands: a die of 2,480.64 by 1,550.4 um (3,845,984 um2) and a core of 2,459.64 by 1,529.4 um (3,761,773 um2). The floorplan uses this outline from now on. After freeze an RTL change needs a reason from a report, a review or a failing test, and the plan's Die size section records it.
+The RTL is frozen as of commit 1029e9a, whose synthesis (run s1) gives 83,710 logic cells and 1,324,689 um2 with ABC's buffers left out. With the eight SRAMs that is 52.7% of the core, so the outline drawn from the first synthesis at 53% stands: a die of 2,480.64 by 1,550.4 um (3,845,984 um2) and a core of 2,459.64 by 1,529.4 um (3,761,773 um2). The floorplan uses this outline from now on. After freeze an RTL change needs a reason from a report, a review or a failing test, and the plan's Die size section records it. Two such changes have been made, for setup misses that run f3 reported: a register in the chroma sum and free-running loads of the fill's beat-buffer entries (a8a61af). Their synthesis gives 84,628 cells and 1,330,888 um2, 52.9% of the core, so the outline stands.
 
 ## Layout of the repository
 

@@ -6,7 +6,7 @@ read_sdc $sdc_func
 
 set_flow_rc
 set_dont_use $dont_use_cells
-set_routing_layers -signal $min_route_layer-$max_route_layer
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_min_layer-$max_route_layer
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -6,7 +6,7 @@ if {![grt::have_routes]} {
     error "drt: 8_grt.odb holds no global routes"
 }
 
-set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_min_layer-$max_route_layer
 set drt_args [list -output_drc $build/9_drt_drc.rpt -drc_report_iter_step 10 -verbose 1]
 detailed_route {*}$drt_args
 

@@ -18,7 +18,7 @@ proc read_corner_spefs {stage} {
 read_corner_spefs 10_final
 set_dont_use $dont_use_cells
 set_flow_rc
-set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_min_layer-$max_route_layer
 
 set wns_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]

@@ -116,7 +116,11 @@ set layer_rc {
 }
 set via_resistance {Via1 2.0e-3 Via2 2.0e-3 Via3 2.0e-3 Via4 2.0e-3 TopVia1 0.4e-3 TopVia2 0.22e-3}
 set signal_wire_rc {2.07259e-03 1.73072e-04}
-set clock_wire_rc {2.48603e-03 1.44812e-04}
+# Clock nets route on Metal4 and Metal5, whose resistance is a quarter of
+# Metal2's. On Metal2 to Metal5 the f4 tree's insertion came to 3.455 ns at
+# the slow corner. Their estimate is the mean of the two layers.
+set clock_min_layer Metal4
+set clock_wire_rc {6.57738e-04 1.26099e-04}
 # Sign-off extracts the slow corner with 1.12 and the fast corner with 0.88
 # times the nominal capacitance, resistance unchanged.
 set cap_scale(slow) 1.12

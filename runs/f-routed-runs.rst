@@ -1,5 +1,5 @@
-f1 to f3: first routed layout and the wire model
-================================================
+f1 to f4: first routed layout, the wire model and the clock tree
+================================================================
 
 Run f1 took the frozen RTL (synthesis of s1) through the whole flow at commit 0a75d8f, 8 threads: clock tree, global route, detailed route with two rounds of antenna repair, fill, extraction and GDS. Sign-off then ran on the result in full (probe configuration with the f1 files, everything else as ``signoff/kfme.toml``).
 
@@ -86,6 +86,21 @@ With the correlated RC, detailed placement (f2) read -1.790 ns where it had read
      - 3,470
 
 After the f3 tree, 103 endpoints miss on placement estimates: 71 in the fill unit (worst -0.583 ns, 67 of them the enables of the clock-gate copies of its slot entries, ``fill.entry[*].gate``), 27 in chroma (worst -0.812 ns), 2 in the interpolator (-0.272 ns), 2 in the memory test unit (-0.142 ns) and 1 in the west unit (-0.048 ns). The chroma path is logic, not wire. It adds the eight terms of a 4x4 block's row (``block_sum``) and the running SATD in one cycle, about 7 ns of cells at the slow corner, and it is launched 0.45 ns late by its gated clock. These misses are reasons from a report for an RTL change after freeze. a8a61af adds a register after ``block_sum`` and lets each fill entry load the port on every cycle while it is free, so that its gate enable comes from the write pointer and the buffer count. Its bench, coverage and mutants pass; no layout of it has been built yet.
+
+f4
+--
+
+f4 is the first run of the RTL after the two post-freeze changes (a8a61af). After the tree it read -0.536 ns (TNS -5.9 ns, 68 endpoints), with 297 chained rebuffer cells taken out. The chroma sum was down to -0.362 ns, but the tree itself now dominated. The own clock report on the tree's estimates gave::
+
+    FAIL insertion-clk-func-slow: 3.455 ns, limit 2.7 ns
+    FAIL skew-clk-func-slow: 1.023 ns over 13112 sinks, limit 0.6 ns
+    FAIL skew-clk-func-fast: 0.660 ns over 13112 sinks, limit 0.6 ns
+      register 2.494 to 3.455 ns, mean 2.744 ns
+      gates    2.303 to 3.203 ns at the gate clock pins, 3485 gates
+
+The clock pins of the gates alone spread over 0.9 ns, so most of the skew lies in the tree above them, not in the gate copies. The registers on port paths sit up to 0.7 ns before the mean, which the port budgets pay for: on the worst east path (``e_ready`` to ``east.skid_data``, -0.161 ns) the input delay counts from 3.189 ns, the mean arrival as the constraints compute it, and the capturing register is clocked at 2.494 ns.
+
+The tree had been laid on Metal2 to Metal5 with the correlated Metal2 and Metal3 resistance of 2.5 and 1.5 ohm/um. Metal4 and Metal5 have about 0.66 ohm/um, and their use was low in f1 (0.65 and 0.79 m of 6.0 m). So from the next run clock nets route on Metal4 and Metal5 only, and the tree is estimated with their RC. f4 was stopped at global route.
 
 Not checked
 -----------

@@ -1,4 +1,4 @@
-f1 to f4: first routed layout, the wire model and the clock tree
+f1 to f5: first routed layout, the wire model and the clock tree
 ================================================================
 
 Run f1 took the frozen RTL (synthesis of s1) through the whole flow at commit 0a75d8f, 8 threads: clock tree, global route, detailed route with two rounds of antenna repair, fill, extraction and GDS. Sign-off then ran on the result in full (probe configuration with the f1 files, everything else as ``signoff/kfme.toml``).
@@ -101,6 +101,40 @@ f4 is the first run of the RTL after the two post-freeze changes (a8a61af). Afte
 The clock pins of the gates alone spread over 0.9 ns, so most of the skew lies in the tree above them, not in the gate copies. The registers on port paths sit up to 0.7 ns before the mean, which the port budgets pay for: on the worst east path (``e_ready`` to ``east.skid_data``, -0.161 ns) the input delay counts from 3.189 ns, the mean arrival as the constraints compute it, and the capturing register is clocked at 2.494 ns.
 
 The tree had been laid on Metal2 to Metal5 with the correlated Metal2 and Metal3 resistance of 2.5 and 1.5 ohm/um. Metal4 and Metal5 have about 0.66 ohm/um, and their use was low in f1 (0.65 and 0.79 m of 6.0 m). So from the next run clock nets route on Metal4 and Metal5 only, and the tree is estimated with their RC. f4 was stopped at global route.
+
+f5
+--
+
+f5 (3409512) routes clock nets on Metal4 and Metal5. After its tree, on estimates::
+
+    WARN insertion-clk-func-slow: 2.690 ns, above the frozen target 2.6 ns
+    PASS skew-clk-func-slow: 0.561 ns over 13112 sinks, limit 0.6 ns
+    PASS skew-clk-func-fast: 0.283 ns over 13112 sinks, limit 0.6 ns
+    PASS capture-hold-fast: worst hold 0.021 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - run, after the tree
+     - insertion slow (ns)
+     - skew slow / fast (ns)
+     - setup WNS (ns)
+     - TNS (ns)
+     - hold buffers
+   * - f4, Metal2 to Metal5
+     - 3.455
+     - 1.023 / 0.660
+     - -0.536
+     - -5.9
+     - 1.31%
+   * - f5, Metal4 and Metal5
+     - 2.690
+     - 0.561 / 0.283
+     - -0.272
+     - -1.147
+     - 0.37%
+
+Insertion is still 0.09 ns over the frozen target of 2.6 ns, and both figures still have to hold on the routed extraction. f5 was in global route when this record was written.
 
 Not checked
 -----------

@@ -8,20 +8,20 @@ The picture is the routed layout of run f1: the six reference banks against the 
 
 ## Status
 
-The RTL is frozen, and the flow runs from synthesis to a routed, filled GDS with a closure ECO stage behind it. The block is not signed off. The first routed layout (f1) passed sign-off's DRC, LVS, IR drop, routing, placement, grid and the logic checks, but missed setup by 5.3 ns, because the flow had estimated wires from the technology LEF's RC, which gives about half the extracted capacitance. The flow now uses correlated RC at sign-off's corners. On it the clock tree of run f4 reached 3.455 ns of insertion and 1.023 ns of skew at the slow corner, so clock nets now route on Metal4 and Metal5, and run f5 is the first with that. No `make signoff` has run to a verdict on the signed-off stage (11_eco) yet.
+The RTL is frozen, and the flow runs from synthesis to a routed, filled GDS with a closure ECO stage behind it. The block is not signed off. The first routed layout (f1) passed sign-off's DRC, LVS, IR drop, routing, placement, grid and the logic checks, but missed setup by 5.3 ns, because the flow had estimated wires from the technology LEF's RC, which gives about half the extracted capacitance. The flow now uses correlated RC at sign-off's corners. On it the clock tree of run f4 reached 3.455 ns of insertion and 1.023 ns of skew at the slow corner, so clock nets now route on Metal4 and Metal5, and run f5 is the first with that: after its tree, insertion is 2.690 ns and skew 0.561 ns at the slow corner, and setup -0.272 ns on estimates. f5 was still in global route when this was written. No `make signoff` has run to a verdict on the signed-off stage (11_eco) yet.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 135 MHz (7.407 ns), slow corner, OCV 5% | WNS -5.320 ns routed (sign-off); -0.536 ns after the tree on correlated RC | f1, 0a75d8f; f4, a8a61af |
+| core clock | 135 MHz (7.407 ns), slow corner, OCV 5% | WNS -5.320 ns routed (sign-off); -0.272 ns (TNS -1.147 ns) after the tree on correlated RC | f1, 0a75d8f; f5, 3409512 |
 | kit update reserve | setup met at 1.1 times wire capacitance, 0.15 ns kept at freeze | not measured on correlated RC (f1 at global route: -0.473 ns) | f1, 0a75d8f |
 | pair latency | at most 1,080 cycles from the last input beat | 970 cycles (`bench_pair_cycles`) | bench workload, a8a61af |
 | size | about 32,000 cells (estimate) | 84,628 logic cells, 1.33 mm2 after synthesis | synthesis of a8a61af |
 | outline | 1.6:1 from 53% starting utilization | 2,480.64 x 1,550.4 um, 52.7% at freeze, 52.9% now | s1, 1029e9a; a8a61af |
-| clock insertion | at most 2.7 ns from the corner pin (2.6 ns frozen target) | 3.416 ns slow on the f1 extraction; 3.455 ns after the f4 tree | f1, 0a75d8f; f4, a8a61af |
-| clock skew | at most 0.6 ns over every sink | 1.052 ns slow on the f1 extraction; 1.023 ns slow, 0.660 ns fast after the f4 tree | f1, 0a75d8f; f4, a8a61af |
-| hold | met at both corners | -0.043 ns fast routed (sign-off); -0.006 ns in scan capture after the tree | f1, 0a75d8f |
-| hold buffers | under 8% of cell area | 1.31% after the tree | f4, a8a61af |
-| banned cells | none of the delay cells and `sg13g2_mux4_1` | 0 after the tree | f4, a8a61af |
+| clock insertion | at most 2.7 ns from the corner pin (2.6 ns frozen target) | 3.416 ns slow on the f1 extraction; 2.690 ns slow, 1.172 ns fast after the f5 tree (clock on Metal4 and Metal5) | f1, 0a75d8f; f5, 3409512 |
+| clock skew | at most 0.6 ns over every sink | 1.052 ns slow on the f1 extraction; 0.561 ns slow, 0.283 ns fast after the f5 tree | f1, 0a75d8f; f5, 3409512 |
+| hold | met at both corners | -0.043 ns fast routed (sign-off); after the f5 tree +0.036 ns, and +0.021 ns in scan capture | f1, 0a75d8f; f5, 3409512 |
+| hold buffers | under 8% of cell area | 0.37% after the tree | f5, 3409512 |
+| banned cells | none of the delay cells and `sg13g2_mux4_1` | 0 after the tree | f5, 3409512 |
 | scan | eight chains, equal within 2% | 8 x 1,648 or 1,649 flops, shift simulation passes on the clock-tree netlist | f1, 0a75d8f |
 | reset | no control output unknown after reset | four-state simulation passes | v1, 5c7baaa |
 | routing | signals on Metal1 to Metal5 | routed clean, Metal2 to Metal5, 2 antenna nets left | f1, 0a75d8f |

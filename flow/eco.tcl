@@ -10,7 +10,7 @@ read_sdc $sdc_func
 proc read_corner_spefs {stage} {
     global build corners cap_scale
     foreach corner $corners {
-        exec python3 scripts/scale_spef.py $cap_scale($corner) 1.0 \
+        exec python3 scripts/scale_spef.py $cap_scale($corner) \
             $build/$stage.spef $build/${stage}_$corner.spef
         read_spef -corner $corner $build/${stage}_$corner.spef
     }

@@ -294,6 +294,17 @@ Every run of the flow that reached a stage, newest last. Timing is at the slow c
      - 0
    * - f4
      - a8a61af
+     - 6_dpl
+     - -1.171
+     - -38.5
+     - -0.071
+     - not run
+     - not run
+     - 1,729,564
+     - 64%
+     - 0
+   * - f4
+     - a8a61af
      - 7_cts
      - -0.536
      - -5.9
@@ -302,6 +313,17 @@ Every run of the flow that reached a stage, newest last. Timing is at the slow c
      - not run
      - 1,919,376
      - -
+     - 0
+   * - f5
+     - 3409512
+     - 6_dpl (same as f4)
+     - -1.171
+     - -38.5
+     - -0.071
+     - not run
+     - not run
+     - 1,729,564
+     - 64%
      - 0
    * - f5
      - 3409512
@@ -317,4 +339,4 @@ Every run of the flow that reached a stage, newest last. Timing is at the slow c
 
 Records: ``p1-first-synthesis.rst`` (cell count against the plan, outline too small), ``p2-outline.rst`` (outline from 53% starting utilization), ``p2-signoff-probe.rst`` (netlist checks of sign-off on the placed checkpoint) ``c-clock-tree.rst`` (clock tree runs c1 to c5; c1 to c4 ran on scratch copies of p2), ``v1-reset-scan-mutants.rst`` (reset and scan simulations, mutant survivors), ``g-global-route.rst`` (global route trials g1 to g6 and floorplan runs r1 to r3) ``s1-register-names.rst`` (synthesis that keeps the RTL's register names) and ``f-routed-runs.rst`` (the first routed layout f1 with its sign-off probe, the wire model, and runs f2 to f5). From c5 on, hold is after repair. p3 is the landing check of the synthesis of s1 in the real flow, with chains of 1,648 and 1,649 flops (13,188 in all); it passed in 13.7 minutes from a clean clone with an empty HOME.
 
-``kfme_layout.png`` is the newest placed checkpoint (``make picture``).
+``kfme_layout.png`` is the newest placed checkpoint, f5 after the tree (``make picture``).

@@ -2,9 +2,9 @@
 
 Kithairon-FME is the field/frame adaptive sub-pel refinement block of a 1080i H.264 contribution encoder. For each macroblock pair it takes the six integer vectors of the integer search (two frame, four field), refines each to quarter-sample precision with eight SATD lanes, scores the winners' chroma, and decides frame or field coding for the pair. It is one flat level, `kfme`, on IHP SG13G2 at 135 MHz, with eight single-port SRAMs.
 
-![routed layout](runs/kfme_layout.png)
+![placed layout](runs/kfme_layout.png)
 
-The picture is the routed layout of run f1: the six reference banks against the north edge around the spine, the source pair at the west edge, and the logic below.
+The picture is the newest placed layout, run f5 after the clock tree: the six reference banks against the north edge around the spine, the source pair at the west edge, and the logic below.
 
 ## Status
 

@@ -93,7 +93,7 @@ $(BUILD)/7_cts.odb: $(BUILD)/7_cts.stamp
 	$(call stage,7_cts,$(OPENROAD) flow/cts.tcl)
 
 # global route, antennas and the derived corner of the kit update
-$(BUILD)/8_grt.stamp: flow/grt.tcl flow/repair.tcl $(LOAD) $(SDC) $(BUILD)/7_cts.odb FORCE
+$(BUILD)/8_grt.stamp: flow/grt.tcl $(LOAD) $(SDC) $(BUILD)/7_cts.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(BUILD)/8_grt.odb: $(BUILD)/8_grt.stamp

@@ -1,6 +1,5 @@
 # Global route, antenna repair and timing on global-route parasitics
 source flow/load.tcl
-source flow/repair.tcl
 read_db $build/7_cts.odb
 set ::clock_tree_built 1
 read_sdc $sdc_func
@@ -34,7 +33,12 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/8_grt_congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_setup 0.0
+# Setup is repaired by sizing, pin swaps and cloning only. Buffering leaves
+# chains of one-load rebuffer cells, and removing them here is not possible:
+# in run f5 remove_buffers after global routing stopped the stage with a
+# segmentation fault in GlobalRouter::removeNet, and in run f6 repair_timing
+# inside an incremental global route stopped with GRT-0229.
+repair_timing -setup -setup_margin 0.0 -skip_buffering
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 global_route -start_incremental
 detailed_placement

@@ -42,6 +42,12 @@ proc net_signatures {} {
 
 set block [ord::get_db_block]
 set before [net_signatures]
+# Each placed cell's master, so that legalization can hold every cell that
+# the repair leaves alone.
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
 remove_fillers
 set instances_before [llength [$block getInsts]]
 global_route -start_incremental
@@ -99,7 +105,26 @@ set eco_hold_margin 0.02
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+
+# Only new and resized cells move in legalization; the rest are locked
+# meanwhile, so that their nets keep their wires. In a trial on the routed
+# f1 layout, free legalization moved neighbours enough that 10,748 nets lost
+# their wires, and the incremental global route of those ran for over half
+# an hour.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
+        && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+puts "eco: [llength $locked] cells held in legalization"
 check_placement -verbose
 
 set after [net_signatures]

@@ -100,6 +100,7 @@ foreach inst [$block getInsts] {
 # repair
 # Setup is repaired by sizing and pin swaps only. Rebuffering on the routed
 # database stops with RSZ-0074 where a net's guides do not reach every pin.
+set eco_grt_iterations 10
 set eco_setup_margin 0.05
 set eco_hold_margin 0.02
 repair_design
@@ -140,7 +141,13 @@ dict for {name pins} $after {
     }
 }
 puts "eco: $touched nets rerouted, [expr {[llength [$block getInsts]] - $instances_before}] instances added"
-global_route -end_incremental
+# The reroute of the touched nets is bounded: in a trial on the routed f1
+# layout, with the default 50 congestion iterations, the incremental global
+# route of 6,159 nets was still in maze routing when stopped after 18
+# minutes. What overflow it leaves is reported, and detailed routing
+# resolves it.
+global_route -end_incremental -congestion_iterations $eco_grt_iterations -allow_congestion -verbose \
+    -congestion_report_file $build/11_eco_congestion.rpt
 
 set drt_args [list -output_drc $build/11_eco_drc.rpt -verbose 1]
 detailed_route {*}$drt_args

@@ -151,13 +151,10 @@ global_route -end_incremental -congestion_iterations $eco_grt_iterations -allow_
 
 set drt_args [list -output_drc $build/11_eco_drc.rpt -verbose 1]
 detailed_route {*}$drt_args
-set round 0
-while {[check_antennas -report_file $build/11_eco_antenna.rpt] && $round < $drt_antenna_rounds} {
-    repair_antennas $antenna_cell -ratio_margin $antenna_margin
-    global_connect
-    detailed_route {*}$drt_args
-    incr round
-}
+# No antenna round follows. In run f6, repair_antennas after the bounded
+# incremental route left guides that detailed_route refused (DRT-0352,
+# input route guides are congested), and the stage stopped. The nets that
+# still break the rule are reported below and in the run summary.
 set violations [detailed_route_num_drvs]
 set antenna_nets [check_antennas -report_file $build/11_eco_antenna.rpt]
 

@@ -12,7 +12,7 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_min_l
 foreach {layer adjustment} $grt_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-foreach step {"" _design _timing _antenna} {
+foreach step {"" _design _timing _antenna _final} {
     file delete $build/8_grt_congestion$step.rpt
 }
 global_route -congestion_iterations $grt_iterations -congestion_report_file $build/8_grt_congestion.rpt \
@@ -49,6 +49,16 @@ repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $ant
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/8_grt_congestion_antenna.rpt
+
+# Electrical repair on the last global routes. Run f6, which had only the
+# first repair above, ended the stage with 52 pins over the slew limit (up
+# to 5 ns) on nets round the SRAM bank stack, and -2.5 ns of setup on one
+# of them. The margins leave room for growth in detailed routing.
+estimate_parasitics -global_routing
+repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/8_grt_congestion_final.rpt
 check_placement -verbose
 global_connect
 check_antennas -report_file $build/8_grt_antenna.rpt
@@ -100,7 +110,7 @@ proc overflow_of {file} {
     return [list $gcells $total]
 }
 lassign [overflow_of $build/8_grt_congestion.rpt] congested overflow
-set overflow_after [lindex [overflow_of $build/8_grt_congestion_antenna.rpt] 1]
+set overflow_after [lindex [overflow_of $build/8_grt_congestion_final.rpt] 1]
 lassign [cell_summary] cell_area hold_area banned
 set summary [open $build/8_grt.txt w]
 puts $summary "setup_wns_ns [format %.3f $wns]"
@@ -108,7 +118,7 @@ puts $summary "setup_tns_ns [format %.3f $tns]"
 puts $summary "hold_wns_ns [format %.3f $hold]"
 puts $summary "overflow_gcells $congested"
 puts $summary "overflow $overflow"
-puts $summary "overflow_after_antennas $overflow_after"
+puts $summary "overflow_final $overflow_after"
 puts $summary "cell_area_um2 [format %.0f $cell_area]"
 puts $summary "hold_buffer_area_um2 [format %.0f $hold_area]"
 puts $summary "banned_cells $banned"

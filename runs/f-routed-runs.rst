@@ -55,7 +55,7 @@ Every stage now sets the platform's correlated layer, via and wire RC, with the 
 f2 and f3
 ---------
 
-With the correlated RC, detailed placement (f2) read -1.790 ns where it had read +0.059 ns, and the tree stage -1.541 ns. Its worst path, from ``chroma.engine[1].magnitude`` to ``chroma.hold_satd``, carried two chains of 10 and 17 one-load ``rebuffer`` cells that ``repair_timing`` had left, about 2 ns in all. On that checkpoint, taking out the 214 chained cells gave -0.92 ns and a sizing-only repair -0.88 ns (TNS -39.2 to -9.1 ns). The flow now does this after each setup repair (``flow/repair.tcl``), and f2 was stopped at global route.
+With the correlated RC, detailed placement (f2) read -1.790 ns where it had read +0.059 ns, and the tree stage -1.541 ns. Its worst path, from ``chroma.engine[1].magnitude`` to ``chroma.hold_satd``, carried two chains of 10 and 17 one-load ``rebuffer`` cells that ``repair_timing`` had left, about 2 ns in all. On that checkpoint, taking out the 214 chained cells gave -0.92 ns and a sizing-only repair -0.88 ns (TNS -39.2 to -9.1 ns). The flow has done this after the tree's setup repair since (``flow/repair.tcl``); at global route it could not stay (see f6). f2 was stopped at global route.
 
 .. list-table::
    :header-rows: 1
@@ -134,7 +134,40 @@ f5 (3409512) routes clock nets on Metal4 and Metal5. After its tree, on estimate
      - -1.147
      - 0.37%
 
-Insertion is still 0.09 ns over the frozen target of 2.6 ns, and both figures still have to hold on the routed extraction. f5 was in global route when this record was written.
+Insertion is still 0.09 ns over the frozen target of 2.6 ns, and both figures still have to hold on the routed extraction. f5 then stopped in global route: ``remove_buffers``, taking the chained rebuffer cells out after the setup repair there, crashed with a segmentation fault in ``GlobalRouter::removeNet``.
+
+f6
+--
+
+f6 resumes f5 from its tree. A first try wrapped the global-route repair in an incremental global route, so that the router would follow the removal; ``repair_timing`` then stopped with GRT-0229 (edge usage 65535 against 2800). The stage now repairs setup there by sizing, pin swaps and cloning only (``-skip_buffering``), so no chains arise (21b11e5).
+
+Global route (``8_grt``, 19 minutes) ended with no overflow. Its sizing-only repair reached -1.081 ns on the router's parasitics, but the stage's last report read -2.505 ns (TNS -79.9 ns) and hold -0.170 ns at the fast corner, with 52 pins over the slew limit. The worst path::
+
+    luma_interp.window[248] (clock at 3.314 ns)
+      _194743_/X  sg13g2_xor2_1  fanout 7  0.241 pF  slew 3.067 ns  2.420 ns
+      _194775_/Y  sg13g2_nor2_2            0.170 pF  slew 1.174 ns  1.579 ns
+      ...
+    luma_interp.vertical_inner[10][10] (clock at 2.206 ns)   slack -2.505 ns
+
+Both long nets run from the logic below SRAM banks 4 and 2 (their stack spans y = 1,054 to 1,294 um, x = 376 to 1,160 um) to the channel between bank 2 and bank 0 (y = 1,294 to 1,418 um): the placer put the interpolator's cells on both sides of the stack, and the router takes the nets round it (95 guides on a two-pin net). The repair before the antenna step saw them as shorter; the stage has no electrical repair after its last reroute.
+
+Detailed route (``9_drt``, 58 minutes with two antenna rounds) finished with 0 violations and 0 antenna nets. On the extracted layout (``10_final``, slow corner) setup read -4.543 ns (TNS -112.2 ns, 232 endpoints) and hold -0.100 ns. The same path now carries 0.363 pF on the XOR (slew 4.64 ns). The own clock report on the routed layout::
+
+    FAIL insertion-clk-func-slow: 3.186 ns, limit 2.7 ns
+    FAIL skew-clk-func-slow: 1.024 ns over 13112 sinks, limit 0.6 ns
+    PASS skew-clk-func-fast: 0.539 ns over 13112 sinks, limit 0.6 ns
+
+against 2.690 and 0.561 ns on the tree's estimate. On the worst path's launch, ``clkbuf_5_9_0`` drives 0.407 pF to five leaf buffers, and the leaf's stage takes 0.750 ns. Of the clock nets' 384 mm of wire, 174 mm lies on Metal2 and Metal3: the tree is estimated on Metal4 and Metal5 RC, while the leaf nets behind the gate copies route low.
+
+The closure ECO (``11_eco``, 528ae98) needed three changes before it ran through on the full design, each found on it:
+
+- Legalization moved neighbours of every resized cell, so that 10,748 nets of the f1 layout lost their wires; unchanged cells are now locked during it (06a9036), 1,361 nets on f6.
+- The incremental global route of those nets ran in maze routing for over 18 minutes without end; it is now bounded at 10 congestion iterations and allows what overflow is left (f939a29), which took about four minutes.
+- ``repair_antennas`` after that route left guides that ``detailed_route`` refused (DRT-0352), so the ECO has no antenna round now (528ae98), and 5 nets stay over the ratio.
+
+On f6 it split the APB clock root (16 loads into 2 x 8), inserted 45 buffers for 42 slew, 43 capacitance and 20 fanout misses, resized 217 cells, added 185 hold buffers, and rerouted with 0 violations. Setup at the slow corner went from -4.543 ns (TNS -112.2 ns) to -4.503 ns (TNS -367.1 ns), hold from -0.100 to -0.009 ns. The new misses are its own electrical repair: on the extraction it has no wire model for the nets it makes (EST-0027), so it sized ``sg13g2_buf_1`` cells onto nets of 0.57 to 0.65 pF that cross the SRAM stack (``wire55222``, ``fanout55234``), and the enables of the interpolator's gate copies and several SRAM data inputs now miss by up to 3.9 ns. A trial on a scratch copy that gave the repair the flow's placement estimate first read -4.591 ns (TNS -418.9 ns) with 136 slew misses against 122, so it was not kept: what the stack does to the wires is not in that estimate either.
+
+A second trial on a scratch copy reran global route from the f6 tree with one more electrical repair after the antenna step, on the final global routes and with 20% slew and capacitance margins. It inserted 113 buffers on 116 nets, and the stage ended at -1.107 ns (TNS -66.3 ns) with 4 pins over the slew limit, against -2.505 ns (TNS -79.9 ns) and 52 pins in f6; hold stayed at -0.170 ns at the fast corner, and the derived corner read -1.336 ns. The flow keeps that repair from here on; no detailed route of it has run yet.
 
 Not checked
 -----------

@@ -54,6 +54,8 @@ global_route -end_incremental -congestion_report_file $build/8_grt_congestion_an
 # first repair above, ended the stage with 52 pins over the slew limit (up
 # to 5 ns) on nets round the SRAM bank stack, and -2.5 ns of setup on one
 # of them. The margins leave room for growth in detailed routing.
+set grt_slew_margin 20
+set grt_cap_margin 20
 estimate_parasitics -global_routing
 repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
 global_route -start_incremental

@@ -183,9 +183,6 @@ set hold_buffer_percent 10
 # macros.
 set grt_adjustments {Metal2 0.3 Metal3 0.15 Metal4 0.1 Metal5 0.1}
 set grt_iterations 50
-# margins of the last electrical repair at global route (percent)
-set grt_slew_margin 20
-set grt_cap_margin 20
 set antenna_cell sg13g2_antennanp
 set antenna_iterations 5
 set antenna_margin 10

@@ -158,6 +158,8 @@ detailed_route {*}$drt_args
 set violations [detailed_route_num_drvs]
 set antenna_nets [check_antennas -report_file $build/11_eco_antenna.rpt]
 
+# cell area without fill
+lassign [cell_summary] cell_area hold_area banned
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
@@ -173,7 +175,6 @@ write_spef $build/11_eco.spef
 
 # run summary, timing on the new extraction
 read_corner_spefs 11_eco
-lassign [cell_summary] cell_area hold_area banned
 set summary [open $build/11_eco.txt w]
 puts $summary "setup_wns_before_ns [format %.3f $wns_before]"
 puts $summary "hold_wns_before_ns [format %.3f $hold_before]"

@@ -169,7 +169,59 @@ On f6 it split the APB clock root (16 loads into 2 x 8), inserted 45 buffers for
 
 A second trial on a scratch copy reran global route from the f6 tree with one more electrical repair after the antenna step, on the final global routes and with 20% slew and capacitance margins. It inserted 113 buffers on 116 nets, and the stage ended at -1.107 ns (TNS -66.3 ns) with 4 pins over the slew limit, against -2.505 ns (TNS -79.9 ns) and 52 pins in f6; hold stayed at -0.170 ns at the fast corner, and the derived corner read -1.336 ns. The flow keeps that repair from here on; no detailed route of it has run yet.
 
+Sign-off of f6
+--------------
+
+``make signoff SIGNOFF_ARGS="--record -j 14"`` at 528ae98 rebuilt nothing (every stage's inputs were unchanged), ran ``signoff run signoff/kfme.toml`` on ``11_eco`` in 76 minutes (DRC took the last 50), and wrote ``runs/signoff.csv``. Its verdict::
+
+    PASS  lock design size bench structure crossings coverage equiv placement parasitics corners
+          grid macros mutants exceptions constrained sdc gatesim power routing ir rtl lvs drc goals
+    OPEN  electrical   7 of 19 items passed
+    OPEN  slack        39 of 42 items passed
+    OPEN  antenna      0 of 1 items passed
+    OPEN  clocks       9 of 13 items passed
+    SIGNOFF OPEN kfme (not signed off): 25 passed; open: antenna, slack, clocks, electrical;
+          not applicable: frozen, rebuilt, levels, faults, record
+
+Its misses, as it gives them (pending reasons left out)::
+
+    fail setup/func/slow_1p08V_125C: -4.2542 ns (at least 0), luma_interp.window[248]$_DFFE_PP_/Q to
+         luma_interp.vertical_inner[10][10]$_DFF_P_/D; 384 of 30458 endpoints miss, by 298.9 ns in all
+    fail hold/func/fast_1p32V_m40C: -0.001701 ns (at least 0), n_data[15] to fill.entry[0].data[15]$_DFF_P_/D
+    fail hold/shift/fast_1p32V_m40C: -0.002751 ns (at least 0), same path; 2 of 30456 endpoints miss
+    fail port_skew/func/slow_1p08V_125C/clk: 0.67121 ns (at most 0.5), fill.entry[1].addr[8]$_DFF_P_/CLK
+         at 3.112, mean 2.44; 4 of 603 port registers over
+    fail port_skew/func/typ_1p20V_25C/clk: 0.50299 ns (at most 0.5); 1 of 603 port registers over
+    fail slew/func/typ_1p20V_25C: 198.32 ps (at most 150), ref_store.bank[1].sram.rdata[49]$_DFFE_PP_/CLK;
+         1 of 13220 pins over
+    fail slew/func/slow_1p08V_125C: 122 pins over; worst ref_store.bank[5].sram.macro/A_DIN[1] 4.76 ns
+         (at most 0.5952), luma_interp.h1[4][6]$_DFF_P_/D 6.061 ns (at most 2.507)
+    fail capacitance/func/slow_1p08V_125C: 49 pins over; worst fanout52239/X 647.5 fF (at most 300),
+         hold55259/X 608.9 fF (at most 300)
+    fail nets: 5 nets break an antenna rule: net32841 on Metal4 at fanout55242/A (ratio 366.22, at most 200.00),
+         net33587 on Metal3 at _317316_/B1 (ratio 330.13), net30116 on Metal4 at _220731_/B (ratio 200.99) and 2 more
+
+The shift mode repeats the electrical misses of the functional one; the typical and fast corners have fewer (43 and 18 slew pins). DRC passed with the note that density was not checked; power is 150.7 mW, IR drop 0.19% on VDD.
+
+The own checks on the final layout that followed (``final-checks``)::
+
+    FAIL insertion-clk-func-slow: 3.177 ns, limit 2.7 ns
+    FAIL skew-clk-func-slow: 1.002 ns over 13112 sinks, limit 0.6 ns
+    PASS insertion-clk-func-fast: 1.470 ns, target 2.6 ns
+    PASS skew-clk-func-fast: 0.531 ns over 13112 sinks, limit 0.6 ns
+    FAIL skew-clk-shift-slow: 1.066 ns over 13228 sinks, limit 0.6 ns
+    PASS hold-buffers: 0.62% of cell area, limit 8.0%
+    FAIL capture-hold-slow: worst hold -0.013 ns, 2 endpoints below zero
+    FAIL capture-hold-fast: worst hold -0.052 ns, 32 endpoints below zero
+    FAIL utilization: 68.5% placed (cells 1915645 um2, SRAM 658060 um2), at most 68.0%
+    PASS scan-chains: lengths 1653 1653 1653 1653 1652 1652 1652 1652
+    chain 0 length 1653: 0 of 512 bits wrong      (and so for all eight)
+    SCAN SIM PASS
+    update-corner: setup WNS -5.354 ns, TNS -652.047 ns, 957 failing endpoints
+
+What the run says for the next one: the long nets come from the floorplan, not from the repair. Banks 0 and 1 face the channel above banks 2 and 3, whose pins face it too, so the placer puts their logic there, and the rest of the interpolator and fill logic sits below the stack; nets between the two cross 240 um of SRAM and are routed round it. The same geometry stretches the clock: ``clkbuf_5_9_0`` drives 0.41 pF to leaves on both sides. Either the channel's logic gets a region of its own with the registers that face the SRAMs, or the banks are arranged so that no logic lies beyond them.
+
 Not checked
 -----------
 
-The ECO stage was stopped at its start on f1, once the size of the miss was clear, so it has not run on the full design. The scan shift and capture-hold checks were not run on the routed f1 layout.
+The scan shift and capture-hold checks were not run on the routed f1 layout. Sign-off's DRC of f6 notes that density was not checked. The kit's stricter antenna deck (diodes joined only by a higher metal) was not run on the f6 GDS. The second ECO trial and the global-route trial ran on scratch copies and were not routed to the end or signed off.

@@ -4,28 +4,29 @@ Kithairon-FME is the field/frame adaptive sub-pel refinement block of a 1080i H.
 
 ![placed layout](runs/kfme_layout.png)
 
-The picture is the newest placed layout, run f5 after the clock tree: the six reference banks against the north edge around the spine, the source pair at the west edge, and the logic below.
+The picture is the final layout of run f6 after the closure ECO: the six reference banks in the north around the spine, banks 0 and 1 against the edge with their pins down, banks 2 and 4 (3 and 5) stacked below them with pins on both outer edges, the source pair at the west edge, and the logic, which also fills the channel between the two bank rows.
 
 ## Status
 
-The RTL is frozen, and the flow runs from synthesis to a routed, filled GDS with a closure ECO stage behind it. The block is not signed off. The first routed layout (f1) passed sign-off's DRC, LVS, IR drop, routing, placement, grid and the logic checks, but missed setup by 5.3 ns, because the flow had estimated wires from the technology LEF's RC, which gives about half the extracted capacitance. The flow now uses correlated RC at sign-off's corners. On it the clock tree of run f4 reached 3.455 ns of insertion and 1.023 ns of skew at the slow corner, so clock nets now route on Metal4 and Metal5, and run f5 is the first with that: after its tree, insertion is 2.690 ns and skew 0.561 ns at the slow corner, and setup -0.272 ns on estimates. f5 was still in global route when this was written. No `make signoff` has run to a verdict on the signed-off stage (11_eco) yet.
+The RTL is frozen, and the flow runs from synthesis to a routed, filled GDS and a closure ECO. The block is not signed off. The first whole `make signoff` ran on run f6 (528ae98), and its verdict and every miss stand in `runs/f-routed-runs.rst` and `signoff/pending`. The layout passes DRC, LVS, IR drop, routing, placement, grid, power and the logic and constraint checks, but misses setup by 4.25 ns at the slow corner, the clock limits (insertion 3.19 ns and skew 1.02 ns at the slow corner on the routed layout, port-register skew 0.67 ns), the electrical limits and the antenna rule on 5 nets. The setup and electrical misses sit on nets that cross the stack of SRAM banks 4, 2 and 0: the placer puts logic both in the channel between banks 2 and 0 and below the stack, and the router takes those nets round it, up to 0.36 pF on a single gate. That is a floorplan question for the next run; the closure ECO, which repairs on the extraction, made it worse rather than better (TNS -112 to -367 ns).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 135 MHz (7.407 ns), slow corner, OCV 5% | WNS -5.320 ns routed (sign-off); -0.272 ns (TNS -1.147 ns) after the tree on correlated RC | f1, 0a75d8f; f5, 3409512 |
-| kit update reserve | setup met at 1.1 times wire capacitance, 0.15 ns kept at freeze | not measured on correlated RC (f1 at global route: -0.473 ns) | f1, 0a75d8f |
+| core clock | 135 MHz (7.407 ns), slow corner, OCV 5% | WNS -4.254 ns, 384 endpoints (sign-off of the final layout) | f6, 528ae98 |
+| kit update reserve | setup met at 1.1 times wire capacitance, 0.15 ns kept at freeze | -5.354 ns, 957 endpoints (own report on the final extraction at 1.1 times capacitance) | f6, 528ae98 |
 | pair latency | at most 1,080 cycles from the last input beat | 970 cycles (`bench_pair_cycles`) | bench workload, a8a61af |
 | size | about 32,000 cells (estimate) | 84,628 logic cells, 1.33 mm2 after synthesis | synthesis of a8a61af |
-| outline | 1.6:1 from 53% starting utilization | 2,480.64 x 1,550.4 um, 52.7% at freeze, 52.9% now | s1, 1029e9a; a8a61af |
-| clock insertion | at most 2.7 ns from the corner pin (2.6 ns frozen target) | 3.416 ns slow on the f1 extraction; 2.690 ns slow, 1.172 ns fast after the f5 tree (clock on Metal4 and Metal5) | f1, 0a75d8f; f5, 3409512 |
-| clock skew | at most 0.6 ns over every sink | 1.052 ns slow on the f1 extraction; 0.561 ns slow, 0.283 ns fast after the f5 tree | f1, 0a75d8f; f5, 3409512 |
-| hold | met at both corners | -0.043 ns fast routed (sign-off); after the f5 tree +0.036 ns, and +0.021 ns in scan capture | f1, 0a75d8f; f5, 3409512 |
-| hold buffers | under 8% of cell area | 0.37% after the tree | f5, 3409512 |
-| banned cells | none of the delay cells and `sg13g2_mux4_1` | 0 after the tree | f5, 3409512 |
-| scan | eight chains, equal within 2% | 8 x 1,648 or 1,649 flops, shift simulation passes on the clock-tree netlist | f1, 0a75d8f |
+| outline | 1.6:1 from 53% starting utilization | 2,480.64 x 1,550.4 um, 52.7% at freeze, 53.0% now; 68.5% placed at the end (own ceiling 68%) | s1, 1029e9a; f6, 528ae98 |
+| clock insertion | at most 2.7 ns from the corner pin (2.6 ns frozen target) | 3.177 ns slow, 1.470 ns fast on the final layout | f6, 528ae98 |
+| clock skew | at most 0.6 ns over every sink | 1.002 ns slow (1.066 ns in shift), 0.531 ns fast on the final layout; port registers 0.671 ns from the mean (sign-off, limit 0.5) | f6, 528ae98 |
+| hold | met at both corners | -0.0028 ns fast (sign-off, 2 endpoints); scan capture -0.052 ns fast (32 endpoints) | f6, 528ae98 |
+| hold buffers | under 8% of cell area | 0.62% of cell area | f6, 528ae98 |
+| banned cells | none of the delay cells and `sg13g2_mux4_1` | 0 | f6, 528ae98 |
+| scan | eight chains, equal within 2% | 8 x 1,652 or 1,653 flops; shift simulation of the final netlist passes (0 of 512 bits wrong a chain) | f6, 528ae98 |
 | reset | no control output unknown after reset | four-state simulation passes | v1, 5c7baaa |
-| routing | signals on Metal1 to Metal5 | routed clean, Metal2 to Metal5, 2 antenna nets left | f1, 0a75d8f |
-| static IR drop | at most 2.5% per rail | 0.15% (1.8 mV) | f1, 0a75d8f |
+| routing | signals on Metal1 to Metal5 | routed clean, Metal2 to Metal5; 5 antenna nets over the ratio after the ECO | f6, 528ae98 |
+| static IR drop | at most 2.5% per rail | 0.19% (2.29 mV) on VDD, 0.11% on VSS (sign-off) | f6, 528ae98 |
+| power | reported | 150.7 mW (sign-off) | f6, 528ae98 |
 
 What is open stands in `signoff/pending`, and the run records in `runs/` give the tool's own lines.
 

@@ -380,6 +380,17 @@ Every run of the flow that reached a stage, newest last. Timing is at the slow c
      - -
      - -
      - -
+   * - f7
+     - a92e707
+     - 8_grt
+     - -1.107
+     - -66.3
+     - -0.170
+     - 0
+     - not run
+     - 1,913,513
+     - -
+     - 0
 
 Records: ``p1-first-synthesis.rst`` (cell count against the plan, outline too small), ``p2-outline.rst`` (outline from 53% starting utilization), ``p2-signoff-probe.rst`` (netlist checks of sign-off on the placed checkpoint) ``c-clock-tree.rst`` (clock tree runs c1 to c5; c1 to c4 ran on scratch copies of p2), ``v1-reset-scan-mutants.rst`` (reset and scan simulations, mutant survivors), ``g-global-route.rst`` (global route trials g1 to g6 and floorplan runs r1 to r3) ``s1-register-names.rst`` (synthesis that keeps the RTL's register names) and ``f-routed-runs.rst`` (the first routed layout f1 with its sign-off probe, the wire model, and runs f2 to f6, with the first whole sign-off). From c5 on, hold is after repair. p3 is the landing check of the synthesis of s1 in the real flow, with chains of 1,648 and 1,649 flops (13,188 in all); it passed in 13.7 minutes from a clean clone with an empty HOME.
 

@@ -167,7 +167,7 @@ The closure ECO (``11_eco``, 528ae98) needed three changes before it ran through
 
 On f6 it split the APB clock root (16 loads into 2 x 8), inserted 45 buffers for 42 slew, 43 capacitance and 20 fanout misses, resized 217 cells, added 185 hold buffers, and rerouted with 0 violations. Setup at the slow corner went from -4.543 ns (TNS -112.2 ns) to -4.503 ns (TNS -367.1 ns), hold from -0.100 to -0.009 ns. The new misses are its own electrical repair: on the extraction it has no wire model for the nets it makes (EST-0027), so it sized ``sg13g2_buf_1`` cells onto nets of 0.57 to 0.65 pF that cross the SRAM stack (``wire55222``, ``fanout55234``), and the enables of the interpolator's gate copies and several SRAM data inputs now miss by up to 3.9 ns. A trial on a scratch copy that gave the repair the flow's placement estimate first read -4.591 ns (TNS -418.9 ns) with 136 slew misses against 122, so it was not kept: what the stack does to the wires is not in that estimate either.
 
-A second trial on a scratch copy reran global route from the f6 tree with one more electrical repair after the antenna step, on the final global routes and with 20% slew and capacitance margins. It inserted 113 buffers on 116 nets, and the stage ended at -1.107 ns (TNS -66.3 ns) with 4 pins over the slew limit, against -2.505 ns (TNS -79.9 ns) and 52 pins in f6; hold stayed at -0.170 ns at the fast corner, and the derived corner read -1.336 ns. The flow keeps that repair from here on; no detailed route of it has run yet.
+A second trial on a scratch copy reran global route from the f6 tree with one more electrical repair after the antenna step, on the final global routes and with 20% slew and capacitance margins. It inserted 113 buffers on 116 nets, and the stage ended at -1.107 ns (TNS -66.3 ns) with 4 pins over the slew limit, against -2.505 ns (TNS -79.9 ns) and 52 pins in f6; hold stayed at -0.170 ns at the fast corner, and the derived corner read -1.336 ns. The flow keeps that repair from here on. Run f7 (a92e707) is the same flow from the f6 tree: its global route repeated the trial's figures exactly at 8 threads, and its detailed route was still running when this record was written.
 
 Sign-off of f6
 --------------

@@ -102,10 +102,159 @@ foreach inst [$block getInsts] {
 # database stops with RSZ-0074 where a net's guides do not reach every pin.
 set eco_grt_iterations 10
 set eco_setup_margin 0.05
+set eco_drive_cell sg13g2_buf_8
 set eco_hold_margin 0.02
-repair_design
+
+# Electrical repair by sizing only
+# repair_design has no wire model here: the nets that it makes have no
+# parasitics in the extraction (EST-0027), so on f6 it put sg13g2_buf_1
+# cells on nets of 0.57 to 0.65 pF and setup went from TNS -112 to -367 ns.
+# Resizing a driver keeps every net and its extracted wire, so each driver
+# of a net over the slew or capacitance limit is stepped up one strength a
+# round. A driver that cannot grow gets one buffer (buffer_at_drivers).
+proc electrical_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        } elseif {[string match *VIOLATED* $line]} {
+            error "eco: unparsed line in the electrical report: $line"
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+proc net_driver {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return NULL
+    }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            return $other
+        }
+    }
+    return NULL
+}
+
+proc stronger_master {master} {
+    global dont_use_cells
+    if {[$master isBlock] || ![regexp {^(sg13g2_.+_)(\d+)$} [$master getName] -> stem strength]} {
+        return NULL
+    }
+    set best NULL
+    set best_strength 0
+    foreach lib [[ord::get_db] getLibs] {
+        foreach candidate [$lib getMasters] {
+            set name [$candidate getName]
+            if {$name in $dont_use_cells} continue
+            if {[regexp "^[string map {. \\.} $stem](\\d+)\$" $name -> other]
+                && $other > $strength && ($best eq "NULL" || $other < $best_strength)} {
+                set best $candidate
+                set best_strength $other
+            }
+        }
+    }
+    return $best
+}
+
+proc size_electrical {rounds} {
+    set block [ord::get_db_block]
+    set resized 0
+    set stuck {}
+    set strongest {}
+    for {set round 0} {$round < $rounds} {incr round} {
+        set drivers {}
+        foreach name [electrical_violators] {
+            # The report prints names without the database's escapes.
+            set slash [string last / $name]
+            set inst [$block findInst [string map {\[ \\\[ \] \\\]} [string range $name 0 [expr {$slash - 1}]]]]
+            if {$inst eq "NULL"} {
+                error "eco: no instance for $name in the electrical report"
+            }
+            set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+            if {![$iterm isOutputSignal]} {
+                set iterm [net_driver $iterm]
+            }
+            if {$iterm eq "NULL"} continue
+            set driver [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+            if {$driver ni $drivers} {
+                lappend drivers $driver
+            }
+        }
+        set changed 0
+        set seen {}
+        foreach driver $drivers {
+            lassign $driver name mterm
+            set inst [$block findInst $name]
+            set stronger [stronger_master [$inst getMaster]]
+            if {$stronger eq "NULL"} {
+                # A buffer at full strength gains nothing from another one.
+                if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                    if {$name ni $strongest} {
+                        lappend strongest $name
+                        puts "eco: $name is the strongest buffer and stays over a limit"
+                    }
+                } elseif {$driver ni $stuck} {
+                    lappend stuck $driver
+                }
+                continue
+            }
+            if {$name in $seen} continue
+            lappend seen $name
+            $inst swapMaster $stronger
+            incr changed
+        }
+        puts "eco: electrical round $round, [llength $drivers] drivers, $changed resized"
+        incr resized $changed
+        if {!$changed} break
+    }
+    puts "eco: $resized drivers resized for slew and capacitance"
+    return [list $resized $stuck]
+}
+
+# A driver with no stronger cell, an SRAM output among them, gets one
+# strong buffer beside it, which then drives the whole extracted wire. The
+# buffer's own nets have no extracted wire, but the short one is near zero
+# and the long one is the old net, which the weak driver no longer sees.
+proc buffer_at_drivers {drivers cell} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set count 0
+    foreach driver $drivers {
+        # The net before a new buffer keeps its old extracted wire, so a
+        # driver buffered once still reads as over the limit.
+        if {$driver in $::eco_buffered} continue
+        lappend ::eco_buffered $driver
+        lassign $driver name mterm
+        set inst [$block findInst $name]
+        set iterm [$inst findITerm $mterm]
+        set net [$iterm getNet]
+        lassign [$iterm getAvgXY] ok x y
+        set buffer_name "eco_drive_[incr ::eco_drive_index]"
+        insert_buffer -net [$net getName] -buffer_cell $cell \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name $buffer_name -net_name $buffer_name
+        puts "eco: $buffer_name on [$net getName] after $name/$mterm ([[$inst getMaster] getName])"
+        incr count
+    }
+    return $count
+}
+set eco_drive_index 0
+set eco_buffered {}
+lassign [size_electrical 4] electrical_resized electrical_stuck
+set electrical_buffered [buffer_at_drivers $electrical_stuck $eco_drive_cell]
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+# The setup repair's larger cells load their drivers more. On the f6 layout
+# an o21ai_1 drove 2.47 ns of slew into a buf_4 (limit 2.51 ns) and 4.24 ns
+# once the repair had made that a buf_8, so the electrical pass runs again.
+lassign [size_electrical 4] resized_again stuck_again
+incr electrical_resized $resized_again
+incr electrical_buffered [buffer_at_drivers $stuck_again $eco_drive_cell]
 
 # Only new and resized cells move in legalization; the rest are locked
 # meanwhile, so that their nets keep their wires. In a trial on the routed
@@ -181,6 +330,8 @@ puts $summary "hold_wns_before_ns [format %.3f $hold_before]"
 puts $summary "setup_wns_ns [format %.3f [sta::worst_slack -max]]"
 puts $summary "setup_tns_ns [format %.3f [sta::total_negative_slack -max]]"
 puts $summary "hold_wns_ns [format %.3f [sta::worst_slack -min]]"
+puts $summary "electrical_resized $electrical_resized"
+puts $summary "electrical_buffered $electrical_buffered"
 puts $summary "nets_rerouted $touched"
 puts $summary "route_violations $violations"
 puts $summary "antenna_nets $antenna_nets"

@@ -391,7 +391,95 @@ Every run of the flow that reached a stage, newest last. Timing is at the slow c
      - 1,913,513
      - -
      - 0
+   * - f7
+     - a92e707
+     - 10_final (extracted)
+     - -1.144
+     - -
+     - -0.052
+     - -
+     - 0 router violations, 0 antenna nets
+     - -
+     - -
+     - -
+   * - f7
+     - 5ce4f0d
+     - 11_eco (extracted)
+     - -0.947
+     - -33.3
+     - +0.015
+     - -
+     - 0 router violations, 9 antenna nets
+     - 1,917,525
+     - 68.6%
+     - 0
+   * - f7
+     - 5ce4f0d
+     - sign-off of 11_eco
+     - -0.917
+     - -19.25
+     - +0.003
+     - -
+     - see sign-off
+     - -
+     - -
+     - -
+   * - e1
+     - before 5ce4f0d
+     - 11_eco on f6 (scratch)
+     - -2.197
+     - -30.2
+     - -0.021
+     - -
+     - 0 router violations, 6 antenna nets
+     - 1,916,509
+     - -
+     - 0
+   * - t1
+     - d1134b9 + fence
+     - 6_dpl (scratch)
+     - -3.986
+     - -290.6
+     - -0.194
+     - not run
+     - not run
+     - 1,817,388
+     - -
+     - 0
+   * - t2
+     - d1134b9 + tap delay
+     - 7_cts (scratch)
+     - -0.271
+     - -0.975
+     - +0.042
+     - not run
+     - not run
+     - 1,897,291
+     - -
+     - 0
+   * - t3
+     - 5ce4f0d + read registers
+     - 8_grt (scratch)
+     - -1.369
+     - -86.8
+     - +0.005
+     - 0
+     - not run
+     - 1,917,066
+     - -
+     - 0
+   * - e2
+     - 5ce4f0d + antenna rounds
+     - 11_eco on f7 (scratch)
+     - stopped
+     - -
+     - -
+     - -
+     - DRT-0352 in the first antenna round
+     - -
+     - -
+     - -
 
-Records: ``p1-first-synthesis.rst`` (cell count against the plan, outline too small), ``p2-outline.rst`` (outline from 53% starting utilization), ``p2-signoff-probe.rst`` (netlist checks of sign-off on the placed checkpoint) ``c-clock-tree.rst`` (clock tree runs c1 to c5; c1 to c4 ran on scratch copies of p2), ``v1-reset-scan-mutants.rst`` (reset and scan simulations, mutant survivors), ``g-global-route.rst`` (global route trials g1 to g6 and floorplan runs r1 to r3) ``s1-register-names.rst`` (synthesis that keeps the RTL's register names) and ``f-routed-runs.rst`` (the first routed layout f1 with its sign-off probe, the wire model, and runs f2 to f6, with the first whole sign-off). From c5 on, hold is after repair. p3 is the landing check of the synthesis of s1 in the real flow, with chains of 1,648 and 1,649 flops (13,188 in all); it passed in 13.7 minutes from a clean clone with an empty HOME.
+Records: ``p1-first-synthesis.rst`` (cell count against the plan, outline too small), ``p2-outline.rst`` (outline from 53% starting utilization), ``p2-signoff-probe.rst`` (netlist checks of sign-off on the placed checkpoint) ``c-clock-tree.rst`` (clock tree runs c1 to c5; c1 to c4 ran on scratch copies of p2), ``v1-reset-scan-mutants.rst`` (reset and scan simulations, mutant survivors), ``g-global-route.rst`` (global route trials g1 to g6 and floorplan runs r1 to r3) ``s1-register-names.rst`` (synthesis that keeps the RTL's register names) ``f-routed-runs.rst`` (the first routed layout f1 with its sign-off probe, the wire model, and runs f2 to f7, with the sign-offs of f6 and f7 and the ECO trials e1 and e2) and ``t-floorplan-trials.rst`` (floorplan and clock trials t1 to t3). From c5 on, hold is after repair. p3 is the landing check of the synthesis of s1 in the real flow, with chains of 1,648 and 1,649 flops (13,188 in all); it passed in 13.7 minutes from a clean clone with an empty HOME.
 
-``kfme_layout.png`` is the newest placed checkpoint, f5 after the tree (``make picture``).
+``kfme_layout.png`` is the final layout of f7 after the closure ECO (``make picture PICTURE_DB=build/kfme/11_eco.odb``).

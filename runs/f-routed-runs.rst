@@ -221,7 +221,88 @@ The own checks on the final layout that followed (``final-checks``)::
 
 What the run says for the next one: the long nets come from the floorplan, not from the repair. Banks 0 and 1 face the channel above banks 2 and 3, whose pins face it too, so the placer puts their logic there, and the rest of the interpolator and fill logic sits below the stack; nets between the two cross 240 um of SRAM and are routed round it. The same geometry stretches the clock: ``clkbuf_5_9_0`` drives 0.41 pF to leaves on both sides. Either the channel's logic gets a region of its own with the registers that face the SRAMs, or the banks are arranged so that no logic lies beyond them.
 
+f7 and the closure ECO by sizing
+--------------------------------
+
+f7 (a92e707) is the f6 flow from the same tree with the last electrical repair on the final global routes. Its detailed route (two antenna rounds) ended with 0 violations and 0 antenna nets, and the extraction read -1.144 ns of setup and -0.052 ns of hold, against -4.543 ns and -0.100 ns for f6: the nets across the SRAM stack now carry buffers. Global route had read -1.107 ns, so this time the extraction came within 0.04 ns of it.
+
+The closure ECO then changed (5ce4f0d). On the extraction, ``repair_design`` has no wire model for the nets it makes (EST-0027), which is what took f6 from TNS -112 to -367 ns. The ECO now repairs slew and capacitance by sizing: each driver of a net over a limit is stepped up one strength a round, which keeps every net and its extracted wire. A driver with no stronger cell (``xor2_1``, ``o21ai_1``, an SRAM output) gets one ``sg13g2_buf_8`` beside it. The pass runs again after the timing repair, since on f6 an ``o21ai_1`` at 2.47 ns of slew (limit 2.51 ns) drove 4.24 ns once the setup repair had made its load a ``buf_8``. A report line that says VIOLATED but does not parse stops the stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - closure ECO
+     - setup WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - antenna nets
+   * - f6, repair_design (528ae98)
+     - -4.503
+     - -367.1
+     - -0.009
+     - 5
+   * - e1: f6, sizing (scratch copy, one electrical pass)
+     - -2.197
+     - -30.2
+     - -0.021
+     - 6
+   * - f7, sizing (5ce4f0d)
+     - -0.947
+     - -33.3
+     - +0.015
+     - 9
+
+On f7 the ECO resized 16 drivers and buffered 12, resized 234 cells for setup, added 145 hold buffers, and rerouted 1,295 nets with 0 violations. The numbers were the same in the ECO run before the commit and in the one that ``make signoff`` made after it, at 8 threads.
+
+A trial on a scratch copy of f7's final layout (e2) gave the ECO the detailed-route stage's two antenna rounds after its detailed route. The first round's ``detailed_route`` stopped with ``[ERROR DRT-0352] Input route guides are congested``, as on f6: the bounded incremental global route leaves overflow in the guides (30 on f7 in this trial, 53 in e1 on f6), and the router refuses them once ``repair_antennas`` has touched the nets. The ECO keeps no antenna round.
+
+Sign-off of f7
+--------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS="--record -j 14"`` at 5ce4f0d reran only the ECO (its script had changed since f7's own ECO) and then ``signoff run`` on it, and wrote ``runs/signoff.csv``::
+
+    OPEN  antenna      0 of 1 items passed
+    OPEN  electrical   11 of 19 items passed
+    OPEN  slack        41 of 42 items passed
+    OPEN  clocks       10 of 13 items passed
+    SIGNOFF OPEN kfme (not signed off): 25 passed; open: antenna, slack, clocks, electrical;
+          not applicable: frozen, rebuilt, levels, faults, record
+
+Its misses::
+
+    fail setup/func/slow_1p08V_125C: -0.9173 ns (at least 0), ref_store.bank[3].sram.macro/A_DOUT[10] to
+         ref_store.bank[3].sram.rdata[10]$_DFFE_PP_/D; 68 of 30458 endpoints miss, by 19.25 ns in all
+    fail port_skew/func/slow_1p08V_125C/clk: 0.64237 ns (at most 0.5), fill.entry[1].addr[8]$_DFF_P_/CLK
+         at 3.067, mean 2.425; 2 of 603 port registers over
+    fail slew/func/typ_1p20V_25C: 214.19 ps (at most 150), ref_store.bank[1].sram.rdata[49]$_DFFE_PP_/CLK;
+         6 of 13220 pins over
+    fail slew/func/slow_1p08V_125C: 12 pins over; worst _272670_/A1 3.01 ns (at most 2.507),
+         hold55339/X 2.859 ns (at most 2.507)
+    fail capacitance/func/slow_1p08V_125C: 3 pins over; worst hold55339/X 452.9 fF (at most 300),
+         _194775_/Y 306.1 fF (at most 300)
+    fail nets: 9 nets break an antenna rule: net52696 on Metal3 at luma_interp.gate.gate_cell_copy1088/SCE
+         (ratio 445.68, at most 200.00), net34240 on Metal4 at _319201_/A1 (ratio 514.78) and 7 more
+
+Hold now passes at every corner in both modes (worst +0.0026 ns). The shift mode repeats the electrical misses, and ``hold55339/X`` is also over the capacitance limit at the typical and fast corners: it is a hold buffer that the ECO's hold repair put on a long net, which on the extraction it sees without wire. Power is 150.7 mW, IR drop 0.19% (2.30 mV) on VDD and 0.11% on VSS. DRC, LVS and the rest passed as for f6.
+
+The own checks on the final layout::
+
+    FAIL insertion-clk-func-slow: 3.134 ns, limit 2.7 ns
+    FAIL skew-clk-func-slow: 0.980 ns over 13112 sinks, limit 0.6 ns
+    PASS insertion-clk-func-fast: 1.447 ns, target 2.6 ns
+    PASS skew-clk-func-fast: 0.514 ns over 13112 sinks, limit 0.6 ns
+    FAIL skew-clk-shift-slow: 1.017 ns over 13228 sinks, limit 0.6 ns
+    PASS hold-buffers: 0.60% of cell area, limit 8.0%
+    PASS capture-hold-slow: worst hold 0.016 ns
+    FAIL capture-hold-fast: worst hold -0.048 ns, 29 endpoints below zero
+    FAIL utilization: 68.6% placed (cells 1917525 um2, SRAM 658060 um2), at most 68.0%
+    PASS scan-chains: lengths 1653 1653 1653 1653 1652 1652 1652 1652
+    SCAN SIM PASS (0 of 512 bits wrong in each chain)
+    update-corner: setup WNS -1.446 ns, TNS -82.647 ns, 344 failing endpoints
+
+Where the setup misses lie, from the flow's own timing of the ECO's extraction at the slow corner (endpoints below zero, grouped by the start register): the chroma blend (``chroma.token[17]`` and ``[18]`` to ``chroma.engine[*].blend_current``, 22 endpoints), the interpolator's control fan-out (``luma_interp.read_tag[1]``, ``[3]`` and ``[4]``, driven through chains of ``sg13g2_buf_1`` that the fan-out repair built), ``luma_interp.window`` across the SRAM stack, the SRAM read-data registers (16 endpoints in the reference store, the placer having put 287 of the 384 reference-bank read-data registers more than 100 um from their pin), and the memory-test read select (6). The floorplan and clock trials that followed are in ``t-floorplan-trials.rst``.
+
 Not checked
 -----------
 
-The scan shift and capture-hold checks were not run on the routed f1 layout. Sign-off's DRC of f6 notes that density was not checked. The kit's stricter antenna deck (diodes joined only by a higher metal) was not run on the f6 GDS. The second ECO trial and the global-route trial ran on scratch copies and were not routed to the end or signed off.
+The scan shift and capture-hold checks were not run on the routed f1 layout. Sign-off's DRC of f6 and of f7 notes that density was not checked. The kit's stricter antenna deck (diodes joined only by a higher metal) was not run on the f6 or f7 GDS. The trials e1 and e2 and the global-route trial ran on scratch copies and were not signed off.

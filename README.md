@@ -4,29 +4,29 @@ Kithairon-FME is the field/frame adaptive sub-pel refinement block of a 1080i H.
 
 ![placed layout](runs/kfme_layout.png)
 
-The picture is the final layout of run f6 after the closure ECO: the six reference banks in the north around the spine, banks 0 and 1 against the edge with their pins down, banks 2 and 4 (3 and 5) stacked below them with pins on both outer edges, the source pair at the west edge, and the logic, which also fills the channel between the two bank rows.
+The picture is the final layout of run f7 after the closure ECO: the six reference banks in the north around the spine, banks 0 and 1 against the edge with their pins down, banks 2 and 4 (3 and 5) stacked below them with pins on both outer edges, the source pair at the west edge, and the logic, which also fills the channel between the two bank rows.
 
 ## Status
 
-The RTL is frozen, and the flow runs from synthesis to a routed, filled GDS and a closure ECO. The block is not signed off. The first whole `make signoff` ran on run f6 (528ae98), and its verdict and every miss stand in `runs/f-routed-runs.rst` and `signoff/pending`. The layout passes DRC, LVS, IR drop, routing, placement, grid, power and the logic and constraint checks, but misses setup by 4.25 ns at the slow corner, the clock limits (insertion 3.19 ns and skew 1.02 ns at the slow corner on the routed layout, port-register skew 0.67 ns), the electrical limits and the antenna rule on 5 nets. The setup and electrical misses sit on nets that cross the stack of SRAM banks 4, 2 and 0: the placer puts logic both in the channel between banks 2 and 0 and below the stack, and the router takes those nets round it, up to 0.36 pF on a single gate. That is a floorplan question for the next run; the closure ECO, which repairs on the extraction, made it worse rather than better (TNS -112 to -367 ns).
+The RTL is frozen, and the flow runs from synthesis to a routed, filled GDS and a closure ECO. The block is not signed off. The latest whole `make signoff` ran on run f7 (5ce4f0d); its verdict and every miss stand in `runs/f-routed-runs.rst` and `signoff/pending`. The layout passes DRC, LVS, IR drop, routing, placement, grid, power, hold and the logic and constraint checks, but misses setup by 0.92 ns at the slow corner (68 endpoints), the clock limits (insertion 3.13 ns and skew 0.98 ns at the slow corner on the routed layout, port-register skew 0.64 ns, clock-pin slew 214 ps at the typical corner), the electrical limits on 12 slew and 3 capacitance pins, and the antenna rule on 9 nets. The setup misses are the chroma blend's logic depth, the interpolator's control fan-out, nets across the SRAM bank stack and SRAM read-data registers placed away from their pins; the trials on them are in `runs/t-floorplan-trials.rst`.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 135 MHz (7.407 ns), slow corner, OCV 5% | WNS -4.254 ns, 384 endpoints (sign-off of the final layout) | f6, 528ae98 |
-| kit update reserve | setup met at 1.1 times wire capacitance, 0.15 ns kept at freeze | -5.354 ns, 957 endpoints (own report on the final extraction at 1.1 times capacitance) | f6, 528ae98 |
+| core clock | 135 MHz (7.407 ns), slow corner, OCV 5% | WNS -0.917 ns, 68 endpoints, TNS -19.25 ns (sign-off of the final layout) | f7, 5ce4f0d |
+| kit update reserve | setup met at 1.1 times wire capacitance, 0.15 ns kept at freeze | -1.446 ns, 344 endpoints (own report on the final extraction at 1.1 times capacitance) | f7, 5ce4f0d |
 | pair latency | at most 1,080 cycles from the last input beat | 970 cycles (`bench_pair_cycles`) | bench workload, a8a61af |
 | size | about 32,000 cells (estimate) | 84,628 logic cells, 1.33 mm2 after synthesis | synthesis of a8a61af |
-| outline | 1.6:1 from 53% starting utilization | 2,480.64 x 1,550.4 um, 52.7% at freeze, 53.0% now; 68.5% placed at the end (own ceiling 68%) | s1, 1029e9a; f6, 528ae98 |
-| clock insertion | at most 2.7 ns from the corner pin (2.6 ns frozen target) | 3.177 ns slow, 1.470 ns fast on the final layout | f6, 528ae98 |
-| clock skew | at most 0.6 ns over every sink | 1.002 ns slow (1.066 ns in shift), 0.531 ns fast on the final layout; port registers 0.671 ns from the mean (sign-off, limit 0.5) | f6, 528ae98 |
-| hold | met at both corners | -0.0028 ns fast (sign-off, 2 endpoints); scan capture -0.052 ns fast (32 endpoints) | f6, 528ae98 |
-| hold buffers | under 8% of cell area | 0.62% of cell area | f6, 528ae98 |
-| banned cells | none of the delay cells and `sg13g2_mux4_1` | 0 | f6, 528ae98 |
-| scan | eight chains, equal within 2% | 8 x 1,652 or 1,653 flops; shift simulation of the final netlist passes (0 of 512 bits wrong a chain) | f6, 528ae98 |
+| outline | 1.6:1 from 53% starting utilization | 2,480.64 x 1,550.4 um, 52.7% at freeze, 53.0% now; 68.6% placed at the end (own ceiling 68%) | s1, 1029e9a; f7, 5ce4f0d |
+| clock insertion | at most 2.7 ns from the corner pin (2.6 ns frozen target) | 3.134 ns slow, 1.447 ns fast on the final layout | f7, 5ce4f0d |
+| clock skew | at most 0.6 ns over every sink | 0.980 ns slow (1.017 ns in shift), 0.514 ns fast on the final layout; port registers 0.642 ns from the mean (sign-off, limit 0.5) | f7, 5ce4f0d |
+| hold | met at both corners | +0.0026 ns (sign-off, both modes); scan capture -0.048 ns fast (29 endpoints) | f7, 5ce4f0d |
+| hold buffers | under 8% of cell area | 0.60% of cell area | f7, 5ce4f0d |
+| banned cells | none of the delay cells and `sg13g2_mux4_1` | 0 | f7, 5ce4f0d |
+| scan | eight chains, equal within 2% | 8 x 1,652 or 1,653 flops; shift simulation of the final netlist passes (0 of 512 bits wrong a chain) | f7, 5ce4f0d |
 | reset | no control output unknown after reset | four-state simulation passes | v1, 5c7baaa |
-| routing | signals on Metal1 to Metal5 | routed clean, Metal2 to Metal5; 5 antenna nets over the ratio after the ECO | f6, 528ae98 |
-| static IR drop | at most 2.5% per rail | 0.19% (2.29 mV) on VDD, 0.11% on VSS (sign-off) | f6, 528ae98 |
-| power | reported | 150.7 mW (sign-off) | f6, 528ae98 |
+| routing | signals on Metal1 to Metal5 | routed clean, Metal2 to Metal5; 9 antenna nets over the ratio after the ECO | f7, 5ce4f0d |
+| static IR drop | at most 2.5% per rail | 0.19% (2.30 mV) on VDD, 0.11% on VSS (sign-off) | f7, 5ce4f0d |
+| power | reported | 150.7 mW (sign-off) | f7, 5ce4f0d |
 
 What is open stands in `signoff/pending`, and the run records in `runs/` give the tool's own lines.
 

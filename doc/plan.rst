@@ -197,7 +197,7 @@ A pair must leave within 1,080 cycles of its last input beat. With eight lanes w
    * - total
      - about 958
 
-That leaves about 120 cycles (11%) for the estimates. The workload run measures 970 cycles. The chroma sum takes two cycles, the eight terms of a column in one and the running SATD in the next, since run f3 showed both in one cycle about 0.8 ns short at the slow corner. The fill of the next pair must also get its 637 beats into the same 1,080 cycles while reads win. The chroma banks are not read during the 768 luma cycles, and a luma bank is read in at most 44 of the 64 cycles of a pass (a field candidate reads both banks of its parity on every line), so we expect the fill to find enough free cycles. The workload run measures it.
+That leaves about 120 cycles (11%) for the estimates. The workload run measures 971 cycles. The chroma sum takes two cycles, the eight terms of a column in one and the running SATD in the next, since run f3 showed both in one cycle about 0.8 ns short at the slow corner. For the same reason each chroma engine registers a line's selected samples before it blends them (run f7). The fill of the next pair must also get its 637 beats into the same 1,080 cycles while reads win. The chroma banks are not read during the 768 luma cycles, and a luma bank is read in at most 44 of the 64 cycles of a pass (a field candidate reads both banks of its parity on every line), so we expect the fill to find enough free cycles. The workload run measures it.
 
 A strip line gives 16 lane items (8 positions in 2 block columns), dealt over the lanes in ``ceil(16 / LANES)`` cycles. Eight lanes take 2 cycles, so a pass is 64 cycles. Seven lanes take 3 cycles, so a pass is 96 cycles, the luma passes alone are 1,152 cycles and a pair about 1,340, which misses. Nine lanes still take 2 cycles, so the ninth lane would only idle. This schedule therefore works with 8 lanes only, and ``kfme`` stops elaboration with an error for any other value of ``LANES``.
 
@@ -220,7 +220,7 @@ The outline is a rectangle 1.6 wide to 1 high, sized for 53% utilization of the 
 
 The RTL is frozen at the synthesis of run s1 (83,710 cells, 1,324,689 um2 without ABC's buffers). With the SRAMs that is 1,982,751 um2, or 52.7% of the core below, inside the floorplan check's 53 +/- 1%. So the outline of the first synthesis stands as the frozen outline, and the floorplan uses it from here on. After freeze an RTL change needs a reason from a report, a review or a failing test.
 
-Two changes followed freeze, both for setup misses that run f3 reported after the clock tree on correlated wire RC. The chroma sum got a register between the column's eight terms and the running SATD (27 endpoints, -0.812 ns). The fill's two beat-buffer entries now load the north port on every cycle while free, so that the enable of their clock gates comes from the write pointer and the buffer count, not through ``n_valid`` (67 gate enables, -0.583 ns). Neither changes what is seen at the ports, except that a result leaves one cycle later.
+Three changes followed freeze, all for setup misses that the layout runs reported. After run f3's clock tree, on correlated wire RC, the chroma sum got a register between the column's eight terms and the running SATD (27 endpoints, -0.812 ns), and the fill's two beat-buffer entries now load the north port on every cycle while free, so that the enable of their clock gates comes from the write pointer and the buffer count, not through ``n_valid`` (67 gate enables, -0.583 ns). Run f7's global route and its sign-off then showed the chroma blend as the worst logic path (``chroma.token`` to ``chroma.engine[0].blend_current``, -1.107 ns at global route, 22 endpoints below zero after the closure ECO): each engine now registers the five samples that the bank and word select and the byte shift give, and their fraction, and blends them in the next cycle, so the token pipeline has seven stages and the source row is requested three cycles after its window line. None changes what is seen at the ports, except that a result leaves one cycle later for each of the two chroma changes.
 
 .. list-table::
    :header-rows: 1

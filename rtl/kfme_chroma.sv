@@ -1,7 +1,8 @@
 // Chroma SATD of each candidate at its refined vector.
 // A round reads one window line a cycle per engine, Cb then Cr, two block
-// columns of nine lines each, with the source row two cycles behind. Each
-// engine blends a line horizontally and with the line before, takes the
+// columns of nine lines each, with the source row three cycles behind. Each
+// engine picks a line's samples, blends them horizontally in the next cycle
+// and with the line before in the one after, takes the
 // residual and its row transform, and turns rows into columns in a 4x4 array
 // for the second transform. The array shifts left for one block and down for
 // the next, so it needs no second copy.
@@ -67,9 +68,9 @@ module kfme_chroma (
   logic [2:0]        source_row;
   logic [3:0]        source_line;
 
-  logic [6:0]        token [1:6];
-  logic              source_valid [1:2];
-  logic [7:0]        source_addr [1:2];
+  logic [6:0]        token [1:7];
+  logic              source_valid [1:3];
+  logic [7:0]        source_addr [1:3];
 
   // array and output control
   logic [1:0]        fill_row;
@@ -206,30 +207,33 @@ module kfme_chroma (
     end
   end
 
-  // The source row is requested two cycles after its window line, so
+  // The source row is requested three cycles after its window line, so
   // that both meet at the residual.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       source_valid[1] <= 1'b0;
       source_valid[2] <= 1'b0;
+      source_valid[3] <= 1'b0;
       src_rd_en <= 1'b0;
     end else begin
       source_valid[1] <= run && line != 4'd0;
       source_valid[2] <= source_valid[1];
-      src_rd_en <= source_valid[2];
+      source_valid[3] <= source_valid[2];
+      src_rd_en <= source_valid[3];
     end
   end
 
   always_ff @(posedge clk) begin
     source_addr[1] <= {2'b10, comp, source_line, column};
     source_addr[2] <= source_addr[1];
-    src_rd_addr <= source_addr[2];
+    source_addr[3] <= source_addr[2];
+    src_rd_addr <= source_addr[3];
   end
 
   // token pipeline
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int s = 1; s <= 6; s++) begin
+      for (int s = 1; s <= 7; s++) begin
         token[s] <= 7'd0;
       end
     end else begin
@@ -240,16 +244,16 @@ module kfme_chroma (
       token[1][PARITY] <= round[0];
       token[1][COLUMN] <= column;
       token[1][LINE_ODD] <= window_line[0][0];
-      for (int s = 2; s <= 6; s++) begin
+      for (int s = 2; s <= 7; s++) begin
         token[s] <= token[s-1];
       end
     end
   end
 
   // array control, shared by both engines
-  assign shift = token[6][ROW] || token[6][DRAIN];
-  assign block_real[0] = token[6][ROW];
-  assign block_real[1] = token[6][ROW] && token[6][FIELD];
+  assign shift = token[7][ROW] || token[7][DRAIN];
+  assign block_real[0] = token[7][ROW];
+  assign block_real[1] = token[7][ROW] && token[7][FIELD];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -271,7 +275,7 @@ module kfme_chroma (
   always_comb begin
     engine_active[0] = accept;
     engine_active[1] = accept;
-    for (int s = 4; s <= 6; s++) begin
+    for (int s = 4; s <= 7; s++) begin
       engine_active[0] = engine_active[0] || token[s][LINE] || token[s][DRAIN];
       engine_active[1] = engine_active[1] || ((token[s][LINE] || token[s][DRAIN]) && token[s][FIELD]);
     end
@@ -288,6 +292,8 @@ module kfme_chroma (
     logic [63:0]        word;
     logic [1:0]         sample_offset;
     logic [7:0]         sample [5];
+    logic [7:0]         sample_held [5];
+    logic [2:0]         xf_held;
     logic [10:0]        blend_current [4];
     logic [10:0]        blend_previous [4];
     logic [7:0]         prediction [4];
@@ -336,13 +342,23 @@ module kfme_chroma (
       end
     end
 
+    // The selected samples and their fraction are registered before the
+    // blend: the bank and word select, the byte shift and the blend in one
+    // cycle missed the slow corner by 1.1 ns at global route (run f7).
+    always_ff @(posedge gclk) begin
+      for (int m = 0; m < 5; m++) begin
+        sample_held[m] <= sample[m];
+      end
+      xf_held <= geo_xf[token[4][PARITY]];
+    end
+
     // horizontal eighth-sample blend
     always_ff @(posedge gclk) begin
       for (int i = 0; i < 4; i++) begin
         logic signed [8:0]  step;
         logic signed [12:0] weighted;
-        step = $signed({1'b0, sample[i+1]}) - $signed({1'b0, sample[i]});
-        weighted = $signed({1'b0, sample[i], 3'b000}) + $signed({1'b0, geo_xf[token[4][PARITY]]}) * step;
+        step = $signed({1'b0, sample_held[i+1]}) - $signed({1'b0, sample_held[i]});
+        weighted = $signed({1'b0, sample_held[i], 3'b000}) + $signed({1'b0, xf_held}) * step;
         blend_current[i] <= weighted[10:0];
         blend_previous[i] <= blend_current[i];
       end
@@ -354,7 +370,7 @@ module kfme_chroma (
         logic signed [11:0] step;
         logic signed [15:0] weighted;
         step = $signed({1'b0, blend_current[i]}) - $signed({1'b0, blend_previous[i]});
-        weighted = $signed({1'b0, blend_previous[i], 3'b000}) + $signed({1'b0, geo_yf[token[5][PARITY]]}) * step + 16'sd32;
+        weighted = $signed({1'b0, blend_previous[i], 3'b000}) + $signed({1'b0, geo_yf[token[6][PARITY]]}) * step + 16'sd32;
         prediction[i] <= weighted[13:6];
       end
     end
@@ -507,7 +523,7 @@ module kfme_chroma (
 
   always_comb begin
     busy = run || drain_left != 3'd0 || held_real[0] || held_real[1] || hold_valid || chroma_valid;
-    for (int s = 1; s <= 6; s++) begin
+    for (int s = 1; s <= 7; s++) begin
       busy = busy || token[s][LINE] || token[s][DRAIN];
     end
     busy = busy || column_busy[0] || column_busy[1];

@@ -14,8 +14,8 @@ The RTL is frozen, and the flow runs from synthesis to a routed, filled GDS and 
 |---|---|---|---|
 | core clock | 135 MHz (7.407 ns), slow corner, OCV 5% | WNS -0.917 ns, 68 endpoints, TNS -19.25 ns (sign-off of the final layout) | f7, 5ce4f0d |
 | kit update reserve | setup met at 1.1 times wire capacitance, 0.15 ns kept at freeze | -1.446 ns, 344 endpoints (own report on the final extraction at 1.1 times capacitance) | f7, 5ce4f0d |
-| pair latency | at most 1,080 cycles from the last input beat | 970 cycles (`bench_pair_cycles`) | bench workload, a8a61af |
-| size | about 32,000 cells (estimate) | 84,628 logic cells, 1.33 mm2 after synthesis | synthesis of a8a61af |
+| pair latency | at most 1,080 cycles from the last input beat | 971 cycles (`bench_pair_cycles`; 970 before the chroma sample register) | bench workload, chroma sample register |
+| size | about 32,000 cells (estimate) | 84,884 logic cells, 1.34 mm2 after synthesis (84,628 for f7) | synthesis of the chroma sample register |
 | outline | 1.6:1 from 53% starting utilization | 2,480.64 x 1,550.4 um, 52.7% at freeze, 53.0% now; 68.6% placed at the end (own ceiling 68%) | s1, 1029e9a; f7, 5ce4f0d |
 | clock insertion | at most 2.7 ns from the corner pin (2.6 ns frozen target) | 3.134 ns slow, 1.447 ns fast on the final layout | f7, 5ce4f0d |
 | clock skew | at most 0.6 ns over every sink | 0.980 ns slow (1.017 ns in shift), 0.514 ns fast on the final layout; port registers 0.642 ns from the mean (sign-off, limit 0.5) | f7, 5ce4f0d |
@@ -32,7 +32,7 @@ What is open stands in `signoff/pending`, and the run records in `runs/` give th
 
 ## RTL freeze
 
-The RTL is frozen as of commit 1029e9a, whose synthesis (run s1) gives 83,710 logic cells and 1,324,689 um2 with ABC's buffers left out. With the eight SRAMs that is 52.7% of the core, so the outline drawn from the first synthesis at 53% stands: a die of 2,480.64 by 1,550.4 um (3,845,984 um2) and a core of 2,459.64 by 1,529.4 um (3,761,773 um2). The floorplan uses this outline from now on. After freeze an RTL change needs a reason from a report, a review or a failing test, and the plan's Die size section records it. Two such changes have been made, for setup misses that run f3 reported: a register in the chroma sum and free-running loads of the fill's beat-buffer entries (a8a61af). Their synthesis gives 84,628 cells and 1,330,888 um2, 52.9% of the core, so the outline stands.
+The RTL is frozen as of commit 1029e9a, whose synthesis (run s1) gives 83,710 logic cells and 1,324,689 um2 with ABC's buffers left out. With the eight SRAMs that is 52.7% of the core, so the outline drawn from the first synthesis at 53% stands: a die of 2,480.64 by 1,550.4 um (3,845,984 um2) and a core of 2,459.64 by 1,529.4 um (3,761,773 um2). The floorplan uses this outline from now on. After freeze an RTL change needs a reason from a report, a review or a failing test, and the plan's Die size section records it. Three such changes have been made, for setup misses that the layout runs reported: a register in the chroma sum and free-running loads of the fill's beat-buffer entries, from run f3 (a8a61af, whose synthesis gives 84,628 cells and 1,330,888 um2, 52.9% of the core), and a register for each chroma engine's selected samples ahead of the blend, from run f7's global route and sign-off. The synthesis of the last gives 84,884 cells and 1,335,863 um2, 53.0% of the core, so the outline stands. No layout of it has been built yet; the figures in the table above are of f7, which has the RTL of a8a61af.
 
 ## Layout of the repository
 

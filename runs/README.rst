@@ -490,9 +490,42 @@ Every run of the flow that reached a stage, newest last. Timing is at the slow c
      - 1,335,863 (84,884 cells)
      - 53.0% starting
      - 0
+   * - f8
+     - 4ce573b
+     - 6_dpl
+     - -0.906
+     - -40.0
+     - -0.217
+     - not run
+     - not run
+     - 1,730,533
+     - 64%
+     - 0
+   * - f8
+     - 4ce573b
+     - 7_cts
+     - -0.069
+     - -0.228
+     - +0.043
+     - not run
+     - not run
+     - 1,895,235
+     - 68%
+     - 0
+   * - f8
+     - 4ce573b
+     - 8_grt
+     - -0.771
+     - -45.0
+     - -0.073
+     - 0
+     - not run
+     - 1,909,705
+     - -
+     - 0
 
 Records: ``p1-first-synthesis.rst`` (cell count against the plan, outline too small), ``p2-outline.rst`` (outline from 53% starting utilization), ``p2-signoff-probe.rst`` (netlist checks of sign-off on the placed checkpoint) ``c-clock-tree.rst`` (clock tree runs c1 to c5; c1 to c4 ran on scratch copies of p2), ``v1-reset-scan-mutants.rst`` (reset and scan simulations, mutant survivors), ``g-global-route.rst`` (global route trials g1 to g6 and floorplan runs r1 to r3) ``s1-register-names.rst`` (synthesis that keeps the RTL's register names) ``f-routed-runs.rst`` (the first routed layout f1 with its sign-off probe, the wire model, and runs f2 to f7, with the sign-offs of f6 and f7 and the ECO trials e1 and e2) and ``t-floorplan-trials.rst`` (floorplan and clock trials t1 to t3). From c5 on, hold is after repair. p3 is the landing check of the synthesis of s1 in the real flow, with chains of 1,648 and 1,649 flops (13,188 in all); it passed in 13.7 minutes from a clean clone with an empty HOME.
 
-s2 is the synthesis of the third change after freeze, a register for each chroma engine's selected samples (plan, Die size); its bench, coverage and mutants passed (``signoff run --only lock,design,bench,mutants,coverage,rtl``; the rtl group failed there as it must, comparing the new RTL with f7's netlist of the old one), and no layout of it has been built.
+s2 is the synthesis of the third change after freeze, a register for each chroma engine's selected samples (plan, Die size); its bench, coverage and mutants passed (``signoff run --only lock,design,bench,mutants,coverage,rtl``; the rtl group failed there as it must, comparing the new RTL with f7's netlist of the old one), and f8 is its first layout, run to global route so far.
 
 ``kfme_layout.png`` is the final layout of f7 after the closure ECO (``make picture PICTURE_DB=build/kfme/11_eco.odb``).

@@ -302,6 +302,33 @@ The own checks on the final layout::
 
 Where the setup misses lie, from the flow's own timing of the ECO's extraction at the slow corner (endpoints below zero, grouped by the start register): the chroma blend (``chroma.token[17]`` and ``[18]`` to ``chroma.engine[*].blend_current``, 22 endpoints), the interpolator's control fan-out (``luma_interp.read_tag[1]``, ``[3]`` and ``[4]``, driven through chains of ``sg13g2_buf_1`` that the fan-out repair built), ``luma_interp.window`` across the SRAM stack, the SRAM read-data registers (16 endpoints in the reference store, the placer having put 287 of the 384 reference-bank read-data registers more than 100 um from their pin), and the memory-test read select (6). The floorplan and clock trials that followed are in ``t-floorplan-trials.rst``.
 
+f8: the chroma sample register
+------------------------------
+
+f8 is the whole flow at 4ce573b, the first with the register for each chroma engine's selected samples (plan, Die size), at 8 threads. It has been run to the end of global route; detailed route, the ECO and sign-off have not run on it yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - f7 WNS / TNS (ns)
+     - f8 WNS / TNS (ns)
+     - f8 hold (ns)
+   * - 6_dpl
+     - -1.171 / -38.5
+     - -0.906 / -40.0
+     - -0.217 (before hold repair)
+   * - 7_cts
+     - -0.272 / -1.147
+     - -0.069 / -0.228
+     - +0.043
+   * - 8_grt
+     - -1.107 / -66.3
+     - -0.771 / -45.0
+     - -0.073
+
+Global route ended with no overflow. After the tree the worst path is an input, ``n_valid`` to ``fill.oldest_slot``: its 3.7 ns input delay counts from the mean register arrival (2.484 ns), and the register is clocked at 2.211 ns. At global route the worst path is no longer the chroma blend but ``luma_interp.window[57]`` to ``luma_interp.vertical_inner[6][12]`` across the SRAM stack, and at 1.1 times wire capacitance the stage reads -1.123 ns (TNS -164.2 ns), with most failing endpoints in the interpolator (215), the lanes (208) and chroma (180).
+
 Not checked
 -----------
 

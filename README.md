@@ -32,7 +32,7 @@ What is open stands in `signoff/pending`, and the run records in `runs/` give th
 
 ## RTL freeze
 
-The RTL is frozen as of commit 1029e9a, whose synthesis (run s1) gives 83,710 logic cells and 1,324,689 um2 with ABC's buffers left out. With the eight SRAMs that is 52.7% of the core, so the outline drawn from the first synthesis at 53% stands: a die of 2,480.64 by 1,550.4 um (3,845,984 um2) and a core of 2,459.64 by 1,529.4 um (3,761,773 um2). The floorplan uses this outline from now on. After freeze an RTL change needs a reason from a report, a review or a failing test, and the plan's Die size section records it. Three such changes have been made, for setup misses that the layout runs reported: a register in the chroma sum and free-running loads of the fill's beat-buffer entries, from run f3 (a8a61af, whose synthesis gives 84,628 cells and 1,330,888 um2, 52.9% of the core), and a register for each chroma engine's selected samples ahead of the blend, from run f7's global route and sign-off. The synthesis of the last gives 84,884 cells and 1,335,863 um2, 53.0% of the core, so the outline stands. No layout of it has been built yet; the figures in the table above are of f7, which has the RTL of a8a61af.
+The RTL is frozen as of commit 1029e9a, whose synthesis (run s1) gives 83,710 logic cells and 1,324,689 um2 with ABC's buffers left out. With the eight SRAMs that is 52.7% of the core, so the outline drawn from the first synthesis at 53% stands: a die of 2,480.64 by 1,550.4 um (3,845,984 um2) and a core of 2,459.64 by 1,529.4 um (3,761,773 um2). The floorplan uses this outline from now on. After freeze an RTL change needs a reason from a report, a review or a failing test, and the plan's Die size section records it. Three such changes have been made, for setup misses that the layout runs reported: a register in the chroma sum and free-running loads of the fill's beat-buffer entries, from run f3 (a8a61af, whose synthesis gives 84,628 cells and 1,330,888 um2, 52.9% of the core), and a register for each chroma engine's selected samples ahead of the blend, from run f7's global route and sign-off. The synthesis of the last gives 84,884 cells and 1,335,863 um2, 53.0% of the core, so the outline stands. Its first layout, run f8, has reached global route (-0.771 ns against -1.107 ns for f7 at that stage); the figures in the table above are of f7, which has the RTL of a8a61af.
 
 ## Layout of the repository
 

@@ -480,7 +480,7 @@ Every run of the flow that reached a stage, newest last. Timing is at the slow c
      - -
      - -
    * - s2
-     - after 5c1a682
+     - 60ec9e6
      - 1_synth (chroma sample register)
      - not timed
      - -
@@ -528,4 +528,4 @@ Records: ``p1-first-synthesis.rst`` (cell count against the plan, outline too sm
 
 s2 is the synthesis of the third change after freeze, a register for each chroma engine's selected samples (plan, Die size); its bench, coverage and mutants passed (``signoff run --only lock,design,bench,mutants,coverage,rtl``; the rtl group failed there as it must, comparing the new RTL with f7's netlist of the old one), and f8 is its first layout, run to global route so far.
 
-``kfme_layout.png`` is the final layout of f7 after the closure ECO (``make picture PICTURE_DB=build/kfme/11_eco.odb``).
+``kfme_layout.png`` is f8 after global route, the newest layout (``make picture PICTURE_DB=build/kfme/8_grt.odb``).

@@ -4,7 +4,7 @@ Kithairon-FME is the field/frame adaptive sub-pel refinement block of a 1080i H.
 
 ![placed layout](runs/kfme_layout.png)
 
-The picture is the final layout of run f7 after the closure ECO: the six reference banks in the north around the spine, banks 0 and 1 against the edge with their pins down, banks 2 and 4 (3 and 5) stacked below them with pins on both outer edges, the source pair at the west edge, and the logic, which also fills the channel between the two bank rows.
+The picture is run f8 (4ce573b) after global route, the newest layout. The table below gives f7, whose final layout has the same floorplan: the six reference banks in the north around the spine, banks 0 and 1 against the edge with their pins down, banks 2 and 4 (3 and 5) stacked below them with pins on both outer edges, the source pair at the west edge, and the logic, which also fills the channel between the two bank rows.
 
 ## Status
 
@@ -14,8 +14,8 @@ The RTL is frozen, and the flow runs from synthesis to a routed, filled GDS and 
 |---|---|---|---|
 | core clock | 135 MHz (7.407 ns), slow corner, OCV 5% | WNS -0.917 ns, 68 endpoints, TNS -19.25 ns (sign-off of the final layout) | f7, 5ce4f0d |
 | kit update reserve | setup met at 1.1 times wire capacitance, 0.15 ns kept at freeze | -1.446 ns, 344 endpoints (own report on the final extraction at 1.1 times capacitance) | f7, 5ce4f0d |
-| pair latency | at most 1,080 cycles from the last input beat | 971 cycles (`bench_pair_cycles`; 970 before the chroma sample register) | bench workload, chroma sample register |
-| size | about 32,000 cells (estimate) | 84,884 logic cells, 1.34 mm2 after synthesis (84,628 for f7) | synthesis of the chroma sample register |
+| pair latency | at most 1,080 cycles from the last input beat | 971 cycles (`bench_pair_cycles`; 970 before the chroma sample register) | bench workload, 60ec9e6 |
+| size | about 32,000 cells (estimate) | 84,884 logic cells, 1.34 mm2 after synthesis (84,628 for f7) | s2, 60ec9e6 |
 | outline | 1.6:1 from 53% starting utilization | 2,480.64 x 1,550.4 um, 52.7% at freeze, 53.0% now; 68.6% placed at the end (own ceiling 68%) | s1, 1029e9a; f7, 5ce4f0d |
 | clock insertion | at most 2.7 ns from the corner pin (2.6 ns frozen target) | 3.134 ns slow, 1.447 ns fast on the final layout | f7, 5ce4f0d |
 | clock skew | at most 0.6 ns over every sink | 0.980 ns slow (1.017 ns in shift), 0.514 ns fast on the final layout; port registers 0.642 ns from the mean (sign-off, limit 0.5) | f7, 5ce4f0d |

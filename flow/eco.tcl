@@ -100,10 +100,11 @@ foreach inst [$block getInsts] {
 # repair
 # Setup is repaired by sizing and pin swaps only. Rebuffering on the routed
 # database stops with RSZ-0074 where a net's guides do not reach every pin.
-set eco_grt_iterations 10
+set eco_grt_iterations 50
 set eco_setup_margin 0.05
 set eco_drive_cell sg13g2_buf_8
 set eco_hold_margin 0.02
+set eco_rounds 3
 
 # Electrical repair by sizing only
 # repair_design has no wire model here: the nets that it makes have no
@@ -261,49 +262,112 @@ incr electrical_buffered [buffer_at_drivers $stuck_again $eco_drive_cell]
 # f1 layout, free legalization moved neighbours enough that 10,748 nets lost
 # their wires, and the incremental global route of those ran for over half
 # an hour.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
-        && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-puts "eco: [llength $locked] cells held in legalization"
-check_placement -verbose
-
-set after [net_signatures]
-set touched 0
-dict for {name pins} $after {
-    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-        set net [$block findNet $name]
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
+proc legalize_and_reroute {label masters_before before} {
+    global build eco_grt_iterations drt_args
+    set block [ord::get_db_block]
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
+            && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
         }
-        incr touched
     }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    puts "eco $label: [llength $locked] cells held in legalization"
+    check_placement -verbose
+
+    set after [net_signatures]
+    set touched 0
+    dict for {name pins} $after {
+        if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+            set net [$block findNet $name]
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            incr touched
+        }
+    }
+    puts "eco $label: $touched nets rerouted"
+    # The incremental global route of the touched nets may keep some
+    # overflow, which detailed routing resolves: on f7 the first round's
+    # ended with 30 at 10 congestion iterations and again at 50, and the
+    # second round's with none.
+    global_route -end_incremental -congestion_iterations $eco_grt_iterations -allow_congestion -verbose \
+        -congestion_report_file $build/11_eco_congestion_$label.rpt
+    if {$touched} {
+        detailed_route {*}$drt_args
+    }
+    return $touched
 }
-puts "eco: $touched nets rerouted, [expr {[llength [$block getInsts]] - $instances_before}] instances added"
-# The reroute of the touched nets is bounded: in a trial on the routed f1
-# layout, with the default 50 congestion iterations, the incremental global
-# route of 6,159 nets was still in maze routing when stopped after 18
-# minutes. What overflow it leaves is reported, and detailed routing
-# resolves it.
-global_route -end_incremental -congestion_iterations $eco_grt_iterations -allow_congestion -verbose \
-    -congestion_report_file $build/11_eco_congestion.rpt
 
 set drt_args [list -output_drc $build/11_eco_drc.rpt -verbose 1]
-detailed_route {*}$drt_args
-# No antenna round follows. In run f6, repair_antennas after the bounded
-# incremental route left guides that detailed_route refused (DRT-0352,
-# input route guides are congested), and the stage stopped. The nets that
-# still break the rule are reported below and in the run summary.
+set touched [legalize_and_reroute r1 $masters_before $before]
+
+# Further rounds on the ECO's own extraction
+# A round's new nets have no extracted wire, so what it inserts is timed
+# without one, and a net that gains a buffer keeps its whole old wire in
+# the timing. On f7 a hold buffer (sg13g2_buf_1) that the first round had
+# put at the driver end of a long net drove 452.9 fF at sign-off (limit
+# 300 fF), and in a trial on f7 a buffer that the second round put after
+# an o21ai_1 made an SRAM data input 0.124 ns short of hold at the fast
+# corner. So each round ends with an extraction, and the next one sizes
+# for slew and capacitance, setup and hold on that, until a round changes
+# nothing. The last round adds no drive buffer, only sizes.
+set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+define_process_corner -ext_model_index 0 nominal
+set eco_round 1
+while {$eco_round < $eco_rounds} {
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef $build/11_eco_r$eco_round.spef
+    read_corner_spefs 11_eco_r$eco_round
+    puts [format "eco r%d: setup WNS %.3f ns, hold WNS %.3f ns" $eco_round \
+        [sta::worst_slack -max] [sta::worst_slack -min]]
+    incr eco_round
+    set last [expr {$eco_round == $eco_rounds}]
+    set before [net_signatures]
+    set masters_before [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters_before [$inst getName] [[$inst getMaster] getName]
+    }
+    global_route -start_incremental
+    lassign [size_electrical 4] resized stuck
+    incr electrical_resized $resized
+    if {!$last} {
+        incr electrical_buffered [buffer_at_drivers $stuck $eco_drive_cell]
+    }
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal
+    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+    lassign [size_electrical 4] resized stuck
+    incr electrical_resized $resized
+    if {!$last} {
+        incr electrical_buffered [buffer_at_drivers $stuck $eco_drive_cell]
+    }
+    set changed [legalize_and_reroute r$eco_round $masters_before $before]
+    incr touched $changed
+    if {!$changed} break
+}
+puts "eco: $eco_round rounds, [expr {[llength [$block getInsts]] - $instances_before}] instances added"
+
+# antennas
+# The detailed-route stage's rounds: diodes by repair_antennas, then the
+# router again. In run f6 and in a trial on f7 this stopped with DRT-0352
+# (input route guides are congested) when it followed a bounded incremental
+# route of 10 congestion iterations, which left overflow in the guides. In
+# a trial on f7 after a second round whose incremental route ended with no
+# overflow, one round cleared all 11 nets.
+set antenna_round 0
+while {[check_antennas -report_file $build/11_eco_antenna.rpt] && $antenna_round < $drt_antenna_rounds} {
+    repair_antennas $antenna_cell -ratio_margin $antenna_margin
+    global_connect
+    detailed_route {*}$drt_args
+    incr antenna_round
+}
 set violations [detailed_route_num_drvs]
 set antenna_nets [check_antennas -report_file $build/11_eco_antenna.rpt]
 
@@ -317,8 +381,6 @@ write_db $build/11_eco.odb
 write_def $build/11_eco.def
 write_verilog -remove_cells $fill_cells $build/11_eco.v
 
-set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build/11_eco.spef
 
@@ -333,6 +395,8 @@ puts $summary "hold_wns_ns [format %.3f [sta::worst_slack -min]]"
 puts $summary "electrical_resized $electrical_resized"
 puts $summary "electrical_buffered $electrical_buffered"
 puts $summary "nets_rerouted $touched"
+puts $summary "antenna_rounds $antenna_round"
+puts $summary "eco_rounds $eco_round"
 puts $summary "route_violations $violations"
 puts $summary "antenna_nets $antenna_nets"
 puts $summary "cell_area_um2 [format %.0f $cell_area]"

@@ -104,7 +104,8 @@ set eco_grt_iterations 50
 set eco_setup_margin 0.05
 set eco_drive_cell sg13g2_buf_8
 set eco_hold_margin 0.02
-set eco_rounds 3
+set eco_rounds 4
+set eco_antenna_rounds 3
 
 # Electrical repair by sizing only
 # repair_design has no wire model here: the nets that it makes have no
@@ -319,9 +320,31 @@ set touched [legalize_and_reroute r1 $masters_before $before]
 # corner. So each round ends with an extraction, and the next one sizes
 # for slew and capacitance, setup and hold on that, until a round changes
 # nothing. The last round adds no drive buffer, only sizes.
+#
+# Antennas: after each of these rounds, the detailed-route stage's rounds,
+# diodes by repair_antennas and the router again, so that the next round's
+# extraction times the diodes and the new routes too. In a trial on f8
+# with the antenna rounds only at the end, setup and hold read -1.315 and
+# +0.019 ns on the second round's extraction, and hold -0.199 ns at the end
+# (an SRAM data input behind a drive buffer of the first round). The
+# antenna rounds do not follow the first round: in run f6 and in a trial
+# on f7, repair_antennas after its incremental route, which keeps some
+# overflow, left guides that detailed_route refused (DRT-0352); after a
+# second round whose incremental route ended with no overflow, one antenna
+# round cleared all 11 nets of f7.
+proc eco_antenna_repair {} {
+    global build drt_args antenna_cell antenna_margin eco_antenna_rounds antenna_round
+    while {[check_antennas -report_file $build/11_eco_antenna.rpt] && $antenna_round < $eco_antenna_rounds} {
+        repair_antennas $antenna_cell -ratio_margin $antenna_margin
+        global_connect
+        detailed_route {*}$drt_args
+        incr antenna_round
+    }
+}
 set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 define_process_corner -ext_model_index 0 nominal
 set eco_round 1
+set antenna_round 0
 while {$eco_round < $eco_rounds} {
     extract_parasitics -ext_model_file $rcx_rules
     write_spef $build/11_eco_r$eco_round.spef
@@ -351,23 +374,10 @@ while {$eco_round < $eco_rounds} {
     set changed [legalize_and_reroute r$eco_round $masters_before $before]
     incr touched $changed
     if {!$changed} break
+    eco_antenna_repair
 }
-puts "eco: $eco_round rounds, [expr {[llength [$block getInsts]] - $instances_before}] instances added"
-
-# antennas
-# The detailed-route stage's rounds: diodes by repair_antennas, then the
-# router again. In run f6 and in a trial on f7 this stopped with DRT-0352
-# (input route guides are congested) when it followed a bounded incremental
-# route of 10 congestion iterations, which left overflow in the guides. In
-# a trial on f7 after a second round whose incremental route ended with no
-# overflow, one round cleared all 11 nets.
-set antenna_round 0
-while {[check_antennas -report_file $build/11_eco_antenna.rpt] && $antenna_round < $drt_antenna_rounds} {
-    repair_antennas $antenna_cell -ratio_margin $antenna_margin
-    global_connect
-    detailed_route {*}$drt_args
-    incr antenna_round
-}
+eco_antenna_repair
+puts "eco: $eco_round rounds, $antenna_round antenna rounds, [expr {[llength [$block getInsts]] - $instances_before}] instances added"
 set violations [detailed_route_num_drvs]
 set antenna_nets [check_antennas -report_file $build/11_eco_antenna.rpt]
 

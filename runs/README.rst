@@ -523,9 +523,108 @@ Every run of the flow that reached a stage, newest last. Timing is at the slow c
      - 1,909,705
      - -
      - 0
+   * - f8
+     - 4ce573b
+     - 10_final (extracted)
+     - -1.600
+     - -
+     - -0.143
+     - -
+     - 0 router violations, 3 antenna nets
+     - -
+     - -
+     - -
+   * - f8
+     - e5f5ea3
+     - 11_eco (extracted), one round
+     - -2.480
+     - -24.4
+     - +0.003
+     - -
+     - 0 router violations, 10 antenna nets
+     - 1,913,804
+     - -
+     - 0
+   * - f8
+     - 6024b13
+     - 11_eco (extracted), three rounds
+     - -1.317
+     - -6.2
+     - -0.199
+     - -
+     - 0 router violations, 0 antenna nets
+     - 1,914,637
+     - 68.5%
+     - 0
+   * - f8
+     - 6024b13
+     - sign-off of 11_eco
+     - -1.282
+     - -2.81
+     - -0.173
+     - -
+     - see sign-off
+     - -
+     - -
+     - -
+   * - t4
+     - e5f5ea3 + changes
+     - 6_dpl (scratch)
+     - -7.507
+     - -7,091.6
+     - -
+     - not run
+     - not run
+     - -
+     - -
+     - 0
+   * - t5
+     - e5f5ea3 + changes
+     - 7_cts (scratch)
+     - -1.859
+     - -7.6
+     - +0.021
+     - not run
+     - not run
+     - 1,903,590
+     - -
+     - 0
+   * - t6
+     - e5f5ea3 + changes
+     - 8_grt (scratch)
+     - -1.879
+     - -137.1
+     - +0.003
+     - 0
+     - not run
+     - 1,907,339
+     - -
+     - 0
+   * - e3
+     - before 6024b13 (two rounds)
+     - 11_eco on f7 (scratch)
+     - -0.974
+     - -21.0
+     - -0.124
+     - -
+     - 0 router violations, 0 antenna nets
+     - 1,919,203
+     - -
+     - 0
+   * - e4
+     - c3aa190
+     - 11_eco on f8 (scratch)
+     - -1.304
+     - -6.07
+     - +0.021
+     - -
+     - 0 router violations, 1 antenna net
+     - -
+     - -
+     - -
 
-Records: ``p1-first-synthesis.rst`` (cell count against the plan, outline too small), ``p2-outline.rst`` (outline from 53% starting utilization), ``p2-signoff-probe.rst`` (netlist checks of sign-off on the placed checkpoint) ``c-clock-tree.rst`` (clock tree runs c1 to c5; c1 to c4 ran on scratch copies of p2), ``v1-reset-scan-mutants.rst`` (reset and scan simulations, mutant survivors), ``g-global-route.rst`` (global route trials g1 to g6 and floorplan runs r1 to r3) ``s1-register-names.rst`` (synthesis that keeps the RTL's register names) ``f-routed-runs.rst`` (the first routed layout f1 with its sign-off probe, the wire model, and runs f2 to f7, with the sign-offs of f6 and f7 and the ECO trials e1 and e2) and ``t-floorplan-trials.rst`` (floorplan and clock trials t1 to t3). From c5 on, hold is after repair. p3 is the landing check of the synthesis of s1 in the real flow, with chains of 1,648 and 1,649 flops (13,188 in all); it passed in 13.7 minutes from a clean clone with an empty HOME.
+Records: ``p1-first-synthesis.rst`` (cell count against the plan, outline too small), ``p2-outline.rst`` (outline from 53% starting utilization), ``p2-signoff-probe.rst`` (netlist checks of sign-off on the placed checkpoint) ``c-clock-tree.rst`` (clock tree runs c1 to c5; c1 to c4 ran on scratch copies of p2), ``v1-reset-scan-mutants.rst`` (reset and scan simulations, mutant survivors), ``g-global-route.rst`` (global route trials g1 to g6 and floorplan runs r1 to r3) ``s1-register-names.rst`` (synthesis that keeps the RTL's register names) ``f-routed-runs.rst`` (the first routed layout f1 with its sign-off probe, the wire model, and runs f2 to f8, with the sign-offs of f6, f7 and f8 and the ECO trials e1 to e4) and ``t-floorplan-trials.rst`` (floorplan, placement and clock trials t1 to t6). From c5 on, hold is after repair. p3 is the landing check of the synthesis of s1 in the real flow, with chains of 1,648 and 1,649 flops (13,188 in all); it passed in 13.7 minutes from a clean clone with an empty HOME.
 
-s2 is the synthesis of the third change after freeze, a register for each chroma engine's selected samples (plan, Die size); its bench, coverage and mutants passed (``signoff run --only lock,design,bench,mutants,coverage,rtl``; the rtl group failed there as it must, comparing the new RTL with f7's netlist of the old one), and f8 is its first layout, run to global route so far.
+s2 is the synthesis of the third change after freeze, a register for each chroma engine's selected samples (plan, Die size); its bench, coverage and mutants passed (``signoff run --only lock,design,bench,mutants,coverage,rtl``; the rtl group failed there as it must, comparing the new RTL with f7's netlist of the old one), and f8 is its first layout, signed off at 6024b13 (``f-routed-runs.rst``).
 
-``kfme_layout.png`` is f8 after global route, the newest layout (``make picture PICTURE_DB=build/kfme/8_grt.odb``).
+``kfme_layout.png`` is f8's final layout after the ECO of 6024b13, the newest layout (``make picture PICTURE_DB=build/kfme/11_eco.odb``).

@@ -305,7 +305,7 @@ Where the setup misses lie, from the flow's own timing of the ECO's extraction a
 f8: the chroma sample register
 ------------------------------
 
-f8 is the whole flow at 4ce573b, the first with the register for each chroma engine's selected samples (plan, Die size), at 8 threads. It has been run to the end of global route; detailed route, the ECO and sign-off have not run on it yet.
+f8 is the whole flow at 4ce573b, the first with the register for each chroma engine's selected samples (plan, Die size), at 8 threads. Its detailed route, final stage and ECO ran in ``make signoff`` at e5f5ea3 (the same flow) and then again at 6024b13 (a new ECO); both are below.
 
 .. list-table::
    :header-rows: 1
@@ -329,7 +329,123 @@ f8 is the whole flow at 4ce573b, the first with the register for each chroma eng
 
 Global route ended with no overflow. After the tree the worst path is an input, ``n_valid`` to ``fill.oldest_slot``: its 3.7 ns input delay counts from the mean register arrival (2.484 ns), and the register is clocked at 2.211 ns. At global route the worst path is no longer the chroma blend but ``luma_interp.window[57]`` to ``luma_interp.vertical_inner[6][12]`` across the SRAM stack, and at 1.1 times wire capacitance the stage reads -1.123 ns (TNS -164.2 ns), with most failing endpoints in the interpolator (215), the lanes (208) and chroma (180).
 
+Detailed route (85 minutes with two antenna rounds) ended with 0 violations and 3 antenna nets. On the extraction of the final stage, setup read -1.600 ns and hold -0.143 ns, against -0.771 ns and -0.073 ns at global route.
+
+The ECO of e5f5ea3 (one round, as on f7) took setup to -2.480 ns (TNS -24.4 ns) and hold to +0.003 ns, with 10 antenna nets. Its worst path runs from ``mem_test.test_sel`` to an input of SRAM bank 0, where a ``sg13g2_mux2_1`` drives 0.465 pF and a hold buffer of the global-route stage 0.557 pF: the ECO's hold repair and electrical pass time new nets without wire, and a net that gains a buffer with its whole old wire. Sign-off of that result was started and stopped after 25 minutes, in DRC, to make room for the ECO below; it has no verdict.
+
+The ECO then changed (6024b13): it extracts its own routed result and repairs slew and capacitance, setup and hold again on that, up to three rounds or until a round changes nothing, the last by sizing only; its incremental global route runs 50 congestion iterations; and it ends with the detailed-route stage's antenna rounds. On a scratch copy of f7's final layout (trial e3, an earlier form with two rounds) one antenna round after the second round cleared all 11 nets without DRT-0352, and setup ended at -0.974 ns (TNS -21.0 ns) against -0.947 ns (TNS -33.3 ns) for the one-round ECO, with hold at -0.124 ns: a drive buffer that the second round put after an ``o21ai_1`` on the way to an SRAM data input. On f8, run by ``make signoff`` at 6024b13 (8 threads; a scratch run of the same script at 6 threads gave the same figures at every round):
+
+.. list-table::
+   :header-rows: 1
+
+   * - f8 closure ECO
+     - setup WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - antenna nets
+   * - before (final stage's extraction)
+     - -1.600
+     -
+     - -0.143
+     - 3
+   * - e5f5ea3, one round
+     - -2.480
+     - -24.4
+     - +0.003
+     - 10
+   * - 6024b13, after its first round
+     - -2.480
+     -
+     - +0.003
+     -
+   * - 6024b13, after its second round
+     - -1.315
+     -
+     - +0.019
+     -
+   * - 6024b13, final
+     - -1.317
+     - -6.2
+     - -0.199
+     - 0
+
+It resized 43 drivers and buffered 17 for slew and capacitance, and rerouted 1,492 nets in all with 0 violations. The final worst setup path is ``ref_store.bank[1].sram.macro/A_DOUT[58]`` to its read-data register, where a ``sg13g2_nand2_2`` drives 0.386 pF (1.33 ns); the SRAM is clocked at 2.643 ns and the register at 2.411 ns. Hold broke after the second round's extraction: ``ref_store.write_data[30]`` reaches ``ref_store.bank[2]``'s data input through a ``sg13g2_buf_8`` that the first round had put after an ``o21ai_1`` (-0.199 ns at the fast corner). The third round and the antenna rounds came after the last extraction that the ECO repaired on, so which of them took that path from +0.019 ns to -0.199 ns is not known.
+
+Sign-off of f8
+--------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS="--record -j 14"`` at 6024b13 reran the ECO and then ``signoff run`` on it (76 minutes, most of it the DRC decks), and wrote ``runs/signoff.csv``::
+
+    FAIL  antenna      1 of 2 items passed
+          fail pending/*: nothing fails under the pending row kfme:antenna: remove the row
+    OPEN  electrical   17 of 19 items passed
+    OPEN  slack        35 of 42 items passed
+    OPEN  clocks       9 of 13 items passed
+    SIGNOFF FAIL kfme (not signed off): 25 passed; failed: antenna; open: slack, clocks, electrical;
+          not applicable: frozen, rebuilt, levels, faults, record
+
+The antenna group failed only because its pending row had become stale: no net breaks the rule any more, and the row is gone from ``signoff/pending`` now. The misses::
+
+    fail setup/func/slow_1p08V_125C: -1.2821 ns (at least 0), ref_store.bank[1].sram.macro/A_DOUT[58] to
+         ref_store.bank[1].sram.rdata[58]$_DFFE_PP_/D; 11 of 30664 endpoints miss, by 2.814 ns in all
+    fail hold/func/fast_1p32V_m40C: -0.17341 ns (at least 0), ref_store.write_data[30]$_DFF_P_/Q to
+         ref_store.bank[2].sram.macro/A_DIN[30]; 1 of 30592 endpoints miss (also slow -0.0547, typical -0.1459;
+         in shift 3, 2 and 6 endpoints)
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst _268956_/Y 307.4 fF (at most 300), and in shift
+    fail port_skew/func/slow_1p08V_125C/clk: 0.84669 ns (at most 0.5), fill.entry[0].data[3]$_DFF_P_/CLK
+         at 3.293, mean 2.447; 9 of 605 port registers over (typical 0.61855 ns)
+    fail slew/func/typ_1p20V_25C: 566.26 ps (at most 150), ref_store.bank[4].sram.rdata[58]$_DFFE_PP_/CLK;
+         1 of 13320 pins over, and in shift
+
+Against f7, setup misses on 11 endpoints instead of 68 (2.8 ns in all against 19.3 ns) but by more at the worst, slew now passes and capacitance misses on one pin by 7.4 fF, and the antenna rule holds; hold, which passed on f7, misses on one SRAM data input. The clock-pin slew miss is a read-data register just below bank 4 (y = 1,035.7 um) that the tree hangs directly on ``clknet_3_1_0_clk_spine*``, a level-3 net of the spine tap in the luma channel, across the bank stack: the spine tap takes every load above the logic region, which is the class of net that trial t6 removes. Power is 150.6 mW; DRC, LVS, IR drop, routing, grid and the logic and constraint checks passed as for f7.
+
+The own checks on the final layout::
+
+    FAIL insertion-clk-func-slow: 3.293 ns, limit 2.7 ns
+    FAIL skew-clk-func-slow: 1.055 ns over 13212 sinks, limit 0.6 ns
+    PASS insertion-clk-func-fast: 1.531 ns, target 2.6 ns
+    PASS skew-clk-func-fast: 0.577 ns over 13212 sinks, limit 0.6 ns
+    FAIL insertion-clk-shift-slow: 3.293 ns, limit 2.7 ns
+    FAIL skew-clk-shift-slow: 1.235 ns over 13328 sinks, limit 0.6 ns
+    FAIL skew-clk-shift-fast: 0.620 ns over 13328 sinks, limit 0.6 ns
+    PASS hold-buffers: 0.62% of cell area, limit 8.0%
+    FAIL capture-hold-slow: worst hold -0.096 ns, 4 endpoints below zero
+    FAIL capture-hold-fast: worst hold -0.199 ns, 42 endpoints below zero
+    FAIL utilization: 68.5% placed (cells 1914637 um2, SRAM 658060 um2), at most 68.0%
+    PASS scan-chains: lengths 1665 1665 1665 1665 1665 1665 1665 1665
+    SCAN SIM PASS (0 of 512 bits wrong in each chain)
+    update-corner: setup WNS -1.549 ns, TNS -32.928 ns, 196 failing endpoints
+
+After this sign-off a changed ECO was tried on a scratch copy of the f8 final layout; it is described next.
+
+ECO rounds with the antenna rounds between them
+-----------------------------------------------
+
+The f8 ECO's own extractions showed where its hold miss came from: on a scratch copy (trial e4) run with the antenna rounds moved into the loop, the extraction after the second round and its antenna rounds read hold -0.190 ns, where the same second round's extraction without them had read +0.019 ns. So the diodes and the reroute that the antenna rounds make change the timing enough to matter, and the last repair has to come after them. The ECO now (c3aa190) runs the antenna rounds after each round from the second on (three antenna rounds in all), and one more sizing round, four in all. On the scratch copy of f8's final layout (6 threads; the three-round ECO had given the same figures at 6 and 8 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - extraction after
+     - setup WNS (ns)
+     - hold (ns)
+   * - round 1
+     - -2.480
+     - +0.003
+   * - round 2 and its antenna rounds
+     - -1.308
+     - -0.190
+   * - round 3 and its antenna round
+     - -1.305
+     - +0.021
+   * - round 4, final
+     - -1.304 (TNS -6.07)
+     - +0.021
+
+It ended with 0 routing violations and 1 antenna net, after its three antenna rounds, against 0 for the f8 sign-off run. It has not been signed off: the next ``make signoff`` reruns it.
+
+
 Not checked
 -----------
 
-The scan shift and capture-hold checks were not run on the routed f1 layout. Sign-off's DRC of f6 and of f7 notes that density was not checked. The kit's stricter antenna deck (diodes joined only by a higher metal) was not run on the f6 or f7 GDS. The trials e1 and e2 and the global-route trial ran on scratch copies and were not signed off.
+The scan shift and capture-hold checks were not run on the routed f1 layout. Sign-off's DRC of f6 and of f7 notes that density was not checked. The kit's stricter antenna deck (diodes joined only by a higher metal) was not run on the f6 or f7 GDS. The trials e1 to e4 and the global-route trial ran on scratch copies and were not signed off. The kit's stricter antenna deck was not run on the f8 GDS either.

@@ -331,7 +331,7 @@ Global route ended with no overflow. After the tree the worst path is an input, 
 
 Detailed route (85 minutes with two antenna rounds) ended with 0 violations and 3 antenna nets. On the extraction of the final stage, setup read -1.600 ns and hold -0.143 ns, against -0.771 ns and -0.073 ns at global route.
 
-The ECO of e5f5ea3 (one round, as on f7) took setup to -2.480 ns (TNS -24.4 ns) and hold to +0.003 ns, with 10 antenna nets. Its worst path runs from ``mem_test.test_sel`` to an input of SRAM bank 0, where a ``sg13g2_mux2_1`` drives 0.465 pF and a hold buffer of the global-route stage 0.557 pF: the ECO's hold repair and electrical pass time new nets without wire, and a net that gains a buffer with its whole old wire. Sign-off of that result was started and stopped after 25 minutes, in DRC, to make room for the ECO below; it has no verdict.
+The ECO of e5f5ea3 (one round, as on f7) took setup to -2.480 ns (TNS -24.4 ns) and hold to +0.003 ns, with 10 antenna nets. Its worst path runs from ``mem_test.test_sel`` to an input of SRAM bank 0, where a ``sg13g2_mux2_1`` drives 0.465 pF and a hold buffer (``hold53100``, ``sg13g2_buf_1``) 0.557 pF: the ECO's hold repair and electrical pass time new nets without wire, and a net that gains a buffer with its whole old wire. Sign-off of that result was started and stopped after 25 minutes, in DRC, to make room for the ECO below; it has no verdict.
 
 The ECO then changed (6024b13): it extracts its own routed result and repairs slew and capacitance, setup and hold again on that, up to three rounds or until a round changes nothing, the last by sizing only; its incremental global route runs 50 congestion iterations; and it ends with the detailed-route stage's antenna rounds. On a scratch copy of f7's final layout (trial e3, an earlier form with two rounds) one antenna round after the second round cleared all 11 nets without DRT-0352, and setup ended at -0.974 ns (TNS -21.0 ns) against -0.947 ns (TNS -33.3 ns) for the one-round ECO, with hold at -0.124 ns: a drive buffer that the second round put after an ``o21ai_1`` on the way to an SRAM data input. On f8, run by ``make signoff`` at 6024b13 (8 threads; a scratch run of the same script at 6 threads gave the same figures at every round):
 
@@ -369,7 +369,7 @@ The ECO then changed (6024b13): it extracts its own routed result and repairs sl
      - -0.199
      - 0
 
-It resized 43 drivers and buffered 17 for slew and capacitance, and rerouted 1,492 nets in all with 0 violations. The final worst setup path is ``ref_store.bank[1].sram.macro/A_DOUT[58]`` to its read-data register, where a ``sg13g2_nand2_2`` drives 0.386 pF (1.33 ns); the SRAM is clocked at 2.643 ns and the register at 2.411 ns. Hold broke after the second round's extraction: ``ref_store.write_data[30]`` reaches ``ref_store.bank[2]``'s data input through a ``sg13g2_buf_8`` that the first round had put after an ``o21ai_1`` (-0.199 ns at the fast corner). The third round and the antenna rounds came after the last extraction that the ECO repaired on, so which of them took that path from +0.019 ns to -0.199 ns is not known.
+It resized 43 drivers and buffered 17 for slew and capacitance, and rerouted 1,492 nets in all with 0 violations. The final worst setup path is ``ref_store.bank[1].sram.macro/A_DOUT[58]`` to its read-data register, where a ``sg13g2_nand2_2`` drives 0.386 pF (1.33 ns); the SRAM is clocked at 2.643 ns and the register at 2.411 ns. Hold broke after the second round's extraction: ``ref_store.write_data[30]`` reaches ``ref_store.bank[2]``'s data input through a ``sg13g2_buf_8`` that the first round had put after an ``o21ai_1`` (-0.199 ns at the fast corner). The third round and the antenna rounds came after the last extraction that the ECO repaired on, so which of them took hold from +0.019 ns (worst over all endpoints) to -0.199 ns was not known from this run; trial e4 below answers it.
 
 Sign-off of f8
 --------------

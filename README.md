@@ -8,7 +8,7 @@ The picture is run f8's final layout (RTL of 4ce573b, closure ECO of 6024b13), t
 
 ## Status
 
-The RTL is frozen, and the flow runs from synthesis to a routed, filled GDS and a closure ECO. The block is not signed off. The latest whole `make signoff` ran on run f8 (6024b13); its verdict and every miss stand in `runs/f-routed-runs.rst` and `signoff/pending`. The verdict reads SIGNOFF FAIL only because the antenna group's pending row had become stale (no net breaks the rule any more; the row is removed). The layout passes DRC, LVS, IR drop, routing, placement, grid, power, antenna and the logic and constraint checks, but misses setup by 1.28 ns at the slow corner (11 endpoints, 2.8 ns in all), hold on one SRAM data input (-0.173 ns at the fast corner), the clock limits (insertion 3.29 ns and skew 1.06 ns at the slow corner on the routed layout, port-register skew 0.85 ns, clock-pin slew 566 ps at the typical corner on one pin), and the capacitance limit on one pin by 7.4 fF. The setup misses are SRAM read-data registers placed away from their pins and the clock's late luma channel; the trials on them are in `runs/t-floorplan-trials.rst`. The closure ECO was changed after this sign-off (c3aa190: antenna rounds between its repair rounds, four rounds); on a scratch copy of f8 it ended with hold met and setup at -1.304 ns, and it has not been signed off yet.
+The RTL is frozen, and the flow runs from synthesis to a routed, filled GDS and a closure ECO. The block is not signed off. The latest whole `make signoff` ran on run f8 (6024b13); its verdict and every miss stand in `runs/f-routed-runs.rst` and `signoff/pending`. The verdict reads SIGNOFF FAIL only because the antenna group's pending row had become stale (no net breaks the rule any more; the row is removed). The layout passes DRC, LVS, IR drop, routing, placement, grid, power, antenna and the logic and constraint checks, but misses setup by 1.28 ns at the slow corner (11 endpoints, 2.8 ns in all), hold on one SRAM data input (-0.173 ns at the fast corner), the clock limits (insertion 3.29 ns and skew 1.06 ns at the slow corner on the routed layout, port-register skew 0.85 ns, clock-pin slew 566 ps at the typical corner on one pin), and the capacitance limit on one pin by 7.4 fF. The worst setup path ends at an SRAM read-data register whose input net carries 0.386 pF from the SRAM side; the other ten failing endpoints were not grouped for this run. The floorplan, placement and clock trials are in `runs/t-floorplan-trials.rst`. The closure ECO was changed after this sign-off (c3aa190: antenna rounds between its repair rounds, four rounds); on a scratch copy of f8 it ended with hold met and setup at -1.304 ns, and it has not been signed off yet.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|

@@ -107,14 +107,14 @@ $(BUILD)/9_drt.odb: $(BUILD)/9_drt.stamp
 	$(call stage,9_drt,$(OPENROAD) flow/drt.tcl)
 
 # fill, final views and GDS
-$(BUILD)/10_final.stamp: flow/final.tcl scripts/def_to_gds.py $(LOAD) $(BUILD)/9_drt.odb FORCE
+$(BUILD)/10_final.stamp: flow/final.tcl flow/names.tcl scripts/def_to_gds.py $(LOAD) $(BUILD)/9_drt.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(BUILD)/10_final.odb: $(BUILD)/10_final.stamp
 	$(call stage,10_final,$(OPENROAD) flow/final.tcl)
 
 # closure ECO on extracted parasitics, with its own fill, views and GDS
-$(BUILD)/11_eco.stamp: flow/eco.tcl flow/capture.tcl constraints/capture.sdc scripts/def_to_gds.py scripts/scale_spef.py $(LOAD) $(SDC) $(BUILD)/10_final.odb FORCE
+$(BUILD)/11_eco.stamp: flow/eco.tcl flow/names.tcl flow/capture.tcl constraints/capture.sdc scripts/def_to_gds.py scripts/scale_spef.py $(LOAD) $(SDC) $(BUILD)/10_final.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(BUILD)/11_eco.odb: $(BUILD)/11_eco.stamp

@@ -2,6 +2,7 @@
 # incremental route, fill and the final views again
 source flow/load.tcl
 source flow/capture.tcl
+source flow/names.tcl
 read_db $build/10_final.odb
 set ::clock_tree_built 1
 read_sdc $sdc_func
@@ -387,6 +388,7 @@ proc eco_repair_round {round} {
     }
 
     if {!$last} {
+        puts "eco r$round: [rename_nets_apart] nets renamed apart from instances"
         extract_parasitics -ext_model_file $rcx_rules
         write_spef $build/11_eco_r$round.spef
         read_corner_spefs 11_eco_r$round
@@ -424,22 +426,7 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-# Net names apart from instance names
-# insert_buffer numbers buffers and nets from one counter, so a net can get
-# the name of another buffer (clk_balance45198 in run n2), and a Verilog
-# reader then rejects the netlist. Such nets take a suffix.
-set renamed 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$block findInst $name] eq "NULL"} continue
-    set new ${name}_net
-    while {[$block findNet $new] ne "NULL" || [$block findInst $new] ne "NULL"} {
-        append new _
-    }
-    $net rename $new
-    incr renamed
-}
-puts "eco: $renamed nets renamed apart from instances"
+puts "eco: [rename_nets_apart] nets renamed apart from instances"
 
 write_db $build/11_eco.odb
 write_def $build/11_eco.def

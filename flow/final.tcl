@@ -1,5 +1,6 @@
 # Fill, final views, parasitics and GDS
 source flow/load.tcl
+source flow/names.tcl
 read_db $build/9_drt.odb
 
 # IHP's fill cells carry only the rails, so they go in after routing. The
@@ -7,6 +8,7 @@ read_db $build/9_drt.odb
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
+puts "final: [rename_nets_apart] nets renamed apart from instances"
 
 write_db $build/10_final.odb
 write_def $build/10_final.def

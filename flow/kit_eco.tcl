@@ -2,6 +2,7 @@
 # With KIT_EXTRACT=prefix and ODB it only extracts that layout, and with
 # KIT_REPORT=func|shift|capture, CORNER, ODB and SPEF it only times it.
 source flow/settings.tcl
+source flow/names.tcl
 set build $::env(BUILD)
 set_thread_count $::env(THREADS)
 
@@ -395,6 +396,7 @@ foreach inst [$block getInsts] {
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
+puts "kit_eco: [rename_nets_apart] nets renamed apart from instances"
 write_db $build/12_kit.odb
 write_def $build/12_kit.def
 write_verilog -remove_cells $fill_cells $build/12_kit.v

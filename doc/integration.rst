@@ -1,51 +1,57 @@
 Kithairon-FME integration notes
 ===============================
 
-The block is one hard macro, ``kfme``, placed once in the encoder's top level. The block to integrate is the kit-update ECO of the frozen block. The ECO keeps the frozen block's outline, pins, SRAM placement and power grid, replaces the cells that the late kit release bans, and must meet every target at the release's higher wire capacitance. Its views are made the same way as the frozen block's, with the derived kit's standard-cell Liberty. Neither block is signed off yet (see Open items). The figures below are from run f8, the frozen block's closure ECO of commit 6024b13, unless another run is named. f8 has the earlier bank stack. The present floorplan, with two bank rows and the pins in their gaps, was first routed in run n2, whose views have not been written yet, so its abstract, models and pin coordinates are still to come.
+The block is one hard macro, ``kfme``, placed once in the encoder's top level. The block to integrate is the kit-update ECO of the frozen block. The ECO keeps the frozen block's outline, pins, SRAM placement and power grid, replaces the cells that the late kit release bans, and must meet every target at the release's higher wire capacitance. Its views are made the same way as the frozen block's, with the derived kit's standard-cell Liberty. Neither block is signed off yet (see Open items). The figures below are from run f8, the frozen block's closure ECO of commit 6024b13, unless another run is named. f8 has the earlier bank stack. The pins and the power grid are given for the present floorplan, with two bank rows and the pins in their gaps, as run n5 (commit 1813ac5) placed them in its floorplan and power-grid stages. No later stage moves a pin or a strap. The present floorplan was first routed in run n2, and its views have not been written yet, so its abstract and models are still to come.
 
 Outline and pins
 ----------------
 
-The die is 2,480.64 um wide and 1,550.4 um high, with its origin at the southwest corner, and the core sits 10.5 um inside it on every side. Every signal pin is on the die edge: Metal2 on the south and north edges, Metal3 on the west and east edges. A pin is 0.2 um wide and reaches 0.72 um into the block, except ``clk``, which is 0.3 by 1.0 um. The abstract covers Metal1 to TopMetal2 inside the outline, so the top routes to the pins from outside only.
+The die is 2,480.64 um wide and 1,550.4 um high, with its origin at the southwest corner. The core runs from (10.56, 11.34) to (2,470.08, 1,538.46) um, which is the 10.5 um margin rounded onto the site and row grid. Every signal pin is on the die edge. The pin placer may use Metal2 and Metal4 on the south and north edges and Metal3 on the west and east edges. A pin is 0.2 um wide and reaches 0.72 um into the block, except ``clk``, which is 0.3 by 1.0 um. The abstract covers Metal1 to TopMetal2 inside the outline, so the top routes to the pins from outside only.
 
-The floorplan script places the pins by the rules below. Within each group the ports follow the order in the table, each bus from bit 0 upwards, west to east along the south and north edges and south to north along the west and east edges, at least 1 um apart. The last column gives the pin centres of run f8, which is the current layout.
+The floorplan script places the pins by the rules below, at least 0.48 um apart on a layer. The west, north and east groups follow the order in the table, each bus from bit 0 upwards, west to east along the north edge and south to north along the west and east edges. The south pins have no fixed order, because they share the south gap on two layers and an ordered group keeps to one layer. The last two columns give the layers and pin centres of run n5, as the pin report reads them from its database (``ODB=file openroad -no_init -exit scripts/pin_report.tcl``, with ``LIST=1`` for the centre of every pin).
 
 .. list-table::
    :header-rows: 1
 
    * - edge
-     - ports, in order
+     - ports
      - rule
-     - f8 position (um)
+     - n5 layers
+     - n5 position (um)
    * - south, alone
      - ``clk``
-     - 5 um east of the core's west edge, at the southwest corner beside the chip's clock generator
+     - 5 um east of the core's west edge, on the Metal2 track grid, at the southwest corner beside the chip's clock generator
+     - Metal2
      - x = 15.36
    * - south
-     - ``pclk``, ``rst_n``, ``presetn``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``apb_*`` in name order, ``mt_*`` in name order
-     - one group, from 20 um east of the core's west edge to 60% of the core width
-     - x = 579.36 to 936.48, pitch 1.44
+     - ``pclk``, ``rst_n``, ``presetn``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``apb_*``, ``mt_*``
+     - in the south gap, from 5 um east of ``clk`` to 10 um short of the first bank of the south row, in no fixed order
+     - Metal2 (157 pins) and Metal4 (92)
+     - x = 20.64 to 95.52 on both layers, pitch 0.48
    * - west
      - ``w_data``, ``w_last``, ``w_ready``, ``w_valid``
-     - one group, in a range of 2 um a pin that starts 10 um above the upper source SRAM
-     - y = 731.22 to 814.38, pitch 1.26
+     - one ordered group, in a range of 0.96 um a pin that starts 10 um above the upper source SRAM
+     - Metal3
+     - y = 938.28 to 993.72, pitch 0.84
    * - north
      - ``n_addr``, ``n_data``, ``n_last``, ``n_ready``, ``n_valid``
-     - one group, inside the gap between the reference banks (the 160 um spine on f8)
-     - x = 1,210.08 to 1,319.52, pitch 1.44
+     - one ordered group, in the gap of the north bank row, 10 um clear of the banks on either side
+     - Metal2
+     - x = 1,601.28 to 1,637.76, pitch 0.48
    * - east
      - ``e_data``, ``e_last``, ``e_ready``, ``e_valid``
-     - one group, from the core's south edge to 20 um below the lowest reference bank
-     - y = 767.76 to 850.92, pitch 1.26
+     - one ordered group, between the two bank rows, 20 um clear of each
+     - Metal3
+     - y = 710.64 to 766.08, pitch 0.84
 
-That is 250 pins on the south edge, 77 on the north edge and 67 each on the west and east edges. ``apb_*`` runs ``apb_paddr``, ``apb_penable``, ``apb_prdata``, ``apb_pready``, ``apb_psel``, ``apb_pslverr``, ``apb_pstrb``, ``apb_pwdata``, ``apb_pwrite``, and ``mt_*`` runs ``mt_addr``, ``mt_en``, ``mt_rdata``, ``mt_ready``, ``mt_ren``, ``mt_sel``, ``mt_wdata``, ``mt_wen``. The next layout follows the plan's Floorplan section, which moves the south group to the west end of the south edge and the north group into the 106 um gap of the north bank row. Edges, layers and order stay, and its coordinates are read from its own abstract. The ECO moves no pin, so the block to integrate has exactly the pins of the frozen layout it starts from.
+That is 250 pins on the south edge, 77 on the north edge and 67 each on the west and east edges. ``apb_*`` stands for ``apb_paddr``, ``apb_penable``, ``apb_prdata``, ``apb_pready``, ``apb_psel``, ``apb_pslverr``, ``apb_pstrb``, ``apb_pwdata`` and ``apb_pwrite``, and ``mt_*`` for ``mt_addr``, ``mt_en``, ``mt_rdata``, ``mt_ready``, ``mt_ren``, ``mt_sel``, ``mt_wdata`` and ``mt_wen``. On Metal2 the south pins take every place of the 0.48 um grid from x = 20.64 to 95.52 um. Metal4 uses the same places except one empty stretch of 31.68 um, so every Metal4 pin stands directly over a Metal2 pin. Since the order is free, the top takes the position of each south pin from the pin report or the abstract, not from the table. The ECO moves no pin, so the block to integrate has exactly the pins of the frozen layout it starts from.
 
 Power
 -----
 
-``VDD`` and ``VSS`` are the only supplies, with no power switch. Their pins are the block's TopMetal2 straps, 3 um wide and running east to west from x = 10.56 to 2,470.08 um, on a 60 um pitch for each net. On f8 the 26 ``VSS`` straps start at y = 29.84 um and the 25 ``VDD`` straps at y = 59.84 um (lower edges), and they alternate 30 um apart. The top connects to every strap with its own TopMetal2 at the same pitch and offset. TopMetal2 is the kit's top metal, so there is no layer above it to drop vias from, and the abstract covers the rest of it.
+``VDD`` and ``VSS`` are the only supplies, with no power switch. Their pins are the block's TopMetal2 straps, 3 um wide and running east to west from x = 10.56 to 2,470.08 um, on a 60 um pitch for each net. In n5 the 26 ``VSS`` straps start at y = 29.84 um and the 25 ``VDD`` straps at y = 59.84 um (lower edges), and they alternate 30 um apart. The top connects to every strap with its own TopMetal2 at the same pitch and offset. TopMetal2 is the kit's top metal, so there is no layer above it to drop vias from, and the abstract covers the rest of it.
 
-Inside the block the Metal1 rails of every row connect up to TopMetal1 straps (3 um on a 60 um pitch, running north to south), and those connect to the TopMetal2 straps. The SRAM supply pins stand on Metal4 along each macro's pin edge, so Metal5 straps (2 um on a 20 um pitch) cross each SRAM, pick up its pins and climb to TopMetal1. The SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` are all tied to the block's ``VDD`` and ``VSS``.
+Inside the block the Metal1 rails of every row connect up to TopMetal1 straps, and those connect to the TopMetal2 straps. The TopMetal1 straps are 3 um wide and run north to south on a 60 um pitch for each net, 41 of each, with the first ``VSS`` strap at x = 29.06 um and the first ``VDD`` strap at x = 59.06 um (left edges). The SRAM supply pins stand on Metal4 along each macro's pin edge, so Metal5 straps cross each SRAM, pick up its pins and climb to TopMetal1. They are 2 um wide, six of each net over every SRAM, with ``VSS`` and ``VDD`` alternating 10 um apart. The SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` are all tied to the block's ``VDD`` and ``VSS``.
 
 The specification's limit of 2.5% static IR drop per rail covers the whole path from the chip's supply to the cells, so the block and the top share it. The sign-off of f8 gives the block's own drop as 0.11% (1.33 mV) on ``VDD`` and 0.14% (1.65 mV) on ``VSS``, with every TopMetal2 pin held at the supply. The top's grid must therefore drop no more than 2.36% from the supply to these pins, and must feed every strap, because the block's figure assumes all of them.
 

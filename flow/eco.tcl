@@ -96,10 +96,15 @@ proc split_clock_fanout {} {
 }
 
 # repair
-# Setup is repaired by sizing and pin swaps only. Rebuffering on the routed
-# database stops with RSZ-0074 where a net's guides do not reach every pin.
+# Setup is repaired by sizing only. Rebuffering on the routed database stops
+# with RSZ-0074 where a net's guides do not reach every pin. A pin swap moves
+# a net to a pin that its SPEF does not name, so the net is timed without
+# part of its wire: on n4's final layout the repair read +0.061 ns after four
+# swaps and left 8 drivers partly annotated, and -0.003 ns without swaps
+# (pin swaps were the likely reason that n2's rounds each lost 0.35 to
+# 0.45 ns on extraction). The margin is the plan's reserve for the kit update.
 set eco_grt_iterations 50
-set eco_setup_margin 0.05
+set eco_setup_margin 0.15
 set eco_drive_cell sg13g2_buf_8
 set eco_hold_margin 0.02
 set eco_rounds 4
@@ -362,7 +367,7 @@ proc eco_repair_round {round} {
     if {!$last} {
         incr electrical_buffered [buffer_at_drivers $stuck $eco_drive_cell]
     }
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
     incr capture_buffers [repair_capture_hold -margin $eco_hold_margin -parasitics $build/$spef_stage]
     # The setup repair's larger cells load their drivers more. On the f6 layout

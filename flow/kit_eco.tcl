@@ -351,8 +351,9 @@ proc repair_antennas_routed {} {
 }
 
 # repair
-# Setup is repaired by sizing and pin swaps only, so no net is split and
-# every repaired path keeps its extracted wire.
+# Setup is repaired by sizing only, so no net is split or moved to another
+# pin and every repaired path keeps its extracted wire (a pin swap leaves
+# the net timed without part of its wire, as in the closure ECO).
 set setup_margin_eco 0.0
 set hold_margin_eco 0.05
 set drt_args [list -output_drc $build/12_kit_drc.rpt -verbose 1]
@@ -363,7 +364,7 @@ file delete $build/12_kit_congestion_r1.rpt
 global_route -start_incremental
 
 set resized_electrical [size_electrical]
-repair_timing -setup -setup_margin $setup_margin_eco -skip_buffering -skip_gate_cloning -skip_buffer_removal
+repair_timing -setup -setup_margin $setup_margin_eco -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin_eco -max_buffer_percent 2
 if {[info exists ::env(HOLD_LIST)]} {
     pad_capture_hold $::env(HOLD_LIST)

@@ -339,7 +339,7 @@ Pins
    * - north, in the north gap
      - ``n_*``
      - 77
-     - Metal2 and Metal4
+     - Metal2
    * - west, above the source pair
      - ``w_*``
      - 67
@@ -357,7 +357,7 @@ Pins
      - 1
      - Metal2
 
-The south gap leaves about 75 um for pins once the halo and the ``clk`` pin are taken off, which at the 0.48 um pitch on two layers is about 310 pin places for the 249 south pins. The north gap leaves about 80 um, and the 77 north pins take less than a quarter of its places. The pin placer would not fit them on one layer, since an ordered group of pins keeps to one layer (run n1).
+The south gap leaves about 75 um for pins once the halo and the ``clk`` pin are taken off, which at the 0.48 um pitch on two layers is about 310 pin places for the 249 south pins. The north gap leaves about 80 um, and the 77 north pins, an ordered group on Metal2 alone, take less than half of its places. The pin placer would not fit them on one layer, since an ordered group of pins keeps to one layer (run n1).
 
 Power
 ~~~~~

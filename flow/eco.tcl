@@ -394,8 +394,14 @@ proc eco_repair_round {round} {
 
     if {!$last} {
         puts "eco r$round: [rename_nets_apart] nets renamed apart from instances"
-        extract_parasitics -ext_model_file $rcx_rules
-        write_spef $build/11_eco_r$round.spef
+        # Extraction changes the wires in memory: the kit ECO's detailed
+        # route after it stopped with DRT-1010 (non-orthogonal wires) on f8,
+        # as did the ECO of a trial on n4 whose start was written after an
+        # extraction. So the round's layout is extracted in a session of its
+        # own.
+        write_db $build/11_eco_r$round.odb
+        exec env ODB=$build/11_eco_r$round.odb SPEF=$build/11_eco_r$round.spef RCX_RULES=$rcx_rules \
+            openroad -no_init -exit flow/extract.tcl > $build/11_eco_r${round}_extract.log 2>@ stderr
         read_corner_spefs 11_eco_r$round
         puts [format "eco r%d: setup WNS %.3f ns, hold WNS %.3f ns" $round \
             [sta::worst_slack -max] [sta::worst_slack -min]]

@@ -3,6 +3,7 @@
 source flow/load.tcl
 source flow/capture.tcl
 source flow/names.tcl
+source flow/skew.tcl
 read_db $build/10_final.odb
 set ::clock_tree_built 1
 read_sdc $sdc_func
@@ -105,6 +106,8 @@ proc split_clock_fanout {} {
 # 0.45 ns on extraction). The margin is the plan's reserve for the kit update.
 set eco_grt_iterations 50
 set eco_setup_margin 0.15
+set eco_skew_guard 0.15
+set eco_skew_step 0.15
 set eco_drive_cell sg13g2_buf_8
 set eco_hold_margin 0.02
 set eco_rounds 4
@@ -368,6 +371,9 @@ proc eco_repair_round {round} {
         incr electrical_buffered [buffer_at_drivers $stuck $eco_drive_cell]
     }
     repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+    if {!$last} {
+        delay_capture_clocks $eco_setup_margin $eco_skew_guard $eco_skew_step 2
+    }
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
     incr capture_buffers [repair_capture_hold -margin $eco_hold_margin -parasitics $build/$spef_stage]
     # The setup repair's larger cells load their drivers more. On the f6 layout

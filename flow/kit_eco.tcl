@@ -3,6 +3,7 @@
 # KIT_REPORT=func|shift|capture, CORNER, ODB and SPEF it only times it.
 source flow/settings.tcl
 source flow/names.tcl
+source flow/skew.tcl
 set build $::env(BUILD)
 set_thread_count $::env(THREADS)
 
@@ -365,6 +366,7 @@ global_route -start_incremental
 
 set resized_electrical [size_electrical]
 repair_timing -setup -setup_margin $setup_margin_eco -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+delay_capture_clocks $setup_margin_eco 0.1 0.15 3
 repair_timing -hold -hold_margin $hold_margin_eco -max_buffer_percent 2
 if {[info exists ::env(HOLD_LIST)]} {
     pad_capture_hold $::env(HOLD_LIST)

@@ -1,0 +1,68 @@
+# Useful skew at setup endpoints
+# A register that still misses setup after sizing gets its clock later by
+# one sg13g2_buf_1 at its clock pin at a time, while the paths that it
+# launches and its hold keep their guard. The interpolator's diagonal
+# filters end at registers clocked about 0.24 ns before the registers that
+# launch them (n5's global route), and on n4's closure ECO they kept 4.9 ns
+# on the paths that they launch and 0.46 ns of hold.
+#
+# Scan shift is not timed in the functional session, and a later clock at
+# a flop shortens the hold of its scan input by the same amount. Each step
+# therefore also puts one more sg13g2_buf_1 than the clock has on the flop's
+# SCD pin, since shift has over 20 ns of setup to spare.
+proc delay_capture_clocks {margin guard step max_steps} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+
+    # The path list is freed by the next timing query, so only names are kept.
+    set names {}
+    foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+        lappend names [get_full_name [get_property $path endpoint]]
+    }
+    set endpoints {}
+    foreach name $names {
+        if {![regexp {^(.+)/D$} $name -> inst_name]} continue
+        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [$inst findITerm SCD] eq "NULL"} continue
+        lappend endpoints [list $inst_name $inst]
+    }
+
+    set delayed 0
+    set buffers 0
+    foreach endpoint $endpoints {
+        lassign $endpoint name inst
+        set steps 0
+        while {$steps < $max_steps} {
+            set setup [get_property [get_pins $name/D] slack_max]
+            set launched [get_property [get_pins $name/Q] slack_max]
+            set hold [get_property [get_pins $name/D] slack_min]
+            if {$setup >= $margin || $launched - $step < $guard || $hold - $step < $guard} break
+            lassign [[$inst findITerm CLK] getAvgXY] ok x y
+            set buffer "skew_clock_[incr ::skew_index]"
+            insert_buffer -load_pins [get_pins $name/CLK] -buffer_cell sg13g2_buf_1 \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name $buffer -net_name ${buffer}_net
+            incr steps
+            incr buffers
+        }
+        if {!$steps} continue
+        incr delayed
+        lassign [[$inst findITerm SCD] getAvgXY] ok x y
+        for {set index 0} {$index <= $steps} {incr index} {
+            set buffer "skew_scan_[incr ::skew_index]"
+            insert_buffer -load_pins [get_pins $name/SCD] -buffer_cell sg13g2_buf_1 \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name $buffer -net_name ${buffer}_net
+            incr buffers
+        }
+    }
+    # With buffers on clock nets the incremental worst slack kept a stale
+    # -3.094 ns on n4's closure ECO result, where a new session read
+    # -0.177 ns, so every arrival is found again.
+    if {$buffers} {
+        sta::arrivals_invalid
+    }
+    puts "skew: [llength $endpoints] register endpoints below $margin ns, $delayed clocked later, $buffers buffers"
+    return $buffers
+}
+set skew_index 0

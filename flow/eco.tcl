@@ -354,6 +354,7 @@ proc eco_antenna_repair {} {
 
 proc eco_repair_round {round} {
     global build eco_rounds eco_drive_cell eco_setup_margin eco_hold_margin hold_buffer_percent rcx_rules spef_stage
+    global eco_skew_guard eco_skew_step
     global electrical_resized electrical_buffered capture_buffers nets_rerouted route_label route_overflow
     set block [ord::get_db_block]
     set last [expr {$round == $eco_rounds}]

@@ -4,6 +4,7 @@ source flow/load.tcl
 source flow/capture.tcl
 source flow/names.tcl
 source flow/skew.tcl
+source flow/wires.tcl
 read_db $build/10_final.odb
 set ::clock_tree_built 1
 read_sdc $sdc_func
@@ -302,17 +303,20 @@ proc legalize_and_reroute {label masters_before before} {
     global_route -end_incremental -congestion_iterations $eco_grt_iterations -allow_congestion -verbose
     set report [utl::teeStringEnd]
     set overflow 0
-    if {$touched} {
-        set totals [regexp -all -inline -line \
-            {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $report]
-        if {![llength $totals]} {
-            error "eco $label: no final congestion report from the incremental global route"
-        }
+    set totals [regexp -all -inline -line \
+        {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $report]
+    if {[llength $totals]} {
         set overflow [lindex $totals end]
         puts "eco $label: incremental global route kept $overflow overflow"
+    } elseif {$touched} {
+        error "eco $label: no final congestion report from the incremental global route"
+    }
+    set unwired [llength [unwired_nets]]
+    if {$unwired} {
+        puts "eco $label: $unwired nets without a wire"
         detailed_route {*}$drt_args
     }
-    return [list $touched $overflow]
+    return [list [expr {max($touched, $unwired)}] $overflow]
 }
 
 # Rounds on the ECO's own extraction
@@ -435,6 +439,10 @@ if {$route_overflow} {
     error "eco: stopped before the antenna rounds and final checks, which must not run on that route"
 }
 puts "eco: $eco_round rounds, $antenna_round antenna rounds, [expr {[llength [$block getInsts]] - $instances_before}] instances added"
+set unwired [unwired_nets]
+if {[llength $unwired]} {
+    error "eco: [llength $unwired] nets without a wire, such as [lrange $unwired 0 4]"
+}
 set violations [detailed_route_num_drvs]
 set antenna_nets [check_antennas -report_file $build/11_eco_antenna.rpt]
 

@@ -4,6 +4,7 @@
 source flow/settings.tcl
 source flow/names.tcl
 source flow/skew.tcl
+source flow/wires.tcl
 set build $::env(BUILD)
 set_thread_count $::env(THREADS)
 
@@ -334,7 +335,9 @@ proc legalize_and_reroute {label masters before} {
     puts "kit-eco $label: $touched nets rerouted"
     global_route -end_incremental -congestion_iterations 50 -allow_congestion -verbose \
         -congestion_report_file $build/12_kit_congestion_$label.rpt
-    if {$touched} {
+    set unwired [llength [unwired_nets]]
+    if {$unwired} {
+        puts "kit-eco $label: $unwired nets without a wire"
         detailed_route {*}$drt_args
     }
     return $touched
@@ -386,6 +389,10 @@ if {$overflow} {
     puts "kit-eco: antenna repair stopped: $message"
 }
 
+set unwired [unwired_nets]
+if {[llength $unwired]} {
+    error "kit_eco: [llength $unwired] nets without a wire, such as [lrange $unwired 0 4]"
+}
 set violations [detailed_route_num_drvs]
 set antenna_nets [check_antennas -report_file $build/12_kit_antenna.rpt]
 set banned 0

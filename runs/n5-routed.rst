@@ -1,0 +1,74 @@
+n5: the flow after n2's faults, routed and taken through the closure ECO
+========================================================================
+
+Run n5 is the whole flow of 1813ac5 from synthesis to the final stage (RTL of s4, the trunk and H-tree of n3, the fixes of n2's faults: ties that drive ports keep their nets, an unclocked sink is reconnected after the tree, no non-default rule on the trunk, banks 5 um apart). Its closure ECO ran at c00efcd. Everything ran at 8 threads with ``make``.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - other
+     - time (s)
+   * - 6_dpl
+     - -1.210
+     - -9.65
+     - -0.126
+     - 1,692,436 um2, 63% utilization
+     - 100
+   * - 7_cts
+     - +0.142
+     - 0
+     - +0.043
+     - 1,851,904 um2, 3,288 gate copies
+     - 453
+   * - 8_grt
+     - -0.459
+     - -9.92
+     - +0.027
+     - no overflow; -0.726 ns (TNS -75.7 ns) at 1.1 times wire capacitance
+     - 1,194
+   * - 9_drt
+     - 
+     - 
+     - 
+     - no router violation, 4 antenna nets before the stage's two antenna rounds
+     - 3,709
+   * - 10_final, extracted
+     - -0.076
+     - 
+     - -0.038
+     - 
+     - 57
+   * - 11_eco, extracted
+     - -0.024
+     - -0.024
+     - +0.024
+     - 114 nets rerouted, no antenna net, 1,859,401 um2, 3,021 um2 of hold buffers
+     - 2,641
+
+Against n4 (-0.430 ns at global route, -0.138 ns on the final extraction), global route and the final stage are about 0.03 and 0.06 ns better, and the ECO now reaches what its own repair reads (run e6). The worst paths at global route are the interpolator's diagonal filters, 38 cells from ``luma_interp.h1`` to ``diagonal_inner``, launched at 2.300 ns and captured at 2.061 ns::
+
+    luma_interp.h1[7][1]$_DFF_P_/CLK (sg13g2_sdfrbpq_2)      2.300
+    ...
+    luma_interp.diagonal_inner[3][17]$_DFF_P_/D             9.495   data arrival time
+                                     -0.459   slack (VIOLATED)
+
+Sizing alone took the ECO from -0.076 to -0.018 ns in its first round and no further, at ``diagonal_outer[5][15]`` and at ``mt_wen`` to ``mem_test.ref_test_en[0]``.
+
+Sign-off of the ECO result, in part
+-----------------------------------
+
+``signoff run --only structure,sdc,constrained,clocks,electrical,slack,routing,antenna`` on the ECO result at c00efcd:
+
+- structure, sdc, constrained and antenna pass, and fail only on their rows in ``signoff/pending`` from n2r, which nothing fails under now: the constant-output ports are all there, no register is unclocked, and the bus ports have their drivers and loads. So the sdc group's missing drivers and loads on n2r followed from its destroyed ports.
+- clocks (port registers within 0.5 ns of the mean, clock-pin slew) and electrical pass.
+- slack: setup -0.009 ns at the slow corner, one endpoint (``mt_wen`` to ``mem_test.ref_test_en[0]``), and hold +0.002 ns.
+- routing: 21 of 110,234 signal nets open, for example ``_134966_`` (``_210198_/A`` does not reach ``_210167_/Y``).
+
+The 21 nets had their wires in the third round's database and none in the result. The fourth round's setup repair tried moves and took them all back (0 resized), so no net's pins changed and the round skipped its detailed route. Its incremental global route still rerouted the 66 nets that the trial moves had made dirty (``GRT-0014 Routed nets: 66``) and took their wires away. Both ECOs now route whenever a net is left without a wire and stop if one remains (``flow/wires.tcl``, 429b84a). The check finds none on n5's final stage and the 21 on its ECO result, and sign-off's routing group (``--only routing``) passes on the final stage.

@@ -347,7 +347,10 @@ proc repair_antennas_routed {} {
     global build drt_args antenna_cell antenna_margin
     for {set round 0} {$round < 3} {incr round} {
         if {![check_antennas -report_file $build/12_kit_antenna.rpt]} break
-        repair_antennas $antenna_cell -ratio_margin $antenna_margin
+        # Without -allow_congestion the antenna step's own global route
+        # marked the guides congested, and the detailed route stopped with
+        # DRT-0352 and left 6 nets without a wire (kit ECO trial on n5).
+        repair_antennas $antenna_cell -ratio_margin $antenna_margin -allow_congestion
         global_connect
         detailed_route {*}$drt_args
     }

@@ -72,3 +72,22 @@ Sign-off of the ECO result, in part
 - routing: 21 of 110,234 signal nets open, for example ``_134966_`` (``_210198_/A`` does not reach ``_210167_/Y``).
 
 The 21 nets had their wires in the third round's database and none in the result. The fourth round's setup repair tried moves and took them all back (0 resized), so no net's pins changed and the round skipped its detailed route. Its incremental global route still rerouted the 66 nets that the trial moves had made dirty (``GRT-0014 Routed nets: 66``) and took their wires away. Both ECOs now route whenever a net is left without a wire and stop if one remains (``flow/wires.tcl``, 429b84a). The check finds none on n5's final stage and the 21 on its ECO result, and sign-off's routing group (``--only routing``) passes on the final stage.
+
+n5s: the closure ECO with useful skew
+-------------------------------------
+
+Sizing cannot shorten the diagonal filters, but their capture registers are clocked early, and on e6's result they kept 4.9 ns on the paths that they launch and 0.46 ns of hold. After the sizing of each round but the last, ``flow/skew.tcl`` now clocks a register that is still within the 0.15 ns margin later by one ``sg13g2_buf_1`` at its clock pin at a time, up to two a round, as long as the paths that it launches and its hold keep 0.15 ns after a step of 0.15 ns. Each delayed flop also gets one more ``sg13g2_buf_1`` on its scan input than on its clock, since a later clock shortens the hold of the shift path by the same amount, and shift has over 20 ns of setup to spare.
+
+A trial on e6's result at 1.1 times wire capacitance showed a trap of the incremental timer: after the clock buffers ``sta::worst_slack`` read -3.094 ns (TNS -8.846 ns), while no path below -0.2 ns could be found and a new session read -0.177 ns (TNS -2.742 ns). ``sta::arrivals_invalid`` after the buffers gives -0.177 ns in the same session. ``sta::network_changed`` instead left every slack infinite.
+
+n5s is the ECO of 429b84a on n5's final stage, in a build folder of its own, at 8 threads. It took about 45 minutes::
+
+    before: setup WNS -0.076 ns, hold WNS -0.038 ns
+    skew: 9 register endpoints below 0.15 ns, 9 clocked later, 33 buffers
+    eco r1: setup WNS 0.141 ns, hold WNS 0.024 ns
+    skew: 1 register endpoints below 0.15 ns, 1 clocked later, 3 buffers
+    eco r2: setup WNS 0.141 ns, hold WNS 0.024 ns
+    skew: 1 register endpoints below 0.15 ns, 1 clocked later, 3 buffers
+    eco r3: setup WNS 0.154 ns, hold WNS 0.024 ns
+
+The rounds' detailed routes found 164, 26 and 45 nets without a wire where 146, 11 and 12 nets had changed pins, so the incremental global route took wires from about as many nets again as the repair touched. The result has no router violation, no antenna net and no net without a wire, 1,859,658 um2 of cells (3,000 um2 of hold buffers) and 110,325 instances without fill.

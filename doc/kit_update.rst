@@ -43,11 +43,11 @@ The stage runs these steps:
 1. The frozen layout is extracted with the derived rules in a session of its own, and the extraction is scaled to each corner as sign-off does (1.12 slow, 0.88 fast).
 2. Hold in scan capture mode is timed on that extraction at both corners, and its endpoints below zero are listed.
 3. The ECO session reads the derived Liberty at both corners and drops the banned masters from the database's library, so that no repair can choose them and the layout matches the derived cell LEF.
-4. In ``func``, drivers of nets over the slew or capacitance limit are sized up one strength at a time. Setup is repaired by sizing and pin swaps only, and hold by buffers with 0.05 ns of margin.
+4. In ``func``, drivers of nets over the slew or capacitance limit are sized up one strength at a time. Setup is repaired by sizing only. A register that still misses setup is then clocked later by up to three ``sg13g2_buf_1`` at its clock pin, while the paths that it launches and its hold keep 0.1 ns, and its scan input gets one buffer more than its clock for shift hold (``flow/skew.tcl``, as in the closure ECO). Hold is repaired by buffers with 0.05 ns of margin.
 5. Each capture hold endpoint gets ``sg13g2_buf_1`` buffers at its pin, one for each 40 ps that it needs plus 30 ps. An output port is padded at the input of its port buffer. SRAM inputs are left to the ``func`` repair, where they miss too.
-6. Only new and resized cells move in legalization, every other cell is locked, and only the nets whose pins changed or moved are rerouted. Antennas are repaired on the routed result, fill is placed again, and the views are written.
+6. Only new and resized cells move in legalization, every other cell is locked, and only the nets whose pins changed or moved lose their wires. The incremental global route also takes the wires of the nets that the resizer's trial moves made dirty, so the detailed route runs whenever a net has no wire, and the stage stops if one is left. Antennas are repaired on the routed result, fill is placed again, and the views are written.
 
-Two choices need a word. The extraction runs in its own session because it changes the wires in memory: a first attempt that extracted in the ECO session and then routed stopped in detailed routing with DRT-1010 (non-orthogonal wires) on 53 nets that it had not touched. Setup is sized rather than buffered because a new buffer's nets carry no extracted wire, which the closure ECO found to mislead the repair. With no second extraction inside the stage, the new hold and capture buffers are timed without their short wires until the final extraction.
+Two choices need a word. The extraction runs in its own session because it changes the wires in memory: a first attempt that extracted in the ECO session and then routed stopped in detailed routing with DRT-1010 (non-orthogonal wires) on 53 nets that it had not touched. Setup is sized rather than buffered because a new buffer's nets carry no extracted wire, and pin swaps are left out because a swapped net loses part of its extracted wire; both misled the closure ECO's repair (run e6). The antenna repair runs with ``-allow_congestion``, since its own global route otherwise marked the guides congested and the detailed route stopped with DRT-0352, leaving six nets without a wire, on a trial on run n5. With no second extraction inside the stage, the new hold and capture buffers are timed without their short wires until the final extraction.
 
 Results
 -------

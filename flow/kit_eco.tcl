@@ -372,7 +372,7 @@ global_route -start_incremental
 
 set resized_electrical [size_electrical]
 repair_timing -setup -setup_margin $setup_margin_eco -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
-delay_capture_clocks $setup_margin_eco 0.1 0.15 3
+delay_capture_clocks $setup_margin_eco 0.1 0.15 3 1
 repair_timing -hold -hold_margin $hold_margin_eco -max_buffer_percent 2
 if {[info exists ::env(HOLD_LIST)]} {
     pad_capture_hold $::env(HOLD_LIST)

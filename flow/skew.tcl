@@ -10,9 +10,25 @@
 # a flop shortens the hold of its scan input by the same amount. Each step
 # therefore also puts one more sg13g2_buf_1 than the clock has on the flop's
 # SCD pin, since shift has over 20 ns of setup to spare.
-proc delay_capture_clocks {margin guard step max_steps} {
+proc delay_capture_clocks {margin guard step max_steps {hold_latest 0}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
+
+    # With hold_latest no register is clocked after the latest register clock
+    # pin at the start, so that insertion and skew do not grow. Without it the
+    # kit ECO on n5s took the latest sink from 2.491 to 2.680 ns and the skew
+    # from 0.574 to 0.715 ns at the slow corner.
+    set latest inf
+    if {$hold_latest} {
+        set latest 0.0
+        foreach pin [all_registers -clock_pins] {
+            set arrival [get_property $pin arrival_max_rise]
+            if {[string is double -strict $arrival] && $arrival > $latest} {
+                set latest $arrival
+            }
+        }
+        puts [format "skew: latest register clock %.3f ns" $latest]
+    }
 
     # The path list is freed by the next timing query, so only names are kept.
     set names {}
@@ -36,7 +52,9 @@ proc delay_capture_clocks {margin guard step max_steps} {
             set setup [get_property [get_pins $name/D] slack_max]
             set launched [get_property [get_pins $name/Q] slack_max]
             set hold [get_property [get_pins $name/D] slack_min]
-            if {$setup >= $margin || $launched - $step < $guard || $hold - $step < $guard} break
+            set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+            if {$setup >= $margin || $launched - $step < $guard || $hold - $step < $guard
+                || $arrival + $step > $latest} break
             lassign [[$inst findITerm CLK] getAvgXY] ok x y
             set buffer "skew_clock_[incr ::skew_index]"
             insert_buffer -load_pins [get_pins $name/CLK] -buffer_cell sg13g2_buf_1 \

@@ -58,7 +58,7 @@ The specification's limit of 2.5% static IR drop per rail covers the whole path 
 Clocks
 ------
 
-``clk`` enters at its southwest pin and reaches every register through a trunk of ``sg13g2_buf_16`` and a balanced tree below it. On f8 the insertion from the pin is 3.293 ns at most at the slow corner and 1.531 ns at the fast corner, with skew of 1.055 ns and 0.577 ns (the project's clock report of the final layout, functional mode). The mean arrival at the registers is 2.447 ns at the slow corner (sign-off). ``pclk`` reaches the APB registers through a clock mux that selects ``clk`` when ``test_mode`` is high, and its insertion on f8 is 0.79 to 0.93 ns at the slow corner and 0.33 to 0.39 ns at the fast corner (timing models, without derating). The specification limits the ``clk`` insertion to 2.7 ns and the skew to 0.6 ns, and f8 misses both (see Open items).
+``clk`` enters at its southwest pin and reaches every register through our own trunk of ``sg13g2_buf_16``, an H-tree to 16 taps and the tree builder's tree below each tap. On n5s, the frozen block, the insertion from the pin is 2.491 ns at most at the slow corner and 1.083 ns at the fast corner, with skew of 0.574 ns and 0.205 ns over every sink (the project's clock report of the final layout, the same in functional and shift mode). The registers arrive at 1.965 to 2.491 ns at the slow corner, with a mean of 2.157 ns, and the SRAM clock pins at 1.917 to 2.027 ns. The latest sink is a register of the interpolator's diagonal filter that the closure ECO clocks later on purpose (useful skew). ``pclk`` reaches the APB registers through a clock mux that selects ``clk`` when ``test_mode`` is high, and its insertion on n5s is 0.925 to 1.027 ns at the slow corner and 0.376 to 0.422 ns at the fast corner. The specification limits the ``clk`` insertion to 2.7 ns and the skew to 0.6 ns.
 
 Each timing model carries the insertion of both clocks as clock tree path arcs. A top timed with propagated clocks sees the block's insertion at the ``clk`` pin, and a top timed with ideal clocks sees the block as if its tree were balanced out.
 

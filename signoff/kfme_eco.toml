@@ -37,11 +37,12 @@ start = "build/kfme/11_eco.odb"
 keep = ["ports", "logic", "pins", "pin_order", "outline"]
 reason = "the kit update is taken by ECO on the frozen routed layout, with no pin moved"
 
-# changed instances, at most 10% of the frozen layout's 119,539 placed cells
+# changed instances, at most 10% of the frozen layout's 110,325 instances
+# without fill (run n5s)
 [[goal]]
 figure = "eco_changed_cells"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
-max = 11953
+max = 11032
 
 [[mode]]
 name = "func"

@@ -52,7 +52,7 @@ Two choices need a word. The extraction runs in its own session because it chang
 Results
 -------
 
-The figures below come from run k1, on a copy of the frozen layout of run f8 (the closure ECO of commit 6024b13). That block is not yet signed off, so they will be made again on the signed-off layout. "Before" is the frozen layout timed in the derived kit on its own extraction with the derived rules, and "after" is the ECO's result on its final extraction. Each mode and corner is timed in a session of its own (``make kit-timing``), in ns:
+The figures below come from run k2, the kit ECO of f3696ba on n5s, the frozen block (``make kit-eco KIT_DB=build/kfme/11_eco.odb THREADS=8``; the ECO took about 20 minutes). "Before" is the frozen layout timed in the derived kit on its own extraction with the derived rules (``make kit-timing KIT_TIMED=start``), and "after" is the ECO's result on its final extraction, in ns:
 
 .. list-table::
    :header-rows: 1
@@ -63,95 +63,31 @@ The figures below come from run k1, on a copy of the frozen layout of run f8 (th
      - hold before
      - hold after
    * - func, slow
-     - -1.549
-     - -1.576
-     - -0.092
-     - +0.167
+     - -0.228 (17 endpoints)
+     - -0.037 (5 endpoints)
+     - +0.168
+     - 
    * - func, fast
-     - +2.074
-     - +1.958
-     - -0.210
-     - +0.038
-   * - shift, slow
-     - +23.983
-     - +23.985
-     - -0.092
-     - +0.078
+     - +2.228
+     - 
+     - +0.025
+     - +0.047 (both corners)
    * - shift, fast
-     - +26.930
-     - +26.931
-     - -0.210
-     - +0.003
-   * - capture, slow
-     - +23.983
-     - +23.985
-     - -0.092
-     - +0.077
+     - +26.730
+     - 
+     - -0.053 (1 endpoint)
+     - 
    * - capture, fast
-     - +26.930
-     - +26.931
-     - -0.210
-     - +0.003
+     - +26.730
+     - 
+     - -0.053 (1 endpoint)
+     - 
 
-Hold is met everywhere after the ECO in our own timing. Sign-off of the same result found one miss that it does not show, on the input ``n_data[14]`` to ``fill.entry[0].data[14]`` at the fast corner (-0.008 ns in func, -0.009 ns in shift). Setup at the slow corner is not: 126 endpoints miss (196 before) and the total falls from -32.9 to -23.5 ns, but the worst path loses 27 ps. That path is the frozen layout's worst one, an SRAM read-data register far from its pin, whose wire no sizing can shorten. It is the frozen block's open item and must be closed in the frozen flow, since moving the register would break the ECO's rule of moving no unchanged cell.
+The "after" figures of func come from the ECO's own summary on its final extraction, and the sign-off of the result gives the same setup figure (-0.037 ns, 5 of 31,223 endpoints, 0.119 ns in all, worst ``luma_interp.h1[6][0]`` to ``diagonal_outer[5][14]``). The shift and capture figures after the ECO are left to ``make kit-checks``, which had not finished when this was written. The capture endpoint below zero before the ECO is ``apb_reset_sync.first_stage`` at its scan input, which the ECO pads with three buffers.
 
-The ``clk`` tree, from ``scripts/clock_report.tcl`` over every sink:
+Sizing took setup from -0.228 to -0.035 ns on the ECO's estimate. Useful skew then delayed no register. The endpoints still missing are registers that the closure ECO had already clocked later, and the latest register clock at the start is 2.721 ns on the ECO's late, derated arrival, so a further step would have made them the latest sinks. A first run of the same ECO without that bound (k2's first attempt, at 948a3fd) clocked four registers later and reached -0.006 ns, but it took the latest sink from 2.491 to 2.680 ns and the skew from 0.574 to 0.715 ns at the slow corner, over the specification's 0.6 ns. We kept the bound, so the kit update misses setup by 37 ps instead of the skew by 115 ps.
 
-.. list-table::
-   :header-rows: 1
-
-   * - mode, corner
-     - insertion before
-     - insertion after
-     - skew before
-     - skew after
-   * - func, slow
-     - 3.417
-     - 3.399
-     - 1.117
-     - 1.101
-   * - func, fast
-     - 1.587
-     - 1.576
-     - 0.612
-     - 0.602
-   * - shift, slow
-     - 3.417
-     - 3.399
-     - 1.325
-     - 1.306
-   * - shift, fast
-     - 1.587
-     - 1.576
-     - 0.663
-     - 0.652
-
-The latest sink is ``fill.entry[0].data[3]`` in every case, about 0.9 ns after the register mean at the slow corner. The frozen tree was already over the limits (3.293 ns and 1.055 ns in func at the slow corner on the kit's rules), and the ECO does not rebuild it.
-
-The ECO changed 390 of the frozen layout's 119,547 instances (fill left out), or 0.33% against the 10% allowed:
-
-.. list-table::
-   :header-rows: 1
-
-   * - kind
-     - count
-     - cells
-   * - added
-     - 291
-     - 195 hold buffers and 80 capture hold buffers (``sg13g2_buf_1``), 16 antenna diodes
-   * - resized
-     - 99
-     - one or two strengths up, for slew, capacitance or setup (23 ``buf_1`` to ``buf_2``, 20 ``nand2_1`` to ``nand2_2``, and smaller groups)
-   * - removed
-     - 0
-     -
-   * - moved
-     - 0
-     -
-
-Of the resized cells, 65 were moved by legalization, and no other cell moved. The full list is ``runs/k1-kit-changes.txt``, written by ``scripts/kit_changes.py``. The netlist holds no banned cell.
-
-Open after the ECO, besides setup and the clock tree: one slew miss on a ``sg13g2_xnor2_1`` with no larger size, capacitance misses on one hold buffer (0.34 pF against 0.30), two other drivers and five SRAM outputs (0.07 pF against 0.06). The stage sizes drivers and never adds a drive buffer, so a driver that cannot grow stays over its limit. The capture hold padding assumes 40 ps for each buffer, and capture hold at the fast corner is met by 3 ps.
+The ECO changed 49 of the frozen layout's 110,325 instances (fill left out), or 0.04% against the 10% allowed: 34 ``sg13g2_buf_1`` (hold and capture hold buffers) and one antenna diode added, and 14 cells sized up one strength. No cell was removed and no unchanged cell moved. The full list is ``runs/k2-kit-changes.txt``, written by ``scripts/kit_changes.py``. The netlist holds no banned cell. The result has no router violation, no antenna net and no net without a wire.
 
 Checks and sign-off
 -------------------
@@ -160,7 +96,6 @@ Checks and sign-off
 
 ``scripts/kit_changes.py`` compares every instance but fill in the frozen and the ECO's layout (as dumped by ``scripts/kit_changes.tcl``), counts added, removed, resized (master changed) and moved cells over the frozen count, writes the full list, and fails over 10% or when a macro changed. A cell that was resized and also moved in legalization counts once, as resized.
 
-``signoff/kfme_eco.toml`` includes the same locked limits and names the derived Liberty and rules for each corner and the derived cell LEF as the platform's. Its ``[frozen]`` table starts from the frozen layout and keeps ports, logic (sizes, buffers and swaps only), pins, pin order and outline. Its own goal holds the changed cells to 11,953, 10% of the frozen layout's 119,539 placed cells. ``make signoff-eco`` runs the ECO, sign-off of its result and then ``kit-checks``.
+``signoff/kfme_eco.toml`` includes the same locked limits and names the derived Liberty and rules for each corner and the derived cell LEF as the platform's. Its ``[frozen]`` table starts from the frozen layout and keeps ports, logic (sizes, buffers and swaps only), pins, pin order and outline. Its own goal holds the changed cells to 11,032, 10% of n5s's 110,325 instances without fill. ``make signoff-eco`` runs the ECO, sign-off of its result and then ``kit-checks``.
 
-Sign-off of run k1's result failed on slack (setup at the slow corner and the hold miss above), clocks (port-register skew 0.890 ns at the slow corner on ``fill.entry[0].data[3]``, and clock-pin slew 636.5 ps at typical on ``ref_store.bank[4].sram.rdata[58]``), electrical (the misses listed under Results) and record (no row for this configuration yet). The frozen block fails the first three in the same way. Frozen, routing, antenna, DRC, LVS, equivalence, crossings and goals passed. The details are in the run record of k1.
-
+Sign-off of k2's result (``make signoff-eco KIT_DB=build/kfme/11_eco.odb THREADS=8 SIGNOFF_ARGS="--record -j 4"`` at a7debf6, with the changed-cell goal still at f8's 11,953) leaves two groups open. Slack misses setup as above. Electrical finds four SRAM data inputs over the slew limit at the slow corner in both modes (``src_store.slot[0]`` and ``slot[1]``, ``A_DIN[6]``, 0.616 ns against 0.595 ns) and one input buffer over the capacitance limit (``input27674``, 304.6 fF against 300 fF). The stage sizes drivers only, and these drivers were not among those it found. Every other group that had finished passed, among them frozen, equivalence, crossings, LVS and antenna. The run record of n5 gives the final verdict.

@@ -1,7 +1,7 @@
 Kithairon-FME integration notes
 ===============================
 
-The block is one hard macro, ``kfme``, placed once in the encoder's top level. The block to integrate is the kit-update ECO of the frozen block. The ECO keeps the frozen block's outline, pins, SRAM placement and power grid, replaces the cells that the late kit release bans, and must meet every target at the release's higher wire capacitance. Its views are made the same way as the frozen block's, with the derived kit's standard-cell Liberty. Neither block is signed off yet (see Open items). The figures below are from run f8, the frozen block's closure ECO of commit 6024b13, unless another run is named. f8 has the earlier bank stack. The pins and the power grid are given for the present floorplan, with two bank rows and the pins in their gaps, as run n5 (commit 1813ac5) placed them in its floorplan and power-grid stages. No later stage moves a pin or a strap. The present floorplan was first routed in run n2, and its views have not been written yet, so its abstract and models are still to come.
+The block is one hard macro, ``kfme``, placed once in the encoder's top level. The block to integrate is the kit-update ECO of the frozen block. The ECO keeps the frozen block's outline, pins, SRAM placement and power grid, replaces the cells that the late kit release bans, and must meet every target at the release's higher wire capacitance. Its views are made the same way as the frozen block's, with the derived kit's standard-cell Liberty. The figures below are from run n5s, the frozen block (the flow of 1813ac5 to the final stage and the closure ECO of 429b84a), unless another run is named, and the pins and power grid from run n5's floorplan and power-grid stages, which n5s shares. No later stage moves a pin or a strap. The sign-off status of both blocks is under Open items.
 
 Outline and pins
 ----------------
@@ -65,7 +65,7 @@ Each timing model carries the insertion of both clocks as clock tree path arcs. 
 Port timing
 -----------
 
-Every port budget counts from the mean clock arrival at the block's registers, not from the clock pin. The block's constraints time each port from the register whose clock pin is nearest that mean, and the written SDC names it (on f8 in functional mode, ``chroma.engine[0].magnitude[2][0]`` for ``clk``). The budget is the time outside the block, relative to that register's clock edge. Registers on port paths must lie within 0.5 ns of the mean at sign-off.
+Every port budget counts from the mean clock arrival at the block's registers, not from the clock pin. The block's constraints time each port from the register whose clock pin is nearest that mean, and the written SDC names it (on n5s in functional mode, ``decision.total[1][9]`` for ``clk`` and ``apb.status_cdc.dst_data[31]`` for ``pclk``). The budget is the time outside the block, relative to that register's clock edge. Registers on port paths must lie within 0.5 ns of the mean at sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -89,11 +89,11 @@ Every port budget counts from the mean clock arrival at the block's registers, n
      - ``pclk``
      - 8.0 ns
 
-For example, with the f8 mean of 2.447 ns at the slow corner, a west input must reach its pin no later than 2.447 + 2.6 = 5.05 ns after the ``clk`` edge at the block's ``clk`` pin. The top's tree should therefore deliver ``clk`` to the registers that talk to the block at about the block's mean arrival. The timing models give the exact figures. At the slow corner on f8 the ``clk`` inputs need a setup of -1.94 to 1.29 ns and a hold of up to 2.08 ns, and the ``clk`` outputs change 3.01 to 5.35 ns after the edge at a 23 fF load, all measured at the block's pins.
+For example, with the n5s register mean of 2.157 ns at the slow corner, a west input must reach its pin no later than about 2.157 + 2.6 = 4.76 ns after the ``clk`` edge at the block's ``clk`` pin. The top's tree should therefore deliver ``clk`` to the registers that talk to the block at about the block's mean arrival. The timing models give the exact figures at the block's pins.
 
 Inside the block's constraints, inputs are driven by ``sg13g2_buf_2``, both clocks by ``sg13g2_buf_8``, and outputs see 20 fF. ``rst_n`` and ``presetn`` are asynchronous, and each has its own two-flop synchronizer, so only their minimum lengths in the interface document apply.
 
-Scan test runs both clocks from ``clk`` at 25 MHz with ``test_mode`` high, and times every port at 10 ns of the 40 ns period. The eight chains run from ``scan_in[i]`` to ``scan_out[i]``, 1,665 flops each on f8, and shift on the rising edge of ``clk``.
+Scan test runs both clocks from ``clk`` at 25 MHz with ``test_mode`` high, and times every port at 10 ns of the 40 ns period. The eight chains run from ``scan_in[i]`` to ``scan_out[i]``, 1,710 flops each on n5s, and shift on the rising edge of ``clk``.
 
 Views
 -----

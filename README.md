@@ -4,32 +4,34 @@ Kithairon-FME is the field/frame adaptive sub-pel refinement block of a 1080i H.
 
 ![placed layout](runs/kfme_layout.png)
 
-The picture is run n4's routed layout (final stage, before any closure ECO; RTL of s4, flow of ecf5e6f), the newest routed run, coloured by unit, with the clock trunk and H-tree in black. The luma even pair and chroma even stand against the north edge with their pins down, and the luma odd pair and chroma odd against the south edge with their pins up, packed east. The north pins sit in the gap of the north row, and `clk` and every other south pin in the gap at the west end of the south row. In n2 and n4 the banks of a row abut; the flow now keeps them 5 um apart. The source pair is at the west edge, the interpolator in the west of the band between the rows with the lanes round it, and chroma, the decision and the east output in the east.
+The picture is run n5s's layout after the closure ECO, coloured by unit, with the clock trunk and H-tree in black. The luma even pair and chroma even stand against the north edge with their pins down, and the luma odd pair and chroma odd against the south edge with their pins up, packed east, 5 um apart within a row. The north pins sit in the gap of the north row, and `clk` and every other south pin in the gap at the west end of the south row. The source pair is at the west edge, the interpolator in the west of the band between the rows with the lanes round it, and chroma, the decision and the east output in the east.
 
 ## Status
 
-The flow runs from synthesis to a routed, filled GDS and a closure ECO, and then takes the kit update by an ECO of its own. The block is not signed off. The floorplan was rebuilt in this round as two bank rows facing the band, and the top of the clock tree as our own trunk and H-tree (the plan's Floorplan and Clock tree sections, `runs/n-bank-rows.rst`). Its first routed layout, run n2 (RTL of run s3, flow of c3e52bc, closure ECO of 50cbe71), was signed off as n2r, which is n2's ECO result with the net-name step of 889fc9d applied by hand, in a checkout of 50cbe71 so that sign-off compares it with its own RTL (`runs/n-bank-rows.rst`). The verdict is SIGNOFF FAIL. Against f8, setup moved from -1.282 ns to -0.163 ns at the slow corner (14 endpoints, in the interpolator's filters), hold is met in every mode and corner, the clock group (port registers within 0.5 ns, clock-pin slew) and the electrical group pass, and the own clock report reads 2.19 ns insertion and 0.38 ns skew at the slow corner against 3.29 ns and 1.06 ns, although on an extraction that lacks part of the wire of the 12 open clock nets below. Utilization is 66.7% against the 68% ceiling, capture hold passes at both corners, and hold buffers take 0.12% of the cell area. The sign-off also found three faults of the flow that the flow's own checks had not shown: the shared-tie step destroyed eight constant-output ports, the tree builder left one clock-gate copy unclocked (two registers, which breaks equivalence, crossings, scan chain 5 and the gate simulation, and so stops the power and IR checks), and the detailed router left 12 of the 21 trunk and H-tree nets open under their non-default rule. DRC found the well and buried-layer spacing broken at the joints of the abutted banks, the minimum area of the open clock nets' shapes and one Metal2 space. Each of these has a fix in the flow since (34b5cfc, 779b89c, baad850: the banks of a row now stand 5 um apart) that no layout has run yet, and the floorplan check now counts the ports. The sdc group's missing driving cells and loads on the bus ports are not explained. Every miss stands in `signoff/pending` with its figure.
+The frozen block is signed off: `signoff run signoff/kfme.toml --record` gives SIGNOFF PASS on `kfme` for run n5s, with 29 groups passed and setup +0.261 ns, hold +0.003 ns at sign-off's worst corner and mode. Of the own checks on the final layout, the clock report, hold buffers, utilization and floorplan pass, and capture hold misses by 0.051 ns at the fast corner on one endpoint (`scan_in[0]` into a reset synchronizer's scan input), which stands in `signoff/pending`. The kit-update ECO on that layout (run k2) changes 0.04% of the instances and uses no banned cell, but misses setup by 0.037 ns at 1.1 times wire capacitance and the slew and capacitance limits at five pins, so release 1.0 is not made.
 
-Since n2 the RTL has one more change (run s4: the source row registered in each chroma engine, and the interpolator's last stage copied for each row of lanes), and the tree stage has run n3's trunk and H-tree. Run n4 has both: at global route it reads -0.430 ns (TNS -19.2 ns), against -0.957 ns for n2 and -0.771 ns for f8, and its routed layout's extraction -0.138 ns (TNS -0.17 ns) against n2's -0.454 ns. n4 ran before the fixes of n2's faults and has them too, so it was not taken to sign-off. The next layout is the present flow from placement on.
+The frozen block is run n5s: the flow of 1813ac5 from synthesis to the final stage (run n5), then the closure ECO of 429b84a (`runs/n5-routed.rst`). Its sign-off ran as `make signoff-run SIGNOFF_ARGS="--record -j 7"` and `make final-checks` in a checkout of a7debf6 (RTL and flow as at 429b84a). Three faults of the closure ECO were found and mended on the way: nets named like instances lost part of their extracted wire and pin swaps misled the repair (run e6), and the incremental global route took the wires of nets that the resizer had only tried, which left 21 nets open on n5's own ECO result. Setup at the slow corner was closed by useful skew: registers of the interpolator's diagonal filters that still missed after sizing are clocked later by one or two buffers, within their hold and the slack of the paths that they launch.
+
+The kit update (`doc/kit_update.rst`) is run k2, the kit ECO of f3696ba on n5s. In the derived kit the frozen layout reads -0.228 ns at the slow corner, and sizing takes that to -0.037 ns (5 endpoints). The missing endpoints end at registers that the closure ECO already clocks later, at the latest register clock of the block, so the kit ECO's useful skew is bounded there to keep the skew within 0.6 ns. Sign-off of k2 (`signoff/kfme_eco.toml`) leaves slack and electrical open, and the rest of the sign-off and own checks of k2 are in its run record.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 135 MHz (7.407 ns), slow corner, OCV 5% | WNS -0.163 ns, 14 endpoints, TNS -0.98 ns (sign-off of n2r); hold met in every mode and corner | n2, c3e52bc, ECO of 50cbe71 |
-| kit update reserve | setup met at 1.1 times wire capacitance, 0.15 ns kept at freeze | -0.734 ns, 77 endpoints, TNS -17.6 ns (own report on n2r's extraction at 1.1 times capacitance) | n2: flow of c3e52bc, ECO of 50cbe71 |
-| pair latency | at most 1,080 cycles from the last input beat | 971 cycles (`bench_pair_cycles`), the same with the RTL of s3 and of s4 | bench workload at fababf9 and c760ceb; sign-off of n2r (50cbe71) |
-| size | about 32,000 cells (estimate; corrected to 85,000, ceiling 170,000) | 85,322 logic cells (sign-off's size check, RTL of s3); 85,685 with the RTL of s4 | n2r (50cbe71); s4 (c760ceb) |
-| outline | die area of the frozen outline | 2,480.64 x 1,550.4 um (3,845,984 um2); start utilization 53.3% (RTL of s3), 66.7% placed at the end (own ceiling 68%) | n2: flow of c3e52bc, ECO of 50cbe71 |
-| clock insertion | at most 2.7 ns from the corner pin (2.6 ns frozen target) | 2.192 ns slow in func, 2.394 ns slow in shift, 0.968 ns fast (own clock report, read on an extraction in which 12 of the 21 trunk and H-tree nets are open and partly extracted, so the figures are low by their missing wire) | n2r: flow of c3e52bc, ECO of 50cbe71 |
-| clock skew | at most 0.6 ns over every sink | 0.379 ns slow and 0.162 ns fast in func, 0.582 ns and 0.197 ns in shift (same caveat); port registers within 0.5 ns and clock-pin slew within 150 ps (sign-off's clocks group) | n2r: flow of c3e52bc, ECO of 50cbe71 |
-| hold | met at both corners, scan capture included | met in func and shift at every corner (sign-off); capture +0.143 ns slow, +0.011 ns fast | n2r: flow of c3e52bc, ECO of 50cbe71 |
-| hold buffers | under 8% of cell area | 0.12% | n2r: flow of c3e52bc, ECO of 50cbe71 |
-| banned cells | none of the delay cells and `sg13g2_mux4_1` | 0 | n2r: flow of c3e52bc, ECO of 50cbe71 |
-| scan | eight chains, equal within 2% | 8 x 1,687 to 1,688 flops; the shift simulation of the final netlist fails chain 5, which holds the 2 unclocked registers | n2r: flow of c3e52bc, ECO of 50cbe71 |
+| core clock | 135 MHz (7.407 ns), slow corner, OCV 5% | setup +0.261 ns at sign-off (+0.154 ns on the closure ECO's own extraction); hold met in every mode and corner (sign-off) | n5s: 1813ac5, ECO of 429b84a |
+| kit update reserve | setup met at 1.1 times wire capacitance, 0.15 ns kept at freeze | +0.154 ns kept at the slow corner on the ECO's extraction; in the derived kit the frozen layout reads -0.228 ns (17 endpoints), so the reserve did not cover the kit update | n5s |
+| pair latency | at most 1,080 cycles from the last input beat | 971 cycles (`bench_pair_cycles`) | bench at c760ceb; sign-off of n5s |
+| size | about 32,000 cells (estimate; corrected to 85,000, ceiling 170,000) | 85,687 cells after synthesis and scan (RTL of s4) | n5 (1813ac5) |
+| outline | die area of the frozen outline | 2,480.64 x 1,550.4 um (3,845,984 um2); 67.0% placed at the end (own ceiling 68%), 53.7% at the start | n5s |
+| clock insertion | at most 2.7 ns from the corner pin (2.6 ns frozen target) | 2.491 ns slow, 1.083 ns fast (own clock report over every sink, func and shift) | n5s |
+| clock skew | at most 0.6 ns over every sink | 0.574 ns slow, 0.205 ns fast; port registers within 0.5 ns of the mean and clock-pin slew within 150 ps (sign-off's clocks group) | n5s |
+| hold | met at both corners, scan capture included | met in func and shift at every corner (sign-off); capture +0.014 ns slow, -0.051 ns fast on one endpoint (own check, listed) | n5s |
+| hold buffers | under 8% of cell area | 0.15% | n5s |
+| banned cells | none of the delay cells and `sg13g2_mux4_1` | 0 | n5s |
+| scan | eight chains, equal within 2% | 8 x 1,710 flops; the shift simulation of the final netlist passes every chain | n5s |
 | reset | no control output unknown after reset | four-state simulation passes | v3, fababf9 |
-| routing | signals on Metal1 to Metal5 | no router violation, but 12 trunk and H-tree nets open (sign-off's routing and LVS) and 1 antenna net; DRC fails on the bank joints (30), the open nets' shapes (16) and one Metal2 space | n2r: flow of c3e52bc, ECO of 50cbe71 |
-| static IR drop | at most 2.5% per rail | not measured on n2r (the check needs the workload on the final netlist, which fails); 0.11% and 0.14% on f8 | f8, 6024b13 |
-| power | reported | not measured on n2r, as for IR; 150.6 mW on f8 | f8, 6024b13 |
-| kit update | no banned cell, every target at 1.1 times capacitance, at most 10% of instances changed | ECO on f8's layout: 0.33% of instances changed, no banned cell, hold met, setup -1.576 ns (run k1, `doc/kit_update.rst`) | k1 (c6ab071) on f8 |
+| routing | signals on Metal1 to Metal5 | no router violation, no open net, no antenna net, LVS clean (sign-off); DRC clean (all nine decks of sign-off) | n5s |
+| static IR drop | at most 2.5% per rail | 0.18% on each rail (sign-off, every TopMetal2 pin at the supply) | n5s |
+| power | reported | 151.1 mW (sign-off's power group) | n5s |
+| kit update | no banned cell, every target at 1.1 times capacitance, at most 10% of instances changed | ECO on n5s: 49 of 110,325 instances changed (0.04%), no banned cell, hold met, setup -0.037 ns (5 endpoints), 4 slew and 1 capacitance misses (sign-off of k2) | k2 on n5s |
 
 What is open stands in `signoff/pending`, and the run records in `runs/` give the tool's own lines.
 

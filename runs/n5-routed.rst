@@ -91,3 +91,37 @@ n5s is the ECO of 429b84a on n5's final stage, in a build folder of its own, at 
     eco r3: setup WNS 0.154 ns, hold WNS 0.024 ns
 
 The rounds' detailed routes found 164, 26 and 45 nets without a wire where 146, 11 and 12 nets had changed pins, so the incremental global route took wires from about as many nets again as the repair touched. The result has no router violation, no antenna net and no net without a wire, 1,859,658 um2 of cells (3,000 um2 of hold buffers) and 110,325 instances without fill.
+
+Sign-off of n5s
+---------------
+
+Every row of the frozen block was first taken out of ``signoff/pending``, since a first sign-off of n5s (started at 948a3fd and stopped before its DRC) had passed every other group with nothing failing under them. The sign-off then ran in a checkout of a7debf6 as ``make signoff-run SIGNOFF_ARGS="--record -j 7"``, in 72 minutes beside the kit ECO and its sign-off::
+
+    PASS  slack        42 of 42 items passed, 332 s
+    PASS  clocks       13 of 13 items passed, 715 s
+    PASS  lvs          11 of 11 items passed, 977 s
+    PASS  drc          3 of 3 items passed, 4291 s
+    figures: ... power_mw=151.1 period_ns=7.407 setup_slack_ns=0.26146 hold_slack_ns=0.003008 timed_endpoints=64794 ...
+    SIGNOFF PASS kfme: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Sign-off reads 0.107 ns more setup slack than the ECO's own extraction (+0.154 ns). Static IR drop is 0.18% on each rail.
+
+The own checks on the final layout (``make -k final-checks``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - clock report
+     - ``clk`` insertion 2.491 ns slow, 1.083 ns fast, skew 0.574 ns and 0.205 ns, func and shift; the latest sink is ``luma_interp.diagonal_inner[4][17]``, one of the registers that useful skew clocks later
+   * - hold buffers
+     - 0.15% of cell area
+   * - capture hold
+     - +0.014 ns slow; -0.051 ns fast on ``scan_in[0]`` to ``apb_reset_sync.first_stage`` (SCD), which the capture repair left alone since its functional setup is 0.957 ns, under the repair's 1.0 ns floor
+   * - floorplan and utilization
+     - every item passes, 67.0% placed, 53.7% at the start
+   * - scan shift simulation
+     - passes, 8 chains of 1,710 flops
+
+The capture hold miss is the one open item of the frozen block.

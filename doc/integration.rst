@@ -53,7 +53,7 @@ Power
 
 Inside the block the Metal1 rails of every row connect up to TopMetal1 straps, and those connect to the TopMetal2 straps. The TopMetal1 straps are 3 um wide and run north to south on a 60 um pitch for each net, 41 of each, with the first ``VSS`` strap at x = 29.06 um and the first ``VDD`` strap at x = 59.06 um (left edges). The SRAM supply pins stand on Metal4 along each macro's pin edge, so Metal5 straps cross each SRAM, pick up its pins and climb to TopMetal1. They are 2 um wide, six of each net over every SRAM, with ``VSS`` and ``VDD`` alternating 10 um apart. The SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` are all tied to the block's ``VDD`` and ``VSS``.
 
-The specification's limit of 2.5% static IR drop per rail covers the whole path from the chip's supply to the cells, so the block and the top share it. The sign-off of f8 gives the block's own drop as 0.11% (1.33 mV) on ``VDD`` and 0.14% (1.65 mV) on ``VSS``, with every TopMetal2 pin held at the supply. The top's grid must therefore drop no more than 2.36% from the supply to these pins, and must feed every strap, because the block's figure assumes all of them.
+The specification's limit of 2.5% static IR drop per rail covers the whole path from the chip's supply to the cells, so the block and the top share it. The sign-off of n5s gives the block's own drop as 0.18% (2.18 mV on ``VDD`` and 2.14 mV on ``VSS``), with every TopMetal2 pin held at the supply. The top's grid must therefore drop no more than 2.32% from the supply to these pins, and must feed every strap, because the block's figure assumes all of them.
 
 Clocks
 ------
@@ -122,18 +122,15 @@ Each timing model is written in a session of its own, with only its corner's lib
 
 The SDC files are written by OpenSTA from a session with the layout and the slow-corner SPEF loaded, rather than copied from ``constraints/``. The committed files find the reference register of each port budget through the sign-off command's clock-arrival procedure, whereas the written files name it, so they stand alone with the netlist. They are meant for timing the block's netlist and SPEF, alone or flat in the top, not with the timing models.
 
-On f8's views we checked that the abstract has the outline above and every one of the 461 signal pins on exactly one edge, and that OpenROAD's detailed router reached all of them from a wrapper without a violation. Each model holds every port, and OpenSTA read both back and timed them in the wrapper. On the netlist and slow SPEF the written SDC gave the port slacks of the committed constraints within 0.2 ps (the two sessions picked different registers from a near tie at the mean), and the GDS has the one top cell ``kfme`` with the outline as its box. The ECO views have not been written yet, because its layout does not exist. ``make views-eco`` was run once with f8 standing in for it and with a copy of the installed Liberty, less the banned cells, standing in for the derived kit, and it wrote every view.
+On f8's views we checked that the abstract has the outline above and every one of the 461 signal pins on exactly one edge, and that OpenROAD's detailed router reached all of them from a wrapper without a violation. Each model held every port, and OpenSTA read both back and timed them in the wrapper. On the netlist and slow SPEF the written SDC gave the port slacks of the committed constraints within 0.2 ps, and the GDS had the one top cell ``kfme`` with the outline as its box. The views of n5s were written by ``make views-frozen``, and these checks were not repeated on them. The ECO block's views have not been written yet.
 
 Open items
 ----------
 
-These stand in ``signoff/pending`` for f8 and will be measured again on the ECO block:
+The frozen block, n5s, passes sign-off. These stand in ``signoff/pending``:
 
-- Setup is missed by 1.282 ns at the slow corner on 11 endpoints, and hold by 0.173 ns at the fast corner on one SRAM data input.
-- ``clk`` insertion of 3.293 ns against the 2.7 ns limit, skew of 1.055 ns against 0.6 ns, and port-register skew of 0.847 ns against 0.5 ns.
-- One clock pin has a slew of 566 ps at the typical corner (limit 150 ps), and one pin exceeds the capacitance limit by 7.4 fF.
-- Hold in scan capture is missed by 0.199 ns at the fast corner.
-- Placement reaches 68.5% against the floorplan's own ceiling of 68%.
+- Hold in scan capture mode is missed by 0.051 ns at the fast corner on ``scan_in[0]`` into ``apb_reset_sync.first_stage``, with the port's budget counted from the block's register mean. A top that holds ``scan_in[0]`` 0.06 ns longer after the clock covers it.
+- The ECO block (run k2) misses setup by 0.037 ns at the slow corner in the derived kit (5 endpoints in the interpolator's diagonal filters), the slew limit at four SRAM data inputs of the source store by 21 ps and the capacitance limit of one input buffer by 4.6 fF. So the ECO block, which is the one to integrate, is not signed off.
 
 The views themselves have these limits:
 

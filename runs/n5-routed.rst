@@ -95,7 +95,7 @@ The rounds' detailed routes found 164, 26 and 45 nets without a wire where 146, 
 Sign-off of n5s
 ---------------
 
-Every row of the frozen block was first taken out of ``signoff/pending``, since a first sign-off of n5s (started at 948a3fd and stopped before its DRC) had passed every other group with nothing failing under them. The sign-off then ran in a checkout of a7debf6 as ``make signoff-run SIGNOFF_ARGS="--record -j 7"``, in 72 minutes beside the kit ECO and its sign-off::
+Every row of the frozen block was first taken out of ``signoff/pending``, since a first sign-off of n5s (started at 948a3fd and stopped before its DRC) had passed every other group with nothing failing under them. The sign-off then ran in a checkout of a7debf6 as ``make signoff-run SIGNOFF_ARGS="--record -j 7"``, in about 75 minutes beside the kit ECO and its sign-off::
 
     PASS  slack        42 of 42 items passed, 332 s
     PASS  clocks       13 of 13 items passed, 715 s

@@ -66,16 +66,26 @@ The figures below come from run k2, the kit ECO of f3696ba on n5s, the frozen bl
      - -0.228 (17 endpoints)
      - -0.037 (5 endpoints)
      - +0.168
-     - 
+     - +0.206
    * - func, fast
      - +2.228
-     - 
+     - +2.233
      - +0.025
-     - +0.047 (both corners)
+     - +0.047
+   * - shift, slow
+     - +23.184
+     - +23.191
+     - +0.009
+     - +0.206
    * - shift, fast
      - +26.730
-     - 
+     - +26.732
      - -0.053 (1 endpoint)
+     - +0.031
+   * - capture, slow
+     - +23.184
+     - 
+     - +0.009
      - 
    * - capture, fast
      - +26.730
@@ -83,7 +93,7 @@ The figures below come from run k2, the kit ECO of f3696ba on n5s, the frozen bl
      - -0.053 (1 endpoint)
      - 
 
-The "after" figures of func come from the ECO's own summary on its final extraction, and the sign-off of the result gives the same setup figure (-0.037 ns, 5 of 31,223 endpoints, 0.119 ns in all, worst ``luma_interp.h1[6][0]`` to ``diagonal_outer[5][14]``). The shift and capture figures after the ECO are left to ``make kit-checks``, which had not finished when this was written. The capture endpoint below zero before the ECO is ``apb_reset_sync.first_stage`` at its scan input, which the ECO pads with three buffers.
+The "after" figures come from ``make kit-checks`` on the ECO's final extraction, and the sign-off of the result gives the same setup figure (-0.037 ns, 5 of 31,223 endpoints, 0.119 ns in all, worst ``luma_interp.h1[6][0]`` to ``diagonal_outer[5][14]``). The capture figures after the ECO had not been written when this was. The capture endpoint below zero before the ECO is ``apb_reset_sync.first_stage`` at its scan input, which the ECO pads with three buffers.
 
 Sizing took setup from -0.228 to -0.035 ns on the ECO's estimate. Useful skew then delayed no register. The endpoints still missing are registers that the closure ECO had already clocked later, and the latest register clock at the start is 2.721 ns on the ECO's late, derated arrival, so a further step would have made them the latest sinks. A first run of the same ECO without that bound (k2's first attempt, at 948a3fd) clocked four registers later and reached -0.006 ns, but it took the latest sink from 2.491 to 2.680 ns and the skew from 0.574 to 0.715 ns at the slow corner, over the specification's 0.6 ns. We kept the bound, so the kit update misses setup by 37 ps instead of the skew by 115 ps.
 

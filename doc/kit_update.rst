@@ -108,4 +108,4 @@ Checks and sign-off
 
 ``signoff/kfme_eco.toml`` includes the same locked limits and names the derived Liberty and rules for each corner and the derived cell LEF as the platform's. Its ``[frozen]`` table starts from the frozen layout and keeps ports, logic (sizes, buffers and swaps only), pins, pin order and outline. Its own goal holds the changed cells to 11,032, 10% of n5s's 110,325 instances without fill. ``make signoff-eco`` runs the ECO, sign-off of its result and then ``kit-checks``.
 
-Sign-off of k2's result (``make signoff-eco KIT_DB=build/kfme/11_eco.odb THREADS=8 SIGNOFF_ARGS="--record -j 4"`` at a7debf6, with the changed-cell goal still at f8's 11,953) leaves two groups open. Slack misses setup as above. Electrical finds four SRAM data inputs over the slew limit at the slow corner in both modes (``src_store.slot[0]`` and ``slot[1]``, ``A_DIN[6]``, 0.616 ns against 0.595 ns) and one input buffer over the capacitance limit (``input27674``, 304.6 fF against 300 fF). The stage sizes drivers only, and these drivers were not among those it found. Every other group that had finished passed, among them frozen, equivalence, crossings, LVS and antenna. The run record of n5 gives the final verdict.
+Sign-off of k2's result (``make signoff-eco KIT_DB=build/kfme/11_eco.odb THREADS=8 SIGNOFF_ARGS="--record -j 4"`` at a7debf6, with the changed-cell goal still at f8's 11,953) leaves two groups open. Slack misses setup as above. Electrical finds four SRAM data inputs over the slew limit at the slow corner in both modes (``src_store.slot[0]`` and ``slot[1]``, ``A_DIN[6]``, 0.616 ns against 0.595 ns) and one input buffer over the capacitance limit (``input27674``, 304.6 fF against 300 fF). The stage sizes drivers only, and these drivers were not among those it found. The verdict is SIGNOFF FAIL with 27 groups passed, DRC, LVS, frozen, equivalence, crossings, antenna, power and IR among them. Clocks and record failed only because ``signoff/pending`` still held k1's rows for them, under which nothing failed, and those rows are gone since.

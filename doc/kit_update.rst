@@ -99,6 +99,8 @@ Sizing took setup from -0.228 to -0.035 ns on the ECO's estimate. Useful skew th
 
 The ECO changed 49 of the frozen layout's 110,325 instances (fill left out), or 0.04% against the 10% allowed: 34 ``sg13g2_buf_1`` (hold and capture hold buffers) and one antenna diode added, and 14 cells sized up one strength. No cell was removed and no unchanged cell moved. The full list is ``runs/k2-kit-changes.txt``, written by ``scripts/kit_changes.py``. The netlist holds no banned cell. The result has no router violation, no antenna net and no net without a wire.
 
+The own checks of ``make kit-checks`` on k2's result: the ``clk`` insertion is 2.564 ns at the slow corner and 1.113 ns at the fast corner, against 2.491 and 1.083 ns on the frozen block, and the skew 0.599 ns and 0.213 ns over every sink (limit 0.6 ns), in func and shift alike. Hold buffers take 0.16% of the cell area, capture hold is met at +0.206 ns slow and +0.031 ns fast, no banned cell is left and 0.04% of the instances changed. The skew at the slow corner keeps only 1 ps, so the bound on useful skew is what holds it.
+
 Checks and sign-off
 -------------------
 

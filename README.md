@@ -12,7 +12,7 @@ The frozen block is signed off: `signoff run signoff/kfme.toml --record` gives S
 
 The frozen block is run n5s: the flow of 1813ac5 from synthesis to the final stage (run n5), then the closure ECO of 429b84a (`runs/n5-routed.rst`). Its sign-off ran as `make signoff-run SIGNOFF_ARGS="--record -j 7"` and `make final-checks` in a checkout of a7debf6 (RTL and flow as at 429b84a). Three faults of the closure ECO were found and mended on the way: nets named like instances lost part of their extracted wire and pin swaps misled the repair (run e6), and the incremental global route took the wires of nets that the resizer had only tried, which left 21 nets open on n5's own ECO result. Setup at the slow corner was closed by useful skew: registers of the interpolator's diagonal filters that still missed after sizing are clocked later by one or two buffers, within their hold and the slack of the paths that they launch.
 
-The kit update (`doc/kit_update.rst`) is run k2, the kit ECO of f3696ba on n5s. In the derived kit the frozen layout reads -0.228 ns at the slow corner, and sizing takes that to -0.037 ns (5 endpoints). The missing endpoints end at registers that the closure ECO already clocks later, at the latest register clock of the block, so the kit ECO's useful skew is bounded there to keep the skew within 0.6 ns. Sign-off of k2 (`signoff/kfme_eco.toml`) leaves slack and electrical open, and the rest of the sign-off and own checks of k2 are in its run record.
+The kit update (`doc/kit_update.rst`) is run k2, the kit ECO of f3696ba on n5s. In the derived kit the frozen layout reads -0.228 ns at the slow corner, and sizing takes that to -0.037 ns (5 endpoints). The missing endpoints end at registers that the closure ECO already clocks later, at the latest register clock of the block, so the kit ECO's useful skew is bounded there to keep the skew within 0.6 ns. Sign-off of k2 (`signoff/kfme_eco.toml`) passes 27 groups, DRC and LVS among them, and leaves slack and electrical open. Its own checks pass: clock insertion 2.564 ns and skew 0.599 ns at the slow corner, hold and capture hold met, 0.16% hold buffers, no banned cell. The ECO block's views have not been written.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|

@@ -123,5 +123,9 @@ The own checks on the final layout (``make -k final-checks``):
      - every item passes, 67.0% placed, 53.7% at the start
    * - scan shift simulation
      - passes, 8 chains of 1,710 flops
+   * - 1.1 times wire capacitance (the kit update's work list)
+     - setup -0.228 ns, TNS -0.729 ns, 17 endpoints
+   * - the kit's antenna deck on the final GDS
+     - 0 markers
 
 The capture hold miss is the one open item of the frozen block.

@@ -833,6 +833,17 @@ Every run of the flow that reached a stage, newest last. Timing is at the slow c
      - 0
    * - n5
      - 1813ac5, RTL of s4
+     - 9_drt
+     - -
+     - -
+     - -
+     - -
+     - 0 router violations, 4 antenna nets before two antenna rounds
+     - -
+     - -
+     - 0
+   * - n5
+     - 1813ac5, RTL of s4
      - 10_final (extracted)
      - -0.076
      - -
@@ -853,6 +864,28 @@ Every run of the flow that reached a stage, newest last. Timing is at the slow c
      - 1,859,401
      - -
      - 0
+   * - n5
+     - ECO of c00efcd
+     - sign-off in part (structure, sdc, constrained, clocks, electrical, slack, routing, antenna)
+     - -0.009
+     - -0.01
+     - +0.002
+     - -
+     - 21 signal nets open
+     - -
+     - -
+     - -
+   * - n5
+     - ECO of c00efcd
+     - 12_kit trial at 23a1606 (kit update)
+     - -
+     - -
+     - -
+     - -
+     - stopped: DRT-0352 in the antenna repair, 6 nets without a wire
+     - -
+     - -
+     - 0
    * - n5s
      - n5's final stage, ECO of 429b84a
      - 11_eco (extracted), four rounds, with useful skew
@@ -866,6 +899,17 @@ Every run of the flow that reached a stage, newest last. Timing is at the slow c
      - 0
    * - n5s
      - n5's final stage, ECO of 429b84a
+     - sign-off (checkout of 948a3fd), stopped before DRC ended
+     - met
+     - 0
+     - met
+     - -
+     - every group but DRC passed, failing only on n2r's stale pending rows
+     - -
+     - -
+     - -
+   * - n5s
+     - n5's final stage, ECO of 429b84a
      - sign-off (checkout of a7debf6): SIGNOFF PASS
      - +0.261
      - 0
@@ -874,6 +918,17 @@ Every run of the flow that reached a stage, newest last. Timing is at the slow c
      - DRC and LVS clean, no antenna net
      - 1,859,658
      - 67.0%
+     - 0
+   * - k2, first attempt
+     - 948a3fd
+     - 12_kit on n5s (kit update), useful skew without a bound; sign-off stopped by memory
+     - -0.006
+     - -0.01
+     - +0.045
+     - -
+     - 0 router violations, 0 antenna nets; clock skew 0.715 ns
+     - -
+     - -
      - 0
    * - k2
      - f3696ba

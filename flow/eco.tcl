@@ -439,10 +439,7 @@ if {$route_overflow} {
     error "eco: stopped before the antenna rounds and final checks, which must not run on that route"
 }
 puts "eco: $eco_round rounds, $antenna_round antenna rounds, [expr {[llength [$block getInsts]] - $instances_before}] instances added"
-set unwired [unwired_nets]
-if {[llength $unwired]} {
-    error "eco: [llength $unwired] nets without a wire, such as [lrange $unwired 0 4]"
-}
+require_all_wired eco
 set violations [detailed_route_num_drvs]
 set antenna_nets [check_antennas -report_file $build/11_eco_antenna.rpt]
 

@@ -392,10 +392,7 @@ if {$overflow} {
     puts "kit-eco: antenna repair stopped: $message"
 }
 
-set unwired [unwired_nets]
-if {[llength $unwired]} {
-    error "kit_eco: [llength $unwired] nets without a wire, such as [lrange $unwired 0 4]"
-}
+require_all_wired kit_eco
 set violations [detailed_route_num_drvs]
 set antenna_nets [check_antennas -report_file $build/12_kit_antenna.rpt]
 set banned 0

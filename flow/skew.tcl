@@ -10,16 +10,16 @@
 # a flop shortens the hold of its scan input by the same amount. Each step
 # therefore also puts one more sg13g2_buf_1 than the clock has on the flop's
 # SCD pin, since shift has over 20 ns of setup to spare.
-proc delay_capture_clocks {margin guard step max_steps {hold_latest 0}} {
+proc delay_capture_clocks {margin guard step max_steps {bound_latest 0}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
 
-    # With hold_latest no register is clocked after the latest register clock
+    # With bound_latest no register is clocked after the latest register clock
     # pin at the start, so that insertion and skew do not grow. Without it the
     # kit ECO on n5s took the latest sink from 2.491 to 2.680 ns and the skew
     # from 0.574 to 0.715 ns at the slow corner.
     set latest inf
-    if {$hold_latest} {
+    if {$bound_latest} {
         set latest 0.0
         foreach pin [all_registers -clock_pins] {
             set arrival [get_property $pin arrival_max_rise]

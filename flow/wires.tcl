@@ -15,3 +15,10 @@ proc unwired_nets {} {
     }
     return $nets
 }
+
+proc require_all_wired {label} {
+    set unwired [unwired_nets]
+    if {[llength $unwired]} {
+        error "$label: [llength $unwired] nets without a wire, such as [lrange $unwired 0 4]"
+    }
+}

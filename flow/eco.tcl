@@ -111,6 +111,14 @@ set eco_skew_guard 0.15
 set eco_skew_step 0.15
 set eco_drive_cell sg13g2_buf_8
 set eco_hold_margin 0.02
+# Scan capture hold buffers go where the endpoint's functional setup slack
+# keeps at least this much. The capture repair's default of 1.0 ns left
+# n5s's one capture miss open (scan_in[0] to apb_reset_sync.first_stage at
+# its scan input: -0.051 ns fast, setup 0.957 ns): the two sg13g2_buf_1 that
+# it needs cost about 0.1 ns each at the slow corner, so 0.5 ns covers them
+# and the 0.15 ns reserve. Functional WNS, TNS and hold are still compared
+# before and after the capture repair, and a loss stops the stage.
+set eco_capture_setup_reserve 0.5
 set eco_rounds 4
 set eco_antenna_rounds 3
 
@@ -358,7 +366,7 @@ proc eco_antenna_repair {} {
 
 proc eco_repair_round {round} {
     global build eco_rounds eco_drive_cell eco_setup_margin eco_hold_margin hold_buffer_percent rcx_rules spef_stage
-    global eco_skew_guard eco_skew_step
+    global eco_skew_guard eco_skew_step eco_capture_setup_reserve
     global electrical_resized electrical_buffered capture_buffers nets_rerouted route_label route_overflow
     set block [ord::get_db_block]
     set last [expr {$round == $eco_rounds}]
@@ -380,7 +388,8 @@ proc eco_repair_round {round} {
         delay_capture_clocks $eco_setup_margin $eco_skew_guard $eco_skew_step 2
     }
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
-    incr capture_buffers [repair_capture_hold -margin $eco_hold_margin -parasitics $build/$spef_stage]
+    incr capture_buffers [repair_capture_hold -margin $eco_hold_margin -parasitics $build/$spef_stage \
+        -setup_reserve $eco_capture_setup_reserve]
     # The setup repair's larger cells load their drivers more. On the f6 layout
     # an o21ai_1 drove 2.47 ns of slew into a buf_4 (limit 2.51 ns) and 4.24 ns
     # once the repair had made that a buf_8, so the electrical pass runs again.

@@ -126,6 +126,9 @@ CLOCK_DB ?= $(BUILD)/7_cts.odb
 CLOCK_SPEF ?=
 # With CLOCK_SPEF=PREFIX each corner reads PREFIX_CORNER.spef.
 CLOCK_SPEF_ENV = $(if $(CLOCK_SPEF),SPEF=$(CLOCK_SPEF)_$$corner.spef)
+# The logs of these checks start with CHECK_TAG, so that the checks of the
+# frozen block and of the kit-update ECO can run side by side.
+CHECK_TAG ?=
 
 clock-db:
 	@test -s $(CLOCK_DB) || { echo "no checkpoint $(CLOCK_DB)"; exit 1; }
@@ -133,19 +136,19 @@ clock-db:
 clock-report: clock-db
 	@status=0; for mode in func shift; do for corner in slow fast; do \
 		ODB=$(CLOCK_DB) $(CLOCK_SPEF_ENV) MODE=$$mode CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl \
-			> $(BUILD)/clock_$${mode}_$${corner}.log 2>&1 || status=1; \
-		grep -hE '^(PASS|WARN|FAIL)|^Error' $(BUILD)/clock_$${mode}_$${corner}.log; \
+			> $(BUILD)/$(CHECK_TAG)clock_$${mode}_$${corner}.log 2>&1 || status=1; \
+		grep -hE '^(PASS|WARN|FAIL)|^Error' $(BUILD)/$(CHECK_TAG)clock_$${mode}_$${corner}.log; \
 	done; done; exit $$status
 
 hold-buffers: clock-db
-	ODB=$(CLOCK_DB) $(OPENROAD) scripts/hold_buffers.tcl > $(BUILD)/hold_buffers.log 2>&1; \
-	status=$$?; grep -hE '^(hold|PASS|FAIL)|^Error' $(BUILD)/hold_buffers.log; exit $$status
+	ODB=$(CLOCK_DB) $(OPENROAD) scripts/hold_buffers.tcl > $(BUILD)/$(CHECK_TAG)hold_buffers.log 2>&1; \
+	status=$$?; grep -hE '^(hold|PASS|FAIL)|^Error' $(BUILD)/$(CHECK_TAG)hold_buffers.log; exit $$status
 
 capture-check: clock-db
 	@status=0; for corner in slow fast; do \
 		ODB=$(CLOCK_DB) $(CLOCK_SPEF_ENV) CORNER=$$corner $(OPENROAD) scripts/capture_hold.tcl \
-			> $(BUILD)/capture_$$corner.log 2>&1 || status=1; \
-		grep -hE '^(PASS|FAIL)|^Error' $(BUILD)/capture_$$corner.log; \
+			> $(BUILD)/$(CHECK_TAG)capture_$$corner.log 2>&1 || status=1; \
+		grep -hE '^(PASS|FAIL)|^Error' $(BUILD)/$(CHECK_TAG)capture_$$corner.log; \
 	done; exit $$status
 
 # checks

@@ -8,15 +8,26 @@ FINAL_SPEF = $(FINAL).spef
 SIGNOFF_LOG = $(BUILD)/signoff.log
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff signoff-run final-checks update-corner
+.PHONY: signoff signoff-frozen signoff-run final-checks update-corner
 
 # Each step runs even when an earlier one failed, and the target fails if any
-# did. The kit-update ECO on the frozen layout and its own sign-off follow.
+# did. The frozen layout's sign-off and own checks run beside the kit-update
+# ECO on it and that block's sign-off and own checks, so that a whole run
+# takes about half the time (each half writes its output to a file of its
+# own, printed when both have ended).
 signoff: eco
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-frozen > $(BUILD)/signoff_frozen.out 2>&1 & frozen=$$!; \
+	$(MAKE) --no-print-directory signoff-eco > $(BUILD)/signoff_kit.out 2>&1 & kit=$$!; \
+	wait $$frozen || status=1; wait $$kit || status=1; \
+	echo "== frozen block: sign-off and own checks"; cat $(BUILD)/signoff_frozen.out; \
+	echo "== kit-update ECO: sign-off and own checks"; cat $(BUILD)/signoff_kit.out; \
+	exit $$status
+
+signoff-frozen:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory -k final-checks || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
 
 signoff-run:

@@ -27,7 +27,7 @@ $(KIT_FILES) &: scripts/derive_kit.py $(SETTINGS) | $(BUILD)
 # The frozen layout is extracted with the derived rules in a session of its
 # own. Scan capture hold is not timed in the ECO's session, so its endpoints
 # below zero are listed on that extraction and padded by the ECO.
-$(BUILD)/12_kit.stamp: flow/kit_eco.tcl flow/names.tcl flow/skew.tcl flow/wires.tcl scripts/scale_spef.py scripts/def_to_gds.py $(SETTINGS) $(SDC) \
+$(BUILD)/12_kit.stamp: flow/kit_eco.tcl flow/extract.tcl flow/names.tcl flow/skew.tcl flow/wires.tcl scripts/scale_spef.py scripts/def_to_gds.py $(SETTINGS) $(SDC) \
 		constraints/capture.sdc $(KIT_FILES) $(KIT_START_DEP) FORCE
 	@test -s $(KIT_START) || { echo "no frozen layout $(KIT_START)"; exit 1; }
 	@$(STAMP) $@ $(filter-out FORCE,$^)
@@ -81,9 +81,9 @@ kit-checks:
 	$(MAKE) --no-print-directory kit-banned || status=1; \
 	$(MAKE) --no-print-directory kit-changes || status=1; \
 	$(MAKE) --no-print-directory kit-timing || status=1; \
-	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(KIT_FINAL).odb CLOCK_SPEF=$(KIT_FINAL) || status=1; \
-	$(MAKE) --no-print-directory hold-buffers CLOCK_DB=$(KIT_FINAL).odb || status=1; \
-	$(MAKE) --no-print-directory capture-check CLOCK_DB=$(KIT_FINAL).odb CLOCK_SPEF=$(KIT_FINAL) || status=1; \
+	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(KIT_FINAL).odb CLOCK_SPEF=$(KIT_FINAL) CHECK_TAG=12_kit_ || status=1; \
+	$(MAKE) --no-print-directory hold-buffers CLOCK_DB=$(KIT_FINAL).odb CHECK_TAG=12_kit_ || status=1; \
+	$(MAKE) --no-print-directory capture-check CLOCK_DB=$(KIT_FINAL).odb CLOCK_SPEF=$(KIT_FINAL) CHECK_TAG=12_kit_ || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_SIM_ODB=$(KIT_FINAL).odb SCAN_SIM_DIR=build/scan_sim_kit || status=1; \
 	exit $$status
 

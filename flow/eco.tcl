@@ -234,9 +234,12 @@ proc size_electrical {rounds} {
 }
 
 # A driver with no stronger cell, an SRAM output among them, gets one
-# strong buffer beside it, which then drives the whole extracted wire. The
-# buffer's own nets have no extracted wire, but the short one is near zero
-# and the long one is the old net, which the weak driver no longer sees.
+# strong buffer beside it, which then drives the whole extracted wire (the
+# old net; the new one between them is a few um). In the session the
+# parasitics belong to the driver pin, so until the round's extraction the
+# weak driver still reads the whole wire and the buffer reads none (seen in
+# a kit ECO trial on n5s); the buffers are therefore placed only in rounds
+# that end with an extraction.
 proc buffer_at_drivers {drivers cell} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]

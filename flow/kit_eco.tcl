@@ -205,6 +205,7 @@ proc stronger_master {master} {
 }
 
 proc size_electrical {} {
+    global kit_stuck
     set resized 0
     for {set round 0} {$round < 4} {incr round} {
         set changed 0
@@ -212,6 +213,9 @@ proc size_electrical {} {
             set stronger [stronger_master [$inst getMaster]]
             if {$stronger eq "NULL"} {
                 puts "kit-eco: [$inst getName] ([[$inst getMaster] getName]) cannot grow"
+                if {$inst ni $kit_stuck} {
+                    lappend kit_stuck $inst
+                }
                 continue
             }
             $inst swapMaster $stronger
@@ -222,6 +226,103 @@ proc size_electrical {} {
     }
     puts "kit-eco: $resized drivers resized for slew and capacitance"
     return $resized
+}
+
+# A driver that cannot grow gets one strong buffer at its output, which then
+# drives the net's whole extracted wire; the short net between them has next
+# to no load. In k2 an sg13g2_o21ai_1 (no stronger o21ai) drove the write
+# data A_DIN[6] of both source-store SRAMs with 0.616 ns of slew against
+# their 0.595 ns limit. A full-strength buffer gains nothing from another,
+# and an SRAM output is the closure ECO's case, not the kit's: both are
+# listed and left.
+set kit_stuck {}
+set kit_buffered {}
+set kit_drive_index 0
+proc buffer_stuck_drivers {cell} {
+    global kit_stuck kit_buffered
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set count 0
+    foreach inst $kit_stuck {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock] || [string match sg13g2_buf_* $master] || $name in $kit_buffered} {
+            puts "kit-eco: $name ($master) left over a limit"
+            continue
+        }
+        set output NULL
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set output $iterm
+                break
+            }
+        }
+        if {$output eq "NULL"} continue
+        lappend kit_buffered $name
+        set net [$output getNet]
+        lassign [$output getAvgXY] ok x y
+        set buffer "kit_drive_[incr ::kit_drive_index]"
+        insert_buffer -net [$net getName] -buffer_cell $cell \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name $buffer -net_name $buffer
+        puts "kit-eco: $buffer on [$net getName] after $name ($master)"
+        incr count
+    }
+    set kit_stuck {}
+    return $count
+}
+
+# Setup paths through weak drivers
+# Sizing stops where a path's slow stage is a cell with no stronger size:
+# in k2 the last miss of a lane (lane[1].scorer.half_total[13], -0.035 ns)
+# ended in an sg13g2_xnor2_1 driving 55 fF with 0.735 ns of slew, which cost
+# 0.624 ns there and raised the register's setup time to 0.518 ns, and the
+# diagonal filters' misses passed sg13g2_o21ai_1 and sg13g2_xnor2_1 stages at
+# 0.36 to 0.49 ns of slew. Each such driver on a path below the margin gets
+# one buffer at its output, which then drives the net's extracted wire (the
+# old net; the new one between them is a few um). Only names are kept from
+# the path list, which the next timing query frees.
+proc buffer_weak_setup_drivers {margin cell min_slew} {
+    global kit_buffered
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set drivers {}
+    foreach path_end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} continue
+            set slew [get_property $pin slew_max]
+            if {![string is double -strict $slew] || $slew < $min_slew} continue
+            set name [get_full_name $pin]
+            if {$name ni $drivers} {
+                lappend drivers $name
+            }
+        }
+    }
+    set count 0
+    foreach name $drivers {
+        set slash [string last / $name]
+        set inst [$block findInst [string map {\[ \\\[ \] \\\]} [string range $name 0 [expr {$slash - 1}]]]]
+        if {$inst eq "NULL"} {
+            error "kit_eco: no instance for the driver $name"
+        }
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match sg13g2_buf_* [$master getName]]
+            || [stronger_master $master] ne "NULL" || [$inst getName] in $kit_buffered} continue
+        set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        lappend kit_buffered [$inst getName]
+        lassign [$iterm getAvgXY] ok x y
+        set buffer "kit_setup_[incr ::kit_drive_index]"
+        insert_buffer -net [$net getName] -buffer_cell $cell \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name $buffer -net_name $buffer
+        puts "kit-eco: $buffer on [$net getName] after $name ([$master getName])"
+        incr count
+    }
+    puts "kit-eco: [llength $drivers] slow drivers on setup paths below $margin ns, $count buffered"
+    return $count
 }
 
 # Hold in scan capture, which this session does not time: each endpoint
@@ -361,36 +462,104 @@ proc repair_antennas_routed {} {
 # Setup is repaired by sizing only, so no net is split or moved to another
 # pin and every repaired path keeps its extracted wire (a pin swap leaves
 # the net timed without part of its wire, as in the closure ECO).
-set setup_margin_eco 0.0
+#
+# Rounds on the ECO's own extraction: k2 had one round, timed on the start
+# extraction, and its result read worse once extracted: slew 0.616 ns at
+# two SRAM data inputs and 304.6 fF on an input buffer (limits 0.595 ns and
+# 300 fF), which no report in the round had shown, and setup -0.037 ns where
+# the round ended at -0.035 ns. So each round but the last ends with an
+# extraction in a session of its own, and the next round repairs on it. The
+# rounds stop when the extraction shows setup at the margin, hold met and no
+# slew or capacitance over a limit. Setup aims at a small margin above zero,
+# since the extraction of the rerouted nets has read a few ps worse.
+set setup_margin_eco 0.02
 set hold_margin_eco 0.05
+set kit_rounds 3
+set kit_drive_cell sg13g2_buf_8
+set kit_setup_cell sg13g2_buf_4
 set drt_args [list -output_drc $build/12_kit_drc.rpt -verbose 1]
-set before [net_signatures]
-set masters [cell_masters]
+
+proc electrical_count {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    return [regexp -all {\(VIOLATED\)} $text]
+}
+
+proc kit_round {round} {
+    global build setup_margin_eco hold_margin_eco kit_drive_cell
+    global resized_electrical buffered_electrical buffered_setup antenna_rounds overflow kit_setup_cell
+    set before [net_signatures]
+    set masters [cell_masters]
+    file delete $build/12_kit_congestion_r$round.rpt
+    global_route -start_incremental
+
+    incr resized_electrical [size_electrical]
+    repair_timing -setup -setup_margin $setup_margin_eco -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+    delay_capture_clocks $setup_margin_eco 0.1 0.15 3 1
+    repair_timing -hold -hold_margin $hold_margin_eco -max_buffer_percent 2
+    if {$round == 1 && [info exists ::env(HOLD_LIST)]} {
+        pad_capture_hold $::env(HOLD_LIST)
+    }
+    incr resized_electrical [size_electrical]
+    # Buffers at drivers come last in the round. The session's parasitics
+    # belong to the driver pin, so after such a buffer the weak driver still
+    # reads the whole extracted wire and the buffer reads none: a trial on
+    # n5s read lane[1].scorer.half_total[13] at -0.211 ns after one buffer,
+    # from -0.035 ns, and the repairs that followed in that round acted on
+    # those figures. The next round's extraction times them as routed.
+    incr buffered_setup [buffer_weak_setup_drivers $setup_margin_eco $kit_setup_cell 0.3]
+    incr buffered_electrical [buffer_stuck_drivers $kit_drive_cell]
+    set touched [legalize_and_reroute r$round $masters $before]
+
+    # antennas
+    # After an incremental route that kept some overflow, repair_antennas
+    # left guides that detailed_route refused (DRT-0352) in the closure
+    # ECO's trials, so the diodes wait for a route without overflow.
+    set report $build/12_kit_congestion_r$round.rpt
+    set overflow [expr {[file exists $report] && [file size $report] > 0}]
+    if {$overflow} {
+        puts "kit-eco r$round: global route kept overflow, antennas left to the report"
+    } elseif {[catch {incr antenna_rounds [repair_antennas_routed]} message]} {
+        puts "kit-eco r$round: antenna repair stopped: $message"
+    }
+    return $touched
+}
+
+# The round's layout is extracted in a session of its own (see the start)
+# and each corner reads it at its capacitance.
+proc extract_round {round} {
+    global build corners cap_scale rcx_rules
+    puts "kit-eco r$round: [rename_nets_apart] nets renamed apart from instances"
+    set prefix $build/12_kit_r$round
+    write_db $prefix.odb
+    exec env ODB=$prefix.odb SPEF=$prefix.spef RCX_RULES=$rcx_rules \
+        openroad -no_init -threads $::env(THREADS) -exit flow/extract.tcl > ${prefix}_extract.log 2>@ stderr
+    foreach corner $corners {
+        exec python3 scripts/scale_spef.py $cap_scale($corner) $prefix.spef ${prefix}_$corner.spef
+        read_spef -corner $corner ${prefix}_$corner.spef
+    }
+}
+
 remove_fillers
-file delete $build/12_kit_congestion_r1.rpt
-global_route -start_incremental
-
-set resized_electrical [size_electrical]
-repair_timing -setup -setup_margin $setup_margin_eco -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
-delay_capture_clocks $setup_margin_eco 0.1 0.15 3 1
-repair_timing -hold -hold_margin $hold_margin_eco -max_buffer_percent 2
-if {[info exists ::env(HOLD_LIST)]} {
-    pad_capture_hold $::env(HOLD_LIST)
-}
-incr resized_electrical [size_electrical]
-set rerouted [legalize_and_reroute r1 $masters $before]
-
-# antennas
-# After an incremental route that kept some overflow, repair_antennas left
-# guides that detailed_route refused (DRT-0352) in the closure ECO's trials,
-# so the diodes wait for a route without overflow.
+set resized_electrical 0
+set buffered_electrical 0
+set buffered_setup 0
 set antenna_rounds 0
-set overflow [expr {[file exists $build/12_kit_congestion_r1.rpt] && [file size $build/12_kit_congestion_r1.rpt] > 0}]
-if {$overflow} {
-    puts "kit-eco: global route kept overflow, antennas left to the report"
-} elseif {[catch {set antenna_rounds [repair_antennas_routed]} message]} {
-    puts "kit-eco: antenna repair stopped: $message"
+set overflow 0
+set rerouted 0
+for {set kit_round 1} {$kit_round <= $kit_rounds} {incr kit_round} {
+    incr rerouted [kit_round $kit_round]
+    if {$kit_round == $kit_rounds || $overflow} break
+    extract_round $kit_round
+    set setup [sta::worst_slack -max]
+    set hold [sta::worst_slack -min]
+    set electrical [electrical_count]
+    puts [format "kit-eco r%d extracted: setup %.3f ns, hold %.3f ns, %d slew or capacitance misses" \
+        $kit_round $setup $hold $electrical]
+    if {$setup >= 0 && $hold >= 0 && !$electrical} break
 }
+puts "kit-eco: [expr {min($kit_round, $kit_rounds)}] rounds"
 
 require_all_wired kit_eco
 set violations [detailed_route_num_drvs]
@@ -425,6 +594,9 @@ puts $summary "setup_wns_ns [format %.3f [sta::worst_slack -max]]"
 puts $summary "setup_tns_ns [format %.3f [sta::total_negative_slack -max]]"
 puts $summary "hold_wns_ns [format %.3f [sta::worst_slack -min]]"
 puts $summary "electrical_resized $resized_electrical"
+puts $summary "electrical_buffered $buffered_electrical"
+puts $summary "setup_buffered $buffered_setup"
+puts $summary "rounds [expr {min($kit_round, $kit_rounds)}]"
 puts $summary "capture_hold_buffers $capture_index"
 puts $summary "nets_rerouted $rerouted"
 puts $summary "route_overflow $overflow"

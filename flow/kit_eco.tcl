@@ -124,6 +124,45 @@ set_dont_use $dont_use_left
 set_flow_rc
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_min_layer-$max_route_layer
 
+# Capacitance margin
+# The ECO's extraction and sign-off's differ a little: in the kit trial k3
+# the input buffer input27674 (sg13g2_buf_1, limit 300 fF) met its limit on
+# the ECO's own extraction and read 300.8 fF at sign-off. So each output pin
+# with a Liberty capacitance limit is held to 97% of it in this session, and
+# the sizing and each round's check work to that margin. The limits come
+# from the derived slow Liberty (scripts/cap_limits.py, which stops on a
+# line it cannot read).
+set cap_margin 0.97
+proc tighten_cap_limits {factor} {
+    global corner_libs
+    set lib [lindex $corner_libs(slow) 0]
+    set limits [dict create]
+    foreach line [split [exec python3 scripts/cap_limits.py $lib] "\n"] {
+        if {[llength $line] != 3 || ![string is double -strict [lindex $line 2]]} {
+            error "kit_eco: unparsed capacitance limit: $line"
+        }
+        lassign $line cell pin limit
+        dict set limits $cell/$pin $limit
+    }
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set key $master/[[$iterm getMTerm] getName]
+            if {![dict exists $limits $key]} continue
+            set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+            if {$pin eq "NULL" || $pin eq ""} {
+                error "kit_eco: no timing pin for [$inst getName]/[[$iterm getMTerm] getName]"
+            }
+            sta::set_pin_capacitance_limit $pin max [sta::capacitance_ui_sta [expr {$factor * [dict get $limits $key]}]]
+            incr count
+        }
+    }
+    puts "kit-eco: $count output pins held to [expr {round($factor * 100)}]% of their capacitance limit"
+}
+tighten_cap_limits $cap_margin
+
 # Each signal net's pins and their places, and each cell's master and place
 proc net_signatures {} {
     set signatures [dict create]

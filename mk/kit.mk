@@ -27,7 +27,7 @@ $(KIT_FILES) &: scripts/derive_kit.py $(SETTINGS) | $(BUILD)
 # The frozen layout is extracted with the derived rules in a session of its
 # own. Scan capture hold is not timed in the ECO's session, so its endpoints
 # below zero are listed on that extraction and padded by the ECO.
-$(BUILD)/12_kit.stamp: flow/kit_eco.tcl flow/extract.tcl flow/names.tcl flow/skew.tcl flow/wires.tcl scripts/scale_spef.py scripts/def_to_gds.py $(SETTINGS) $(SDC) \
+$(BUILD)/12_kit.stamp: flow/kit_eco.tcl flow/extract.tcl flow/names.tcl flow/skew.tcl flow/wires.tcl scripts/cap_limits.py scripts/scale_spef.py scripts/def_to_gds.py $(SETTINGS) $(SDC) \
 		constraints/capture.sdc $(KIT_FILES) $(KIT_START_DEP) FORCE
 	@test -s $(KIT_START) || { echo "no frozen layout $(KIT_START)"; exit 1; }
 	@$(STAMP) $@ $(filter-out FORCE,$^)

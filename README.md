@@ -68,6 +68,6 @@ The whole sign-off is
 
     make signoff
 
-which runs the flow to the closure ECO (stage 11_eco, whose database and GDS `signoff/kfme.toml` names), then `signoff run signoff/kfme.toml` (every group, both modes, every corner; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), then the own checks on the final layout: clock insertion and skew at each corner and mode, hold-buffer area, hold in scan capture, utilization and floorplan, the scan shift simulation of the final netlist, the report at 1.1 times wire capacitance, and the kit's KLayout antenna deck on the final GDS. It then derives the late kit release (`make kit`), takes it by ECO on the frozen layout (`make kit-eco`, stage 12_kit), and runs `signoff run signoff/kfme_eco.toml` and the ECO's own checks: the clock report, hold buffers, capture hold, the scan shift simulation of the ECO netlist, the changed-instance count against the 10% bar and the banned cells (`doc/kit_update.rst`). The frozen block's half (its sign-off and own checks) and the kit half (the kit ECO, its sign-off and own checks) run side by side once the closure ECO is done, each into its own file (`build/kfme/signoff_frozen.out`, `build/kfme/signoff_kit.out`) that is printed when both have ended. Each step runs even when an earlier one failed, and the target fails if any did. A release is `make signoff SIGNOFF_ARGS="--release --record -j 6"`: both configurations then run with the release bars, where an open item fails. The own checks stand beside sign-off and cover only what it does not. `make views` then writes the hand-off views of both blocks (GDS, abstract LEF, a timing model for each corner, netlist, SPEF for each corner and the SDC of each mode) under `build/kfme/views/`, as `doc/integration.rst` describes.
+which runs the flow to the closure ECO (stage 11_eco, whose database and GDS `signoff/kfme.toml` names), then `signoff run signoff/kfme.toml` (every group, both modes, every corner; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), then the own checks on the final layout: clock insertion and skew at each corner and mode, hold-buffer area, hold in scan capture, utilization and floorplan, the scan shift simulation of the final netlist, the report at 1.1 times wire capacitance, and the kit's KLayout antenna deck on the final GDS. It then derives the late kit release (`make kit`), takes it by ECO on the frozen layout (`make kit-eco`, stage 12_kit), and runs `signoff run signoff/kfme_eco.toml` and the ECO's own checks: the clock report, hold buffers, capture hold, the scan shift simulation of the ECO netlist, the changed-instance count against the 10% bar and the banned cells (`doc/kit_update.rst`). The frozen block's half (its sign-off and own checks) and the kit half (the kit ECO, its sign-off and own checks) run side by side once the closure ECO is done, each into its own file (`build/kfme/signoff_frozen.out`, `build/kfme/signoff_kit.out`) that is printed when both have ended. Each step runs even when an earlier one failed, and the target fails if any did. A release compares its figures with the committed record (`runs/signoff.csv`), and sign-off refuses `--release` together with `--record`, so the record is written first (`SIGNOFF_ARGS=--record`, or `--record --only GROUP` to renew one group's figures) and committed, and then each configuration runs with `--release`, where an open item fails (`signoff run signoff/kfme.toml --release`, `make signoff-eco-run SIGNOFF_ARGS=--release`). The own checks stand beside sign-off and cover only what it does not. `make views` then writes the hand-off views of both blocks (GDS, abstract LEF, a timing model for each corner, netlist, SPEF for each corner and the SDC of each mode) under `build/kfme/views/`, as `doc/integration.rst` describes.
 
 Other targets: `make place` (flow through detailed placement, `THREADS=8` by default), `make cts`, `make grt`, `make drt`, `make final` and `make eco` for each later stage, `make synth`, `make flow-check`, `make early`, `make clock-report`, `make hold-buffers`, `make capture-check`, `make reset-sim`, `make scan-sim`, `make picture`, `make area-classes` (cell area by class at each stage checkpoint), `make fanout-report` (registers over 32 loads in the synthesized netlist, each fixed or with a reason), `make antenna-deck`, `make kit`, `make kit-eco`, `make kit-changes`, `make kit-checks`, `make signoff-eco`, and `make bench TEST=workload` for one testbench run outside sign-off. A stage reruns only when the content of its inputs changes, and the thread count counts as an input, so a check run at another `THREADS` reruns the flow. `build/` holds every result and is never committed.

@@ -483,6 +483,30 @@ proc legalize_and_reroute {label masters before} {
     return $touched
 }
 
+# Unchanged cells are locked wherever a step legalizes: the hold repair
+# legalizes the whole block around its buffers, and in k4 two unchanged
+# cells moved in the second round (a row up, and 1.92 um aside). A cell
+# whose master changed since the round began stays free, so that it can be
+# legalized after its resize.
+proc lock_unchanged {masters} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+            && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    return $locked
+}
+
+proc unlock_cells {locked} {
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
 proc repair_antennas_routed {} {
     global build drt_args antenna_cell antenna_margin
     for {set round 0} {$round < 3} {incr round} {
@@ -490,7 +514,11 @@ proc repair_antennas_routed {} {
         # Without -allow_congestion the antenna step's own global route
         # marked the guides congested, and the detailed route stopped with
         # DRT-0352 and left 6 nets without a wire (kit ECO trial on n5).
+        # Every cell is locked while the diodes are legalized.
+        set locked [lock_unchanged [cell_masters]]
         repair_antennas $antenna_cell -ratio_margin $antenna_margin -allow_congestion
+        unlock_cells $locked
+        check_placement -verbose
         global_connect
         detailed_route {*}$drt_args
     }
@@ -536,7 +564,9 @@ proc kit_round {round} {
     incr resized_electrical [size_electrical]
     repair_timing -setup -setup_margin $setup_margin_eco -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
     delay_capture_clocks $setup_margin_eco 0.1 0.15 3 1
+    set locked [lock_unchanged $masters]
     repair_timing -hold -hold_margin $hold_margin_eco -max_buffer_percent 2
+    unlock_cells $locked
     if {$round == 1 && [info exists ::env(HOLD_LIST)]} {
         pad_capture_hold $::env(HOLD_LIST)
     }

@@ -74,6 +74,12 @@ def main():
     if share > LIMIT_PERCENT:
         print(f"FAIL kit-changes: {share:.2f}% of instances changed, limit {LIMIT_PERCENT:.0f}%")
         status = 1
+    # Only new and resized cells may move: a cell that kept its master and
+    # changed place was moved by the ECO's legalization of other cells.
+    moved = [change[1] for change in changes if change[0] == "moved"]
+    if moved:
+        print(f"FAIL kit-changes: {len(moved)} unchanged cells moved: {' '.join(moved[:10])}")
+        status = 1
     if not status:
         print(f"PASS kit-changes: {share:.2f}% of instances changed, limit {LIMIT_PERCENT:.0f}%")
     sys.exit(status)

@@ -42,17 +42,60 @@ The stage runs these steps:
 
 1. The frozen layout is extracted with the derived rules in a session of its own, and the extraction is scaled to each corner as sign-off does (1.12 slow, 0.88 fast).
 2. Hold in scan capture mode is timed on that extraction at both corners, and its endpoints below zero are listed.
-3. The ECO session reads the derived Liberty at both corners and drops the banned masters from the database's library, so that no repair can choose them and the layout matches the derived cell LEF.
-4. In ``func``, drivers of nets over the slew or capacitance limit are sized up one strength at a time. Setup is repaired by sizing only. A register that still misses setup is then clocked later by up to three ``sg13g2_buf_1`` at its clock pin, while the paths that it launches and its hold keep 0.1 ns, and its scan input gets one buffer more than its clock for shift hold (``flow/skew.tcl``, as in the closure ECO). Hold is repaired by buffers with 0.05 ns of margin.
-5. Each capture hold endpoint gets ``sg13g2_buf_1`` buffers at its pin, one for each 40 ps that it needs plus 30 ps. An output port is padded at the input of its port buffer. SRAM inputs are left to the ``func`` repair, where they miss too.
-6. Only new and resized cells move in legalization, every other cell is locked, and only the nets whose pins changed or moved lose their wires. The incremental global route also takes the wires of the nets that the resizer's trial moves made dirty, so the detailed route runs whenever a net has no wire, and the stage stops if one is left. Antennas are repaired on the routed result, fill is placed again, and the views are written.
+3. The ECO session reads the derived Liberty at both corners and drops the banned masters from the database's library, so that no repair can choose them and the layout matches the derived cell LEF. Every output pin with a Liberty capacitance limit is held to 97% of it in the session (``scripts/cap_limits.py`` reads the limits from the derived slow Liberty).
+4. Up to three rounds follow, each in ``func`` at both corners. Drivers of nets over the slew or capacitance limit are sized up one strength at a time. Setup is repaired by sizing only. A register that still misses setup is then clocked later by up to three ``sg13g2_buf_1`` at its clock pin, while the paths that it launches and its hold keep 0.1 ns and no register is clocked after the latest register clock at the start, and its scan input gets one buffer more than its clock for shift hold (``flow/skew.tcl``, as in the closure ECO). Hold is repaired by buffers with 0.05 ns of margin. In the first round each capture hold endpoint gets ``sg13g2_buf_1`` buffers at its pin, one for each 40 ps that it needs plus 30 ps (an output port at the input of its port buffer; SRAM inputs are left to the ``func`` repair, where they miss too). The electrical sizing runs again. Last in the round, a driver that cannot grow gets one buffer at its output: ``sg13g2_buf_8`` where it is over a slew or capacitance limit, ``sg13g2_buf_4`` where it drives more than 0.3 ns of slew on a setup path below 0.02 ns.
+5. Only new and resized cells move in legalization, every other cell is locked, and only the nets whose pins changed or moved lose their wires. The incremental global route also takes the wires of the nets that the resizer's trial moves made dirty, so the detailed route runs whenever a net has no wire, and the stage stops if one is left. Antennas are repaired on the routed result.
+6. Each round but the last ends with an extraction in a session of its own, and the rounds stop once it shows setup and hold at or above zero and no pin over a (tightened) slew or capacitance limit. Fill is placed again, and the views are written.
 
-Two choices need a word. The extraction runs in its own session because it changes the wires in memory: a first attempt that extracted in the ECO session and then routed stopped in detailed routing with DRT-1010 (non-orthogonal wires) on 53 nets that it had not touched. Setup is sized rather than buffered because a new buffer's nets carry no extracted wire, and pin swaps are left out because a swapped net loses part of its extracted wire; both misled the closure ECO's repair (run e6). The antenna repair runs with ``-allow_congestion``, since its own global route otherwise marked the guides congested and the detailed route stopped with DRT-0352, leaving six nets without a wire, on a trial on run n5. With no second extraction inside the stage, the new hold and capture buffers are timed without their short wires until the final extraction.
+Some choices need a word. The extraction runs in its own session because it changes the wires in memory: a first attempt that extracted in the ECO session and then routed stopped in detailed routing with DRT-1010 (non-orthogonal wires) on 53 nets that it had not touched. Setup is sized rather than rebuffered because a new buffer's nets carry no extracted wire, and pin swaps are left out because a swapped net loses part of its extracted wire; both misled the closure ECO's repair (run e6). The buffers at weak drivers come last in a round because the session keeps a net's parasitics on its driver pin: after such a buffer the weak driver still reads the whole wire and the buffer reads none, and a trial that placed them before the round's other repairs read one endpoint at -0.211 ns instead of -0.035 ns and clocked 21 registers later on those figures. The next round's extraction times them as routed. The capacitance margin is there because sign-off's extraction read one net 0.8 fF above the ECO's (below). The antenna repair runs with ``-allow_congestion``, since its own global route otherwise marked the guides congested and the detailed route stopped with DRT-0352, leaving six nets without a wire, on a trial on run n5.
 
 Results
 -------
 
-The figures below come from run k2, the kit ECO of f3696ba on n5s, the frozen block (``make kit-eco KIT_DB=build/kfme/11_eco.odb THREADS=8``; the ECO took about 20 minutes). "Before" is the frozen layout timed in the derived kit on its own extraction with the derived rules (``make kit-timing KIT_TIMED=start``), and "after" is the ECO's result on its final extraction, in ns:
+The kit ECO ran four times on the frozen layout. Each is in the run table; the figures are in ns at the slow corner on the ECO's own final extraction unless named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit, start
+     - what changed
+     - setup
+     - hold
+     - slew and capacitance
+     - instances changed
+   * - k2
+     - f3696ba, n5s
+     - one round on the start extraction
+     - -0.037 (5 endpoints)
+     - +0.047
+     - 4 slew and 1 capacitance misses at sign-off
+     - 49 (0.04%)
+   * - k3 (trial)
+     - 7e11710, n5s
+     - rounds on the ECO's extraction, buffers at weak drivers
+     - +0.015 (sign-off +0.010)
+     - +0.044
+     - input27674 at 300.8 fF against 300 fF at sign-off only
+     - 83 (0.08%)
+   * - k4
+     - 9e3dcb9, n6
+     - capacitance held to 97% of each limit in the session
+     - +0.024
+     - +0.050
+     - none at 97% of the limits
+     - 89 (0.08%), of which 2 unchanged cells moved
+   * - k5
+     - 3f8455c, n6
+     - unchanged cells locked in the hold and antenna repairs
+     - +0.024
+     - +0.050
+     - none at 97% of the limits
+     - 95 (0.09%), none moved
+
+k3 showed the two causes of k2's misses. Its first round sized the lane and filter paths to -0.035 ns as k2 had, and then put 14 ``sg13g2_buf_4`` after ``sg13g2_xnor2_1``, ``sg13g2_xor2_1``, ``sg13g2_o21ai_1``, ``sg13g2_nand3_1`` and ``sg13g2_nand4_1`` drivers of 0.36 to 0.74 ns of slew on the paths still below the margin, and two ``sg13g2_buf_8`` after the two ``sg13g2_o21ai_1`` that drive the source store's ``A_DIN[6]`` and another net over the slew limit. Its round extraction read +0.015 ns with no electrical miss, so the stage stopped after one round. Sign-off of k3 (``make signoff-eco-run`` in a checkout of 7e11710) passed slack (+0.010 ns) and left one capacitance miss, ``input27674`` (``sg13g2_buf_1``) at 300.8 fF where the ECO's extraction had it under 300 fF. k4 therefore holds every output pin to 97% of its limit in the session: that input buffer became an ``sg13g2_buf_2`` in its second round. k4 also moved two unchanged cells by a row and by 1.92 um (``_266225_``, ``_266228_``), in the second round's hold repair, which legalizes the whole block around its buffers; k5 locks the unchanged cells there and in the antenna repair, and ``scripts/kit_changes.py`` now fails on such a move.
+
+k5 is the ECO block. "Before" is the frozen layout n6 timed in the derived kit on its own extraction with the derived rules (``make kit-timing KIT_TIMED=start``), and "after" is k5 on its final extraction (``make kit-timing``), in ns:
 
 .. list-table::
    :header-rows: 1
@@ -63,51 +106,49 @@ The figures below come from run k2, the kit ECO of f3696ba on n5s, the frozen bl
      - hold before
      - hold after
    * - func, slow
-     - -0.228 (17 endpoints)
-     - -0.037 (5 endpoints)
+     - -0.228 (16 endpoints)
+     - +0.024
      - +0.168
-     - +0.206
+     - +0.199
    * - func, fast
      - +2.228
-     - +2.233
+     - +2.249
      - +0.025
-     - +0.047
+     - +0.050
    * - shift, slow
-     - +23.184
-     - +23.191
-     - +0.009
-     - +0.206
+     - +23.188
+     - +23.188
+     - +0.168
+     - +0.199
    * - shift, fast
-     - +26.730
-     - +26.732
-     - -0.053 (1 endpoint)
-     - +0.031
+     - +26.731
+     - +26.731
+     - +0.025
+     - +0.032
    * - capture, slow
-     - +23.184
-     - 
-     - +0.009
-     - 
+     - +23.188
+     - +23.188
+     - +0.168
+     - +0.199
    * - capture, fast
-     - +26.730
-     - 
-     - -0.053 (1 endpoint)
-     - 
+     - +26.731
+     - +26.731
+     - +0.025
+     - +0.032
 
-The "after" figures come from ``make kit-checks`` on the ECO's final extraction, and the sign-off of the result gives the same setup figure (-0.037 ns, 5 of 31,223 endpoints, 0.119 ns in all, worst ``luma_interp.h1[6][0]`` to ``diagonal_outer[5][14]``). The capture figures after the ECO had not been written when this was. The capture endpoint below zero before the ECO is ``apb_reset_sync.first_stage`` at its scan input, which the ECO pads with three buffers.
+The frozen block n6 already pads ``scan_in[0]`` for capture hold, so none of the kit ECOs on it needed capture buffers. k5 ran two rounds: the first round's extraction read +0.002 ns and two pins over 97% of a limit, the second +0.024 ns and none. Useful skew clocked three registers later in the first round and one in the second, all within the latest register clock at the start (2.725 ns).
 
-Sizing took setup from -0.228 to -0.035 ns on the ECO's estimate. Useful skew then delayed no register. The endpoints still missing are registers that the closure ECO had already clocked later, and the latest register clock at the start is 2.721 ns on the ECO's late, derated arrival, so a further step would have made them the latest sinks. A first run of the same ECO without that bound (k2's first attempt, at 948a3fd) clocked four registers later and reached -0.006 ns, but it took the latest sink from 2.491 to 2.680 ns and the skew from 0.574 to 0.715 ns at the slow corner, over the specification's 0.6 ns. We kept the bound, so the kit update misses setup by 37 ps instead of the skew by 115 ps.
+k5 changed 95 of n6's 110,328 instances (fill left out), or 0.09% against the 10% allowed: 45 ``sg13g2_buf_1`` (hold buffers and useful-skew buffers), 14 ``sg13g2_buf_4`` after weak drivers on setup paths, 2 ``sg13g2_buf_8`` after drivers over the slew limit and 5 antenna diodes added, and 29 cells sized up one strength, ``input27674`` among them. No cell was removed and no unchanged cell moved. The full list is ``runs/k5-kit-changes.txt``, written by ``scripts/kit_changes.py``. The netlist holds no banned cell, and the result has no router violation, no antenna net and no net without a wire.
 
-The ECO changed 49 of the frozen layout's 110,325 instances (fill left out), or 0.04% against the 10% allowed: 34 ``sg13g2_buf_1`` (hold and capture hold buffers) and one antenna diode added, and 14 cells sized up one strength. No cell was removed and no unchanged cell moved. The full list is ``runs/k2-kit-changes.txt``, written by ``scripts/kit_changes.py``. The netlist holds no banned cell. The result has no router violation, no antenna net and no net without a wire.
-
-The own checks of ``make kit-checks`` on k2's result: the ``clk`` insertion is 2.564 ns at the slow corner and 1.113 ns at the fast corner, against 2.491 and 1.083 ns on the frozen block, and the skew 0.599 ns and 0.213 ns over every sink (limit 0.6 ns), in func and shift alike. Hold buffers take 0.16% of the cell area, capture hold is met at +0.206 ns slow and +0.031 ns fast, no banned cell is left and 0.04% of the instances changed. The skew at the slow corner keeps only 1 ps, so the bound on useful skew is what holds it.
+The own checks of ``make kit-checks`` on k5 (in its checkout, before its sign-off ended): no banned cell, 95 instances changed and none moved, the timing above, hold buffers 0.17% of the cell area, capture hold met at +0.199 ns slow and +0.032 ns fast, and the scan shift simulation of the ECO netlist passes. The clock report fails by 2 ps at the slow corner: ``clk`` insertion is 2.567 ns, but the skew is 0.602 ns over every sink (limit 0.6 ns), in func and shift alike, between the interpolator register ``luma_interp.diagonal_inner[4][17]`` (2.567 ns), which the closure ECO clocks later on purpose, and the SRAM clock pin ``ref_store.bank[3]`` ``A_CLK`` (1.965 ns). The frozen layout n6 reads the same 0.602 ns on the derived kit's extraction before the ECO (``make clock-report`` on ``11_eco.odb`` with ``12_kit_start``), against 0.577 ns on the kit's own: the higher wire capacitance lengthens the late branch more than the early one, and the ECO does not touch the tree. At the fast corner the skew is 0.213 ns. k4 gives the same 0.602 ns; on n5s, k2 and k3 read 0.599 ns. The miss stands in ``signoff/pending`` with its cause. A fix is for the kit ECO to bound the skew itself rather than the latest register clock, and to take back one useful-skew step at that register where its setup allows or delay the earliest SRAM taps by a few ps within their hold; it has not been tried.
 
 Checks and sign-off
 -------------------
 
 ``make kit-checks`` runs the ECO's own checks on its result: no banned cell in ``12_kit.v`` (``kit-banned``), the changed-instance count (``kit-changes``), setup and hold at every mode and corner in the derived kit (``kit-timing``), and the frozen block's clock report, hold buffer share, capture hold and scan shift simulation on the ECO's layout and extraction. The clock, hold-buffer, capture and scan checks read the kit's Liberty rather than the derived one. The two differ only in the banned cells, which the layout does not use, and the new capacitance comes from the extraction, so the figures are the same.
 
-``scripts/kit_changes.py`` compares every instance but fill in the frozen and the ECO's layout (as dumped by ``scripts/kit_changes.tcl``), counts added, removed, resized (master changed) and moved cells over the frozen count, writes the full list, and fails over 10% or when a macro changed. A cell that was resized and also moved in legalization counts once, as resized.
+``scripts/kit_changes.py`` compares every instance but fill in the frozen and the ECO's layout (as dumped by ``scripts/kit_changes.tcl``), counts added, removed, resized (master changed) and moved cells over the frozen count, writes the full list, and fails over 10%, when a macro changed, or when a cell that kept its master moved (only new and resized cells may move). A cell that was resized and also moved in legalization counts once, as resized.
 
-``signoff/kfme_eco.toml`` includes the same locked limits and names the derived Liberty and rules for each corner and the derived cell LEF as the platform's. Its ``[frozen]`` table starts from the frozen layout and keeps ports, logic (sizes, buffers and swaps only), pins, pin order and outline. Its own goal holds the changed cells to 11,032, 10% of n5s's 110,325 instances without fill. ``make signoff-eco`` runs the ECO, sign-off of its result and then ``kit-checks``.
+``signoff/kfme_eco.toml`` includes the same locked limits and names the derived Liberty and rules for each corner and the derived cell LEF as the platform's. Its ``[frozen]`` table starts from the frozen layout and keeps ports, logic (sizes, buffers and swaps only), pins, pin order and outline. Its own goal holds the changed cells to 11,032, 10% of n5s's 110,325 instances without fill (n6 has 110,328, so the bar is 3 cells tighter than 10% of n6). ``make signoff-eco`` runs the ECO, sign-off of its result and then ``kit-checks``.
 
-Sign-off of k2's result (``make signoff-eco KIT_DB=build/kfme/11_eco.odb THREADS=8 SIGNOFF_ARGS="--record -j 4"`` at a7debf6, with the changed-cell goal still at f8's 11,953) leaves two groups open. Slack misses setup as above. Electrical finds four SRAM data inputs over the slew limit at the slow corner in both modes (``src_store.slot[0]`` and ``slot[1]``, ``A_DIN[6]``, 0.616 ns against 0.595 ns) and one input buffer over the capacitance limit (``input27674``, 304.6 fF against 300 fF). The stage sizes drivers only, and these drivers were not among those it found. The verdict is SIGNOFF FAIL with 27 groups passed, DRC, LVS, frozen, equivalence, crossings, antenna, power and IR among them. Clocks and record failed only because ``signoff/pending`` still held k1's rows for them, under which nothing failed, and those rows are gone since.
+Sign-off of k4 and k5 is given in Results and in the run record of n6 (``runs/n6-release.rst``). Sign-off of k2's result (``make signoff-eco KIT_DB=build/kfme/11_eco.odb THREADS=8 SIGNOFF_ARGS="--record -j 4"`` at a7debf6, with the changed-cell goal still at f8's 11,953) leaves two groups open. Slack misses setup as above. Electrical finds four SRAM data inputs over the slew limit at the slow corner in both modes (``src_store.slot[0]`` and ``slot[1]``, ``A_DIN[6]``, 0.616 ns against 0.595 ns) and one input buffer over the capacitance limit (``input27674``, 304.6 fF against 300 fF). The stage sizes drivers only, and these drivers were not among those it found. The verdict is SIGNOFF FAIL with 27 groups passed, DRC, LVS, frozen, equivalence, crossings, antenna, power and IR among them. Clocks and record failed only because ``signoff/pending`` still held k1's rows for them, under which nothing failed, and those rows are gone since.

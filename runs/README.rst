@@ -941,9 +941,75 @@ Every run of the flow that reached a stage, newest last. Timing is at the slow c
      - 1,859,960
      - -
      - 0
+   * - k3 (trial)
+     - 7e11710
+     - 12_kit on n5s, rounds and buffers at weak drivers; sign-off
+     - +0.015 (sign-off +0.010)
+     - 0
+     - +0.044
+     - -
+     - 0 router violations, 0 antenna nets; one capacitance miss of 0.8 fF at sign-off
+     - -
+     - -
+     - 0
+   * - n6
+     - 88e4747 to 10_final, 83fef12 from 11_eco
+     - 10_final, from an empty build folder
+     - -0.076
+     - -
+     - -0.038
+     - 0
+     - 0 router violations (detailed route)
+     - -
+     - -
+     - 0
+   * - n6
+     - 83fef12
+     - 11_eco (extracted), four rounds
+     - +0.161
+     - 0
+     - +0.024
+     - -
+     - 0 router violations, 0 antenna nets
+     - 1,859,682
+     - 67.0%
+     - 0
+   * - n6
+     - 83fef12
+     - sign-off with --release: SIGNOFF PASS
+     - +0.261
+     - 0
+     - +0.040
+     - -
+     - DRC (without the extra rules) and LVS clean, antenna deck 0 markers
+     - 1,859,682
+     - 67.0%
+     - 0
+   * - k4
+     - 9e3dcb9
+     - 12_kit on n6, capacitance margin; sign-off: SIGNOFF PASS
+     - +0.024
+     - 0
+     - +0.051
+     - -
+     - DRC with the extra rules and LVS clean; 2 unchanged cells moved
+     - -
+     - -
+     - 0
+   * - k5
+     - 3f8455c
+     - 12_kit on n6, unchanged cells locked; sign-off not ended when written
+     - +0.024
+     - 0
+     - +0.050
+     - -
+     - 0 router violations, 0 antenna nets, 0 cells moved
+     - -
+     - -
+     - 0
 
-Records: ``p1-first-synthesis.rst`` (cell count against the plan, outline too small), ``p2-outline.rst`` (outline from 53% starting utilization), ``p2-signoff-probe.rst`` (netlist checks of sign-off on the placed checkpoint) ``c-clock-tree.rst`` (clock tree runs c1 to c5; c1 to c4 ran on scratch copies of p2), ``v1-reset-scan-mutants.rst`` (reset and scan simulations, mutant survivors), ``g-global-route.rst`` (global route trials g1 to g6 and floorplan runs r1 to r3) ``s1-register-names.rst`` (synthesis that keeps the RTL's register names) ``f-routed-runs.rst`` (the first routed layout f1 with its sign-off probe, the wire model, and runs f2 to f8, with the sign-offs of f6, f7 and f8 and the ECO trials e1 to e4) ``t-floorplan-trials.rst`` (floorplan, placement and clock trials t1 to t6), ``a1-area-growth.rst`` (f8's cell area by class and stage), ``s3-register-fanout.rst`` (control registers copied by the group that they drive), ``v2-test-mode-and-resets.rst`` (test-mode run and the named reset tests), ``v3-second-draw.rst`` (function checks on the merged RTL and the second mutant draw), ``e5-eco-procedure.rst`` (the closure ECO as one round procedure, with capture hold repair), ``ad1-antenna-deck.rst`` (the kit's antenna deck on f8's final GDS), ``n-bank-rows.rst`` (runs n1 to n3, the two bank rows and the trunk and H-tree), ``s4-broadcast-registers.rst`` (registers for the source row and the grid at the chroma engines and the rows of lanes, placed only), ``k1-kit-eco.rst`` (the kit-update ECO on f8; k2 on n5s is in ``doc/kit_update.rst`` with its list ``k2-kit-changes.txt``), ``e6-eco-annotation.rst`` (the closure ECO on fully annotated parasitics, without pin swaps) and ``n5-routed.rst`` (run n5 and its ECO run n5s with useful skew). From c5 on, hold is after repair. p3 is the landing check of the synthesis of s1 in the real flow, with chains of 1,648 and 1,649 flops (13,188 in all); it passed in 13.7 minutes from a clean clone with an empty HOME.
+Records: ``p1-first-synthesis.rst`` (cell count against the plan, outline too small), ``p2-outline.rst`` (outline from 53% starting utilization), ``p2-signoff-probe.rst`` (netlist checks of sign-off on the placed checkpoint) ``c-clock-tree.rst`` (clock tree runs c1 to c5; c1 to c4 ran on scratch copies of p2), ``v1-reset-scan-mutants.rst`` (reset and scan simulations, mutant survivors), ``g-global-route.rst`` (global route trials g1 to g6 and floorplan runs r1 to r3) ``s1-register-names.rst`` (synthesis that keeps the RTL's register names) ``f-routed-runs.rst`` (the first routed layout f1 with its sign-off probe, the wire model, and runs f2 to f8, with the sign-offs of f6, f7 and f8 and the ECO trials e1 to e4) ``t-floorplan-trials.rst`` (floorplan, placement and clock trials t1 to t6), ``a1-area-growth.rst`` (f8's cell area by class and stage), ``s3-register-fanout.rst`` (control registers copied by the group that they drive), ``v2-test-mode-and-resets.rst`` (test-mode run and the named reset tests), ``v3-second-draw.rst`` (function checks on the merged RTL and the second mutant draw), ``e5-eco-procedure.rst`` (the closure ECO as one round procedure, with capture hold repair), ``ad1-antenna-deck.rst`` (the kit's antenna deck on f8's final GDS), ``n-bank-rows.rst`` (runs n1 to n3, the two bank rows and the trunk and H-tree), ``s4-broadcast-registers.rst`` (registers for the source row and the grid at the chroma engines and the rows of lanes, placed only), ``k1-kit-eco.rst`` (the kit-update ECO on f8; k2 on n5s is in ``doc/kit_update.rst`` with its list ``k2-kit-changes.txt``), ``e6-eco-annotation.rst`` (the closure ECO on fully annotated parasitics, without pin swaps) ``n5-routed.rst`` (run n5 and its ECO run n5s with useful skew) and ``n6-release.rst`` (the release build n6 from an empty build folder, and the kit ECO runs k3 to k5; the list of k5's changed instances is ``k5-kit-changes.txt``). From c5 on, hold is after repair. p3 is the landing check of the synthesis of s1 in the real flow, with chains of 1,648 and 1,649 flops (13,188 in all); it passed in 13.7 minutes from a clean clone with an empty HOME.
 
 s2 is the synthesis of the third change after freeze, a register for each chroma engine's selected samples (plan, Die size); its bench, coverage and mutants passed (``signoff run --only lock,design,bench,mutants,coverage,rtl``; the rtl group failed there as it must, comparing the new RTL with f7's netlist of the old one), and f8 is its first layout, signed off at 6024b13 (``f-routed-runs.rst``).
 
-``kfme_layout.png`` is n5s's layout after the closure ECO (``make picture PICTURE_DB=build/kfme/11_eco.odb`` in the build folder of n5s).
+``kfme_layout.png`` is n6's layout after the closure ECO (``make picture PICTURE_DB=build/kfme/11_eco.odb`` in the build folder of n6).

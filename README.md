@@ -4,34 +4,34 @@ Kithairon-FME is the field/frame adaptive sub-pel refinement block of a 1080i H.
 
 ![placed layout](runs/kfme_layout.png)
 
-The picture is run n5s's layout after the closure ECO, coloured by unit, with the clock trunk and H-tree in black. The luma even pair and chroma even stand against the north edge with their pins down, and the luma odd pair and chroma odd against the south edge with their pins up, packed east, 5 um apart within a row. The north pins sit in the gap of the north row, and `clk` and every other south pin in the gap at the west end of the south row. The source pair is at the west edge, the interpolator in the west of the band between the rows with the lanes round it, and chroma, the decision and the east output in the east.
+The picture is run n6's layout after the closure ECO (the frozen block of release 1.0), coloured by unit, with the clock trunk and H-tree in black. The luma even pair and chroma even stand against the north edge with their pins down, and the luma odd pair and chroma odd against the south edge with their pins up, packed east, 5 um apart within a row. The north pins sit in the gap of the north row, and `clk` and every other south pin in the gap at the west end of the south row. The source pair is at the west edge, the interpolator in the west of the band between the rows with the lanes round it, and chroma, the decision and the east output in the east.
 
 ## Status
 
-The frozen block is signed off: `signoff run signoff/kfme.toml --record` gives SIGNOFF PASS on `kfme` for run n5s, with 29 groups passed and setup +0.261 ns, hold +0.003 ns at sign-off's worst corner and mode. Of the own checks on the final layout, the clock report, hold buffers, utilization and floorplan pass, and capture hold misses by 0.051 ns at the fast corner on one endpoint (`scan_in[0]` into a reset synchronizer's scan input), which stands in `signoff/pending`. The kit-update ECO on that layout (run k2) changes 0.04% of the instances and uses no banned cell, but misses setup by 0.037 ns at 1.1 times wire capacitance and the slew and capacitance limits at five pins, so release 1.0 is not made.
+Release 1.0 is the frozen block of run n6, the flow of 83fef12 built from an empty build folder (`runs/n6-release.rst`). `signoff run signoff/kfme.toml --release -j 6` gives SIGNOFF PASS on `kfme`: 30 groups passed, setup +0.261 ns and hold +0.040 ns at sign-off's worst corner and mode, record within 2% of n5s's committed figures. Every own check of `make signoff` on that layout passes: clock insertion and skew, hold buffers, capture hold at both corners, utilization and floorplan, the scan shift simulation and the kit's antenna deck (0 markers). The release leaves out the kit's extra DRC rules, as sign-off does for a release of over 10,000 cells; a run of them on n6 was stopped to free memory, and they last ran clean on n5s, whose layout n6 repeats but for four capture hold buffers and useful-skew steps.
 
-The frozen block is run n5s: the flow of 1813ac5 from synthesis to the final stage (run n5), then the closure ECO of 429b84a (`runs/n5-routed.rst`). Its sign-off ran as `make signoff-run SIGNOFF_ARGS="--record -j 7"` and `make final-checks` in a checkout of a7debf6 (RTL and flow as at 429b84a). Three faults of the closure ECO were found and mended on the way: nets named like instances lost part of their extracted wire and pin swaps misled the repair (run e6), and the incremental global route took the wires of nets that the resizer had only tried, which left 21 nets open on n5's own ECO result. Setup at the slow corner was closed by useful skew: registers of the interpolator's diagonal filters that still missed after sizing are clocked later by one or two buffers, within their hold and the slack of the paths that they launch.
+The kit-update ECO block to integrate is run k5, the kit ECO of 3f8455c on n6 (`doc/kit_update.rst`): setup +0.024 ns and hold +0.050 ns at 1.1 times wire capacitance on its own extraction, no slew or capacitance miss, 95 of 110,328 instances changed (0.09%), none removed, no unchanged cell moved, no banned cell. Its own checks pass except the clock report, which reads the skew at 0.602 ns at the slow corner, 2 ps over 0.6 ns; the frozen layout reads the same on the kit update's extraction before the ECO, which does not touch the tree (listed in `signoff/pending`). Its sign-off (`make signoff-eco-run SIGNOFF_ARGS="--record -j 6"`) had not ended when this was written. Its predecessor k4 (9e3dcb9, the same ECO without the locks) passed sign-off (`make signoff-eco-run SIGNOFF_ARGS="--record -j 6"`: SIGNOFF PASS `kfme_eco`, 30 groups, DRC with the extra rules among them, setup +0.024 ns, hold +0.051 ns), but moved two unchanged cells, which the requirements forbid, so k5 replaced it. `signoff run signoff/kfme_eco.toml --release` has not been run on either, so release 1.0 holds the frozen block only.
 
-The kit update (`doc/kit_update.rst`) is run k2, the kit ECO of f3696ba on n5s. In the derived kit the frozen layout reads -0.228 ns at the slow corner, and sizing takes that to -0.037 ns (5 endpoints). The missing endpoints end at registers that the closure ECO already clocks later, at the latest register clock of the block, so the kit ECO's useful skew is bounded there to keep the skew within 0.6 ns. Sign-off of k2 (`signoff/kfme_eco.toml`) passes 27 groups, DRC and LVS among them, and leaves slack and electrical open. Its own checks pass: clock insertion 2.564 ns and skew 0.599 ns at the slow corner, hold and capture hold met, 0.16% hold buffers, no banned cell. The ECO block's views have not been written.
+How n6 was made: a clean checkout of 88e4747 ran `make final THREADS=8` from an empty build folder; the checkout moved to 83fef12 (the same inputs up to that stage, as make's content stamps confirmed by keeping them) for `make signoff THREADS=8`, whose closure ECO, own checks and kit half ran; its sign-off arguments combined `--release` with `--record`, which sign-off refuses, so the frozen sign-off ran on its own in that checkout, and the kit half was stopped and rerun at 9e3dcb9 (k4). k5 ran in a checkout of 3f8455c on a copy of n6's final layout. The landing commit differs from 83fef12 only in the kit ECO, its own checks and documents, so its `make signoff` would rebuild the same frozen block; that whole run from one checkout has not been made.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 135 MHz (7.407 ns), slow corner, OCV 5% | setup +0.261 ns at sign-off (+0.154 ns on the closure ECO's own extraction); hold met in every mode and corner (sign-off) | n5s: 1813ac5, ECO of 429b84a |
-| kit update reserve | setup met at 1.1 times wire capacitance, 0.15 ns kept at freeze | +0.154 ns kept at the slow corner on the ECO's extraction; in the derived kit the frozen layout reads -0.228 ns (17 endpoints), so the reserve did not cover the kit update | n5s |
-| pair latency | at most 1,080 cycles from the last input beat | 971 cycles (`bench_pair_cycles`) | bench at c760ceb; sign-off of n5s |
-| size | about 32,000 cells (estimate; corrected to 85,000, ceiling 170,000) | 85,687 cells after synthesis and scan (RTL of s4) | n5 (1813ac5) |
-| outline | die area of the frozen outline | 2,480.64 x 1,550.4 um (3,845,984 um2); 67.0% placed at the end (own ceiling 68%), 53.7% at the start | n5s |
-| clock insertion | at most 2.7 ns from the corner pin (2.6 ns frozen target) | 2.491 ns slow, 1.083 ns fast (own clock report over every sink, func and shift) | n5s |
-| clock skew | at most 0.6 ns over every sink | 0.574 ns slow, 0.205 ns fast; port registers within 0.5 ns of the mean and clock-pin slew within 150 ps (sign-off's clocks group) | n5s |
-| hold | met at both corners, scan capture included | met in func and shift at every corner (sign-off); capture +0.014 ns slow, -0.051 ns fast on one endpoint (own check, listed) | n5s |
-| hold buffers | under 8% of cell area | 0.15% | n5s |
-| banned cells | none of the delay cells and `sg13g2_mux4_1` | 0 | n5s |
-| scan | eight chains, equal within 2% | 8 x 1,710 flops; the shift simulation of the final netlist passes every chain | n5s |
+| core clock | 135 MHz (7.407 ns), slow corner, OCV 5% | setup +0.261 ns at sign-off (+0.161 ns on the closure ECO's own extraction); hold +0.040 ns, met in every mode and corner (sign-off) | n6: 83fef12 |
+| kit update reserve | setup met at 1.1 times wire capacitance, 0.15 ns kept at freeze | +0.161 ns kept at the slow corner on the ECO's extraction; in the derived kit the frozen layout reads -0.228 ns (16 endpoints), so the reserve did not cover the kit update, and the kit ECO closes it (k5: +0.024 ns) | n6, k5 |
+| pair latency | at most 1,080 cycles from the last input beat | 971 cycles (`bench_pair_cycles`) | sign-off of n6 |
+| size | about 32,000 cells (estimate; corrected to 85,000, ceiling 170,000) | 85,687 cells after synthesis and scan (RTL of s4) | n6 |
+| outline | die area of the frozen outline | 2,480.64 x 1,550.4 um (3,845,984 um2); 67.0% placed at the end (own ceiling 68%), 53.7% at the start | n6 |
+| clock insertion | at most 2.7 ns from the corner pin (2.6 ns frozen target) | 2.494 ns slow, 1.084 ns fast (own clock report over every sink, func and shift); 2.567 ns slow, 1.115 ns fast on the ECO block | n6; k5 |
+| clock skew | at most 0.6 ns over every sink | 0.577 ns slow, 0.205 ns fast; port registers within 0.5 ns of the mean and clock-pin slew within 150 ps (sign-off's clocks group); 0.602 ns slow on the ECO block, 2 ps over, as the frozen layout reads on the kit update's extraction (listed), 0.213 ns fast | n6; k5 |
+| hold | met at both corners, scan capture included | met in func and shift at every corner (sign-off); capture +0.154 ns slow, +0.024 ns fast (own check) | n6 |
+| hold buffers | under 8% of cell area | 0.15% (n6); 0.17% (k5) | n6; k5 |
+| banned cells | none of the delay cells and `sg13g2_mux4_1` | 0 | n6, k5 |
+| scan | eight chains, equal within 2% | 8 x 1,710 flops; the shift simulation of the final netlist passes every chain | n6 |
 | reset | no control output unknown after reset | four-state simulation passes | v3, fababf9 |
-| routing | signals on Metal1 to Metal5 | no router violation, no open net, no antenna net, LVS clean (sign-off); DRC clean (all nine decks of sign-off) | n5s |
-| static IR drop | at most 2.5% per rail | 0.18% on each rail (sign-off, every TopMetal2 pin at the supply) | n5s |
-| power | reported | 151.1 mW (sign-off's power group) | n5s |
-| kit update | no banned cell, every target at 1.1 times capacitance, at most 10% of instances changed | ECO on n5s: 49 of 110,325 instances changed (0.04%), no banned cell, hold met, setup -0.037 ns (5 endpoints), 4 slew and 1 capacitance misses (sign-off of k2) | k2 on n5s |
+| routing | signals on Metal1 to Metal5 | no router violation, no open net, no antenna net, LVS clean, DRC clean without the extra rules (release sign-off); antenna deck 0 markers | n6 |
+| static IR drop | at most 2.5% per rail | 0.18% on each rail (sign-off's IR group, every TopMetal2 pin at the supply) | n6 |
+| power | reported | 151.1 mW (n6), 155.7 mW in the derived kit (k4) | n6, k4 |
+| kit update | no banned cell, every target at 1.1 times capacitance, at most 10% of instances changed | k5: 95 of 110,328 instances changed (0.09%), no banned cell, setup +0.024 ns, hold +0.050 ns, no electrical miss on its extraction | k5: 3f8455c on n6 |
 
 What is open stands in `signoff/pending`, and the run records in `runs/` give the tool's own lines.
 

@@ -127,7 +127,7 @@ On f8's views we checked that the abstract has the outline above and every one o
 Open items
 ----------
 
-The frozen block, n6, passes sign-off with the release bars (SIGNOFF PASS, release 1.0) and every own check. The ECO block k5 meets setup, hold, slew and capacitance on its own extraction, and its sign-off had not ended when this was written. These stand open:
+The frozen block, n6, passes sign-off with the release bars (SIGNOFF PASS, release 1.0) and every own check. The ECO block k5 passes sign-off (SIGNOFF PASS ``kfme_eco``, 30 groups, setup +0.024 ns and hold +0.051 ns in the derived kit), and every own check but the clock skew below. These stand open:
 
 - The ECO block's ``clk`` skew is 0.602 ns over every sink at the slow corner, 2 ps over the specification's 0.6 ns (``signoff/pending``). The frozen layout reads the same on the kit update's extraction before the ECO; the ECO does not change the tree. A top that balances its own clock against the block's register mean is not affected, since the skew is between the block's own latest register and its earliest SRAM clock pin.
 - ``signoff run signoff/kfme_eco.toml --release`` has not been run on the ECO block, so release 1.0 holds the frozen block only.

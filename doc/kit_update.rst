@@ -140,7 +140,7 @@ The frozen block n6 already pads ``scan_in[0]`` for capture hold, so none of the
 
 k5 changed 95 of n6's 110,328 instances (fill left out), or 0.09% against the 10% allowed: 45 ``sg13g2_buf_1`` (hold buffers and useful-skew buffers), 14 ``sg13g2_buf_4`` after weak drivers on setup paths, 2 ``sg13g2_buf_8`` after drivers over the slew limit and 5 antenna diodes added, and 29 cells sized up one strength, ``input27674`` among them. No cell was removed and no unchanged cell moved. The full list is ``runs/k5-kit-changes.txt``, written by ``scripts/kit_changes.py``. The netlist holds no banned cell, and the result has no router violation, no antenna net and no net without a wire.
 
-The own checks of ``make kit-checks`` on k5 (in its checkout, before its sign-off ended): no banned cell, 95 instances changed and none moved, the timing above, hold buffers 0.17% of the cell area, capture hold met at +0.199 ns slow and +0.032 ns fast, and the scan shift simulation of the ECO netlist passes. The clock report fails by 2 ps at the slow corner: ``clk`` insertion is 2.567 ns, but the skew is 0.602 ns over every sink (limit 0.6 ns), in func and shift alike, between the interpolator register ``luma_interp.diagonal_inner[4][17]`` (2.567 ns), which the closure ECO clocks later on purpose, and the SRAM clock pin ``ref_store.bank[3]`` ``A_CLK`` (1.965 ns). The frozen layout n6 reads the same 0.602 ns on the derived kit's extraction before the ECO (``make clock-report`` on ``11_eco.odb`` with ``12_kit_start``), against 0.577 ns on the kit's own: the higher wire capacitance lengthens the late branch more than the early one, and the ECO does not touch the tree. At the fast corner the skew is 0.213 ns. k4 gives the same 0.602 ns; on n5s, k2 and k3 read 0.599 ns. The miss stands in ``signoff/pending`` with its cause. A fix is for the kit ECO to bound the skew itself rather than the latest register clock, and to take back one useful-skew step at that register where its setup allows or delay the earliest SRAM taps by a few ps within their hold; it has not been tried.
+The own checks of ``make kit-checks`` on k5 (in its checkout): no banned cell, 95 instances changed and none moved, the timing above, hold buffers 0.17% of the cell area, capture hold met at +0.199 ns slow and +0.032 ns fast, and the scan shift simulation of the ECO netlist passes. The clock report fails by 2 ps at the slow corner: ``clk`` insertion is 2.567 ns, but the skew is 0.602 ns over every sink (limit 0.6 ns), in func and shift alike, between the interpolator register ``luma_interp.diagonal_inner[4][17]`` (2.567 ns), which the closure ECO clocks later on purpose, and the SRAM clock pin ``ref_store.bank[3]`` ``A_CLK`` (1.965 ns). The frozen layout n6 reads the same 0.602 ns on the derived kit's extraction before the ECO (``make clock-report`` on ``11_eco.odb`` with ``12_kit_start``), against 0.577 ns on the kit's own: the higher wire capacitance lengthens the late branch more than the early one, and the ECO does not touch the tree. At the fast corner the skew is 0.213 ns. k4 gives the same 0.602 ns; on n5s, k2 and k3 read 0.599 ns. The miss stands in ``signoff/pending`` with its cause. A fix is for the kit ECO to bound the skew itself rather than the latest register clock, and to take back one useful-skew step at that register where its setup allows or delay the earliest SRAM taps by a few ps within their hold; it has not been tried.
 
 Checks and sign-off
 -------------------

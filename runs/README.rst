@@ -998,7 +998,7 @@ Every run of the flow that reached a stage, newest last. Timing is at the slow c
      - 0
    * - k5
      - 3f8455c
-     - 12_kit on n6, unchanged cells locked; sign-off not ended when written
+     - 12_kit on n6, unchanged cells locked; sign-off: SIGNOFF PASS
      - +0.024
      - 0
      - +0.050

@@ -146,7 +146,14 @@ k5 is that ECO on a copy of n6's final layout, in a checkout of 3f8455c::
     kit-changes: 95 of 110328 instances changed (0.09%): 66 added, 0 removed, 29 resized, 0 moved
     PASS kit-changes: 0.09% of instances changed, limit 10%
 
-Its own checks (``make kit-checks``): no banned cell, timing as in ``doc/kit_update.rst``, hold buffers 0.17%, capture hold +0.199 and +0.032 ns, scan shift simulation passed, and the clock report failed on the skew, 0.602 ns at the slow corner (``FAIL skew-clk-func-slow: 0.602 ns over 13572 sinks, limit 0.6 ns``, the same in shift). ``make clock-report`` on n6's final layout with the kit update's start extraction gives the same 0.602 ns, so the kit update, not the ECO, takes the skew over. Its sign-off had not ended when this was written.
+Its own checks (``make kit-checks``): no banned cell, timing as in ``doc/kit_update.rst``, hold buffers 0.17%, capture hold +0.199 and +0.032 ns, scan shift simulation passed, and the clock report failed on the skew, 0.602 ns at the slow corner (``FAIL skew-clk-func-slow: 0.602 ns over 13572 sinks, limit 0.6 ns``, the same in shift). ``make clock-report`` on n6's final layout with the kit update's start extraction gives the same 0.602 ns, so the kit update, not the ECO, takes the skew over. ``make signoff-eco-run THREADS=6 SIGNOFF_ARGS="--record -j 6"`` in a checkout of 3f8455c::
+
+    PASS  drc          3 of 3 items passed, 4068 s
+    PASS  goals        4 of 4 items passed, 0 s
+    figures: ... cell_area_um2=1.8604e+06 wire_length_um=6.0809e+06 power_mw=155.73 period_ns=7.407 setup_slack_ns=0.023997 hold_slack_ns=0.050729 ... eco_changed_cells=112
+    SIGNOFF PASS kfme_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Every other group passed too (electrical, slack, frozen, clocks, LVS, IR, power, gate simulation, mutants among them). Sign-off counts 112 changed cells where the own count has 95; both are far under the goal of 11,032.
 
 Views
 -----

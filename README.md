@@ -10,7 +10,7 @@ The picture is run n6's layout after the closure ECO (the frozen block of releas
 
 Release 1.0 is the frozen block of run n6, the flow of 83fef12 built from an empty build folder (`runs/n6-release.rst`). `signoff run signoff/kfme.toml --release -j 6` gives SIGNOFF PASS on `kfme`: 30 groups passed, setup +0.261 ns and hold +0.040 ns at sign-off's worst corner and mode, record within 2% of n5s's committed figures. Every own check of `make signoff` on that layout passes: clock insertion and skew, hold buffers, capture hold at both corners, utilization and floorplan, the scan shift simulation and the kit's antenna deck (0 markers). The release leaves out the kit's extra DRC rules, as sign-off does for a release of over 10,000 cells; a run of them on n6 was stopped to free memory, and they last ran clean on n5s, whose layout n6 repeats but for four capture hold buffers and useful-skew steps.
 
-The kit-update ECO block to integrate is run k5, the kit ECO of 3f8455c on n6 (`doc/kit_update.rst`): setup +0.024 ns and hold +0.050 ns at 1.1 times wire capacitance on its own extraction, no slew or capacitance miss, 95 of 110,328 instances changed (0.09%), none removed, no unchanged cell moved, no banned cell. Its own checks pass except the clock report, which reads the skew at 0.602 ns at the slow corner, 2 ps over 0.6 ns; the frozen layout reads the same on the kit update's extraction before the ECO, which does not touch the tree (listed in `signoff/pending`). Its sign-off (`make signoff-eco-run SIGNOFF_ARGS="--record -j 6"`) had not ended when this was written. Its predecessor k4 (9e3dcb9, the same ECO without the locks) passed sign-off (`make signoff-eco-run SIGNOFF_ARGS="--record -j 6"`: SIGNOFF PASS `kfme_eco`, 30 groups, DRC with the extra rules among them, setup +0.024 ns, hold +0.051 ns), but moved two unchanged cells, which the requirements forbid, so k5 replaced it. `signoff run signoff/kfme_eco.toml --release` has not been run on either, so release 1.0 holds the frozen block only.
+The kit-update ECO block to integrate is run k5, the kit ECO of 3f8455c on n6 (`doc/kit_update.rst`): setup +0.024 ns and hold +0.050 ns at 1.1 times wire capacitance on its own extraction, no slew or capacitance miss, 95 of 110,328 instances changed (0.09%), none removed, no unchanged cell moved, no banned cell. Its own checks pass except the clock report, which reads the skew at 0.602 ns at the slow corner, 2 ps over 0.6 ns; the frozen layout reads the same on the kit update's extraction before the ECO, which does not touch the tree (listed in `signoff/pending`). Its sign-off, `make signoff-eco-run THREADS=6 SIGNOFF_ARGS="--record -j 6"` in a checkout of 3f8455c, gives SIGNOFF PASS on `kfme_eco`: 30 groups passed, DRC with the kit's extra rules, LVS, frozen (ports, logic, pins, pin order, outline), electrical and slack among them, setup +0.024 ns, hold +0.051 ns, 155.7 mW, 112 changed cells by sign-off's count; `runs/signoff.csv` holds its figures. Its predecessor k4 (9e3dcb9, the same ECO without the locks) passed sign-off (`make signoff-eco-run SIGNOFF_ARGS="--record -j 6"`: SIGNOFF PASS `kfme_eco`, 30 groups, DRC with the extra rules among them, setup +0.024 ns, hold +0.051 ns), but moved two unchanged cells, which the requirements forbid, so k5 replaced it. `signoff run signoff/kfme_eco.toml --release` has not been run on either, since the ECO block still has an open item (the skew), so release 1.0 holds the frozen block only.
 
 How n6 was made: a clean checkout of 88e4747 ran `make final THREADS=8` from an empty build folder; the checkout moved to 83fef12 (the same inputs up to that stage, as make's content stamps confirmed by keeping them) for `make signoff THREADS=8`, whose closure ECO, own checks and kit half ran; its sign-off arguments combined `--release` with `--record`, which sign-off refuses, so the frozen sign-off ran on its own in that checkout, and the kit half was stopped and rerun at 9e3dcb9 (k4). k5 ran in a checkout of 3f8455c on a copy of n6's final layout. The landing commit differs from 83fef12 only in the kit ECO, its own checks and documents, so its `make signoff` would rebuild the same frozen block; that whole run from one checkout has not been made.
 

@@ -17,20 +17,20 @@ How n6 was made: a clean checkout of 88e4747 ran `make final THREADS=8` from an 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock | 135 MHz (7.407 ns), slow corner, OCV 5% | setup +0.261 ns at sign-off (+0.161 ns on the closure ECO's own extraction); hold +0.040 ns, met in every mode and corner (sign-off) | n6: 83fef12 |
-| kit update reserve | setup met at 1.1 times wire capacitance, 0.15 ns kept at freeze | +0.161 ns kept at the slow corner on the ECO's extraction; in the derived kit the frozen layout reads -0.228 ns (16 endpoints), so the reserve did not cover the kit update, and the kit ECO closes it (k5: +0.024 ns) | n6, k5 |
-| pair latency | at most 1,080 cycles from the last input beat | 971 cycles (`bench_pair_cycles`) | sign-off of n6 |
-| size | about 32,000 cells (estimate; corrected to 85,000, ceiling 170,000) | 85,687 cells after synthesis and scan (RTL of s4) | n6 |
-| outline | die area of the frozen outline | 2,480.64 x 1,550.4 um (3,845,984 um2); 67.0% placed at the end (own ceiling 68%), 53.7% at the start | n6 |
-| clock insertion | at most 2.7 ns from the corner pin (2.6 ns frozen target) | 2.494 ns slow, 1.084 ns fast (own clock report over every sink, func and shift); 2.567 ns slow, 1.115 ns fast on the ECO block | n6; k5 |
-| clock skew | at most 0.6 ns over every sink | 0.577 ns slow, 0.205 ns fast; port registers within 0.5 ns of the mean and clock-pin slew within 150 ps (sign-off's clocks group); 0.602 ns slow on the ECO block, 2 ps over, as the frozen layout reads on the kit update's extraction (listed), 0.213 ns fast | n6; k5 |
-| hold | met at both corners, scan capture included | met in func and shift at every corner (sign-off); capture +0.154 ns slow, +0.024 ns fast (own check) | n6 |
-| hold buffers | under 8% of cell area | 0.15% (n6); 0.17% (k5) | n6; k5 |
-| banned cells | none of the delay cells and `sg13g2_mux4_1` | 0 | n6, k5 |
-| scan | eight chains, equal within 2% | 8 x 1,710 flops; the shift simulation of the final netlist passes every chain | n6 |
+| kit update reserve | setup met at 1.1 times wire capacitance, 0.15 ns kept at freeze | +0.161 ns kept at the slow corner on the ECO's extraction; in the derived kit the frozen layout reads -0.228 ns (16 endpoints), so the reserve did not cover the kit update, and the kit ECO closes it (k5: +0.024 ns) | n6: 83fef12; k5: 3f8455c |
+| pair latency | at most 1,080 cycles from the last input beat | 971 cycles (`bench_pair_cycles`) | sign-off of n6: 83fef12 |
+| size | about 32,000 cells (estimate; corrected to 85,000, ceiling 170,000) | 85,687 cells after synthesis and scan (RTL of s4) | n6: 83fef12 |
+| outline | die area of the frozen outline | 2,480.64 x 1,550.4 um (3,845,984 um2); 67.0% placed at the end (own ceiling 68%), 53.7% at the start | n6: 83fef12 |
+| clock insertion | at most 2.7 ns from the corner pin (2.6 ns frozen target) | 2.494 ns slow, 1.084 ns fast (own clock report over every sink, func and shift); 2.567 ns slow, 1.115 ns fast on the ECO block | n6: 83fef12; k5: 3f8455c |
+| clock skew | at most 0.6 ns over every sink | 0.577 ns slow, 0.205 ns fast; port registers within 0.5 ns of the mean and clock-pin slew within 150 ps (sign-off's clocks group); 0.602 ns slow on the ECO block, 2 ps over, as the frozen layout reads on the kit update's extraction (listed), 0.213 ns fast | n6: 83fef12; k5: 3f8455c |
+| hold | met at both corners, scan capture included | met in func and shift at every corner (sign-off); capture +0.154 ns slow, +0.024 ns fast (own check) | n6: 83fef12 |
+| hold buffers | under 8% of cell area | 0.15% (n6); 0.17% (k5) | n6: 83fef12; k5: 3f8455c |
+| banned cells | none of the delay cells and `sg13g2_mux4_1` | 0 | n6: 83fef12; k5: 3f8455c |
+| scan | eight chains, equal within 2% | 8 x 1,710 flops; the shift simulation of the final netlist passes every chain | n6: 83fef12 |
 | reset | no control output unknown after reset | four-state simulation passes | v3, fababf9 |
-| routing | signals on Metal1 to Metal5 | no router violation, no open net, no antenna net, LVS clean, DRC clean without the extra rules (release sign-off); antenna deck 0 markers | n6 |
-| static IR drop | at most 2.5% per rail | 0.18% on each rail (sign-off's IR group, every TopMetal2 pin at the supply) | n6 |
-| power | reported | 151.1 mW (n6), 155.7 mW in the derived kit (k4) | n6, k4 |
+| routing | signals on Metal1 to Metal5 | no router violation, no open net, no antenna net, LVS clean, DRC clean without the extra rules (release sign-off); antenna deck 0 markers | n6: 83fef12 |
+| static IR drop | at most 2.5% per rail | 0.18% on each rail (sign-off's IR group, every TopMetal2 pin at the supply) | n6: 83fef12 |
+| power | reported | 151.1 mW (n6), 155.7 mW in the derived kit (k4) | n6: 83fef12; k4: 9e3dcb9 |
 | kit update | no banned cell, every target at 1.1 times capacitance, at most 10% of instances changed | k5: 95 of 110,328 instances changed (0.09%), no banned cell, setup +0.024 ns, hold +0.050 ns, no electrical miss on its extraction | k5: 3f8455c on n6 |
 
 What is open stands in `signoff/pending`, and the run records in `runs/` give the tool's own lines.

@@ -114,7 +114,7 @@ $(BUILD)/10_final.odb: $(BUILD)/10_final.stamp
 	$(call stage,10_final,$(OPENROAD) flow/final.tcl)
 
 # closure ECO on extracted parasitics, with its own fill, views and GDS
-$(BUILD)/11_eco.stamp: flow/eco.tcl flow/extract.tcl flow/names.tcl flow/skew.tcl flow/wires.tcl flow/capture.tcl constraints/capture.sdc scripts/def_to_gds.py scripts/scale_spef.py $(LOAD) $(SDC) $(BUILD)/10_final.odb FORCE
+$(BUILD)/11_eco.stamp: flow/eco.tcl flow/eco_lib.tcl flow/extract.tcl flow/names.tcl flow/skew.tcl flow/wires.tcl flow/capture.tcl constraints/capture.sdc scripts/def_to_gds.py scripts/scale_spef.py $(LOAD) $(SDC) $(BUILD)/10_final.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(BUILD)/11_eco.odb: $(BUILD)/11_eco.stamp

@@ -5,6 +5,7 @@ source flow/capture.tcl
 source flow/names.tcl
 source flow/skew.tcl
 source flow/wires.tcl
+source flow/eco_lib.tcl
 read_db $build/10_final.odb
 set ::clock_tree_built 1
 read_sdc $sdc_func
@@ -28,22 +29,6 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_min_l
 set wns_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 puts [format "before: setup WNS %.3f ns, hold WNS %.3f ns" $wns_before $hold_before]
-
-# Each signal net's pins and their places, so that only the nets that the
-# repair touches lose their wires.
-proc net_signatures {} {
-    set signatures [dict create]
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        set pins {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
-        }
-        dict set signatures [$net getName] [lsort $pins]
-    }
-    return $signatures
-}
 
 set block [ord::get_db_block]
 remove_fillers
@@ -128,56 +113,8 @@ set eco_antenna_rounds 3
 # cells on nets of 0.57 to 0.65 pF and setup went from TNS -112 to -367 ns.
 # Resizing a driver keeps every net and its extracted wire, so each driver
 # of a net over the slew or capacitance limit is stepped up one strength a
-# round. A driver that cannot grow gets one buffer (buffer_at_drivers).
-proc electrical_violators {} {
-    sta::redirect_string_begin
-    report_check_types -max_slew -max_capacitance -violators
-    set text [sta::redirect_string_end]
-    set pins {}
-    foreach line [split $text "\n"] {
-        if {[regexp {^\s*(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line -> pin]} {
-            lappend pins $pin
-        } elseif {[string match *VIOLATED* $line]} {
-            error "eco: unparsed line in the electrical report: $line"
-        }
-    }
-    return [lsort -unique $pins]
-}
-
-proc net_driver {iterm} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-        return NULL
-    }
-    foreach other [$net getITerms] {
-        if {[$other isOutputSignal]} {
-            return $other
-        }
-    }
-    return NULL
-}
-
-proc stronger_master {master} {
-    global dont_use_cells
-    if {[$master isBlock] || ![regexp {^(sg13g2_.+_)(\d+)$} [$master getName] -> stem strength]} {
-        return NULL
-    }
-    set best NULL
-    set best_strength 0
-    foreach lib [[ord::get_db] getLibs] {
-        foreach candidate [$lib getMasters] {
-            set name [$candidate getName]
-            if {$name in $dont_use_cells} continue
-            if {[regexp "^[string map {. \\.} $stem](\\d+)\$" $name -> other]
-                && $other > $strength && ($best eq "NULL" || $other < $best_strength)} {
-                set best $candidate
-                set best_strength $other
-            }
-        }
-    }
-    return $best
-}
-
+# round (electrical_violators and stronger_master in flow/eco_lib.tcl). A
+# driver that cannot grow gets one buffer (buffer_at_drivers).
 proc size_electrical {rounds} {
     set block [ord::get_db_block]
     set resized 0
@@ -274,19 +211,9 @@ set eco_buffered {}
 proc legalize_and_reroute {label masters_before before} {
     global build eco_grt_iterations drt_args
     set block [ord::get_db_block]
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
-            && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
+    set locked [lock_unchanged $masters_before]
     detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
+    unlock_cells $locked
     puts "eco $label: [llength $locked] cells held in legalization"
     check_placement -verbose
 
@@ -374,10 +301,7 @@ proc eco_repair_round {round} {
     set block [ord::get_db_block]
     set last [expr {$round == $eco_rounds}]
     set before [net_signatures]
-    set masters_before [dict create]
-    foreach inst [$block getInsts] {
-        dict set masters_before [$inst getName] [[$inst getMaster] getName]
-    }
+    set masters_before [cell_masters]
     global_route -start_incremental
 
     split_clock_fanout

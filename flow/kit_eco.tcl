@@ -1,10 +1,12 @@
 # Kit update ECO on the frozen routed layout, in the derived kit
 # With KIT_EXTRACT=prefix and ODB it only extracts that layout, and with
-# KIT_REPORT=func|shift|capture, CORNER, ODB and SPEF it only times it.
+# KIT_REPORT=func|shift|capture, CORNER, ODB and SPEF it only times it
+# (with CLOCK_LIST=file also listing the SRAM clock pins to tap later).
 source flow/settings.tcl
 source flow/names.tcl
 source flow/skew.tcl
 source flow/wires.tcl
+source flow/eco_lib.tcl
 set build $::env(BUILD)
 set_thread_count $::env(THREADS)
 
@@ -40,6 +42,126 @@ proc extract_and_scale {prefix} {
     }
 }
 
+# SRAM clock taps
+# The own clock report takes the skew over every sink of clk at one corner,
+# each sink's latency the mean of its early and late arrival. On the derived
+# kit's extraction the frozen block n6 read 0.602 ns at the slow corner
+# (limit 0.6 ns) before the ECO and after it (k5): from
+# ref_store.bank[3] A_CLK at 1.965 ns, 50 ps before the earliest register,
+# to the useful-skew register luma_interp.diagonal_inner[4][17] at
+# 2.567 ns. The SRAM clock pins are tapped early on purpose (the read path
+# binds; bank[3] kept 1.271 ns of setup on its outputs in k5), so each SRAM
+# clock pin that lies more than the target below the latest sink is listed,
+# in a session with the slow corner alone as in the clock report, and the
+# ECO taps it later (delay_sram_clocks). The target leaves 30 ps under the
+# limit for the difference between the ECO's extraction and sign-off's.
+set sram_clock_target 0.57
+proc write_sram_clock_list {file target} {
+    set block [ord::get_db_block]
+    set latest 0.0
+    set latest_pin ""
+    set srams {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set cell [$master getName]
+        if {[$master isBlock]} {
+            set pin [get_pins -quiet "[$inst getName]/A_CLK"]
+        } elseif {[string match sg13g2_sdf* $cell] || [string match sg13g2_df* $cell]} {
+            set pin [get_pins -quiet "[$inst getName]/CLK"]
+        } else {
+            continue
+        }
+        if {$pin eq "" || "clk" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} continue
+        set latency [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+        if {$latency > $latest} {
+            set latest $latency
+            set latest_pin [get_full_name $pin]
+        }
+        if {[$master isBlock]} {
+            lappend srams [list [$inst getName] $latency]
+        }
+    }
+    if {![llength $srams]} {
+        error "kit_eco: no SRAM clock pin on clk"
+    }
+    set list [open $file w]
+    set count 0
+    foreach sram $srams {
+        lassign $sram name latency
+        set needed [expr {$latest - $target - $latency}]
+        if {$needed > 0} {
+            puts $list [list $name [format %.4f $needed] [format %.4f $latency]]
+            incr count
+        }
+    }
+    close $list
+    puts [format "kit-clock: latest sink %s at %.3f ns, %d SRAM clock pins more than %.3f ns earlier" \
+        $latest_pin $latest $count $target]
+}
+
+# Each listed SRAM clock pin gets sg13g2_buf_1 stages at the pin, one at a
+# time, until the mean of its early and late arrival has moved by the
+# listed amount. In this session of both corners the pin's late arrival is
+# the slow corner's, which a new stage moves by 1.05 times its delay (the
+# late derate) where the mean moves by its delay. A stage is added only
+# while the SRAM's outputs keep the guard of setup after it, taking the
+# last stage's move as the next one's (0.1 ns before the first). Hold at
+# the SRAM's inputs, which the later tap shortens, is repaired next in the
+# round. The new stage has no extracted wire in this session (it sits at
+# the pin); the round's extraction times it as routed.
+proc delay_sram_clocks {file guard max_steps} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set stream [open $file]
+    set lines [split [string trim [read $stream]] "\n"]
+    close $stream
+    set buffers 0
+    foreach line $lines {
+        if {$line eq ""} continue
+        if {[llength $line] != 3 || ![string is double -strict [lindex $line 1]]} {
+            error "kit_eco: unparsed line in $file: $line"
+        }
+        lassign $line name needed
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+            error "kit_eco: no SRAM $name"
+        }
+        set clock [get_pins "$name/A_CLK"]
+        set outputs [get_pins -of_objects [get_cells $name] -filter "direction==output"]
+        set start [get_property $clock arrival_max_rise]
+        set step 0.1
+        set moved 0.0
+        set steps 0
+        while {$steps < $max_steps && $moved < $needed} {
+            set setup inf
+            foreach pin $outputs {
+                set slack [get_property $pin slack_max]
+                if {[string is double -strict $slack] && $slack < $setup} {
+                    set setup $slack
+                }
+            }
+            if {$setup - 1.05 * $step < $guard} {
+                puts [format "kit-clock: %s stops at %.3f ns of output setup" $name $setup]
+                break
+            }
+            lassign [[$inst findITerm A_CLK] getAvgXY] ok x y
+            set buffer "kit_sram_clock_[incr ::kit_sram_clock_index]"
+            insert_buffer -load_pins $clock -buffer_cell sg13g2_buf_1 \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name $buffer -net_name ${buffer}_net
+            sta::arrivals_invalid
+            incr steps
+            incr buffers
+            set previous $moved
+            set moved [expr {([get_property $clock arrival_max_rise] - $start) / 1.05}]
+            set step [expr {$moved - $previous}]
+        }
+        puts [format "kit-clock: %s A_CLK later by %.3f ns in %d stages (%.3f ns asked)" $name $moved $steps $needed]
+    }
+    return $buffers
+}
+set kit_sram_clock_index 0
+
 # Extraction changes the wires in memory: a detailed route after it on the
 # f8 layout stopped with DRT-1010 (non-orthogonal wires) on 53 nets that
 # the ECO had not touched. So the start is extracted in a session of its own.
@@ -59,6 +181,9 @@ if {[info exists ::env(KIT_REPORT)]} {
     read_db $::env(ODB)
     read_sdc [set sdc_$mode]
     read_spef $::env(SPEF)
+    if {[info exists ::env(CLOCK_LIST)]} {
+        write_sram_clock_list $::env(CLOCK_LIST) $sram_clock_target
+    }
     set setup [sta::worst_slack -max]
     set hold [sta::worst_slack -min]
     set setup_misses [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
@@ -163,84 +288,26 @@ proc tighten_cap_limits {factor} {
 }
 tighten_cap_limits $cap_margin
 
-# Each signal net's pins and their places, and each cell's master and place
-proc net_signatures {} {
-    set signatures [dict create]
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        set pins {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
-        }
-        dict set signatures [$net getName] [lsort $pins]
-    }
-    return $signatures
-}
-
-proc cell_masters {} {
-    set masters [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set masters [$inst getName] [[$inst getMaster] getName]
-    }
-    return $masters
-}
-
 # electrical repair by sizing
 # A driver of a net over the slew or capacitance limit steps up one
 # strength a round. Sizing keeps the net and its extracted wire, where a new
 # buffer's nets would be timed with no wire at all.
 proc electrical_drivers {} {
-    sta::redirect_string_begin
-    report_check_types -max_slew -max_capacitance -violators
-    set text [sta::redirect_string_end]
     set block [ord::get_db_block]
     set drivers {}
-    foreach line [split $text "\n"] {
-        if {![string match *VIOLATED* $line]} continue
-        if {![regexp {^\s*(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line -> name]} {
-            error "kit_eco: unparsed line in the electrical report: $line"
-        }
+    foreach name [electrical_violators] {
         set slash [string last / $name]
         set inst [$block findInst [string map {\[ \\\[ \] \\\]} [string range $name 0 [expr {$slash - 1}]]]]
         if {$inst eq "NULL"} {
             # a port
             continue
         }
-        set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
-        set net [$iterm getNet]
-        if {$net eq "NULL"} continue
-        foreach other [$net getITerms] {
-            if {[$other isOutputSignal]} {
-                set driver [$other getInst]
-                if {$driver ni $drivers} {
-                    lappend drivers $driver
-                }
-            }
+        set driver [net_driver [$inst findITerm [string range $name [expr {$slash + 1}] end]]]
+        if {$driver ne "NULL" && [$driver getInst] ni $drivers} {
+            lappend drivers [$driver getInst]
         }
     }
     return $drivers
-}
-
-proc stronger_master {master} {
-    global dont_use_cells
-    if {[$master isBlock] || ![regexp {^(sg13g2_.+_)(\d+)$} [$master getName] -> stem strength]} {
-        return NULL
-    }
-    set best NULL
-    set best_strength 0
-    foreach lib [[ord::get_db] getLibs] {
-        foreach candidate [$lib getMasters] {
-            set name [$candidate getName]
-            if {$name in $dont_use_cells || ![regexp "^[string map {. \\.} $stem](\\d+)\$" $name -> other]} continue
-            if {[get_lib_cells -quiet */$name] eq ""} continue
-            if {$other > $strength && ($best eq "NULL" || $other < $best_strength)} {
-                set best $candidate
-                set best_strength $other
-            }
-        }
-    }
-    return $best
 }
 
 proc size_electrical {} {
@@ -443,23 +510,18 @@ proc port_buffer_input {port} {
 }
 
 # Only new and resized cells move in legalization, and only nets whose
-# pins changed or moved lose their wires.
+# pins changed or moved lose their wires. Unchanged cells are locked
+# wherever a step legalizes (lock_unchanged): the hold repair legalizes the
+# whole block around its buffers, and in k4 two unchanged cells moved in the
+# second round (a row up, and 1.92 um aside). A cell whose master changed
+# since the round began stays free, so that it can be legalized after its
+# resize.
 proc legalize_and_reroute {label masters before} {
     global build drt_args
     set block [ord::get_db_block]
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-            && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
+    set locked [lock_unchanged $masters]
     detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
+    unlock_cells $locked
     check_placement -verbose
 
     set touched 0
@@ -481,30 +543,6 @@ proc legalize_and_reroute {label masters before} {
         detailed_route {*}$drt_args
     }
     return $touched
-}
-
-# Unchanged cells are locked wherever a step legalizes: the hold repair
-# legalizes the whole block around its buffers, and in k4 two unchanged
-# cells moved in the second round (a row up, and 1.92 um aside). A cell
-# whose master changed since the round began stays free, so that it can be
-# legalized after its resize.
-proc lock_unchanged {masters} {
-    set locked {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-            && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    return $locked
-}
-
-proc unlock_cells {locked} {
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
 }
 
 proc repair_antennas_routed {} {
@@ -546,16 +584,10 @@ set kit_drive_cell sg13g2_buf_8
 set kit_setup_cell sg13g2_buf_4
 set drt_args [list -output_drc $build/12_kit_drc.rpt -verbose 1]
 
-proc electrical_count {} {
-    sta::redirect_string_begin
-    report_check_types -max_slew -max_capacitance -violators
-    set text [sta::redirect_string_end]
-    return [regexp -all {\(VIOLATED\)} $text]
-}
-
 proc kit_round {round} {
     global build setup_margin_eco hold_margin_eco kit_drive_cell
     global resized_electrical buffered_electrical buffered_setup antenna_rounds overflow kit_setup_cell
+    global sram_clock_buffers
     set before [net_signatures]
     set masters [cell_masters]
     file delete $build/12_kit_congestion_r$round.rpt
@@ -564,6 +596,9 @@ proc kit_round {round} {
     incr resized_electrical [size_electrical]
     repair_timing -setup -setup_margin $setup_margin_eco -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
     delay_capture_clocks $setup_margin_eco 0.1 0.15 3 1
+    if {$round == 1 && [info exists ::env(CLOCK_LIST)]} {
+        incr sram_clock_buffers [delay_sram_clocks $::env(CLOCK_LIST) 0.3 3]
+    }
     set locked [lock_unchanged $masters]
     repair_timing -hold -hold_margin $hold_margin_eco -max_buffer_percent 2
     unlock_cells $locked
@@ -614,6 +649,7 @@ remove_fillers
 set resized_electrical 0
 set buffered_electrical 0
 set buffered_setup 0
+set sram_clock_buffers 0
 set antenna_rounds 0
 set overflow 0
 set rerouted 0
@@ -623,8 +659,8 @@ for {set kit_round 1} {$kit_round <= $kit_rounds} {incr kit_round} {
     extract_round $kit_round
     set setup [sta::worst_slack -max]
     set hold [sta::worst_slack -min]
-    set electrical [electrical_count]
-    puts [format "kit-eco r%d extracted: setup %.3f ns, hold %.3f ns, %d slew or capacitance misses" \
+    set electrical [llength [electrical_violators]]
+    puts [format "kit-eco r%d extracted: setup %.3f ns, hold %.3f ns, %d pins over a slew or capacitance limit" \
         $kit_round $setup $hold $electrical]
     if {$setup >= 0 && $hold >= 0 && !$electrical} break
 }
@@ -665,6 +701,7 @@ puts $summary "hold_wns_ns [format %.3f [sta::worst_slack -min]]"
 puts $summary "electrical_resized $resized_electrical"
 puts $summary "electrical_buffered $buffered_electrical"
 puts $summary "setup_buffered $buffered_setup"
+puts $summary "sram_clock_buffers $sram_clock_buffers"
 puts $summary "rounds [expr {min($kit_round, $kit_rounds)}]"
 puts $summary "capture_hold_buffers $capture_index"
 puts $summary "nets_rerouted $rerouted"

@@ -26,21 +26,27 @@ $(KIT_FILES) &: scripts/derive_kit.py $(SETTINGS) | $(BUILD)
 # ECO stage
 # The frozen layout is extracted with the derived rules in a session of its
 # own. Scan capture hold is not timed in the ECO's session, so its endpoints
-# below zero are listed on that extraction and padded by the ECO.
-$(BUILD)/12_kit.stamp: flow/kit_eco.tcl flow/extract.tcl flow/names.tcl flow/skew.tcl flow/wires.tcl scripts/cap_limits.py scripts/scale_spef.py scripts/def_to_gds.py $(SETTINGS) $(SDC) \
+# below zero are listed on that extraction and padded by the ECO, and the
+# SRAM clock pins that lie too far below the latest clock sink are listed
+# with the slow corner alone, as the clock report times them.
+$(BUILD)/12_kit.stamp: flow/kit_eco.tcl flow/eco_lib.tcl flow/extract.tcl flow/names.tcl flow/skew.tcl flow/wires.tcl scripts/cap_limits.py scripts/scale_spef.py scripts/def_to_gds.py $(SETTINGS) $(SDC) \
 		constraints/capture.sdc $(KIT_FILES) $(KIT_START_DEP) FORCE
 	@test -s $(KIT_START) || { echo "no frozen layout $(KIT_START)"; exit 1; }
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(BUILD)/12_kit.odb: $(BUILD)/12_kit.stamp
 	$(call stage,12_kit_start,KIT_EXTRACT=$(BUILD)/12_kit_start ODB=$(KIT_START) $(OPENROAD) flow/kit_eco.tcl)
+	@KIT_REPORT=func CORNER=slow ODB=$(KIT_START) SPEF=$(BUILD)/12_kit_start_slow.spef \
+		CLOCK_LIST=$(BUILD)/12_kit_sram_clocks.txt $(OPENROAD) flow/kit_eco.tcl \
+		> $(BUILD)/12_kit_sram_clocks.log 2>&1 || { tail -20 $(BUILD)/12_kit_sram_clocks.log; exit 1; }
+	@grep -h '^kit-clock' $(BUILD)/12_kit_sram_clocks.log
 	@for corner in slow fast; do \
 		KIT_REPORT=capture CORNER=$$corner ODB=$(KIT_START) SPEF=$(BUILD)/12_kit_start_$$corner.spef \
 			HOLD_LIST=$(BUILD)/12_kit_capture_$$corner.txt $(OPENROAD) flow/kit_eco.tcl \
 			> $(BUILD)/12_kit_capture_$$corner.log 2>&1 || { tail -20 $(BUILD)/12_kit_capture_$$corner.log; exit 1; }; \
 		grep -h '^kit-timing' $(BUILD)/12_kit_capture_$$corner.log; \
 	done
-	$(call stage,12_kit,HOLD_LIST="$(BUILD)/12_kit_capture_slow.txt $(BUILD)/12_kit_capture_fast.txt" $(KIT_ECO))
+	$(call stage,12_kit,HOLD_LIST="$(BUILD)/12_kit_capture_slow.txt $(BUILD)/12_kit_capture_fast.txt" CLOCK_LIST=$(BUILD)/12_kit_sram_clocks.txt $(KIT_ECO))
 
 kit-eco: $(BUILD)/12_kit.odb
 

@@ -14,17 +14,17 @@ kfme,synth_cells,181094
 kfme,timed_endpoints,64794
 kfme,wire_length_um,6.07937e+06
 kfme_eco,bench_pair_cycles,971
-kfme_eco,cell_area_um2,1.86038e+06
+kfme_eco,cell_area_um2,1.86043e+06
 kfme_eco,core_area_um2,3.75598e+06
 kfme_eco,die_area_um2,3.84598e+06
-kfme_eco,eco_changed_cells,112
+kfme_eco,eco_changed_cells,118
 kfme_eco,excepted_endpoints,360
 kfme_eco,exceptions,12
-kfme_eco,hold_slack_ns,0.050729
+kfme_eco,hold_slack_ns,0.05073
 kfme_eco,max_delays_ns,27.407
 kfme_eco,period_ns,7.407
-kfme_eco,power_mw,155.725
-kfme_eco,setup_slack_ns,0.023997
+kfme_eco,power_mw,155.73
+kfme_eco,setup_slack_ns,0.023802
 kfme_eco,synth_cells,181094
 kfme_eco,timed_endpoints,64794
-kfme_eco,wire_length_um,6.08095e+06
+kfme_eco,wire_length_um,6.08112e+06

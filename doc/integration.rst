@@ -1,7 +1,7 @@
 Kithairon-FME integration notes
 ===============================
 
-The block is one hard macro, ``kfme``, placed once in the encoder's top level. The block to integrate is the kit-update ECO of the frozen block. The ECO keeps the frozen block's outline, pins, SRAM placement and power grid, replaces the cells that the late kit release bans, and must meet every target at the release's higher wire capacitance. Its views are made the same way as the frozen block's, with the derived kit's standard-cell Liberty. The block to integrate is run k5, the kit ECO of 3f8455c on run n6, and the frozen block is n6, the release build (the flow of 83fef12 from an empty build folder; release 1.0). The figures below are from n6 unless another run is named, and the pins and power grid from the floorplan and power-grid stages, which n5, n5s, n6 and the ECO share. No later stage moves a pin or a strap. The sign-off status of both blocks is under Open items.
+The block is one hard macro, ``kfme``, placed once in the encoder's top level. The block to integrate is the kit-update ECO of the frozen block. The ECO keeps the frozen block's outline, pins, SRAM placement and power grid, replaces the cells that the late kit release bans, and must meet every target at the release's higher wire capacitance. Its views are made the same way as the frozen block's, with the derived kit's standard-cell Liberty. The block to integrate is run k7, the kit ECO in the release build, and the frozen block is n7, the release build itself (release 1.0, commit c9cc84f, made from an empty build folder; ``runs/n7-release-build.rst``). n7's layout is byte for byte that of the earlier build n6, and k7's that of the trial k6, so figures of n6 and k6 hold for n7 and k7. The figures below are from n7 unless another run is named, and the pins and power grid from the floorplan and power-grid stages, which n5, n5s, n6, n7 and the ECO share. No later stage moves a pin or a strap. The sign-off status of both blocks is under Open items.
 
 Outline and pins
 ----------------
@@ -53,19 +53,19 @@ Power
 
 Inside the block the Metal1 rails of every row connect up to TopMetal1 straps, and those connect to the TopMetal2 straps. The TopMetal1 straps are 3 um wide and run north to south on a 60 um pitch for each net, 41 of each, with the first ``VSS`` strap at x = 29.06 um and the first ``VDD`` strap at x = 59.06 um (left edges). The SRAM supply pins stand on Metal4 along each macro's pin edge, so Metal5 straps cross each SRAM, pick up its pins and climb to TopMetal1. They are 2 um wide, six of each net over every SRAM, with ``VSS`` and ``VDD`` alternating 10 um apart. The SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` are all tied to the block's ``VDD`` and ``VSS``.
 
-The specification's limit of 2.5% static IR drop per rail covers the whole path from the chip's supply to the cells, so the block and the top share it. The sign-off of n6 gives the block's own drop as 0.18% (2.18 mV on ``VDD`` and 2.14 mV on ``VSS``, as on n5s), with every TopMetal2 pin held at the supply. The top's grid must therefore drop no more than 2.32% from the supply to these pins, and must feed every strap, because the block's figure assumes all of them.
+The specification's limit of 2.5% static IR drop per rail covers the whole path from the chip's supply to the cells, so the block and the top share it. The sign-off of n7 gives the block's own drop as 0.18% (2.18 mV on ``VDD`` and 2.14 mV on ``VSS``, as on n5s), with every TopMetal2 pin held at the supply. The top's grid must therefore drop no more than 2.32% from the supply to these pins, and must feed every strap, because the block's figure assumes all of them.
 
 Clocks
 ------
 
-``clk`` enters at its southwest pin and reaches every register through our own trunk of ``sg13g2_buf_16``, an H-tree to 16 taps and the tree builder's tree below each tap. On n6, the frozen block, the insertion from the pin is 2.494 ns at most at the slow corner and 1.084 ns at the fast corner, with skew of 0.577 ns and 0.205 ns over every sink (the project's clock report of the final layout, the same in functional and shift mode). The registers arrive at 1.966 to 2.494 ns at the slow corner, with a mean of 2.157 ns, and the SRAM clock pins at 1.917 to 2.027 ns. On k5, the ECO block, with the kit update's higher wire capacitance, the insertion is 2.567 ns slow and 1.115 ns fast, the registers arrive at 2.016 to 2.567 ns with a mean of 2.222 ns (0.910 to 1.115 ns, mean 0.989 ns, fast), the SRAM clock pins at 1.965 to 2.078 ns, and the skew over every sink is 0.602 ns slow, 2 ps over the specification's 0.6 ns (see Open items), and 0.213 ns fast. The latest sink of both is a register of the interpolator's diagonal filter that the closure ECO clocks later on purpose (useful skew). ``pclk`` reaches the APB registers through a clock mux that selects ``clk`` when ``test_mode`` is high, and its insertion on n6 is 0.925 to 1.027 ns at the slow corner and up to 0.422 ns at the fast corner (k5: up to 1.032 and 0.423 ns). The specification limits the ``clk`` insertion to 2.7 ns and the skew to 0.6 ns.
+``clk`` enters at its southwest pin and reaches every register through our own trunk of ``sg13g2_buf_16``, an H-tree to 16 taps and the tree builder's tree below each tap. On n7, the frozen block, the insertion from the pin is 2.494 ns at most at the slow corner and 1.084 ns at the fast corner, with skew of 0.577 ns and 0.205 ns over every sink (the project's clock report of the final layout, the same in functional and shift mode). The registers arrive at 1.966 to 2.494 ns at the slow corner, with a mean of 2.157 ns, and the SRAM clock pins at 1.917 to 2.027 ns. On k7, the ECO block, with the kit update's higher wire capacitance, the insertion is 2.566 ns slow and 1.114 ns fast, the registers arrive at 2.014 to 2.566 ns with a mean of 2.221 ns (0.910 to 1.114 ns, mean 0.989 ns, fast), the SRAM clock pins at 2.033 to 2.077 ns (0.923 to 0.952 ns fast), and the skew over every sink is 0.552 ns slow and 0.205 ns fast. The kit ECO taps ``ref_store.bank[3]``'s clock one ``sg13g2_buf_1`` later than the frozen block does, since on the new capacitance that pin alone would have taken the skew to 0.602 ns. The latest sink of both is a register of the interpolator's diagonal filter that the closure ECO clocks later on purpose (useful skew). ``pclk`` reaches the APB registers through a clock mux that selects ``clk`` when ``test_mode`` is high, and its insertion on n6 is 0.925 to 1.027 ns at the slow corner and up to 0.422 ns at the fast corner (k7: up to 1.032 and 0.423 ns). The specification limits the ``clk`` insertion to 2.7 ns and the skew to 0.6 ns.
 
 Each timing model carries the insertion of both clocks as clock tree path arcs. A top timed with propagated clocks sees the block's insertion at the ``clk`` pin, and a top timed with ideal clocks sees the block as if its tree were balanced out.
 
 Port timing
 -----------
 
-Every port budget counts from the mean clock arrival at the block's registers, not from the clock pin. The block's constraints time each port from the register whose clock pin is nearest that mean, and the written SDC names it (on n6 in functional mode, ``decision.total[1][9]`` for ``clk`` and ``apb.apb_prdata[9]`` for ``pclk``; on k5, ``chroma.engine[1].sum_last`` and ``apb.status_cdc.dst_data[27]``). The budget is the time outside the block, relative to that register's clock edge. Registers on port paths must lie within 0.5 ns of the mean at sign-off.
+Every port budget counts from the mean clock arrival at the block's registers, not from the clock pin. The block's constraints time each port from the register whose clock pin is nearest that mean, and the written SDC names it (on n7 in functional mode, ``decision.total[1][9]`` for ``clk`` and ``apb.apb_prdata[9]`` for ``pclk``; on k7, ``chroma.engine[1].sum_last`` and ``apb.apb_prdata[8]``). The budget is the time outside the block, relative to that register's clock edge. Registers on port paths must lie within 0.5 ns of the mean at sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -89,11 +89,11 @@ Every port budget counts from the mean clock arrival at the block's registers, n
      - ``pclk``
      - 8.0 ns
 
-For example, with n6's register mean of 2.157 ns at the slow corner (2.222 ns on k5, so about 0.07 ns later for the ECO block), a west input must reach its pin no later than about 2.157 + 2.6 = 4.76 ns after the ``clk`` edge at the block's ``clk`` pin. The top's tree should therefore deliver ``clk`` to the registers that talk to the block at about the block's mean arrival. The timing models give the exact figures at the block's pins.
+For example, with n7's register mean of 2.157 ns at the slow corner (2.221 ns on k7, so about 0.07 ns later for the ECO block), a west input must reach its pin no later than about 2.157 + 2.6 = 4.76 ns after the ``clk`` edge at the block's ``clk`` pin. The top's tree should therefore deliver ``clk`` to the registers that talk to the block at about the block's mean arrival. The timing models give the exact figures at the block's pins.
 
 Inside the block's constraints, inputs are driven by ``sg13g2_buf_2``, both clocks by ``sg13g2_buf_8``, and outputs see 20 fF. ``rst_n`` and ``presetn`` are asynchronous, and each has its own two-flop synchronizer, so only their minimum lengths in the interface document apply.
 
-Scan test runs both clocks from ``clk`` at 25 MHz with ``test_mode`` high, and times every port at 10 ns of the 40 ns period. The eight chains run from ``scan_in[i]`` to ``scan_out[i]``, 1,710 flops each on n6, and shift on the rising edge of ``clk``.
+Scan test runs both clocks from ``clk`` at 25 MHz with ``test_mode`` high, and times every port at 10 ns of the 40 ns period. The eight chains run from ``scan_in[i]`` to ``scan_out[i]``, 1,710 flops each on n7, and shift on the rising edge of ``clk``.
 
 Views
 -----
@@ -122,16 +122,15 @@ Each timing model is written in a session of its own, with only its corner's lib
 
 The SDC files are written by OpenSTA from a session with the layout and the slow-corner SPEF loaded, rather than copied from ``constraints/``. The committed files find the reference register of each port budget through the sign-off command's clock-arrival procedure, whereas the written files name it, so they stand alone with the netlist. They are meant for timing the block's netlist and SPEF, alone or flat in the top, not with the timing models.
 
-On f8's views we checked that the abstract has the outline above and every one of the 461 signal pins on exactly one edge, and that OpenROAD's detailed router reached all of them from a wrapper without a violation. Each model held every port, and OpenSTA read both back and timed them in the wrapper. On the netlist and slow SPEF the written SDC gave the port slacks of the committed constraints within 0.2 ps, and the GDS had the one top cell ``kfme`` with the outline as its box. The views of n6 and of k4 (the ECO before its last fix) were written by ``make views`` in n6's checkout, and k5's ECO views by ``make views-eco`` in its checkout. On the views of n6 and k4 we read that each abstract has the outline above and 463 pins (the 461 signal pins, ``VDD`` and ``VSS``), that each timing model has 463 pins and the fast model's delays are the fast corner's (``e_valid`` from 1.19 ns fast against 2.69 ns slow on n6), and that each GDS has the one top cell ``kfme`` with the outline as its box. The router and wrapper checks of f8 were not repeated, and k5's views were not read in this way.
+On f8's views we checked that the abstract has the outline above and every one of the 461 signal pins on exactly one edge, and that OpenROAD's detailed router reached all of them from a wrapper without a violation. Each model held every port, and OpenSTA read both back and timed them in the wrapper. On the netlist and slow SPEF the written SDC gave the port slacks of the committed constraints within 0.2 ps, and the GDS had the one top cell ``kfme`` with the outline as its box. The views of n7 and k7 were written by ``make views THREADS=8`` in the release build's checkout (c9cc84f), after its ``make signoff``. On them we read that each abstract has the outline above and 463 pins (the 461 signal pins, ``VDD`` and ``VSS``), that each timing model has 463 pins and the fast model's delays are the fast corner's (``e_valid`` from 1.189 ns fast against 2.689 ns slow on n7, 1.219 against 2.756 ns on k7), and that each GDS has the one top cell ``kfme`` with the outline as its box. The router and wrapper checks of f8 were not repeated on them.
 
 Open items
 ----------
 
-The frozen block, n6, passes sign-off with the release bars (SIGNOFF PASS, release 1.0) and every own check. The ECO block k5 passes sign-off (SIGNOFF PASS ``kfme_eco``, 30 groups, setup +0.024 ns and hold +0.051 ns in the derived kit), and every own check but the clock skew below. These stand open:
+Both blocks pass sign-off with the release bars in the release build's ``make signoff`` (SIGNOFF PASS ``kfme`` and ``kfme_eco``), every own check of both passes, and ``signoff/pending`` is empty. These stand as limits of what was run:
 
-- The ECO block's ``clk`` skew is 0.602 ns over every sink at the slow corner, 2 ps over the specification's 0.6 ns (``signoff/pending``). The frozen layout reads the same on the kit update's extraction before the ECO; the ECO does not change the tree. A top that balances its own clock against the block's register mean is not affected, since the skew is between the block's own latest register and its earliest SRAM clock pin.
-- ``signoff run signoff/kfme_eco.toml --release`` has not been run on the ECO block, so release 1.0 holds the frozen block only.
-- The release sign-off of n6 leaves out the kit's extra DRC rules (sign-off's release setting over 10,000 cells). They passed on n5s and on k4 (same outline and nearly all the same cells), and a run on n6 was stopped before it ended.
+- A release sign-off leaves out the kit's extra DRC rules (sign-off's release setting over 10,000 cells). They passed on k6, the ECO block's layout, in its recorded sign-off, and on n7 in a DRC-only sign-off run beside the release build. Sign-off's DRC treats the SRAMs as black boxes (the kit's layout, not checked inside) and does not check density, which is left to the chip.
+- The router and wrapper checks of the views (below) were last made on f8's views.
 
 The views themselves have these limits:
 

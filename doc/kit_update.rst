@@ -191,4 +191,4 @@ Checks and sign-off
 
 ``signoff/kfme_eco.toml`` includes the same locked limits and names the derived Liberty and rules for each corner and the derived cell LEF as the platform's. Its ``[frozen]`` table starts from the frozen layout and keeps ports, logic (sizes, buffers and swaps only), pins, pin order and outline. Its own goal holds the changed cells to 11,032, 10% of n5s's 110,325 instances without fill (n6 has 110,328, so the bar is 3 cells tighter than 10% of n6). ``make signoff-eco`` runs the ECO, sign-off of its result and then ``kit-checks``.
 
-Sign-off of k6 (``make signoff-eco-run THREADS=8 SIGNOFF_ARGS="--record -j 6"`` in a checkout of 4dd2bc6 on the copy of n6): SIGNOFF PASS ``kfme_eco``, 30 groups passed, DRC with the kit's extra rules (4,439 s), LVS, frozen (ports, logic, pins, pin order, outline), electrical and slack among them, setup +0.024 ns, hold +0.051 ns, 155.7 mW, 118 changed cells by sign-off's own count (``scripts/kit_changes.py`` counts 101 with fill left out; the difference, 17, is the same as on k5, 112 against 95, and its make-up was not looked into); ``runs/signoff.csv`` holds its figures. Sign-off of k4 and k5 is given in the run record of n6 (``runs/n6-release.rst``). Sign-off of k2's result (``make signoff-eco KIT_DB=build/kfme/11_eco.odb THREADS=8 SIGNOFF_ARGS="--record -j 4"`` at a7debf6, with the changed-cell goal still at f8's 11,953) leaves two groups open. Slack misses setup as above. Electrical finds four SRAM data inputs over the slew limit at the slow corner in both modes (``src_store.slot[0]`` and ``slot[1]``, ``A_DIN[6]``, 0.616 ns against 0.595 ns) and one input buffer over the capacitance limit (``input27674``, 304.6 fF against 300 fF). The stage sizes drivers only, and these drivers were not among those it found. The verdict is SIGNOFF FAIL with 27 groups passed, DRC, LVS, frozen, equivalence, crossings, antenna, power and IR among them. Clocks and record failed only because ``signoff/pending`` still held k1's rows for them, under which nothing failed, and those rows are gone since.
+Sign-off of k6 (``make signoff-eco-run THREADS=8 SIGNOFF_ARGS="--record -j 6"`` in a checkout of 4dd2bc6 on the copy of n6): SIGNOFF PASS ``kfme_eco``, 30 groups passed, DRC with the kit's extra rules (4,439 s), LVS, frozen (ports, logic, pins, pin order, outline), electrical and slack among them, setup +0.024 ns, hold +0.051 ns, 155.7 mW, 118 changed cells by sign-off's own count (``scripts/kit_changes.py`` counts 101 with fill left out; the difference, 17, is the same as on k5, 112 against 95, and its make-up was not looked into); ``runs/signoff.csv`` holds its figures. In the release build n7 (c9cc84f), ``make signoff`` ran the same ECO on n7's final layout, which is n6's byte for byte, and its result k7 is k6's byte for byte (``12_kit.def`` and ``12_kit.v``); ``signoff run signoff/kfme_eco.toml --release`` on it gives SIGNOFF PASS ``kfme_eco`` with 31 groups, record within 2% of k6's, and every own check passes (``runs/n7-release-build.rst``). Sign-off of k4 and k5 is given in the run record of n6 (``runs/n6-release.rst``). Sign-off of k2's result (``make signoff-eco KIT_DB=build/kfme/11_eco.odb THREADS=8 SIGNOFF_ARGS="--record -j 4"`` at a7debf6, with the changed-cell goal still at f8's 11,953) leaves two groups open. Slack misses setup as above. Electrical finds four SRAM data inputs over the slew limit at the slow corner in both modes (``src_store.slot[0]`` and ``slot[1]``, ``A_DIN[6]``, 0.616 ns against 0.595 ns) and one input buffer over the capacitance limit (``input27674``, 304.6 fF against 300 fF). The stage sizes drivers only, and these drivers were not among those it found. The verdict is SIGNOFF FAIL with 27 groups passed, DRC, LVS, frozen, equivalence, crossings, antenna, power and IR among them. Clocks and record failed only because ``signoff/pending`` still held k1's rows for them, under which nothing failed, and those rows are gone since.

@@ -4,36 +4,38 @@ Kithairon-FME is the field/frame adaptive sub-pel refinement block of a 1080i H.
 
 ![placed layout](runs/kfme_layout.png)
 
-The picture is run n6's layout after the closure ECO (the frozen block of release 1.0), coloured by unit, with the clock trunk and H-tree in black. The luma even pair and chroma even stand against the north edge with their pins down, and the luma odd pair and chroma odd against the south edge with their pins up, packed east, 5 um apart within a row. The north pins sit in the gap of the north row, and `clk` and every other south pin in the gap at the west end of the south row. The source pair is at the west edge, the interpolator in the west of the band between the rows with the lanes round it, and chroma, the decision and the east output in the east.
+The picture is run n6's layout after the closure ECO, which n7, the frozen block of release 1.0, repeats byte for byte, coloured by unit, with the clock trunk and H-tree in black. The luma even pair and chroma even stand against the north edge with their pins down, and the luma odd pair and chroma odd against the south edge with their pins up, packed east, 5 um apart within a row. The north pins sit in the gap of the north row, and `clk` and every other south pin in the gap at the west end of the south row. The source pair is at the west edge, the interpolator in the west of the band between the rows with the lanes round it, and chroma, the decision and the east output in the east.
 
 ## Status
 
-Release 1.0 is the frozen block of run n6, the flow of 83fef12 built from an empty build folder (`runs/n6-release.rst`). `signoff run signoff/kfme.toml --release -j 6` gives SIGNOFF PASS on `kfme`: 30 groups passed, setup +0.261 ns and hold +0.040 ns at sign-off's worst corner and mode, record within 2% of n5s's committed figures. Every own check of `make signoff` on that layout passes: clock insertion and skew, hold buffers, capture hold at both corners, utilization and floorplan, the scan shift simulation and the kit's antenna deck (0 markers). The release leaves out the kit's extra DRC rules, as sign-off does for a release of over 10,000 cells; a run of them on n6 was stopped to free memory, and they last ran clean on n5s, whose layout n6 repeats but for four capture hold buffers and useful-skew steps.
+Release 1.0 is commit c9cc84f, and its run is n7 with its kit ECO k7 (`runs/n7-release-build.rst`). One build folder was made from empty in one clean clone: `make final THREADS=8` at 8eab33d, `make eco THREADS=8` at 4dd2bc6, and `make signoff THREADS=8 SIGNOFF_ARGS="--release -j 6"` at c9cc84f. The clone moved between those commits as they landed; the inputs of each stage are the same at all three (make kept the earlier stages by their content stamps, and the stages up to the final one repeat n6 line for line), and the landing commit differs from c9cc84f in documents only. In that `make signoff`:
 
-The kit-update ECO block to integrate is run k5, the kit ECO of 3f8455c on n6 (`doc/kit_update.rst`): setup +0.024 ns and hold +0.050 ns at 1.1 times wire capacitance on its own extraction, no slew or capacitance miss, 95 of 110,328 instances changed (0.09%), none removed, no unchanged cell moved, no banned cell. Its own checks pass except the clock report, which reads the skew at 0.602 ns at the slow corner, 2 ps over 0.6 ns; the frozen layout reads the same on the kit update's extraction before the ECO, which does not touch the tree (listed in `signoff/pending`). Its sign-off, `make signoff-eco-run THREADS=6 SIGNOFF_ARGS="--record -j 6"` in a checkout of 3f8455c, gives SIGNOFF PASS on `kfme_eco`: 30 groups passed, DRC with the kit's extra rules, LVS, frozen (ports, logic, pins, pin order, outline), electrical and slack among them, setup +0.024 ns, hold +0.051 ns, 155.7 mW, 112 changed cells by sign-off's count; `runs/signoff.csv` holds its figures. Its predecessor k4 (9e3dcb9, the same ECO without the locks) passed sign-off (`make signoff-eco-run SIGNOFF_ARGS="--record -j 6"`: SIGNOFF PASS `kfme_eco`, 30 groups, DRC with the extra rules among them, setup +0.024 ns, hold +0.051 ns), but moved two unchanged cells, which the requirements forbid, so k5 replaced it. `signoff run signoff/kfme_eco.toml --release` has not been run on either, since the ECO block still has an open item (the skew), so release 1.0 holds the frozen block only.
+- The frozen block, `kfme` (stage 11_eco, byte for byte n6's layout and netlist): SIGNOFF PASS with `--release`, 30 groups passed, setup +0.261 ns and hold +0.040 ns at sign-off's worst corner and mode, 151.1 mW, record passed against the committed figures (n5s's; hold at sign-off is +0.040 ns where n5s read +0.003 ns). Every own check passes: clock insertion and skew, hold buffers, capture hold at both corners, utilization and floorplan, the scan shift simulation, the report at 1.1 times wire capacitance and the kit's antenna deck (0 markers).
+- The kit-update ECO block, `kfme_eco` (stage 12_kit, k7, byte for byte k6's result): SIGNOFF PASS with `--release`, 31 groups passed (DRC, LVS, frozen, electrical, slack and record among them), setup +0.024 ns and hold +0.051 ns in the derived kit, 155.7 mW, record within 2% of k6's committed figures. Every own check passes: no banned cell, 101 of 110,328 instances changed (0.09%, none moved, against 10%), setup and hold in every mode and corner, clock insertion 2.566 ns and skew 0.552 ns at the slow corner (1.114 and 0.205 ns fast), hold buffers 0.17%, capture hold and the scan shift simulation of the ECO netlist. The kit ECO taps one SRAM clock pin later than the frozen block does (`ref_store.bank[3]`), which closed the last open item, the skew of 0.602 ns that the kit update's capacitance gave (`doc/kit_update.rst`).
+- `signoff/pending` is empty.
 
-How n6 was made: a clean checkout of 88e4747 ran `make final THREADS=8` from an empty build folder; the checkout moved to 83fef12 (the same inputs up to that stage, as make's content stamps confirmed by keeping them) for `make signoff THREADS=8`, whose closure ECO, own checks and kit half ran; its sign-off arguments combined `--release` with `--record`, which sign-off refuses, so the frozen sign-off ran on its own in that checkout, and the kit half was stopped and rerun at 9e3dcb9 (k4). k5 ran in a checkout of 3f8455c on a copy of n6's final layout. The landing commit differs from 83fef12 only in the kit ECO, its own checks and documents, so its `make signoff` would rebuild the same frozen block; that whole run from one checkout has not been made.
+A release leaves out the kit's extra DRC rules, as sign-off does for a release of over 10,000 cells. They ran clean on both layouts: on k6 (= k7) in its recorded sign-off at 4dd2bc6, and on n7 in `signoff run signoff/kfme.toml --only drc -j 4 --out build/signoff-drc` at c9cc84f, beside the release run (`PASS drc 3 of 3 items passed, 3883 s`). Every DRC run notes that the SRAMs are black boxes (the kit's, not checked inside) and that density was not checked; both stand as sign-off reports them.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 135 MHz (7.407 ns), slow corner, OCV 5% | setup +0.261 ns at sign-off (+0.161 ns on the closure ECO's own extraction); hold +0.040 ns, met in every mode and corner (sign-off) | n6: 83fef12 |
-| kit update reserve | setup met at 1.1 times wire capacitance, 0.15 ns kept at freeze | +0.161 ns kept at the slow corner on the ECO's extraction; in the derived kit the frozen layout reads -0.228 ns (16 endpoints), so the reserve did not cover the kit update, and the kit ECO closes it (k5: +0.024 ns) | n6: 83fef12; k5: 3f8455c |
-| pair latency | at most 1,080 cycles from the last input beat | 971 cycles (`bench_pair_cycles`) | sign-off of n6: 83fef12 |
-| size | about 32,000 cells (estimate; corrected to 85,000, ceiling 170,000) | 85,687 cells after synthesis and scan (RTL of s4) | n6: 83fef12 |
-| outline | die area of the frozen outline | 2,480.64 x 1,550.4 um (3,845,984 um2); 67.0% placed at the end (own ceiling 68%), 53.7% at the start | n6: 83fef12 |
-| clock insertion | at most 2.7 ns from the corner pin (2.6 ns frozen target) | 2.494 ns slow, 1.084 ns fast (own clock report over every sink, func and shift); 2.567 ns slow, 1.115 ns fast on the ECO block | n6: 83fef12; k5: 3f8455c |
-| clock skew | at most 0.6 ns over every sink | 0.577 ns slow, 0.205 ns fast; port registers within 0.5 ns of the mean and clock-pin slew within 150 ps (sign-off's clocks group); 0.602 ns slow on the ECO block, 2 ps over, as the frozen layout reads on the kit update's extraction (listed), 0.213 ns fast | n6: 83fef12; k5: 3f8455c |
-| hold | met at both corners, scan capture included | met in func and shift at every corner (sign-off); capture +0.154 ns slow, +0.024 ns fast (own check) | n6: 83fef12 |
-| hold buffers | under 8% of cell area | 0.15% (n6); 0.17% (k5) | n6: 83fef12; k5: 3f8455c |
-| banned cells | none of the delay cells and `sg13g2_mux4_1` | 0 | n6: 83fef12; k5: 3f8455c |
-| scan | eight chains, equal within 2% | 8 x 1,710 flops; the shift simulation of the final netlist passes every chain | n6: 83fef12 |
+| core clock | 135 MHz (7.407 ns), slow corner, OCV 5% | setup +0.261 ns at sign-off (+0.161 ns on the closure ECO's own extraction); hold +0.040 ns, met in every mode and corner (sign-off) | n7: c9cc84f |
+| kit update reserve | setup met at 1.1 times wire capacitance, 0.15 ns kept at freeze | +0.161 ns kept at the slow corner on the ECO's extraction; in the derived kit the frozen layout reads -0.228 ns (16 endpoints), so the reserve did not cover the kit update, and the kit ECO closes it (k7: +0.024 ns on its extraction, +0.024 ns at sign-off) | n7, k7: c9cc84f |
+| pair latency | at most 1,080 cycles from the last input beat | 971 cycles (`bench_pair_cycles`) | n7: c9cc84f |
+| size | about 32,000 cells (estimate; corrected to 85,000, ceiling 170,000) | 85,687 cells after synthesis and scan (RTL of s4) | n7: c9cc84f |
+| outline | die area of the frozen outline | 2,480.64 x 1,550.4 um (3,845,984 um2); 67.0% placed at the end (own ceiling 68%), 53.7% at the start | n7: c9cc84f |
+| clock insertion | at most 2.7 ns from the corner pin (2.6 ns frozen target) | 2.494 ns slow, 1.084 ns fast (own clock report over every sink, func and shift); 2.566 ns slow, 1.114 ns fast on the ECO block | n7, k7: c9cc84f |
+| clock skew | at most 0.6 ns over every sink | 0.577 ns slow, 0.205 ns fast; 0.552 ns slow, 0.205 ns fast on the ECO block; port registers within 0.5 ns of the mean and clock-pin slew within 150 ps (sign-off's clocks group, both blocks) | n7, k7: c9cc84f |
+| hold | met at both corners, scan capture included | met in func and shift at every corner (sign-off, both blocks); capture +0.154 ns slow, +0.024 ns fast (own check), +0.199 and +0.032 ns on the ECO block | n7, k7: c9cc84f |
+| hold buffers | under 8% of cell area | 0.15% (n7); 0.17% (k7) | n7, k7: c9cc84f |
+| banned cells | none of the delay cells and `sg13g2_mux4_1` | 0 | n7, k7: c9cc84f |
+| scan | eight chains, equal within 2% | 8 x 1,710 flops; the shift simulation of each final netlist passes every chain | n7, k7: c9cc84f |
 | reset | no control output unknown after reset | four-state simulation passes | v3, fababf9 |
-| routing | signals on Metal1 to Metal5 | no router violation, no open net, no antenna net, LVS clean, DRC clean without the extra rules (release sign-off); antenna deck 0 markers | n6: 83fef12 |
-| static IR drop | at most 2.5% per rail | 0.18% on each rail (sign-off's IR group, every TopMetal2 pin at the supply) | n6: 83fef12 |
-| power | reported | 151.1 mW (n6), 155.7 mW in the derived kit (k4) | n6: 83fef12; k4: 9e3dcb9 |
-| kit update | no banned cell, every target at 1.1 times capacitance, at most 10% of instances changed | k5: 95 of 110,328 instances changed (0.09%), no banned cell, setup +0.024 ns, hold +0.050 ns, no electrical miss on its extraction | k5: 3f8455c on n6 |
+| routing | signals on Metal1 to Metal5 | no router violation, no open net, no antenna net, LVS clean, DRC clean (release rules on both blocks; the extra rules on n7 and k6); antenna deck 0 markers | n7, k7: c9cc84f; k6: 4dd2bc6 |
+| static IR drop | at most 2.5% per rail | 0.18% on each rail (sign-off's IR group, every TopMetal2 pin at the supply) | n7: c9cc84f |
+| power | reported | 151.1 mW (n7), 155.7 mW in the derived kit (k7) | n7, k7: c9cc84f |
+| kit update | no banned cell, every target at 1.1 times capacitance, at most 10% of instances changed | k7: 101 of 110,328 instances changed (0.09%), none moved, no banned cell, setup +0.024 ns, hold +0.050 ns, no electrical miss on its extraction | k7: c9cc84f |
 
-What is open stands in `signoff/pending`, and the run records in `runs/` give the tool's own lines.
+The run records in `runs/` give the tool's own lines.
 
 ## RTL freeze
 

@@ -7,6 +7,7 @@ source flow/names.tcl
 source flow/skew.tcl
 source flow/wires.tcl
 source flow/eco_lib.tcl
+source flow/clock_sinks.tcl
 set build $::env(BUILD)
 set_thread_count $::env(THREADS)
 
@@ -44,8 +45,9 @@ proc extract_and_scale {prefix} {
 
 # SRAM clock taps
 # The own clock report takes the skew over every sink of clk at one corner,
-# each sink's latency the mean of its early and late arrival. On the derived
-# kit's extraction the frozen block n6 read 0.602 ns at the slow corner
+# each sink's latency the mean of its early and late arrival (clock_sinks
+# in flow/clock_sinks.tcl, which both use). On the derived kit's
+# extraction the frozen block n6 read 0.602 ns at the slow corner
 # (limit 0.6 ns) before the ECO and after it (k5): from
 # ref_store.bank[3] A_CLK at 1.965 ns, 50 ps before the earliest register,
 # to the useful-skew register luma_interp.diagonal_inner[4][17] at
@@ -57,28 +59,18 @@ proc extract_and_scale {prefix} {
 # limit for the difference between the ECO's extraction and sign-off's.
 set sram_clock_target 0.57
 proc write_sram_clock_list {file target} {
-    set block [ord::get_db_block]
     set latest 0.0
     set latest_pin ""
     set srams {}
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        set cell [$master getName]
-        if {[$master isBlock]} {
-            set pin [get_pins -quiet "[$inst getName]/A_CLK"]
-        } elseif {[string match sg13g2_sdf* $cell] || [string match sg13g2_df* $cell]} {
-            set pin [get_pins -quiet "[$inst getName]/CLK"]
-        } else {
-            continue
-        }
-        if {$pin eq "" || "clk" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} continue
-        set latency [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+    foreach entry [clock_sinks clk] {
+        lassign $entry latency pin kind inst
+        if {$kind eq "gate"} continue
         if {$latency > $latest} {
             set latest $latency
-            set latest_pin [get_full_name $pin]
+            set latest_pin $pin
         }
-        if {[$master isBlock]} {
-            lappend srams [list [$inst getName] $latency]
+        if {$kind eq "sram"} {
+            lappend srams [list $inst $latency]
         }
     }
     if {![llength $srams]} {

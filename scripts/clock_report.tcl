@@ -1,6 +1,7 @@
 # Clock insertion and skew over every sink, one corner and mode a session
 # usage: ODB=file MODE=func|shift CORNER=slow|fast [SPEF=file] openroad -exit scripts/clock_report.tcl
 source flow/settings.tcl
+source flow/clock_sinks.tcl
 set odb $::env(ODB)
 set mode $::env(MODE)
 set corner $::env(CORNER)
@@ -24,50 +25,16 @@ if {[info exists ::env(SPEF)]} {
 }
 report_worst_slack -max
 
-# Latency is taken midway between the early and late arrival, so that the
-# derates do not count.
-proc latency {pin} {
-    set early [get_property $pin arrival_min_rise]
-    set late [get_property $pin arrival_max_rise]
-    return [expr {($early + $late) / 2.0}]
-}
-
-set block [ord::get_db_block]
 set failures 0
 foreach clock [get_clocks *] {
     set name [get_name $clock]
     set sinks {}
     set gates {}
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        set cell [$master getName]
-        if {[$master isBlock]} {
-            set pins [list [get_pins -quiet "[$inst getName]/A_CLK"]]
-            set kind sram
-        } elseif {[string match sg13g2_sdf* $cell] || [string match sg13g2_df* $cell]} {
-            set pins [list [get_pins -quiet "[$inst getName]/CLK"]]
-            set kind register
-        } elseif {[string match sg13g2_*lgcp* $cell]} {
-            set pins [list [get_pins -quiet "[$inst getName]/CLK"]]
-            set kind gate
+    foreach entry [clock_sinks $name] {
+        if {[lindex $entry 2] eq "gate"} {
+            lappend gates $entry
         } else {
-            continue
-        }
-        foreach pin $pins {
-            if {$pin eq ""} continue
-            set on_clock 0
-            foreach found [get_property $pin clocks] {
-                if {[get_name $found] eq $name} {
-                    set on_clock 1
-                }
-            }
-            if {!$on_clock} continue
-            set entry [list [latency $pin] [get_full_name $pin] $kind]
-            if {$kind eq "gate"} {
-                lappend gates $entry
-            } else {
-                lappend sinks $entry
-            }
+            lappend sinks $entry
         }
     }
     if {![llength $sinks]} {

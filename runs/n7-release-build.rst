@@ -162,3 +162,9 @@ Views
 -----
 
 ``make views THREADS=8`` in the same checkout after ``make signoff`` (7 minutes) wrote the views of n7 (``build/kfme/views/frozen``) and k7 (``build/kfme/views/eco``). Read afterwards: each abstract has ``SIZE 2480.64 BY 1550.4`` and 463 pins, each timing model 463 pins, the fast model's ``e_valid`` output delay starts at 1.189 ns (n7) and 1.219 ns (k7) against 2.689 and 2.756 ns in the slow model, each GDS has the one top cell ``kfme`` with the box (0,0; 2480.64,1550.4), and the functional SDC takes the ``clk`` ports from ``decision.total[1][9]`` (n7) and ``chroma.engine[1].sum_last`` (k7).
+
+k7b: the shared clock sinks
+---------------------------
+
+After the release run, a reading of the change found the kit ECO's SRAM clock list walking the clock sinks and computing their latency with a copy of the own clock report's loop. Both now call ``clock_sinks`` in ``flow/clock_sinks.tcl`` (16478db), which is an input of the kit stage. With it, ``make clock-report`` on n7's final layout gave its four logs (func and shift, slow and fast) line for line as before, and on k5's layout it still fails as before (``FAIL skew-clk-func-slow: 0.602 ns over 13572 sinks, limit 0.6 ns``). ``make kit-eco THREADS=8`` then reran the kit stage on n7 in the release build folder (k7b, 2,370 s): its SRAM clock list, ``12_kit.txt``, ``12_kit.def`` and ``12_kit.v`` equal k7's byte for byte, and ``make clock-report`` on it gives k7's logs line for line. Its sign-off was not run again, since it reads the same files. The layout picture in the README is drawn from k6's database (``make picture PICTURE_DB=.../12_kit.odb``), which is the same layout.
+

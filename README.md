@@ -8,7 +8,7 @@ The picture is the kit-update ECO block's final layout (drawn from k6's database
 
 ## Status
 
-Release 1.0 is commit c9cc84f, and its run is n7 with its kit ECO k7 (`runs/n7-release-build.rst`). One build folder was made from empty in one clean clone: `make final THREADS=8` at 8eab33d, `make eco THREADS=8` at 4dd2bc6, and `make signoff THREADS=8 SIGNOFF_ARGS="--release -j 6"` at c9cc84f. The clone moved between those commits as they landed; the inputs of each stage are the same at all three (make kept the earlier stages by their content stamps, and the stages up to the final one repeat n6 line for line), and the landing commit differs from c9cc84f in documents only. In that `make signoff`:
+Release 1.0 is commit c9cc84f, and its run is n7 with its kit ECO k7 (`runs/n7-release-build.rst`). One build folder was made from empty in one clean clone: `make final THREADS=8` at 8eab33d, `make eco THREADS=8` at 4dd2bc6, and `make signoff THREADS=8 SIGNOFF_ARGS="--release -j 6"` at c9cc84f. The clone moved between those commits as they landed; the inputs of each stage are the same at all three (make kept the earlier stages by their content stamps, and the stages up to the final one repeat n6 line for line), and the landing commit differs from c9cc84f in documents and in one change to the code: the clock report and the kit ECO now share their clock-sink loop (16478db), after which the kit stage, rerun on n7 (k7b), gave the same result byte for byte and the clock report the same lines. In that `make signoff`:
 
 - The frozen block, `kfme` (stage 11_eco, byte for byte n6's layout and netlist): SIGNOFF PASS with `--release`, 30 groups passed, setup +0.261 ns and hold +0.040 ns at sign-off's worst corner and mode, 151.1 mW, record passed against the committed figures (n5s's; hold at sign-off is +0.040 ns where n5s read +0.003 ns). Every own check passes: clock insertion and skew, hold buffers, capture hold at both corners, utilization and floorplan, the scan shift simulation, the report at 1.1 times wire capacitance and the kit's antenna deck (0 markers).
 - The kit-update ECO block, `kfme_eco` (stage 12_kit, k7, byte for byte k6's result): SIGNOFF PASS with `--release`, 31 groups passed (DRC, LVS, frozen, electrical, slack and record among them), setup +0.024 ns and hold +0.051 ns in the derived kit, 155.7 mW, record within 2% of k6's committed figures. Every own check passes: no banned cell, 101 of 110,328 instances changed (0.09%, none moved, against 10%), setup and hold in every mode and corner, clock insertion 2.566 ns and skew 0.552 ns at the slow corner (1.114 and 0.205 ns fast), hold buffers 0.17%, capture hold and the scan shift simulation of the ECO netlist. The kit ECO taps one SRAM clock pin later than the frozen block does (`ref_store.bank[3]`), which closed the last open item, the skew of 0.602 ns that the kit update's capacitance gave (`doc/kit_update.rst`).

@@ -1,7 +1,7 @@
 Kithairon-FME interface
 =======================
 
-This is what the block shows at its ports and registers. It is written so that a testbench can be built from it alone. The algorithm that turns inputs into results is in the plan (sections Scoring and Decision), and the reference model in ``model/`` follows both.
+This is what the block shows at its ports and registers. It is written so that a testbench can be built from it alone. The algorithm that turns inputs into results is in the plan (sections Scoring and Decision), and the reference model in ``model/`` follows both. The text describes release 1.1, and section Releases lists what release 1.0 does differently.
 
 Every stream port is valid/ready on ``clk``. A beat moves in a cycle where valid and ready are both high at the rising edge. Every port is registered inside the block on both sides of the handshake, so ready may depend only on state, never on the same cycle's valid. Bits not named in a format are zero on output and ignored on input. Pixels are 8-bit unsigned, and pixel ``i`` of a 64-bit word sits in bits ``8i+7:8i``, leftmost pixel first. Vectors are two's complement.
 
@@ -181,6 +181,9 @@ Each started pair gives exactly one result of 7 beats, in start order, with ``e_
      - ``18``
      - bottom field macroblock choice, 0 same parity, 1 opposite parity
    * -
+     - ``19``
+     - ``FORCE`` of the pair, 1 when the decision was forced
+   * -
      - ``40:20``
      - frame sum
    * -
@@ -196,7 +199,9 @@ Each started pair gives exactly one result of 7 beats, in start order, with ``e_
      - ``51:32``
      - candidate c total cost
 
-The beats wait for ``e_ready``, and ``e_valid`` and ``e_data`` hold while a beat waits. A pair's result leaves within 1,080 cycles of the later of its ``w_last`` and ``n_last`` beats, provided the previous pair's last input beat was at least 1,080 cycles earlier and ``e_ready`` stays high.
+Bits 17 and 18 and both sums are the scores of the plan's Decision section, without ``FIELD_BIAS``, whatever ``DECISION`` holds. Only bit 16 follows ``DECISION`` (section Decision control), and bit 19 tells a forced decision from a scored one.
+
+The beats wait for ``e_ready``, and ``e_valid``, ``e_data`` and ``e_last`` hold while a beat waits. While ``e_valid`` is low, ``e_data`` and ``e_last`` keep the last beat that left, and from ``rst_n`` until the first beat after it they are 0. So ``e_data`` changes only at an edge after which ``e_valid`` is high, and a testbench can check it in every cycle. The skid register behind the port is never seen: while a beat waits, ``e_data`` holds that beat, and the parked beat follows it. ``rst_n`` clears ``e_data`` and ``e_last`` to 0 even when it cuts a result or a waiting beat, and ``presetn`` does not touch them. A pair's result leaves within 1,080 cycles of the later of its ``w_last`` and ``n_last`` beats, provided the previous pair's last input beat was at least 1,080 cycles earlier and ``e_ready`` stays high.
 
 APB registers
 -------------
@@ -221,6 +226,11 @@ APB3 with ``pstrb`` (APB4 write strobes). Every access completes with ``apb_prea
      - RW
      - ``0x00000010``
      - ``7:0`` lambda, the weight of one vector bit in the cost
+   * - ``0x008``
+     - ``DECISION``
+     - RW
+     - 0
+     - ``0`` ``FORCE``, ``1`` ``FORCE_FIELD``, ``31:16`` ``FIELD_BIAS`` (signed, two's complement), see Decision control
    * - ``0x010``
      - ``PAIRS``
      - RO
@@ -247,12 +257,38 @@ APB3 with ``pstrb`` (APB4 write strobes). Every access completes with ``apb_prea
      - 0
      - ``0`` configuration landed in the ``clk`` domain, ``1`` SRAM test mode active
 
+Bits of a register that the table does not name read 0 and ignore writes. ``pstrb[i]`` writes byte ``i`` of a register. ``LAMBDA`` has only byte 0, and ``DECISION`` has ``FORCE`` and ``FORCE_FIELD`` in byte 0 and the low and high byte of ``FIELD_BIAS`` in bytes 2 and 3, so byte 1 of ``DECISION`` holds nothing. A write to ``LAMBDA`` or ``DECISION`` with ``pstrb`` 0 completes without error and changes nothing.
+
 ``PAIRS``, the three drop counters and ``STATE`` are copies that the ``clk`` domain sends to the ``pclk`` domain. A copy is at most 40 ``pclk`` cycles old. Each counter stops at ``0xFFFF`` rather than wrap, except ``PAIRS``.
+
+Decision control
+----------------
+
+``DECISION`` lets rate control steer the frame or field decision (result beat 0, bit 16). Let ``F`` be the frame sum and ``S`` the field sum of the pair (beat 0, bits 40:20 and 61:41, unsigned) and ``B`` the pair's ``FIELD_BIAS`` as a signed integer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``FORCE``
+     - decision bit
+     - beat 0 bit 19
+   * - 0
+     - 1 (field) when ``S + B < F``, else 0 (frame)
+     - 0
+   * - 1
+     - ``FORCE_FIELD``
+     - 1
+
+The compare is exact. ``S`` and ``F`` are 21-bit unsigned and ``B`` lies in -32,768 to 32,767, so ``S + B`` lies in -32,768 to 2,129,918, and the block compares in 23-bit signed arithmetic, which holds every value without overflow. A tie (``S + B = F``) goes to frame. A positive bias favours frame and a negative bias favours field. For example, ``FIELD_BIAS`` = 100 chooses field only when the field sum is at least 101 below the frame sum, and ``FIELD_BIAS`` = -1 (register value ``0xFFFF0000``) makes a tie go to field. With ``FORCE`` = 1 the sums and parity choices are still scored and reported, and only bit 16 is replaced.
+
+A pair samples ``DECISION`` and ``LAMBDA`` together when it starts and keeps both to its result. At the reset value (``FORCE`` = 0, ``FIELD_BIAS`` = 0) the rule is ``S < F``, so every pair gives exactly the result of release 1.0, with bit 19 zero.
 
 Configuration crossing
 ----------------------
 
-The ``pclk`` domain sends the whole configuration (today only ``LAMBDA``) to the ``clk`` domain over and over, with a four-phase request and acknowledge and two-flop synchronizers. The held word is loaded from the registers at the start of each send, only while request and acknowledge are both low, and stays still until the acknowledge returns. A write is therefore in use at the ``clk`` side within 40 ``pclk`` cycles of its access phase, and every pair that starts after that uses it. A pair samples lambda when it starts and keeps it to its result, so a write never changes a pair in progress. Status goes the other way by the same scheme.
+The ``pclk`` domain sends the whole configuration to the ``clk`` domain over and over, with a four-phase request and acknowledge and two-flop synchronizers. The configuration is one held word of 26 bits: ``LAMBDA`` (8 bits) and the 18 bits of ``DECISION`` (``FORCE``, ``FORCE_FIELD`` and ``FIELD_BIAS``). The held word is loaded from the registers at the start of each send, only while request and acknowledge are both low, and stays still until the acknowledge returns. A write is therefore in use at the ``clk`` side within 40 ``pclk`` cycles of its access phase, and every pair that starts after that uses it. A pair samples ``LAMBDA`` and ``DECISION`` when it starts and keeps them to its result, so a write never changes a pair in progress, and the two values of a pair always come from the same send. Status goes the other way by the same scheme.
+
+One send carries the registers as they stood at one ``pclk`` edge. Two writes in separate accesses can fall on either side of a send, so a pair can start with the first write in use and not the second. This holds for ``LAMBDA`` and ``DECISION`` and for the two bytes of ``FIELD_BIAS``. ``FIELD_BIAS`` is best written in one access (``pstrb`` with bits 2 and 3 set). Otherwise only a pair that starts more than 40 ``pclk`` cycles after the last of the writes is sure to use all of them.
 
 SRAM test port
 --------------
@@ -273,17 +309,41 @@ Both resets are asserted and released through a two-flop synchronizer on their o
      - the other domain
    * - ``rst_n``
      - 4 ``clk`` cycles
-     - the ``clk`` control state: buffers empty, pair in progress dropped, ``e_valid`` low, counters 0, no configuration landed
+     - the ``clk`` control state: buffers empty, pair in progress dropped, ``e_valid`` low, ``e_data`` and ``e_last`` 0, counters 0, no configuration landed
      - keeps running, and its side of each crossing returns to idle without hanging
    * - ``presetn``
      - 4 ``pclk`` cycles
-     - the ``pclk`` control state: registers to their reset values
-     - keeps using its last landed lambda until the reset value lands, within 40 ``pclk`` cycles of release
+     - the ``pclk`` control state: registers to their reset values (``LAMBDA`` 16, ``DECISION`` 0)
+     - keeps using its last landed ``LAMBDA`` and ``DECISION`` until the reset values land, within 40 ``pclk`` cycles of release
 
-The held words of the two crossings and the synchronizer flops have no reset. A held word is loaded at the start of each send, so a reset never lets a stale or unknown word land. After ``rst_n`` alone, the status side holds its request low for at least 8 ``clk`` cycles before it sends again, so that a request cut by the reset has left the ``pclk`` synchronizer. This is what lets the ``rst_n`` minimum stay at 4 ``clk`` cycles, shorter than the 3 ``pclk`` periods the other side needs.
+The held words of the two crossings and the synchronizer flops have no reset. A held word is loaded at the start of each send, so a reset never lets a stale or unknown word land. The ``clk`` side's copy of the configuration is cleared by ``rst_n`` and filled again by the next send, and no pair starts until that send has landed. So after ``rst_n`` alone every pair uses the ``LAMBDA`` and ``DECISION`` that the registers hold, and the cleared copy is never used. After ``rst_n`` alone, the status side holds its request low for at least 8 ``clk`` cycles before it sends again, so that a request cut by the reset has left the ``pclk`` synchronizer. This is what lets the ``rst_n`` minimum stay at 4 ``clk`` cycles, shorter than the 3 ``pclk`` periods the other side needs.
 
 While ``rst_n`` is seen asserted, and until the first configuration has landed after it, ``w_ready``, ``n_ready`` and ``mt_ready`` are low and ``e_valid`` is low. A pair in progress when ``rst_n`` asserts gives no result. A packet or window cut by ``rst_n`` is lost, and its remaining beats, accepted after the reset, are discarded as malformed because they have no header or the wrong length.
 
 While ``presetn`` is seen asserted ``apb_pready`` is low. An access whose setup phase falls in the two ``pclk`` cycles after the pin rises is held with ``apb_pready`` low and then completes normally. Status copies read 0 until the first status send after ``presetn`` lands, about 7 ``pclk`` cycles, and are not refreshed while ``rst_n`` is asserted. ``STATE`` bit 0 is itself such a copy.
 
 A reset shorter than its minimum length has undefined effect.
+
+Releases
+--------
+
+Release 1.1 adds ``DECISION`` to release 1.0 and changes nothing else at the ports. A testbench of release 1.0 that reads address ``0x008`` expecting an error must move that check to an address that is still unmapped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.0
+     - release 1.1
+   * - address ``0x008``
+     - unmapped: ``apb_pslverr``, reads 0, writes ignored
+     - ``DECISION``
+   * - result beat 0, bit 16
+     - field when ``S < F``
+     - as section Decision control
+   * - result beat 0, bit 19
+     - 0
+     - ``FORCE`` of the pair
+   * - configuration word of the crossing
+     - 8 bits (``LAMBDA``)
+     - 26 bits (``LAMBDA`` and ``DECISION``)

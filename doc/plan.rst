@@ -93,7 +93,7 @@ The chroma window of a candidate starts at ``ox = floor((4 vx - 3) / 8)`` and ``
 Decision
 ~~~~~~~~
 
-A candidate's total is the ``J`` of its refined vector plus its chroma SATD. The frame sum is the totals of candidates 0 and 1. The field sum is the lower total of candidates 2 and 3 plus the lower of 4 and 5, with a tie going to same parity. Field is chosen only when its sum is lower than the frame sum.
+A candidate's total is the ``J`` of its refined vector plus its chroma SATD. The frame sum is the totals of candidates 0 and 1. The field sum is the lower total of candidates 2 and 3 plus the lower of 4 and 5, with a tie going to same parity. Field is chosen only when its sum is lower than the frame sum. From release 1.1 the ``DECISION`` register can bias the field sum or force the decision (section Release 1.1).
 
 Widths: a luma SATD fits 18 bits, a chroma SATD 17, a cost term 15, a total 20 and a sum 21.
 
@@ -604,3 +604,88 @@ Test mode
 ~~~~~~~~~
 
 The ``testmode`` run holds ``test_mode`` high and ``scan_en`` low, as in capture, and stops ``pclk``. The APB side is driven on ``clk``, because the ``pclk`` flops then run on ``clk`` through the clock mux. It checks that accesses complete without wait states and read ``ID`` and ``LAMBDA``, that a written ``LAMBDA`` is used by the next pair, and that the status registers read back. Because the synchronizers pass their reset straight through, ``rst_n`` in the middle of a fill and ``presetn`` in the access phase of a write must close their ports before the next ``clk`` edge, and an APB access that starts in the first cycle after ``presetn`` must complete without wait states. The run returns to ``func`` through both resets and scores one more pair. Shift itself is checked by ``make scan-sim`` on the placed netlist.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the ``DECISION`` register, so that the encoder's rate control can steer the frame or field decision of a pair. Release 1.0 is handed off, so the change is taken as a functional ECO on the routed layout that integration has, the kit-update ECO's result (stage 12_kit, run k7), in the derived kit. The frozen RTL, testbench and design file stay as they are. The change is a set of patches in ``eco/`` that make applies to copies under ``build/kfme/decision``, and ``make signoff`` still rebuilds and signs off both blocks of release 1.0 beside the new one. The register, the rule and their reset behaviour as seen at the ports are in the interface document (Decision control).
+
+Decision rule
+~~~~~~~~~~~~~
+
+With ``FORCE`` = 0 the pair is coded as field when the field sum plus ``FIELD_BIAS`` is below the frame sum, and a tie still goes to frame. With ``FORCE`` = 1 the decision is ``FORCE_FIELD``. The parity picks and both sums are scored and reported as in release 1.0, without the bias.
+
+The compare must not overflow, so its width follows from the operands:
+
+.. list-table::
+   :header-rows: 1
+
+   * - value
+     - range
+     - width
+   * - frame sum, field sum
+     - 0 to 2,097,151
+     - 21 bits unsigned
+   * - ``FIELD_BIAS``
+     - -32,768 to 32,767
+     - 16 bits signed
+   * - field sum + ``FIELD_BIAS``
+     - -32,768 to 2,129,918
+     - 23 bits signed
+   * - frame sum, extended
+     - 0 to 2,097,151
+     - 23 bits signed
+
+A 22-bit signed value ends at 2,097,151, which the biased sum passes by up to 32,767, so 23 bits is the least width that holds every case. The field sum and the frame sum are zero-extended to 23 bits, the bias is sign-extended, and the compare is signed.
+
+The add and compare replace the 21-bit compare in ``RESULT_DECIDE`` and are still registered at the end of that state. Their inputs are the two sum registers and the pair's copy of ``DECISION``, so the path is one register deep, no state or cycle is added, and the pair time of release 1.0 stands (971 cycles in run n7). The bench of the patched RTL measures it again, and the run record gives the figure.
+
+Registers
+~~~~~~~~~
+
+``DECISION`` travels with ``LAMBDA`` in the one held word of the configuration crossing, which grows from 8 to 26 bits, and the sequencer copies both when a pair starts. One word means a pair can never take ``LAMBDA`` from one send and ``DECISION`` from the next. The existing bound between the two clocks (one ``clk`` period, the plan's Crossings section) covers the wider word without a new constraint.
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - clock
+     - new flops
+   * - ``DECISION`` register in ``kfme_apb``, behind three gates of its own (bytes 0, 2 and 3)
+     - ``pclk``
+     - 18
+   * - held word of the configuration crossing (``config_cdc.held``)
+     - ``pclk``
+     - 18
+   * - destination word of the crossing (``config_cdc.dst_data``)
+     - ``clk``
+     - 18
+   * - pair copy in the sequencer (``seq.decision_control``)
+     - ``clk``
+     - 18
+   * - read data bits 16, 19, 20, 21, 23, 26, 28, 29 and 31 (``apb_prdata``)
+     - ``pclk``
+     - 9
+   * - total
+     -
+     - 81
+
+In release 1.0 bits 31:16 of the read data carry only the upper half of ``ID`` (``0x4B46``), so the nine bits that are 0 there were constant and synthesis removed their flops. ``FIELD_BIAS`` makes all sixteen live, and the seven others already exist. The patched synthesis by the frozen script (``make decision-synth``, at af62a7b) gives 13,761 flops against 13,680 in the frozen synthesis, 81 more. The 45 new ``pclk`` flops are placed with the APB registers above the south gap. The two ``clk`` words and the new logic (one 23-bit add and compare, the read multiplexer of ``DECISION`` and the three gate enables) go beside the cells they connect to. Result beat 0 bit 19 is an existing bit of the east register and adds no flop.
+
+Functional ECO
+~~~~~~~~~~~~~~
+
+Stage ``13_decision`` (``make decision-eco``) works on a copy of stage 12's database in five steps.
+
+1. make applies the RTL patch to a copy of ``rtl/`` and the testbench patch to a copy of ``tb/``, under ``build/kfme/decision``. The model and the case generator learn ``DECISION`` with its reset value as default, so the cases of release 1.0 stay as they are. The testbench patch moves the unmapped-address check of the ``config`` run from ``0x008`` to an address that stays unmapped and adds ``DECISION`` to the reset-value and byte-strobe checks.
+2. The patched RTL is synthesized by the frozen synthesis script and settings, with register names kept.
+3. A script finds the difference between the patched synthesis and the frozen one (``1_synth.v``). Synthesis names every cell and net other than the registers by a counter, so a name such as ``_123456_`` is a different gate in the two netlists and in the routed database, and nothing may be matched or connected by such a name. The script builds the logic cone of every register input and output port, keyed on the register or port name, and compares the cones of the two netlists by function. A cone that differs or is new is changed. Every inserted cell and net gets a prefix that no name in the database has. New logic connects to the routed database only at register outputs, ports and nets proved equivalent to a net of the patched cone. A cell is removed only when its whole fan-out lies in changed cones. Logic that a changed cone shares with an unchanged one, such as the upper address decode of the APB that ``LAMBDA``'s gate enable and read data bits 2 to 15 also use, is duplicated in the new cone and the original is left in place. No cell is placed or connected by hand.
+4. New cells are placed beside the cells they connect to and legalized with every unchanged cell locked. The clock tree's leaves take at most 8 sinks and a gate copy at most 5 registers within 40 um (the plan's Clock tree section), so a group of 18 new flops cannot hang on an existing leaf. The stage adds leaf buffers and gate copies for each new group, hangs them on the node that feeds the group's neighbouring leaves and balances them to those leaves. ``DECISION`` has gates of its own, enabled by its write, and does not share ``LAMBDA``'s gate. Nothing else in the tree changes. The released ECO block has 48 ps of skew (0.552 ns against 0.6 ns) and 134 ps of insertion (2.566 ns against 2.7 ns) left at the slow corner, so a new leaf must land between the earliest and the latest sink, and the clock report in ``func`` and ``shift`` decides. New flops are scan flops. All ``pclk`` flops sit on chain 0, which starts at the southwest corner, so putting each new flop in the chain nearest it would take chain 0 from 1,710 to about 1,755 flops, over the 2% bar (1,744 against chains of 1,710). After insertion the chain boundaries move along the existing serpentine until the eight chains are equal within one flop (13,761 flops give seven chains of 1,720 and one of 1,721), still with no chain ending on a synchronizer's first stage. That rewires only the scan inputs at the boundaries and the ``scan_in`` and ``scan_out`` nets, and the chain list for the shift simulation is written again.
+5. The stage then repairs, routes incrementally, extracts, repairs antennas, fills and writes the views as the kit-update ECO does, at both corners and in ``func``, ``shift`` and capture.
+
+The sign-off configuration is ``signoff/kfme_decision_eco.toml`` (``kfme_decision_eco``). It includes the same locked limits and the derived kit's corners and cell LEF as the kit-update ECO's configuration, names the patched synthesis and stage 13's database and GDS, and runs the bench, coverage and mutants on the patched RTL and testbench. Its frozen table starts from stage 12's database and keeps ports, pins, pin order and outline, since the logic changes by design. The stage has the kit-update ECO's own checks: the clock report at each corner and mode, hold buffers, capture hold, the scan shift simulation on the new chain list, the changed-instance count and the banned cells.
+
+Budget
+~~~~~~
+
+The changed cells, clock cells included, may be at most 1% of stage 12's 110,328 instances, so 1,103 (the configuration's own goal). The change needs the 81 flops, the 23-bit add and compare (the kit has no full-adder cell, so on the order of a hundred gates), the read multiplexer and gate enables of ``DECISION``, three clock gates with their copies, about a dozen leaf buffers, the duplicated decode and the cells that the old compare leaves behind. We expect a few hundred changed cells, well under the goal (an estimate). Every target of the specification holds for the result, no SRAM, pin or unchanged cell moves, and no banned cell appears. The run record of stage 13 gives the changed cells by kind, the clock figures, the chain lengths and the slack before and after.

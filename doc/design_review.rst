@@ -44,12 +44,12 @@ First reading
      - Delay cells and 4-input muxes in the frozen block would each cost 3 or 4 instances in the ECO, so 3% of them already spends about 12% of instances, and the SRAM input hold alone would be met with delay cells.
      - serious
      - The frozen flow keeps the three delay cells and ``sg13g2_mux4_1`` out of synthesis and every repair, and meets SRAM input hold with the early tap and buffers.
-     - banned cell count in every run record (0 in every run so far); ``make hold-buffers`` after the tree (0.46% of cell area in runs c5 and r3)
+     - banned cell count in the run table (0 in every run that records it, n7 and k7 included); ``make hold-buffers`` on the final layouts: 0.15% of cell area on n7 (388 cells, 2,832 um2) and 0.17% on k7
    * - R7
      - The setup reserve was a guess. A path at 0.15 ns slack with 1 mm of repeated wire loses about 0.03 ns to the capacitance rise, and a mux4 swap 0.11 to 0.15 ns more.
      - serious
      - With R6 the swap term is gone, and every routed run also reports timing at 1.1 times the wire capacitance on Metal1 to Metal5, which gives the ECO a measured work list.
-     - ``8_grt_cap110.rpt`` of each global-route run (r3: setup -0.431 ns at 1.1 times capacitance, so the reserve is not met yet); routed runs to follow
+     - the report at 1.1 times wire capacitance among n7's own checks: -0.228 ns, TNS -0.660 ns, 16 endpoints, while n7 keeps +0.161 ns on the closure ECO's extraction (+0.261 ns at sign-off). So the reserve alone did not cover the rise. Those 16 endpoints were the kit ECO's work list, and k7 closes them: setup +0.024 ns at sign-off in the derived kit, 101 of 110,328 instances changed
    * - R8
      - ``LANES`` = 7 was accepted but takes 3 cycles a strip line, 96 a pass and about 1,330 a pair. Nine lanes are no faster than eight.
      - minor
@@ -74,7 +74,7 @@ First reading
      - The clock insertion limit had no reserve for the kit update. The farthest sink is about 3 mm from the southwest pin, and 10% more capacitance adds about 0.09 ns to the trunk.
      - minor
      - The frozen tree keeps insertion at 2.6 ns or less, and the ECO run measures it again.
-     - ``make clock-report`` on every tree (r3: 2.330 ns, 0.403 ns skew at the slow corner); the frozen and ECO layouts to follow
+     - ``make clock-report`` on the extracted final layouts, over every sink in func and shift: 2.494 ns at the slow corner (1.084 ns fast) on n7, within the frozen 2.6 ns, and 2.566 ns (1.114 ns fast) on k7 in the derived kit, within 2.7 ns. The derived kit and its ECO added 0.072 ns against the 0.09 ns estimate
 
 Second reading
 --------------
@@ -112,7 +112,7 @@ Second reading
      - In scan capture (``test_mode`` = 1, ``scan_en`` = 0) the ``pclk`` flops run on ``clk`` through the mux, but neither ``func`` nor ``shift`` times that case, so hold on the former crossing paths is never checked.
      - minor
      - ``constraints/capture.sdc`` times capture mode, and ``scripts/capture_hold.tcl`` (``make capture-check``) checks hold in it at the slow and fast corners. On the first tree it found 146 misses down to -0.669 ns, because the APB clock mux hung on a leaf of the tree; the mux is now fed from the end of the trunk.
-     - ``make capture-check`` on the clock tree: +0.053 ns slow and +0.006 ns fast (run c5, placement parasitics); the routed layout is still to be checked
+     - ``make capture-check`` on the extracted final layouts: +0.154 ns slow and +0.024 ns fast on n7, +0.199 ns and +0.032 ns on k7 (run c5 on placement parasitics had read +0.053 and +0.006 ns)
 
 Third reading
 -------------
@@ -132,19 +132,54 @@ After the first full pass the reference banks were rearranged into two rows faci
      - A first draft raised the south row over a strip for the south pins. Nothing crosses a bank row north to south (Metal4 is blocked and Metal5 runs east and west), so a test-port register at x = 1,500 um in the strip would be clocked through the west gap, 3.3 mm and about 0.7 ns after its neighbours above the row. That breaks the 0.5 ns port-register bar and the 0.6 ns skew.
      - serious
      - No strip. The south row sits against the core's bottom edge, and every south pin and its register sits at the west gap, next to the ``clk`` pin.
-     - sign-off's clock group on n2r passes, port registers included, and the floorplan check's ``south-pins`` item passes on n2 (all 249 south pins west of 115.6 um)
+     - sign-off's clocks group passes on n7 and k7 (13 of 13 items, port registers within 0.5 ns of the mean among them), and the floorplan check passes every item on n7, ``south-pins`` included
    * - R19
      - A 50 um west gap was too narrow for the south traffic. About 230 nets (143 SRAM test, 18 scan, the configuration and status words, handshakes and resets) and the trunk's wide rule need the gap's vertical tracks, and 50 um gives 208 on Metal2 and Metal4.
      - serious
      - The three south banks abut and are packed against the east end, so the whole 106 um is at the west end (about 440 tracks). The south pins take Metal2 and Metal4.
-     - n2's global route ends with no overflow anywhere, the gap included (so no congestion map is drawn), and detailed routing ends with no violation
+     - the global route of n6 ends with no overflow anywhere, the gap included (so no congestion map is drawn), and its detailed route with no violation. n7 repeats n6 byte for byte (``10_final.def``). LVS passes on n7 and k7, and sign-off's routing group on n7
    * - R20
      - The clock budget below a tap was short. ``sg13g2_slgcp_1`` drives about one buffer within the 150 ps clock-pin slew, so a gated group needs the gate and up to four buffer levels (about 0.9 to 1.0 ns at the slow corner), and the interpolator's registers span several tap regions. With 0.8 ns below a tap and the 5% late derate the estimate came to about 2.63 ns, over the frozen 2.6 ns.
      - serious
      - Gate copies placed with their few registers are the sinks of the tree below each tap, the budget below a tap is 1.0 ns, and the trunk and H-tree are held to 1.4 ns, so the estimate is 2.4 ns (2.5 ns derated).
-     - ``make clock-report`` on n2r: 2.192 ns insertion and 0.379 ns skew at the slow corner in func, 2.394 ns and 0.582 ns in shift, read on an extraction that lacks part of 12 open trunk and H-tree nets; the stage figures stand beside the budget in the plan's Clock tree section
+     - ``make clock-report`` on the extracted final layouts, every sink in func and shift: n7 2.494 ns insertion and 0.577 ns skew at the slow corner (1.084 and 0.205 ns fast), k7 2.566 and 0.552 ns (1.114 and 0.205 ns fast); sign-off's clocks group passes on both, and LVS is clean on both, so no trunk or H-tree net is left open as on n2. n7's 2.494 ns is within the derated estimate of 2.5 ns. The figures of each part of the tree were read on n2 only (the plan's Clock tree section)
    * - R21
      - The cells ceiling of twice the corrected plan (170,000) would not fit the frozen outline: at 15.8 um2 a cell it is about 2.7 mm2, near 89% of the band before the flow adds anything.
      - minor
      - No change. The outline is a locked goal on the die area, and placement and routing bind long before the ceiling, which only guards against a mapping gone wrong.
-     - sign-off's ``size`` check (85,322 cells on n2r) and the own utilization check (66.7% on n2r against 68%)
+     - sign-off's ``size`` group passes on n7, whose synthesis and scan give 85,687 cells, and the own utilization check reads 67.0% placed on n7 against 68%
+
+Reading of change 1
+-------------------
+
+Release 1.1 adds the ``DECISION`` register by functional ECO on the released block (the plan's Release 1.1 section). The change was read against the block as released, its interface, RTL, testbench, scan stitching, clock structure and ECO method, and against the budgets. The decision rule and its 23-bit width, the crossing, each reset alone, SRAM test mode and the pair time held. The four faults below were found, and the plan now has their fixes. Their covers are runs of stage 13 and of the patched testbench, which have not been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - R22
+     - The chains are consecutive runs of one serpentine that starts at the southwest corner, so all 116 ``pclk`` flops are on chain 0. The new register, the wider held word and the read data bits are placed by the APB, and putting each new flop in the nearest chain takes chain 0 from 1,710 to about 1,755 flops, while the 2% bar against chains of 1,710 is 1,744. The plan's first count of new flops also missed the nine read data bits that stop being constant.
+     - serious
+     - After the new flops are inserted, the chain boundaries move along the serpentine until the eight chains are equal within one flop (about 1,720 each). Only the scan inputs at the boundaries and the ``scan_in`` and ``scan_out`` nets are rewired, and the chain list is written again. The plan counts 81 new flops.
+     - planned: the floorplan check's ``scan-chains`` item and ``make scan-sim`` on stage 13's netlist
+   * - R23
+     - A leaf of the clock tree takes at most 8 sinks (the fanout limit) and a gate copy at most 5 registers within 40 um (the single-strength gate against the 150 ps clock-pin slew). The destination word or the pair copy, 18 flops each, on one existing leaf breaks both limits. ``DECISION`` cannot share ``LAMBDA``'s gate either, since that gate opens only on a ``LAMBDA`` write.
+     - serious
+     - Stage 13 adds leaf buffers and gate copies for each new group, hung on the node that feeds the group's neighbouring leaves and balanced to those leaves, and gives ``DECISION`` gates of its own. These cells count as changed cells.
+     - planned: ``make clock-report`` in func and shift on stage 13 (k7 leaves 48 ps of skew and 134 ps of insertion), and sign-off's clocks and electrical groups of ``kfme_decision_eco``
+   * - R24
+     - Synthesis names every cell and net other than the registers by a counter, so ``_NNNNNN_`` in the patched netlist is not the gate of that name in the routed database. A new net joined by name gains a second driver, and removing every cell of a changed cone takes out the APB address decode that unchanged cones still use (``LAMBDA``'s gate enable, read data bits 2 to 15).
+     - serious
+     - Cones are keyed on register and port names and compared by function. Inserted cells and nets get fresh prefixes, new logic joins the database only at register outputs, ports and nets proved equivalent, a cell is removed only when its whole fan-out is changed, and shared logic is duplicated.
+     - planned: sign-off's equivalence, structure and LVS groups of ``kfme_decision_eco`` on stage 13
+   * - R25
+     - The ``config`` run of the 1.0 testbench reads ``0x008`` expecting ``apb_pslverr`` and then writes all ones to it. In 1.1 the read gets no error, and the write forces field (with a bias of -1), so every later pair of the lambda sets mismatches the model.
+     - serious
+     - The testbench patch moves that check to an address that stays unmapped and adds ``DECISION`` to the reset-value and byte-strobe checks. The claim that results are unchanged covers cases with ``DECISION`` at its reset value, and the interface's Releases section gives ``0x008`` as unmapped in 1.0 and ``DECISION`` from 1.1.
+     - planned: the bench of the patched RTL and testbench (``kfme_decision_eco``), every run of release 1.0 with ``config`` as changed

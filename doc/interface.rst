@@ -281,7 +281,7 @@ Decision control
 
 The compare is exact. ``S`` and ``F`` are 21-bit unsigned and ``B`` lies in -32,768 to 32,767, so ``S + B`` lies in -32,768 to 2,129,918, and the block compares in 23-bit signed arithmetic, which holds every value without overflow. A tie (``S + B = F``) goes to frame. A positive bias favours frame and a negative bias favours field. For example, ``FIELD_BIAS`` = 100 chooses field only when the field sum is at least 101 below the frame sum, and ``FIELD_BIAS`` = -1 (register value ``0xFFFF0000``) makes a tie go to field. With ``FORCE`` = 1 the sums and parity choices are still scored and reported, and only bit 16 is replaced.
 
-A pair samples ``DECISION`` and ``LAMBDA`` together when it starts and keeps both to its result. At the reset value (``FORCE`` = 0, ``FIELD_BIAS`` = 0) the rule is ``S < F``, so every pair gives exactly the result of release 1.0, with bit 19 zero.
+At the reset value (``FORCE`` = 0, ``FIELD_BIAS`` = 0) the rule is ``S < F``, so every pair gives exactly the result of release 1.0, with bit 19 zero.
 
 Configuration crossing
 ----------------------

@@ -11,17 +11,26 @@ SIGNOFF_ARGS ?=
 .PHONY: signoff signoff-frozen signoff-run final-checks update-corner
 
 # Each step runs even when an earlier one failed, and the target fails if any
-# did. The frozen layout's sign-off and own checks run beside the kit-update
-# ECO on it and that block's sign-off and own checks, so that a whole run
-# takes about half the time (each half writes its output to a file of its
-# own, printed when both have ended).
+# did. Once the closure ECO is done, three halves run side by side, each
+# writing its output to a file of its own that is printed when all have
+# ended: the frozen layout's sign-off and own checks; the kit-update ECO
+# and its sign-off and own checks; and, once the kit-update ECO's layout
+# exists, the decision ECO on it and its sign-off and own checks.
 signoff: eco
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-frozen > $(BUILD)/signoff_frozen.out 2>&1 & frozen=$$!; \
-	$(MAKE) --no-print-directory signoff-eco > $(BUILD)/signoff_kit.out 2>&1 & kit=$$!; \
+	$(MAKE) --no-print-directory kit-eco > $(BUILD)/signoff_kit.out 2>&1; kit_built=$$?; \
+	$(MAKE) --no-print-directory signoff-eco >> $(BUILD)/signoff_kit.out 2>&1 & kit=$$!; \
+	if [ $$kit_built -eq 0 ]; then \
+		$(MAKE) --no-print-directory signoff-decision > $(BUILD)/signoff_decision.out 2>&1 & decision=$$!; \
+		wait $$decision || status=1; \
+	else \
+		echo "no decision ECO: the kit-update ECO failed" > $(BUILD)/signoff_decision.out; status=1; \
+	fi; \
 	wait $$frozen || status=1; wait $$kit || status=1; \
 	echo "== frozen block: sign-off and own checks"; cat $(BUILD)/signoff_frozen.out; \
 	echo "== kit-update ECO: sign-off and own checks"; cat $(BUILD)/signoff_kit.out; \
+	echo "== decision ECO: sign-off and own checks"; cat $(BUILD)/signoff_decision.out; \
 	exit $$status
 
 signoff-frozen:

@@ -1,4 +1,4 @@
-# Hand-off views of the frozen block and of its kit-update ECO (make views)
+# Hand-off views of the frozen block, its kit-update ECO and the decision ECO (make views)
 
 VIEWS = $(BUILD)/views
 KIT = $(BUILD)/kit
@@ -6,15 +6,18 @@ KIT_LIBS_slow ?= $(sort $(wildcard $(KIT)/*slow*.lib))
 KIT_LIBS_fast ?= $(sort $(wildcard $(KIT)/*fast*.lib))
 VIEW_INPUTS = .odb .gds .v .spef _slow.spef _fast.spef
 
-.PHONY: views views-frozen views-eco
+.PHONY: views views-frozen views-eco views-decision
 
-views: views-frozen views-eco
+views: views-frozen views-eco views-decision
 
 views-frozen:
 	$(call write_views,$(BUILD)/11_eco,frozen)
 
 views-eco:
 	$(call write_views,$(BUILD)/12_kit,eco,kit)
+
+views-decision:
+	$(call write_views,$(BUILD)/13_decision,decision,kit)
 
 # $(1) stage, $(2) block, $(3) "kit" for the derived kit's standard cells
 # Every input is checked before the first session, and the folder is

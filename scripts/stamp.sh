@@ -3,7 +3,7 @@
 set -e
 stamp=$1
 shift
-next=$stamp.next
+next=$stamp.next.$$
 {
     for file in "$@"; do
         sha256sum "$file"

@@ -1,0 +1,1376 @@
+# Decision control by functional ECO on the kit-update ECO's layout, in the
+# derived kit (stage 13_decision)
+# The patch (scripts/decision_diff.py, written as Tcl lists by
+# scripts/decision_patch_tcl.py) gives the new cells, registers and clock
+# gates of the patched synthesis and the register pins and ports that they
+# now drive. With DECISION_EXTRACT=prefix and ODB this only extracts that
+# layout, and with DECISION_REPORT=func|shift|capture, CORNER, ODB and SPEF
+# it only times it.
+source flow/settings.tcl
+source flow/names.tcl
+source flow/skew.tcl
+source flow/wires.tcl
+source flow/eco_lib.tcl
+source flow/clock_sinks.tcl
+set build $::env(BUILD)
+set_thread_count $::env(THREADS)
+
+# derived kit
+set kit $build/kit
+foreach file {rc.tcl IHP_rcx_patterns.rules sg13g2_stdcell.lef} {
+    if {![file exists $kit/$file]} {
+        error "decision_eco: no derived kit file $kit/$file"
+    }
+}
+source $kit/rc.tcl
+set cell_lef $kit/sg13g2_stdcell.lef
+set rcx_rules $kit/IHP_rcx_patterns.rules
+foreach corner $corners {
+    set cell_lib [lindex $corner_libs($corner) 0]
+    set derived $kit/[file tail $cell_lib]
+    if {![file exists $derived]} {
+        error "decision_eco: no derived Liberty $derived"
+    }
+    set corner_libs($corner) [lreplace $corner_libs($corner) 0 0 $derived]
+}
+set sdc_capture constraints/capture.sdc
+set ::clock_tree_built 1
+
+proc extract_and_scale {prefix} {
+    global corners cap_scale rcx_rules
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef $prefix.spef
+    foreach corner $corners {
+        exec python3 scripts/scale_spef.py $cap_scale($corner) $prefix.spef ${prefix}_$corner.spef
+    }
+}
+
+if {[info exists ::env(DECISION_EXTRACT)]} {
+    read_db $::env(ODB)
+    extract_and_scale $::env(DECISION_EXTRACT)
+    exit 0
+}
+
+# timing report of one mode and corner
+if {[info exists ::env(DECISION_REPORT)]} {
+    set mode $::env(DECISION_REPORT)
+    set corner $::env(CORNER)
+    foreach lib $corner_libs($corner) {
+        read_liberty $lib
+    }
+    read_db $::env(ODB)
+    read_sdc [set sdc_$mode]
+    read_spef $::env(SPEF)
+    set setup [sta::worst_slack -max]
+    set hold [sta::worst_slack -min]
+    set setup_misses [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
+    set hold_ends [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
+    puts [format "decision-timing %s %s: setup %.3f ns (%d endpoints below zero), hold %.3f ns (%d endpoints below zero)" \
+        $mode $corner $setup $setup_misses $hold [llength $hold_ends]]
+    if {[info exists ::env(HOLD_LIST)]} {
+        set list [open $::env(HOLD_LIST) w]
+        foreach path_end $hold_ends {
+            puts $list "[get_full_name [$path_end pin]] [sta::format_time [$path_end slack] 4]"
+        }
+        close $list
+    }
+    report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3
+    report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 3
+    exit 0
+}
+
+define_corners {*}$corners
+foreach corner $corners {
+    foreach lib $corner_libs($corner) {
+        read_liberty -corner $corner $lib
+    }
+}
+read_db $build/12_kit.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+read_sdc $sdc_func
+foreach corner $corners {
+    read_spef -corner $corner $build/12_kit_$corner.spef
+}
+set setup_start [sta::worst_slack -max]
+set hold_start [sta::worst_slack -min]
+puts [format "decision-eco start: setup %.3f ns, hold %.3f ns" $setup_start $hold_start]
+
+set dont_use_left {}
+foreach cell $dont_use_cells {
+    if {$cell ni $banned_cells} {
+        lappend dont_use_left $cell
+    }
+}
+set_dont_use $dont_use_left
+set_flow_rc
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_min_layer-$max_route_layer
+
+source $build/13_decision_patch.tcl
+set prefix $decision_prefix
+foreach inst [$block getInsts] {
+    if {[string match $prefix* [$inst getName]]} {
+        error "decision_eco: [$inst getName] already carries the new prefix $prefix"
+    }
+}
+foreach net [$block getNets] {
+    if {[string match $prefix* [$net getName]]} {
+        error "decision_eco: net [$net getName] already carries the new prefix $prefix"
+    }
+}
+
+# Cells that drive nothing before the patch are not swept after it.
+proc idle_cells {} {
+    set idle {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match sg13g2_sdf* [$master getName]]} continue
+        set outputs 0
+        set loaded 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            incr outputs
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            if {[llength [$net getBTerms]]} {
+                set loaded 1
+                break
+            }
+            foreach other [$net getITerms] {
+                if {[$other isInputSignal]} {
+                    set loaded 1
+                    break
+                }
+            }
+            if {$loaded} break
+        }
+        if {$outputs && !$loaded} {
+            lappend idle [$inst getName]
+        }
+    }
+    return $idle
+}
+remove_fillers
+set idle_before [idle_cells]
+set masters_start [cell_masters]
+set signatures_start [net_signatures]
+global_route -start_incremental
+
+# Register names
+# Registers are matched without the type suffix that synthesis gives them
+# ($_DFF_P_, $_DFFE_PP_), which changes where a register gains or loses an
+# enable.
+proc base_name {name} {
+    regsub {\$_[A-Z0-9_]+_$} [string map {\\\[ \[ \\\] \]} $name] {} base
+    return $base
+}
+
+# The database keeps the brackets of a name escaped.
+proc db_name {name} {
+    return [string map {\[ \\\[ \] \\\]} $name]
+}
+set registers [dict create]
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        dict set registers [base_name [$inst getName]] $inst
+    }
+}
+
+# new nets and cells
+set new_nets [dict create]
+proc new_net {name} {
+    global new_nets
+    if {![dict exists $new_nets $name]} {
+        set net [odb::dbNet_create [ord::get_db_block] $name]
+        if {$net eq "NULL"} {
+            error "decision_eco: cannot create net $name"
+        }
+        dict set new_nets $name $net
+    }
+    return [dict get $new_nets $name]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc find_inst {name} {
+    set inst [[ord::get_db_block] findInst [db_name $name]]
+    if {$inst eq "NULL"} {
+        error "decision_eco: no instance $name"
+    }
+    return $inst
+}
+
+# The net that a reference names. A constant takes the net of an existing
+# tie cell, the nearest one once the new cells are placed.
+proc tie_output {value} {
+    global tie_high tie_low
+    return [lindex [expr {$value ? $tie_high : $tie_low}] 1]
+}
+
+proc tie_cells {value} {
+    global tie_high tie_low tie_lists
+    if {![info exists tie_lists($value)]} {
+        set master [lindex [expr {$value ? $tie_high : $tie_low}] 0]
+        set tie_lists($value) {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[[$inst getMaster] getName] eq $master && [[$inst findITerm [tie_output $value]] getNet] ne "NULL"} {
+                lappend tie_lists($value) $inst
+            }
+        }
+        if {![llength $tie_lists($value)]} {
+            error "decision_eco: no $master in the layout"
+        }
+    }
+    return $tie_lists($value)
+}
+proc reference_net {reference} {
+    global registers
+    lassign $reference kind name pin
+    switch -- $kind {
+        new {
+            return [new_net $name]
+        }
+        register {
+            set base [base_name $name]
+            if {![dict exists $registers $base]} {
+                error "decision_eco: no register $name"
+            }
+            set net [[[dict get $registers $base] findITerm $pin] getNet]
+        }
+        instance {
+            set net [[[find_inst $name] findITerm $pin] getNet]
+        }
+        port {
+            set bterm [[ord::get_db_block] findBTerm $name]
+            if {$bterm eq "NULL"} {
+                error "decision_eco: no port $name"
+            }
+            set net [$bterm getNet]
+        }
+        const {
+            set net [[[lindex [tie_cells $name] 0] findITerm [tie_output $name]] getNet]
+        }
+        default {
+            error "decision_eco: reference not understood: $reference"
+        }
+    }
+    if {$net eq "NULL"} {
+        error "decision_eco: $reference has no net"
+    }
+    return $net
+}
+
+proc create_cell {name master_name} {
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "decision_eco: no master $master_name for $name"
+    }
+    if {[[ord::get_db_block] findInst [db_name $name]] ne "NULL"} {
+        error "decision_eco: $name exists already"
+    }
+    set inst [odb::dbInst_create [ord::get_db_block] $master [db_name $name]]
+    lappend ::new_insts $inst
+    return $inst
+}
+
+# Clock pins are joined later, to leaves and gate copies of their own.
+set new_insts {}
+set clock_pins {}
+foreach cell [concat $patch_cells $patch_gates] {
+    lassign $cell name master pins
+    set inst [create_cell $name $master]
+    dict for {pin reference} $pins {
+        if {$pin eq "CLK"} {
+            lappend clock_pins [list $inst $reference]
+            continue
+        }
+        [$inst findITerm $pin] connect [reference_net $reference]
+    }
+}
+
+# New registers are scan flops, as every register of the block.
+set new_registers {}
+foreach register $patch_registers {
+    lassign $register name master pins
+    if {![regsub {^sg13g2_df} $master {sg13g2_sdf} scan_master]} {
+        error "decision_eco: $name is a $master, which has no scan twin"
+    }
+    set inst [create_cell $name $scan_master]
+    lappend new_registers $inst
+    dict set registers [base_name $name] $inst
+    dict for {pin reference} $pins {
+        if {$pin eq "CLK"} {
+            lappend clock_pins [list $inst $reference]
+            continue
+        }
+        [$inst findITerm $pin] connect [reference_net $reference]
+    }
+}
+puts "decision-eco: [llength $new_insts] cells created, [llength $new_registers] of them registers, [dict size $new_nets] nets"
+
+# changed register pins, instance pins and output ports
+foreach drive $patch_drives {
+    lassign $drive kind name pin reference
+    switch -- $kind {
+        register {
+            set base [base_name $name]
+            if {![dict exists $registers $base]} {
+                error "decision_eco: no register $name to drive"
+            }
+            set iterm [[dict get $registers $base] findITerm $pin]
+        }
+        instance {
+            set iterm [[find_inst $name] findITerm $pin]
+        }
+        port {
+            # An output port is driven through its port buffer where it has one.
+            set bterm [$block findBTerm $name]
+            if {$bterm eq "NULL"} {
+                error "decision_eco: no port $name"
+            }
+            set iterm $bterm
+            set net [$bterm getNet]
+            if {$net ne "NULL"} {
+                set driver [driver_of $net]
+                if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+                    set iterm [[$driver getInst] findITerm A]
+                }
+            }
+        }
+        default {
+            error "decision_eco: drive not understood: $drive"
+        }
+    }
+    if {$iterm eq "NULL"} {
+        error "decision_eco: no pin for $drive"
+    }
+    if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+    }
+    $iterm connect [reference_net $reference]
+}
+
+# placement of the new cells
+# Each new cell goes to the mean place of the pins that it connects to,
+# the new cells among them taken where they stand, until the places settle.
+# Nets of more than 16 pins (resets, scan enable, write data) and tie nets
+# pull nothing, since their loads spread over the block.
+proc pin_place {iterm} {
+    lassign [$iterm getAvgXY] ok x y
+    return [list $x $y]
+}
+set place_nets [dict create]
+foreach inst $new_insts {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND CLOCK}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 16} continue
+        set driver [driver_of $net]
+        if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+        dict lappend place_nets [$inst getName] $net
+    }
+}
+set fixed_points [dict create]
+foreach inst $new_insts {
+    set points {}
+    if {[dict exists $place_nets [$inst getName]]} {
+        foreach net [dict get $place_nets [$inst getName]] {
+            foreach other [$net getITerms] {
+                if {[lsearch -exact $new_insts [$other getInst]] < 0 && [[$other getInst] isPlaced]} {
+                    lappend points [pin_place $other]
+                }
+            }
+            foreach bterm [$net getBTerms] {
+                set box [[lindex [$bterm getBPins] 0] getBBox]
+                lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            }
+        }
+    }
+    dict set fixed_points [$inst getName] $points
+}
+set all_fixed {}
+dict for {name points} $fixed_points {
+    lappend all_fixed {*}$points
+}
+if {![llength $all_fixed]} {
+    error "decision_eco: the new cells connect to no placed cell"
+}
+proc mean_point {points} {
+    set sx 0.0
+    set sy 0.0
+    foreach point $points {
+        lassign $point x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+    }
+    return [list [expr {$sx / [llength $points]}] [expr {$sy / [llength $points]}]]
+}
+set start_point [mean_point $all_fixed]
+foreach inst $new_insts {
+    set points [dict get $fixed_points [$inst getName]]
+    set place([$inst getName]) [expr {[llength $points] ? [mean_point $points] : $start_point}]
+}
+
+# The new registers of one name stand together beside the register of that
+# name (the other bits of a widened word), or else of their unit, that is
+# nearest the centre of those registers, and pull the logic between them.
+# The centre itself can fall on an SRAM, and registers set there were
+# legalized up to 260 um apart.
+set anchored {}
+set stems [dict create]
+foreach inst $new_registers {
+    set base [base_name [$inst getName]]
+    regsub {(\[[0-9]+\])+$} $base {} stem
+    dict lappend stems $stem $inst
+}
+dict for {stem members} $stems {
+    set unit [string range $stem 0 [expr {[string last . $stem] - 1}]]
+    set siblings {}
+    set unit_registers {}
+    dict for {name other} $registers {
+        if {[lsearch -exact $new_registers $other] >= 0} continue
+        regsub {(\[[0-9]+\])+$} $name {} other_stem
+        if {$other_stem eq $stem} {
+            lappend siblings [pin_place [$other findITerm CLK]]
+        } elseif {$unit ne "" && [string first $unit. $name] == 0
+                  && [string first . [string range $name [string length $unit.] end]] < 0} {
+            lappend unit_registers [pin_place [$other findITerm CLK]]
+        }
+    }
+    set candidates [expr {[llength $siblings] ? $siblings : $unit_registers}]
+    if {![llength $candidates]} continue
+    lassign [mean_point $candidates] cx cy
+    set keyed {}
+    foreach point $candidates {
+        lassign $point x y
+        lappend keyed [list [expr {abs($x - $cx) + abs($y - $cy)}] $point]
+    }
+    set anchor [lindex [lsort -real -index 0 $keyed] 0 1]
+    foreach inst $members {
+        set place([$inst getName]) $anchor
+        lappend anchored [$inst getName]
+    }
+}
+puts "decision-eco: [llength $anchored] new registers placed beside registers of their name or unit"
+
+for {set pass 0} {$pass < 40} {incr pass} {
+    foreach inst $new_insts {
+        set name [$inst getName]
+        if {$name in $anchored} continue
+        set points [dict get $fixed_points $name]
+        if {[dict exists $place_nets $name]} {
+            foreach net [dict get $place_nets $name] {
+                foreach other [$net getITerms] {
+                    set other_name [[$other getInst] getName]
+                    if {$other_name ne $name && [info exists place($other_name)]} {
+                        lappend points $place($other_name)
+                    }
+                }
+            }
+        }
+        if {[llength $points]} {
+            set place($name) [mean_point $points]
+        }
+    }
+}
+foreach inst $new_insts {
+    lassign $place([$inst getName]) x y
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+}
+
+proc legalize_new {} {
+    global masters_start
+    set locked [lock_unchanged $masters_start]
+    detailed_placement
+    unlock_cells $locked
+}
+legalize_new
+
+# Wide nets reached through buffers, and ties
+# A new pin on a reset, scan enable or port net joins the net of that
+# buffer tree whose driver is nearest, so that no root net gains loads
+# from across the block, and a tied pin the nearest tie cell's net.
+proc buffer_tree_nets {net} {
+    set nets [list $net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]
+            && [$iterm getSigType] ne "CLOCK"} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets {*}[buffer_tree_nets [$output getNet]]
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+proc nearest_tree_net {net iterm} {
+    lassign [pin_place $iterm] x y
+    set best $net
+    set best_distance Inf
+    foreach candidate [buffer_tree_nets $net] {
+        foreach other [$candidate getITerms] {
+            if {![$other isOutputSignal]} continue
+            lassign [pin_place $other] dx dy
+            set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+            if {$distance < $best_distance} {
+                set best $candidate
+                set best_distance $distance
+            }
+        }
+    }
+    return $best
+}
+
+proc nearest_tie_net {value iterm} {
+    lassign [pin_place $iterm] x y
+    set best_distance Inf
+    foreach tie [tie_cells $value] {
+        lassign [pin_place [$tie findITerm [tie_output $value]]] tx ty
+        set distance [expr {abs($tx - $x) + abs($ty - $y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best [[$tie findITerm [tie_output $value]] getNet]
+        }
+    }
+    return $best
+}
+
+set tie_nets [dict create]
+foreach value {0 1} {
+    foreach tie [tie_cells $value] {
+        dict set tie_nets [[[$tie findITerm [tie_output $value]] getNet] getName] $value
+    }
+}
+set rehomed 0
+foreach inst $new_insts {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        if {[dict exists $new_nets [$net getName]]} continue
+        if {[dict exists $tie_nets [$net getName]]} {
+            set nearest [nearest_tie_net [dict get $tie_nets [$net getName]] $iterm]
+        } else {
+            set nearest [nearest_tree_net $net $iterm]
+        }
+        if {$nearest ne $net} {
+            $iterm disconnect
+            $iterm connect $nearest
+            incr rehomed
+        }
+    }
+}
+puts "decision-eco: $rehomed new pins moved to the nearest net of their buffer tree"
+
+# Clock leaves and gate copies
+# A leaf of the tree takes at most 8 sinks and a gate copy at most 5
+# registers within 40 um, so no new group hangs on an existing leaf. Each
+# group gets leaf buffers of its own on the node that feeds the nearest
+# existing leaf of its clock, of that leaf's size, and placed at the
+# group's centre; a gate with more registers than a copy takes is copied.
+
+# The root of a clock net (the clk port's net or the APB clock mux's
+# output) and whether a gate lies on the way
+proc clock_root {net} {
+    set gated 0
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return [list $net $gated]
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+            set net [[$inst findITerm A] getNet]
+        } elseif {[string match sg13g2_*lgcp* $master]} {
+            set gated 1
+            set net [[$inst findITerm CLK] getNet]
+        } else {
+            return [list $net $gated]
+        }
+        if {$net eq "NULL"} {
+            error "decision_eco: clock path of [$inst getName] is open"
+        }
+    }
+    error "decision_eco: no clock root within 64 stages"
+}
+
+proc serpentine {iterms} {
+    global gate_band dbu
+    set keyed {}
+    foreach iterm $iterms {
+        lassign [pin_place $iterm] x y
+        set band [expr {$y / round($gate_band * $dbu)}]
+        lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $iterm]
+    }
+    set sorted {}
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        lappend sorted [lindex $entry 2]
+    }
+    return $sorted
+}
+
+# Groups of at most size pins within diameter um: each starts at the first
+# pin left in serpentine order and takes the nearest pins left.
+proc pin_groups {iterms size diameter} {
+    global dbu
+    set left [serpentine $iterms]
+    set groups {}
+    while {[llength $left]} {
+        set seed [lindex $left 0]
+        lassign [pin_place $seed] sx sy
+        set near {}
+        foreach iterm [lrange $left 1 end] {
+            lassign [pin_place $iterm] x y
+            set distance [expr {abs($x - $sx) + abs($y - $sy)}]
+            if {$distance <= $diameter * $dbu} {
+                lappend near [list $distance $iterm]
+            }
+        }
+        set members [list $seed]
+        foreach entry [lrange [lsort -real -index 0 $near] 0 [expr {$size - 2}]] {
+            lappend members [lindex $entry 1]
+        }
+        lappend groups $members
+        set left [lmap iterm $left {expr {$iterm in $members ? [continue] : $iterm}}]
+    }
+    return $groups
+}
+
+proc place_at_centre {inst iterms} {
+    set points {}
+    foreach iterm $iterms {
+        lappend points [pin_place $iterm]
+    }
+    lassign [mean_point $points] x y
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+}
+
+set gate_sinks 5
+set gate_diameter 40
+set gate_copies 0
+set gated_pins [dict create]
+set free_pins [dict create]
+foreach entry $clock_pins {
+    lassign $entry inst reference
+    set iterm [$inst findITerm CLK]
+    if {[lindex $reference 0] eq "new"} {
+        dict lappend gated_pins [lindex $reference 1] $iterm
+    } else {
+        set root [lindex [clock_root [reference_net $reference]] 0]
+        dict lappend free_pins [$root getName] $iterm
+    }
+}
+
+# gate copies
+dict for {gate_net iterms} $gated_pins {
+    set net [new_net $gate_net]
+    set gate [[driver_of $net] getInst]
+    set groups [pin_groups $iterms $gate_sinks $gate_diameter]
+    set index 0
+    foreach members $groups {
+        if {$index == 0} {
+            set driver $gate
+            set driver_net $net
+        } else {
+            set driver [create_cell "${prefix}_gate_copy_[incr gate_copies]" [[$gate getMaster] getName]]
+            set driver_net [new_net "[$driver getName]_clock"]
+            foreach pin {GATE SCE} {
+                [$driver findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            [$driver findITerm GCLK] connect $driver_net
+            foreach entry $clock_pins {
+                if {[lindex $entry 0] eq $gate} {
+                    set root [lindex [clock_root [reference_net [lindex $entry 1]]] 0]
+                    dict lappend free_pins [$root getName] [$driver findITerm CLK]
+                }
+            }
+        }
+        $driver_net setSigType CLOCK
+        foreach iterm $members {
+            $iterm connect $driver_net
+        }
+        place_at_centre $driver $members
+        incr index
+    }
+}
+
+# existing leaves of each clock, ungated, with their node
+proc existing_leaves {root_name} {
+    set leaves {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match sg13g2_sdf* $master] || [string match $::prefix* [$inst getName]]} continue
+        set clock [[$inst findITerm CLK] getNet]
+        if {$clock eq "NULL"} continue
+        set driver [driver_of $clock]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+        lassign [clock_root $clock] root gated
+        if {$gated || [$root getName] ne $root_name} continue
+        lappend leaves [list [$inst findITerm CLK] [$driver getInst]]
+    }
+    return $leaves
+}
+
+set clock_leaves {}
+dict for {root_name iterms} $free_pins {
+    set leaves [existing_leaves $root_name]
+    if {![llength $leaves]} {
+        error "decision_eco: no existing leaf on $root_name"
+    }
+    foreach members [pin_groups $iterms $cts_cluster_size $cts_cluster_diameter] {
+        lassign [mean_point [lmap iterm $members {pin_place $iterm}]] x y
+        set best_distance Inf
+        foreach leaf $leaves {
+            lassign [pin_place [lindex $leaf 0]] lx ly
+            set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+            if {$distance < $best_distance} {
+                set best_distance $distance
+                set neighbour [lindex $leaf 1]
+            }
+        }
+        set node [[$neighbour findITerm A] getNet]
+        set buffer [create_cell "${prefix}_clock_leaf_[expr {[llength $clock_leaves] + 1}]" [[$neighbour getMaster] getName]]
+        set leaf_net [new_net "[$buffer getName]_net"]
+        $leaf_net setSigType CLOCK
+        [$buffer findITerm A] connect $node
+        [$buffer findITerm X] connect $leaf_net
+        foreach iterm $members {
+            $iterm connect $leaf_net
+        }
+        place_at_centre $buffer $members
+        lappend clock_leaves [list [$buffer getName] [$neighbour getName] [llength $members]]
+        puts [format "decision-eco: %s drives %d sinks on %s beside %s (%.1f um)" [$buffer getName] [llength $members] \
+            $root_name [$neighbour getName] [expr {$best_distance / double($dbu)}]]
+    }
+}
+puts "decision-eco: $gate_copies gate copies, [llength $clock_leaves] clock leaves"
+foreach entry $clock_pins {
+    if {[[[lindex $entry 0] findITerm CLK] getNet] eq "NULL"} {
+        error "decision_eco: [[lindex $entry 0] getName] has no clock"
+    }
+}
+
+# Scan
+# The chains are consecutive runs of one serpentine from the southwest
+# corner. Each new flop joins it after the nearest flop on it, and the
+# chain boundaries then move along it until the eight chains are equal
+# within one flop. Only the scan inputs at the boundaries and around the new
+# flops, and the scan ports' nets, are joined anew.
+proc scan_order {} {
+    global scan_chains
+    set block [ord::get_db_block]
+    set order {}
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        set scan_in [$block findBTerm "scan_in\[$chain\]"]
+        set scan_out [$block findBTerm "scan_out\[$chain\]"]
+        set net [$scan_in getNet]
+        set end_net [$scan_out getNet]
+        set length 0
+        while {1} {
+            set reach [buffer_tree_nets $net]
+            if {$end_net in $reach} break
+            set next NULL
+            foreach candidate $reach {
+                foreach iterm [$candidate getITerms] {
+                    if {[[$iterm getMTerm] getName] eq "SCD" && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+                        set next [$iterm getInst]
+                        break
+                    }
+                }
+                if {$next ne "NULL"} break
+            }
+            if {$next eq "NULL" || $length > 4000} {
+                error "decision_eco: chain $chain is broken after $length flops"
+            }
+            lappend order [list $chain $next]
+            set net [[$next findITerm Q] getNet]
+            incr length
+        }
+    }
+    return $order
+}
+
+set scan_enable_nets [buffer_tree_nets [$block findNet scan_en]]
+set old_order [scan_order]
+set chain_of [dict create]
+foreach entry $old_order {
+    dict set chain_of [[lindex $entry 1] getName] [lindex $entry 0]
+}
+
+# the net that feeds each chain's first flop and the pin or port that its
+# last flop drives
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set first [lindex [lsearch -inline -index 0 -integer $old_order $chain] 1]
+    set chain_in($chain) [[$first findITerm SCD] getNet]
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set out_net [$scan_out getNet]
+    set chain_out($chain) [list bterm $scan_out]
+    set driver [driver_of $out_net]
+    if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        set chain_out($chain) [list iterm [[$driver getInst] findITerm A]]
+    }
+}
+
+set order [lmap entry $old_order {lindex $entry 1}]
+foreach inst $new_registers {
+    lassign [pin_place [$inst findITerm CLK]] x y
+    set best_distance Inf
+    set best_index 0
+    set index 0
+    foreach other $order {
+        if {[lsearch -exact $new_registers $other] < 0} {
+            lassign [pin_place [$other findITerm CLK]] ox oy
+            set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+            if {$distance < $best_distance} {
+                set best_distance $distance
+                set best_index $index
+            }
+        }
+        incr index
+    }
+    set order [linsert $order [expr {$best_index + 1}] $inst]
+    foreach iterm [list [$inst findITerm SCE]] {
+        $iterm connect [nearest_tree_net [$block findNet scan_en] $iterm]
+    }
+}
+
+# equal runs, none ending on a synchronizer's first stage
+set total [llength $order]
+set start 0
+set chains {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set length [expr {$total / $scan_chains + ($chain < $total % $scan_chains)}]
+    set members [lrange $order $start [expr {$start + $length - 1}]]
+    set last [expr {[llength $members] - 1}]
+    while {$last > 0 && [string match $scan_end_excluded [[lindex $members $last] getName]]} {
+        set members [lreplace $members [expr {$last - 1}] $last [lindex $members $last] [lindex $members [expr {$last - 1}]]]
+    }
+    lappend chains $members
+    incr start $length
+}
+
+set rejoined 0
+set report [open $build/13_decision_scan_chains.txt w]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set members [lindex $chains $chain]
+    set previous $chain_in($chain)
+    foreach inst $members {
+        set scan_data [$inst findITerm SCD]
+        set current [$scan_data getNet]
+        # A scan input fed through hold buffers from the flop before it is
+        # left as it stands.
+        set fed 0
+        if {$current ne "NULL"} {
+            if {$current eq $previous || $current in [buffer_tree_nets $previous]} {
+                set fed 1
+            }
+        }
+        if {!$fed} {
+            if {$current ne "NULL"} {
+                $scan_data disconnect
+            }
+            $scan_data connect $previous
+            incr rejoined
+        }
+        set output [$inst findITerm Q]
+        if {[$output getNet] eq "NULL"} {
+            $output connect [new_net "${prefix}_scan_[$inst getId]"]
+        }
+        set previous [$output getNet]
+    }
+    lassign $chain_out($chain) kind object
+    if {[$object getNet] ne $previous && !([$object getNet] in [buffer_tree_nets $previous])} {
+        $object disconnect
+        $object connect $previous
+        incr rejoined
+    }
+    puts $report "chain $chain length [llength $members] first [[lindex $members 0] getName] last [[lindex $members end] getName]"
+}
+close $report
+puts "decision-eco: [llength $new_registers] flops joined the chains, $rejoined scan inputs and outputs joined anew"
+
+# old logic
+# A cell is removed only when nothing that it drives is left: after the new
+# cones took over, the old cones' cells that fed only changed pins drive
+# nothing. Logic that an unchanged cone shares keeps a load and stays.
+set removed {}
+while {1} {
+    set sweep {}
+    foreach name [idle_cells] {
+        if {$name ni $idle_before} {
+            lappend sweep $name
+        }
+    }
+    if {![llength $sweep]} break
+    foreach name $sweep {
+        set inst [$block findInst $name]
+        if {[string match $prefix* $name]} {
+            error "decision_eco: the new cell $name drives nothing"
+        }
+        lappend removed [list $name [[$inst getMaster] getName]]
+        odb::dbInst_destroy $inst
+    }
+}
+set dangling 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+        odb::dbNet_destroy $net
+        incr dangling
+    }
+}
+puts "decision-eco: [llength $removed] old cells removed, $dangling nets left without pins removed"
+
+legalize_new
+check_placement -verbose
+
+# repair and routing
+set cap_margin 0.97
+proc tighten_cap_limits {factor} {
+    global corner_libs
+    set lib [lindex $corner_libs(slow) 0]
+    set limits [dict create]
+    foreach line [split [exec python3 scripts/cap_limits.py $lib] "\n"] {
+        if {[llength $line] != 3 || ![string is double -strict [lindex $line 2]]} {
+            error "decision_eco: unparsed capacitance limit: $line"
+        }
+        lassign $line cell pin limit
+        dict set limits $cell/$pin $limit
+    }
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set key $master/[[$iterm getMTerm] getName]
+            if {![dict exists $limits $key]} continue
+            set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+            if {$pin eq "NULL" || $pin eq ""} {
+                error "decision_eco: no timing pin for [$inst getName]/[[$iterm getMTerm] getName]"
+            }
+            sta::set_pin_capacitance_limit $pin max [sta::capacitance_ui_sta [expr {$factor * [dict get $limits $key]}]]
+            incr count
+        }
+    }
+    puts "decision-eco: $count output pins held to [expr {round($factor * 100)}]% of their capacitance limit"
+}
+tighten_cap_limits $cap_margin
+
+# electrical repair by sizing
+# A driver of a net over the slew or capacitance limit steps up one
+# strength a round. Sizing keeps the net and its extracted wire, where a new
+# buffer's nets would be timed with no wire at all.
+proc electrical_drivers {} {
+    set block [ord::get_db_block]
+    set drivers {}
+    foreach name [electrical_violators] {
+        set slash [string last / $name]
+        set inst [$block findInst [string map {\[ \\\[ \] \\\]} [string range $name 0 [expr {$slash - 1}]]]]
+        if {$inst eq "NULL"} {
+            # a port
+            continue
+        }
+        set driver [net_driver [$inst findITerm [string range $name [expr {$slash + 1}] end]]]
+        if {$driver ne "NULL" && [$driver getInst] ni $drivers} {
+            lappend drivers [$driver getInst]
+        }
+    }
+    return $drivers
+}
+
+proc size_electrical {} {
+    global decision_stuck
+    set resized 0
+    for {set round 0} {$round < 4} {incr round} {
+        set changed 0
+        foreach inst [electrical_drivers] {
+            set stronger [stronger_master [$inst getMaster]]
+            if {$stronger eq "NULL"} {
+                puts "decision-eco: [$inst getName] ([[$inst getMaster] getName]) cannot grow"
+                if {$inst ni $decision_stuck} {
+                    lappend decision_stuck $inst
+                }
+                continue
+            }
+            $inst swapMaster $stronger
+            incr changed
+        }
+        incr resized $changed
+        if {!$changed} break
+    }
+    puts "decision-eco: $resized drivers resized for slew and capacitance"
+    return $resized
+}
+
+# A driver that cannot grow gets one strong buffer at its output, which then
+# drives the net's whole extracted wire; the short net between them has next
+# to no load. In k2 an sg13g2_o21ai_1 (no stronger o21ai) drove the write
+# data A_DIN[6] of both source-store SRAMs with 0.616 ns of slew against
+# their 0.595 ns limit. A full-strength buffer gains nothing from another,
+# and an SRAM output is the closure ECO's case, not the kit's: both are
+# listed and left.
+set decision_stuck {}
+set decision_buffered {}
+set decision_drive_index 0
+proc buffer_stuck_drivers {cell} {
+    global decision_stuck decision_buffered
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set count 0
+    foreach inst $decision_stuck {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock] || [string match sg13g2_buf_* $master] || $name in $decision_buffered} {
+            puts "decision-eco: $name ($master) left over a limit"
+            continue
+        }
+        set output NULL
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set output $iterm
+                break
+            }
+        }
+        if {$output eq "NULL"} continue
+        lappend decision_buffered $name
+        set net [$output getNet]
+        lassign [$output getAvgXY] ok x y
+        set buffer "${::prefix}_drive_[incr ::decision_drive_index]"
+        insert_buffer -net [$net getName] -buffer_cell $cell \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name $buffer -net_name $buffer
+        puts "decision-eco: $buffer on [$net getName] after $name ($master)"
+        incr count
+    }
+    set decision_stuck {}
+    return $count
+}
+
+set capture_step 0.04
+set capture_margin 0.03
+proc pad_capture_hold {list_files} {
+    global capture_step capture_margin
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set worst [dict create]
+    foreach list_file $list_files {
+        set list [open $list_file]
+        foreach line [split [read $list] "\n"] {
+            if {$line eq ""} continue
+            lassign $line name slack
+            if {![dict exists $worst $name] || $slack < [dict get $worst $name]} {
+                dict set worst $name $slack
+            }
+        }
+        close $list
+    }
+    set added 0
+    dict for {name slack} $worst {
+        set count [expr {int(ceil((-$slack + $capture_margin) / $capture_step))}]
+        set slash [string last / $name]
+        if {$slash < 0} {
+            # An output port is padded at the input of its port buffer.
+            set iterm [port_buffer_input $name]
+            if {$iterm eq "NULL"} {
+                puts "decision-eco: output $name left [expr {-$slack}] ns short of capture hold"
+                continue
+            }
+            set inst [$iterm getInst]
+            set name "[$inst getName]/[[$iterm getMTerm] getName]"
+        } else {
+            set inst [$block findInst [string map {\[ \\\[ \] \\\]} [string range $name 0 [expr {$slash - 1}]]]]
+            if {$inst eq "NULL"} {
+                error "decision_eco: no instance for $name in the capture hold list"
+            }
+            set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+        }
+        if {[[$inst getMaster] isBlock]} {
+            # SRAM inputs are repaired in func, where they miss too.
+            continue
+        }
+        lassign [$iterm getAvgXY] ok x y
+        set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        set pin [get_pins $name]
+        for {set index 0} {$index < $count} {incr index} {
+            set buffer "${::prefix}_capture_hold_[incr ::capture_index]"
+            insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_1 -location $location \
+                -buffer_name $buffer -net_name $buffer
+            incr added
+        }
+    }
+    puts "decision-eco: $added buffers for capture hold at [dict size $worst] endpoints"
+    return $added
+}
+set capture_index 0
+
+proc port_buffer_input {port} {
+    set bterm [[ord::get_db_block] findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        return NULL
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            foreach input [[$iterm getInst] getITerms] {
+                if {[$input isInputSignal]} {
+                    return $input
+                }
+            }
+        }
+    }
+    return NULL
+}
+
+proc legalize_and_reroute {label masters before} {
+    global build drt_args
+    set block [ord::get_db_block]
+    set locked [lock_unchanged $masters]
+    detailed_placement
+    unlock_cells $locked
+    check_placement -verbose
+
+    set touched 0
+    dict for {name pins} [net_signatures] {
+        if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+            set wire [[$block findNet $name] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            incr touched
+        }
+    }
+    puts "decision-eco $label: $touched nets rerouted"
+    global_route -end_incremental -congestion_iterations 50 -allow_congestion -verbose \
+        -congestion_report_file $build/13_decision_congestion_$label.rpt
+    set unwired [llength [unwired_nets]]
+    if {$unwired} {
+        puts "decision-eco $label: $unwired nets without a wire"
+        detailed_route {*}$drt_args
+    }
+    return $touched
+}
+
+proc repair_antennas_routed {} {
+    global build drt_args antenna_cell antenna_margin
+    for {set round 0} {$round < 3} {incr round} {
+        if {![check_antennas -report_file $build/13_decision_antenna.rpt]} break
+        # Without -allow_congestion the antenna step's own global route
+        # marked the guides congested, and the detailed route stopped with
+        # DRT-0352 and left 6 nets without a wire (kit ECO trial on n5).
+        # Every cell is locked while the diodes are legalized.
+        set locked [lock_unchanged [cell_masters]]
+        repair_antennas $antenna_cell -ratio_margin $antenna_margin -allow_congestion
+        unlock_cells $locked
+        check_placement -verbose
+        global_connect
+        detailed_route {*}$drt_args
+    }
+    return $round
+}
+
+
+set drt_args [list -output_drc $build/13_decision_drc.rpt -verbose 1]
+set setup_margin_eco 0.02
+set hold_margin_eco 0.05
+set decision_drive_cell sg13g2_buf_8
+
+# The round's layout is extracted in a session of its own, since extraction
+# changes the wires in memory, and each corner reads it at its capacitance.
+proc extract_round {round} {
+    global build corners cap_scale rcx_rules
+    puts "decision-eco r$round: [rename_nets_apart] nets renamed apart from instances"
+    set prefix $build/13_decision_r$round
+    write_db $prefix.odb
+    exec env ODB=$prefix.odb SPEF=$prefix.spef RCX_RULES=$rcx_rules \
+        openroad -no_init -threads $::env(THREADS) -exit flow/extract.tcl > ${prefix}_extract.log 2>@ stderr
+    foreach corner $corners {
+        exec python3 scripts/scale_spef.py $cap_scale($corner) $prefix.spef ${prefix}_$corner.spef
+        read_spef -corner $corner ${prefix}_$corner.spef
+    }
+}
+
+# Hold in scan capture, which this session does not time, is listed on the
+# round's extraction in sessions of its own, one corner each.
+proc capture_lists {round} {
+    global build
+    set files {}
+    foreach corner {slow fast} {
+        set prefix $build/13_decision_r$round
+        set list ${prefix}_capture_$corner.txt
+        exec env DECISION_REPORT=capture CORNER=$corner ODB=$prefix.odb SPEF=${prefix}_$corner.spef HOLD_LIST=$list \
+            openroad -no_init -threads $::env(THREADS) -exit flow/decision_eco.tcl > ${prefix}_capture_$corner.log 2>@ stderr
+        puts [exec grep -h {^decision-timing} ${prefix}_capture_$corner.log]
+        lappend files $list
+    }
+    return $files
+}
+
+proc decision_round {round capture_files} {
+    global build setup_margin_eco hold_margin_eco decision_drive_cell overflow antenna_rounds
+    global resized_electrical buffered_electrical
+    set before [net_signatures]
+    set masters [cell_masters]
+    file delete $build/13_decision_congestion_r$round.rpt
+    global_route -start_incremental
+
+    incr resized_electrical [size_electrical]
+    repair_timing -setup -setup_margin $setup_margin_eco -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+    set locked [lock_unchanged $masters]
+    repair_timing -hold -hold_margin $hold_margin_eco -max_buffer_percent 2
+    unlock_cells $locked
+    if {[llength $capture_files]} {
+        pad_capture_hold $capture_files
+    }
+    incr resized_electrical [size_electrical]
+    incr buffered_electrical [buffer_stuck_drivers $decision_drive_cell]
+    set touched [legalize_and_reroute r$round $masters $before]
+
+    set report $build/13_decision_congestion_r$round.rpt
+    set overflow [expr {[file exists $report] && [file size $report] > 0}]
+    if {$overflow} {
+        puts "decision-eco r$round: global route kept overflow, antennas left to the report"
+    } elseif {[catch {incr antenna_rounds [repair_antennas_routed]} message]} {
+        puts "decision-eco r$round: antenna repair stopped: $message"
+    }
+    return $touched
+}
+
+tighten_cap_limits $cap_margin
+set resized_electrical 0
+set buffered_electrical 0
+set antenna_rounds 0
+set overflow 0
+set decision_stuck {}
+set decision_buffered {}
+set decision_drive_index 0
+
+# The patch is routed first, with every unchanged cell locked.
+set rerouted [legalize_and_reroute r0 $masters_start $signatures_start]
+set report $build/13_decision_congestion_r0.rpt
+if {[file exists $report] && [file size $report] > 0} {
+    puts "decision-eco r0: global route kept overflow"
+}
+extract_round 0
+puts [format "decision-eco r0 extracted: setup %.3f ns, hold %.3f ns, %d pins over a slew or capacitance limit" \
+    [sta::worst_slack -max] [sta::worst_slack -min] [llength [electrical_violators]]]
+
+# Each new leaf against the leaf beside which it hangs: the mean latency of
+# their sinks, midway between the early and late arrival of this session
+# of both corners (the clock report judges each corner alone)
+proc leaf_latency {net} {
+    set latencies {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin ne ""} {
+            lappend latencies [clock_sink_latency $pin]
+        }
+    }
+    return [expr {[llength $latencies] ? [tcl::mathop::+ {*}$latencies] / [llength $latencies] : "nan"}]
+}
+set leaf_spread 0.0
+foreach leaf $clock_leaves {
+    lassign $leaf name neighbour
+    set new_latency [leaf_latency [[[$block findInst $name] findITerm X] getNet]]
+    set old_latency [leaf_latency [[[$block findInst $neighbour] findITerm X] getNet]]
+    set leaf_spread [expr {max($leaf_spread, abs($new_latency - $old_latency))}]
+    puts [format "decision-eco r0: leaf %s %.3f ns, beside %s %.3f ns" $name $new_latency $neighbour $old_latency]
+}
+
+set decision_rounds 3
+set capture_files [capture_lists 0]
+for {set decision_round 1} {$decision_round <= $decision_rounds} {incr decision_round} {
+    incr rerouted [decision_round $decision_round $capture_files]
+    if {$decision_round == $decision_rounds || $overflow} break
+    extract_round $decision_round
+    set setup [sta::worst_slack -max]
+    set hold [sta::worst_slack -min]
+    set electrical [llength [electrical_violators]]
+    puts [format "decision-eco r%d extracted: setup %.3f ns, hold %.3f ns, %d pins over a slew or capacitance limit" \
+        $decision_round $setup $hold $electrical]
+    set capture_files [capture_lists $decision_round]
+    set capture_left 0
+    foreach file $capture_files {
+        if {[file size $file] > 0} {
+            set capture_left 1
+        }
+    }
+    if {$setup >= 0 && $hold >= 0 && !$electrical && !$capture_left} break
+}
+set rounds [expr {min($decision_round, $decision_rounds)}]
+puts "decision-eco: $rounds repair rounds"
+
+require_all_wired decision_eco
+set violations [detailed_route_num_drvs]
+set antenna_nets [check_antennas -report_file $build/13_decision_antenna.rpt]
+set banned 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $banned_cells} {
+        incr banned
+    }
+}
+
+# fill and views
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+puts "decision_eco: [rename_nets_apart] nets renamed apart from instances"
+write_db $build/13_decision.odb
+write_def $build/13_decision.def
+write_verilog -remove_cells $fill_cells $build/13_decision.v
+
+extract_and_scale $build/13_decision
+foreach corner $corners {
+    read_spef -corner $corner $build/13_decision_$corner.spef
+}
+
+set summary [open $build/13_decision.txt w]
+puts $summary "setup_wns_start_ns [format %.3f $setup_start]"
+puts $summary "hold_wns_start_ns [format %.3f $hold_start]"
+puts $summary "setup_wns_ns [format %.3f [sta::worst_slack -max]]"
+puts $summary "setup_tns_ns [format %.3f [sta::total_negative_slack -max]]"
+puts $summary "hold_wns_ns [format %.3f [sta::worst_slack -min]]"
+puts $summary "patch_cells [llength $new_insts]"
+puts $summary "patch_registers [llength $new_registers]"
+puts $summary "old_cells_removed [llength $removed]"
+puts $summary "gate_copies $gate_copies"
+puts $summary "clock_leaves [llength $clock_leaves]"
+puts $summary "clock_leaf_spread_r0_ns [format %.3f $leaf_spread]"
+puts $summary "scan_joins $rejoined"
+puts $summary "electrical_resized $resized_electrical"
+puts $summary "electrical_buffered $buffered_electrical"
+puts $summary "rounds $rounds"
+puts $summary "capture_hold_buffers $capture_index"
+puts $summary "nets_rerouted $rerouted"
+puts $summary "route_overflow $overflow"
+puts $summary "antenna_rounds $antenna_rounds"
+puts $summary "route_violations $violations"
+puts $summary "antenna_nets $antenna_nets"
+puts $summary "banned_cells $banned"
+close $summary
+set removed_list [open $build/13_decision_removed.txt w]
+foreach entry $removed {
+    puts $removed_list [join $entry "\t"]
+}
+close $removed_list
+report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -corner fast -fields {slew cap fanout} -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+exec $::env(PYTHON_EXE) scripts/def_to_gds.py $klayout_tech $build/13_decision.def $build/13_decision.gds \
+    $tech_lef $cell_lef {*}$sram_lefs -- $cell_gds {*}$sram_gds >@ stdout 2>@ stderr
+if {$banned} {
+    error "decision_eco: $banned banned cells in the result"
+}

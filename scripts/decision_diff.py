@@ -1015,7 +1015,7 @@ def prove_equal(structure, library, pending, work, generator):
 def compare(frozen, patched, structure, library, work):
     """Changed keys, new keys and the count of each way a comparison was decided."""
     frozen_keys, frozen_roles = key_nets(frozen)
-    patched_keys, patched_roles = key_nets(patched)
+    patched_keys, _ = key_nets(patched)
     for side, keys in ((frozen, frozen_keys), (patched, patched_keys)):
         side.classes = {}
         side.visiting = set()
@@ -1062,16 +1062,15 @@ def compare(frozen, patched, structure, library, work):
     counts['proof'] = len(proven)
     counts['proof_rounds'] = rounds
     changed.extend(refuted)
-    return set(changed), new_keys, counts, frozen_keys, patched_keys, frozen_roles, patched_roles
+    return set(changed), new_keys, counts, frozen_keys, patched_keys, frozen_roles
 
 
 # patch
 
 class Patch:
-    def __init__(self, patched, prefix, new_registers, new_instances):
+    def __init__(self, patched, prefix, new_instances):
         self.patched = patched
         self.prefix = prefix
-        self.new_registers = set(new_registers)
         self.new_instances = set(new_instances)
         self.net_names = {}
         self.cell_names = {}
@@ -1191,8 +1190,7 @@ def removable_cells(frozen, changed_sinks, roots):
 
 def build_patch(frozen, patched, pairs, by_output, new_registers, new_instances, changed,
                 patched_keys, roles, prefix):
-    patch = Patch(patched, prefix, new_registers, new_instances)
-    reverse = {other: name for name, other in pairs.items()}
+    patch = Patch(patched, prefix, new_instances)
     netlist = patched.netlist
 
     # outputs of the new registers and clock gates first
@@ -1486,7 +1484,7 @@ def write_cut_module(side, module, keys, leaf_ports, out):
     out.write("endmodule\n")
 
 
-def self_check(frozen, patched, patch, structure, liberty, work, new_registers, new_instances):
+def self_check(frozen, patched, patch, structure, liberty, work, new_registers):
     applied_netlist, swept = apply_patch(frozen, patch)
     listed = {entry['name'] for entry in patch['removed_cells']}
     swept_logic = {name for name in swept
@@ -1625,7 +1623,7 @@ def main():
         f"registers, {len(new_instances)} new named instances")
 
     structure = Structure()
-    changed, new_keys, counts, frozen_keys, patched_keys, roles, _ = \
+    changed, new_keys, counts, frozen_keys, patched_keys, roles = \
         compare(frozen, patched, structure, library, arguments.work)
     for key in changed:
         if roles[key] in ('clock', 'reset'):
@@ -1658,8 +1656,7 @@ def main():
         say(f"database netlist {arguments.database}: no name with the prefix, {referenced} referenced "
             "instances present, no new name taken")
 
-    result = self_check(frozen, patched, patch, structure, arguments.liberty[0], arguments.work,
-                        new_registers, new_instances)
+    result = self_check(frozen, patched, patch, structure, arguments.liberty[0], arguments.work, new_registers)
     say(f"self-check: the frozen netlist with the patch applied ({result['swept']} cells swept) is proven "
         f"equal to the patched netlist on {result['keys']} cones, {result['keys_not_equal_in_structure']} of them "
         f"not equal in structure ({time.time() - start:.0f} s)")

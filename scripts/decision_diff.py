@@ -1484,6 +1484,25 @@ def write_cut_module(side, module, keys, leaf_ports, out):
     out.write("endmodule\n")
 
 
+def blif_ports(path):
+    counts = {'.inputs': 0, '.outputs': 0}
+    current = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if current is None and words and words[0] in counts:
+                current = words[0]
+                words = words[1:]
+            if current is not None:
+                continuing = bool(words) and words[-1] == '\\'
+                counts[current] += len(words) - continuing
+                if not continuing:
+                    current = None
+            elif words and words[0] == '.names':
+                break
+    return counts['.inputs'], counts['.outputs']
+
+
 def self_check(frozen, patched, patch, structure, liberty, work, new_registers):
     applied_netlist, swept = apply_patch(frozen, patch)
     listed = {entry['name'] for entry in patch['removed_cells']}
@@ -1534,6 +1553,11 @@ def self_check(frozen, patched, patch, structure, liberty, work, new_registers):
                   f"flatten; delete sg13g2_*; write_blif {blifs[module]}")
         commands.append((['yosys', '-q', '-p', script], os.path.join(work, f'self_check_{module}_yosys.log')))
     run_tools(commands, 'self-check')
+    for module, path in blifs.items():
+        inputs, outputs = blif_ports(path)
+        if inputs != len(leaf_ports) or outputs != len(patched_keys):
+            fail(f"self-check: {path} has {inputs} inputs and {outputs} outputs, "
+                 f"{len(leaf_ports)} and {len(patched_keys)} expected")
     patched_blif, applied_blif = blifs['patched'], blifs['applied']
     verdict, witness = abc_cec(patched_blif, applied_blif, os.path.join(work, 'self_check_cec.log'), 'self-check')
     if verdict != 'equal':

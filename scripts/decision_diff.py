@@ -1610,6 +1610,33 @@ def check_database(patch, path):
 
 # main
 
+def grouped(names):
+    """Names that differ only in their last index, as one name with a list of indices."""
+    groups = {}
+    for name in names:
+        match = re.fullmatch(r'(.*)\[(\d+)\](.*)', name)
+        if match:
+            groups.setdefault((match.group(1), match.group(3)), []).append(int(match.group(2)))
+        else:
+            groups.setdefault((name, None), [])
+    lines = []
+    for (head, tail), indices in sorted(groups.items()):
+        if tail is None:
+            lines.append(head)
+            continue
+        indices.sort()
+        runs = []
+        for index in indices:
+            if runs and index == runs[-1][1] + 1:
+                runs[-1][1] = index
+            else:
+                runs.append([index, index])
+        text = ','.join(f"{first}" if first == last else f"{first},{last}" if last == first + 1
+                        else f"{first}..{last}" for first, last in runs)
+        lines.append(f"{head}[{text}]{tail}")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--frozen', required=True, help='frozen synthesis netlist')
@@ -1684,6 +1711,15 @@ def main():
     say(f"self-check: the frozen netlist with the patch applied ({result['swept']} cells swept) is proven "
         f"equal to the patched netlist on {result['keys']} cones, {result['keys_not_equal_in_structure']} of them "
         f"not equal in structure ({time.time() - start:.0f} s)")
+
+    for text in grouped([register_base(entry['register']) + '/' + entry['pin'] if 'register' in entry else
+                         entry['instance'] + '/' + entry['pin'] if 'instance' in entry else entry['port']
+                         for entry in patch['changed_keys']]):
+        say(f"changed {text}")
+    for text in grouped([register_base(entry['name']) for entry in patch['new_registers']]):
+        say(f"new register {text}")
+    for entry in patch['new_clock_gates']:
+        say(f"new clock gate {entry['name']}")
 
     if arguments.out:
         patch['self_check'] = result

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Functional difference of the patched synthesis against the frozen one, written as the ECO's patch."""
+"""Functional difference of the patched synthesis against the frozen one, written as the ECO's patch; an instance reference may also name a frozen synthesis cell (counter name) proved equivalent."""
 
 import argparse
 import json
@@ -936,10 +936,10 @@ def run_tools(commands, what):
             fail(f"{what}: {command[0]} failed, see {log_path}")
 
 
-def abc_cec(first, second, log_path, what):
+def abc_cec(first, second, log_path, what, seconds=1200):
     """ABC's equivalence check of two BLIF files, outputs and inputs matched by name:
-    ('equal', None) or ('different', input pattern)."""
-    text = run_tool(['yosys-abc', '-c', f"cec -T 1200 -C 1000000 {first} {second}"], log_path, what)
+    ('equal', None), ('different', input pattern) or ('undecided', None)."""
+    text = run_tool(['yosys-abc', '-c', f"cec -T {seconds} -C 1000000 {first} {second}"], log_path, what)
     if 'Reading network from file has failed' in text or 'Cannot' in text:
         fail(f"{what}: ABC could not read the networks, see {log_path}")
     if re.search(r'Networks are equivalent', text):
@@ -955,35 +955,45 @@ def abc_cec(first, second, log_path, what):
                 pattern[name] = int(value)
         failing = re.search(r'Output (\S+): Value in Network1', text)
         return 'different', (pattern, failing.group(1) if failing else None)
-    fail(f"{what}: ABC decided nothing (undecided or time limit), see {log_path}")
+    return 'undecided', None
 
 
-def prove_equal(structure, library, pending, work, generator):
-    """Splits the pending (key, frozen class, patched class) into equal and changed: ABC proves the
-    remaining outputs equal, or gives an input pattern that simulation confirms."""
+def prove_equal(structure, library, pending, work, generator, label='cones', seconds=1200, strict=True):
+    """Splits the pending (key, first class, second class) into equal, different and undecided: ABC
+    proves the remaining outputs equal, or gives an input pattern that simulation confirms. Outside
+    strict mode a time limit, a round limit or a counterexample that simulation misses leaves the
+    rest undecided instead of failing."""
+    what = 'cone proof' if label == 'cones' else f'{label} proof'
     changed = []
+    undecided = []
     rounds = 0
     while pending:
         rounds += 1
         if rounds > 200:
-            fail("cone proof: more than 200 rounds of counterexamples")
+            if strict:
+                fail(f"{what}: more than 200 rounds of counterexamples")
+            return [], changed, rounds - 1, undecided + pending
         leaves, _ = cone_leaves(structure, [number for _, first, second in pending for number in (first, second)])
-        frozen_path = os.path.join(work, 'cones_frozen.blif')
-        patched_path = os.path.join(work, 'cones_patched.blif')
-        write_blif(frozen_path, 'frozen', structure, library,
+        first_path = os.path.join(work, f'{label}_frozen.blif')
+        second_path = os.path.join(work, f'{label}_patched.blif')
+        write_blif(first_path, 'frozen', structure, library,
                    [(f"k{index}", first) for index, (_, first, _) in enumerate(pending)], leaves)
-        write_blif(patched_path, 'patched', structure, library,
+        write_blif(second_path, 'patched', structure, library,
                    [(f"k{index}", second) for index, (_, _, second) in enumerate(pending)], leaves)
-        verdict, witness = abc_cec(frozen_path, patched_path, os.path.join(work, f'cones_cec_{rounds}.log'),
-                                   'cone proof')
+        log_path = os.path.join(work, f'{label}_cec_{rounds}.log')
+        verdict, witness = abc_cec(first_path, second_path, log_path, what, seconds)
         if verdict == 'equal':
-            return pending, changed, rounds
+            return pending, changed, rounds, undecided
+        if verdict == 'undecided':
+            if strict:
+                fail(f"{what}: ABC decided nothing (undecided or time limit), see {log_path}")
+            return [], changed, rounds, undecided + pending
         pattern, failing = witness
 
         values_by_class = {}
         for name, value in pattern.items():
             if not re.fullmatch(r'l\d+', name):
-                fail(f"cone proof: unknown input {name} in the counterexample")
+                fail(f"{what}: unknown input {name} in the counterexample")
             values_by_class[int(name[1:])] = value
         width = 256
         mask = (1 << width) - 1
@@ -1007,9 +1017,14 @@ def prove_equal(structure, library, pending, work, generator):
             else:
                 still.append((key, first, second))
         if failing not in refuted:
-            fail(f"cone proof: ABC's counterexample for {failing} does not show in simulation")
+            if strict:
+                fail(f"{what}: ABC's counterexample for {failing} does not show in simulation")
+            if failing is None or not re.fullmatch(r'k\d+', failing) or int(failing[1:]) >= len(pending):
+                return [], changed, rounds, undecided + still
+            undecided.append(pending[int(failing[1:])])
+            still.remove(pending[int(failing[1:])])
         pending = still
-    return [], changed, rounds
+    return [], changed, rounds, undecided
 
 
 def compare(frozen, patched, structure, library, work):
@@ -1057,7 +1072,7 @@ def compare(frozen, patched, structure, library, work):
         else:
             still.append((key, frozen_class, patched_class))
     counts['simulation'] = len(changed)
-    proven, refuted, rounds = prove_equal(structure, library, still, work, generator)
+    proven, refuted, rounds, _ = prove_equal(structure, library, still, work, generator)
     counts['counterexample'] = len(refuted)
     counts['proof'] = len(proven)
     counts['proof_rounds'] = rounds
@@ -1068,10 +1083,12 @@ def compare(frozen, patched, structure, library, work):
 # patch
 
 class Patch:
-    def __init__(self, patched, prefix, new_instances):
+    def __init__(self, patched, prefix, new_instances, equivalents):
         self.patched = patched
         self.prefix = prefix
         self.new_instances = set(new_instances)
+        self.equivalents = equivalents
+        self.reused = set()
         self.net_names = {}
         self.cell_names = {}
         self.cells = []
@@ -1084,11 +1101,17 @@ class Patch:
         return self.net_names[net]
 
     def reference(self, net):
-        """Net reference of a patched net, copying the logic behind it on first use."""
+        """Net reference of a patched net: a frozen cell's output proved equivalent, or else the logic
+        behind it, copied on first use."""
         netlist = self.patched.netlist
         net = netlist.through_buffers(net)
         leaf = leaf_of(self.patched, net)
         if leaf is None:
+            number = self.patched.classes[net]
+            if number in self.equivalents:
+                self.reused.add(number)
+                name, pin = self.equivalents[number]
+                return {'instance': name, 'pin': pin}
             self.copy(net)
             return {'new': self.net_names[net]}
         if leaf[0] == 'register':
@@ -1116,6 +1139,7 @@ class Patch:
             cell = netlist.library[netlist.masters[index]]
             sources = [netlist.through_buffers(netlist.pins[index][pin]) for pin in cell['inputs']]
             waiting = [source for source in sources if leaf_of(self.patched, source) is None
+                       and self.patched.classes[source] not in self.equivalents
                        and netlist.driver[source][0] not in self.cell_names]
             if waiting:
                 stack.extend(reversed(waiting))
@@ -1134,8 +1158,26 @@ class Patch:
                                'patched_cell': netlist.names[index]})
 
 
-def removable_cells(frozen, changed_sinks, roots):
-    """Frozen cells whose whole fan-out lies in the changed cones (buffers and tie cells included)."""
+def changed_sinks(frozen, changed):
+    """The frozen pins of the changed keys and the nets on them."""
+    netlist = frozen.netlist
+    sinks = set()
+    roots = []
+    for key in changed:
+        if key[0] == 'port':
+            sinks.add(('port', key[1]))
+            roots.append(key[1])
+        else:
+            name = key[1][1] if key[0] == 'register' else key[1]
+            index = netlist.index[name]
+            sinks.add((index, key[2]))
+            roots.append(netlist.pins[index][key[2]])
+    return sinks, roots
+
+
+def removable_cells(frozen, changed_sinks, roots, kept=()):
+    """Frozen cells whose whole fan-out lies in the changed cones (buffers and tie cells included),
+    none of the kept cells among them."""
     netlist = frozen.netlist
     candidates = set()
     stack = list(roots)
@@ -1151,7 +1193,7 @@ def removable_cells(frozen, changed_sinks, roots):
         index = driver[0]
         kind = netlist.kinds[index]
         name = netlist.names[index]
-        if kind not in ('logic', 'buffer', 'constant') or name in frozen.instances:
+        if kind not in ('logic', 'buffer', 'constant') or name in frozen.instances or index in kept:
             continue
         candidates.add(index)
         cell = netlist.library[netlist.masters[index]]
@@ -1174,6 +1216,113 @@ def removable_cells(frozen, changed_sinks, roots):
     return candidates
 
 
+# nets proved equivalent
+
+def reuse_candidates(frozen, removed, database):
+    """Frozen nets that new logic may take, by structure class, each as (cell, output pin): the output
+    of a counter-named logic cell that the database holds and the patch does not remove."""
+    netlist = frozen.netlist
+    by_class = {}
+    for net, number in frozen.classes.items():
+        driver = netlist.driver.get(net)
+        if driver is None or driver[0] in ('port', 'const'):
+            continue
+        index, pin = driver
+        name = netlist.names[index]
+        if netlist.kinds[index] != 'logic' or not is_counter(name) or name not in database or index in removed:
+            continue
+        if number not in by_class or name < by_class[number][0]:
+            by_class[number] = (name, pin)
+    return by_class
+
+
+def patch_cone_classes(patched, roots):
+    """Structure classes of the logic nets that the patch would copy below the roots."""
+    netlist = patched.netlist
+    seen = set()
+    classes = set()
+    stack = [netlist.through_buffers(net) for net in roots]
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        if leaf_of(patched, net) is not None:
+            continue
+        classes.add(patched.classes[net])
+        index, _ = netlist.driver[net]
+        cell = netlist.library[netlist.masters[index]]
+        stack.extend(netlist.through_buffers(netlist.pins[index][pin]) for pin in cell['inputs'])
+    return classes
+
+
+def find_equivalents(structure, library, wanted, by_class, work):
+    """Frozen cell outputs equal in function to the wanted patched classes, same polarity, as a map
+    from class to (cell, pin), and the count of each way a match was decided."""
+    # Equal structure is a proof. Other candidates share the patched net's random signature and
+    # are proven by ABC. A net whose signature is constant (a wide decode, say) is taken only
+    # when ABC also shows a pattern on which it differs from that constant, because constants
+    # are never matched and a near-constant signature says little.
+    width = SIMULATION_WIDTH
+    mask = (1 << width) - 1
+    generator = random.Random(20261227)
+    random_values = {}
+
+    def leaf_value(number):
+        if number not in random_values:
+            random_values[number] = generator.getrandbits(width)
+        return random_values[number]
+
+    wanted = sorted(wanted)
+    values = simulate(structure, library, list(by_class) + wanted, width, leaf_value)
+    by_signature = {}
+    for number in sorted(by_class, key=lambda number: by_class[number]):
+        by_signature.setdefault(values[number], []).append(number)
+
+    leaf_sets = {}
+
+    def leaves_of(number):
+        if number not in leaf_sets:
+            leaf_sets[number], _ = cone_leaves(structure, [number])
+        return leaf_sets[number]
+
+    candidates = {}
+    pending = []
+    for number in wanted:
+        value = values[number]
+        if number in by_class:
+            candidates[number] = [number]
+        elif value in (0, mask):
+            candidates[number] = [other for other in by_signature.get(value, [])
+                                  if leaves_of(other) == leaves_of(number)][:8]
+        else:
+            candidates[number] = by_signature.get(value, [])[:8]
+        for other in candidates[number]:
+            if other != number:
+                pending.append((('match', number, other), other, number))
+        if candidates[number] and value in (0, mask):
+            constant = structure.intern(('leaf', ('const', 1 if value else 0)))
+            # The constant goes second: ABC's input pattern covers the first network's output.
+            pending.append((('varies', number), number, constant))
+
+    proven, refuted, rounds, undecided = prove_equal(structure, library, pending, work, generator,
+                                                     label='reuse', seconds=120, strict=False)
+    proven = set(proven_key for proven_key, _, _ in proven)
+    refuted = set(refuted)
+    equivalents = {}
+    counts = {'structure': 0, 'proof': 0, 'refuted': 0, 'undecided': len(undecided), 'rounds': rounds}
+    for number in wanted:
+        if values[number] in (0, mask) and ('varies', number) not in refuted:
+            continue
+        for other in candidates[number]:
+            if other == number or ('match', number, other) in proven:
+                equivalents[number] = by_class[other]
+                counts['structure' if other == number else 'proof'] += 1
+                break
+    counts['refuted'] = sum(1 for key in refuted if key[0] == 'match')
+    return equivalents, counts
+
+
 # The patch description, one JSON object:
 #   changed_keys            pins whose cone changed: {"register", "patched_name", "pin", "role"},
 #                           {"instance", "pin", "role"} or {"port", "role"}
@@ -1184,13 +1333,15 @@ def removable_cells(frozen, changed_sinks, roots):
 #   changed_instance_pins   {"instance", "pin", "net"}
 #   changed_ports           {"port", "net"}
 #   removed_cells           {"name", "master"}: frozen synthesis cells whose whole fan-out is in changed
-#                           cones, by their synthesis names, which the database does not share
+#                           cones, by their synthesis names
 # A net reference is {"new": net}, {"register": name, "pin": pin} (a frozen register's output, by its
-# database name), {"instance": name, "pin": pin}, {"port": name} or {"const": 0 or 1}.
+# database name), {"instance": name, "pin": pin}, {"port": name} or {"const": 0 or 1}. An instance is
+# a named instance or a frozen synthesis cell with a counter name (such as _299167_) whose output is
+# proved equivalent to the patched net, the same name in the database.
 
 def build_patch(frozen, patched, pairs, by_output, new_registers, new_instances, changed,
-                patched_keys, roles, prefix):
-    patch = Patch(patched, prefix, new_instances)
+                patched_keys, roles, prefix, equivalents):
+    patch = Patch(patched, prefix, new_instances, equivalents)
     netlist = patched.netlist
 
     # outputs of the new registers and clock gates first
@@ -1229,20 +1380,11 @@ def build_patch(frozen, patched, pairs, by_output, new_registers, new_instances,
         entry['key'] = register_base(entry['name'])
     gates = [instance_entry(name, 'name') for name in sorted(new_instances)]
 
-    # frozen cells that only feed changed cones
+    # frozen cells that only feed changed cones, none that drives a reused net
     frozen_netlist = frozen.netlist
-    sinks = set()
-    roots = []
-    for key in changed:
-        if key[0] == 'port':
-            sinks.add(('port', key[1]))
-            roots.append(key[1])
-        else:
-            name = key[1][1] if key[0] == 'register' else key[1]
-            index = frozen_netlist.index[name]
-            sinks.add((index, key[2]))
-            roots.append(frozen_netlist.pins[index][key[2]])
-    removed = removable_cells(frozen, sinks, roots)
+    kept = {frozen_netlist.index[equivalents[number][0]] for number in patch.reused}
+    sinks, roots = changed_sinks(frozen, changed)
+    removed = removable_cells(frozen, sinks, roots, kept)
     removed_cells = sorted(({'name': frozen_netlist.names[index], 'master': frozen_netlist.masters[index]}
                             for index in removed if frozen_netlist.kinds[index] != 'buffer'),
                            key=lambda entry: entry['name'])
@@ -1273,7 +1415,7 @@ def build_patch(frozen, patched, pairs, by_output, new_registers, new_instances,
         'renamed_registers': [{'frozen': name, 'patched': other} for name, other in sorted(pairs.items())
                               if name != other],
         'registers_matched_by_output': [{'frozen': name, 'patched': other} for name, other in sorted(by_output)],
-    }
+    }, len(patch.reused)
 
 
 # self-check: the patch applied to the frozen netlist
@@ -1311,8 +1453,10 @@ def apply_patch(frozen, patch):
         number = source.index.get(reference[kind])
         if number is None:
             fail(f"self-check: {where}: no {kind} {reference[kind]} in the frozen netlist")
+        # An instance is a named one or a logic cell of the frozen synthesis.
         if (kind == 'register') != (source.kinds[number] == 'register') or \
-                (kind == 'instance' and reference[kind] not in frozen.instances):
+                (kind == 'instance' and reference[kind] not in frozen.instances
+                 and not (is_counter(reference[kind]) and source.kinds[number] == 'logic')):
             fail(f"self-check: {where}: {reference[kind]} is not a {kind}")
         cell = library[masters[number]]
         if reference['pin'] not in cell['outputs'] or reference['pin'] not in pins[number]:
@@ -1560,6 +1704,8 @@ def self_check(frozen, patched, patch, structure, liberty, work, new_registers):
                  f"{len(leaf_ports)} and {len(patched_keys)} expected")
     patched_blif, applied_blif = blifs['patched'], blifs['applied']
     verdict, witness = abc_cec(patched_blif, applied_blif, os.path.join(work, 'self_check_cec.log'), 'self-check')
+    if verdict == 'undecided':
+        fail(f"self-check: ABC decided nothing (undecided or time limit), see {os.path.join(work, 'self_check_cec.log')}")
     if verdict != 'equal':
         fail(f"self-check: the frozen netlist with the patch differs from the patched netlist at {witness[1]}, "
              f"see {os.path.join(work, 'self_check_cec.log')}")
@@ -1569,22 +1715,41 @@ def self_check(frozen, patched, patch, structure, liberty, work, new_registers):
 
 # database names
 
+DATABASE_INSTANCE = re.compile(r'^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(', re.M)
+
+
 def database_names(path):
+    """The database netlist's text and its instances by name, each as (master, end of its name)."""
     try:
         with open(path) as handle:
             text = handle.read()
     except OSError as error:
         fail(f"cannot read the database netlist {path}: {error}")
     text = re.sub(r'/\*.*?\*/', ' ', text, flags=re.S)
-    instances = set(match.group(1).lstrip('\\') for match in
-                    re.finditer(r'^\s*[A-Za-z_][\w$]*\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(', text, re.M))
+    instances = {}
+    for match in DATABASE_INSTANCE.finditer(text):
+        if match.group(1) != 'module':
+            instances[match.group(2).lstrip('\\')] = (match.group(1), match.end())
     if not instances:
         fail(f"no instance in the database netlist {path}")
     return text, instances
 
 
-def check_database(patch, path):
-    text, instances = database_names(path)
+def same_function(library, first, second, pin):
+    """Whether output pin of master second computes what it computes in master first."""
+    one, other = library.get(first), library.get(second)
+    if one is None or other is None or one['kind'] != 'logic' or other['kind'] != 'logic' \
+            or sorted(one['inputs']) != sorted(other['inputs']) or pin not in other['evaluate']:
+        return False
+    size, patterns = truth_patterns(len(one['inputs']))
+    mask = (1 << size) - 1
+    by_pin = dict(zip(one['inputs'], patterns))
+    return one['evaluate'][pin](mask, *patterns) == \
+        other['evaluate'][pin](mask, *[by_pin[input_pin] for input_pin in other['inputs']])
+
+
+def check_database(patch, database, frozen, library):
+    path, text, instances = database
     prefix = patch['prefix']
     if re.search(r'(?<![\w$.\[\]])\\?' + re.escape(prefix), text):
         fail(f"the database netlist {path} already holds a name that starts with {prefix}")
@@ -1592,23 +1757,54 @@ def check_database(patch, path):
         if entry['name'] in instances:
             fail(f"new instance {entry['name']} is already in the database netlist")
     referenced = set()
+    outputs = set()
     for entry in patch['new_cells'] + patch['new_registers'] + patch['new_clock_gates']:
         for reference in entry['pins'].values():
             for kind in ('register', 'instance'):
                 if kind in reference:
                     referenced.add(reference[kind])
-    for entry in patch['changed_register_pins'] + patch['changed_instance_pins']:
-        referenced.add(entry.get('register', entry.get('instance')))
+                    outputs.add((reference[kind], reference.get('pin')))
+    for entry in patch['changed_register_pins'] + patch['changed_instance_pins'] + patch['changed_ports']:
+        if 'port' not in entry:
+            referenced.add(entry.get('register', entry.get('instance')))
         for kind in ('register', 'instance'):
             if kind in entry['net']:
                 referenced.add(entry['net'][kind])
+                outputs.add((entry['net'][kind], entry['net'].get('pin')))
     missing = sorted(name for name in referenced if name not in instances)
     if missing:
         fail(f"{len(missing)} instances of the patch are not in the database netlist: {', '.join(missing[:10])}")
-    return len(referenced)
+
+    # A frozen synthesis cell that the patch takes must still compute the same function at
+    # that pin in the database (repair only resizes, buffers, clones and swaps pins).
+    cells = 0
+    for name, pin in sorted(outputs, key=str):
+        if not is_counter(name):
+            continue
+        cells += 1
+        master, start = instances[name]
+        statement = text[start:text.index(';', start)]
+        index = frozen.netlist.index.get(name)
+        if index is None or not same_function(library, frozen.netlist.masters[index], master, pin):
+            fail(f"instance {name} ({master} in the database) does not compute at {pin} what the frozen "
+                 f"netlist's cell computes")
+        if not re.search(r'\.' + re.escape(pin) + r'\s*\(\s*[^\s)]', statement):
+            fail(f"output {pin} of {name} is not connected in the database netlist")
+    return len(referenced), cells
 
 
 # main
+
+def reused_count(patch):
+    names = set()
+    for entry in patch['new_cells'] + patch['new_registers'] + patch['new_clock_gates']:
+        names.update(reference['instance'] for reference in entry['pins'].values()
+                     if 'instance' in reference and is_counter(reference['instance']))
+    for entry in patch['changed_register_pins'] + patch['changed_instance_pins'] + patch['changed_ports']:
+        if 'instance' in entry['net'] and is_counter(entry['net']['instance']):
+            names.add(entry['net']['instance'])
+    return len(names)
+
 
 def grouped(names):
     """Names that differ only in their last index, as one name with a list of indices."""
@@ -1688,6 +1884,11 @@ def main():
         f"ABC's counterexamples), {counts['proof']} proven equal by ABC in {counts['proof_rounds']} rounds, "
         f"{len(new_keys)} pins of new registers and clock gates ({time.time() - start:.0f} s)")
 
+    database = None
+    if arguments.database:
+        text, instances = database_names(arguments.database)
+        database = (arguments.database, text, instances)
+
     if arguments.check:
         try:
             with open(arguments.check) as handle:
@@ -1697,15 +1898,39 @@ def main():
         if patch.get('format') != 'decision-patch 1':
             fail(f"{arguments.check} is not a decision patch description")
     else:
-        patch = build_patch(frozen, patched, pairs, by_output, new_registers, new_instances, changed,
-                            patched_keys, roles, arguments.prefix)
+        plain, _ = build_patch(frozen, patched, pairs, by_output, new_registers, new_instances, changed,
+                               patched_keys, roles, arguments.prefix, {})
+        equivalents = {}
+        if database:
+            removed = removable_cells(frozen, *changed_sinks(frozen, changed))
+            by_class = reuse_candidates(frozen, removed, database[2])
+            roots = [patched_keys[key] for key in changed]
+            for name in list(new_registers) + list(new_instances):
+                index = patched.index_of(name)
+                cell = library[patched_netlist.masters[index]]
+                roots.extend(net for pin, net in patched_netlist.pins[index].items()
+                             if cell['pins'][pin.split('[')[0]]['direction'] == 'input')
+            wanted = patch_cone_classes(patched, roots)
+            equivalents, found = find_equivalents(structure, library, wanted, by_class, arguments.work)
+            say(f"{len(wanted)} nets of the patched cones, {len(equivalents)} of them equal to frozen cells "
+                f"({found['structure']} in structure, {found['proof']} proven by ABC in {found['rounds']} rounds, "
+                f"{found['refuted']} candidates refuted, {found['undecided']} left undecided) "
+                f"({time.time() - start:.0f} s)")
+        else:
+            say("no database netlist, so no frozen cell is taken for its output")
+        patch, reused = build_patch(frozen, patched, pairs, by_output, new_registers, new_instances, changed,
+                                    patched_keys, roles, arguments.prefix, equivalents)
+        say(f"{reused} nets taken from frozen cells: {len(patch['new_cells'])} new cells "
+            f"({len(plain['new_cells'])} without them), {len(patch['removed_cells'])} cells removed "
+            f"({len(plain['removed_cells'])} without them)")
         patch['frozen'] = arguments.frozen
         patch['patched'] = arguments.patched
         patch['comparison'] = dict(counts, changed=len(changed), cones=len(frozen_keys))
-    if arguments.database:
-        referenced = check_database(patch, arguments.database)
+    if database:
+        referenced, cells = check_database(patch, database, frozen, library)
         say(f"database netlist {arguments.database}: no name with the prefix, {referenced} referenced "
-            "instances present, no new name taken")
+            f"instances present, {cells} frozen synthesis cells among them with the same function at the "
+            "pin taken, no new name taken")
 
     result = self_check(frozen, patched, patch, structure, arguments.liberty[0], arguments.work, new_registers)
     say(f"self-check: the frozen netlist with the patch applied ({result['swept']} cells swept) is proven "
@@ -1730,7 +1955,8 @@ def main():
     summary = (f"{len(patch['changed_keys'])} changed pins ({len(patch['changed_register_pins'])} register, "
                f"{len(patch['changed_instance_pins'])} instance, {len(patch['changed_ports'])} port), "
                f"{len(patch['new_registers'])} new registers, {len(patch['new_clock_gates'])} new clock gates, "
-               f"{len(patch['new_cells'])} new cells, {len(patch['removed_cells'])} cells removed")
+               f"{len(patch['new_cells'])} new cells, {len(patch['removed_cells'])} cells removed, "
+               f"{reused_count(patch)} frozen synthesis cells taken for their output")
     print(f"PASS {TOOL}: {summary}")
 
 

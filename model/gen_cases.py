@@ -18,13 +18,19 @@ CASES = os.path.join(REPOSITORY, "tests", "cases")
 
 
 class CaseSet:
-    def __init__(self, name):
+    def __init__(self, name, with_decision=False):
         self.name = name
         self.entries = []
+        self.with_decision = with_decision
+        self.registers = []
+        self.origins = []
 
-    def add(self, pair, lam, order="candidate", seed=0):
-        result = km.evaluate(pair, lam)
+    def add(self, pair, lam, order="candidate", seed=0, register=km.DECISION_RESET):
+        if register != km.DECISION_RESET and not self.with_decision:
+            raise SystemExit(f"{self.name}: DECISION {register:#010x} in a set without decision.hex")
+        result = km.evaluate(pair, lam, register)
         self.entries.append((pair, lam, order, seed, result))
+        self.registers.append(register)
         return result
 
     def write(self, root):
@@ -38,6 +44,8 @@ class CaseSet:
             lambdas.append(f"{lam:02x}")
         files = {"west.hex": west, "north.hex": north, "east.hex": east,
                  "lambda.hex": lambdas, "count.hex": [f"{len(self.entries):04x}"]}
+        if self.with_decision:
+            files["decision.hex"] = [f"{register:08x}" for register in self.registers]
         for name, lines in files.items():
             with open(os.path.join(folder, name), "w") as handle:
                 handle.write("\n".join(lines) + "\n")
@@ -45,9 +53,10 @@ class CaseSet:
 
     def summary(self):
         lines = []
-        for pair, lam, order, _, r in self.entries:
+        for (pair, lam, order, _, r), register in zip(self.entries, self.registers):
             positions = " ".join(f"{c.position[0]:+d}{c.position[1]:+d}" for c in r.candidates)
-            lines.append(f"  {self.name:14s} pair {pair.number:04x} lambda {lam:3d} {order:9s} "
+            control = f" DECISION {register:08x}" if self.with_decision else ""
+            lines.append(f"  {self.name:14s} pair {pair.number:04x} lambda {lam:3d}{control} {order:9s} "
                          f"{'field' if r.decision else 'frame'} {r.top_choice}{r.bottom_choice} "
                          f"frame {r.frame_sum:7d} field {r.field_sum:7d} positions {positions}")
         return lines
@@ -201,6 +210,70 @@ def extremes():
     return cases
 
 
+def renumbered(pair, number):
+    return km.Pair(number, pair.candidates, pair.source_luma, pair.source_cb, pair.source_cr)
+
+
+def decision_sets(workload_set, r5_set, high_set, extremes_set):
+    """Pairs of the other sets scored again with DECISION set: the bias around and at its limits, and forced."""
+    def picture(cases, index):
+        pair, lam, _, _, result = cases.entries[index]
+        return pair, lam, result, f"``{cases.name}`` ``0x{pair.number:04X}``"
+
+    tie = picture(r5_set, 0)
+
+    # The tie picture with candidate 0's integer SATD one higher, which keeps
+    # the integer position best and makes the frame sum odd.
+    pair = tie[0]
+    raised = [km.Candidate(c.vector, c.isatd + (cand == 0), c.predictor, c.luma, c.cb, c.cr)
+              for cand, c in enumerate(pair.candidates)]
+    odd_pair = km.Pair(pair.number, raised, pair.source_luma, pair.source_cb, pair.source_cr)
+    odd_tie = (odd_pair, tie[1], km.evaluate(odd_pair, tie[1]), tie[3] + ", candidate 0's integer SATD plus one")
+    field_wins = picture(workload_set, 0)
+    frame_wins = picture(workload_set, 2)
+    near = min((picture(workload_set, i) for i in range(len(workload_set.entries))),
+               key=lambda p: p[2].field_sum - p[2].frame_sum if p[2].field_sum > p[2].frame_sum else 1 << 30)
+    far_frame = picture(extremes_set, 0)
+    far_field = picture(extremes_set, 1)
+    lambda_pair = picture(high_set, 0)
+
+    def margin(p):
+        return p[2].frame_sum - p[2].field_sum
+
+    if margin(tie) != 0 or margin(odd_tie) != 1 or not 0 < margin(field_wins) < 32767 or margin(frame_wins) >= 0 \
+            or not -32768 < margin(far_frame) < 0 or margin(far_field) <= 32767 or margin(lambda_pair) >= 0:
+        raise SystemExit("decision sets: the chosen pictures no longer have the sums they need")
+
+    bias_set = CaseSet("decision_bias", with_decision=True)
+    force_set = CaseSet("decision_force", with_decision=True)
+    bias_rows = [
+        (tie, -1, 1), (odd_tie, 1, 0), (odd_tie, 0, 1), (tie, -32768, 1), (far_frame, -32768, 1),
+        (field_wins, 32767, 0), (far_field, 32767, 1),
+        (near, margin(near), 0), (near, margin(near) - 1, 1),
+        (field_wins, margin(field_wins), 0), (field_wins, margin(field_wins) - 1, 1),
+    ]
+    for index, ((pair, lam, _, origin), bias, want) in enumerate(bias_rows):
+        bias_set.origins.append(origin)
+        result = bias_set.add(renumbered(pair, 0x0600 + index), lam, register=km.decision_register(bias=bias))
+        if result.decision != want:
+            raise SystemExit(f"decision_bias pair {index}: decision {result.decision}, wanted {want}")
+    force_rows = [
+        (field_wins, km.decision_register(force=True), 0),
+        (frame_wins, km.decision_register(force=True, force_field=True), 1),
+        (frame_wins, km.decision_register(force_field=True), 0),
+        (tie, km.decision_register(force=True, bias=-32768), 0),
+        (field_wins, km.decision_register(force=True, force_field=True, bias=32767), 1),
+        (lambda_pair, km.decision_register(force=True, force_field=True), 1),
+        (field_wins, km.decision_register(force=True, force_field=True), 1),
+    ]
+    for index, ((pair, lam, _, origin), register, want) in enumerate(force_rows):
+        force_set.origins.append(origin)
+        result = force_set.add(renumbered(pair, 0x0700 + index), lam, register=register)
+        if result.decision != want:
+            raise SystemExit(f"decision_force pair {index}: decision {result.decision}, wanted {want}")
+    return bias_set, force_set
+
+
 README = """\
 Testbench cases
 ===============
@@ -233,6 +306,9 @@ Each set is a folder whose files the testbench reads with ``$readmemh``. Pairs f
    * - ``lambda.hex``
      - 2 hex digits
      - ``LAMBDA`` to be in force for the pair
+   * - ``decision.hex``
+     - 8 hex digits
+     - ``DECISION`` to be in force for the pair, in the ``decision_`` sets only (the other sets assume its reset value, 0)
    * - ``count.hex``
      - 4 hex digits
      - number of pairs in the set
@@ -264,6 +340,25 @@ Review cases
 ``r10_chroma`` scores frame candidates, whose chroma lines alternate between the two chroma banks. {r10_text}
 
 ``extremes`` uses lambda 255. Its first pair (number ``0xFFFF``) has saturated content, integer vectors at both ends of the 12-bit fields and predictors at both ends of the 14-bit fields. Its second pair (number ``0x0000``) puts a 0/255 pattern whose 4x4 transform has sixteen coefficients of 1,020 against its inverse, so the integer SATD is the largest a candidate can have (261,120).
+
+Decision cases
+--------------
+
+``decision_bias`` and ``decision_force`` score pictures of the sets above again with ``DECISION`` set, renumbered from ``0x0600`` and ``0x0700``. ``DECISION`` changes only the decision bit of beat 0, and sets bit 19 where ``FORCE`` is set. The ties and the biases one below them are found from the model's sums when the sets are generated.
+
+Both sums are even whenever the integer SATDs in the west packet are true SATDs, because the 16 coefficients of a 4x4 transform share the parity of the block's sum and every vector costs lambda times an even number of bits. A bias of +1 then decides as 0 does, and bias bit 0 changes no decision. Pairs ``0x0601`` and ``0x0602`` therefore raise the integer SATD of candidate 0 of the tie picture by one. Its integer position stays the best, so the frame sum is odd and one above the field sum, and +1 makes an exact tie.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pair
+     - picture
+     - lambda
+     - ``DECISION``
+     - frame sum
+     - field sum
+     - decision
+{decision_rows}
 """
 
 
@@ -276,6 +371,8 @@ def set_rows(case_sets):
         "r9_fullwindow": "fills that reach the highest word of every bank",
         "r10_chroma": "frame chroma vertical fractions 0, 4/8 and 7/8",
         "extremes": "pixels 0 and 255, vectors and predictors at their limits",
+        "decision_bias": "``FIELD_BIAS`` at -32768, -1, +1 and +32767, at an exact tie and one below it",
+        "decision_force": "forced frame and forced field against the pictures' own decisions, ``FORCE_FIELD`` alone",
     }
     rows = []
     for cases in case_sets:
@@ -305,10 +402,29 @@ def r10_text(cases):
             "candidates 0 and 1 after refinement are checked when the set is generated: " + ", and ".join(parts) + ".")
 
 
+def decision_rows(case_sets):
+    rows = []
+    for cases in case_sets:
+        for (pair, lam, _, _, r), register, origin in zip(cases.entries, cases.registers, cases.origins):
+            force, force_field, bias = km.decision_fields(register)
+            fields = [f"bias {bias:+d}" if bias else "bias 0"] if bias or not force else []
+            if force:
+                fields.insert(0, "forced field" if force_field else "forced frame")
+            elif force_field:
+                fields.append("``FORCE_FIELD`` alone")
+            rows += [f"   * - ``0x{pair.number:04x}``", f"     - {origin}", f"     - {lam}",
+                     f"     - ``0x{register:08X}``, {', '.join(fields)}", f"     - {r.frame_sum:,}",
+                     f"     - {r.field_sum:,}", f"     - {'field' if r.decision else 'frame'}"]
+    return "\n".join(rows)
+
+
 def generate(root):
     low, high = lambda_sets()
     r5, notes = r5_predictor()
-    case_sets = [workload(), low, high, r5, r9_fullwindow(), r10_chroma(), extremes()]
+    workload_set = workload()
+    extremes_set = extremes()
+    bias_set, force_set = decision_sets(workload_set, r5, high, extremes_set)
+    case_sets = [workload_set, low, high, r5, r9_fullwindow(), r10_chroma(), extremes_set, bias_set, force_set]
     for cases in case_sets:
         cases.write(root)
     r9 = case_sets[4]
@@ -317,7 +433,8 @@ def generate(root):
         lines += mem_image.sram_lines(pair)
     with open(os.path.join(root, "r9_fullwindow", "sram.hex"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    text = README.format(set_rows=set_rows(case_sets), r5_text=r5_text(notes), r10_text=r10_text(case_sets[5]))
+    text = README.format(set_rows=set_rows(case_sets), r5_text=r5_text(notes), r10_text=r10_text(case_sets[5]),
+                         decision_rows=decision_rows([bias_set, force_set]))
     with open(os.path.join(root, "README.rst"), "w") as handle:
         handle.write(text)
     return case_sets
@@ -340,8 +457,10 @@ def rescore(root):
         north = read_hex(os.path.join(folder, "north.hex"))
         east = read_hex(os.path.join(folder, "east.hex"))
         lambdas = read_hex(os.path.join(folder, "lambda.hex"))
-        sizes = (len(west), len(north), len(east), len(lambdas))
-        if sizes != (count * km.WEST_BEATS, count * (km.FILL_DATA_BEATS + 1), count * km.RESULT_BEATS, count):
+        decision_file = os.path.join(folder, "decision.hex")
+        registers = read_hex(decision_file) if os.path.exists(decision_file) else [km.DECISION_RESET] * count
+        sizes = (len(west), len(north), len(east), len(lambdas), len(registers))
+        if sizes != (count * km.WEST_BEATS, count * (km.FILL_DATA_BEATS + 1), count * km.RESULT_BEATS, count, count):
             errors.append(f"{name}: line counts {sizes} do not match {count} pairs")
             continue
         for index in range(count):
@@ -349,7 +468,7 @@ def rescore(root):
             step = km.FILL_DATA_BEATS + 1
             n = [(bool(v >> 74), (v >> 64) & 0x3FF, v & km.MASK64) for v in north[index * step:(index + 1) * step]]
             e = [(bool(v >> 64), v & km.MASK64) for v in east[index * km.RESULT_BEATS:(index + 1) * km.RESULT_BEATS]]
-            if km.evaluate(km.pair_from_beats(w, n), lambdas[index]).beats != e:
+            if km.evaluate(km.pair_from_beats(w, n), lambdas[index], registers[index]).beats != e:
                 errors.append(f"{name}: pair {index} does not score to its east lines")
     for line in errors:
         print(line)

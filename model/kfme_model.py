@@ -61,6 +61,14 @@ REFINED_BITS = 14
 TOTAL_BITS = 20
 SUM_BITS = 21
 
+# DECISION register: FORCE, FORCE_FIELD and the signed FIELD_BIAS
+DECISION_RESET = 0
+DECISION_FORCE = 1 << 0
+DECISION_FORCE_FIELD = 1 << 1
+DECISION_BIAS_SHIFT = 16
+DECISION_MASK = 0xFFFF0003
+BIAS_BITS = 16
+
 
 class ModelError(Exception):
     pass
@@ -317,6 +325,7 @@ class PairResult:
     top_choice: int
     bottom_choice: int
     decision: int
+    force: int = 0
     beats: list = field(default_factory=list)
 
 
@@ -372,8 +381,31 @@ def refine_candidate(pair, cand, lam, grid=None):
                            origin, cmv, chroma_value, best_cost + chroma_value)
 
 
-def evaluate(pair, lam):
-    """Score a pair with lambda lam and return the decision, sums, candidate results and result beats."""
+def decision_fields(register):
+    """FORCE, FORCE_FIELD and FIELD_BIAS of a DECISION register value."""
+    check_unsigned("DECISION", register, 32)
+    if register & ~DECISION_MASK:
+        raise ModelError(f"DECISION = {register:#010x} sets bits that read as 0")
+    return (register & DECISION_FORCE != 0, register & DECISION_FORCE_FIELD != 0,
+            from_field(register >> DECISION_BIAS_SHIFT, BIAS_BITS))
+
+
+def decision_register(force=False, force_field=False, bias=0):
+    check_signed("FIELD_BIAS", bias, BIAS_BITS)
+    return (DECISION_FORCE if force else 0) | (DECISION_FORCE_FIELD if force_field else 0) \
+        | to_field(bias, BIAS_BITS) << DECISION_BIAS_SHIFT
+
+
+def decide(frame_sum, field_sum, register):
+    """Frame (0) or field (1). The biased sum cannot overflow the block's 23-bit signed compare, so it is taken exactly."""
+    force, force_field, bias = decision_fields(register)
+    if force:
+        return int(force_field)
+    return 1 if field_sum + bias < frame_sum else 0
+
+
+def evaluate(pair, lam, register=DECISION_RESET):
+    """Score a pair with lambda lam and a DECISION value, and return the decision, sums, candidate results and result beats."""
     check_unsigned("lambda", lam, 8)
     check_pair(pair)
     results = [refine_candidate(pair, cand, lam) for cand in range(CANDIDATES)]
@@ -382,8 +414,9 @@ def evaluate(pair, lam):
     top_choice = 1 if totals[3] < totals[2] else 0
     bottom_choice = 1 if totals[5] < totals[4] else 0
     field_sum = totals[2 + top_choice] + totals[4 + bottom_choice]
-    decision = 1 if field_sum < frame_sum else 0
-    result = PairResult(pair.number, lam, results, frame_sum, field_sum, top_choice, bottom_choice, decision)
+    decision = decide(frame_sum, field_sum, register)
+    force = int(decision_fields(register)[0])
+    result = PairResult(pair.number, lam, results, frame_sum, field_sum, top_choice, bottom_choice, decision, force)
     result.beats = result_beats(result)
     return result
 
@@ -396,6 +429,7 @@ def result_beats(result):
     head |= result.decision << 16
     head |= result.top_choice << 17
     head |= result.bottom_choice << 18
+    head |= result.force << 19
     head |= result.frame_sum << 20
     head |= result.field_sum << 41
     beats.append(head)
@@ -915,12 +949,26 @@ def self_check():
                 cmv = chroma_vector((4 * vx + pos, 4 * vx + pos), cand)
                 chroma_prediction(flat, origin, cmv)
 
+    # decision rule and DECISION fields
+    expect("tie", decide(160, 160, DECISION_RESET), 0)
+    expect("tie with bias -1", decide(160, 160, decision_register(bias=-1)), 1)
+    expect("bias -32768 below zero", decide(160, 160, decision_register(bias=-32768)), 1)
+    expect("bias +32767", decide(40000, 7234, decision_register(bias=32767)), 0)
+    expect("forced frame", decide(100, 0, decision_register(force=True, bias=-32768)), 0)
+    expect("forced field", decide(0, 100, decision_register(force=True, force_field=True, bias=32767)), 1)
+    expect("FORCE_FIELD alone", decide(0, 100, decision_register(force_field=True)), 0)
+    expect("bias field", decision_register(bias=-2), 0xFFFE0000)
+    expect("fields", decision_fields(0x80000003), (True, True, -32768))
+
     # beats round trip and result on a synthetic pair
     scene = Scene(seed=11, reference_offsets=((0, 0), (3, 2)), current_offsets=((6, 5), (9, 7)))
     pair = make_pair(scene, 0x1234, predictor_offsets=[(1, -2)] * CANDIDATES)
     result = evaluate(pair, 16)
     back = pair_from_beats(west_beats(pair), north_beats(pair, "shuffled", 3))
     expect("round trip", evaluate(back, 16).beats, result.beats)
+    forced = evaluate(pair, 16, decision_register(force=True, force_field=not result.decision))
+    expect("forced beat 0", forced.beats[0][1], result.beats[0][1] ^ (1 << 16) | 1 << 19)
+    expect("forced other beats", forced.beats[1:], result.beats[1:])
     expect("fill words", len(reference_image(pair)), FILL_DATA_BEATS)
     luma_max = max(word for (bank, word) in reference_image(pair) if bank < 4)
     chroma_max = max(word for (bank, word) in reference_image(pair) if bank >= 4)

@@ -123,33 +123,35 @@
      if (checks_on && !apb_port_may_change()) fail("an APB output changed between edges of its clock");
  
    // ports closed in reset, before landing and in test mode
-+  logic [63:0] east_held = 64'h0;
++  logic [64:0] east_held = 65'h0;
 +  logic east_held_known = 1'b0;
    int rst_low_edges = 0;
    int rst_high_edges = 1000;
    int mt_high_edges = 0;
-@@ -619,6 +653,20 @@
+@@ -619,6 +653,22 @@
        if (mt_low_edges > 1 && mt_ready)
          fail("mt_ready high after mt_en fell");
      end
 +
-+    // e_data outside a beat: 0 from rst_n until the first beat, then the last beat's data
++    // e_data and e_last outside a beat: 0 from rst_n until the first beat, then the last beat
 +    if (!rst_n && (test_mode || rst_low_edges > SYNC_EDGES)) begin
-+      if (checks_on && e_data !== 64'h0) fail($sformatf("e_data %h while rst_n is asserted", e_data));
-+      east_held = 64'h0;
++      if (checks_on && {e_last, e_data} !== 65'h0)
++        fail($sformatf("e_last %0d e_data %h while rst_n is asserted", e_last, e_data));
++      east_held = 65'h0;
 +      east_held_known = 1'b1;
 +    end else if (!rst_n) begin
 +      east_held_known = 1'b0;
 +    end else if (e_valid) begin
-+      east_held = e_data;
-+    end else if (checks_on && east_held_known && e_data !== east_held) begin
-+      fail($sformatf("e_data %h outside a beat, expected %h", e_data, east_held));
-+      east_held = e_data;
++      east_held = {e_last, e_data};
++    end else if (checks_on && east_held_known && {e_last, e_data} !== east_held) begin
++      fail($sformatf("e_last %0d e_data %h outside a beat, expected %0d and %h", e_last, e_data,
++                     east_held[64], east_held[63:0]));
++      east_held = {e_last, e_data};
 +    end
    end
  
    always @(posedge pclk) begin
-@@ -811,6 +859,22 @@
+@@ -811,6 +861,22 @@
    realtime apb_free_time = -1.0;
    realtime presetn_release_time = -1000.0;
    logic [7:0] lambda_now = LAMBDA_RESET;
@@ -172,7 +174,7 @@
  
    typedef struct {
      bit write;
-@@ -916,6 +980,7 @@
+@@ -916,6 +982,7 @@
      logic slverr;
      apb_call(apb_request(1, address, data, strobe, expect_error, 0), rdata, slverr);
      if (address == ADDR_LAMBDA && !expect_error && strobe[0]) lambda_now = data[7:0];
@@ -180,7 +182,7 @@
    endtask
  
    task automatic apb_expect(logic [11:0] address, logic [31:0] value, bit expect_error = 0,
-@@ -930,6 +995,13 @@
+@@ -930,6 +997,13 @@
      repeat (SETTLE_PCLK) @(posedge pclk);
    endtask
  
@@ -194,7 +196,7 @@
    // Status copies lag by up to 40 pclk cycles, so settle first.
    task automatic check_counters(string where);
      repeat (SETTLE_PCLK) @(posedge pclk);
-@@ -998,14 +1070,14 @@
+@@ -998,14 +1072,14 @@
      end
    endtask
  
@@ -213,7 +215,7 @@
        end
        batch_lambda_ready = k;
      end
-@@ -1066,7 +1138,10 @@
+@@ -1066,7 +1140,10 @@
          assert_core_reset();
          #(4.0 * clk_period);
          release_core_reset();
@@ -225,7 +227,7 @@
        end
        if (apb) begin
          presetn = 1'b0;
-@@ -1075,10 +1150,11 @@
+@@ -1075,10 +1152,11 @@
          #(4.0 * pclk_period);
          presetn = 1'b1;
          presetn_release_time = $realtime;
@@ -238,7 +240,7 @@
          end
        end
      join
-@@ -1267,10 +1343,10 @@
+@@ -1267,10 +1345,10 @@
      check_counters(set);
    endtask
  
@@ -251,7 +253,7 @@
          if (skip == 0) return c;
          skip--;
        end
-@@ -1421,6 +1497,7 @@
+@@ -1421,6 +1499,7 @@
      int first;
      int count;
      int base;
@@ -259,7 +261,7 @@
      find_set("workload", first, count);
      base = case_at_lambda(LAMBDA_RESET);
      if (base < 0) fail("no loaded pair assumes the reset value of LAMBDA");
-@@ -1501,7 +1578,7 @@
+@@ -1501,7 +1580,7 @@
          #(4.0 * pclk_period);
          presetn = 1'b1;
          presetn_release_time = $realtime;
@@ -268,7 +270,7 @@
          apb_expect(ADDR_ID, ID_VALUE, 0, 1);
          apb_expect(ADDR_LAMBDA, {24'h0, LAMBDA_RESET});
        end
-@@ -1533,7 +1610,7 @@
+@@ -1533,7 +1612,7 @@
        #(4.0 * pclk_period - pclk_period / 2.0);
        presetn = 1'b1;
        presetn_release_time = $realtime;
@@ -277,7 +279,7 @@
        apb_expect(ADDR_ID, ID_VALUE, 0, 1);
        apb_expect(ADDR_LAMBDA, {24'h0, LAMBDA_RESET});
        repeat (SETTLE_PCLK) @(posedge pclk);
-@@ -1558,12 +1635,35 @@
+@@ -1558,12 +1637,35 @@
          #(0.37 * pclk_period);
          presetn = 1'b1;
          presetn_release_time = $realtime;
@@ -314,7 +316,7 @@
    endtask
  
    // Sweeps each reset over consecutive cycles after a LAMBDA write.
-@@ -1572,6 +1672,7 @@
+@@ -1572,6 +1674,7 @@
      int count;
      int base;
      int other;
@@ -322,7 +324,7 @@
      logic [7:0] other_lambda;
      find_set("workload", first, count);
      find_set("lambda_40", first, count);
-@@ -1621,6 +1722,33 @@
+@@ -1621,6 +1724,33 @@
        wait_results();
      end
      check_counters("sweep of both resets");
@@ -356,7 +358,7 @@
    endtask
  
    task automatic test_config();
-@@ -1632,10 +1760,32 @@
+@@ -1632,10 +1762,32 @@
      int differ;
      logic [7:0] lambda00;
      logic [7:0] lambda40;
@@ -390,7 +392,7 @@
      if (count00 != count40) fail("lambda_00 and lambda_40 hold different numbers of pairs");
      lambda00 = case_lambda[first00];
      lambda40 = case_lambda[first40];
-@@ -1651,6 +1801,7 @@
+@@ -1651,6 +1803,7 @@
      // identity and reset values
      apb_expect(ADDR_ID, ID_VALUE);
      apb_expect(ADDR_LAMBDA, {24'h0, LAMBDA_RESET});
@@ -398,7 +400,7 @@
      apb_expect(ADDR_PAIRS, 32'h0);
      apb_expect(ADDR_WEST_DROPS, 32'h0);
      apb_expect(ADDR_NORTH_DROPS, 32'h0);
-@@ -1665,6 +1816,7 @@
+@@ -1665,6 +1818,7 @@
      foreach (read_only[i]) apb_write(read_only[i], 32'hFFFF_FFFF, 4'hF, 1);
      apb_expect(ADDR_ID, ID_VALUE);
      apb_expect(ADDR_LAMBDA, {24'h0, LAMBDA_RESET});
@@ -406,7 +408,7 @@
      apb_expect(ADDR_PAIRS, 32'h0);
      apb_expect(ADDR_WEST_DROPS, 32'h0);
      apb_expect(ADDR_NORTH_DROPS, 32'h0);
-@@ -1680,6 +1832,30 @@
+@@ -1680,6 +1834,30 @@
      apb_expect(ADDR_LAMBDA, 32'h0000_00AB);
      apb_write(ADDR_LAMBDA, 32'hFFFF_FF00, 4'b1111);
      apb_expect(ADDR_LAMBDA, 32'h0000_0000);
@@ -437,7 +439,7 @@
  
      // An idle bus that carries a write to LAMBDA writes nothing. The second
      // negedge keeps clear of the requester, which idles the bus at the first.
-@@ -1690,6 +1866,13 @@
+@@ -1690,6 +1868,13 @@
      apb_pstrb = 4'hF;
      repeat (6) @(negedge pclk);
      apb_expect(ADDR_LAMBDA, 32'h0000_0000);
@@ -451,7 +453,7 @@
  
      // results at both lambdas
      note($sformatf("pairs at lambda %0d, then %0d", lambda40, lambda00));
-@@ -1749,6 +1932,67 @@
+@@ -1749,6 +1934,67 @@
      next_number++;
      wait_results();
      apb_expect(ADDR_LAMBDA, {24'h0, lambda00});
@@ -519,7 +521,7 @@
      check_counters("config");
      apb_expect(ADDR_STATE, 32'h1);
    endtask
-@@ -1908,6 +2152,8 @@
+@@ -1908,6 +2154,8 @@
      logic [63:0] expected_words [$];
      logic [63:0] image [0:5][0:127];
      logic [63:0] kept;
@@ -528,7 +530,7 @@
      find_set("workload", first, count);
      find_set("r9_fullwindow", window_first, window_count);
      initial_reset();
-@@ -2137,6 +2383,40 @@
+@@ -2137,6 +2385,40 @@
      @(negedge clk);
      mt_en = 1'b0;
      check_counters("two test sessions");
@@ -569,7 +571,7 @@
    endtask
  
    task automatic test_malformed();
-@@ -2362,6 +2642,7 @@
+@@ -2362,6 +2644,7 @@
      else if (!write && apb_prdata !== value)
        fail($sformatf("%s: APB read of %h gave %h, expected %h", what, address, apb_prdata, value));
      if (write && address == ADDR_LAMBDA && !expect_error) lambda_now = value[7:0];
@@ -577,7 +579,7 @@
      @(negedge clk);
      apb_psel = 1'b0;
      apb_penable = 1'b0;
-@@ -2391,6 +2672,7 @@
+@@ -2391,6 +2674,7 @@
      int first40;
      int count40;
      int base;
@@ -585,7 +587,7 @@
      logic [7:0] lambda40;
      logic [15:0] number;
      find_set("workload", first, count);
-@@ -2444,6 +2726,19 @@
+@@ -2444,6 +2728,19 @@
      wait_results();
      clk_counters("after rst_n in test mode");
  
@@ -605,7 +607,7 @@
      // presetn in the access phase of a LAMBDA write. The completer leaves
      // the access unanswered, and one that starts in the first cycle after
      // release finishes without wait states.
-@@ -2468,9 +2763,10 @@
+@@ -2468,9 +2765,10 @@
      repeat (4) @(negedge clk);
      random_phase_clk();
      presetn = 1'b1;

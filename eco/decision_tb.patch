@@ -151,7 +151,7 @@
    end
  
    always @(posedge pclk) begin
-@@ -811,6 +861,22 @@
+@@ -811,6 +861,36 @@
    realtime apb_free_time = -1.0;
    realtime presetn_release_time = -1000.0;
    logic [7:0] lambda_now = LAMBDA_RESET;
@@ -171,10 +171,24 @@
 +    lambda_now = LAMBDA_RESET;
 +    decision_now = DECISION_RESET;
 +  endfunction
++
++  // Read data is registered in the setup phase, so it changes only at the
++  // edge that ends one. An access held by a presetn release takes its data
++  // later, so the first pclk cycles after a release are left out, as are
++  // resets and test mode.
++  realtime apb_setup_end_time = -1.0;
++
++  always @(posedge pclk)
++    if (apb_psel && !apb_penable) apb_setup_end_time = $realtime;
++
++  always @(apb_prdata)
++    if (checks_on && presetn && !test_mode && $realtime != apb_setup_end_time &&
++        $realtime - presetn_release_time > (4 + APB_RELEASE_WAITS + 2) * pclk_period)
++      fail("apb_prdata changed at an edge that ends no setup phase");
  
    typedef struct {
      bit write;
-@@ -916,6 +982,7 @@
+@@ -916,6 +996,7 @@
      logic slverr;
      apb_call(apb_request(1, address, data, strobe, expect_error, 0), rdata, slverr);
      if (address == ADDR_LAMBDA && !expect_error && strobe[0]) lambda_now = data[7:0];
@@ -182,7 +196,7 @@
    endtask
  
    task automatic apb_expect(logic [11:0] address, logic [31:0] value, bit expect_error = 0,
-@@ -930,6 +997,13 @@
+@@ -930,6 +1011,13 @@
      repeat (SETTLE_PCLK) @(posedge pclk);
    endtask
  
@@ -196,7 +210,7 @@
    // Status copies lag by up to 40 pclk cycles, so settle first.
    task automatic check_counters(string where);
      repeat (SETTLE_PCLK) @(posedge pclk);
-@@ -998,14 +1072,14 @@
+@@ -998,14 +1086,14 @@
      end
    endtask
  
@@ -215,7 +229,7 @@
        end
        batch_lambda_ready = k;
      end
-@@ -1066,7 +1140,10 @@
+@@ -1066,7 +1154,10 @@
          assert_core_reset();
          #(4.0 * clk_period);
          release_core_reset();
@@ -227,7 +241,7 @@
        end
        if (apb) begin
          presetn = 1'b0;
-@@ -1075,10 +1152,11 @@
+@@ -1075,10 +1166,11 @@
          #(4.0 * pclk_period);
          presetn = 1'b1;
          presetn_release_time = $realtime;
@@ -240,7 +254,7 @@
          end
        end
      join
-@@ -1267,10 +1345,10 @@
+@@ -1267,10 +1359,10 @@
      check_counters(set);
    endtask
  
@@ -253,7 +267,7 @@
          if (skip == 0) return c;
          skip--;
        end
-@@ -1421,6 +1499,7 @@
+@@ -1421,6 +1513,7 @@
      int first;
      int count;
      int base;
@@ -261,7 +275,15 @@
      find_set("workload", first, count);
      base = case_at_lambda(LAMBDA_RESET);
      if (base < 0) fail("no loaded pair assumes the reset value of LAMBDA");
-@@ -1501,7 +1580,7 @@
+@@ -1451,6 +1544,7 @@
+         presetn_release_time = $realtime;
+         apb_expect(ADDR_ID, ID_VALUE, 0, 1);
+         apb_expect(ADDR_LAMBDA, {24'h0, LAMBDA_RESET});
++        apb_expect(ADDR_DECISION, DECISION_RESET);
+       end
+       begin
+         wait (rst_n);
+@@ -1501,9 +1595,10 @@
          #(4.0 * pclk_period);
          presetn = 1'b1;
          presetn_release_time = $realtime;
@@ -269,8 +291,11 @@
 +        registers_to_reset();
          apb_expect(ADDR_ID, ID_VALUE, 0, 1);
          apb_expect(ADDR_LAMBDA, {24'h0, LAMBDA_RESET});
++        apb_expect(ADDR_DECISION, DECISION_RESET);
        end
-@@ -1533,7 +1612,7 @@
+     join
+     repeat (SETTLE_PCLK) @(posedge pclk);
+@@ -1533,9 +1628,10 @@
        #(4.0 * pclk_period - pclk_period / 2.0);
        presetn = 1'b1;
        presetn_release_time = $realtime;
@@ -278,8 +303,11 @@
 +      registers_to_reset();
        apb_expect(ADDR_ID, ID_VALUE, 0, 1);
        apb_expect(ADDR_LAMBDA, {24'h0, LAMBDA_RESET});
++      apb_expect(ADDR_DECISION, DECISION_RESET);
        repeat (SETTLE_PCLK) @(posedge pclk);
-@@ -1558,12 +1637,35 @@
+       send_pair(base, take_number());
+       wait_results();
+@@ -1558,12 +1654,35 @@
          #(0.37 * pclk_period);
          presetn = 1'b1;
          presetn_release_time = $realtime;
@@ -316,7 +344,7 @@
    endtask
  
    // Sweeps each reset over consecutive cycles after a LAMBDA write.
-@@ -1572,6 +1674,7 @@
+@@ -1572,6 +1691,7 @@
      int count;
      int base;
      int other;
@@ -324,7 +352,7 @@
      logic [7:0] other_lambda;
      find_set("workload", first, count);
      find_set("lambda_40", first, count);
-@@ -1621,6 +1724,33 @@
+@@ -1621,6 +1741,33 @@
        wait_results();
      end
      check_counters("sweep of both resets");
@@ -358,7 +386,7 @@
    endtask
  
    task automatic test_config();
-@@ -1632,10 +1762,32 @@
+@@ -1632,10 +1779,34 @@
      int differ;
      logic [7:0] lambda00;
      logic [7:0] lambda40;
@@ -372,8 +400,10 @@
 +    int forced_bias;
 +    int together;
 +
-+    // 0x008 is DECISION from release 1.1, so 0x02C stands in for it.
-+    logic [11:0] unmapped [$] = '{12'h02C, 12'h00C, 12'h024, 12'h028, 12'h03C, 12'h040, 12'h100, 12'h804, 12'hFFC};
++    // 0x008 is DECISION from release 1.1, so 0x02C stands in for it. The
++    // address of every register with one of bits 6 to 11 set is added below.
++    logic [11:0] unmapped [$] = '{12'h02C, 12'h00C, 12'h024, 12'h028, 12'h030, 12'h034, 12'h038, 12'h03C, 12'h040,
++                                  12'h100, 12'h804, 12'hFFC};
      logic [11:0] read_only [$] = '{ADDR_ID, ADDR_PAIRS, ADDR_WEST_DROPS, ADDR_NORTH_DROPS, ADDR_TEST_DROPS, ADDR_STATE};
      find_set("lambda_00", first00, count00);
      find_set("lambda_40", first40, count40);
@@ -392,7 +422,7 @@
      if (count00 != count40) fail("lambda_00 and lambda_40 hold different numbers of pairs");
      lambda00 = case_lambda[first00];
      lambda40 = case_lambda[first40];
-@@ -1651,6 +1803,7 @@
+@@ -1651,6 +1822,7 @@
      // identity and reset values
      apb_expect(ADDR_ID, ID_VALUE);
      apb_expect(ADDR_LAMBDA, {24'h0, LAMBDA_RESET});
@@ -400,7 +430,20 @@
      apb_expect(ADDR_PAIRS, 32'h0);
      apb_expect(ADDR_WEST_DROPS, 32'h0);
      apb_expect(ADDR_NORTH_DROPS, 32'h0);
-@@ -1665,6 +1818,7 @@
+@@ -1658,6 +1830,12 @@
+     apb_expect(ADDR_STATE, 32'h1);
+ 
+     // unmapped addresses and read-only registers
++    foreach (read_only[i])
++      for (int b = 6; b < 12; b++) unmapped.push_back(read_only[i] | 12'(1 << b));
++    for (int b = 6; b < 12; b++) begin
++      unmapped.push_back(ADDR_LAMBDA | 12'(1 << b));
++      unmapped.push_back(ADDR_DECISION | 12'(1 << b));
++    end
+     foreach (unmapped[i]) begin
+       apb_expect(unmapped[i], 32'h0, 1);
+       apb_write(unmapped[i], 32'hFFFF_FFFF, 4'hF, 1);
+@@ -1665,6 +1843,7 @@
      foreach (read_only[i]) apb_write(read_only[i], 32'hFFFF_FFFF, 4'hF, 1);
      apb_expect(ADDR_ID, ID_VALUE);
      apb_expect(ADDR_LAMBDA, {24'h0, LAMBDA_RESET});
@@ -408,7 +451,7 @@
      apb_expect(ADDR_PAIRS, 32'h0);
      apb_expect(ADDR_WEST_DROPS, 32'h0);
      apb_expect(ADDR_NORTH_DROPS, 32'h0);
-@@ -1680,6 +1834,30 @@
+@@ -1680,6 +1859,30 @@
      apb_expect(ADDR_LAMBDA, 32'h0000_00AB);
      apb_write(ADDR_LAMBDA, 32'hFFFF_FF00, 4'b1111);
      apb_expect(ADDR_LAMBDA, 32'h0000_0000);
@@ -439,7 +482,7 @@
  
      // An idle bus that carries a write to LAMBDA writes nothing. The second
      // negedge keeps clear of the requester, which idles the bus at the first.
-@@ -1690,6 +1868,13 @@
+@@ -1690,6 +1893,13 @@
      apb_pstrb = 4'hF;
      repeat (6) @(negedge pclk);
      apb_expect(ADDR_LAMBDA, 32'h0000_0000);
@@ -453,7 +496,7 @@
  
      // results at both lambdas
      note($sformatf("pairs at lambda %0d, then %0d", lambda40, lambda00));
-@@ -1749,6 +1934,67 @@
+@@ -1749,6 +1959,67 @@
      next_number++;
      wait_results();
      apb_expect(ADDR_LAMBDA, {24'h0, lambda00});
@@ -521,7 +564,7 @@
      check_counters("config");
      apb_expect(ADDR_STATE, 32'h1);
    endtask
-@@ -1908,6 +2154,8 @@
+@@ -1908,6 +2179,8 @@
      logic [63:0] expected_words [$];
      logic [63:0] image [0:5][0:127];
      logic [63:0] kept;
@@ -530,7 +573,7 @@
      find_set("workload", first, count);
      find_set("r9_fullwindow", window_first, window_count);
      initial_reset();
-@@ -2137,6 +2385,40 @@
+@@ -2137,6 +2410,40 @@
      @(negedge clk);
      mt_en = 1'b0;
      check_counters("two test sessions");
@@ -571,7 +614,7 @@
    endtask
  
    task automatic test_malformed();
-@@ -2362,6 +2644,7 @@
+@@ -2362,6 +2669,7 @@
      else if (!write && apb_prdata !== value)
        fail($sformatf("%s: APB read of %h gave %h, expected %h", what, address, apb_prdata, value));
      if (write && address == ADDR_LAMBDA && !expect_error) lambda_now = value[7:0];
@@ -579,7 +622,7 @@
      @(negedge clk);
      apb_psel = 1'b0;
      apb_penable = 1'b0;
-@@ -2391,6 +2674,7 @@
+@@ -2391,6 +2699,7 @@
      int first40;
      int count40;
      int base;
@@ -587,7 +630,7 @@
      logic [7:0] lambda40;
      logic [15:0] number;
      find_set("workload", first, count);
-@@ -2444,6 +2728,19 @@
+@@ -2444,6 +2753,19 @@
      wait_results();
      clk_counters("after rst_n in test mode");
  
@@ -607,7 +650,7 @@
      // presetn in the access phase of a LAMBDA write. The completer leaves
      // the access unanswered, and one that starts in the first cycle after
      // release finishes without wait states.
-@@ -2468,9 +2765,10 @@
+@@ -2468,9 +2790,10 @@
      repeat (4) @(negedge clk);
      random_phase_clk();
      presetn = 1'b1;

@@ -307,7 +307,7 @@
        repeat (SETTLE_PCLK) @(posedge pclk);
        send_pair(base, take_number());
        wait_results();
-@@ -1558,12 +1654,35 @@
+@@ -1558,12 +1654,50 @@
          #(0.37 * pclk_period);
          presetn = 1'b1;
          presetn_release_time = $realtime;
@@ -341,10 +341,25 @@
 +    send_pair(base, take_number());
 +    wait_results();
 +    check_counters("DECISION across resets");
++
++    // rst_n while a result beat waits for e_ready, with the next beat parked
++    // behind it: both clear, and the next pair's result shows nothing of them.
++    note("rst_n while a result beat waits");
++    set_config(case_lambda[forced], case_decision[forced]);
++    east_ready_pct = 0;
++    send_pair(forced, take_number());
++    wait (e_valid);
++    repeat (5) @(posedge clk);
++    pulse_resets(1, 0);
++    east_ready_pct = 100;
++    set_config(case_lambda[base], case_decision[base]);
++    send_pair(base, take_number());
++    wait_results();
++    check_counters("rst_n while a result beat waits");
    endtask
  
    // Sweeps each reset over consecutive cycles after a LAMBDA write.
-@@ -1572,6 +1691,7 @@
+@@ -1572,6 +1706,7 @@
      int count;
      int base;
      int other;
@@ -352,7 +367,7 @@
      logic [7:0] other_lambda;
      find_set("workload", first, count);
      find_set("lambda_40", first, count);
-@@ -1621,6 +1741,33 @@
+@@ -1621,6 +1756,33 @@
        wait_results();
      end
      check_counters("sweep of both resets");
@@ -386,7 +401,7 @@
    endtask
  
    task automatic test_config();
-@@ -1632,10 +1779,34 @@
+@@ -1632,10 +1794,34 @@
      int differ;
      logic [7:0] lambda00;
      logic [7:0] lambda40;
@@ -422,7 +437,7 @@
      if (count00 != count40) fail("lambda_00 and lambda_40 hold different numbers of pairs");
      lambda00 = case_lambda[first00];
      lambda40 = case_lambda[first40];
-@@ -1651,6 +1822,7 @@
+@@ -1651,6 +1837,7 @@
      // identity and reset values
      apb_expect(ADDR_ID, ID_VALUE);
      apb_expect(ADDR_LAMBDA, {24'h0, LAMBDA_RESET});
@@ -430,7 +445,7 @@
      apb_expect(ADDR_PAIRS, 32'h0);
      apb_expect(ADDR_WEST_DROPS, 32'h0);
      apb_expect(ADDR_NORTH_DROPS, 32'h0);
-@@ -1658,6 +1830,12 @@
+@@ -1658,6 +1845,12 @@
      apb_expect(ADDR_STATE, 32'h1);
  
      // unmapped addresses and read-only registers
@@ -443,7 +458,7 @@
      foreach (unmapped[i]) begin
        apb_expect(unmapped[i], 32'h0, 1);
        apb_write(unmapped[i], 32'hFFFF_FFFF, 4'hF, 1);
-@@ -1665,6 +1843,7 @@
+@@ -1665,6 +1858,7 @@
      foreach (read_only[i]) apb_write(read_only[i], 32'hFFFF_FFFF, 4'hF, 1);
      apb_expect(ADDR_ID, ID_VALUE);
      apb_expect(ADDR_LAMBDA, {24'h0, LAMBDA_RESET});
@@ -451,7 +466,7 @@
      apb_expect(ADDR_PAIRS, 32'h0);
      apb_expect(ADDR_WEST_DROPS, 32'h0);
      apb_expect(ADDR_NORTH_DROPS, 32'h0);
-@@ -1680,6 +1859,30 @@
+@@ -1680,6 +1874,30 @@
      apb_expect(ADDR_LAMBDA, 32'h0000_00AB);
      apb_write(ADDR_LAMBDA, 32'hFFFF_FF00, 4'b1111);
      apb_expect(ADDR_LAMBDA, 32'h0000_0000);
@@ -482,7 +497,7 @@
  
      // An idle bus that carries a write to LAMBDA writes nothing. The second
      // negedge keeps clear of the requester, which idles the bus at the first.
-@@ -1690,6 +1893,13 @@
+@@ -1690,6 +1908,13 @@
      apb_pstrb = 4'hF;
      repeat (6) @(negedge pclk);
      apb_expect(ADDR_LAMBDA, 32'h0000_0000);
@@ -496,7 +511,7 @@
  
      // results at both lambdas
      note($sformatf("pairs at lambda %0d, then %0d", lambda40, lambda00));
-@@ -1749,6 +1959,67 @@
+@@ -1749,6 +1974,67 @@
      next_number++;
      wait_results();
      apb_expect(ADDR_LAMBDA, {24'h0, lambda00});
@@ -564,7 +579,7 @@
      check_counters("config");
      apb_expect(ADDR_STATE, 32'h1);
    endtask
-@@ -1908,6 +2179,8 @@
+@@ -1908,6 +2194,8 @@
      logic [63:0] expected_words [$];
      logic [63:0] image [0:5][0:127];
      logic [63:0] kept;
@@ -573,7 +588,7 @@
      find_set("workload", first, count);
      find_set("r9_fullwindow", window_first, window_count);
      initial_reset();
-@@ -2137,6 +2410,40 @@
+@@ -2137,6 +2425,40 @@
      @(negedge clk);
      mt_en = 1'b0;
      check_counters("two test sessions");
@@ -614,7 +629,7 @@
    endtask
  
    task automatic test_malformed();
-@@ -2362,6 +2669,7 @@
+@@ -2362,6 +2684,7 @@
      else if (!write && apb_prdata !== value)
        fail($sformatf("%s: APB read of %h gave %h, expected %h", what, address, apb_prdata, value));
      if (write && address == ADDR_LAMBDA && !expect_error) lambda_now = value[7:0];
@@ -622,7 +637,7 @@
      @(negedge clk);
      apb_psel = 1'b0;
      apb_penable = 1'b0;
-@@ -2391,6 +2699,7 @@
+@@ -2391,6 +2714,7 @@
      int first40;
      int count40;
      int base;
@@ -630,7 +645,7 @@
      logic [7:0] lambda40;
      logic [15:0] number;
      find_set("workload", first, count);
-@@ -2444,6 +2753,19 @@
+@@ -2444,6 +2768,19 @@
      wait_results();
      clk_counters("after rst_n in test mode");
  
@@ -650,7 +665,7 @@
      // presetn in the access phase of a LAMBDA write. The completer leaves
      // the access unanswered, and one that starts in the first cycle after
      // release finishes without wait states.
-@@ -2468,9 +2790,10 @@
+@@ -2468,9 +2805,10 @@
      repeat (4) @(negedge clk);
      random_phase_clk();
      presetn = 1'b1;

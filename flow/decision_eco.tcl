@@ -316,6 +316,46 @@ foreach register $patch_registers {
 }
 puts "decision-eco: [llength $new_insts] cells created, [llength $new_registers] of them registers, [dict size $new_nets] nets"
 
+# Port buffers
+# Every port that the frozen block uses has a sg13g2_buf_1 at its pin. An
+# input read only by the new logic (FIELD_BIAS on write data bits 16 to 31,
+# strobes 2 and 3) and an output that was tied get one too: in trial d1 the
+# new loads hung straight on apb_pwdata[29] from its Metal4 pin, and the
+# detailed route left 36 shorts against the supply straps on that net.
+set port_cell sg13g2_buf_1
+set port_anchors [dict create]
+proc bterm_point {bterm} {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc port_buffer {bterm direction} {
+    global port_cell port_anchors prefix
+    set name "${prefix}_[expr {$direction eq "input" ? "input" : "output"}]_[llength [dict keys $port_anchors]]"
+    set buffer [create_cell $name $port_cell]
+    set inner [new_net "${name}_net"]
+    set outer [$bterm getNet]
+    if {$direction eq "input"} {
+        foreach iterm [$outer getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $inner
+            }
+        }
+        [$buffer findITerm A] connect $outer
+        [$buffer findITerm X] connect $inner
+    } else {
+        if {$outer ne "NULL"} {
+            $bterm disconnect
+        }
+        set outer [new_net "${name}_port"]
+        $bterm connect $outer
+        [$buffer findITerm X] connect $outer
+    }
+    dict set port_anchors [$buffer getName] [bterm_point $bterm]
+    return $buffer
+}
+
 # changed register pins, instance pins and output ports
 foreach drive $patch_drives {
     lassign $drive kind name pin reference
@@ -331,18 +371,18 @@ foreach drive $patch_drives {
             set iterm [[find_inst $name] findITerm $pin]
         }
         port {
-            # An output port is driven through its port buffer where it has one.
+            # An output port is driven through its port buffer, and one
+            # that was tied gets a buffer of its own, as every port has.
             set bterm [$block findBTerm $name]
             if {$bterm eq "NULL"} {
                 error "decision_eco: no port $name"
             }
-            set iterm $bterm
             set net [$bterm getNet]
-            if {$net ne "NULL"} {
-                set driver [driver_of $net]
-                if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-                    set iterm [[$driver getInst] findITerm A]
-                }
+            set driver [expr {$net eq "NULL" ? "NULL" : [driver_of $net]}]
+            if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+                set iterm [[$driver getInst] findITerm A]
+            } else {
+                set iterm [[port_buffer $bterm output] findITerm A]
             }
         }
         default {
@@ -357,6 +397,24 @@ foreach drive $patch_drives {
     }
     $iterm connect [reference_net $reference]
 }
+
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+    set loads {}
+    set old_loads 0
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[lsearch -exact $new_insts [$iterm getInst]] >= 0} {
+            lappend loads $iterm
+        } else {
+            incr old_loads
+        }
+    }
+    if {[llength $loads] && !$old_loads} {
+        port_buffer $bterm input
+    }
+}
+puts "decision-eco: [dict size $port_anchors] port buffers for ports that the new logic uses first"
 
 # placement of the new cells
 # Each new cell goes to the mean place of the pins that it connects to,
@@ -425,6 +483,10 @@ foreach inst $new_insts {
 # The centre itself can fall on an SRAM, and registers set there were
 # legalized up to 260 um apart.
 set anchored {}
+dict for {name point} $port_anchors {
+    set place([db_name $name]) $point
+    lappend anchored [db_name $name]
+}
 set stems [dict create]
 foreach inst $new_registers {
     set base [base_name [$inst getName]]

@@ -521,7 +521,7 @@ dict for {stem members} $stems {
         lappend anchored [$inst getName]
     }
 }
-puts "decision-eco: [llength $anchored] new registers placed beside registers of their name or unit"
+puts "decision-eco: [dict size $port_anchors] port buffers placed at their pins, [expr {[llength $anchored] - [dict size $port_anchors]}] new registers beside registers of their name or unit"
 
 for {set pass 0} {$pass < 40} {incr pass} {
     foreach inst $new_insts {

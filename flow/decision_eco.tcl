@@ -12,6 +12,9 @@ source flow/skew.tcl
 source flow/wires.tcl
 source flow/eco_lib.tcl
 source flow/clock_sinks.tcl
+source flow/eco_repair.tcl
+set eco_stage 13_decision
+set eco_label decision-eco
 set build $::env(BUILD)
 set_thread_count $::env(THREADS)
 
@@ -35,16 +38,6 @@ foreach corner $corners {
 }
 set sdc_capture constraints/capture.sdc
 set ::clock_tree_built 1
-
-proc extract_and_scale {prefix} {
-    global corners cap_scale rcx_rules
-    define_process_corner -ext_model_index 0 nominal
-    extract_parasitics -ext_model_file $rcx_rules
-    write_spef $prefix.spef
-    foreach corner $corners {
-        exec python3 scripts/scale_spef.py $cap_scale($corner) $prefix.spef ${prefix}_$corner.spef
-    }
-}
 
 if {[info exists ::env(DECISION_EXTRACT)]} {
     read_db $::env(ODB)
@@ -109,6 +102,7 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_min_l
 
 source $build/13_decision_patch.tcl
 set prefix $decision_prefix
+set eco_names [list drive ${prefix}_drive_ capture ${prefix}_capture_hold_]
 foreach inst [$block getInsts] {
     if {[string match $prefix* [$inst getName]]} {
         error "decision_eco: [$inst getName] already carries the new prefix $prefix"
@@ -1000,268 +994,10 @@ legalize_new
 check_placement -verbose
 
 # repair and routing
-set cap_margin 0.97
-proc tighten_cap_limits {factor} {
-    global corner_libs
-    set lib [lindex $corner_libs(slow) 0]
-    set limits [dict create]
-    foreach line [split [exec python3 scripts/cap_limits.py $lib] "\n"] {
-        if {[llength $line] != 3 || ![string is double -strict [lindex $line 2]]} {
-            error "decision_eco: unparsed capacitance limit: $line"
-        }
-        lassign $line cell pin limit
-        dict set limits $cell/$pin $limit
-    }
-    set count 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        set master [[$inst getMaster] getName]
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isOutputSignal]} continue
-            set key $master/[[$iterm getMTerm] getName]
-            if {![dict exists $limits $key]} continue
-            set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
-            if {$pin eq "NULL" || $pin eq ""} {
-                error "decision_eco: no timing pin for [$inst getName]/[[$iterm getMTerm] getName]"
-            }
-            sta::set_pin_capacitance_limit $pin max [sta::capacitance_ui_sta [expr {$factor * [dict get $limits $key]}]]
-            incr count
-        }
-    }
-    puts "decision-eco: $count output pins held to [expr {round($factor * 100)}]% of their capacitance limit"
-}
-tighten_cap_limits $cap_margin
-
-# electrical repair by sizing
-# A driver of a net over the slew or capacitance limit steps up one
-# strength a round. Sizing keeps the net and its extracted wire, where a new
-# buffer's nets would be timed with no wire at all.
-proc electrical_drivers {} {
-    set block [ord::get_db_block]
-    set drivers {}
-    foreach name [electrical_violators] {
-        set slash [string last / $name]
-        set inst [$block findInst [string map {\[ \\\[ \] \\\]} [string range $name 0 [expr {$slash - 1}]]]]
-        if {$inst eq "NULL"} {
-            # a port
-            continue
-        }
-        set driver [net_driver [$inst findITerm [string range $name [expr {$slash + 1}] end]]]
-        if {$driver ne "NULL" && [$driver getInst] ni $drivers} {
-            lappend drivers [$driver getInst]
-        }
-    }
-    return $drivers
-}
-
-proc size_electrical {} {
-    global decision_stuck
-    set resized 0
-    for {set round 0} {$round < 4} {incr round} {
-        set changed 0
-        foreach inst [electrical_drivers] {
-            set stronger [stronger_master [$inst getMaster]]
-            if {$stronger eq "NULL"} {
-                puts "decision-eco: [$inst getName] ([[$inst getMaster] getName]) cannot grow"
-                if {$inst ni $decision_stuck} {
-                    lappend decision_stuck $inst
-                }
-                continue
-            }
-            $inst swapMaster $stronger
-            incr changed
-        }
-        incr resized $changed
-        if {!$changed} break
-    }
-    puts "decision-eco: $resized drivers resized for slew and capacitance"
-    return $resized
-}
-
-# A driver that cannot grow gets one strong buffer at its output, which then
-# drives the net's whole extracted wire; the short net between them has next
-# to no load. In k2 an sg13g2_o21ai_1 (no stronger o21ai) drove the write
-# data A_DIN[6] of both source-store SRAMs with 0.616 ns of slew against
-# their 0.595 ns limit. A full-strength buffer gains nothing from another,
-# and an SRAM output is the closure ECO's case, not the kit's: both are
-# listed and left.
-set decision_stuck {}
-set decision_buffered {}
-set decision_drive_index 0
-proc buffer_stuck_drivers {cell} {
-    global decision_stuck decision_buffered
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set count 0
-    foreach inst $decision_stuck {
-        set name [$inst getName]
-        set master [[$inst getMaster] getName]
-        if {[[$inst getMaster] isBlock] || [string match sg13g2_buf_* $master] || $name in $decision_buffered} {
-            puts "decision-eco: $name ($master) left over a limit"
-            continue
-        }
-        set output NULL
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-                set output $iterm
-                break
-            }
-        }
-        if {$output eq "NULL"} continue
-        lappend decision_buffered $name
-        set net [$output getNet]
-        lassign [$output getAvgXY] ok x y
-        set buffer "${::prefix}_drive_[incr ::decision_drive_index]"
-        insert_buffer -net [$net getName] -buffer_cell $cell \
-            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-            -buffer_name $buffer -net_name $buffer
-        puts "decision-eco: $buffer on [$net getName] after $name ($master)"
-        incr count
-    }
-    set decision_stuck {}
-    return $count
-}
-
-set capture_step 0.04
-set capture_margin 0.03
-proc pad_capture_hold {list_files} {
-    global capture_step capture_margin
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set worst [dict create]
-    foreach list_file $list_files {
-        set list [open $list_file]
-        foreach line [split [read $list] "\n"] {
-            if {$line eq ""} continue
-            lassign $line name slack
-            if {![dict exists $worst $name] || $slack < [dict get $worst $name]} {
-                dict set worst $name $slack
-            }
-        }
-        close $list
-    }
-    set added 0
-    dict for {name slack} $worst {
-        set count [expr {int(ceil((-$slack + $capture_margin) / $capture_step))}]
-        set slash [string last / $name]
-        if {$slash < 0} {
-            # An output port is padded at the input of its port buffer.
-            set iterm [port_buffer_input $name]
-            if {$iterm eq "NULL"} {
-                puts "decision-eco: output $name left [expr {-$slack}] ns short of capture hold"
-                continue
-            }
-            set inst [$iterm getInst]
-            set name "[$inst getName]/[[$iterm getMTerm] getName]"
-        } else {
-            set inst [$block findInst [string map {\[ \\\[ \] \\\]} [string range $name 0 [expr {$slash - 1}]]]]
-            if {$inst eq "NULL"} {
-                error "decision_eco: no instance for $name in the capture hold list"
-            }
-            set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
-        }
-        if {[[$inst getMaster] isBlock]} {
-            # SRAM inputs are repaired in func, where they miss too.
-            continue
-        }
-        lassign [$iterm getAvgXY] ok x y
-        set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-        set pin [get_pins $name]
-        for {set index 0} {$index < $count} {incr index} {
-            set buffer "${::prefix}_capture_hold_[incr ::capture_index]"
-            insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_1 -location $location \
-                -buffer_name $buffer -net_name $buffer
-            incr added
-        }
-    }
-    puts "decision-eco: $added buffers for capture hold at [dict size $worst] endpoints"
-    return $added
-}
-set capture_index 0
-
-proc port_buffer_input {port} {
-    set bterm [[ord::get_db_block] findBTerm $port]
-    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-        return NULL
-    }
-    foreach iterm [[$bterm getNet] getITerms] {
-        if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-            foreach input [[$iterm getInst] getITerms] {
-                if {[$input isInputSignal]} {
-                    return $input
-                }
-            }
-        }
-    }
-    return NULL
-}
-
-proc legalize_and_reroute {label masters before} {
-    global build drt_args
-    set block [ord::get_db_block]
-    set locked [lock_unchanged $masters]
-    detailed_placement
-    unlock_cells $locked
-    check_placement -verbose
-
-    set touched 0
-    dict for {name pins} [net_signatures] {
-        if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-            set wire [[$block findNet $name] getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
-            incr touched
-        }
-    }
-    puts "decision-eco $label: $touched nets rerouted"
-    global_route -end_incremental -congestion_iterations 50 -allow_congestion -verbose \
-        -congestion_report_file $build/13_decision_congestion_$label.rpt
-    set unwired [llength [unwired_nets]]
-    if {$unwired} {
-        puts "decision-eco $label: $unwired nets without a wire"
-        detailed_route {*}$drt_args
-    }
-    return $touched
-}
-
-proc repair_antennas_routed {} {
-    global build drt_args antenna_cell antenna_margin
-    for {set round 0} {$round < 3} {incr round} {
-        if {![check_antennas -report_file $build/13_decision_antenna.rpt]} break
-        # Without -allow_congestion the antenna step's own global route
-        # marked the guides congested, and the detailed route stopped with
-        # DRT-0352 and left 6 nets without a wire (kit ECO trial on n5).
-        # Every cell is locked while the diodes are legalized.
-        set locked [lock_unchanged [cell_masters]]
-        repair_antennas $antenna_cell -ratio_margin $antenna_margin -allow_congestion
-        unlock_cells $locked
-        check_placement -verbose
-        global_connect
-        detailed_route {*}$drt_args
-    }
-    return $round
-}
-
-
 set drt_args [list -output_drc $build/13_decision_drc.rpt -verbose 1]
 set setup_margin_eco 0.02
 set hold_margin_eco 0.05
 set decision_drive_cell sg13g2_buf_8
-
-# The round's layout is extracted in a session of its own, since extraction
-# changes the wires in memory, and each corner reads it at its capacitance.
-proc extract_round {round} {
-    global build corners cap_scale rcx_rules
-    puts "decision-eco r$round: [rename_nets_apart] nets renamed apart from instances"
-    set prefix $build/13_decision_r$round
-    write_db $prefix.odb
-    exec env ODB=$prefix.odb SPEF=$prefix.spef RCX_RULES=$rcx_rules \
-        openroad -no_init -threads $::env(THREADS) -exit flow/extract.tcl > ${prefix}_extract.log 2>@ stderr
-    foreach corner $corners {
-        exec python3 scripts/scale_spef.py $cap_scale($corner) $prefix.spef ${prefix}_$corner.spef
-        read_spef -corner $corner ${prefix}_$corner.spef
-    }
-}
 
 # Hold in scan capture, which this session does not time, is listed on the
 # round's extraction in sessions of its own, one corner each.
@@ -1314,9 +1050,6 @@ set resized_electrical 0
 set buffered_electrical 0
 set antenna_rounds 0
 set overflow 0
-set decision_stuck {}
-set decision_buffered {}
-set decision_drive_index 0
 
 # The patch is routed first, with every unchanged cell locked.
 set rerouted [legalize_and_reroute r0 $masters_start $signatures_start]

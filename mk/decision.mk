@@ -48,7 +48,7 @@ DECISION_ECO = $(OPENROAD) flow/decision_eco.tcl
 
 .PHONY: ci-decision decision-eco decision-timing decision-changes decision-banned decision-checks signoff-decision signoff-decision-run
 
-$(BUILD)/13_decision.stamp: flow/decision_eco.tcl flow/eco_lib.tcl flow/extract.tcl flow/names.tcl flow/skew.tcl flow/wires.tcl \
+$(BUILD)/13_decision.stamp: flow/decision_eco.tcl flow/eco_lib.tcl flow/eco_repair.tcl flow/extract.tcl flow/names.tcl flow/skew.tcl flow/wires.tcl \
 		scripts/decision_patch_tcl.py scripts/cap_limits.py scripts/scale_spef.py scripts/def_to_gds.py $(SETTINGS) $(SDC) \
 		constraints/capture.sdc $(KIT_FILES) $(BUILD)/12_kit.odb $(BUILD)/13_decision_patch.json FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)

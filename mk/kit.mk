@@ -29,7 +29,7 @@ $(KIT_FILES) &: scripts/derive_kit.py $(SETTINGS) | $(BUILD)
 # below zero are listed on that extraction and padded by the ECO, and the
 # SRAM clock pins that lie too far below the latest clock sink are listed
 # with the slow corner alone, as the clock report times them.
-$(BUILD)/12_kit.stamp: flow/kit_eco.tcl flow/eco_lib.tcl flow/clock_sinks.tcl flow/extract.tcl flow/names.tcl flow/skew.tcl flow/wires.tcl scripts/cap_limits.py scripts/scale_spef.py scripts/def_to_gds.py $(SETTINGS) $(SDC) \
+$(BUILD)/12_kit.stamp: flow/kit_eco.tcl flow/eco_lib.tcl flow/eco_repair.tcl flow/clock_sinks.tcl flow/extract.tcl flow/names.tcl flow/skew.tcl flow/wires.tcl scripts/cap_limits.py scripts/scale_spef.py scripts/def_to_gds.py $(SETTINGS) $(SDC) \
 		constraints/capture.sdc $(KIT_FILES) $(KIT_START_DEP) FORCE
 	@test -s $(KIT_START) || { echo "no frozen layout $(KIT_START)"; exit 1; }
 	@$(STAMP) $@ $(filter-out FORCE,$^)

@@ -478,10 +478,46 @@ foreach inst $new_insts {
 }
 
 # The new registers of one name stand together beside the register of that
-# name (the other bits of a widened word), or else of their unit, that is
-# nearest the centre of those registers, and pull the logic between them.
+# name (the other bits of a widened word), or else beside the existing cells
+# that their outputs reach through new logic, or else beside a register of
+# their unit, whichever is nearest the centre of those, and pull the logic
+# between them. In trial d2 the pair copy seq.decision_control stood with
+# the sequencer, far from the compare that it feeds, and that path missed
+# by 7.8 ns.
 # The centre itself can fall on an SRAM, and registers set there were
 # legalized up to 260 um apart.
+# The existing cells that the registers' outputs reach through new logic
+proc load_points {registers} {
+    global new_insts
+    set points {}
+    set seen {}
+    set pending {}
+    foreach inst $registers {
+        lappend pending [[$inst findITerm Q] getNet]
+    }
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {$net eq "NULL" || $net in $seen} continue
+        lappend seen $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[lsearch -exact $new_insts $inst] < 0} {
+                lappend points [pin_place $iterm]
+                continue
+            }
+            if {[lsearch -exact $registers $inst] >= 0} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && ![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+    return $points
+}
+
 set anchored {}
 dict for {name point} $port_anchors {
     set place([db_name $name]) $point
@@ -507,7 +543,10 @@ dict for {stem members} $stems {
             lappend unit_registers [pin_place [$other findITerm CLK]]
         }
     }
-    set candidates [expr {[llength $siblings] ? $siblings : $unit_registers}]
+    set candidates [expr {[llength $siblings] ? $siblings : [load_points $members]}]
+    if {![llength $candidates]} {
+        set candidates $unit_registers
+    }
     if {![llength $candidates]} continue
     lassign [mean_point $candidates] cx cy
     set keyed {}
@@ -872,18 +911,30 @@ foreach entry $old_order {
     dict set chain_of [[lindex $entry 1] getName] [lindex $entry 0]
 }
 
-# the net that feeds each chain's first flop and the pin or port that its
-# last flop drives
+# The net that feeds each chain's first flop, and the first buffer input on
+# the way from its last flop to scan_out. A new last flop takes over that
+# buffer with the path behind it: in trial d2 the port buffer went straight
+# onto the new last flops, whose outputs then drove the wire to the south
+# pins themselves, and scan_out and the flops' own loads lost up to 2.4 ns.
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set first [lindex [lsearch -inline -index 0 -integer $old_order $chain] 1]
     set chain_in($chain) [[$first findITerm SCD] getNet]
-    set scan_out [$block findBTerm "scan_out\[$chain\]"]
-    set out_net [$scan_out getNet]
-    set chain_out($chain) [list bterm $scan_out]
-    set driver [driver_of $out_net]
-    if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-        set chain_out($chain) [list iterm [[$driver getInst] findITerm A]]
+    set object [$block findBTerm "scan_out\[$chain\]"]
+    set net [$object getNet]
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            error "decision_eco: scan_out\[$chain\] has no driver"
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[string match sg13g2_sdf* $master]} break
+        if {![string match sg13g2_buf_* $master]} {
+            error "decision_eco: scan_out\[$chain\] is reached through $master"
+        }
+        set object [[$driver getInst] findITerm A]
+        set net [$object getNet]
     }
+    set chain_out($chain) $object
 }
 
 set order [lmap entry $old_order {lindex $entry 1}]
@@ -953,7 +1004,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         }
         set previous [$output getNet]
     }
-    lassign $chain_out($chain) kind object
+    set object $chain_out($chain)
     if {[$object getNet] ne $previous && !([$object getNet] in [buffer_tree_nets $previous])} {
         $object disconnect
         $object connect $previous
@@ -1287,8 +1338,11 @@ proc decision_round {round capture_files} {
     file delete $build/13_decision_congestion_r$round.rpt
     global_route -start_incremental
 
+    # The new logic's long nets need buffers, which the kit-update ECO's
+    # sizing alone does not give: in trial d2 the 23-bit compare crossed
+    # from the sequencer to the decision unit through single-strength gates.
     incr resized_electrical [size_electrical]
-    repair_timing -setup -setup_margin $setup_margin_eco -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+    repair_timing -setup -setup_margin $setup_margin_eco -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
     set locked [lock_unchanged $masters]
     repair_timing -hold -hold_margin $hold_margin_eco -max_buffer_percent 2
     unlock_cells $locked
@@ -1351,7 +1405,7 @@ foreach leaf $clock_leaves {
     puts [format "decision-eco r0: leaf %s %.3f ns, beside %s %.3f ns" $name $new_latency $neighbour $old_latency]
 }
 
-set decision_rounds 3
+set decision_rounds 4
 set capture_files [capture_lists 0]
 for {set decision_round 1} {$decision_round <= $decision_rounds} {incr decision_round} {
     incr rerouted [decision_round $decision_round $capture_files]

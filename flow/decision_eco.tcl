@@ -912,10 +912,13 @@ foreach entry $old_order {
 }
 
 # The net that feeds each chain's first flop, and the first buffer input on
-# the way from its last flop to scan_out. A new last flop takes over that
-# buffer with the path behind it: in trial d2 the port buffer went straight
-# onto the new last flops, whose outputs then drove the wire to the south
-# pins themselves, and scan_out and the flops' own loads lost up to 2.4 ns.
+# the way from its last flop to scan_out. A new last flop drives that path
+# through a buffer of its own beside it: in trial d2 the port buffer went
+# straight onto the new last flops, and in d3 their outputs took over the
+# old path, so each drove the wire to the south pins itself (0.48 pF on
+# luma_interp.window[3][50]) and scan_out and the flops' own loads lost up
+# to 2.4 ns.
+set scan_out_cell sg13g2_buf_1
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set first [lindex [lsearch -inline -index 0 -integer $old_order $chain] 1]
     set chain_in($chain) [[$first findITerm SCD] getNet]
@@ -1006,8 +1009,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     set object $chain_out($chain)
     if {[$object getNet] ne $previous && !([$object getNet] in [buffer_tree_nets $previous])} {
+        set last [lindex $members end]
+        set buffer [create_cell "${prefix}_scan_out_$chain" $scan_out_cell]
+        set tap [new_net "[$buffer getName]_net"]
+        [$buffer findITerm A] connect $previous
+        [$buffer findITerm X] connect $tap
         $object disconnect
-        $object connect $previous
+        $object connect $tap
+        place_at_centre $buffer [list [$last findITerm Q]]
         incr rejoined
     }
     puts $report "chain $chain length [llength $members] first [[lindex $members 0] getName] last [[lindex $members end] getName]"

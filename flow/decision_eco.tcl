@@ -102,7 +102,7 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_min_l
 
 source $build/13_decision_patch.tcl
 set prefix $decision_prefix
-set eco_names [list drive ${prefix}_drive_ capture ${prefix}_capture_hold_]
+set eco_names [list drive ${prefix}_drive_ setup ${prefix}_setup_ capture ${prefix}_capture_hold_]
 foreach inst [$block getInsts] {
     if {[string match $prefix* [$inst getName]]} {
         error "decision_eco: [$inst getName] already carries the new prefix $prefix"
@@ -1058,6 +1058,7 @@ set drt_args [list -output_drc $build/13_decision_drc.rpt -verbose 1]
 set setup_margin_eco 0.02
 set hold_margin_eco 0.05
 set decision_drive_cell sg13g2_buf_8
+set decision_setup_cell sg13g2_buf_4
 
 # Hold in scan capture, which this session does not time, is listed on the
 # round's extraction in sessions of its own, one corner each.
@@ -1077,17 +1078,20 @@ proc capture_lists {round} {
 
 proc decision_round {round capture_files} {
     global build setup_margin_eco hold_margin_eco decision_drive_cell overflow antenna_rounds
-    global resized_electrical buffered_electrical
+    global resized_electrical buffered_electrical buffered_setup decision_setup_cell
     set before [net_signatures]
     set masters [cell_masters]
     file delete $build/13_decision_congestion_r$round.rpt
     global_route -start_incremental
 
-    # The new logic's long nets need buffers, which the kit-update ECO's
-    # sizing alone does not give: in trial d2 the 23-bit compare crossed
-    # from the sequencer to the decision unit through single-strength gates.
+    # Setup is sized by repair_timing, and every slow driver left on a path
+    # below the margin then gets a buffer (buffer_weak_setup_drivers with
+    # weak_only 0), which the new logic's long nets need. repair_timing's
+    # own buffering failed here: on d3's first round it stopped with
+    # RSZ-0074 (no global route for a net) and, outside the incremental
+    # route, with a segmentation fault.
     incr resized_electrical [size_electrical]
-    repair_timing -setup -setup_margin $setup_margin_eco -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+    repair_timing -setup -setup_margin $setup_margin_eco -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
     set locked [lock_unchanged $masters]
     repair_timing -hold -hold_margin $hold_margin_eco -max_buffer_percent 2
     unlock_cells $locked
@@ -1095,6 +1099,7 @@ proc decision_round {round capture_files} {
         pad_capture_hold $capture_files
     }
     incr resized_electrical [size_electrical]
+    incr buffered_setup [buffer_weak_setup_drivers $setup_margin_eco $decision_setup_cell 0.3 0]
     incr buffered_electrical [buffer_stuck_drivers $decision_drive_cell]
     set touched [legalize_and_reroute r$round $masters $before]
 
@@ -1111,6 +1116,7 @@ proc decision_round {round capture_files} {
 tighten_cap_limits $cap_margin
 set resized_electrical 0
 set buffered_electrical 0
+set buffered_setup 0
 set antenna_rounds 0
 set overflow 0
 
@@ -1209,6 +1215,7 @@ puts $summary "clock_leaf_spread_r0_ns [format %.3f $leaf_spread]"
 puts $summary "scan_joins $rejoined"
 puts $summary "electrical_resized $resized_electrical"
 puts $summary "electrical_buffered $buffered_electrical"
+puts $summary "setup_buffered $buffered_setup"
 puts $summary "rounds $rounds"
 puts $summary "capture_hold_buffers $capture_index"
 puts $summary "nets_rerouted $rerouted"

@@ -143,6 +143,60 @@ proc buffer_stuck_drivers {cell} {
     return $count
 }
 
+# Setup paths through weak drivers
+# Sizing stops where a path's slow stage is a cell with no stronger size:
+# in k2 the last miss of a lane (lane[1].scorer.half_total[13], -0.035 ns)
+# ended in an sg13g2_xnor2_1 driving 55 fF with 0.735 ns of slew, which cost
+# 0.624 ns there and raised the register's setup time to 0.518 ns, and the
+# diagonal filters' misses passed sg13g2_o21ai_1 and sg13g2_xnor2_1 stages at
+# 0.36 to 0.49 ns of slew. Each such driver on a path below the margin gets
+# one buffer at its output, which then drives the net's extracted wire (the
+# old net; the new one between them is a few um). Only names are kept from
+# the path list, which the next timing query frees. With weak_only 0 every
+# slow driver but a buffer gets one, as new logic needs on its long nets.
+proc buffer_weak_setup_drivers {margin cell min_slew {weak_only 1}} {
+    global eco_buffered
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set drivers {}
+    foreach path_end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} continue
+            set slew [get_property $pin slew_max]
+            if {![string is double -strict $slew] || $slew < $min_slew} continue
+            set name [get_full_name $pin]
+            if {$name ni $drivers} {
+                lappend drivers $name
+            }
+        }
+    }
+    set count 0
+    foreach name $drivers {
+        set slash [string last / $name]
+        set inst [$block findInst [string map {\[ \\\[ \] \\\]} [string range $name 0 [expr {$slash - 1}]]]]
+        if {$inst eq "NULL"} {
+            error "$::eco_label: no instance for the driver $name"
+        }
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match sg13g2_buf_* [$master getName]]
+            || ($weak_only && [stronger_master $master] ne "NULL") || [$inst getName] in $eco_buffered} continue
+        set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        lappend eco_buffered [$inst getName]
+        lassign [$iterm getAvgXY] ok x y
+        set buffer "[dict get $::eco_names setup][incr ::eco_drive_index]"
+        insert_buffer -net [$net getName] -buffer_cell $cell \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name $buffer -net_name $buffer
+        puts "$::eco_label: $buffer on [$net getName] after $name ([$master getName])"
+        incr count
+    }
+    puts "$::eco_label: [llength $drivers] slow drivers on setup paths below $margin ns, $count buffered"
+    return $count
+}
+
 # Hold in scan capture, which this session does not time: each endpoint
 # that the capture report found below zero gets buffers at its pin, about
 # 40 ps each at the fast corner. A buffer there only adds delay to paths

@@ -11,7 +11,7 @@ source flow/clock_sinks.tcl
 source flow/eco_repair.tcl
 set eco_stage 12_kit
 set eco_label kit-eco
-set eco_names {drive kit_drive_ capture capture_hold_}
+set eco_names {drive kit_drive_ setup kit_setup_ capture capture_hold_}
 set build $::env(BUILD)
 set_thread_count $::env(THREADS)
 
@@ -235,59 +235,6 @@ set_flow_rc
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_min_layer-$max_route_layer
 
 tighten_cap_limits $cap_margin
-
-# Setup paths through weak drivers
-# Sizing stops where a path's slow stage is a cell with no stronger size:
-# in k2 the last miss of a lane (lane[1].scorer.half_total[13], -0.035 ns)
-# ended in an sg13g2_xnor2_1 driving 55 fF with 0.735 ns of slew, which cost
-# 0.624 ns there and raised the register's setup time to 0.518 ns, and the
-# diagonal filters' misses passed sg13g2_o21ai_1 and sg13g2_xnor2_1 stages at
-# 0.36 to 0.49 ns of slew. Each such driver on a path below the margin gets
-# one buffer at its output, which then drives the net's extracted wire (the
-# old net; the new one between them is a few um). Only names are kept from
-# the path list, which the next timing query frees.
-proc buffer_weak_setup_drivers {margin cell min_slew} {
-    global eco_buffered
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set drivers {}
-    foreach path_end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
-        foreach point [get_property $path_end points] {
-            set pin [get_property $point pin]
-            if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} continue
-            set slew [get_property $pin slew_max]
-            if {![string is double -strict $slew] || $slew < $min_slew} continue
-            set name [get_full_name $pin]
-            if {$name ni $drivers} {
-                lappend drivers $name
-            }
-        }
-    }
-    set count 0
-    foreach name $drivers {
-        set slash [string last / $name]
-        set inst [$block findInst [string map {\[ \\\[ \] \\\]} [string range $name 0 [expr {$slash - 1}]]]]
-        if {$inst eq "NULL"} {
-            error "kit_eco: no instance for the driver $name"
-        }
-        set master [$inst getMaster]
-        if {[$master isBlock] || [string match sg13g2_buf_* [$master getName]]
-            || [stronger_master $master] ne "NULL" || [$inst getName] in $eco_buffered} continue
-        set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
-        set net [$iterm getNet]
-        if {$net eq "NULL"} continue
-        lappend eco_buffered [$inst getName]
-        lassign [$iterm getAvgXY] ok x y
-        set buffer "kit_setup_[incr ::eco_drive_index]"
-        insert_buffer -net [$net getName] -buffer_cell $cell \
-            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-            -buffer_name $buffer -net_name $buffer
-        puts "kit-eco: $buffer on [$net getName] after $name ([$master getName])"
-        incr count
-    }
-    puts "kit-eco: [llength $drivers] slow drivers on setup paths below $margin ns, $count buffered"
-    return $count
-}
 
 # repair
 # Setup is repaired by sizing only, so no net is split or moved to another

@@ -118,7 +118,7 @@ signoff-decision-run:
 # landing check of the patched sources: sign-off's function checks
 # landing check of the patched sources: sign-off's function checks and the
 # four-state reset simulation
-ci-decision: decision-sources
+ci-decision: decision-sources kit
 	@status=0; \
 	signoff run $(DECISION_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-decision || status=1; \
 	$(MAKE) --no-print-directory reset-sim RESET_SIM_RTL="$(DECISION_RTL)" RESET_SIM_DIR=build/reset_sim_decision || status=1; \

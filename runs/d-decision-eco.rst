@@ -1,0 +1,73 @@
+d1 to d5: the decision ECO on the kit-update ECO's layout
+==========================================================
+
+Release 1.1 takes the ``DECISION`` register as a functional ECO on k7, the kit-update ECO's layout of release 1.0 (stage 12_kit in the release build folder, ``runs/n7-release-build.rst``). Each trial ran stage 13 (``flow/decision_eco.tcl``) at 8 threads in a scratch folder whose stage-12 files were links to the release build's, with the patch description that ``make decision-diff`` wrote from the patched synthesis. The trials show in turn what the first version of the stage got wrong.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - code
+     - patch
+     - result
+   * - d1
+     - 3fc4db6
+     - 661 new cells (cones copied down to registers and ports)
+     - detailed route of the patch stuck at 37 violations for 16 iterations, stopped
+   * - d2
+     - 4148aad
+     - 433 new cells, 47 frozen cells reused
+     - routed clean; first extraction setup -7.980 ns, 63 pins over a slew or capacitance limit; stopped in round 1
+   * - d3
+     - 92e6b15
+     - as d2
+     - first extraction setup -4.361 ns; round 1 stopped with RSZ-0074
+   * - d4
+     - fa0017b
+     - as d2
+     - first extraction setup -4.366 ns; stopped in round 1 in favour of d5
+   * - d5
+     - rtl2 branch, see below
+     - 467 new cells, 53 reused, 122 new registers
+     - see below
+
+d1: a port net without its buffer
+---------------------------------
+
+The new logic reads write data bits 16 to 31 and strobes 2 and 3, which release 1.0 never read, so those ports had no buffer, and the patch hung its loads straight on the port nets. The detailed route of the patch went from 5,706 violations to 37 in five iterations and then stayed at 37 for eleven more::
+
+    [INFO DRT-0199]   Number of violations = 37.
+    Viol/Layer      Metal2 Metal4
+    Metal Spacing        1      0
+    Short                0     36
+
+and its report named one net in 36 of them::
+
+    violation type: Short
+        srcs: net:VSS net:apb_pwdata[29]
+        bbox = (174.6150, 84.6950) - (174.8250, 84.9850) on Layer Metal4
+
+The net ran from its Metal4 pin on the south edge across the supply straps to loads 200 um inside. Every port that the frozen block uses has an ``sg13g2_buf_1`` at its pin, so the stage now gives one to each port that the new logic uses first (the 18 inputs and the nine read data bits that were tied). d1 was stopped.
+
+d2: the first extraction
+------------------------
+
+With the port buffers and with the difference script taking frozen cells proved equivalent instead of copying their cones (``make decision-diff``: 433 new cells instead of 661), the patch routed clean. Its first extraction read::
+
+    decision-eco r0 extracted: setup -7.980 ns, hold 0.037 ns, 63 pins over a slew or capacitance limit
+
+The worst path ran from the pair copy ``seq.decision_control[3]``, placed with the sequencer's registers, to ``decision.field_decision`` through the 23-bit add and compare, 28 gates of single strength, with 0.25 pF on the copy's output and 0.12 pF on one gate of the compare. The other misses were the sequencer's copy enable, shared with ``seq.lambda``, and six chain ends: where a chain boundary had moved, the port buffer of ``scan_out`` had been joined straight to the new last flop, so that flop drove the wire to the south pins itself. d2 was stopped in its first round.
+
+d3 and d4: placement, chain ends and repair
+-------------------------------------------
+
+d3 placed a new register that has no register of its name beside the existing cells that its output reaches (the pair copy beside the decision unit), and joined a new last flop to the first buffer on the old way to ``scan_out``. Its first extraction read setup -4.361 ns. A new last flop still drove the old path itself where that path began at the port buffer (``luma_interp.window[3][50]``, 0.48 pF on its output), and the first round's ``repair_timing``, now allowed to buffer, stopped::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_268394_/Y' and net '_032667_' at grid (1314000, 1098000): found route to 1 pins, expected 2
+
+The same repair outside the incremental route crashed with a segmentation fault on d3's first extraction. d4 therefore gives each new last flop a ``sg13g2_buf_1`` of its own toward ``scan_out``, keeps ``repair_timing`` to sizing, and buffers every slow driver on a path below the margin (the kit ECO's buffers at weak drivers, shared in ``flow/eco_repair.tcl``). Its first extraction read setup -4.366 ns, the worst path again the pair copy's enable from the sequencer's pair start, now taken across the block to the copy beside the decision unit, and the compare. Sizing and buffers at drivers do not bring a net across the block and a 28-gate compare into one cycle, so d4 was stopped in its first round and the RTL patch changed instead (d5).
+
+The kit-update ECO with the shared repair procedures
+----------------------------------------------------
+
+``flow/eco_repair.tcl`` now holds the procedures that the kit-update ECO and the decision ECO both run, moved out of ``flow/kit_eco.tcl``. The kit stage's main session was run again on the release build's inputs (``11_eco.odb``, the start extraction and the two lists of k7) at 8 threads, once after the move (k7c, at 4529540) and once after the buffers at slow drivers moved too (k7d, at fa0017b). Both gave ``12_kit.def``, ``12_kit.v`` and ``12_kit.txt`` equal to k7's byte for byte (``cmp``).

@@ -1,6 +1,6 @@
 diff -ru a/rtl/kfme.sv b/rtl/kfme.sv
---- a/rtl/kfme.sv	2026-12-26 10:51:31.562371335 +0000
-+++ b/rtl/kfme.sv	2026-12-26 10:51:34.922230623 +0000
+--- a/rtl/kfme.sv	2026-12-26 14:37:49.065818722 +0000
++++ b/rtl/kfme.sv	2026-12-26 14:37:49.073661512 +0000
 @@ -88,6 +88,7 @@
    // registers and configuration crossing
    logic        cfg_landed;
@@ -52,8 +52,8 @@ diff -ru a/rtl/kfme.sv b/rtl/kfme.sv
      .luma_cmd_cand     (luma_cmd_cand),
      .luma_cmd_quarter  (luma_cmd_quarter),
 diff -ru a/rtl/kfme_apb.sv b/rtl/kfme_apb.sv
---- a/rtl/kfme_apb.sv	2026-12-26 10:51:31.562519211 +0000
-+++ b/rtl/kfme_apb.sv	2026-12-26 10:51:48.467737895 +0000
+--- a/rtl/kfme_apb.sv	2026-12-26 14:37:49.065896858 +0000
++++ b/rtl/kfme_apb.sv	2026-12-26 14:37:49.073919494 +0000
 @@ -1,8 +1,9 @@
  // APB register file of the block and its two crossings to the clk domain.
  // Accesses finish without wait states, with read data and the error flag
@@ -198,8 +198,8 @@ diff -ru a/rtl/kfme_apb.sv b/rtl/kfme_apb.sv
 +
  endmodule
 diff -ru a/rtl/kfme_decision.sv b/rtl/kfme_decision.sv
---- a/rtl/kfme_decision.sv	2026-12-26 10:51:31.562889104 +0000
-+++ b/rtl/kfme_decision.sv	2026-12-26 10:51:43.146064540 +0000
+--- a/rtl/kfme_decision.sv	2026-12-26 14:37:49.066078949 +0000
++++ b/rtl/kfme_decision.sv	2026-12-26 14:37:56.988329848 +0000
 @@ -12,6 +12,7 @@
    input  logic               pair_start,
    input  logic [15:0]        pair_number,
@@ -208,29 +208,44 @@ diff -ru a/rtl/kfme_decision.sv b/rtl/kfme_decision.sv
  
    input  logic [6*12-1:0]    cand_mvx,
    input  logic [6*12-1:0]    cand_mvy,
-@@ -147,6 +148,11 @@
+@@ -147,6 +148,12 @@
    logic [2:0]         beat;
    logic [2:0]         beat_cand;
    logic               field_decision;
++  logic [17:0]        pair_control;
 +  logic               force_decision;
 +  logic               force_field;
 +  logic signed [15:0] field_bias;
-+  logic signed [22:0] field_biased;
-+  logic signed [22:0] frame_signed;
++  logic signed [22:0] frame_threshold;
++  logic signed [22:0] field_signed;
  
    // candidate table
    always_comb begin
-@@ -379,9 +385,21 @@
+@@ -379,9 +386,35 @@
      end
    end
  
-+  // The bias is added in 23 bits, which hold any sum plus any bias, and a
-+  // tie still goes to frame.
-+  assign force_decision = decision_control[0];
-+  assign force_field = decision_control[1];
-+  assign field_bias = decision_control[17:2];
-+  assign field_biased = 23'(field_sum) + 23'(field_bias);
-+  assign frame_signed = 23'(frame_sum);
++  // The sequencer's copy of DECISION is taken again here and holds from one
++  // pair's start to the next, so the way across from the sequencer has a
++  // cycle of its own.
++  always_ff @(posedge clk) begin
++    pair_control <= decision_control;
++  end
++
++  assign force_decision = pair_control[0];
++  assign force_field = pair_control[1];
++  assign field_bias = pair_control[17:2];
++
++  // S + B < F is tested as S < F - B, which is exact in 23 bits and keeps a
++  // tie on frame. F - B is taken in RESULT_FIELD from the frame sum of
++  // RESULT_FRAME, so the subtraction and the compare each have a cycle.
++  always_ff @(posedge clk) begin
++    if (result_state == RESULT_FIELD) begin
++      frame_threshold <= 23'(frame_sum) - 23'(field_bias);
++    end
++  end
++
++  assign field_signed = 23'(field_sum);
 +
    always_ff @(posedge clk) begin
      if (result_state == RESULT_DECIDE) begin
@@ -238,12 +253,12 @@ diff -ru a/rtl/kfme_decision.sv b/rtl/kfme_decision.sv
 +      if (force_decision) begin
 +        field_decision <= force_field;
 +      end else begin
-+        field_decision <= field_biased < frame_signed;
++        field_decision <= field_signed < frame_threshold;
 +      end
      end
    end
  
-@@ -394,6 +412,7 @@
+@@ -394,6 +427,7 @@
        res_data[16] = field_decision;
        res_data[17] = top_pick;
        res_data[18] = bottom_pick;
@@ -252,8 +267,8 @@ diff -ru a/rtl/kfme_decision.sv b/rtl/kfme_decision.sv
        res_data[61:41] = field_sum;
      end else begin
 diff -ru a/rtl/kfme_seq.sv b/rtl/kfme_seq.sv
---- a/rtl/kfme_seq.sv	2026-12-26 10:51:31.563393007 +0000
-+++ b/rtl/kfme_seq.sv	2026-12-26 10:51:34.923129274 +0000
+--- a/rtl/kfme_seq.sv	2026-12-26 14:37:49.066378239 +0000
++++ b/rtl/kfme_seq.sv	2026-12-26 14:37:49.074266444 +0000
 @@ -10,6 +10,7 @@
  
    input  logic               cfg_landed,

@@ -638,12 +638,12 @@ The compare must not overflow, so its width follows from the operands:
 
 A 22-bit signed value ends at 2,097,151, which the biased sum passes by up to 32,767, so 23 bits is the least width that holds every case. The field sum and the frame sum are zero-extended to 23 bits, the bias is sign-extended, and the compare is signed.
 
-The add and compare replace the 21-bit compare in ``RESULT_DECIDE`` and are still registered at the end of that state. Their inputs are the two sum registers and the pair's copy of ``DECISION``, so the path is one register deep, no state or cycle is added, and the pair time of release 1.0 stands (971 cycles in run n7). The bench of the patched RTL measures it again, and the run record gives the figure.
+The rule is taken as ``S < F - B``, which is exact in 23 bits and still sends a tie to frame. ``F - B`` is registered at the end of ``RESULT_FIELD`` from the frame sum of ``RESULT_FRAME`` and the pair's bias, and ``RESULT_DECIDE`` compares the field sum against it and registers the decision as in release 1.0. So the subtraction and the compare each have a cycle, no state or cycle is added, and the pair time of release 1.0 stands (971 cycles). A first version added and compared in ``RESULT_DECIDE`` alone. Its patched synthesis put 28 gates between the pair's copy and the decision register, and in the ECO trials d2 to d4 that path missed by 4.4 to 8.0 ns (``runs/d-decision-eco.rst``).
 
 Registers
 ~~~~~~~~~
 
-``DECISION`` travels with ``LAMBDA`` in the one held word of the configuration crossing, which grows from 8 to 26 bits, and the sequencer copies both when a pair starts. One word means a pair can never take ``LAMBDA`` from one send and ``DECISION`` from the next. The existing bound between the two clocks (one ``clk`` period, section Crossings) covers the wider word without a new constraint.
+``DECISION`` travels with ``LAMBDA`` in the one held word of the configuration crossing, which grows from 8 to 26 bits, and the sequencer copies both when a pair starts. One word means a pair can never take ``LAMBDA`` from one send and ``DECISION`` from the next. The existing bound between the two clocks (one ``clk`` period, section Crossings) covers the wider word without a new constraint. The decision unit takes its own copy of the sequencer's copy one cycle later. The sequencer sits in the west of the band between the bank rows and the decision unit in the east, and the copy is still from one pair's start to the next, so the way across gets a cycle of its own and the compare starts beside its inputs.
 
 .. list-table::
    :header-rows: 1
@@ -663,14 +663,20 @@ Registers
    * - pair copy in the sequencer (``seq.decision_control``)
      - ``clk``
      - 18
+   * - the decision unit's copy of it (``decision.pair_control``)
+     - ``clk``
+     - 18
+   * - frame sum less ``FIELD_BIAS`` (``decision.frame_threshold``)
+     - ``clk``
+     - 23
    * - read data bits 16, 19, 20, 21, 23, 26, 28, 29 and 31 (``apb_prdata``)
      - ``pclk``
      - 9
    * - total
      -
-     - 81
+     - 122
 
-In release 1.0 bits 31:16 of the read data carry only the upper half of ``ID`` (``0x4B46``), so the nine bits that are 0 there were constant and synthesis removed their flops. ``FIELD_BIAS`` makes all sixteen live, and the seven others already exist. The patched synthesis by the frozen script (``make decision-synth``, at af62a7b) gives 13,761 flops against 13,680 in the frozen synthesis, 81 more. The 45 new ``pclk`` flops are placed with the APB registers above the south gap. The two ``clk`` words and the new logic (one 23-bit add and compare, the read multiplexer of ``DECISION`` and the three gate enables) go beside the cells they connect to. Result beat 0 bit 19 is an existing bit of the east register and adds no flop.
+In release 1.0 bits 31:16 of the read data carry only the upper half of ``ID`` (``0x4B46``), so the nine bits that are 0 there were constant and synthesis removed their flops. ``FIELD_BIAS`` makes all sixteen live, and the seven others already exist. The patched synthesis by the frozen script (``make decision-synth``) gives 13,802 flops against 13,680 in the frozen synthesis, 122 more. Result beat 0 bit 19 is an existing bit of the east register and adds no flop.
 
 Functional ECO
 ~~~~~~~~~~~~~~
@@ -680,12 +686,12 @@ Stage ``13_decision`` (``make decision-eco``) works on a copy of stage 12's data
 1. make applies the RTL patch to a copy of ``rtl/`` and the testbench patch to a copy of ``tb/``, under ``build/kfme/decision``. The model and the case generator learn ``DECISION`` with its reset value as default, so the cases of release 1.0 stay as they are. The testbench patch moves the unmapped-address check of the ``config`` run from ``0x008`` to an address that stays unmapped and adds ``DECISION`` to the reset-value and byte-strobe checks.
 2. The patched RTL is synthesized by the frozen synthesis script and settings, with register names kept.
 3. A script finds the difference between the patched synthesis and the frozen one (``1_synth.v``). Synthesis names every cell and net other than the registers by a counter, so a name such as ``_123456_`` is a different gate in the two netlists and in the routed database, and nothing may be matched or connected by such a name. The script builds the logic cone of every register input and output port, keyed on the register or port name, and compares the cones of the two netlists by function. A cone that differs or is new is changed. Every inserted cell and net gets a prefix that no name in the database has. New logic connects to the routed database only at register outputs, ports and nets proved equivalent to a net of the patched cone. Such a net is the output of a frozen synthesis cell that the database still holds under its synthesis name, with the same function over the same registers and ports (equal structure, or a proof by ABC's ``cec``), since the flow only sizes, buffers, clones and swaps pins of such a cell. That takes the sequencer's pair-start condition, the read enables and the test-mode reset multiplexers instead of copying them. A cell is removed only when its whole fan-out lies in changed cones, and a frozen cell that feeds a reused net is never removed. Logic that has no such equivalent is copied into the new cone, and the original is left in place for the unchanged cones that use it. The script proves its own result before the database is touched: the frozen netlist with the patch applied, swept of dead cells, must equal the patched synthesis on every cone. No cell is placed or connected by hand.
-4. New cells are placed beside the cells they connect to and legalized with every unchanged cell locked. A new register starts beside the register of its name that is nearest the centre of the others (``config_cdc.held[8]`` beside ``held[0]`` to ``held[7]``), or else beside one of its unit, and the new logic settles between the cells that it connects to. An input read only by the new logic (write data bits 16 to 31, strobes 2 and 3) and each read data bit that was tied get a ``sg13g2_buf_1`` at their pin, as every port of the frozen block has. A new pin on a reset, scan enable or port net moves to the net of that buffer tree whose driver is nearest, and a tied pin to the nearest tie cell's net. The clock tree's leaves take at most 8 sinks and a gate copy at most 5 registers within 40 um (section Clock tree), so a group of 18 new flops cannot hang on an existing leaf. The stage adds leaf buffers and gate copies for each new group, hangs them on the node that feeds the group's neighbouring leaves and balances them to those leaves. ``DECISION`` has gates of its own, enabled by its write, and does not share ``LAMBDA``'s gate. Nothing else in the tree changes. The released ECO block has 48 ps of skew (0.552 ns against 0.6 ns) and 134 ps of insertion (2.566 ns against 2.7 ns) left at the slow corner, so a new leaf must land between the earliest and the latest sink, and the clock report in ``func`` and ``shift`` decides. New flops are scan flops. All ``pclk`` flops sit on chain 0, which starts at the southwest corner, so putting each new flop in the chain nearest it would take chain 0 from 1,710 to about 1,755 flops, over the 2% bar (1,744 against chains of 1,710). After insertion the chain boundaries move along the existing serpentine until the eight chains are equal within one flop (13,761 flops give seven chains of 1,720 and one of 1,721), still with no chain ending on a synchronizer's first stage. That rewires only the scan inputs at the boundaries and the ``scan_in`` and ``scan_out`` nets, and the chain list for the shift simulation is written again.
-5. The stage then repairs, routes incrementally, extracts, repairs antennas, fills and writes the views as the kit-update ECO does, at both corners and in ``func``, ``shift`` and capture.
+4. New cells are placed beside the cells they connect to and legalized with every unchanged cell locked. A new register starts beside the register of its name that is nearest the centre of the others (``config_cdc.held[8]`` beside ``held[0]`` to ``held[7]``), or else beside one of its unit, and the new logic settles between the cells that it connects to. An input read only by the new logic (write data bits 16 to 31, strobes 2 and 3) and each read data bit that was tied get a ``sg13g2_buf_1`` at their pin, as every port of the frozen block has. A new pin on a reset, scan enable or port net moves to the net of that buffer tree whose driver is nearest, and a tied pin to the nearest tie cell's net. The clock tree's leaves take at most 8 sinks and a gate copy at most 5 registers within 40 um (section Clock tree), so a group of 18 new flops cannot hang on an existing leaf. The stage adds leaf buffers and gate copies for each new group, hangs them on the node that feeds the group's neighbouring leaves and balances them to those leaves. ``DECISION`` has gates of its own, enabled by its write, and does not share ``LAMBDA``'s gate. Nothing else in the tree changes. The released ECO block has 48 ps of skew (0.552 ns against 0.6 ns) and 134 ps of insertion (2.566 ns against 2.7 ns) left at the slow corner, so a new leaf must land between the earliest and the latest sink, and the clock report in ``func`` and ``shift`` decides. New flops are scan flops. All ``pclk`` flops sit on chain 0, which starts at the southwest corner, so putting each new flop in the chain nearest it would take chain 0 from 1,710 to about 1,755 flops, over the 2% bar (1,744 against chains of 1,710). After insertion the chain boundaries move along the existing serpentine until the eight chains are equal within one flop (13,802 flops give two chains of 1,726 and six of 1,725), still with no chain ending on a synchronizer's first stage. That rewires only the scan inputs at the boundaries and around the new flops and the ends toward ``scan_in`` and ``scan_out``, and the chain list for the shift simulation is written again. A flop that becomes the last of its chain drives the old way to ``scan_out`` through an ``sg13g2_buf_1`` of its own, so that its own loads do not carry the wire to the south pins.
+5. The stage routes the patch incrementally with every unchanged cell locked and extracts it. It then repairs in rounds on its own extraction with the kit-update ECO's procedures (``flow/eco_repair.tcl``): sizing, hold, capture hold listed in sessions of their own, and a buffer at every slow driver on a path below the margin, since ``repair_timing``'s own buffering stopped on the routed layout (RSZ-0074). It repairs antennas, fills and writes the views as the kit-update ECO does, at both corners and in ``func``, ``shift`` and capture.
 
 The sign-off configuration is ``signoff/kfme_decision_eco.toml`` (``kfme_decision_eco``). It includes the same locked limits and the derived kit's corners and cell LEF as the kit-update ECO's configuration, names the patched synthesis and stage 13's database and GDS, and runs the bench, coverage and mutants on the patched RTL and testbench. Its frozen table starts from stage 12's database and keeps ports, pins, pin order and outline, since the logic changes by design. The stage has the kit-update ECO's own checks: the clock report at each corner and mode, hold buffers, capture hold, the scan shift simulation on the new chain list, the changed-instance count and the banned cells.
 
 Budget
 ~~~~~~
 
-The changed cells, clock cells included, may be at most 1% of stage 12's 110,328 instances, so 1,103 (the configuration's own goal). The change needs the 81 flops, the 23-bit add and compare (the kit has no full-adder cell, so on the order of a hundred gates), the read multiplexer and gate enables of ``DECISION``, three clock gates with their copies, the leaf buffers, the port buffers and the cells that the old compare leaves behind. We expect a few hundred changed cells, well under the goal (an estimate). Every target of the specification holds for the result, no SRAM, pin or unchanged cell moves, and no banned cell appears. The run record of stage 13 gives the changed cells by kind, the clock figures, the chain lengths and the slack before and after.
+The changed cells, clock cells included, may be at most 1% of stage 12's 110,328 instances, so 1,103 (the configuration's own goal). The change needs the 122 flops, the 23-bit subtraction and compare (the kit has no full-adder cell, so on the order of a hundred gates), the read multiplexer and gate enables of ``DECISION``, three clock gates with their copies, the leaf buffers, the port buffers and the cells that the old compare leaves behind. We expect a few hundred changed cells, well under the goal (an estimate). Every target of the specification holds for the result, no SRAM, pin or unchanged cell moves, and no banned cell appears. The run record of stage 13 gives the changed cells by kind, the clock figures, the chain lengths and the slack before and after.

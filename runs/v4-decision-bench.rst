@@ -108,6 +108,8 @@ Every survivor of the first two draws was argued in runs v1 and v3, and the chan
 
 Of the third draw's four survivors, 2 (the ``round_known`` arm of candidate 0 never taken) reads ``final_valid`` as 0 and 92 do, and 105 (``port_first`` inverted in the fill's push) sits on the flush term that run v1 argued for its mutant 96. Two are not argued here, since this testbench is written without reading the patched RTL: 27, the case match of the state before ``RESULT_DECIDE`` stuck at 0 in the logic of ``res_last`` in ``kfme_decision``, and 91, ``fill_valid`` without reset.
 
+The RTL patch changed after this record's runs: the decision unit now takes its own copy of the pair's ``DECISION`` one cycle after the sequencer's, and ``RESULT_FIELD`` registers the frame sum less ``FIELD_BIAS`` for ``RESULT_DECIDE`` to compare against (``runs/d-decision-eco.rst``, d5). The testbench did not change. On that patch ``make bench-all BENCH_DESIGN=build/kfme/decision/design.json`` gave ``BENCH PASS`` in all twelve runs, and ``signoff run signoff/kfme_decision_eco.toml --only lock,design,bench,coverage,mutants -j 2`` passed every group, with 29 of 30 and 19 of 20 mutants caught. Its survivors are 12 (the configuration acknowledge, as above) and, in control logic, 96 (``~(flush & ~port_first)`` stuck at 1 in the logic of ``fill.push``), which sits on the flush term that run v1 argued for its mutant 96 of that draw. The second and third draws were not repeated on this patch.
+
 Seen failing
 ------------
 

@@ -176,10 +176,10 @@ Release 1.1 adds the ``DECISION`` register by functional ECO on the released blo
    * - R24
      - Synthesis names every cell and net other than the registers by a counter, so ``_NNNNNN_`` in the patched netlist is not the gate of that name in the routed database. A new net joined by name gains a second driver, and removing every cell of a changed cone takes out the APB address decode that unchanged cones still use (``LAMBDA``'s gate enable, read data bits 2 to 15).
      - serious
-     - Cones are keyed on register and port names and compared by function. Inserted cells and nets get fresh prefixes, new logic joins the database only at register outputs, ports and nets proved equivalent, a cell is removed only when its whole fan-out is changed, and shared logic is duplicated.
+     - Cones are keyed on register and port names and compared by function. Inserted cells and nets get fresh prefixes, and new logic joins the database only at register outputs, ports and nets proved equivalent (the output of a frozen synthesis cell that the database still holds, with the same function). A cell is removed only when its whole fan-out is changed, and shared logic without a proved equivalent is copied.
      - planned: sign-off's equivalence, structure and LVS groups of ``kfme_decision_eco`` on stage 13
    * - R25
      - The ``config`` run of the 1.0 testbench reads ``0x008`` expecting ``apb_pslverr`` and then writes all ones to it. In 1.1 the read gets no error, and the write forces field (with a bias of -1), so every later pair of the lambda sets mismatches the model.
      - serious
      - The testbench patch moves that check to an address that stays unmapped and adds ``DECISION`` to the reset-value and byte-strobe checks. The claim that results are unchanged covers cases with ``DECISION`` at its reset value, and the interface's Releases section gives ``0x008`` as unmapped in 1.0 and ``DECISION`` from 1.1.
-     - planned: the bench of the patched RTL and testbench (``kfme_decision_eco``), every run of release 1.0 with ``config`` as changed
+     - the bench of the patched RTL and testbench: every run of release 1.0, ``config`` with the check at ``0x02C``, passes, and sign-off's function groups of ``kfme_decision_eco`` pass (run v4); the patched testbench on the 1.0 RTL fails in six runs on ``0x008``

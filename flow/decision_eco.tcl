@@ -1092,6 +1092,12 @@ proc decision_round {round capture_files} {
     # route, with a segmentation fault.
     incr resized_electrical [size_electrical]
     repair_timing -setup -setup_margin $setup_margin_eco -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+    # The new registers hang on leaves beside their neighbours, which can be
+    # earlier than the registers that launch into them: on d5's first round
+    # decision.frame_threshold[19] was clocked 0.316 ns before the frame sum
+    # and missed by 0.318 ns. Such an endpoint is clocked later while its
+    # hold and the paths that it launches keep their guard.
+    delay_capture_clocks $setup_margin_eco 0.1 0.15 3 1
     set locked [lock_unchanged $masters]
     repair_timing -hold -hold_margin $hold_margin_eco -max_buffer_percent 2
     unlock_cells $locked

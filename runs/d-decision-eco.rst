@@ -1,4 +1,4 @@
-d1 to d5: the decision ECO on the kit-update ECO's layout
+d1 to d6: the decision ECO on the kit-update ECO's layout
 ==========================================================
 
 Release 1.1 takes the ``DECISION`` register as a functional ECO on k7, the kit-update ECO's layout of release 1.0 (stage 12_kit in the release build folder, ``runs/n7-release-build.rst``). Each trial ran stage 13 (``flow/decision_eco.tcl``) at 8 threads in a scratch folder whose stage-12 files were links to the release build's, with the patch description that ``make decision-diff`` wrote from the patched synthesis. The trials show in turn what the first version of the stage got wrong.
@@ -27,8 +27,12 @@ Release 1.1 takes the ``DECISION`` register as a functional ECO on k7, the kit-u
      - as d2
      - first extraction setup -4.366 ns; stopped in round 1 in favour of d5
    * - d5
-     - rtl2 branch, see below
-     - 467 new cells, 53 reused, 122 new registers
+     - 62bf39a (second RTL patch)
+     - 467 new cells, 53 frozen cells reused, 122 new registers
+     - first extraction setup -0.690 ns, round 1 -0.318 ns; stopped in round 2 in favour of d6
+   * - d6
+     - ca22dd0
+     - as d5
      - see below
 
 d1: a port net without its buffer
@@ -71,3 +75,20 @@ The kit-update ECO with the shared repair procedures
 ----------------------------------------------------
 
 ``flow/eco_repair.tcl`` now holds the procedures that the kit-update ECO and the decision ECO both run, moved out of ``flow/kit_eco.tcl``. The kit stage's main session was run again on the release build's inputs (``11_eco.odb``, the start extraction and the two lists of k7) at 8 threads, once after the move (k7c, at 4529540) and once after the buffers at slow drivers moved too (k7d, at fa0017b). Both gave ``12_kit.def``, ``12_kit.v`` and ``12_kit.txt`` equal to k7's byte for byte (``cmp``).
+
+d5: the second RTL patch
+------------------------
+
+In the first RTL patch the decision register took ``S + B < F`` in one cycle from the sequencer's copy of ``DECISION``, so the path crossed the block from the sequencer in the west to the decision unit in the east and then ran through the 23-bit add and compare. The second patch gives the decision unit its own copy, taken one cycle after the sequencer's (the copy is still from one pair's start to the next), and registers ``F - B`` at the end of ``RESULT_FIELD`` from the frame sum of ``RESULT_FRAME``, so that ``RESULT_DECIDE`` compares the field sum against it. ``S + B < F`` and ``S < F - B`` are the same test in 23 bits, a tie still goes to frame, no state is added and the result of every pair is unchanged: the twelve runs of the patched testbench pass, and sign-off's function groups pass with 29 of 30 and 19 of 20 mutants (``runs/v4-decision-bench.rst``). The patched synthesis has 13,802 flops, 122 more than the frozen one, and ``make decision-diff`` gives 467 new cells with 53 frozen cells taken for their output.
+
+d5 is stage 13 on that patch, with d4's code::
+
+    decision-eco: 592 cells created, 122 of them registers, 592 nets
+    decision-eco: 27 port buffers placed at their pins, 122 new registers beside registers of their name or unit
+    decision-eco: 3 gate copies, 40 clock leaves
+    decision-eco: 122 flops joined the chains, 230 scan inputs and outputs joined anew
+    decision-eco: 113 old cells removed, 122 nets left without pins removed
+    decision-eco r0 extracted: setup -0.690 ns, hold 0.033 ns, 24 pins over a slew or capacitance limit
+    decision-eco r1 extracted: setup -0.318 ns, hold 0.051 ns, 0 pins over a slew or capacitance limit
+
+After round 1 only two endpoints missed, both ``decision.frame_threshold`` bits. The worst path ran from ``decision.frame_sum[1]`` through 30 gates of the subtraction, each 0.1 to 0.45 ns, and lost 0.316 ns to the clock: the frame sum's leaf is clocked at 2.416 ns, and the new leaf of the threshold register, hung beside its nearest neighbour, at 2.100 ns. The closure and kit ECOs clock such an endpoint later while its hold and the paths that it launches keep their guard (``delay_capture_clocks``), and the decision ECO's rounds lacked that step. d5 was stopped in its second round, and d6 adds the step.

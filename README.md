@@ -37,6 +37,13 @@ A release leaves out the kit's extra DRC rules, as sign-off does for a release o
 
 The run records in `runs/` give the tool's own lines.
 
+## Release 1.1
+
+Release 1.1 adds the `DECISION` register (rate control can bias or force the frame or field decision of a pair, `doc/interface.rst`), taken as a functional ECO on the kit ECO's layout k7, as `doc/plan.rst` (Release 1.1) lays out. The frozen RTL, testbench and `design.json` stay as locked, and the change is the patches in `eco/`. It is not signed off yet:
+
+- The patched sources pass sign-off's function groups (`make ci-decision`: design, bench, coverage, 29 of 30 and 19 of 20 mutants) and the four-state reset simulation, and `make decision-diff` proves its patch against the patched synthesis (`runs/v4-decision-bench.rst`).
+- The ECO stage (`make decision-eco`, stage 13_decision) was run as trials d1 to d6 (`runs/d-decision-eco.rst`). The first RTL patch took the 23-bit add and compare in one cycle from the sequencer's copy, which missed setup by 4 to 8 ns in d2 to d4, so the second patch gives the decision unit its own copy and registers the frame sum less the bias a state earlier. On it d5 read setup -0.690 ns at its first extraction and -0.321 ns after its first round, on the subtraction into `decision.frame_threshold`, which hangs on a leaf 0.3 ns earlier than the frame sum that feeds it. d6 adds the ECOs' useful-skew step to the rounds and was still running at this commit; its sign-off (`make signoff-decision`) and own checks had not been run.
+
 ## RTL freeze
 
 The RTL is frozen as of commit 1029e9a, whose synthesis (run s1) gives 83,710 logic cells and 1,324,689 um2 with ABC's buffers left out. With the eight SRAMs that is 52.7% of the core, so the outline drawn from the first synthesis at 53% stands: a die of 2,480.64 by 1,550.4 um (3,845,984 um2) and a core of 2,459.64 by 1,529.4 um (3,761,773 um2). The outline is now a locked goal on the die area. After freeze an RTL change needs a reason from a report, a review or a failing test, and the plan's Die size section records it. Five such changes have been made, each for setup misses that a layout run reported: a register in the chroma sum and free-running loads of the fill's beat-buffer entries (run f3), a register for each chroma engine's selected samples ahead of the blend (run f7), control registers copied by the group of logic that they drive (run s3, from f8 and the trials on it), and the source row registered in each chroma engine with the interpolator's last stage copied for each row of lanes (run s4, from n2's global route). The synthesis of s4 gives 85,695 cells and 1,358,339 um2, 53.6% of the core with the SRAMs, so the outline stands.

@@ -3,6 +3,8 @@ Kithairon-FME integration notes
 
 The block is one hard macro, ``kfme``, placed once in the encoder's top level. The block to integrate is the kit-update ECO of the frozen block. The ECO keeps the frozen block's outline, pins, SRAM placement and power grid, replaces the cells that the late kit release bans, and must meet every target at the release's higher wire capacitance. Its views are made the same way as the frozen block's, with the derived kit's standard-cell Liberty. The block to integrate is run k7, the kit ECO in the release build, and the frozen block is n7, the release build itself (release 1.0, commit c9cc84f, made from an empty build folder; ``runs/n7-release-build.rst``). n7's layout is byte for byte that of the earlier build n6, and k7's that of the trial k6, so figures of n6 and k6 hold for n7 and k7. The figures below are from n7 unless another run is named, and the pins and power grid from the floorplan and power-grid stages, which n5, n5s, n6, n7 and the ECO share. No later stage moves a pin or a strap. The sign-off status of both blocks is under Open items.
 
+Release 1.1 adds the ``DECISION`` register by a functional ECO on k7 (stage ``13_decision``, the plan's Release 1.1 section). It keeps k7's outline, pins, SRAM placement and power grid, and its ports are the same, so it drops into the same place. Until its sign-off has run, the block to integrate stays k7 (see Open items).
+
 Outline and pins
 ----------------
 
@@ -98,7 +100,7 @@ Scan test runs both clocks from ``clk`` at 25 MHz with ``test_mode`` high, and t
 Views
 -----
 
-``make views`` writes the views of the frozen block (stage ``11_eco``) into ``build/kfme/views/frozen`` and those of the ECO block (stage ``12_kit``) into ``build/kfme/views/eco``. ``make views-frozen`` and ``make views-eco`` write one of them. Each target checks all its inputs first and names every missing one, and it empties its folder before it writes. The ECO's timing models read the derived kit's standard-cell Liberty from ``build/kfme/kit`` (any ``*slow*.lib`` and ``*fast*.lib`` there, or the files given as ``KIT_LIBS_slow`` and ``KIT_LIBS_fast``), and stop if one of the banned cells is still in them. The session logs are in ``build/kfme/views/logs``.
+``make views`` writes the views of the frozen block (stage ``11_eco``) into ``build/kfme/views/frozen``, those of the ECO block (stage ``12_kit``) into ``build/kfme/views/eco`` and those of the decision ECO block of release 1.1 (stage ``13_decision``) into ``build/kfme/views/decision``. ``make views-frozen``, ``make views-eco`` and ``make views-decision`` write one of them. Each target checks all its inputs first and names every missing one, and it empties its folder before it writes. The ECO's timing models read the derived kit's standard-cell Liberty from ``build/kfme/kit`` (any ``*slow*.lib`` and ``*fast*.lib`` there, or the files given as ``KIT_LIBS_slow`` and ``KIT_LIBS_fast``), and stop if one of the banned cells is still in them. The session logs are in ``build/kfme/views/logs``.
 
 .. list-table::
    :header-rows: 1
@@ -131,6 +133,7 @@ Both blocks pass sign-off with the release bars in the release build's ``make si
 
 - A release sign-off leaves out the kit's extra DRC rules (sign-off's release setting over 10,000 cells). They passed on k6, the ECO block's layout, in its recorded sign-off, and on n7 in a DRC-only sign-off run beside the release build. Sign-off's DRC treats the SRAMs as black boxes (the kit's layout, not checked inside) and does not check density, which is left to the chip.
 - The router and wrapper checks of the views (below) were last made on f8's views.
+- Release 1.1, the decision ECO block, is not signed off: its stage reached setup +0.029 ns and hold +0.051 ns at its second extraction in trial d6 (``runs/d-decision-eco.rst``), and its sign-off, own checks and views had not been made.
 
 The views themselves have these limits:
 

@@ -616,7 +616,7 @@ proc nearest_tree_net {net iterm} {
     set best_distance Inf
     foreach candidate [buffer_tree_nets $net] {
         foreach other [$candidate getITerms] {
-            if {![$other isOutputSignal]} continue
+            if {![$other isOutputSignal] || [$other getInst] eq [$iterm getInst]} continue
             lassign [pin_place $other] dx dy
             set distance [expr {abs($dx - $x) + abs($dy - $y)}]
             if {$distance < $best_distance} {
@@ -648,8 +648,12 @@ foreach value {0 1} {
         dict set tie_nets [[[$tie findITerm [tie_output $value]] getNet] getName] $value
     }
 }
+# A port buffer's input stays on its port: in d6 it was moved onto the
+# buffer's own output, which left the 18 inputs read first by the new
+# logic open (seen in the scan simulation's build of the netlist).
 set rehomed 0
 foreach inst $new_insts {
+    if {[dict exists $port_anchors [$inst getName]]} continue
     foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
         set net [$iterm getNet]
@@ -667,6 +671,19 @@ foreach inst $new_insts {
     }
 }
 puts "decision-eco: $rehomed new pins moved to the nearest net of their buffer tree"
+foreach inst $new_insts {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend inputs [[$iterm getNet] getName]
+        }
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getName] in $inputs} {
+            error "decision_eco: [$inst getName] drives its own input net [[$iterm getNet] getName]"
+        }
+    }
+}
 
 # Clock leaves and gate copies
 # A leaf of the tree takes at most 8 sinks and a gate copy at most 5

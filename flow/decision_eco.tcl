@@ -590,6 +590,9 @@ proc legalize_new {} {
 }
 legalize_new
 
+# Sign-off holds every net to 8 loads (the kit's fanout limit).
+set max_fanout 8
+
 # Wide nets reached through buffers, and ties
 # A new pin on a reset, scan enable or port net joins the net of that
 # buffer tree whose driver is nearest, so that no root net gains loads
@@ -610,11 +613,26 @@ proc buffer_tree_nets {net} {
     return $nets
 }
 
+# Loads of a net as sign-off counts fanout, antenna diodes left out
+proc load_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# The nearest net of the buffer tree with a load to spare under the
+# fanout limit, or the net itself
 proc nearest_tree_net {net iterm} {
+    global max_fanout
     lassign [pin_place $iterm] x y
     set best $net
     set best_distance Inf
     foreach candidate [buffer_tree_nets $net] {
+        if {[load_count $candidate] >= $max_fanout} continue
         foreach other [$candidate getITerms] {
             if {![$other isOutputSignal] || [$other getInst] eq [$iterm getInst]} continue
             lassign [pin_place $other] dx dy
@@ -632,6 +650,7 @@ proc nearest_tie_net {value iterm} {
     lassign [pin_place $iterm] x y
     set best_distance Inf
     foreach tie [tie_cells $value] {
+        if {[load_count [[$tie findITerm [tie_output $value]] getNet]] >= $::max_fanout} continue
         lassign [pin_place [$tie findITerm [tie_output $value]]] tx ty
         set distance [expr {abs($tx - $x) + abs($ty - $y)}]
         if {$distance < $best_distance} {
@@ -1067,6 +1086,95 @@ foreach net [$block getNets] {
 }
 puts "decision-eco: [llength $removed] old cells removed, $dangling nets left without pins removed"
 
+# Fanout of the nets that new pins joined
+# A new pin joins the nearest net of its buffer tree that has a load to
+# spare, and where none has, the new loads of an overfull net go to
+# buffers of their own, at most 8 each and placed at their centre, driven
+# from the nearest net of the tree with a load to spare. A new cell that
+# drives more than 8 loads, as ABC's netlist does behind buffers that the
+# difference reads as wires, drives such buffers itself. This follows the
+# sweep, so that loads of removed cells do not count. In d6, joining
+# without counting gave 41 nets over the limit (43 loads on one scan
+# enable buffer), which sign-off's electrical group failed.
+set fanout_buffers 0
+proc fanout_buffer {source members} {
+    global prefix fanout_buffers
+    set buffer [create_cell "${prefix}_fanout_[incr fanout_buffers]" sg13g2_buf_2]
+    set out [new_net "[$buffer getName]_net"]
+    foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $out
+    }
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm X] connect $out
+    place_at_centre $buffer $members
+    return $buffer
+}
+
+set overfull {}
+foreach inst $new_insts {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [$iterm getSigType] eq "CLOCK"} continue
+        set net [$iterm getNet]
+        if {[$net getSigType] eq "CLOCK" || $net in $overfull} continue
+        if {[load_count $net] > $max_fanout} {
+            lappend overfull $net
+        }
+    }
+}
+foreach net $overfull {
+    set driver [driver_of $net]
+    set new_driver [expr {$driver ne "NULL" && [lsearch -exact $new_insts [$driver getInst]] >= 0}]
+    set moved {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {$new_driver || [lsearch -exact $new_insts [$iterm getInst]] >= 0} {
+            lappend moved $iterm
+        }
+    }
+    set groups [pin_groups $moved [expr {$max_fanout - 1}] 200]
+    foreach members $groups {
+        set source $net
+        if {!$new_driver} {
+            lassign [mean_point [lmap iterm $members {pin_place $iterm}]] cx cy
+            set best_distance Inf
+            foreach candidate [buffer_tree_nets $net] {
+                if {[load_count $candidate] >= $max_fanout} continue
+                set candidate_driver [driver_of $candidate]
+                if {$candidate_driver eq "NULL"} continue
+                lassign [pin_place $candidate_driver] dx dy
+                set distance [expr {abs($dx - $cx) + abs($dy - $cy)}]
+                if {$distance < $best_distance} {
+                    set best_distance $distance
+                    set source $candidate
+                }
+            }
+        }
+        fanout_buffer $source $members
+    }
+}
+# A tree with no load to spare takes the last buffer on the net itself,
+# so loads move onto that buffer until the net is within the limit.
+set still_over 0
+foreach net $overfull {
+    set excess [expr {[load_count $net] - $max_fanout}]
+    if {$excess <= 0} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"
+            && ![string match ${prefix}_fanout_* [[$iterm getInst] getName]]} {
+            lappend loads $iterm
+        }
+    }
+    if {$excess + 1 > $max_fanout - 1 || [llength $loads] < $excess + 1} {
+        incr still_over
+        puts "decision-eco: [$net getName] keeps [load_count $net] loads"
+        continue
+    }
+    fanout_buffer $net [lrange [serpentine $loads] 0 $excess]
+}
+puts "decision-eco: [llength $overfull] nets over the fanout limit, $fanout_buffers buffers, $still_over left over"
+
 legalize_new
 check_placement -verbose
 
@@ -1236,6 +1344,7 @@ puts $summary "gate_copies $gate_copies"
 puts $summary "clock_leaves [llength $clock_leaves]"
 puts $summary "clock_leaf_spread_r0_ns [format %.3f $leaf_spread]"
 puts $summary "scan_joins $rejoined"
+puts $summary "fanout_buffers $fanout_buffers"
 puts $summary "electrical_resized $resized_electrical"
 puts $summary "electrical_buffered $buffered_electrical"
 puts $summary "setup_buffered $buffered_setup"

@@ -1,4 +1,4 @@
-d1 to d6: the decision ECO on the kit-update ECO's layout
+d1 to d8: the decision ECO on the kit-update ECO's layout
 ==========================================================
 
 Release 1.1 takes the ``DECISION`` register as a functional ECO on k7, the kit-update ECO's layout of release 1.0 (stage 12_kit in the release build folder, ``runs/n7-release-build.rst``). Each trial ran stage 13 (``flow/decision_eco.tcl``) at 8 threads in a scratch folder whose stage-12 files were links to the release build's, with the patch description that ``make decision-diff`` wrote from the patched synthesis. The trials show in turn what the first version of the stage got wrong.
@@ -33,7 +33,15 @@ Release 1.1 takes the ``DECISION`` register as a functional ECO on k7, the kit-u
    * - d6
      - ca22dd0
      - as d5
-     - see below
+     - complete: setup +0.029 ns, hold +0.051 ns, 861 instances changed (0.78%); sign-off fails on 18 port-buffer loops and on fanout
+   * - d7
+     - 121c658
+     - as d5
+     - stopped in its first round in favour of d8
+   * - d8
+     - 9def7ef
+     - as d5
+     - started 17:33 UTC, see below
 
 d1: a port net without its buffer
 ---------------------------------
@@ -92,3 +100,71 @@ d5 is stage 13 on that patch, with d4's code::
     decision-eco r1 extracted: setup -0.318 ns, hold 0.051 ns, 0 pins over a slew or capacitance limit
 
 After round 1 only two endpoints missed, both ``decision.frame_threshold`` bits. The worst path ran from ``decision.frame_sum[1]`` through 30 gates of the subtraction, each 0.1 to 0.45 ns, and lost 0.316 ns to the clock: the frame sum's leaf is clocked at 2.416 ns, and the new leaf of the threshold register, hung beside its nearest neighbour, at 2.100 ns. The closure and kit ECOs clock such an endpoint later while its hold and the paths that it launches keep their guard (``delay_capture_clocks``), and the decision ECO's rounds lacked that step. d5 was stopped in its second round, and d6 adds the step.
+
+d6: a complete layout, and its sign-off
+---------------------------------------
+
+d6 adds the useful-skew step to the rounds. Round 1 clocked four endpoints later in its own session, where after sizing ``decision.frame_threshold[19]`` read as met, so the extraction still read -0.321 ns. Round 2 took the register one ``sg13g2_buf_1`` later and closed setup; rounds 3 and 4 mended an input buffer over its capacitance limit (``input27657``, ``mt_wdata[41]``, 0.35 pF against 0.30 pF after the reroute). The stage's lines and summary (``13_decision.txt``)::
+
+    decision-eco r0 extracted: setup -0.690 ns, hold 0.033 ns, 24 pins over a slew or capacitance limit
+    decision-eco r1 extracted: setup -0.321 ns, hold 0.051 ns, 0 pins over a slew or capacitance limit
+    decision-eco r2 extracted: setup 0.029 ns, hold 0.051 ns, 1 pins over a slew or capacitance limit
+    decision-eco r3 extracted: setup 0.029 ns, hold 0.051 ns, 1 pins over a slew or capacitance limit
+    setup_wns_ns 0.029, hold_wns_ns 0.051, rounds 4, route_violations 0, antenna_nets 0, banned_cells 0
+
+Its results were copied into the release build folder and ``make decision-checks THREADS=4`` run on them beside ``make signoff-decision-run SIGNOFF_ARGS=--record THREADS=8``. The own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - d6
+     - bar
+   * - changed instances (``runs/d6-decision-changes.txt``, by ``scripts/kit_changes.py``)
+     - 861 of 110,400 (0.78%): 733 added, 113 removed, 15 resized, 0 moved
+     - 1%, none moved
+   * - banned cells
+     - 0
+     - 0
+   * - setup and hold, slow and fast, func, shift and capture
+     - func +0.029 / +0.196 ns slow, +2.219 / +0.051 ns fast; shift and capture +22.655 / +0.138 ns slow, +26.612 / +0.018 ns fast
+     - not negative
+   * - clock insertion and skew over every sink, ``clk``, func and shift
+     - 2.585 ns and 0.560 ns slow, 1.123 to 1.144 ns and 0.207 to 0.228 ns fast (k7: 2.566 and 0.552 ns)
+     - 2.7 ns (own target 2.6 ns), 0.6 ns
+   * - ``pclk`` insertion and skew
+     - 1.332 ns and 0.282 ns slow (k7: 1.032 ns), 0.552 and 0.137 ns fast
+     - 
+   * - hold buffers
+     - 0.17% of cell area
+     - 8%
+   * - floorplan check
+     - every item passes, utilization 67.4% (at most 68%), 13,802 scan flops, chains 1,726 1,726 1,725 1,725 1,725 1,725 1,725 1,725
+     - chains within 2%
+   * - scan shift simulation of the ECO netlist
+     - did not build: Verilator stopped on ``assign X = A`` circular logic
+     - passes
+   * - four-state reset simulation of the patched RTL
+     - passes
+     - passes
+
+The scan simulation's build found the fault. In the stage, a new pin on a port net moves to the nearest net of that port's buffer tree, and the 18 port buffers that the stage had just put at the new inputs were themselves moved: each buffer's input went onto its own output net. So write data bits 16 to 31 and strobes 2 and 3 reached no logic. Sign-off found the same (``make signoff-decision-run``)::
+
+    FAIL  structure    5 of 7 items passed, 95 s
+            fail loop: 18 combinational loops not listed under [[allow]] what = "loop": (decision_eco_input_10), ...
+            fail unread_input: 18 unread inputs not listed under [[allow]] what = "unread_input": apb_pstrb[2], apb_pstrb[3], apb_pwdata[16], ...
+    FAIL  equiv        5 of 7 items passed, 205 s
+            fail registers: 16 of 13802 registers' next states differ from the synthesised netlist: apb.field_bias[0], ...
+    FAIL  electrical   13 of 19 items passed, 278 s
+            fail fanout/func/slow_1p08V_125C: 41 pins over; worst place26135/X 43 (at most 8), place22629/X 25 (at most 8)
+    FAIL  constrained  15 of 19 items passed, 534 s
+    ERROR gatesim      12 of 13 items passed, 741 s
+    FAIL  rtl          5 of 7 items passed, 823 s
+    ERROR power        0 of 1 items passed, 483 s
+    ERROR ir           0 of 1 items passed, 483 s
+
+Every other group that had ended passed: lock, design, size, placement, antenna, bench, grid, crossings, parasitics, slack (42 of 42), corners, frozen (4 of 4), macros, coverage, clocks (13 of 13), exceptions, sdc, routing, mutants and lvs (11 of 11). The power, IR and gate-level runs could not build their bench on the looped netlist.
+
+The second fault is fanout. The new pins joined the nearest net of their buffer tree without counting its loads, and a new cell of the patch drives 18 flops (ABC's netlist drives them through buffers, which the difference reads as wires). A count on d6's database, antenna diodes left out, found every net over 8 loads carrying new loads (``place26135``, a scan enable buffer, 43 loads of which 35 new), apart from six tie nets beside the SRAMs that k7 already had and that sign-off passed there.
+
+121c658 keeps a port buffer's input on its port and stops the stage if a new cell drives its own input net; with the old rehoming put back the stage stopped with ``decision_eco: decision_eco_input_9 drives its own input net decision_eco_input_9_net``. 9def7ef keeps every net that new pins join within 8 loads: a pin joins the nearest tree net with a load to spare, and the new loads that are left go to ``sg13g2_buf_2`` buffers of at most 7 loads, driven from the nearest tree net with room. On d5's patch, stopped after placement, that gave 9 nets over, 33 buffers and none left over, and the count above found no net over 8 with new loads. d7 (121c658) was stopped in its first round, and d8 (9def7ef) was started at 17:33 UTC and had not ended when this record was written, so neither fix has a routed layout, an own check or a sign-off yet.

@@ -36,7 +36,9 @@ start = "build/kfme/12_kit.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the DECISION register is taken by functional ECO on the kit-update ECO's routed layout, with no pin moved"
 
-# changed instances, clock cells included, at most 1% of stage 12's 110,328
+# changed instances, clock cells included, at most 1% of the 110,328 instances
+# that the plan counts (stage 12 has 110,400 without fill, so this is the
+# tighter bar)
 [[goal]]
 figure = "eco_changed_cells"
 value = "cells_added + cells_removed + cells_resized + cells_moved"

@@ -39,10 +39,20 @@ The run records in `runs/` give the tool's own lines.
 
 ## Release 1.1
 
-Release 1.1 adds the `DECISION` register (rate control can bias or force the frame or field decision of a pair, `doc/interface.rst`), taken as a functional ECO on the kit ECO's layout k7, as `doc/plan.rst` (Release 1.1) lays out. The frozen RTL, testbench and `design.json` stay as locked, and the change is the patches in `eco/`. It is not signed off yet:
+Release 1.1 adds the `DECISION` register (rate control can bias or force the frame or field decision of a pair, `doc/interface.rst`), taken as a functional ECO on the kit ECO's layout k7, as `doc/plan.rst` (Release 1.1) lays out. The frozen RTL, testbench and `design.json` stay as locked, and the change is the patches in `eco/`. Release 1.1 is not signed off, and `signoff/pending` lists its misses:
 
 - The patched sources pass sign-off's function groups (`make ci-decision`: design, bench, coverage, 29 of 30 and 19 of 20 mutants) and the four-state reset simulation, and `make decision-diff` proves its patch against the patched synthesis (`runs/v4-decision-bench.rst`).
-- The ECO stage (`make decision-eco`, stage 13_decision) was run as trials d1 to d6 (`runs/d-decision-eco.rst`). The first RTL patch took the 23-bit add and compare in one cycle from the sequencer's copy, which missed setup by 4 to 8 ns in d2 to d4, so the second patch gives the decision unit its own copy and registers the frame sum less the bias a state earlier. On it d5 read setup -0.690 ns at its first extraction and -0.321 ns after its first round, on the subtraction into `decision.frame_threshold`, which hangs on a leaf 0.3 ns earlier than the frame sum that feeds it. d6 adds the ECOs' useful-skew step to the rounds and was still running at this commit; its sign-off (`make signoff-decision`) and own checks had not been run.
+- The ECO stage (`make decision-eco`, stage 13_decision) was run as trials d1 to d8 (`runs/d-decision-eco.rst`). d6 is the first complete layout: setup +0.029 ns and hold +0.051 ns in every mode and corner, 861 of 110,400 instances changed (0.78%, none moved, no banned cell), clock insertion 2.585 ns and skew 0.560 ns at the slow corner over every sink, chains of 1,725 and 1,726 flops, hold buffers 0.17%, LVS clean. Its sign-off fails on two faults of the stage: it moved the inputs of the 18 new input port buffers onto their own outputs (so write data bits 16 to 31 and strobes 2 and 3 read nothing: structure, equivalence, RTL, constraints, and the benches of gate simulation and power), and it let new pins load buffer-tree nets past the fanout limit of 8 (electrical). Both are fixed in the stage (121c658, 9def7ef), but d8, the run with both fixes, had not ended at the last commit of this session, so no layout with them has been routed, checked or signed off.
+
+| target (release 1.1) | specification | measured on d6 | run, commit |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS `kfme_decision_eco` | not met: structure, equiv, rtl, constrained, electrical fail, gatesim, power and ir do not run (d6); DRC with the extra rules not finished | d6: ca22dd0 |
+| setup and hold | every mode and corner, OCV | func +0.029 / +0.051 ns, shift and capture +22.655 / +0.018 ns (own timing sessions); sign-off's slack group passes | d6: ca22dd0 |
+| clock | insertion at most 2.7 ns, skew at most 0.6 ns over every sink | 2.585 / 0.560 ns slow, 1.144 / 0.228 ns fast (func and shift); sign-off's clocks group passes | d6: ca22dd0 |
+| changed instances | at most 1% of stage 12's | 861 of 110,400 (0.78%), 0 moved | d6: ca22dd0 |
+| scan | eight chains within 2%, every new flop in a chain, shift simulation passes | 1,725 to 1,726 flops; the shift simulation did not build (the loops above) | d6: ca22dd0 |
+| reset | four-state simulation of the patched RTL | passes | d6: ca22dd0 |
+| pair latency | at most 1,080 cycles | 971 cycles | v4 |
 
 ## RTL freeze
 

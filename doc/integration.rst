@@ -133,7 +133,7 @@ Both blocks pass sign-off with the release bars in the release build's ``make si
 
 - A release sign-off leaves out the kit's extra DRC rules (sign-off's release setting over 10,000 cells). They passed on k6, the ECO block's layout, in its recorded sign-off, and on n7 in a DRC-only sign-off run beside the release build. Sign-off's DRC treats the SRAMs as black boxes (the kit's layout, not checked inside) and does not check density, which is left to the chip.
 - The router and wrapper checks of the views (below) were last made on f8's views.
-- Release 1.1, the decision ECO block, is not signed off: its stage reached setup +0.029 ns and hold +0.051 ns at its second extraction in trial d6 (``runs/d-decision-eco.rst``), and its sign-off, own checks and views had not been made.
+- Release 1.1, the decision ECO block, is not signed off. Its trial d6 met timing and the clock targets, but its sign-off failed on loops at the new input port buffers and on fanout, which the stage now avoids; the run with both fixes had not ended (``runs/d-decision-eco.rst``). No views of it were written.
 
 The views themselves have these limits:
 

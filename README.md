@@ -42,7 +42,7 @@ The run records in `runs/` give the tool's own lines.
 Release 1.1 adds the `DECISION` register (rate control can bias or force the frame or field decision of a pair, `doc/interface.rst`), taken as a functional ECO on the kit ECO's layout k7, as `doc/plan.rst` (Release 1.1) lays out. The frozen RTL, testbench and `design.json` stay as locked, and the change is the patches in `eco/`. Release 1.1 is not signed off, and `signoff/pending` lists its misses:
 
 - The patched sources pass sign-off's function groups (`make ci-decision`: design, bench, coverage, 29 of 30 and 19 of 20 mutants) and the four-state reset simulation, and `make decision-diff` proves its patch against the patched synthesis (`runs/v4-decision-bench.rst`).
-- The ECO stage (`make decision-eco`, stage 13_decision) was run as trials d1 to d8 (`runs/d-decision-eco.rst`). d6 is the first complete layout: setup +0.029 ns and hold +0.051 ns in every mode and corner, 861 of 110,400 instances changed (0.78%, none moved, no banned cell), clock insertion 2.585 ns and skew 0.560 ns at the slow corner over every sink, chains of 1,725 and 1,726 flops, hold buffers 0.17%, LVS clean. Its sign-off fails on two faults of the stage: it moved the inputs of the 18 new input port buffers onto their own outputs (so write data bits 16 to 31 and strobes 2 and 3 read nothing: structure, equivalence, RTL, constraints, and the benches of gate simulation and power), and it let new pins load buffer-tree nets past the fanout limit of 8 (electrical). Both are fixed in the stage (121c658, 9def7ef), but d8, the run with both fixes, had not ended at the last commit of this session, so no layout with them has been routed, checked or signed off.
+- The ECO stage (`make decision-eco`, stage 13_decision) was run as trials d1 to d8 (`runs/d-decision-eco.rst`). d6 is the first complete layout: setup +0.029 ns and hold +0.051 ns in every mode and corner, 861 of 110,400 instances changed (0.78%, none moved, no banned cell), clock insertion 2.585 ns and skew 0.560 ns at the slow corner over every sink, chains of 1,725 and 1,726 flops, hold buffers 0.17%, LVS clean. Its sign-off fails on two faults of the stage: it moved the inputs of the 18 new input port buffers onto their own outputs (so write data bits 16 to 31 and strobes 2 and 3 read nothing: structure, equivalence, RTL, constraints, and the benches of gate simulation and power), and it let new pins load buffer-tree nets past the fanout limit of 8 (electrical). Both are fixed in the stage (121c658, 9def7ef). d8, the run with both fixes, read setup -3.607 ns at its first extraction, on the sequencer's pair-start tree that the new fanout buffers load, and had not ended at the last commit of this session, so no layout with the fixes has been repaired, checked or signed off.
 
 | target (release 1.1) | specification | measured on d6 | run, commit |
 |---|---|---|---|

@@ -163,7 +163,11 @@ The scan simulation's build found the fault. In the stage, a new pin on a port n
     ERROR power        0 of 1 items passed, 483 s
     ERROR ir           0 of 1 items passed, 483 s
 
-Every other group that had ended passed: lock, design, size, placement, antenna, bench, grid, crossings, parasitics, slack (42 of 42), corners, frozen (4 of 4), macros, coverage, clocks (13 of 13), exceptions, sdc, routing, mutants and lvs (11 of 11). The power, IR and gate-level runs could not build their bench on the looped netlist.
+Every other group passed: lock, design, size, placement, antenna, bench, grid, crossings, parasitics, slack (42 of 42; setup +0.0015 ns and hold +0.013 ns at sign-off's worst corner, where the stage's own extraction read +0.029 and +0.018 ns), corners, frozen (4 of 4), macros, coverage, clocks (13 of 13), exceptions, sdc, routing, mutants, lvs (11 of 11), drc with the kit's extra rules (3 of 3, 4,088 s) and goals (``eco_changed_cells`` 835: 696 added, 113 removed, 15 resized, 11 moved, against 1,103). The verdict::
+
+    SIGNOFF FAIL kfme_decision_eco (not signed off): 22 passed; failed: gatesim, equiv, rtl, structure, power, ir, electrical, constrained; not applicable: rebuilt, levels, faults, record
+
+The power, IR and gate-level runs could not build their bench on the looped netlist. Sign-off counts 11 cells moved and 696 added where ``scripts/kit_changes.py`` counts none moved and 733 added; the difference was not looked into. The run was made with ``--record``, which wrote d6's figures to ``runs/signoff.csv``; that change was not kept, since d6 is not the layout to sign off.
 
 The second fault is fanout. The new pins joined the nearest net of their buffer tree without counting its loads, and a new cell of the patch drives 18 flops (ABC's netlist drives them through buffers, which the difference reads as wires). A count on d6's database, antenna diodes left out, found every net over 8 loads carrying new loads (``place26135``, a scan enable buffer, 43 loads of which 35 new), apart from six tie nets beside the SRAMs that k7 already had and that sign-off passed there.
 

@@ -46,7 +46,7 @@ Release 1.1 adds the `DECISION` register (rate control can bias or force the fra
 
 | target (release 1.1) | specification | measured on d6 | run, commit |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS `kfme_decision_eco` | not met: structure, equiv, rtl, constrained, electrical fail, gatesim, power and ir do not run (d6); DRC with the extra rules not finished | d6: ca22dd0 |
+| sign-off | SIGNOFF PASS `kfme_decision_eco` | SIGNOFF FAIL on d6: structure, equiv, rtl, constrained and electrical fail, gatesim, power and ir cannot build their bench; the other 22 groups pass, DRC with the extra rules and LVS among them | d6: ca22dd0 |
 | setup and hold | every mode and corner, OCV | func +0.029 / +0.051 ns, shift and capture +22.655 / +0.018 ns (own timing sessions); sign-off's slack group passes | d6: ca22dd0 |
 | clock | insertion at most 2.7 ns, skew at most 0.6 ns over every sink | 2.585 / 0.560 ns slow, 1.144 / 0.228 ns fast (func and shift); sign-off's clocks group passes | d6: ca22dd0 |
 | changed instances | at most 1% of stage 12's | 861 of 110,400 (0.78%), 0 moved | d6: ca22dd0 |

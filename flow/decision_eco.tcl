@@ -595,8 +595,9 @@ set max_fanout 8
 
 # Wide nets reached through buffers, and ties
 # A new pin on a reset, scan enable or port net joins the net of that
-# buffer tree whose driver is nearest, so that no root net gains loads
-# from across the block, and a tied pin the nearest tie cell's net.
+# buffer tree whose driver is nearest among those with a load to spare, so
+# that no root net gains loads from across the block, and a tied pin the
+# nearest tie cell's net with a load to spare.
 proc buffer_tree_nets {net} {
     set nets [list $net]
     foreach iterm [$net getITerms] {
@@ -1089,7 +1090,7 @@ puts "decision-eco: [llength $removed] old cells removed, $dangling nets left wi
 # Fanout of the nets that new pins joined
 # A new pin joins the nearest net of its buffer tree that has a load to
 # spare, and where none has, the new loads of an overfull net go to
-# buffers of their own, at most 8 each and placed at their centre, driven
+# buffers of their own, at most 7 each and placed at their centre, driven
 # from the nearest net of the tree with a load to spare. A new cell that
 # drives more than 8 loads, as ABC's netlist does behind buffers that the
 # difference reads as wires, drives such buffers itself. This follows the

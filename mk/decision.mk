@@ -115,7 +115,6 @@ signoff-decision-run:
 	@signoff run $(DECISION_CONFIG) -j $(THREADS) --out $(DECISION_SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(DECISION_SIGNOFF_LOG) 2>&1; status=$$?; \
 	grep -E '^(FAIL|OPEN|SIGNOFF)' $(DECISION_SIGNOFF_LOG); exit $$status
 
-# landing check of the patched sources: sign-off's function checks
 # landing check of the patched sources: sign-off's function checks and the
 # four-state reset simulation
 ci-decision: decision-sources kit

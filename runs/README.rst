@@ -1130,10 +1130,32 @@ Every run of the flow that reached a stage, newest last. Timing is at the slow c
      - 0
    * - d6
      - ca22dd0
-     - 13_decision on k7, rounds with useful skew; round 2 extraction (1 pin over a slew or capacitance limit)
+     - 13_decision on k7, rounds with useful skew, complete; sign-off: SIGNOFF FAIL (port-buffer loops, fanout), 22 groups passed
      - +0.029
      - 0
      - +0.051
+     - 0
+     - 0 router violations, 0 antenna nets; DRC with the extra rules and LVS clean
+     - 1,873,199
+     - 67.4%
+     - 0
+   * - d7
+     - 121c658
+     - 13_decision on k7 with the port-buffer fix; stopped in its first route
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - d8
+     - 9def7ef
+     - 13_decision on k7 with the port-buffer and fanout fixes; first extraction, not finished in the session
+     - -3.607
+     - -
+     - -0.087
      - 0
      - 0 router violations
      - -
@@ -1144,4 +1166,4 @@ Records: ``p1-first-synthesis.rst`` (cell count against the plan, outline too sm
 
 s2 is the synthesis of the third change after freeze, a register for each chroma engine's selected samples (plan, Die size); its bench, coverage and mutants passed (``signoff run --only lock,design,bench,mutants,coverage,rtl``; the rtl group failed there as it must, comparing the new RTL with f7's netlist of the old one), and f8 is its first layout, signed off at 6024b13 (``f-routed-runs.rst``).
 
-``kfme_layout.png`` is n6's layout after the closure ECO (``make picture PICTURE_DB=build/kfme/11_eco.odb`` in the build folder of n6).
+``kfme_layout.png`` is d6's layout, the decision ECO on k7 (``make picture PICTURE_DB=build/kfme/13_decision.odb`` in the release build folder, where d6's results were copied).

@@ -37,7 +37,7 @@ Release 1.1 takes the ``DECISION`` register as a functional ECO on k7, the kit-u
    * - d7
      - 121c658
      - as d5
-     - stopped in its first round in favour of d8
+     - stopped during its first route in favour of d8
    * - d8
      - 9def7ef
      - as d5
@@ -171,7 +171,7 @@ The power, IR and gate-level runs could not build their bench on the looped netl
 
 The second fault is fanout. The new pins joined the nearest net of their buffer tree without counting its loads, and a new cell of the patch drives 18 flops (ABC's netlist drives them through buffers, which the difference reads as wires). A count on d6's database, antenna diodes left out, found every net over 8 loads carrying new loads (``place26135``, a scan enable buffer, 43 loads of which 35 new), apart from six tie nets beside the SRAMs that k7 already had and that sign-off passed there.
 
-121c658 keeps a port buffer's input on its port and stops the stage if a new cell drives its own input net; with the old rehoming put back the stage stopped with ``decision_eco: decision_eco_input_9 drives its own input net decision_eco_input_9_net``. 9def7ef keeps every net that new pins join within 8 loads: a pin joins the nearest tree net with a load to spare, and the new loads that are left go to ``sg13g2_buf_2`` buffers of at most 7 loads, driven from the nearest tree net with room. On d5's patch, stopped after placement, that gave 9 nets over, 33 buffers and none left over, and the count above found no net over 8 with new loads. d7 (121c658) was stopped in its first round, and d8 (9def7ef) was started at 17:33 UTC. Its patch went in with 9 nets over the limit and 33 buffers, none left over, and routed clean, but its first extraction read::
+121c658 keeps a port buffer's input on its port and stops the stage if a new cell drives its own input net; with the old rehoming put back the stage stopped with ``decision_eco: decision_eco_input_9 drives its own input net decision_eco_input_9_net``. 9def7ef keeps every net that new pins join within 8 loads: a pin joins the nearest tree net with a load to spare, and the new loads that are left go to ``sg13g2_buf_2`` buffers of at most 7 loads, driven from the nearest tree net with room. On d5's patch, stopped after placement, that gave 9 nets over, 33 buffers and none left over, and the count above found no net over 8 with new loads. d7 (121c658) was stopped during its first route, and d8 (9def7ef) was started at 17:33 UTC. Its patch went in with 9 nets over the limit and 33 buffers, none left over, and routed clean, but its first extraction read::
 
     decision-eco r0 extracted: setup -3.607 ns, hold -0.087 ns, 43 pins over a slew or capacitance limit
     decision-timing capture slow: setup 18.908 ns (0 endpoints below zero), hold -0.266 ns (16 endpoints below zero)

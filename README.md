@@ -4,7 +4,7 @@ Kithairon-FME is the field/frame adaptive sub-pel refinement block of a 1080i H.
 
 ![placed layout](runs/kfme_layout.png)
 
-The picture is the kit-update ECO block's final layout (drawn from k6's database; k7, the ECO block of release 1.0, repeats it byte for byte), coloured by unit, with the clock trunk and H-tree in black. The luma even pair and chroma even stand against the north edge with their pins down, and the luma odd pair and chroma odd against the south edge with their pins up, packed east, 5 um apart within a row. The north pins sit in the gap of the north row, and `clk` and every other south pin in the gap at the west end of the south row. The source pair is at the west edge, the interpolator in the west of the band between the rows with the lanes round it, and chroma, the decision and the east output in the east.
+The picture is the newest routed layout, trial d6 of release 1.1's decision ECO on the kit-update ECO block k7 of release 1.0 (`make picture PICTURE_DB=build/kfme/13_decision.odb`; d6 is not signed off, see Release 1.1), coloured by unit, with the clock trunk and H-tree in black. The luma even pair and chroma even stand against the north edge with their pins down, and the luma odd pair and chroma odd against the south edge with their pins up, packed east, 5 um apart within a row. The north pins sit in the gap of the north row, and `clk` and every other south pin in the gap at the west end of the south row. The source pair is at the west edge, the interpolator in the west of the band between the rows with the lanes round it, and chroma, the decision and the east output in the east.
 
 ## Status
 

@@ -480,8 +480,14 @@ foreach inst $new_insts {
 # by 7.8 ns.
 # The centre itself can fall on an SRAM, and registers set there were
 # legalized up to 260 um apart.
+# A register whose outputs reach only new registers (the sequencer's pair
+# copy seq.decision_control, read by the decision unit's copy a cycle
+# later) stands beside the register of its unit nearest the cells that
+# those later registers reach. In d8 it stood at its unit's centre, 400 um
+# from the pair-start tree that loads it and 1,200 um from the decision
+# unit, and its load enable missed by 3.6 ns at the first extraction.
 # The existing cells that the registers' outputs reach through new logic
-proc load_points {registers} {
+proc load_points {registers {through_registers 0}} {
     global new_insts
     set points {}
     set seen {}
@@ -503,7 +509,8 @@ proc load_points {registers} {
             }
             if {[lsearch -exact $registers $inst] >= 0} continue
             foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && ![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+                if {[$output isOutputSignal]
+                    && ($through_registers || ![string match sg13g2_sdf* [[$inst getMaster] getName]])} {
                     lappend pending [$output getNet]
                 }
             }
@@ -538,11 +545,20 @@ dict for {stem members} $stems {
         }
     }
     set candidates [expr {[llength $siblings] ? $siblings : [load_points $members]}]
+    set target {}
     if {![llength $candidates]} {
         set candidates $unit_registers
+        set later [load_points $members 1]
+        if {[llength $later]} {
+            set target [mean_point $later]
+        }
     }
     if {![llength $candidates]} continue
-    lassign [mean_point $candidates] cx cy
+    if {[llength $target]} {
+        lassign $target cx cy
+    } else {
+        lassign [mean_point $candidates] cx cy
+    }
     set keyed {}
     foreach point $candidates {
         lassign $point x y
@@ -1091,7 +1107,9 @@ puts "decision-eco: [llength $removed] old cells removed, $dangling nets left wi
 # A new pin joins the nearest net of its buffer tree that has a load to
 # spare, and where none has, the new loads of an overfull net go to
 # buffers of their own, at most 7 each and placed at their centre, driven
-# from the nearest net of the tree with a load to spare. A new cell that
+# from the nearest net of the existing tree with a load to spare. A fanout
+# buffer's own net is not a source: in d8 each buffer hung on the one
+# before, in chains of up to six buf_2. A new cell that
 # drives more than 8 loads, as ABC's netlist does behind buffers that the
 # difference reads as wires, drives such buffers itself. This follows the
 # sweep, so that loads of removed cells do not count. In d6, joining
@@ -1142,7 +1160,8 @@ foreach net $overfull {
             foreach candidate [buffer_tree_nets $net] {
                 if {[load_count $candidate] >= $max_fanout} continue
                 set candidate_driver [driver_of $candidate]
-                if {$candidate_driver eq "NULL"} continue
+                if {$candidate_driver eq "NULL"
+                    || [string match ${prefix}_fanout_* [[$candidate_driver getInst] getName]]} continue
                 lassign [pin_place $candidate_driver] dx dy
                 set distance [expr {abs($dx - $cx) + abs($dy - $cy)}]
                 if {$distance < $best_distance} {

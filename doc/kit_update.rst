@@ -191,4 +191,8 @@ Checks and sign-off
 
 ``signoff/kfme_eco.toml`` includes the same locked limits and names the derived Liberty and rules for each corner and the derived cell LEF as the platform's. Its ``[frozen]`` table starts from the frozen layout and keeps ports, logic (sizes, buffers and swaps only), pins, pin order and outline. Its own goal holds the changed cells to 11,032, 10% of n5s's 110,325 instances without fill (n6 has 110,328, so the bar is 3 cells tighter than 10% of n6). ``make signoff-eco`` runs the ECO, sign-off of its result and then ``kit-checks``.
 
-Sign-off of k6 (``make signoff-eco-run THREADS=8 SIGNOFF_ARGS="--record -j 6"`` in a checkout of 4dd2bc6 on the copy of n6): SIGNOFF PASS ``kfme_eco``, 30 groups passed, DRC with the kit's extra rules (4,439 s), LVS, frozen (ports, logic, pins, pin order, outline), electrical and slack among them, setup +0.024 ns, hold +0.051 ns, 155.7 mW, 118 changed cells by sign-off's own count (``scripts/kit_changes.py`` counts 101 with fill left out; the difference, 17, is the same as on k5, 112 against 95, and its make-up was not looked into); ``runs/signoff.csv`` holds its figures. In the release build n7 (c9cc84f), ``make signoff`` ran the same ECO on n7's final layout, which is n6's byte for byte, and its result k7 is k6's byte for byte (``12_kit.def`` and ``12_kit.v``); ``signoff run signoff/kfme_eco.toml --release`` on it gives SIGNOFF PASS ``kfme_eco`` with 31 groups, record within 2% of k6's, and every own check passes (``runs/n7-release-build.rst``). Sign-off of k4 and k5 is given in the run record of n6 (``runs/n6-release.rst``). Sign-off of k2's result (``make signoff-eco KIT_DB=build/kfme/11_eco.odb THREADS=8 SIGNOFF_ARGS="--record -j 4"`` at a7debf6, with the changed-cell goal still at f8's 11,953) leaves two groups open. Slack misses setup as above. Electrical finds four SRAM data inputs over the slew limit at the slow corner in both modes (``src_store.slot[0]`` and ``slot[1]``, ``A_DIN[6]``, 0.616 ns against 0.595 ns) and one input buffer over the capacitance limit (``input27674``, 304.6 fF against 300 fF). The stage sizes drivers only, and these drivers were not among those it found. The verdict is SIGNOFF FAIL with 27 groups passed, DRC, LVS, frozen, equivalence, crossings, antenna, power and IR among them. Clocks and record failed only because ``signoff/pending`` still held k1's rows for them, under which nothing failed, and those rows are gone since.
+Sign-off counts more changed cells than ``scripts/kit_changes.py`` does, 118 against 101 on k6 and 112 against 95 on k5. Both compare the start and final layouts instance by instance by name and leave fill out, but sign-off's count differs in two ways. It leaves the antenna diodes out as well, and it takes every start cell whose place or orientation changed as moved, whatever its master. A resized cell that legalization shifted therefore counts twice, as resized and as moved, where our script counts it once, as resized. On k6 the 5 ``sg13g2_antennanp`` drop out of the 72 added cells, and 22 of the 29 resized cells count again as moved, which gives sign-off's 67 added, 0 removed, 29 resized and 22 moved (101 - 5 + 22 = 118). The 22 cells were shifted by legalization after they grew one strength. Eleven slid along their row by 0.48 to 7.20 um, and eleven went to another row up to six rows (22.68 um) away (``input27659`` and ``input27672`` went furthest), five of them flipped to the new row's orientation. The other 7 resized cells kept their place. No cell that kept its master moved, and no cell was renamed. Recounting sign-off's own frozen dumps of the start and final layouts with these two rules gives its figures exactly for k7 (which is k6 byte for byte), for k5 (again 5 diodes and 22 resized cells moved) and for k4 (108 against 89, from 2 diodes, 21 resized cells moved and the two unchanged cells that k4 moved).
+
+The requirement on changed instances is judged on our count, 101 of 110,328 instances (0.09%). The requirement limits the cell instances that change. A resized cell that also moved is one changed instance, and an antenna diode is an instance that the ECO added to the layout, so both are counted once. Sign-off's figure is the goal's sum of its four kinds of change, which counts 22 instances twice and none of the diodes. It stays as a second bar at 11,032, and neither count comes near that. Fill is left out of both. The stage places fill again after its last round, and in k7 the final fill differs from the start's in 347 instances (166 removed, 136 added and 45 of another width).
+
+Sign-off of k6 (``make signoff-eco-run THREADS=8 SIGNOFF_ARGS="--record -j 6"`` in a checkout of 4dd2bc6 on the copy of n6): SIGNOFF PASS ``kfme_eco``, 30 groups passed, DRC with the kit's extra rules (4,439 s), LVS, frozen (ports, logic, pins, pin order, outline), electrical and slack among them, setup +0.024 ns, hold +0.051 ns, 155.7 mW, 118 changed cells by sign-off's own count against 101 by ``scripts/kit_changes.py`` (the two counts are compared above), and ``runs/signoff.csv`` holds its figures. In the release build n7 (c9cc84f), ``make signoff`` ran the same ECO on n7's final layout, which is n6's byte for byte, and its result k7 is k6's byte for byte (``12_kit.def`` and ``12_kit.v``); ``signoff run signoff/kfme_eco.toml --release`` on it gives SIGNOFF PASS ``kfme_eco`` with 31 groups, record within 2% of k6's, and every own check passes (``runs/n7-release-build.rst``). Sign-off of k4 and k5 is given in the run record of n6 (``runs/n6-release.rst``). Sign-off of k2's result (``make signoff-eco KIT_DB=build/kfme/11_eco.odb THREADS=8 SIGNOFF_ARGS="--record -j 4"`` at a7debf6, with the changed-cell goal still at f8's 11,953) leaves two groups open. Slack misses setup as above. Electrical finds four SRAM data inputs over the slew limit at the slow corner in both modes (``src_store.slot[0]`` and ``slot[1]``, ``A_DIN[6]``, 0.616 ns against 0.595 ns) and one input buffer over the capacitance limit (``input27674``, 304.6 fF against 300 fF). The stage sizes drivers only, and these drivers were not among those it found. The verdict is SIGNOFF FAIL with 27 groups passed, DRC, LVS, frozen, equivalence, crossings, antenna, power and IR among them. Clocks and record failed only because ``signoff/pending`` still held k1's rows for them, under which nothing failed, and those rows are gone since.

@@ -133,6 +133,7 @@ Both blocks pass sign-off with the release bars in the release build's ``make si
 
 - A release sign-off leaves out the kit's extra DRC rules (sign-off's release setting over 10,000 cells). They passed on k6, the ECO block's layout, in its recorded sign-off, and on n7 in a DRC-only sign-off run beside the release build. Sign-off's DRC treats the SRAMs as black boxes (the kit's layout, not checked inside) and does not check density, which is left to the chip.
 - The router and wrapper checks of the views (below) were last made on f8's views.
+- Crosstalk on the ``clk`` trunk and H-tree and electromigration in them were not analysed, and sign-off checks neither (see Clock trunk and H-tree below).
 - Release 1.1, the decision ECO block, is not signed off. Its trial d6 met timing and the clock targets, but its sign-off failed on loops at the new input port buffers and on fanout, which the stage now avoids; the run with both fixes had not ended (``runs/d-decision-eco.rst``). No views of it were written.
 
 The views themselves have these limits:
@@ -141,3 +142,102 @@ The views themselves have these limits:
 - The models cover functional mode only. Shift mode is timed on the netlist with ``kfme_shift.sdc``.
 - Setup and hold in the models are single values for each pin and edge, with no dependence on the input slew.
 - The abstract covers each of its pins with the layer obstruction. OpenROAD's router reaches them, and other routers have not been tried.
+
+Clock trunk and H-tree
+~~~~~~~~~~~~~~~~~~~~~~
+
+The trunk and H-tree of ``clk`` are routed at the default width and spacing, with no shielding. Run n2 gave them a rule of 0.4 um width and 0.42 um spacing on Metal4 and Metal5, and the detailed router left 12 of their 21 nets open without reporting it, so the rule was dropped (the plan, Clock tree). Neither crosstalk on these nets nor electromigration in them and in their ``sg13g2_buf_16`` drivers was analysed. Sign-off has no check for either, and our own timing sessions (OpenSTA) count the extracted coupling capacitance as capacitance to ground, with no delta delay or glitch analysis. The top should check both, with the block's SPEF, which keeps the coupling capacitance, and its GDS.
+
+The figures below are those of k7, the block to integrate (stage ``12_kit`` of the release build at c9cc84f). Layers, widths and lengths were read from the routed wires of its database with OpenROAD's wire decoder, and the capacitance from its slow-corner SPEF. The trunk is three ``sg13g2_buf_16`` from the pin, one at the pin, one at (662, 352) um and one beside the H-tree's root at (1,243, 737) um. The H-tree is seven ``sg13g2_buf_16``: the root at (1,243, 730) um, two at its second level and four at its third. Its fourth level has no buffers, so each third-level net runs to four taps. The four third-level nets carry 25 loads: five taps (``sg13g2_buf_16``) directly, the other eleven taps through one or two ``sg13g2_buf_8`` balance buffers (17 in all), the eight SRAM clock feeds (chains of ``sg13g2_buf_8``) and the feed of the ``pclk`` mux (``sg13g2_buf_16``).
+
+Every wire of these nets is 0.2 um wide, which is the default width of Metal2 to Metal5, the database has no non-default rule, and every layer change is a single-cut via (0.19 um cut, Via1 to Via4). Other nets may run on the next track, which is 0.28 um away edge to edge on Metal4 (0.48 um pitch) and 0.22 um on Metal5 (0.42 um pitch), and the closest wires found are at exactly those gaps. The column "beside another net" gives the length along which another net's wire runs on the next track on the same layer, on at least one side. On the trunk that is mostly Metal4, where it climbs the west gap beside the nets of the south pins and where it runs north to the root.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net (driver)
+     - Metal4, um
+     - Metal5, um
+     - Metal2 and Metal3, um
+     - beside another net, um
+     - capacitance, fF (of it, coupling to signal nets)
+   * - ``clk`` (pin)
+     - 12.6
+     - 17.3
+     - 5.3
+     - 26.1
+     - 7.8 (3.6)
+   * - ``clk_trunk_1_net44664`` (trunk, first buffer)
+     - 335.2
+     - 649.9
+     - 0.5
+     - 343.1
+     - 151.6 (45.7)
+   * - ``clk_trunk_2_net44665`` (trunk, second buffer)
+     - 384.3
+     - 589.9
+     - 0
+     - 334.8
+     - 139.1 (29.6)
+   * - ``clk_trunk_0_net44663`` (trunk, third buffer, to the root)
+     - 0
+     - 0
+     - 14.4
+     - 6.6
+     - 3.1 (0.8)
+   * - trunk, 4 nets
+     - 732.1
+     - 1,257.1
+     - 20.2
+     - 710.6 of 2,009.4
+     - 301.6 (79.7)
+   * - ``clk_htree_1_0_0_net44662`` (root)
+     - 686.5
+     - 6.2
+     - 5.8
+     - 112.6
+     - 100.3 (12.3)
+   * - ``clk_htree_2_0_0_net44660`` (second level, south)
+     - 6.7
+     - 1,224.0
+     - 0
+     - 0
+     - 143.7 (0.0)
+   * - ``clk_htree_2_0_2_net44661`` (second level, north)
+     - 2.5
+     - 1,226.9
+     - 0
+     - 20.0
+     - 173.5 (2.7)
+   * - ``clk_htree_3_0_0_net44656`` (third level, southwest)
+     - 688.8
+     - 776.6
+     - 0
+     - 675.2
+     - 274.9 (104.3)
+   * - ``clk_htree_3_0_2_net44657`` (third level, northwest)
+     - 1,276.1
+     - 1,181.2
+     - 0.9
+     - 483.7
+     - 372.7 (65.0)
+   * - ``clk_htree_3_2_0_net44658`` (third level, southeast)
+     - 823.6
+     - 986.4
+     - 2.7
+     - 129.3
+     - 222.6 (3.3)
+   * - ``clk_htree_3_2_2_net44659`` (third level, northeast)
+     - 813.1
+     - 709.9
+     - 3.8
+     - 319.1
+     - 233.9 (30.3)
+   * - H-tree, 7 nets
+     - 4,297.3
+     - 6,111.2
+     - 13.2
+     - 1,739.9 of 10,421.7
+     - 1,521.6 (217.9)
+
+The capacitance is the net's wire capacitance in k7's slow-corner SPEF, which is the extraction in the derived kit (10% more on Metal1 to Metal5) times the slow corner's 1.12, and the coupling is the part of it to nets that are not clock nets. The largest coupling to one signal net is 28.3 fF, between the first trunk net and the repeated net to ``scan_out[2]`` (``net28037``), which runs beside it up the west gap. The nets below the taps, which the tree builder made, are not listed and were not analysed either.

@@ -1,0 +1,267 @@
+Kithairon-FME decision ECO
+==========================
+
+Release 1.1 adds one APB register, ``DECISION`` at ``0x008``, through which the encoder's rate control can steer the frame or field decision of a pair. With ``FORCE`` (bit 0) set the decision is ``FORCE_FIELD`` (bit 1). Otherwise the pair is coded as field when the field sum plus the signed ``FIELD_BIAS`` (bits 31:16) is below the frame sum, and a tie still goes to frame. At the reset value every pair gives the result of release 1.0. The interface document defines the register in its sections APB registers and Decision control and lists what changed at the ports under Releases, and the plan (Release 1.1) derives the 23-bit compare and the new registers.
+
+Release 1.0 is handed off, so we take the change as a functional ECO on the layout that integration has, run k7 (stage 12_kit of the release build n7, commit c9cc84f), in the derived kit of the kit update document. The frozen RTL, testbench and design file stay as they are, and the result keeps k7's outline, pins, SRAM placement and power grid. The change adds 122 flops, a 23-bit subtraction and compare, three clock gates and the register's decode.
+
+Release 1.1 is not signed off. The figures below are from trial d6 (commit ca22dd0), the first complete layout of the stage, whose sign-off failed on two faults of the stage (section Status). A later trial is to replace them once it is complete.
+
+Patches and synthesis
+---------------------
+
+``eco/`` holds the change as patches to copies of the frozen sources:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - applies to
+     - change
+   * - ``decision_rtl.patch``
+     - ``rtl/kfme.sv``, ``kfme_apb.sv``, ``kfme_seq.sv``, ``kfme_decision.sv``
+     - the register and its gates, the 26-bit configuration word, the two pair copies, ``F - B`` registered in ``RESULT_FIELD`` and compared in ``RESULT_DECIDE``, beat 0 bit 19
+   * - ``decision_tb.patch``
+     - ``tb/kfme_tb.sv``
+     - the unmapped-address check moved from ``0x008`` to ``0x02C``, ``DECISION`` in the reset-value and byte-strobe checks, and the runs that write it
+   * - ``decision_design.jq``
+     - ``design.json``
+     - the file lists pointed at the copies
+
+``make decision-sources`` copies ``rtl/`` and ``tb/`` to ``build/kfme/decision`` and applies both patches there (``patch -p1``), and ``jq`` writes the patched ``design.json``. ``make decision-synth`` synthesizes the copies with the frozen script and settings, register names kept, into ``build/kfme/decision/1_synth.v``. At 62bf39a that gave 13,802 flops, 122 more than the frozen synthesis.
+
+The difference
+--------------
+
+``make decision-diff`` runs ``scripts/decision_diff.py`` on the frozen synthesis (``build/kfme/1_synth.v``) and the patched one and writes the patch description ``build/kfme/13_decision_patch.json``. Synthesis names every cell and net other than the registers by a counter, so ``_123456_`` is a different gate in the two netlists and in the routed database, and nothing is matched by such a name.
+
+Registers are matched by name without the type suffix of synthesis (``$_DFFE_PP_``). The cone of every register input, input of a named instance (clock gates, SRAMs) and output port is keyed on that name, with buffers seen through. Two cones of one key are compared by structure first. Random simulation refutes most that differ, and ABC's ``cec`` decides the rest, with each counterexample confirmed by simulation. A cone that differs, and every new one, is changed. A lost register or a changed clock or reset cone stops the script.
+
+Every inserted cell and net gets the prefix ``decision_eco``, which no name in the netlists or the database has. New logic connects to the database only at register outputs, ports, constants and nets proved equivalent. Such a net is the output of a frozen synthesis cell that the database netlist (``12_kit.v``) still holds under its name, with the same function of the same registers and ports (equal structure, or a proof by ABC). The flow only sizes, buffers, clones and swaps pins of such a cell, so its output can be taken. That reuses the pair-start condition, the read enables and the test-mode reset multiplexers. A frozen cell is removed only when its whole fan-out lies in changed cones and it feeds no reused net. Logic that an unchanged cone shares, such as the APB's upper address decode, is copied into the new cone and left in place.
+
+The script proves its own result before the database is touched. The frozen netlist with the patch applied and swept (the swept cells must be exactly the listed removals) must equal the patched netlist on every cone, by ABC on both cut at registers and named instances. ``make decision-diff-faults`` passes only when three bad inputs each fail for their own reason: the patched netlist with ``apb.config_cdc.held[3]`` renamed, the description with the new drivers of two register pins swapped, and the description with a reused cell replaced by another of the same pin. It last ran at f88afe9 on the first RTL patch, where all three failed as they must, and has not been run on the second.
+
+The patch of d5 and d6 (``make decision-diff`` at 62bf39a on n7's synthesis) compared 43,347 cones. 37,222 were equal in structure, ABC proved 6,103 more, and 22 changed, 13 register inputs (among them ``decision.field_decision``, ``east.e_data[19]`` and nine ``apb.apb_prdata`` bits) and the nine read data ports that were tied. Reusing 53 frozen cells brought the new logic from 692 to 467 cells, beside the 122 registers and three clock gates, and 103 frozen cells go. The self-check proved the result on 43,722 cones.
+
+The ECO stage
+-------------
+
+``flow/decision_eco.tcl`` is stage 13_decision (``make decision-eco``). It reads k7's layout and extraction in the derived kit and the patch as Tcl lists (``scripts/decision_patch_tcl.py``), finds every object by query, and writes ``13_decision.odb``, ``.def``, ``.v``, ``.gds`` and the SPEF of each corner. The steps are those of the stage as it stands now. d6 ran an earlier version, and where it differed is said.
+
+1. The new cells, registers and gates are created and joined to the nets that the patch names, a register by its name without the type suffix, a reused cell by its name and a constant at an existing tie cell. New registers are scan flops. The changed register pins and ports move to their new drivers.
+2. The ports that only the new logic uses (write data bits 16 to 31, strobes 2 and 3 and the nine tied read data bits) get an ``sg13g2_buf_1`` at their pin, as every port of the frozen block has. In trial d1 a bare port net shorted to the supply straps.
+3. New registers of one name stand beside the existing register of that name nearest the centre of the others (``config_cdc.held[8]`` to ``[25]`` beside ``held[0]`` to ``[7]``), or else beside the existing cells that their outputs reach. The sequencer's pair copy, read only by the decision unit's copy, stands beside the sequencer register nearest the cells that the later copy reaches. d6 and d8 put it beside the sequencer register nearest the unit's centre, and in d8 its load enable missed by 3.6 ns at the first extraction. Other new cells settle at the mean place of the pins they connect to, and legalization moves only new cells.
+4. A new pin on a reset, scan-enable or port net joins the nearest net of its buffer tree with a load to spare under the fanout limit of 8, and a tied pin the nearest tie cell with room. A port buffer's input stays on its port, and a new cell that drives its own input stops the stage. d6 counted no loads and moved the port buffers too.
+5. A gate copy drives at most 5 registers within 40 um, so ``DECISION``'s three gates are copied as needed. The other new flops, and the gates and copies themselves, are grouped as the tree builder groups sinks (8 within 60 um), and each group gets a leaf buffer of its own, of the size of the nearest existing leaf of its clock, hung on that leaf's input node. Nothing else in the tree changes.
+6. Each new flop joins the serpentine after the nearest existing flop. The chain boundaries then move along the serpentine until the eight chains are equal within one flop, none ending on a synchronizer's first stage, and only scan inputs whose predecessor changed are joined anew. A new last flop of a chain drives the old way to ``scan_out`` through an ``sg13g2_buf_1`` of its own, so that its own loads do not carry the wire to the south pins. The chain list is written again (``13_decision_scan_chains.txt``).
+7. Cells that drive nothing after the patch, and drove something before it, are removed until none is left, so a cell goes only when its whole fan-out has gone.
+8. A net that new pins joined and that still has more than 8 loads hands its new loads to ``sg13g2_buf_2`` buffers of at most 7 loads, driven from the nearest net of the existing tree with room. d6 had no such step.
+9. The patch is legalized, routed incrementally with every unchanged cell locked, and extracted with the derived rules in a session of its own.
+10. Up to four repair rounds follow, with the procedures of the kit-update ECO (``flow/eco_repair.tcl``, described in the kit update document, The ECO stage), in func at both corners. ``repair_timing`` sizes setup paths without buffering, since its own buffering stopped with RSZ-0074 in trial d3, and a register that still misses is clocked later by up to three ``sg13g2_buf_1``. Every driver of more than 0.3 ns of slew on a path below 0.02 ns then gets an ``sg13g2_buf_4``, and not only one that cannot grow as in the kit ECO, because the new logic has long nets. Each round but the last ends with an extraction, and the rounds stop once setup, hold, capture hold and the electrical limits are met.
+11. The stage stops if a net has no wire. It places fill and writes the views, the final extraction, its summary (``13_decision.txt``) and the list of removed cells, and it fails on a banned cell.
+
+Checks and sign-off
+-------------------
+
+``make decision-checks`` runs the own checks: banned cells, the changed instances against k7 (at most 1%, no unchanged cell moved), setup and hold in every mode and corner (``make decision-timing``), the clock report, hold buffers, capture hold, the floorplan check with its chain item, the scan shift simulation on the new chain list and the reset simulation of the patched RTL. The sign-off configuration ``kfme_decision_eco`` runs the bench, coverage and mutants on the patched sources and its layout groups on stage 13's database and GDS in the derived kit. Its frozen table keeps k7's ports, pins, pin order and outline, and its goal holds the changed cells to 1,103.
+
+Results of d6
+-------------
+
+d6 ran the stage at ca22dd0, and ``make decision-checks`` checked its results in the release build folder. The figures of k7 are its own checks there (c9cc84f). Each run is timed on its own final extraction in the derived kit, in ns.
+
+The patch went in with 27 port buffers, 40 clock leaves and 3 gate copies, and at the first extraction each new leaf was within 41 ps of the leaf beside it. Setup read -0.690 ns there, on the subtraction into ``decision.frame_threshold[19]``. Round 1 sized that path, clocked four registers later, and added 13 hold buffers and two ``sg13g2_buf_8`` (-0.321 ns). Round 2 closed setup by sizing 8 cells, and rounds 3 and 4 sized an input buffer that the reroute had taken over its capacitance limit. The result has no router violation, antenna net or banned cell.
+
+d6 changed 861 of k7's 110,400 instances (fill left out), or 0.78%, and moved no unchanged cell. The list is ``runs/d6-decision-changes.txt``, written by ``scripts/kit_changes.py``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - instances
+     - cells
+   * - added, new registers
+     - 122
+     - 116 ``sg13g2_sdfrbpq_1``, 6 ``sg13g2_sdfrbpq_2``
+   * - added, new logic of the patch
+     - 467
+     - 24 masters, most ``sg13g2_inv_1`` (89), ``sg13g2_nor2_1`` (82), ``sg13g2_nand2_1`` (58), ``sg13g2_a21oi_1`` (56), ``sg13g2_o21ai_1`` (44)
+   * - added, clock gates and gate copies
+     - 6
+     - ``sg13g2_slgcp_1``
+   * - added, clock leaves
+     - 40
+     - ``sg13g2_buf_8``
+   * - added, port buffers
+     - 27
+     - ``sg13g2_buf_1`` (18 inputs, 9 outputs)
+   * - added, chain-end buffers
+     - 7
+     - 6 ``sg13g2_buf_1``, 1 ``sg13g2_buf_2``
+   * - added, hold buffers
+     - 13
+     - ``sg13g2_buf_1``
+   * - added, useful skew
+     - 12
+     - ``sg13g2_buf_1`` (4 at clock pins, 8 at scan inputs)
+   * - added, after drivers that cannot grow
+     - 2
+     - ``sg13g2_buf_8``
+   * - added, antenna diodes
+     - 37
+     - ``sg13g2_antennanp``
+   * - removed, cells of the old cones
+     - 103
+     - the difference's list
+   * - removed, tie cells
+     - 9
+     - ``sg13g2_tielo`` of the nine read data bits that were tied
+   * - removed, other
+     - 1
+     - ``sg13g2_buf_1`` that fed only removed cells
+   * - resized
+     - 15
+     - one or more strengths up (5 registers, 4 ``sg13g2_buf_1``, 2 ``sg13g2_nand2_1``, 2 ``sg13g2_nor2b_1``, 2 buffers to ``sg13g2_buf_8``)
+   * - moved
+     - 0
+     -
+   * - total
+     - 861
+     - 0.78% of 110,400
+
+Sign-off counts 835 changed cells (696 added and 11 moved), and why it differs was not looked into.
+
+Setup and hold, before (k7, ``make kit-timing``) and after (d6, ``make decision-timing``), with no endpoint below zero in either:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup, k7 (c9cc84f)
+     - setup, d6 (ca22dd0)
+     - hold, k7 (c9cc84f)
+     - hold, d6 (ca22dd0)
+   * - func, slow
+     - +0.024
+     - +0.029
+     - +0.199
+     - +0.196
+   * - func, fast
+     - +2.247
+     - +2.219
+     - +0.050
+     - +0.051
+   * - shift, slow
+     - +23.189
+     - +22.655
+     - +0.199
+     - +0.138
+   * - shift, fast
+     - +26.731
+     - +26.612
+     - +0.032
+     - +0.018
+   * - capture, slow
+     - +23.189
+     - +22.655
+     - +0.199
+     - +0.138
+   * - capture, fast
+     - +26.731
+     - +26.612
+     - +0.032
+     - +0.018
+
+d6's worst func setup path is an existing one of the interpolator. Its tightest figure is hold at the fast corner in shift and capture, 0.018 ns into the new register ``apb.field_bias[5]``. Sign-off of d6 read setup +0.0015 ns and hold +0.013 ns at its worst corner and mode.
+
+Clock insertion and skew over every sink (own clock report), before and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, mode, corner
+     - insertion, k7 (c9cc84f)
+     - insertion, d6 (ca22dd0)
+     - skew, k7 (c9cc84f)
+     - skew, d6 (ca22dd0)
+     - sinks, k7 (c9cc84f)
+     - sinks, d6 (ca22dd0)
+   * - clk, func, slow
+     - 2.566
+     - 2.585
+     - 0.552
+     - 0.560
+     - 13,572
+     - 13,649
+   * - clk, func, fast
+     - 1.114
+     - 1.123
+     - 0.205
+     - 0.207
+     - 13,572
+     - 13,649
+   * - clk, shift, slow
+     - 2.566
+     - 2.585
+     - 0.552
+     - 0.560
+     - 13,688
+     - 13,810
+   * - clk, shift, fast
+     - 1.114
+     - 1.144
+     - 0.205
+     - 0.228
+     - 13,688
+     - 13,810
+   * - pclk, func, slow
+     - 1.032
+     - 1.332
+     - 0.101
+     - 0.282
+     - 116
+     - 161
+   * - pclk, func, fast
+     - 0.423
+     - 0.552
+     - 0.045
+     - 0.137
+     - 116
+     - 161
+
+The limits for ``clk`` are 2.7 ns of insertion (own target 2.6 ns) and 0.6 ns of skew. The ``FIELD_BIAS`` registers, behind their own gates, are the latest ``pclk`` sinks, 0.3 ns after k7's latest, and in shift at the fast corner ``apb.field_bias[5]`` is the latest ``clk`` sink. The SRAM clock pins arrive at 2.043 to 2.088 ns at the slow corner (k7: 2.033 to 2.077 ns).
+
+Scan chains before (n7's chain list, which the kit-update ECO keeps) and after (``13_decision_scan_chains.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - flops, k7 (c9cc84f)
+     - flops, d6 (ca22dd0)
+   * - 0
+     - 1,710
+     - 1,726
+   * - 1
+     - 1,710
+     - 1,726
+   * - 2 to 7, each
+     - 1,710
+     - 1,725
+   * - total
+     - 13,680
+     - 13,802
+
+The floorplan check passes its chain item. The other own checks of d6 pass too: hold buffers 0.17% of the cell area (k7: 0.17%), utilization 67.4%, capture hold and the reset simulation. The scan shift simulation did not build (below).
+
+Status
+------
+
+d6 is not signed off. Its sign-off gave SIGNOFF FAIL for ``kfme_decision_eco`` with 22 groups passed, DRC with the kit's extra rules, LVS, frozen, clocks, slack and goals among them. Two faults of the stage caused every miss, and ``signoff/pending`` lists each with its figure:
+
+- Step 4 moved the inputs of the 18 new input port buffers onto their own outputs, so write data bits 16 to 31 and strobes 2 and 3 reached no logic. Structure, equivalence, RTL and constraints failed on these loops, the gate simulation, power and IR groups could not build their bench, and neither could the scan shift simulation.
+- New pins joined buffer-tree nets without counting loads, which left 41 pins over the fanout limit of 8 (43 loads on one scan-enable buffer), and the electrical group failed.
+
+The stage now avoids both (121c658, 9def7ef) and places the pair copy by its later loads (7b42f86), after trial d8 (9def7ef) read setup -3.607 ns at its first extraction on the pair-start tree that its fanout buffers loaded. No trial with these fixes has been repaired, checked or signed off yet. Until one has, d6's figures stand in the tables above and the block to integrate stays k7 (integration notes, Open items). The run record of trials d1 to d8 gives each trial's log lines.
+
+One weakness is still open. d6's own fanout report lists seven nodes of the clock tree at 9 to 15 loads, the nodes on which the new leaves hang, where k7's netlist has none of them over 8. Step 8 leaves clock nets alone, and whether sign-off's 41 pins include these nodes was not looked into.

@@ -90,6 +90,17 @@ set setup_start [sta::worst_slack -max]
 set hold_start [sta::worst_slack -min]
 puts [format "decision-eco start: setup %.3f ns, hold %.3f ns" $setup_start $hold_start]
 
+# Setup slack at each net's driver before the patch, for choosing which net
+# of a buffer tree takes new loads
+set start_slack [dict create]
+foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack]} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || $net eq "NULL"} continue
+    dict set start_slack [get_full_name $net] $slack
+}
+
 set dont_use_left {}
 foreach cell $dont_use_cells {
     if {$cell ni $banned_cells} {
@@ -415,6 +426,17 @@ puts "decision-eco: [dict size $port_anchors] port buffers for ports that the ne
 # the new cells among them taken where they stand, until the places settle.
 # Nets of more than 16 pins (resets, scan enable, write data) and tie nets
 # pull nothing, since their loads spread over the block.
+# Loads of a net as sign-off counts fanout, antenna diodes left out
+proc load_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+            incr count
+        }
+    }
+    return $count
+}
+
 proc pin_place {iterm} {
     lassign [$iterm getAvgXY] ok x y
     return [list $x $y]
@@ -482,12 +504,13 @@ foreach inst $new_insts {
 # legalized up to 260 um apart.
 # A register whose outputs reach only new registers (the sequencer's pair
 # copy seq.decision_control, read by the decision unit's copy a cycle
-# later) stands beside the register of its unit nearest the cells that
-# those later registers reach. In d8 it stood at its unit's centre, 400 um
-# from the pair-start tree that loads it and 1,200 um from the decision
-# unit, and its load enable missed by 3.6 ns at the first extraction.
+# later) stands beside the driver of the net that every bit's input logic
+# reads, the root of its load enable, whose slack is least. In d8 it stood
+# at its unit's centre, 400 um from the pair-start tree, and in d9 beside
+# the decision unit, 800 um from it; its load enable missed by 3.6 and
+# 4.3 ns at the first extraction.
 # The existing cells that the registers' outputs reach through new logic
-proc load_points {registers {through_registers 0}} {
+proc load_points {registers} {
     global new_insts
     set points {}
     set seen {}
@@ -509,14 +532,66 @@ proc load_points {registers {through_registers 0}} {
             }
             if {[lsearch -exact $registers $inst] >= 0} continue
             foreach output [$inst getITerms] {
-                if {[$output isOutputSignal]
-                    && ($through_registers || ![string match sg13g2_sdf* [[$inst getMaster] getName]])} {
+                if {[$output isOutputSignal] && ![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
                     lappend pending [$output getNet]
                 }
             }
         }
     }
     return $points
+}
+
+# Existing nets that a new register's input logic reads
+proc input_nets {inst} {
+    global new_nets
+    set nets {}
+    set seen {}
+    set pending [list [[$inst findITerm D] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {$net eq "NULL" || $net in $seen} continue
+        lappend seen $net
+        if {![dict exists $new_nets [$net getName]]} {
+            lappend nets [$net getName]
+            continue
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || [string match sg13g2_sdf* [[[$driver getInst] getMaster] getName]]} continue
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getSigType] ne "CLOCK"} {
+                lappend pending [$iterm getNet]
+            }
+        }
+    }
+    return $nets
+}
+
+# The root of the buffer tree of the net that every register reads, the
+# one of least slack, or NULL
+proc shared_input_root {registers} {
+    global start_slack
+    set shared [input_nets [lindex $registers 0]]
+    foreach inst [lrange $registers 1 end] {
+        set nets [input_nets $inst]
+        set shared [lmap name $shared {expr {$name in $nets ? $name : [continue]}}]
+    }
+    set keyed {}
+    foreach name $shared {
+        set net [[ord::get_db_block] findNet $name]
+        while {1} {
+            set driver [driver_of $net]
+            if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+        if {[driver_of $net] eq "NULL"} continue
+        set slack [expr {[dict exists $start_slack [$net getName]] ? [dict get $start_slack [$net getName]] : Inf}]
+        lappend keyed [list $slack $net]
+    }
+    if {![llength $keyed]} {
+        return NULL
+    }
+    return [lindex [lsort -real -index 0 $keyed] 0 1]
 }
 
 set anchored {}
@@ -545,20 +620,12 @@ dict for {stem members} $stems {
         }
     }
     set candidates [expr {[llength $siblings] ? $siblings : [load_points $members]}]
-    set target {}
     if {![llength $candidates]} {
-        set candidates $unit_registers
-        set later [load_points $members 1]
-        if {[llength $later]} {
-            set target [mean_point $later]
-        }
+        set root [shared_input_root $members]
+        set candidates [expr {$root ne "NULL" ? [list [pin_place [driver_of $root]]] : $unit_registers}]
     }
     if {![llength $candidates]} continue
-    if {[llength $target]} {
-        lassign $target cx cy
-    } else {
-        lassign [mean_point $candidates] cx cy
-    }
+    lassign [mean_point $candidates] cx cy
     set keyed {}
     foreach point $candidates {
         lassign $point x y
@@ -571,6 +638,37 @@ dict for {stem members} $stems {
     }
 }
 puts "decision-eco: [dict size $port_anchors] port buffers placed at their pins, [expr {[llength $anchored] - [dict size $port_anchors]}] new registers beside registers of their name or unit"
+
+# A register's input stage, the new cells up to two deep whose output
+# reaches only that register, stands beside it, so that a long wire falls
+# on the stage's inputs and not between the stage and the register. In d9
+# the pair copy's a21oi stood 400 um from its register, pulled towards the
+# configuration word, and drove 0.25 pF at 3.2 ns of slew.
+set staged 0
+foreach inst $new_registers {
+    if {![info exists place([$inst getName])]} continue
+    set pending [list [[$inst findITerm D] getNet]]
+    for {set depth 0} {$depth < 2 && [llength $pending]} {incr depth} {
+        set next {}
+        foreach net $pending {
+            if {$net eq "NULL" || ![dict exists $new_nets [$net getName]] || [load_count $net] != 1} continue
+            set driver [driver_of $net]
+            if {$driver eq "NULL"} continue
+            set cell [$driver getInst]
+            if {[string match sg13g2_sdf* [[$cell getMaster] getName]] || [$cell getName] in $anchored} continue
+            set place([$cell getName]) $place([$inst getName])
+            lappend anchored [$cell getName]
+            incr staged
+            foreach iterm [$cell getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend next [$iterm getNet]
+                }
+            }
+        }
+        set pending $next
+    }
+}
+puts "decision-eco: $staged cells of registers' input stages placed beside their registers"
 
 for {set pass 0} {$pass < 40} {incr pass} {
     foreach inst $new_insts {
@@ -610,10 +708,14 @@ legalize_new
 set max_fanout 8
 
 # Wide nets reached through buffers, and ties
-# A new pin on a reset, scan enable or port net joins the net of that
-# buffer tree whose driver is nearest among those with a load to spare, so
-# that no root net gains loads from across the block, and a tied pin the
-# nearest tie cell's net with a load to spare.
+# New pins on a reset, scan enable, load enable or port net join, in groups
+# of at most 7 within 200 um, the net of that buffer tree whose driver is
+# nearest among those with a load to spare and at least 0.3 ns of setup
+# slack before the patch; a group larger than that net's spare loads takes
+# a fanout buffer of its own on it. A tied pin joins the nearest tie cell's
+# net with a load to spare. In d8 single pins took the nearest net with a
+# load to spare, which put the pair copy's load enable on the sequencer's
+# pair-start nets of least slack, and d9 missed by 4.3 ns there.
 proc buffer_tree_nets {net} {
     set nets [list $net]
     foreach iterm [$net getITerms] {
@@ -630,129 +732,6 @@ proc buffer_tree_nets {net} {
     return $nets
 }
 
-# Loads of a net as sign-off counts fanout, antenna diodes left out
-proc load_count {net} {
-    set count 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
-            incr count
-        }
-    }
-    return $count
-}
-
-# The nearest net of the buffer tree with a load to spare under the
-# fanout limit, or the net itself
-proc nearest_tree_net {net iterm} {
-    global max_fanout
-    lassign [pin_place $iterm] x y
-    set best $net
-    set best_distance Inf
-    foreach candidate [buffer_tree_nets $net] {
-        if {[load_count $candidate] >= $max_fanout} continue
-        foreach other [$candidate getITerms] {
-            if {![$other isOutputSignal] || [$other getInst] eq [$iterm getInst]} continue
-            lassign [pin_place $other] dx dy
-            set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-            if {$distance < $best_distance} {
-                set best $candidate
-                set best_distance $distance
-            }
-        }
-    }
-    return $best
-}
-
-proc nearest_tie_net {value iterm} {
-    lassign [pin_place $iterm] x y
-    set best_distance Inf
-    foreach tie [tie_cells $value] {
-        if {[load_count [[$tie findITerm [tie_output $value]] getNet]] >= $::max_fanout} continue
-        lassign [pin_place [$tie findITerm [tie_output $value]]] tx ty
-        set distance [expr {abs($tx - $x) + abs($ty - $y)}]
-        if {$distance < $best_distance} {
-            set best_distance $distance
-            set best [[$tie findITerm [tie_output $value]] getNet]
-        }
-    }
-    return $best
-}
-
-set tie_nets [dict create]
-foreach value {0 1} {
-    foreach tie [tie_cells $value] {
-        dict set tie_nets [[[$tie findITerm [tie_output $value]] getNet] getName] $value
-    }
-}
-# A port buffer's input stays on its port: in d6 it was moved onto the
-# buffer's own output, which left the 18 inputs read first by the new
-# logic open (seen in the scan simulation's build of the netlist).
-set rehomed 0
-foreach inst $new_insts {
-    if {[dict exists $port_anchors [$inst getName]]} continue
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-        set net [$iterm getNet]
-        if {[dict exists $new_nets [$net getName]]} continue
-        if {[dict exists $tie_nets [$net getName]]} {
-            set nearest [nearest_tie_net [dict get $tie_nets [$net getName]] $iterm]
-        } else {
-            set nearest [nearest_tree_net $net $iterm]
-        }
-        if {$nearest ne $net} {
-            $iterm disconnect
-            $iterm connect $nearest
-            incr rehomed
-        }
-    }
-}
-puts "decision-eco: $rehomed new pins moved to the nearest net of their buffer tree"
-foreach inst $new_insts {
-    set inputs {}
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-            lappend inputs [[$iterm getNet] getName]
-        }
-    }
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getName] in $inputs} {
-            error "decision_eco: [$inst getName] drives its own input net [[$iterm getNet] getName]"
-        }
-    }
-}
-
-# Clock leaves and gate copies
-# A leaf of the tree takes at most 8 sinks and a gate copy at most 5
-# registers within 40 um, so no new group hangs on an existing leaf. Each
-# group gets leaf buffers of its own on the node that feeds the nearest
-# existing leaf of its clock, of that leaf's size, and placed at the
-# group's centre; a gate with more registers than a copy takes is copied.
-
-# The root of a clock net (the clk port's net or the APB clock mux's
-# output) and whether a gate lies on the way
-proc clock_root {net} {
-    set gated 0
-    for {set depth 0} {$depth < 64} {incr depth} {
-        set driver [driver_of $net]
-        if {$driver eq "NULL"} {
-            return [list $net $gated]
-        }
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
-            set net [[$inst findITerm A] getNet]
-        } elseif {[string match sg13g2_*lgcp* $master]} {
-            set gated 1
-            set net [[$inst findITerm CLK] getNet]
-        } else {
-            return [list $net $gated]
-        }
-        if {$net eq "NULL"} {
-            error "decision_eco: clock path of [$inst getName] is open"
-        }
-    }
-    error "decision_eco: no clock root within 64 stages"
-}
 
 proc serpentine {iterms} {
     global gate_band dbu
@@ -804,6 +783,162 @@ proc place_at_centre {inst iterms} {
     lassign [mean_point $points] x y
     $inst setLocation [expr {round($x)}] [expr {round($y)}]
     $inst setPlacementStatus PLACED
+}
+
+set fanout_buffers 0
+proc fanout_buffer {source members} {
+    global prefix fanout_buffers
+    set buffer [create_cell "${prefix}_fanout_[incr fanout_buffers]" sg13g2_buf_2]
+    set out [new_net "[$buffer getName]_net"]
+    foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $out
+    }
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm X] connect $out
+    place_at_centre $buffer $members
+    return $buffer
+}
+
+set slack_floor 0.3
+proc tree_target {net x y exclude} {
+    global max_fanout start_slack slack_floor prefix
+    set best $net
+    set best_key {2 Inf}
+    foreach candidate [buffer_tree_nets $net] {
+        if {[load_count $candidate] >= $max_fanout} continue
+        set driver [driver_of $candidate]
+        if {$driver eq "NULL" || [$driver getInst] in $exclude
+            || [string match ${prefix}_fanout_* [[$driver getInst] getName]]} continue
+        lassign [pin_place $driver] dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        set name [$candidate getName]
+        set tight [expr {[dict exists $start_slack $name] && [dict get $start_slack $name] < $slack_floor}]
+        if {$tight < [lindex $best_key 0] || ($tight == [lindex $best_key 0] && $distance < [lindex $best_key 1])} {
+            set best $candidate
+            set best_key [list $tight $distance]
+        }
+    }
+    return $best
+}
+
+proc nearest_tie_net {value iterm} {
+    lassign [pin_place $iterm] x y
+    set best_distance Inf
+    foreach tie [tie_cells $value] {
+        if {[load_count [[$tie findITerm [tie_output $value]] getNet]] >= $::max_fanout} continue
+        lassign [pin_place [$tie findITerm [tie_output $value]]] tx ty
+        set distance [expr {abs($tx - $x) + abs($ty - $y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best [[$tie findITerm [tie_output $value]] getNet]
+        }
+    }
+    return $best
+}
+
+set tie_nets [dict create]
+foreach value {0 1} {
+    foreach tie [tie_cells $value] {
+        dict set tie_nets [[[$tie findITerm [tie_output $value]] getNet] getName] $value
+    }
+}
+# A port buffer's input stays on its port: in d6 it was moved onto the
+# buffer's own output, which left the 18 inputs read first by the new
+# logic open (seen in the scan simulation's build of the netlist).
+set rehomed 0
+set rehome_buffers 0
+set tree_pins [dict create]
+foreach inst $new_insts {
+    if {[dict exists $port_anchors [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        if {[dict exists $new_nets [$net getName]]} continue
+        if {[dict exists $tie_nets [$net getName]]} {
+            set nearest [nearest_tie_net [dict get $tie_nets [$net getName]] $iterm]
+            if {$nearest ne $net} {
+                $iterm disconnect
+                $iterm connect $nearest
+                incr rehomed
+            }
+        } else {
+            dict lappend tree_pins [$net getName] $iterm
+        }
+    }
+}
+proc join_tree {net iterms} {
+    global max_fanout rehomed rehome_buffers
+    foreach members [pin_groups $iterms [expr {$max_fanout - 1}] 200] {
+        foreach iterm $members {
+            if {[$iterm getNet] ne "NULL"} {
+                $iterm disconnect
+            }
+        }
+        lassign [mean_point [lmap iterm $members {pin_place $iterm}]] x y
+        set target [tree_target $net $x $y [lmap iterm $members {$iterm getInst}]]
+        if {$max_fanout - [load_count $target] >= [llength $members]} {
+            foreach iterm $members {
+                $iterm connect $target
+            }
+        } else {
+            fanout_buffer $target $members
+            incr rehome_buffers
+        }
+        if {$target ne $net} {
+            incr rehomed [llength $members]
+        }
+    }
+}
+dict for {net_name iterms} $tree_pins {
+    join_tree [$block findNet $net_name] $iterms
+}
+puts "decision-eco: $rehomed new pins moved within their buffer tree, $rehome_buffers fanout buffers for groups"
+foreach inst $new_insts {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend inputs [[$iterm getNet] getName]
+        }
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getName] in $inputs} {
+            error "decision_eco: [$inst getName] drives its own input net [[$iterm getNet] getName]"
+        }
+    }
+}
+
+# Clock leaves and gate copies
+# A leaf of the tree takes at most 8 sinks and a gate copy at most 5
+# registers within 40 um, so no new group hangs on an existing leaf. Each
+# group gets leaf buffers of its own on the node that feeds the nearest
+# existing leaf of its clock, of that leaf's size, and placed at the
+# group's centre; a gate with more registers than a copy takes is copied.
+
+# The root of a clock net (the clk port's net or the APB clock mux's
+# output) and whether a gate lies on the way
+proc clock_root {net} {
+    set gated 0
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return [list $net $gated]
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+            set net [[$inst findITerm A] getNet]
+        } elseif {[string match sg13g2_*lgcp* $master]} {
+            set gated 1
+            set net [[$inst findITerm CLK] getNet]
+        } else {
+            return [list $net $gated]
+        }
+        if {$net eq "NULL"} {
+            error "decision_eco: clock path of [$inst getName] is open"
+        }
+    }
+    error "decision_eco: no clock root within 64 stages"
 }
 
 set gate_sinks 5
@@ -872,12 +1007,38 @@ proc existing_leaves {root_name} {
     return $leaves
 }
 
+# A node of the tree keeps to the fanout limit too. Where the node that
+# feeds the nearest leaf has no load to spare, the groups beyond its spare
+# hang on copies of that node's buffer, on the same input and placed at
+# their centre, so their insertion keeps the node's number of stages. In
+# d6 the new leaves took the nodes up to 15 loads (the APB clock's two
+# splits were full already), which sign-off's electrical group failed.
+# Where that input is full as well, a group takes the nearest node beside
+# the full one that has a load to spare.
+proc clock_leaf {node neighbour members root_name distance} {
+    global prefix clock_leaves dbu
+    set buffer [create_cell "${prefix}_clock_leaf_[expr {[llength $clock_leaves] + 1}]" [[$neighbour getMaster] getName]]
+    set leaf_net [new_net "[$buffer getName]_net"]
+    $leaf_net setSigType CLOCK
+    [$buffer findITerm A] connect $node
+    [$buffer findITerm X] connect $leaf_net
+    foreach iterm $members {
+        $iterm connect $leaf_net
+    }
+    place_at_centre $buffer $members
+    lappend clock_leaves [list [$buffer getName] [$neighbour getName] [llength $members]]
+    puts [format "decision-eco: %s drives %d sinks on %s beside %s (%.1f um)" [$buffer getName] [llength $members] \
+        $root_name [$neighbour getName] [expr {$distance / double($dbu)}]]
+}
+
 set clock_leaves {}
+set clock_nodes 0
 dict for {root_name iterms} $free_pins {
     set leaves [existing_leaves $root_name]
     if {![llength $leaves]} {
         error "decision_eco: no existing leaf on $root_name"
     }
+    set node_groups [dict create]
     foreach members [pin_groups $iterms $cts_cluster_size $cts_cluster_diameter] {
         lassign [mean_point [lmap iterm $members {pin_place $iterm}]] x y
         set best_distance Inf
@@ -890,21 +1051,81 @@ dict for {root_name iterms} $free_pins {
             }
         }
         set node [[$neighbour findITerm A] getNet]
-        set buffer [create_cell "${prefix}_clock_leaf_[expr {[llength $clock_leaves] + 1}]" [[$neighbour getMaster] getName]]
-        set leaf_net [new_net "[$buffer getName]_net"]
-        $leaf_net setSigType CLOCK
-        [$buffer findITerm A] connect $node
-        [$buffer findITerm X] connect $leaf_net
-        foreach iterm $members {
-            $iterm connect $leaf_net
+        lassign [pin_place [driver_of $node]] nx ny
+        dict lappend node_groups [$node getName] \
+            [list [expr {abs($nx - $x) + abs($ny - $y)}] $neighbour $members $best_distance]
+    }
+    dict for {node_name entries} $node_groups {
+        set node [$block findNet $node_name]
+        set entries [lsort -real -index 0 $entries]
+        set spare [expr {$max_fanout - [load_count $node]}]
+        if {$spare < 0} {
+            set spare 0
         }
-        place_at_centre $buffer $members
-        lappend clock_leaves [list [$buffer getName] [$neighbour getName] [llength $members]]
-        puts [format "decision-eco: %s drives %d sinks on %s beside %s (%.1f um)" [$buffer getName] [llength $members] \
-            $root_name [$neighbour getName] [expr {$best_distance / double($dbu)}]]
+        foreach entry [lrange $entries 0 [expr {$spare - 1}]] {
+            lassign $entry - neighbour members distance
+            clock_leaf $node $neighbour $members $root_name $distance
+        }
+        set rest [lrange $entries $spare end]
+        if {![llength $rest]} continue
+        set node_buffer [[driver_of $node] getInst]
+        if {![string match sg13g2_buf_* [[$node_buffer getMaster] getName]]} {
+            error "decision_eco: clock node $node_name is full and driven by [[$node_buffer getMaster] getName]"
+        }
+        set input [[$node_buffer findITerm A] getNet]
+        set siblings {}
+        foreach iterm [$input getITerms] {
+            set sibling [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$sibling getMaster] getName]]
+                && ![string match ${prefix}_* [$sibling getName]]} {
+                lappend siblings [[$sibling findITerm X] getNet]
+            }
+        }
+        while {[llength $rest] && [load_count $input] >= $max_fanout} {
+            set entry [lindex $rest 0]
+            set rest [lrange $rest 1 end]
+            lassign $entry - neighbour members distance
+            lassign [mean_point [lmap iterm $members {pin_place $iterm}]] x y
+            set best_distance Inf
+            foreach sibling $siblings {
+                if {[load_count $sibling] >= $max_fanout} continue
+                lassign [pin_place [driver_of $sibling]] sx sy
+                set sibling_distance [expr {abs($sx - $x) + abs($sy - $y)}]
+                if {$sibling_distance < $best_distance} {
+                    set best_distance $sibling_distance
+                    set best $sibling
+                }
+            }
+            if {$best_distance == Inf} {
+                error "decision_eco: clock node $node_name, its input [$input getName] and every node beside it are full"
+            }
+            puts "decision-eco: clock node $node_name and its input are full, a leaf goes on [$best getName]"
+            clock_leaf $best $neighbour $members $root_name $distance
+        }
+        for {set first 0} {$first < [llength $rest]} {incr first $max_fanout} {
+            set chunk [lrange $rest $first [expr {$first + $max_fanout - 1}]]
+            if {[load_count $input] >= $max_fanout} {
+                error "decision_eco: clock node $node_name and its input [$input getName] are both full"
+            }
+            set copy [create_cell "${prefix}_clock_node_[incr clock_nodes]" [[$node_buffer getMaster] getName]]
+            set copy_net [new_net "[$copy getName]_net"]
+            $copy_net setSigType CLOCK
+            [$copy findITerm A] connect $input
+            [$copy findITerm X] connect $copy_net
+            set sinks {}
+            foreach entry $chunk {
+                lappend sinks {*}[lindex $entry 2]
+            }
+            place_at_centre $copy $sinks
+            puts "decision-eco: [$copy getName] copies [$node_buffer getName] for [llength $chunk] leaves"
+            foreach entry $chunk {
+                lassign $entry - neighbour members distance
+                clock_leaf $copy_net $neighbour $members $root_name $distance
+            }
+        }
     }
 }
-puts "decision-eco: $gate_copies gate copies, [llength $clock_leaves] clock leaves"
+puts "decision-eco: $gate_copies gate copies, $clock_nodes clock node copies, [llength $clock_leaves] clock leaves"
 foreach entry $clock_pins {
     if {[[[lindex $entry 0] findITerm CLK] getNet] eq "NULL"} {
         error "decision_eco: [[lindex $entry 0] getName] has no clock"
@@ -1005,10 +1226,8 @@ foreach inst $new_registers {
         incr index
     }
     set order [linsert $order [expr {$best_index + 1}] $inst]
-    foreach iterm [list [$inst findITerm SCE]] {
-        $iterm connect [nearest_tree_net [$block findNet scan_en] $iterm]
-    }
 }
+join_tree [$block findNet scan_en] [lmap inst $new_registers {$inst findITerm SCE}]
 
 # equal runs, none ending on a synchronizer's first stage
 set total [llength $order]
@@ -1104,10 +1323,9 @@ foreach net [$block getNets] {
 puts "decision-eco: [llength $removed] old cells removed, $dangling nets left without pins removed"
 
 # Fanout of the nets that new pins joined
-# A new pin joins the nearest net of its buffer tree that has a load to
-# spare, and where none has, the new loads of an overfull net go to
-# buffers of their own, at most 7 each and placed at their centre, driven
-# from the nearest net of the existing tree with a load to spare. A fanout
+# Where a net is still over the limit, its new loads go to buffers of
+# their own, at most 7 each and placed at their centre, driven from the
+# net of the existing tree that the rehoming would choose. A fanout
 # buffer's own net is not a source: in d8 each buffer hung on the one
 # before, in chains of up to six buf_2. A new cell that
 # drives more than 8 loads, as ABC's netlist does behind buffers that the
@@ -1115,25 +1333,12 @@ puts "decision-eco: [llength $removed] old cells removed, $dangling nets left wi
 # sweep, so that loads of removed cells do not count. In d6, joining
 # without counting gave 41 nets over the limit (43 loads on one scan
 # enable buffer), which sign-off's electrical group failed.
-set fanout_buffers 0
-proc fanout_buffer {source members} {
-    global prefix fanout_buffers
-    set buffer [create_cell "${prefix}_fanout_[incr fanout_buffers]" sg13g2_buf_2]
-    set out [new_net "[$buffer getName]_net"]
-    foreach iterm $members {
-        $iterm disconnect
-        $iterm connect $out
-    }
-    [$buffer findITerm A] connect $source
-    [$buffer findITerm X] connect $out
-    place_at_centre $buffer $members
-    return $buffer
-}
 
 set overfull {}
 foreach inst $new_insts {
     foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [$iterm getSigType] eq "CLOCK"} continue
+        if {!([$iterm isInputSignal] || [$iterm isOutputSignal]) || [$iterm getNet] eq "NULL"
+            || [$iterm getSigType] eq "CLOCK"} continue
         set net [$iterm getNet]
         if {[$net getSigType] eq "CLOCK" || $net in $overfull} continue
         if {[load_count $net] > $max_fanout} {
@@ -1156,19 +1361,7 @@ foreach net $overfull {
         set source $net
         if {!$new_driver} {
             lassign [mean_point [lmap iterm $members {pin_place $iterm}]] cx cy
-            set best_distance Inf
-            foreach candidate [buffer_tree_nets $net] {
-                if {[load_count $candidate] >= $max_fanout} continue
-                set candidate_driver [driver_of $candidate]
-                if {$candidate_driver eq "NULL"
-                    || [string match ${prefix}_fanout_* [[$candidate_driver getInst] getName]]} continue
-                lassign [pin_place $candidate_driver] dx dy
-                set distance [expr {abs($dx - $cx) + abs($dy - $cy)}]
-                if {$distance < $best_distance} {
-                    set best_distance $distance
-                    set source $candidate
-                }
-            }
+            set source [tree_target $net $cx $cy [lmap iterm $members {$iterm getInst}]]
         }
         fanout_buffer $source $members
     }
@@ -1362,6 +1555,7 @@ puts $summary "patch_registers [llength $new_registers]"
 puts $summary "old_cells_removed [llength $removed]"
 puts $summary "gate_copies $gate_copies"
 puts $summary "clock_leaves [llength $clock_leaves]"
+puts $summary "clock_node_copies $clock_nodes"
 puts $summary "clock_leaf_spread_r0_ns [format %.3f $leaf_spread]"
 puts $summary "scan_joins $rejoined"
 puts $summary "fanout_buffers $fanout_buffers"
@@ -1376,6 +1570,17 @@ puts $summary "antenna_rounds $antenna_rounds"
 puts $summary "route_violations $violations"
 puts $summary "antenna_nets $antenna_nets"
 puts $summary "banned_cells $banned"
+
+# fanout as sign-off counts it, clock nets included and tie nets left out
+# (k7's SRAM test inputs hang 9 to 11 on one tie cell each)
+set fanout_over 0
+foreach net [$block getNets] {
+    if {[load_count $net] > $max_fanout && ![dict exists $tie_nets [$net getName]]} {
+        incr fanout_over
+        puts "decision-eco: [$net getName] drives [load_count $net] loads"
+    }
+}
+puts $summary "fanout_over $fanout_over"
 close $summary
 set removed_list [open $build/13_decision_removed.txt w]
 foreach entry $removed {

@@ -93,12 +93,18 @@ puts [format "decision-eco start: setup %.3f ns, hold %.3f ns" $setup_start $hol
 # Setup slack at each net's driver before the patch, for choosing which net
 # of a buffer tree takes new loads
 set start_slack [dict create]
+set start_arrival [dict create]
 foreach pin [get_pins -hierarchical * -filter "direction == output"] {
     set slack [get_property $pin slack_max]
     if {![string is double -strict $slack]} continue
     set net [get_nets -quiet -of_objects $pin]
     if {$net eq "" || $net eq "NULL"} continue
     dict set start_slack [get_full_name $net] $slack
+    set rise [get_property $pin arrival_max_rise]
+    set fall [get_property $pin arrival_max_fall]
+    if {[string is double -strict $rise] && [string is double -strict $fall]} {
+        dict set start_arrival [get_full_name $net] [expr {max($rise, $fall)}]
+    }
 }
 
 set dont_use_left {}
@@ -599,6 +605,7 @@ dict for {name point} $port_anchors {
     set place([db_name $name]) $point
     lappend anchored [db_name $name]
 }
+set rooted {}
 set stems [dict create]
 foreach inst $new_registers {
     set base [base_name [$inst getName]]
@@ -622,7 +629,12 @@ dict for {stem members} $stems {
     set candidates [expr {[llength $siblings] ? $siblings : [load_points $members]}]
     if {![llength $candidates]} {
         set root [shared_input_root $members]
-        set candidates [expr {$root ne "NULL" ? [list [pin_place [driver_of $root]]] : $unit_registers}]
+        if {$root ne "NULL"} {
+            set candidates [list [pin_place [driver_of $root]]]
+            lappend rooted {*}$members
+        } else {
+            set candidates $unit_registers
+        }
     }
     if {![llength $candidates]} continue
     lassign [mean_point $candidates] cx cy
@@ -639,13 +651,16 @@ dict for {stem members} $stems {
 }
 puts "decision-eco: [dict size $port_anchors] port buffers placed at their pins, [expr {[llength $anchored] - [dict size $port_anchors]}] new registers beside registers of their name or unit"
 
-# A register's input stage, the new cells up to two deep whose output
-# reaches only that register, stands beside it, so that a long wire falls
-# on the stage's inputs and not between the stage and the register. In d9
-# the pair copy's a21oi stood 400 um from its register, pulled towards the
-# configuration word, and drove 0.25 pF at 3.2 ns of slew.
+# The input stage of a register placed at its input's root, the new cells
+# up to two deep whose output reaches only that register, stands beside
+# it, so that a long wire falls on the stage's inputs and not between the
+# stage and the register. In d9 the pair copy's a21oi stood 400 um from
+# its register, pulled towards the configuration word, and drove 0.25 pF
+# at 3.2 ns of slew. Other registers keep their input logic free: in d10,
+# stages anchored at every bit of frame_threshold stretched the carry
+# chain of F - B between them, and it missed by 4.8 ns.
 set staged 0
-foreach inst $new_registers {
+foreach inst $rooted {
     if {![info exists place([$inst getName])]} continue
     set pending [list [[$inst findITerm D] getNet]]
     for {set depth 0} {$depth < 2 && [llength $pending]} {incr depth} {
@@ -800,9 +815,24 @@ proc fanout_buffer {source members} {
     return $buffer
 }
 
+# A data pin's group takes the net where the signal would arrive first,
+# counting the wire to it at 0.5 ns/mm (a buf_2 leg in the slow corner),
+# and reset and scan enable pins the nearest net. In d10 the pair copy's
+# load enable took the nearest net, a leaf of the pair-start tree 1.4 ns
+# later than the tree's buf_8 600 um away, and missed by 0.54 ns.
+proc data_pins {iterms} {
+    foreach iterm $iterms {
+        if {[[$iterm getMTerm] getName] ni {RESET_B SET_B SCE}} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set slack_floor 0.3
-proc tree_target {net x y exclude} {
-    global max_fanout start_slack slack_floor prefix
+set wire_delay 0.0005
+proc tree_target {net x y exclude data} {
+    global max_fanout start_slack start_arrival slack_floor prefix wire_delay dbu
     set best $net
     set best_key {2 Inf}
     foreach candidate [buffer_tree_nets $net] {
@@ -811,12 +841,16 @@ proc tree_target {net x y exclude} {
         if {$driver eq "NULL" || [$driver getInst] in $exclude
             || [string match ${prefix}_fanout_* [[$driver getInst] getName]]} continue
         lassign [pin_place $driver] dx dy
-        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu)}]
         set name [$candidate getName]
         set tight [expr {[dict exists $start_slack $name] && [dict get $start_slack $name] < $slack_floor}]
-        if {$tight < [lindex $best_key 0] || ($tight == [lindex $best_key 0] && $distance < [lindex $best_key 1])} {
+        set cost $distance
+        if {$data && [dict exists $start_arrival $name]} {
+            set cost [expr {[dict get $start_arrival $name] + $wire_delay * $distance}]
+        }
+        if {$tight < [lindex $best_key 0] || ($tight == [lindex $best_key 0] && $cost < [lindex $best_key 1])} {
             set best $candidate
-            set best_key [list $tight $distance]
+            set best_key [list $tight $cost]
         }
     }
     return $best
@@ -876,7 +910,7 @@ proc join_tree {net iterms} {
             }
         }
         lassign [mean_point [lmap iterm $members {pin_place $iterm}]] x y
-        set target [tree_target $net $x $y [lmap iterm $members {$iterm getInst}]]
+        set target [tree_target $net $x $y [lmap iterm $members {$iterm getInst}] [data_pins $members]]
         if {$max_fanout - [load_count $target] >= [llength $members]} {
             foreach iterm $members {
                 $iterm connect $target
@@ -1361,7 +1395,7 @@ foreach net $overfull {
         set source $net
         if {!$new_driver} {
             lassign [mean_point [lmap iterm $members {pin_place $iterm}]] cx cy
-            set source [tree_target $net $cx $cy [lmap iterm $members {$iterm getInst}]]
+            set source [tree_target $net $cx $cy [lmap iterm $members {$iterm getInst}] [data_pins $members]]
         }
         fanout_buffer $source $members
     }

@@ -510,7 +510,7 @@ foreach inst $new_insts {
 # legalized up to 260 um apart.
 # A register whose outputs reach only new registers (the sequencer's pair
 # copy seq.decision_control, read by the decision unit's copy a cycle
-# later) stands beside the driver of the net that every bit's input logic
+# later) stands beside the driver of the net that its bits' input logic
 # reads, the root of its load enable, whose slack is least. In d8 it stood
 # at its unit's centre, 400 um from the pair-start tree, and in d9 beside
 # the decision unit, 800 um from it; its load enable missed by 3.6 and
@@ -573,14 +573,23 @@ proc input_nets {inst} {
     return $nets
 }
 
-# The root of the buffer tree of the net that every register reads, the
-# one of least slack, or NULL
+# The root of the buffer tree of a net that at least half the registers
+# read, the one of least slack, or NULL. ABC builds some bits' load enable
+# from the enable and others from its inverse, so no net need be read by
+# every bit.
 proc shared_input_root {registers} {
     global start_slack
-    set shared [input_nets [lindex $registers 0]]
-    foreach inst [lrange $registers 1 end] {
-        set nets [input_nets $inst]
-        set shared [lmap name $shared {expr {$name in $nets ? $name : [continue]}}]
+    set readers [dict create]
+    foreach inst $registers {
+        foreach name [lsort -unique [input_nets $inst]] {
+            dict incr readers $name
+        }
+    }
+    set shared {}
+    dict for {name count} $readers {
+        if {2 * $count >= [llength $registers]} {
+            lappend shared $name
+        }
     }
     set keyed {}
     foreach name $shared {

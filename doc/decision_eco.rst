@@ -50,12 +50,12 @@ The ECO stage
 
 1. The new cells, registers and gates are created and joined to the nets that the patch names, a register by its name without the type suffix, a reused cell by its name and a constant at an existing tie cell. New registers are scan flops. The changed register pins and ports move to their new drivers.
 2. The ports that only the new logic uses (write data bits 16 to 31, strobes 2 and 3 and the nine tied read data bits) get an ``sg13g2_buf_1`` at their pin, as every port of the frozen block has. In trial d1 a bare port net shorted to the supply straps.
-3. New registers of one name stand beside the existing register of that name nearest the centre of the others (``config_cdc.held[8]`` to ``[25]`` beside ``held[0]`` to ``[7]``), or else beside the existing cells that their outputs reach. The sequencer's pair copy, read only by the decision unit's copy, stands beside the sequencer register nearest the cells that the later copy reaches. d6 and d8 put it beside the sequencer register nearest the unit's centre, and in d8 its load enable missed by 3.6 ns at the first extraction. Other new cells settle at the mean place of the pins they connect to, and legalization moves only new cells.
-4. A new pin on a reset, scan-enable or port net joins the nearest net of its buffer tree with a load to spare under the fanout limit of 8, and a tied pin the nearest tie cell with room. A port buffer's input stays on its port, and a new cell that drives its own input stops the stage. d6 counted no loads and moved the port buffers too.
-5. A gate copy drives at most 5 registers within 40 um, so ``DECISION``'s three gates are copied as needed. The other new flops, and the gates and copies themselves, are grouped as the tree builder groups sinks (8 within 60 um), and each group gets a leaf buffer of its own, of the size of the nearest existing leaf of its clock, hung on that leaf's input node. Nothing else in the tree changes.
+3. New registers of one name stand beside the existing register of that name nearest the centre of the others (``config_cdc.held[8]`` to ``[25]`` beside ``held[0]`` to ``[7]``), or else beside the existing cells that their outputs reach. The sequencer's pair copy, read only by the decision unit's copy, stands at the driver of the net that at least half its bits' input logic reads with the least slack, which is the pair-start condition that loads it, and its input stage (up to two cells before each bit) stands with it. Its output then has a whole cycle to cross to the decision unit. d6 and d8 put it beside the sequencer register nearest the unit's centre, 400 um from that driver. Other new cells settle at the mean place of the pins they connect to, and legalization moves only new cells.
+4. New pins on a reset, scan-enable, load-enable or port net join its buffer tree in groups of at most 7 within 200 um. A group goes to a net of the tree with a load to spare under the fanout limit of 8 that had at least 0.3 ns of setup slack before the patch, the nearest for reset and scan-enable pins and, for data pins, the one where the signal arrives first, counting 0.5 ns/mm of wire. A group larger than that net's spare loads gets an ``sg13g2_buf_2`` of its own there. A tied pin joins the nearest tie cell with room. A port buffer's input stays on its port, and a new cell that drives its own input stops the stage. d6 counted no loads and moved the port buffers too. d8 and d9 took single pins, and d10 groups, to the nearest net, which put the pair copy's load enable on the pair-start tree's nets of least slack or on a leaf of it 1.4 ns later than its ``sg13g2_buf_8``.
+5. A gate copy drives at most 5 registers within 40 um, so ``DECISION``'s three gates are copied as needed. The other new flops, and the gates and copies themselves, are grouped as the tree builder groups sinks (8 within 60 um), and each group gets a leaf buffer of its own, of the size of the nearest existing leaf of its clock, hung on that leaf's input node. A node keeps to the fanout limit too. Where it has no load to spare, the new leaves hang on a copy of its buffer on the same input, placed at their centre, so their insertion keeps the node's number of stages, and where that input is full as well, on the nearest node beside it with room. d6 hung every leaf on the node itself and took seven nodes to 9 to 15 loads (the ``pclk`` tree's two splits were full in k7). Nothing else in the tree changes.
 6. Each new flop joins the serpentine after the nearest existing flop. The chain boundaries then move along the serpentine until the eight chains are equal within one flop, none ending on a synchronizer's first stage, and only scan inputs whose predecessor changed are joined anew. A new last flop of a chain drives the old way to ``scan_out`` through an ``sg13g2_buf_1`` of its own, so that its own loads do not carry the wire to the south pins. The chain list is written again (``13_decision_scan_chains.txt``).
 7. Cells that drive nothing after the patch, and drove something before it, are removed until none is left, so a cell goes only when its whole fan-out has gone.
-8. A net that new pins joined and that still has more than 8 loads hands its new loads to ``sg13g2_buf_2`` buffers of at most 7 loads, driven from the nearest net of the existing tree with room. d6 had no such step.
+8. A net that a new cell touches and that still has more than 8 loads hands its new loads to ``sg13g2_buf_2`` buffers of at most 7 loads, driven from the net of the existing tree that step 4 would choose, never from another such buffer (d8 built chains of up to six). d6 had no such step. The stage counts every net over the limit at its end, tie nets left out (k7's SRAM test inputs hang 9 to 11 on one tie cell each).
 9. The patch is legalized, routed incrementally with every unchanged cell locked, and extracted with the derived rules in a session of its own.
 10. Up to four repair rounds follow, with the procedures of the kit-update ECO (``flow/eco_repair.tcl``, described in the kit update document, The ECO stage), in func at both corners. ``repair_timing`` sizes setup paths without buffering, since its own buffering stopped with RSZ-0074 in trial d3, and a register that still misses is clocked later by up to three ``sg13g2_buf_1``. Every driver of more than 0.3 ns of slew on a path below 0.02 ns then gets an ``sg13g2_buf_4``, and not only one that cannot grow as in the kit ECO, because the new logic has long nets. Each round but the last ends with an extraction, and the rounds stop once setup, hold, capture hold and the electrical limits are met.
 11. The stage stops if a net has no wire. It places fill and writes the views, the final extraction, its summary (``13_decision.txt``) and the list of removed cells, and it fails on a banned cell.

@@ -508,13 +508,17 @@ foreach inst $new_insts {
 # by 7.8 ns.
 # The centre itself can fall on an SRAM, and registers set there were
 # legalized up to 260 um apart.
-# A register whose outputs reach only new registers (the sequencer's pair
-# copy seq.decision_control, read by the decision unit's copy a cycle
-# later) stands beside the driver of the net that its bits' input logic
-# reads, the root of its load enable, whose slack is least. In d8 it stood
-# at its unit's centre, 400 um from the pair-start tree, and in d9 beside
-# the decision unit, 800 um from it; its load enable missed by 3.6 and
-# 4.3 ns at the first extraction.
+# A register whose outputs reach only new registers stands beside the
+# driver of the net that every bit's input logic reads with the least
+# slack, else beside the register of its unit nearest the unit's centre.
+# The sequencer's pair copy seq.decision_control, read by the decision
+# unit's copy a cycle later, has no such net (ABC builds some bits' load
+# enable from the inverse), so it stands by the unit's centre, 400 um from
+# the pair-start tree. In d9 it stood beside the decision unit, 800 um
+# from that tree, and its load enable missed by 4.3 ns at the first
+# extraction. d12, with the copy at the driver of the net that half its
+# bits read, read -0.816, -0.279 and -0.064 ns at its first three
+# extractions, against d11's -0.843, -0.249 and +0.021 ns.
 # The existing cells that the registers' outputs reach through new logic
 proc load_points {registers} {
     global new_insts
@@ -573,23 +577,14 @@ proc input_nets {inst} {
     return $nets
 }
 
-# The root of the buffer tree of a net that at least half the registers
-# read, the one of least slack, or NULL. ABC builds some bits' load enable
-# from the enable and others from its inverse, so no net need be read by
-# every bit.
+# The root of the buffer tree of the net that every register reads, the
+# one of least slack, or NULL
 proc shared_input_root {registers} {
     global start_slack
-    set readers [dict create]
-    foreach inst $registers {
-        foreach name [lsort -unique [input_nets $inst]] {
-            dict incr readers $name
-        }
-    }
-    set shared {}
-    dict for {name count} $readers {
-        if {2 * $count >= [llength $registers]} {
-            lappend shared $name
-        }
+    set shared [input_nets [lindex $registers 0]]
+    foreach inst [lrange $registers 1 end] {
+        set nets [input_nets $inst]
+        set shared [lmap name $shared {expr {$name in $nets ? $name : [continue]}}]
     }
     set keyed {}
     foreach name $shared {

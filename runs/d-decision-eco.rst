@@ -177,3 +177,18 @@ The second fault is fanout. The new pins joined the nearest net of their buffer 
     decision-timing capture slow: setup 18.908 ns (0 endpoints below zero), hold -0.266 ns (16 endpoints below zero)
 
 against d6's -0.690 ns. The misses are the sequencer's own registers (``seq.chroma_cmd_round``, ``seq.round_index``, ``seq.pair_number``, ``seq.lambda``) and the pair copy, all behind the pair-start condition: its driver ``_268695_`` (``sg13g2_nand3_1``) now carries 0.214 pF with 2.87 ns of slew, and the placement buffers of its tree 0.29 and 0.31 pF, since the fanout buffers for the pair copy's enable hang on that tree. The fanout buffers therefore need to come from a node with slack as well as a load to spare, or the pair copy's enable needs a driver of its own. d8 had not ended when the session closed, so neither fix has a routed layout with repair, an own check or a sign-off yet.
+
+d9 and d10: where the pair copy stands and which net loads it
+-------------------------------------------------------------
+
+A probe of d8's first extraction put the cause in placement. The pair copy ``seq.decision_control`` has no register of its name and feeds only the decision unit's copy, so the stage placed it beside the sequencer register nearest the unit's centre, at about (650 to 900, 710 to 1,080) um, 400 um west of the pair-start driver ``_268695_`` at (1,294, 1,089) um. Its load-enable pins then joined the pair-start tree pin by pin wherever a load was spare, five of them on the root net itself. In k7 that root had two loads and 0.206 ns of slack, and the tree's ``sg13g2_buf_8`` (``place21047``) 0.454 ns with two loads.
+
+d9 (7b42f86) put the pair copy beside the sequencer register nearest the cells that the decision unit's copy reaches, at about x = 2,000 to 2,160 um, and stopped fanout buffers from hanging on each other (d8 had chains of up to six). Its first extraction read -4.273 ns into ``seq.decision_control[1]``: the enable now crossed 800 um, its input logic stood between the register and the configuration word, and one ``sg13g2_a21oi_1`` drove 0.25 pF at 3.2 ns of slew::
+
+      7    0.139    1.876    1.599    7.980 v _268695_/Y (sg13g2_nand3_1)
+      8    0.234    0.202    0.645    8.625 v place21047/X (sg13g2_buf_8)
+      4    0.124    0.775    0.731    9.356 ^ _268697_/Y (sg13g2_inv_1)
+      1    0.068    0.663    0.736   10.092 v decision_eco_cell_452/Y (sg13g2_nor2_1)
+      1    0.250    3.172    2.726   12.818 ^ decision_eco_cell_453/Y (sg13g2_a21oi_1)
+
+It was stopped. A cut-down run of the stage to the fanout step then showed that d6's sign-off fanout list had seven clock-tree nodes in it as well (``pclk``'s two splits at 15 and 11 loads, five ``clk`` nodes at 9 to 12), on which the new leaves hung. d10 (6bcb310) gave full nodes copies of their buffer, joined tree pins in groups of at most 7 with a fanout buffer where a group outnumbers the spare loads, kept groups off nets with less than 0.3 ns of slack at the start, stood every new register's input stage beside it, and was to place the pair copy at the root of the net that all its bits read. No net is read by all 18 bits, since ABC builds some bits' load enable from the inverse, so the copy stood where d8's did. Its cut-down run left no net over the limit but the six tie nets k7 has. Its first extraction read -4.828 ns, on the subtraction ``F - B``: the input stages now stood at each bit of ``frame_threshold`` and stretched the carry chain between them, 30 cells of 0.3 to 0.8 ns each with 20 to 60 fF. The pair copy's worst path was -0.536 ns, its enable taken from ``place21044``, a leaf of the tree 1.4 ns later than ``place21047`` and 350 um west of the copy. d10 was stopped in round 1.

@@ -50,7 +50,7 @@ The ECO stage
 
 1. The new cells, registers and gates are created and joined to the nets that the patch names, a register by its name without the type suffix, a reused cell by its name and a constant at an existing tie cell. New registers are scan flops. The changed register pins and ports move to their new drivers.
 2. The ports that only the new logic uses (write data bits 16 to 31, strobes 2 and 3 and the nine tied read data bits) get an ``sg13g2_buf_1`` at their pin, as every port of the frozen block has. In trial d1 a bare port net shorted to the supply straps.
-3. New registers of one name stand beside the existing register of that name nearest the centre of the others (``config_cdc.held[8]`` to ``[25]`` beside ``held[0]`` to ``[7]``), or else beside the existing cells that their outputs reach. The sequencer's pair copy, read only by the decision unit's copy, stands at the driver of the net that at least half its bits' input logic reads with the least slack, which is the pair-start condition that loads it, and its input stage (up to two cells before each bit) stands with it. Its output then has a whole cycle to cross to the decision unit. d6 and d8 put it beside the sequencer register nearest the unit's centre, 400 um from that driver. Other new cells settle at the mean place of the pins they connect to, and legalization moves only new cells.
+3. New registers of one name stand beside the existing register of that name nearest the centre of the others (``config_cdc.held[8]`` to ``[25]`` beside ``held[0]`` to ``[7]``), or else beside the existing cells that their outputs reach. A register that only new registers read stands at the driver of the net that every bit's input logic reads with the least slack, with its input stage beside it, or else beside the register of its unit nearest the unit's centre. The sequencer's pair copy, read only by the decision unit's copy, has no such net, since ABC builds some of its bits' load enable from the inverse, so it stands by the sequencer's centre, about 400 um west of the pair-start driver, and its output has a whole cycle to cross to the decision unit. d9 put it beside the decision unit, 800 um from that driver, and missed by 4.3 ns, and d12 put it at the driver of the net that half its bits read, which still read -0.064 ns at its third extraction, where d11 had closed. Other new cells settle at the mean place of the pins they connect to, and legalization moves only new cells.
 4. New pins on a reset, scan-enable, load-enable or port net join its buffer tree in groups of at most 7 within 200 um. A group goes to a net of the tree with a load to spare under the fanout limit of 8 that had at least 0.3 ns of setup slack before the patch, the nearest for reset and scan-enable pins and, for data pins, the one where the signal arrives first, counting 0.5 ns/mm of wire. A group larger than that net's spare loads gets an ``sg13g2_buf_2`` of its own there. A tied pin joins the nearest tie cell with room. A port buffer's input stays on its port, and a new cell that drives its own input stops the stage. d6 counted no loads and moved the port buffers too. d8 and d9 took single pins, and d10 groups, to the nearest net, which put the pair copy's load enable on the pair-start tree's nets of least slack or on a leaf of it 1.4 ns later than its ``sg13g2_buf_8``.
 5. A gate copy drives at most 5 registers within 40 um, so ``DECISION``'s three gates are copied as needed. The other new flops, and the gates and copies themselves, are grouped as the tree builder groups sinks (8 within 60 um), and each group gets a leaf buffer of its own, of the size of the nearest existing leaf of its clock, hung on that leaf's input node. A node keeps to the fanout limit too. Where it has no load to spare, the new leaves hang on a copy of its buffer on the same input, placed at their centre, so their insertion keeps the node's number of stages, and where that input is full as well, on the nearest node beside it with room. d6 hung every leaf on the node itself and took seven nodes to 9 to 15 loads (the ``pclk`` tree's two splits were full in k7). Nothing else in the tree changes.
 6. Each new flop joins the serpentine after the nearest existing flop. The chain boundaries then move along the serpentine until the eight chains are equal within one flop, none ending on a synchronizer's first stage, and only scan inputs whose predecessor changed are joined anew. A new last flop of a chain drives the old way to ``scan_out`` through an ``sg13g2_buf_1`` of its own, so that its own loads do not carry the wire to the south pins. The chain list is written again (``13_decision_scan_chains.txt``).

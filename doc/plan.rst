@@ -686,7 +686,7 @@ Stage ``13_decision`` (``make decision-eco``) works on a copy of stage 12's data
 1. make applies the RTL patch to a copy of ``rtl/`` and the testbench patch to a copy of ``tb/``, under ``build/kfme/decision``. The model and the case generator learn ``DECISION`` with its reset value as default, so the cases of release 1.0 stay as they are. The testbench patch moves the unmapped-address check of the ``config`` run from ``0x008`` to an address that stays unmapped and adds ``DECISION`` to the reset-value and byte-strobe checks.
 2. The patched RTL is synthesized by the frozen synthesis script and settings, with register names kept.
 3. A script finds the difference between the patched synthesis and the frozen one (``1_synth.v``). Synthesis names every cell and net other than the registers by a counter, so a name such as ``_123456_`` is a different gate in the two netlists and in the routed database, and nothing may be matched or connected by such a name. The script builds the logic cone of every register input and output port, keyed on the register or port name, and compares the cones of the two netlists by function. A cone that differs or is new is changed. Every inserted cell and net gets a prefix that no name in the database has. New logic connects to the routed database only at register outputs, ports and nets proved equivalent to a net of the patched cone. Such a net is the output of a frozen synthesis cell that the database still holds under its synthesis name, with the same function over the same registers and ports (equal structure, or a proof by ABC's ``cec``), since the flow only sizes, buffers, clones and swaps pins of such a cell. That takes the sequencer's pair-start condition, the read enables and the test-mode reset multiplexers instead of copying them. A cell is removed only when its whole fan-out lies in changed cones, and a frozen cell that feeds a reused net is never removed. Logic that has no such equivalent is copied into the new cone, and the original is left in place for the unchanged cones that use it. The script proves its own result before the database is touched: the frozen netlist with the patch applied, swept of dead cells, must equal the patched synthesis on every cone. No cell is placed or connected by hand.
-4. New cells are placed beside the cells they connect to and legalized with every unchanged cell locked. A new register starts beside the register of its name that is nearest the centre of the others (``config_cdc.held[8]`` beside ``held[0]`` to ``held[7]``), or else beside the cells that its outputs reach, or else, when only new registers read it, at the driver of the net that all its bits read whose slack is least (the sequencer's copy of ``DECISION`` stands at the root of its load enable, since its output has a whole cycle to reach the decision unit's copy). Such a register's input stage, up to two cells deep, stands beside it, and the rest of the new logic settles between the cells that it connects to. An input read only by the new logic (write data bits 16 to 31, strobes 2 and 3) and each read data bit that was tied get a ``sg13g2_buf_1`` at their pin, as every port of the frozen block has. New pins on a reset, scan enable, load enable or port net join that buffer tree in groups of at most 7 within 200 um, each on a net of the tree that has a load to spare under the fanout limit of 8 and had at least 0.3 ns of setup slack before the patch (for reset and scan enable pins the nearest, for data pins the one where the signal arrives first, counting 0.5 ns/mm of wire), and a group larger than that net's spare loads gets a ``sg13g2_buf_2`` of its own there. A tied pin goes to the nearest tie cell's net with a load to spare. The loads of a new cell that drives more than 8 (ABC's netlist drives them through buffers that the difference reads as wires), and any net still over the limit, go to ``sg13g2_buf_2`` buffers of at most 7 loads each, never one behind another. A port buffer's input stays on its port. The clock tree's leaves take at most 8 sinks and a gate copy at most 5 registers within 40 um (section Clock tree), so a group of 18 new flops cannot hang on an existing leaf. The stage adds leaf buffers and gate copies for each new group, hangs them on the node that feeds the group's neighbouring leaves and balances them to those leaves. A node keeps to the fanout limit too: where it has no load to spare, the new leaves hang on a copy of its buffer on the same input, placed at their centre, or, where that input is full as well, on the nearest node beside it with a load to spare. ``DECISION`` has gates of its own, enabled by its write, and does not share ``LAMBDA``'s gate. Nothing else in the tree changes. The released ECO block has 48 ps of skew (0.552 ns against 0.6 ns) and 134 ps of insertion (2.566 ns against 2.7 ns) left at the slow corner, so a new leaf must land between the earliest and the latest sink, and the clock report in ``func`` and ``shift`` decides. New flops are scan flops. All ``pclk`` flops sit on chain 0, which starts at the southwest corner, so putting each new flop in the chain nearest it would take chain 0 from 1,710 to about 1,755 flops, over the 2% bar (1,744 against chains of 1,710). After insertion the chain boundaries move along the existing serpentine until the eight chains are equal within one flop (13,802 flops give two chains of 1,726 and six of 1,725), still with no chain ending on a synchronizer's first stage. That rewires only the scan inputs at the boundaries and around the new flops and the ends toward ``scan_in`` and ``scan_out``, and the chain list for the shift simulation is written again. A flop that becomes the last of its chain drives the old way to ``scan_out`` through an ``sg13g2_buf_1`` of its own, so that its own loads do not carry the wire to the south pins.
+4. New cells are placed beside the cells they connect to and legalized with every unchanged cell locked. A new register starts beside the register of its name that is nearest the centre of the others (``config_cdc.held[8]`` beside ``held[0]`` to ``held[7]``), or else beside the cells that its outputs reach, or else, when only new registers read it, at the driver of the net that every bit reads whose slack is least, with its input stage beside it, or else beside a register of its unit. The sequencer's copy of ``DECISION`` has no net that every bit reads (ABC builds some bits' load enable from the inverse), so it stands by its unit's centre, and its output has a whole cycle to reach the decision unit's copy. The rest of the new logic settles between the cells that it connects to. An input read only by the new logic (write data bits 16 to 31, strobes 2 and 3) and each read data bit that was tied get a ``sg13g2_buf_1`` at their pin, as every port of the frozen block has. New pins on a reset, scan enable, load enable or port net join that buffer tree in groups of at most 7 within 200 um, each on a net of the tree that has a load to spare under the fanout limit of 8 and had at least 0.3 ns of setup slack before the patch (for reset and scan enable pins the nearest, for data pins the one where the signal arrives first, counting 0.5 ns/mm of wire), and a group larger than that net's spare loads gets a ``sg13g2_buf_2`` of its own there. A tied pin goes to the nearest tie cell's net with a load to spare. The loads of a new cell that drives more than 8 (ABC's netlist drives them through buffers that the difference reads as wires), and any net still over the limit, go to ``sg13g2_buf_2`` buffers of at most 7 loads each, never one behind another. A port buffer's input stays on its port. The clock tree's leaves take at most 8 sinks and a gate copy at most 5 registers within 40 um (section Clock tree), so a group of 18 new flops cannot hang on an existing leaf. The stage adds leaf buffers and gate copies for each new group, hangs them on the node that feeds the group's neighbouring leaves and balances them to those leaves. A node keeps to the fanout limit too: where it has no load to spare, the new leaves hang on a copy of its buffer on the same input, placed at their centre, or, where that input is full as well, on the nearest node beside it with a load to spare. ``DECISION`` has gates of its own, enabled by its write, and does not share ``LAMBDA``'s gate. Nothing else in the tree changes. The released ECO block has 48 ps of skew (0.552 ns against 0.6 ns) and 134 ps of insertion (2.566 ns against 2.7 ns) left at the slow corner, so a new leaf must land between the earliest and the latest sink, and the clock report in ``func`` and ``shift`` decides. New flops are scan flops. All ``pclk`` flops sit on chain 0, which starts at the southwest corner, so putting each new flop in the chain nearest it would take chain 0 from 1,710 to about 1,755 flops, over the 2% bar (1,744 against chains of 1,710). After insertion the chain boundaries move along the existing serpentine until the eight chains are equal within one flop (13,802 flops give two chains of 1,726 and six of 1,725), still with no chain ending on a synchronizer's first stage. That rewires only the scan inputs at the boundaries and around the new flops and the ends toward ``scan_in`` and ``scan_out``, and the chain list for the shift simulation is written again. A flop that becomes the last of its chain drives the old way to ``scan_out`` through an ``sg13g2_buf_1`` of its own, so that its own loads do not carry the wire to the south pins.
 5. The stage routes the patch incrementally with every unchanged cell locked and extracts it. It then repairs in rounds on its own extraction with the kit-update ECO's procedures (``flow/eco_repair.tcl``): sizing, hold, capture hold listed in sessions of their own, and a buffer at every slow driver on a path below the margin, since ``repair_timing``'s own buffering stopped on the routed layout (RSZ-0074). It repairs antennas, fills and writes the views as the kit-update ECO does, at both corners and in ``func``, ``shift`` and capture.
 
 The sign-off configuration is ``signoff/kfme_decision_eco.toml`` (``kfme_decision_eco``). It includes the same locked limits and the derived kit's corners and cell LEF as the kit-update ECO's configuration, names the patched synthesis and stage 13's database and GDS, and runs the bench, coverage and mutants on the patched RTL and testbench. Its frozen table starts from stage 12's database and keeps ports, pins, pin order and outline, since the logic changes by design. The stage has the kit-update ECO's own checks: the clock report at each corner and mode, hold buffers, capture hold, the scan shift simulation on the new chain list, the changed-instance count and the banned cells.

@@ -192,3 +192,18 @@ d9 (7b42f86) put the pair copy beside the sequencer register nearest the cells t
       1    0.250    3.172    2.726   12.818 ^ decision_eco_cell_453/Y (sg13g2_a21oi_1)
 
 It was stopped. A cut-down run of the stage to the fanout step then showed that d6's sign-off fanout list had seven clock-tree nodes in it as well (``pclk``'s two splits at 15 and 11 loads, five ``clk`` nodes at 9 to 12), on which the new leaves hung. d10 (6bcb310) gave full nodes copies of their buffer, joined tree pins in groups of at most 7 with a fanout buffer where a group outnumbers the spare loads, kept groups off nets with less than 0.3 ns of slack at the start, stood every new register's input stage beside it, and was to place the pair copy at the root of the net that all its bits read. No net is read by all 18 bits, since ABC builds some bits' load enable from the inverse, so the copy stood where d8's did. Its cut-down run left no net over the limit but the six tie nets k7 has. Its first extraction read -4.828 ns, on the subtraction ``F - B``: the input stages now stood at each bit of ``frame_threshold`` and stretched the carry chain between them, 30 cells of 0.3 to 0.8 ns each with 20 to 60 fF. The pair copy's worst path was -0.536 ns, its enable taken from ``place21044``, a leaf of the tree 1.4 ns later than ``place21047`` and 350 um west of the copy. d10 was stopped in round 1.
+
+d11 and d12: the load enable from where it arrives first
+--------------------------------------------------------
+
+d11 (854892b) kept d10's grouped joins, fanout buffers and clock node copies, stood input stages only beside a register placed at its input's root, and chose the tree net for a group of data pins by where the signal arrives first: the start arrival at the net's driver plus 0.5 ns/mm of wire to the group's centre, among nets with a load to spare and 0.3 ns of start slack. Reset and scan-enable pins still take the nearest such net. The pair copy's load enable then came from ``place21047``, the tree's ``sg13g2_buf_8``, through two fanout buffers of its own, and the copy stood where d6's did, since no net is read by all 18 bits. The patch went in with 27 port buffers, 211 pins moved within their trees, 34 fanout buffers for groups and 23 more for nets still over, 5 clock node copies (both ``pclk`` splits, whose 8 loads were taken in k7, and three ``clk`` nodes) and 40 leaves, and no net over the fanout limit but the six tie nets k7 has. The stage's rounds::
+
+    decision-eco r0 extracted: setup -0.843 ns, hold -0.076 ns, 22 pins over a slew or capacitance limit
+    decision-eco: 94 buffers for capture hold at 20 endpoints
+    decision-eco r1 extracted: setup -0.249 ns, hold 0.047 ns, 1 pins over a slew or capacitance limit
+    decision-eco r2 extracted: setup 0.021 ns, hold 0.051 ns, 0 pins over a slew or capacitance limit
+    decision-eco: 2 repair rounds
+
+The worst path at r0 was d6's, the subtraction into ``decision.frame_threshold[19]``, and round 1 sized it. Capture hold now misses at r0 by up to 0.146 ns at the fast corner into the 16 ``apb.field_bias`` registers, which read write data bits 16 to 31 from their ports. In d6 those inputs were cut off by the port-buffer loops, so they had no hold path at all; round 1 puts 94 buffers on them, and the func hold repair 64 more in both rounds. The result routed with no violation and no antenna net, and its summary counts no net over the fanout limit (``fanout_over 0``). The in-session fanout report of OpenSTA still lists nets such as ``place20369/X`` at 16, which are 6 loads and 10 antenna diodes, the same in k7; sign-off counts diodes as capacitance and not as fanout.
+
+d12 (0ec8f0d) differed from d11 only in the pair copy's place: at the driver of a net read by at least half its bits, which put it at ``_268695_`` with its input stage beside it. It read -0.816, -0.279 and -0.064 ns at its first three extractions and was stopped in round 3 once d11 had closed. The stage keeps d11's rule, so that its result is the one committed.

@@ -13,6 +13,21 @@ kfme,setup_slack_ns,0.261456
 kfme,synth_cells,181094
 kfme,timed_endpoints,64794
 kfme,wire_length_um,6.07937e+06
+kfme_decision_eco,bench_pair_cycles,971
+kfme_decision_eco,cell_area_um2,1.87489e+06
+kfme_decision_eco,core_area_um2,3.75598e+06
+kfme_decision_eco,die_area_um2,3.84598e+06
+kfme_decision_eco,eco_changed_cells,1047
+kfme_decision_eco,excepted_endpoints,472
+kfme_decision_eco,exceptions,12
+kfme_decision_eco,hold_slack_ns,0.00985
+kfme_decision_eco,max_delays_ns,27.407
+kfme_decision_eco,period_ns,7.407
+kfme_decision_eco,power_mw,156.982
+kfme_decision_eco,setup_slack_ns,0.02132
+kfme_decision_eco,synth_cells,181936
+kfme_decision_eco,timed_endpoints,65402
+kfme_decision_eco,wire_length_um,6.22008e+06
 kfme_eco,bench_pair_cycles,971
 kfme_eco,cell_area_um2,1.86043e+06
 kfme_eco,core_area_um2,3.75598e+06

@@ -5,7 +5,7 @@ Release 1.1 adds one APB register, ``DECISION`` at ``0x008``, through which the 
 
 Release 1.0 is handed off, so we take the change as a functional ECO on the layout that integration has, run k7 (stage 12_kit of the release build n7, commit c9cc84f), in the derived kit of the kit update document. The frozen RTL, testbench and design file stay as they are, and the result keeps k7's outline, pins, SRAM placement and power grid. The change adds 122 flops, a 23-bit subtraction and compare, three clock gates and the register's decode.
 
-Release 1.1 is not signed off. The figures below are from trial d6 (commit ca22dd0), the first complete layout of the stage, whose sign-off failed on two faults of the stage (section Status). A later trial is to replace them once it is complete.
+The figures below are from trial d11 (commit 854892b), the layout of the stage that is signed off or not as section Status says. The run record of trials d1 to d12 tells how the stage got there.
 
 Patches and synthesis
 ---------------------
@@ -41,12 +41,12 @@ Every inserted cell and net gets the prefix ``decision_eco``, which no name in t
 
 The script proves its own result before the database is touched. The frozen netlist with the patch applied and swept (the swept cells must be exactly the listed removals) must equal the patched netlist on every cone, by ABC on both cut at registers and named instances. ``make decision-diff-faults`` passes only when three bad inputs each fail for their own reason: the patched netlist with ``apb.config_cdc.held[3]`` renamed, the description with the new drivers of two register pins swapped, and the description with a reused cell replaced by another of the same pin. It last ran at f88afe9 on the first RTL patch, where all three failed as they must, and has not been run on the second.
 
-The patch of d5 and d6 (``make decision-diff`` at 62bf39a on n7's synthesis) compared 43,347 cones. 37,222 were equal in structure, ABC proved 6,103 more, and 22 changed, 13 register inputs (among them ``decision.field_decision``, ``east.e_data[19]`` and nine ``apb.apb_prdata`` bits) and the nine read data ports that were tied. Reusing 53 frozen cells brought the new logic from 692 to 467 cells, beside the 122 registers and three clock gates, and 103 frozen cells go. The self-check proved the result on 43,722 cones.
+The patch of d5 to d12 (``make decision-diff`` at 62bf39a on n7's synthesis) compared 43,347 cones. 37,222 were equal in structure, ABC proved 6,103 more, and 22 changed, 13 register inputs (among them ``decision.field_decision``, ``east.e_data[19]`` and nine ``apb.apb_prdata`` bits) and the nine read data ports that were tied. Reusing 53 frozen cells brought the new logic from 692 to 467 cells, beside the 122 registers and three clock gates, and 103 frozen cells go. The self-check proved the result on 43,722 cones.
 
 The ECO stage
 -------------
 
-``flow/decision_eco.tcl`` is stage 13_decision (``make decision-eco``). It reads k7's layout and extraction in the derived kit and the patch as Tcl lists (``scripts/decision_patch_tcl.py``), finds every object by query, and writes ``13_decision.odb``, ``.def``, ``.v``, ``.gds`` and the SPEF of each corner. The steps are those of the stage as it stands now. d6 ran an earlier version, and where it differed is said.
+``flow/decision_eco.tcl`` is stage 13_decision (``make decision-eco``). It reads k7's layout and extraction in the derived kit and the patch as Tcl lists (``scripts/decision_patch_tcl.py``), finds every object by query, and writes ``13_decision.odb``, ``.def``, ``.v``, ``.gds`` and the SPEF of each corner. The steps are those of the stage as it stands now, which is d11's code with comments added since, and where an earlier trial differed is said.
 
 1. The new cells, registers and gates are created and joined to the nets that the patch names, a register by its name without the type suffix, a reused cell by its name and a constant at an existing tie cell. New registers are scan flops. The changed register pins and ports move to their new drivers.
 2. The ports that only the new logic uses (write data bits 16 to 31, strobes 2 and 3 and the nine tied read data bits) get an ``sg13g2_buf_1`` at their pin, as every port of the frozen block has. In trial d1 a bare port net shorted to the supply straps.
@@ -65,14 +65,14 @@ Checks and sign-off
 
 ``make decision-checks`` runs the own checks: banned cells, the changed instances against k7 (at most 1%, no unchanged cell moved), setup and hold in every mode and corner (``make decision-timing``), the clock report, hold buffers, capture hold, the floorplan check with its chain item, the scan shift simulation on the new chain list and the reset simulation of the patched RTL. The sign-off configuration ``kfme_decision_eco`` runs the bench, coverage and mutants on the patched sources and its layout groups on stage 13's database and GDS in the derived kit. Its frozen table keeps k7's ports, pins, pin order and outline, and its goal holds the changed cells to 1,103.
 
-Results of d6
--------------
+Results of d11
+--------------
 
-d6 ran the stage at ca22dd0, and ``make decision-checks`` checked its results in the release build folder. The figures of k7 are its own checks there (c9cc84f). Each run is timed on its own final extraction in the derived kit, in ns.
+d11 ran the stage at 854892b in a scratch folder whose stage-12 files are the release build's, and its results were copied into the release build folder, where ``make decision-checks`` checked them. The figures of k7 are its own checks there (c9cc84f). Each run is timed on its own final extraction in the derived kit, in ns.
 
-The patch went in with 27 port buffers, 40 clock leaves and 3 gate copies, and at the first extraction each new leaf was within 41 ps of the leaf beside it. Setup read -0.690 ns there, on the subtraction into ``decision.frame_threshold[19]``. Round 1 sized that path, clocked four registers later, and added 13 hold buffers and two ``sg13g2_buf_8`` (-0.321 ns). Round 2 closed setup by sizing 8 cells, and rounds 3 and 4 sized an input buffer that the reroute had taken over its capacitance limit. The result has no router violation, antenna net or banned cell.
+The patch went in with 27 port buffers, 57 fanout buffers, 40 clock leaves, 5 clock node copies and 3 gate copies. Setup read -0.843 ns at the first extraction, on the subtraction into ``decision.frame_threshold[19]``, and capture hold -0.146 ns at the fast corner into the 16 ``apb.field_bias`` registers, which read write data bits 16 to 31 from their ports. Round 1 sized the subtraction, clocked five registers later through 15 ``sg13g2_buf_1``, and put 94 buffers on the capture hold paths and 58 on func hold paths, and the next extraction read -0.249 ns. Round 2 sized 5 cells and added 8 more hold buffers, and the next extraction read +0.021 ns. The result has no router violation, antenna net, banned cell or net over the fanout limit.
 
-d6 changed 861 of k7's 110,400 instances (fill left out), or 0.78%, and moved no unchanged cell. The list is ``runs/d6-decision-changes.txt``, written by ``scripts/kit_changes.py``:
+d11 changed 1,070 of k7's 110,400 instances (fill left out), or 0.97%, and moved no unchanged cell. The list is ``runs/d11-decision-changes.txt``, written by ``scripts/kit_changes.py``:
 
 .. list-table::
    :header-rows: 1
@@ -85,30 +85,33 @@ d6 changed 861 of k7's 110,400 instances (fill left out), or 0.78%, and moved no
      - 116 ``sg13g2_sdfrbpq_1``, 6 ``sg13g2_sdfrbpq_2``
    * - added, new logic of the patch
      - 467
-     - 24 masters, most ``sg13g2_inv_1`` (89), ``sg13g2_nor2_1`` (82), ``sg13g2_nand2_1`` (58), ``sg13g2_a21oi_1`` (56), ``sg13g2_o21ai_1`` (44)
+     - 24 masters, most ``sg13g2_inv_1`` (89), ``sg13g2_nor2_1`` (81), ``sg13g2_nand2_1`` (58), ``sg13g2_a21oi_1`` (56), ``sg13g2_o21ai_1`` (44)
    * - added, clock gates and gate copies
      - 6
      - ``sg13g2_slgcp_1``
-   * - added, clock leaves
-     - 40
+   * - added, clock leaves and node copies
+     - 45
      - ``sg13g2_buf_8``
    * - added, port buffers
      - 27
      - ``sg13g2_buf_1`` (18 inputs, 9 outputs)
+   * - added, fanout buffers
+     - 57
+     - ``sg13g2_buf_2``
    * - added, chain-end buffers
      - 7
      - 6 ``sg13g2_buf_1``, 1 ``sg13g2_buf_2``
    * - added, hold buffers
-     - 13
-     - ``sg13g2_buf_1``
+     - 161
+     - ``sg13g2_buf_1``, 96 of them for capture hold
    * - added, useful skew
-     - 12
-     - ``sg13g2_buf_1`` (4 at clock pins, 8 at scan inputs)
-   * - added, after drivers that cannot grow
-     - 2
+     - 15
+     - ``sg13g2_buf_1`` (5 at clock pins, 10 at scan inputs)
+   * - added, after a driver that cannot grow
+     - 1
      - ``sg13g2_buf_8``
    * - added, antenna diodes
-     - 37
+     - 34
      - ``sg13g2_antennanp``
    * - removed, cells of the old cones
      - 103
@@ -121,58 +124,58 @@ d6 changed 861 of k7's 110,400 instances (fill left out), or 0.78%, and moved no
      - ``sg13g2_buf_1`` that fed only removed cells
    * - resized
      - 15
-     - one or more strengths up (5 registers, 4 ``sg13g2_buf_1``, 2 ``sg13g2_nand2_1``, 2 ``sg13g2_nor2b_1``, 2 buffers to ``sg13g2_buf_8``)
+     - one or more strengths up
    * - moved
      - 0
      -
    * - total
-     - 861
-     - 0.78% of 110,400
+     - 1,070
+     - 0.97% of 110,400
 
-Sign-off counts 835 changed cells (696 added and 11 moved), and why it differs was not looked into.
+The changed cells come close to the bar, mostly through the hold buffers on the new write data inputs. Sign-off counts changed cells its own way (the kit update document, Checks and sign-off, explains the difference): it leaves antenna diodes out and counts a resized cell that legalization shifted once more as moved.
 
-Setup and hold, before (k7, ``make kit-timing``) and after (d6, ``make decision-timing``), with no endpoint below zero in either:
+Setup and hold, before (k7, ``make kit-timing``) and after (d11, ``make decision-timing``), with no endpoint below zero in either:
 
 .. list-table::
    :header-rows: 1
 
    * - mode, corner
      - setup, k7 (c9cc84f)
-     - setup, d6 (ca22dd0)
+     - setup, d11 (854892b)
      - hold, k7 (c9cc84f)
-     - hold, d6 (ca22dd0)
+     - hold, d11 (854892b)
    * - func, slow
      - +0.024
-     - +0.029
+     - +0.021
      - +0.199
-     - +0.196
+     - +0.193
    * - func, fast
      - +2.247
-     - +2.219
+     - +2.212
      - +0.050
      - +0.051
    * - shift, slow
      - +23.189
-     - +22.655
+     - +21.596
      - +0.199
-     - +0.138
+     - +0.156
    * - shift, fast
      - +26.731
-     - +26.612
+     - +26.356
      - +0.032
-     - +0.018
+     - +0.024
    * - capture, slow
      - +23.189
-     - +22.655
+     - +21.596
      - +0.199
-     - +0.138
+     - +0.156
    * - capture, fast
      - +26.731
-     - +26.612
+     - +26.356
      - +0.032
-     - +0.018
+     - +0.024
 
-d6's worst func setup path is an existing one of the interpolator. Its tightest figure is hold at the fast corner in shift and capture, 0.018 ns into the new register ``apb.field_bias[5]``. Sign-off of d6 read setup +0.0015 ns and hold +0.013 ns at its worst corner and mode.
+d11's worst func setup path at the slow corner is an existing one of the lanes. Its tightest figure is hold at the fast corner in shift and capture, 0.024 ns.
 
 Clock insertion and skew over every sink (own clock report), before and after:
 
@@ -181,55 +184,55 @@ Clock insertion and skew over every sink (own clock report), before and after:
 
    * - clock, mode, corner
      - insertion, k7 (c9cc84f)
-     - insertion, d6 (ca22dd0)
+     - insertion, d11 (854892b)
      - skew, k7 (c9cc84f)
-     - skew, d6 (ca22dd0)
+     - skew, d11 (854892b)
      - sinks, k7 (c9cc84f)
-     - sinks, d6 (ca22dd0)
+     - sinks, d11 (854892b)
    * - clk, func, slow
      - 2.566
-     - 2.585
+     - 2.588
      - 0.552
-     - 0.560
+     - 0.569
      - 13,572
      - 13,649
    * - clk, func, fast
      - 1.114
-     - 1.123
+     - 1.124
      - 0.205
-     - 0.207
+     - 0.210
      - 13,572
      - 13,649
    * - clk, shift, slow
      - 2.566
-     - 2.585
+     - 2.588
      - 0.552
-     - 0.560
+     - 0.569
      - 13,688
      - 13,810
    * - clk, shift, fast
      - 1.114
-     - 1.144
+     - 1.124
      - 0.205
-     - 0.228
+     - 0.210
      - 13,688
      - 13,810
    * - pclk, func, slow
      - 1.032
-     - 1.332
+     - 1.313
      - 0.101
-     - 0.282
+     - 0.288
      - 116
      - 161
    * - pclk, func, fast
      - 0.423
-     - 0.552
+     - 0.528
      - 0.045
-     - 0.137
+     - 0.121
      - 116
      - 161
 
-The limits for ``clk`` are 2.7 ns of insertion (own target 2.6 ns) and 0.6 ns of skew. The ``FIELD_BIAS`` registers, behind their own gates, are the latest ``pclk`` sinks, 0.3 ns after k7's latest, and in shift at the fast corner ``apb.field_bias[5]`` is the latest ``clk`` sink. The SRAM clock pins arrive at 2.043 to 2.088 ns at the slow corner (k7: 2.033 to 2.077 ns).
+The limits are 2.7 ns of insertion (own target 2.6 ns) and 0.6 ns of skew. The ``FIELD_BIAS`` registers, behind their own gates, are the latest ``pclk`` sinks, about 0.28 ns after k7's latest.
 
 Scan chains before (n7's chain list, which the kit-update ECO keeps) and after (``13_decision_scan_chains.txt``):
 
@@ -238,30 +241,48 @@ Scan chains before (n7's chain list, which the kit-update ECO keeps) and after (
 
    * - chain
      - flops, k7 (c9cc84f)
-     - flops, d6 (ca22dd0)
+     - flops, d11 (854892b)
    * - 0
      - 1,710
      - 1,726
    * - 1
      - 1,710
      - 1,726
-   * - 2 to 7, each
+   * - 2
+     - 1,710
+     - 1,725
+   * - 3
+     - 1,710
+     - 1,725
+   * - 4
+     - 1,710
+     - 1,725
+   * - 5
+     - 1,710
+     - 1,725
+   * - 6
+     - 1,710
+     - 1,725
+   * - 7
      - 1,710
      - 1,725
    * - total
      - 13,680
      - 13,802
 
-The floorplan check passes its chain item. The other own checks of d6 pass too: hold buffers 0.17% of the cell area (k7: 0.17%), utilization 67.4%, capture hold and the reset simulation. The scan shift simulation did not build (below).
+The other own checks of d11 pass: hold buffers 0.19% of the cell area (k7: 0.17%), utilization 67.4%, the floorplan check with its chain item, capture hold, the scan shift simulation on the new chain list (every chain shifts 512 bits with none wrong) and the reset simulation of the patched RTL.
 
 Status
 ------
 
-d6 is not signed off. Its sign-off gave SIGNOFF FAIL for ``kfme_decision_eco`` with 22 groups passed, DRC with the kit's extra rules, LVS, frozen, clocks, slack and goals among them. Two faults of the stage caused every miss, and ``signoff/pending`` lists each with its figure:
+d11 passes sign-off. ``signoff run signoff/kfme_decision_eco.toml --record`` on its results in the release build folder (at 06edae3, recorded at 9a45e94) gave::
 
-- Step 4 moved the inputs of the 18 new input port buffers onto their own outputs, so write data bits 16 to 31 and strobes 2 and 3 reached no logic. Structure, equivalence, RTL and constraints failed on these loops, the gate simulation, power and IR groups could not build their bench, and neither could the scan shift simulation.
-- New pins joined buffer-tree nets without counting loads, which left 41 pins over the fanout limit of 8 (43 loads on one scan-enable buffer), and the electrical group failed.
+    SIGNOFF PASS kfme_decision_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
-The stage now avoids both (121c658, 9def7ef) and places the pair copy by its later loads (7b42f86), after trial d8 (9def7ef) read setup -3.607 ns at its first extraction on the pair-start tree that its fanout buffers loaded. No trial with these fixes has been repaired, checked or signed off yet. Until one has, d6's figures stand in the tables above and the block to integrate stays k7 (integration notes, Open items). The run record of trials d1 to d8 gives each trial's log lines.
+with DRC under the kit's extra rules (3,874 s), LVS, structure, equivalence with the patched synthesis and with the patched RTL, the gate-level simulation, frozen (k7's ports, pins, pin order and outline), electrical (no pin over the fanout limit, antenna diodes left out), slack (setup +0.021 ns and hold +0.010 ns at the worst corner and mode, the hold in shift at the fast corner), clocks, power (157.0 mW), IR (0.20%) and goals (``eco_changed_cells`` 1,047 against 1,103) among them. Sign-off's 1,047 is our 1,070 less the 34 antenna diodes and plus the 11 resized cells that legalization shifted, which it counts as moved as well. ``signoff/pending`` is empty, and ``make decision-checks`` passes every own check.
 
-One weakness is still open. d6's own fanout report lists seven nodes of the clock tree at 9 to 15 loads, the nodes on which the new leaves hang, where k7's netlist has none of them over 8. Step 8 leaves clock nets alone, and whether sign-off's 41 pins include these nodes was not looked into.
+Release 1.1's release run, one ``make signoff`` from a clean checkout with an empty build folder, at one commit, with ``--release`` for ``kfme``, ``kfme_eco`` and ``kfme_decision_eco``, has not been made yet. The d11 sign-off above is a recorded run on results copied from a scratch folder, not that run.
+
+The earlier trials d1 to d10 are in the run record of the decision ECO. d6 was the first complete layout and met timing, but its sign-off failed on two faults of the stage, which d11 no longer has: the rehoming moved the 18 new input port buffers' inputs onto their own outputs, and new pins and leaves took 41 nets, seven clock-tree nodes among them, past the fanout limit of 8.
+
+Two weaknesses stay. The changed instances come within 3% of the bar, mostly through 161 hold buffers, 96 of them for capture hold on the new write data inputs, so a larger change taken the same way would not fit under it. The sequencer's pair copy stands by the sequencer's centre, 400 um from the pair-start tree and about 1,300 um from the decision unit's copy, because the rule that would place it at its load enable finds no net that all its bits read.

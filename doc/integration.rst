@@ -3,7 +3,7 @@ Kithairon-FME integration notes
 
 The block is one hard macro, ``kfme``, placed once in the encoder's top level. The block to integrate is the kit-update ECO of the frozen block. The ECO keeps the frozen block's outline, pins, SRAM placement and power grid, replaces the cells that the late kit release bans, and must meet every target at the release's higher wire capacitance. Its views are made the same way as the frozen block's, with the derived kit's standard-cell Liberty. The block to integrate is run k7, the kit ECO in the release build, and the frozen block is n7, the release build itself (release 1.0, commit c9cc84f, made from an empty build folder; ``runs/n7-release-build.rst``). n7's layout is byte for byte that of the earlier build n6, and k7's that of the trial k6, so figures of n6 and k6 hold for n7 and k7. The figures below are from n7 unless another run is named, and the pins and power grid from the floorplan and power-grid stages, which n5, n5s, n6, n7 and the ECO share. No later stage moves a pin or a strap. The sign-off status of both blocks is under Open items.
 
-Release 1.1 adds the ``DECISION`` register by a functional ECO on k7 (stage ``13_decision``, the plan's Release 1.1 section). It keeps k7's outline, pins, SRAM placement and power grid, and its ports are the same, so it drops into the same place. Until its sign-off has run, the block to integrate stays k7 (see Open items).
+Release 1.1 adds the ``DECISION`` register by a functional ECO on k7 (stage ``13_decision``, the plan's Release 1.1 section, and the decision ECO document). It keeps k7's outline, pins, SRAM placement and power grid, and its ports are the same, so it drops into the same place. Its layout is run d11 (854892b), which passes sign-off (SIGNOFF PASS ``kfme_decision_eco``, section Release 1.1 below), so the decision ECO block is the block to integrate for release 1.1. Release 1.1's release run, one ``make signoff`` with the release bars from an empty build folder, is still to be made, and until it is, k7 is the block released with those bars (see Open items).
 
 Outline and pins
 ----------------
@@ -97,6 +97,47 @@ Inside the block's constraints, inputs are driven by ``sg13g2_buf_2``, both cloc
 
 Scan test runs both clocks from ``clk`` at 25 MHz with ``test_mode`` high, and times every port at 10 ns of the 40 ns period. The eight chains run from ``scan_in[i]`` to ``scan_out[i]``, 1,710 flops each on n7, and shift on the rising edge of ``clk``.
 
+Release 1.1
+-----------
+
+The decision ECO block differs from k7 only inside. Its ports, pins, outline and power grid are k7's, and at the reset value of ``DECISION`` every pair gives release 1.0's result. What the top sees:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.0 (k7)
+     - release 1.1 (d11)
+   * - APB address ``0x008``
+     - unmapped, ``apb_pslverr`` on access
+     - ``DECISION``, RW, reset 0 (``FORCE`` bit 0, ``FORCE_FIELD`` bit 1, ``FIELD_BIAS`` bits 31:16)
+   * - result beat 0, bit 19
+     - 0
+     - ``FORCE`` of the pair
+   * - configuration crossing
+     - 8 bits (``LAMBDA``)
+     - 26 bits (``LAMBDA`` and ``DECISION``), sampled when a pair starts
+   * - ``clk`` insertion and skew over every sink, slow / fast
+     - 2.566 / 1.114 ns, 0.552 / 0.205 ns
+     - 2.588 / 1.124 ns, 0.569 / 0.210 ns
+   * - ``clk`` register arrival at the slow corner, mean
+     - 2.014 to 2.566 ns, 2.221 ns
+     - 2.019 to 2.588 ns, 2.235 ns
+   * - ``pclk`` insertion, slow / fast
+     - 1.032 / 0.423 ns
+     - 1.313 / 0.528 ns
+   * - reference register of the port budgets (written functional SDC)
+     - ``chroma.engine[1].sum_last``, ``apb.apb_prdata[8]``
+     - ``fill.entry[1].addr[1]``, ``apb.status_cdc.dst_data[12]``
+   * - ``e_valid`` from ``clk`` in the timing models, slow / fast (first table entry)
+     - 2.756 / 1.219 ns
+     - 2.782 / 1.230 ns
+   * - scan chains
+     - 8 x 1,710 flops
+     - 2 x 1,726 and 6 x 1,725 flops
+
+The interface document gives the register and the rule (sections APB registers, Decision control and Releases). The ``FIELD_BIAS`` registers are the latest ``pclk`` sinks, behind gates of their own. The views of d11 were written by ``make views-decision`` in the release build folder, where d11's results were copied: the abstract and both timing models have 463 pins each, the fast model's delays are the fast corner's, and the GDS has the one top cell ``kfme`` with the outline as its box.
+
 Views
 -----
 
@@ -134,7 +175,7 @@ Both blocks pass sign-off with the release bars in the release build's ``make si
 - A release sign-off leaves out the kit's extra DRC rules (sign-off's release setting over 10,000 cells). They passed on k6, the ECO block's layout, in its recorded sign-off, and on n7 in a DRC-only sign-off run beside the release build. Sign-off's DRC treats the SRAMs as black boxes (the kit's layout, not checked inside) and does not check density, which is left to the chip.
 - The router and wrapper checks of the views (below) were last made on f8's views.
 - Crosstalk on the ``clk`` trunk and H-tree and electromigration in them were not analysed, and sign-off checks neither (see Clock trunk and H-tree below).
-- Release 1.1, the decision ECO block, is not signed off. Its trial d6 met timing and the clock targets, but its sign-off failed on loops at the new input port buffers and on fanout, which the stage now avoids; the run with both fixes had not ended (``runs/d-decision-eco.rst``). No views of it were written.
+- Release 1.1, the decision ECO block d11, passes sign-off in a recorded run (``signoff run signoff/kfme_decision_eco.toml --record`` with the kit's extra DRC rules) and every own check, but the release run of release 1.1, with ``--release`` for all three blocks from one empty build folder at one commit, has not been made. Its views were written by ``make views-decision`` on d11, and the router and wrapper checks were not repeated on them.
 
 The views themselves have these limits:
 

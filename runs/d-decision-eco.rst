@@ -1,5 +1,5 @@
-d1 to d8: the decision ECO on the kit-update ECO's layout
-==========================================================
+d1 to d12: the decision ECO on the kit-update ECO's layout
+===========================================================
 
 Release 1.1 takes the ``DECISION`` register as a functional ECO on k7, the kit-update ECO's layout of release 1.0 (stage 12_kit in the release build folder, ``runs/n7-release-build.rst``). Each trial ran stage 13 (``flow/decision_eco.tcl``) at 8 threads in a scratch folder whose stage-12 files were links to the release build's, with the patch description that ``make decision-diff`` wrote from the patched synthesis. The trials show in turn what the first version of the stage got wrong.
 
@@ -41,7 +41,23 @@ Release 1.1 takes the ``DECISION`` register as a functional ECO on k7, the kit-u
    * - d8
      - 9def7ef
      - as d5
-     - first extraction setup -3.607 ns, hold -0.087 ns; still running at the end of the session
+     - first extraction setup -3.607 ns, hold -0.087 ns; ended with the session, in round 1
+   * - d9
+     - 7b42f86
+     - as d5
+     - first extraction setup -4.273 ns (pair copy beside the decision unit); stopped
+   * - d10
+     - 6bcb310
+     - as d5
+     - first extraction setup -4.828 ns (input stages anchored at every register); stopped
+   * - d11
+     - 854892b
+     - as d5
+     - complete in two rounds: setup +0.021 ns, hold +0.051 ns, 1,070 instances changed (0.97%); signed off (below)
+   * - d12
+     - 0ec8f0d
+     - as d5
+     - -0.816, -0.279 and -0.064 ns at its first three extractions; stopped in round 3
 
 d1: a port net without its buffer
 ---------------------------------
@@ -207,3 +223,35 @@ d11 (854892b) kept d10's grouped joins, fanout buffers and clock node copies, st
 The worst path at r0 was d6's, the subtraction into ``decision.frame_threshold[19]``, and round 1 sized it. Capture hold now misses at r0 by up to 0.146 ns at the fast corner into the 16 ``apb.field_bias`` registers, which read write data bits 16 to 31 from their ports. In d6 those inputs were cut off by the port-buffer loops, so they had no hold path at all; round 1 puts 94 buffers on them, and the func hold repair 64 more in both rounds. The result routed with no violation and no antenna net, and its summary counts no net over the fanout limit (``fanout_over 0``). The in-session fanout report of OpenSTA still lists nets such as ``place20369/X`` at 16, which are 6 loads and 10 antenna diodes, the same in k7; sign-off counts diodes as capacitance and not as fanout.
 
 d12 (0ec8f0d) differed from d11 only in the pair copy's place: at the driver of a net read by at least half its bits, which put it at ``_268695_`` with its input stage beside it. It read -0.816, -0.279 and -0.064 ns at its first three extractions and was stopped in round 3 once d11 had closed. The stage keeps d11's rule, so that its result is the one committed.
+
+d11's checks and sign-off
+-------------------------
+
+d11's results were copied into the release build folder, where ``make decision-checks THREADS=4`` ran at e6ef325 (the stage script there differs from 854892b in comments only)::
+
+    PASS decision-changes: 0.97% of instances changed, limit 1%
+    decision-timing func slow: setup 0.021 ns (0 endpoints below zero), hold 0.193 ns (0 endpoints below zero)
+    decision-timing func fast: setup 2.212 ns (0 endpoints below zero), hold 0.051 ns (0 endpoints below zero)
+    decision-timing shift fast: setup 26.356 ns (0 endpoints below zero), hold 0.024 ns (0 endpoints below zero)
+    PASS skew-clk-func-slow: 0.569 ns over 13649 sinks, limit 0.6 ns
+    PASS hold-buffers: 0.19% of cell area, limit 8.0%
+    PASS scan-chains: lengths 1726 1726 1725 1725 1725 1725 1725 1725
+    SCAN SIM PASS
+    RESET SIM PASS
+
+with no FAIL line. The first sign-off (``make signoff-decision-run SIGNOFF_ARGS=--record THREADS=8``) was stopped after 13 minutes, because ``signoff/pending`` still held d6's rows and five groups failed only on them ("nothing fails under the pending row ... remove the row"): structure, equivalence, electrical, constraints and power passed otherwise. With the rows gone (06edae3) the run gave::
+
+    PASS  structure    7 of 7 items passed, 73 s
+    PASS  equiv        6 of 6 items passed, 171 s
+    PASS  electrical   19 of 19 items passed, 285 s
+    PASS  slack        42 of 42 items passed, 288 s
+    PASS  lvs          11 of 11 items passed, 879 s
+    PASS  gatesim      24 of 24 items passed, 1153 s
+    PASS  rtl          7 of 7 items passed, 1360 s
+    PASS  drc          3 of 3 items passed, 3874 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS kfme_decision_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its figures went to ``runs/signoff.csv`` (9a45e94): setup +0.021 ns, hold +0.010 ns (shift, fast corner), 156.98 mW, IR drop 0.20%, 971 cycles a pair, and ``eco_changed_cells`` 1,047 (908 added, 113 removed, 15 resized, 11 moved), which is the own count of 1,070 less 34 antenna diodes and plus the 11 resized cells that legalization shifted. ``make views-decision`` then wrote d11's views (463 pins in the abstract and in each timing model), and ``make picture`` its layout picture. A clean clone of 06edae3 passed ``.ci/run`` with an empty HOME in 16.4 minutes (4 passed, 0 failed).
+
+Not run on d11: the release run of release 1.1 (one ``make signoff`` from an empty build folder at one commit, with ``--release`` for all three blocks), and the router and wrapper checks of the views.

@@ -4,15 +4,15 @@ Kithairon-FME is the field/frame adaptive sub-pel refinement block of a 1080i H.
 
 ![placed layout](runs/kfme_layout.png)
 
-The picture is the newest routed layout, trial d6 of release 1.1's decision ECO on the kit-update ECO block k7 of release 1.0 (`make picture PICTURE_DB=build/kfme/13_decision.odb`; d6 is not signed off, see Release 1.1), coloured by unit, with the clock trunk and H-tree in black. The luma even pair and chroma even stand against the north edge with their pins down, and the luma odd pair and chroma odd against the south edge with their pins up, packed east, 5 um apart within a row. The north pins sit in the gap of the north row, and `clk` and every other south pin in the gap at the west end of the south row. The source pair is at the west edge, the interpolator in the west of the band between the rows with the lanes round it, and chroma and the east output in the east.
+The picture is the newest routed layout, d11, release 1.1's decision ECO on the kit-update ECO block k7 of release 1.0 (`make picture PICTURE_DB=build/kfme/13_decision.odb`), coloured by unit, with the clock trunk and H-tree in black. The luma even pair and chroma even stand against the north edge with their pins down, and the luma odd pair and chroma odd against the south edge with their pins up, packed east, 5 um apart within a row. The north pins sit in the gap of the north row, and `clk` and every other south pin in the gap at the west end of the south row. The source pair is at the west edge, the interpolator in the west of the band between the rows with the lanes round it, and chroma and the east output in the east.
 
-The decision unit, drawn in the east output's colour, sits in three main places, each next to the logic that it talks to (figures of k7's placement, which d6 keeps). Its pass capture and vector difference (`base_x`, `base_y`, `diff_x`, `diff_y`, 64 flops and about 530 cells) sit in the northwest beside the west input's candidate table, from which they select a candidate's vector and predictor. The vector cost, the pass's candidate number and the best half-sample offset (29 flops) follow just east of them, next to the sequencer registers that take the offset. The pass control, the running best, the half-pass results and the head of the SATD queue (188 flops, about 1,120 cells) sit in the north middle among the fill's registers, which they do not connect to. They are placed at the SATD outputs of lanes 0 and 1 (lane 0's valid starts each pass), and the rest of the queue (108 flops) lies east of them towards lanes 2 to 7, whose SATDs it takes. The refined vectors, the six totals, the sums, the decision and the result beats (353 flops, about 2,380 cells) sit in the east beside chroma, whose SATDs the totals add, and the east output, which registers the beats. The decision ECO's new registers (`pair_control`, `frame_threshold`, 41 flops) stand in that east group beside the sums and the decision that they extend.
+The decision unit, drawn in the east output's colour, sits in three main places, each next to the logic that it talks to (figures of k7's placement, which d11 keeps). Its pass capture and vector difference (`base_x`, `base_y`, `diff_x`, `diff_y`, 64 flops and about 530 cells) sit in the northwest beside the west input's candidate table, from which they select a candidate's vector and predictor. The vector cost, the pass's candidate number and the best half-sample offset (29 flops) follow just east of them, next to the sequencer registers that take the offset. The pass control, the running best, the half-pass results and the head of the SATD queue (188 flops, about 1,120 cells) sit in the north middle among the fill's registers, which they do not connect to. They are placed at the SATD outputs of lanes 0 and 1 (lane 0's valid starts each pass), and the rest of the queue (108 flops) lies east of them towards lanes 2 to 7, whose SATDs it takes. The refined vectors, the six totals, the sums, the decision and the result beats (353 flops, about 2,380 cells) sit in the east beside chroma, whose SATDs the totals add, and the east output, which registers the beats. The decision ECO's new registers (`pair_control`, `frame_threshold`, 41 flops) stand in that east group beside the sums and the decision that they extend.
 
 This spread over about 2 mm is a weakness to fix in a later re-implementation. The pass control steps the difference registers about 850 um to its west and the cost comes back about 600 um, and the refined vectors in the east add the candidate vector from the table, about 1.8 mm west of them, to the pass result from the north middle, about 1 mm away. Every such link ends at a register and keeps at least 0.43 ns of setup slack at the slow corner on k7 (the block's worst is +0.024 ns), but each is a long buffered wire across the lanes. The unit would be better kept together beside the east output, for example with its own copy of the pair's candidate vectors, predictors and integer SATDs (about 420 flops), so that the links across the band are mainly the lanes' SATDs, the best offset and lambda.
 
 ## Status
 
-Release 1.0 is commit c9cc84f, and its run is n7 with its kit ECO k7 (`runs/n7-release-build.rst`). One build folder was made from empty in one clean clone: `make final THREADS=8` at 8eab33d, `make eco THREADS=8` at 4dd2bc6, and `make signoff THREADS=8 SIGNOFF_ARGS="--release -j 6"` at c9cc84f. The clone moved between those commits as they landed; the inputs of each stage are the same at all three (make kept the earlier stages by their content stamps, and the stages up to the final one repeat n6 line for line), and the landing commit differs from c9cc84f in documents and in one change to the code: the clock report and the kit ECO now share their clock-sink loop (16478db), after which the kit stage, rerun on n7 (k7b), gave the same result byte for byte and the clock report the same lines. In that `make signoff`:
+Release 1.1's layout, d11, passes sign-off, and its release run is still to be made (section Release 1.1). Release 1.0 is commit c9cc84f, and its run is n7 with its kit ECO k7 (`runs/n7-release-build.rst`). One build folder was made from empty in one clean clone: `make final THREADS=8` at 8eab33d, `make eco THREADS=8` at 4dd2bc6, and `make signoff THREADS=8 SIGNOFF_ARGS="--release -j 6"` at c9cc84f. The clone moved between those commits as they landed; the inputs of each stage are the same at all three (make kept the earlier stages by their content stamps, and the stages up to the final one repeat n6 line for line), and the landing commit differs from c9cc84f in documents and in one change to the code: the clock report and the kit ECO now share their clock-sink loop (16478db), after which the kit stage, rerun on n7 (k7b), gave the same result byte for byte and the clock report the same lines. In that `make signoff`:
 
 - The frozen block, `kfme` (stage 11_eco, byte for byte n6's layout and netlist): SIGNOFF PASS with `--release`, 30 groups passed, setup +0.261 ns and hold +0.040 ns at sign-off's worst corner and mode, 151.1 mW, record passed against the committed figures (n5s's; hold at sign-off is +0.040 ns where n5s read +0.003 ns). Every own check passes: clock insertion and skew, hold buffers, capture hold at both corners, utilization and floorplan, the scan shift simulation, the report at 1.1 times wire capacitance and the kit's antenna deck (0 markers).
 - The kit-update ECO block, `kfme_eco` (stage 12_kit, k7, byte for byte k6's result): SIGNOFF PASS with `--release`, 31 groups passed (DRC, LVS, frozen, electrical, slack and record among them), setup +0.024 ns and hold +0.051 ns in the derived kit, 155.7 mW, record within 2% of k6's committed figures. Every own check passes: no banned cell, 101 of 110,328 instances changed (0.09%, none moved, against 10%), setup and hold in every mode and corner, clock insertion 2.566 ns and skew 0.552 ns at the slow corner (1.114 and 0.205 ns fast), hold buffers 0.17%, capture hold and the scan shift simulation of the ECO netlist. The kit ECO taps one SRAM clock pin later than the frozen block does (`ref_store.bank[3]`), which closed the last open item, the skew of 0.602 ns that the kit update's capacitance gave (`doc/kit_update.rst`).
@@ -43,20 +43,24 @@ The run records in `runs/` give the tool's own lines.
 
 ## Release 1.1
 
-Release 1.1 adds the `DECISION` register (rate control can bias or force the frame or field decision of a pair, `doc/interface.rst`), taken as a functional ECO on the kit ECO's layout k7, as `doc/plan.rst` (Release 1.1) lays out. The frozen RTL, testbench and `design.json` stay as locked, and the change is the patches in `eco/`. Release 1.1 is not signed off, and `signoff/pending` lists its misses:
+Release 1.1 adds the `DECISION` register (rate control can bias or force the frame or field decision of a pair, `doc/interface.rst`), taken as a functional ECO on the kit ECO's layout k7, as `doc/plan.rst` (Release 1.1) and `doc/decision_eco.rst` lay out. The frozen RTL, testbench and `design.json` stay as locked, and the change is the patches in `eco/`.
 
 - The patched sources pass sign-off's function groups (`make ci-decision`: design, bench, coverage, 29 of 30 and 19 of 20 mutants) and the four-state reset simulation, and `make decision-diff` proves its patch against the patched synthesis (`runs/v4-decision-bench.rst`).
-- The ECO stage (`make decision-eco`, stage 13_decision) was run as trials d1 to d8 (`runs/d-decision-eco.rst`). d6 is the first complete layout: setup +0.029 ns and hold +0.051 ns in every mode and corner, 861 of 110,400 instances changed (0.78%, none moved, no banned cell), clock insertion 2.585 ns and skew 0.560 ns at the slow corner over every sink, chains of 1,725 and 1,726 flops, hold buffers 0.17%, LVS clean. Its sign-off fails on two faults of the stage: it moved the inputs of the 18 new input port buffers onto their own outputs (so write data bits 16 to 31 and strobes 2 and 3 read nothing: structure, equivalence, RTL, constraints, and the benches of gate simulation and power), and it let new pins load buffer-tree nets past the fanout limit of 8 (electrical). Both are fixed in the stage (121c658, 9def7ef). d8, the run with both fixes, read setup -3.607 ns at its first extraction, on the sequencer's pair-start tree that the new fanout buffers load, and had not ended at the last commit of this session, so no layout with the fixes has been repaired, checked or signed off.
+- The ECO stage (`make decision-eco`, stage 13_decision) was run as trials d1 to d12 (`runs/d-decision-eco.rst`). d11 (854892b) is the layout of release 1.1. Its results were copied into the release build folder, `make decision-checks` passes every own check there, and `signoff run signoff/kfme_decision_eco.toml --record` (with the kit's extra DRC rules) gives SIGNOFF PASS `kfme_decision_eco`, recorded in `runs/signoff.csv` at 9a45e94. `signoff/pending` is empty.
+- Not yet made: the release run of release 1.1, one `make signoff` from a clean checkout with an empty build folder at one commit, with `--release` for `kfme`, `kfme_eco` and `kfme_decision_eco`. Until it is made, release 1.0 (k7) is the block released with the release bars, and d11's figures below are from the recorded run.
 
-| target (release 1.1) | specification | measured on d6 | run, commit |
+| target (release 1.1) | specification | measured on d11 | run, commit |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS `kfme_decision_eco` | SIGNOFF FAIL on d6: structure, equiv, rtl, constrained and electrical fail, gatesim, power and ir cannot build their bench; the other 22 groups pass, DRC with the extra rules and LVS among them | d6: ca22dd0 |
-| setup and hold | every mode and corner, OCV | func +0.029 / +0.051 ns, shift and capture +22.655 / +0.018 ns (own timing sessions); sign-off's slack group passes | d6: ca22dd0 |
-| clock | insertion at most 2.7 ns, skew at most 0.6 ns over every sink | 2.585 / 0.560 ns slow, 1.144 / 0.228 ns fast (func and shift); sign-off's clocks group passes | d6: ca22dd0 |
-| changed instances | at most 1% of stage 12's | 861 of 110,400 (0.78%), 0 moved | d6: ca22dd0 |
-| scan | eight chains within 2%, every new flop in a chain, shift simulation passes | 1,725 to 1,726 flops; the shift simulation did not build (the loops above) | d6: ca22dd0 |
-| reset | four-state simulation of the patched RTL | passes | d6: ca22dd0 |
-| pair latency | at most 1,080 cycles | 971 cycles | v4 |
+| sign-off | SIGNOFF PASS `kfme_decision_eco` | SIGNOFF PASS, 30 groups passed, DRC with the kit's extra rules and LVS among them | d11: 854892b, record 9a45e94 |
+| setup and hold | every mode and corner, OCV | setup +0.021 ns and hold +0.010 ns at sign-off's worst corner and mode (hold in shift at the fast corner); own timing sessions func +0.021 / +0.051 ns, shift and capture +21.596 / +0.024 ns | d11: 854892b |
+| clock | insertion at most 2.7 ns, skew at most 0.6 ns over every sink | `clk` 2.588 / 0.569 ns slow, 1.124 / 0.210 ns fast (func and shift); `pclk` 1.313 / 0.288 ns slow; sign-off's clocks group passes | d11: 854892b |
+| hold buffers | under 8% of cell area | 0.19% | d11: 854892b |
+| changed instances | at most 1% of stage 12's | 1,070 of 110,400 (0.97%), no unchanged cell moved, no banned cell (`runs/d11-decision-changes.txt`); sign-off's goal counts 1,047 against 1,103 | d11: 854892b |
+| scan | eight chains within 2%, every new flop in a chain, shift simulation passes | 2 x 1,726 and 6 x 1,725 flops; the shift simulation passes every chain | d11: 854892b |
+| reset | four-state simulation of the patched RTL | passes | d11: 854892b |
+| static IR drop | at most 2.5% per rail | 0.20% (sign-off's IR group) | d11: 854892b |
+| power | reported | 157.0 mW in the derived kit (k7: 155.7 mW) | d11: 854892b |
+| pair latency | at most 1,080 cycles | 971 cycles (sign-off's bench on the patched RTL) | d11: 854892b |
 
 ## RTL freeze
 

@@ -39,7 +39,7 @@ Registers are matched by name without the type suffix of synthesis (``$_DFFE_PP_
 
 Every inserted cell and net gets the prefix ``decision_eco``, which no name in the netlists or the database has. New logic connects to the database only at register outputs, ports, constants and nets proved equivalent. Such a net is the output of a frozen synthesis cell that the database netlist (``12_kit.v``) still holds under its name, with the same function of the same registers and ports (equal structure, or a proof by ABC). The flow only sizes, buffers, clones and swaps pins of such a cell, so its output can be taken. That reuses the pair-start condition, the read enables and the test-mode reset multiplexers. A frozen cell is removed only when its whole fan-out lies in changed cones and it feeds no reused net. Logic that an unchanged cone shares, such as the APB's upper address decode, is copied into the new cone and left in place.
 
-The script proves its own result before the database is touched. The frozen netlist with the patch applied and swept (the swept cells must be exactly the listed removals) must equal the patched netlist on every cone, by ABC on both cut at registers and named instances. ``make decision-diff-faults`` passes only when three bad inputs each fail for their own reason: the patched netlist with ``apb.config_cdc.held[3]`` renamed, the description with the new drivers of two register pins swapped, and the description with a reused cell replaced by another of the same pin. It last ran at f88afe9 on the first RTL patch, where all three failed as they must, and has not been run on the second.
+The script proves its own result before the database is touched. The frozen netlist with the patch applied and swept (the swept cells must be exactly the listed removals) must equal the patched netlist on every cone, by ABC on both cut at registers and named instances. ``make decision-diff-faults`` passes only when three bad inputs each fail for their own reason: the patched netlist with ``apb.config_cdc.held[3]`` renamed, the description with the new drivers of two register pins swapped, and the description with a reused cell replaced by another of the same pin. It ran at f88afe9 on the first RTL patch and at f6fc959 on the second, and all three failed as they must each time (the renamed register as lost, the other two in the self-check at ``apb.apb_prdata[0]``).
 
 The patch of d5 to d12 (``make decision-diff`` at 62bf39a on n7's synthesis) compared 43,347 cones. 37,222 were equal in structure, ABC proved 6,103 more, and 22 changed, 13 register inputs (among them ``decision.field_decision``, ``east.e_data[19]`` and nine ``apb.apb_prdata`` bits) and the nine read data ports that were tied. Reusing 53 frozen cells brought the new logic from 692 to 467 cells, beside the 122 registers and three clock gates, and 103 frozen cells go. The self-check proved the result on 43,722 cones.
 

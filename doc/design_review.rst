@@ -167,17 +167,17 @@ Release 1.1 adds the ``DECISION`` register by functional ECO on the released blo
      - The chains are consecutive runs of one serpentine that starts at the southwest corner, so all 116 ``pclk`` flops are on chain 0. The new register, the wider held word and the read data bits are placed by the APB, and putting each new flop in the nearest chain takes chain 0 from 1,710 to about 1,755 flops, while the 2% bar against chains of 1,710 is 1,744. The plan's first count of new flops also missed the nine read data bits that stop being constant.
      - serious
      - After the new flops are inserted, the chain boundaries move along the serpentine until the eight chains are equal within one flop (about 1,720 each). Only the scan inputs at the boundaries and the ``scan_in`` and ``scan_out`` nets are rewired, and the chain list is written again. The plan counts 81 new flops.
-     - stage 13 run d6: the floorplan check's ``scan-chains`` item passes with 13,802 flops in chains of 1,725 and 1,726; ``make scan-sim`` on d6's netlist did not build, because of the port-buffer loops found there (R24's cover), so the shift simulation is still to be run on the next layout
+     - stage 13 run d11: the floorplan check's ``scan-chains`` item passes with 13,802 flops in chains of 1,725 and 1,726, and ``make scan-sim`` on d11's netlist shifts 512 bits through every chain with none wrong (on d6 it did not build, because of the port-buffer loops found there)
    * - R23
      - A leaf of the clock tree takes at most 8 sinks (the fanout limit) and a gate copy at most 5 registers within 40 um (the single-strength gate against the 150 ps clock-pin slew). The destination word or the pair copy, 18 flops each, on one existing leaf breaks both limits. ``DECISION`` cannot share ``LAMBDA``'s gate either, since that gate opens only on a ``LAMBDA`` write.
      - serious
      - Stage 13 adds leaf buffers and gate copies for each new group, hung on the node that feeds the group's neighbouring leaves and balanced to those leaves, and gives ``DECISION`` gates of its own. These cells count as changed cells.
-     - stage 13 run d6: 40 leaf buffers and 3 gate copies; the clock report passes in func and shift (insertion 2.585 ns, skew 0.560 ns slow, against k7's 2.566 and 0.552 ns), and sign-off's clocks group passes; its electrical group fails on fanout of the data nets that new pins joined (not the clock), fixed in the stage but not yet rerun
+     - stage 13 run d11: 40 leaf buffers, 5 copies of full clock nodes and 3 gate copies; the clock report passes in func and shift (insertion 2.588 ns, skew 0.569 ns slow, against k7's 2.566 and 0.552 ns), and sign-off's clocks and electrical groups pass (on d6 the leaves had taken seven clock nodes past the fanout limit of 8)
    * - R24
      - Synthesis names every cell and net other than the registers by a counter, so ``_NNNNNN_`` in the patched netlist is not the gate of that name in the routed database. A new net joined by name gains a second driver, and removing every cell of a changed cone takes out the APB address decode that unchanged cones still use (``LAMBDA``'s gate enable, read data bits 2 to 15).
      - serious
      - Cones are keyed on register and port names and compared by function. Inserted cells and nets get fresh prefixes, and new logic joins the database only at register outputs, ports and nets proved equivalent (the output of a frozen synthesis cell that the database still holds, with the same function). A cell is removed only when its whole fan-out is changed, and shared logic without a proved equivalent is copied.
-     - ``make decision-diff`` proves the patched frozen netlist equal to the patched synthesis and rejects three bad inputs; on stage 13 run d6, sign-off's LVS passes, while structure, equivalence and RTL fail on 18 loops that the stage made at the new input port buffers (not from the patch), fixed in the stage but not yet rerun
+     - ``make decision-diff`` proves the patched frozen netlist equal to the patched synthesis and rejects three bad inputs; on stage 13 run d11, sign-off's LVS, structure, equivalence and RTL groups pass (on d6 the last three failed on 18 loops that the stage made at the new input port buffers, not from the patch)
    * - R25
      - The ``config`` run of the 1.0 testbench reads ``0x008`` expecting ``apb_pslverr`` and then writes all ones to it. In 1.1 the read gets no error, and the write forces field (with a bias of -1), so every later pair of the lambda sets mismatches the model.
      - serious

@@ -5,7 +5,7 @@ Release 1.1 adds one APB register, ``DECISION`` at ``0x008``, through which the 
 
 Release 1.0 is handed off, so we take the change as a functional ECO on the layout that integration has, run k7 (stage 12_kit of the release build n7, commit c9cc84f), in the derived kit of the kit update document. The frozen RTL, testbench and design file stay as they are, and the result keeps k7's outline, pins, SRAM placement and power grid. The change adds 122 flops, a 23-bit subtraction and compare, three clock gates and the register's decode.
 
-The figures below are from trial d11 (commit 854892b), the layout of the stage that is signed off or not as section Status says. The run record of trials d1 to d12 tells how the stage got there.
+The figures below are from trial d11 (commit 854892b), release 1.1's layout, which passes sign-off (section Status). The run record of trials d1 to d12 tells how the stage got there.
 
 Patches and synthesis
 ---------------------

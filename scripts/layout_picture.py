@@ -22,7 +22,7 @@ other_label = "clock tree, buffers, sequencer"
 other_colour = 0xC8C8C8
 unit_of_top = {top: index for index, (_, _, tops) in enumerate(groups) for top in tops}
 top_name = re.compile(r"^([A-Za-z_]+)(?:\.|\\\[)")
-synthesized = re.compile(r"^_\d+_$")
+synthesized = re.compile(r"^(_\d+_|decision_eco_cell_\d+)$")
 
 
 def unit_of(name):

@@ -281,7 +281,7 @@ d11 passes sign-off. ``signoff run signoff/kfme_decision_eco.toml --record`` on 
 
 with DRC under the kit's extra rules (3,874 s), LVS, structure, equivalence with the patched synthesis and with the patched RTL, the gate-level simulation, frozen (k7's ports, pins, pin order and outline), electrical (no pin over the fanout limit, antenna diodes left out), slack (setup +0.021 ns and hold +0.010 ns at the worst corner and mode, the hold in shift at the fast corner), clocks, power (157.0 mW), IR (0.20%) and goals (``eco_changed_cells`` 1,047 against 1,103) among them. Sign-off's 1,047 is our 1,070 less the 34 antenna diodes and plus the 11 resized cells that legalization shifted, which it counts as moved as well. ``signoff/pending`` is empty, and ``make decision-checks`` passes every own check.
 
-Release 1.1's release run, one ``make signoff`` from a clean checkout with an empty build folder, at one commit, with ``--release`` for ``kfme``, ``kfme_eco`` and ``kfme_decision_eco``, has not been made yet. The d11 sign-off above is a recorded run on results copied from a scratch folder, not that run.
+The d11 sign-off above is a recorded run on results copied from a scratch folder. Release 1.1's release run then made the stage from an empty build folder: one ``make signoff THREADS=8 SIGNOFF_ARGS="--release -j 6"`` in a clean clone of 084accb, at that commit from start to end. Its decision ECO, d13, is d11 again (``13_decision.def``, ``13_decision.v`` and the stage's summary are the same files, and KLayout finds the GDS the same), and it gave SIGNOFF PASS ``kfme_decision_eco`` with ``--release`` (31 groups passed), beside SIGNOFF PASS ``kfme`` and ``kfme_eco``, with every own check of the three halves passing (the run record of n8, k8 and d13).
 
 The earlier trials d1 to d10 are in the run record of the decision ECO. d6 was the first complete layout and met timing, but its sign-off failed on two faults of the stage, which d11 no longer has: the rehoming moved the 18 new input port buffers' inputs onto their own outputs, and new pins and leaves took 41 nets, seven clock-tree nodes among them, past the fanout limit of 8.
 

@@ -3,7 +3,7 @@ Kithairon-FME integration notes
 
 The block is one hard macro, ``kfme``, placed once in the encoder's top level. The block to integrate is the kit-update ECO of the frozen block. The ECO keeps the frozen block's outline, pins, SRAM placement and power grid, replaces the cells that the late kit release bans, and must meet every target at the release's higher wire capacitance. Its views are made the same way as the frozen block's, with the derived kit's standard-cell Liberty. The block to integrate is run k7, the kit ECO in the release build, and the frozen block is n7, the release build itself (release 1.0, commit c9cc84f, made from an empty build folder; ``runs/n7-release-build.rst``). n7's layout is byte for byte that of the earlier build n6, and k7's that of the trial k6, so figures of n6 and k6 hold for n7 and k7. The figures below are from n7 unless another run is named, and the pins and power grid from the floorplan and power-grid stages, which n5, n5s, n6, n7 and the ECO share. No later stage moves a pin or a strap. The sign-off status of both blocks is under Open items.
 
-Release 1.1 adds the ``DECISION`` register by a functional ECO on k7 (stage ``13_decision``, the plan's Release 1.1 section, and the decision ECO document). It keeps k7's outline, pins, SRAM placement and power grid, and its ports are the same, so it drops into the same place. Its layout is run d11 (854892b), which passes sign-off (SIGNOFF PASS ``kfme_decision_eco``, section Release 1.1 below), so the decision ECO block is the block to integrate for release 1.1. Release 1.1's release run, one ``make signoff`` with the release bars from an empty build folder, is still to be made, and until it is, k7 is the block released with those bars (see Open items).
+Release 1.1 adds the ``DECISION`` register by a functional ECO on k7 (stage ``13_decision``, the plan's Release 1.1 section, and the decision ECO document). It keeps k7's outline, pins, SRAM placement and power grid, and its ports are the same, so it drops into the same place. Its layout is run d11 (854892b). Release 1.1's release run (commit 084accb, ``make signoff`` with the release bars from an empty build folder, ``runs/n8-release-1-1.rst``) rebuilt it exactly as d13 (the same DEF and netlist) and gave SIGNOFF PASS ``kfme_decision_eco``, beside ``kfme`` and ``kfme_eco``, so the decision ECO block is the block to integrate for release 1.1.
 
 Outline and pins
 ----------------
@@ -170,11 +170,11 @@ The views of n7 and k7 were written by ``make views THREADS=8`` in release 1.0's
 Open items
 ----------
 
-Both blocks pass sign-off with the release bars in the release build's ``make signoff`` (SIGNOFF PASS ``kfme`` and ``kfme_eco``), every own check of both passes, and ``signoff/pending`` is empty. These stand as limits of what was run:
+All three blocks pass sign-off with the release bars in release 1.1's ``make signoff`` at 084accb (SIGNOFF PASS ``kfme``, ``kfme_eco`` and ``kfme_decision_eco``), every own check of the three passes, and ``signoff/pending`` is empty. These stand as limits of what was run:
 
-- A release sign-off leaves out the kit's extra DRC rules (sign-off's release setting over 10,000 cells). They passed on k6, the ECO block's layout, in its recorded sign-off, and on n7 in a DRC-only sign-off run beside the release build. Sign-off's DRC treats the SRAMs as black boxes (the kit's layout, not checked inside) and does not check density, which is left to the chip.
+- A release sign-off leaves out the kit's extra DRC rules (sign-off's release setting over 10,000 cells). They passed on k6, the ECO block's layout, and on d11, the decision ECO block's, in their recorded sign-offs, and on n7 in a DRC-only sign-off run beside release 1.0's build. Sign-off's DRC treats the SRAMs as black boxes (the kit's layout, not checked inside) and does not check density, which is left to the chip.
 - Crosstalk on the ``clk`` trunk and H-tree and electromigration in them were not analysed, and sign-off checks neither (see Clock trunk and H-tree below).
-- Release 1.1, the decision ECO block d11, passes sign-off in a recorded run (``signoff run signoff/kfme_decision_eco.toml --record`` with the kit's extra DRC rules) and every own check, but the release run of release 1.1, with ``--release`` for all three blocks from one empty build folder at one commit, has not been made. Its views were written by ``make views-decision`` on d11, and the router and wrapper checks were not repeated on them.
+- In release 1.1's release run the frozen block's lock group did not run, because the clone had no locked files beside it. It passed in a lock-only run at the same commit, and the two ECO blocks' sign-offs compared the lock in the release run itself.
 
 The views themselves have these limits:
 

@@ -12,7 +12,9 @@ This spread over about 2 mm is a weakness to fix in a later re-implementation. T
 
 ## Status
 
-Release 1.1's layout, d11, passes sign-off, and its release run is still to be made (section Release 1.1). Release 1.0 is commit c9cc84f, and its run is n7 with its kit ECO k7 (`runs/n7-release-build.rst`). One build folder was made from empty in one clean clone: `make final THREADS=8` at 8eab33d, `make eco THREADS=8` at 4dd2bc6, and `make signoff THREADS=8 SIGNOFF_ARGS="--release -j 6"` at c9cc84f. The clone moved between those commits as they landed; the inputs of each stage are the same at all three (make kept the earlier stages by their content stamps, and the stages up to the final one repeat n6 line for line), and the landing commit differs from c9cc84f in documents and in one change to the code: the clock report and the kit ECO now share their clock-sink loop (16478db), after which the kit stage, rerun on n7 (k7b), gave the same result byte for byte and the clock report the same lines. In that `make signoff`:
+Release 1.1 is commit 084accb, and its release run is n8 with the kit ECO k8 and the decision ECO d13 (`runs/n8-release-1-1.rst`). One `make signoff THREADS=8 SIGNOFF_ARGS="--release -j 6"` ran in a clean clone of 084accb with an empty build folder, at that commit from start to end (00:02 to 06:24 UTC). It gave SIGNOFF PASS with `--release` on `kfme` (29 groups passed; its lock group found no locked files from that clone and was compared in a run of its own, see the record), `kfme_eco` (31 groups) and `kfme_decision_eco` (31 groups), and every own check of the three halves passed. n8, k8 and d13 repeat n7, k7 and d11 exactly (the same DEF, netlist and stage summary files, compared with `cmp`), so the figures below, from n7 and k7, and those of d11 in section Release 1.1 hold for the release. The block to integrate is the decision ECO block.
+
+Release 1.0 is commit c9cc84f, and its run is n7 with its kit ECO k7 (`runs/n7-release-build.rst`). One build folder was made from empty in one clean clone: `make final THREADS=8` at 8eab33d, `make eco THREADS=8` at 4dd2bc6, and `make signoff THREADS=8 SIGNOFF_ARGS="--release -j 6"` at c9cc84f. The clone moved between those commits as they landed; the inputs of each stage are the same at all three (make kept the earlier stages by their content stamps, and the stages up to the final one repeat n6 line for line), and the landing commit differs from c9cc84f in documents and in one change to the code: the clock report and the kit ECO now share their clock-sink loop (16478db), after which the kit stage, rerun on n7 (k7b), gave the same result byte for byte and the clock report the same lines. In that `make signoff`:
 
 - The frozen block, `kfme` (stage 11_eco, byte for byte n6's layout and netlist): SIGNOFF PASS with `--release`, 30 groups passed, setup +0.261 ns and hold +0.040 ns at sign-off's worst corner and mode, 151.1 mW, record passed against the committed figures (n5s's; hold at sign-off is +0.040 ns where n5s read +0.003 ns). Every own check passes: clock insertion and skew, hold buffers, capture hold at both corners, utilization and floorplan, the scan shift simulation, the report at 1.1 times wire capacitance and the kit's antenna deck (0 markers).
 - The kit-update ECO block, `kfme_eco` (stage 12_kit, k7, byte for byte k6's result): SIGNOFF PASS with `--release`, 31 groups passed (DRC, LVS, frozen, electrical, slack and record among them), setup +0.024 ns and hold +0.051 ns in the derived kit, 155.7 mW, record within 2% of k6's committed figures. Every own check passes: no banned cell, 101 of 110,328 instances changed (0.09%, none moved, against 10%), setup and hold in every mode and corner, clock insertion 2.566 ns and skew 0.552 ns at the slow corner (1.114 and 0.205 ns fast), hold buffers 0.17%, capture hold and the scan shift simulation of the ECO netlist. The kit ECO taps one SRAM clock pin later than the frozen block does (`ref_store.bank[3]`), which closed the last open item, the skew of 0.602 ns that the kit update's capacitance gave (`doc/kit_update.rst`).
@@ -47,11 +49,11 @@ Release 1.1 adds the `DECISION` register (rate control can bias or force the fra
 
 - The patched sources pass sign-off's function groups (`make ci-decision`: design, bench, coverage, 29 of 30 and 19 of 20 mutants) and the four-state reset simulation, and `make decision-diff` proves its patch against the patched synthesis (`runs/v4-decision-bench.rst`).
 - The ECO stage (`make decision-eco`, stage 13_decision) was run as trials d1 to d12 (`runs/d-decision-eco.rst`). d11 (854892b) is the layout of release 1.1. Its results were copied into the release build folder, `make decision-checks` passes every own check there, and `signoff run signoff/kfme_decision_eco.toml --record` (with the kit's extra DRC rules) gives SIGNOFF PASS `kfme_decision_eco`, recorded in `runs/signoff.csv` at 9a45e94. `signoff/pending` is empty.
-- Not yet made: the release run of release 1.1, one `make signoff` from a clean checkout with an empty build folder at one commit, with `--release` for `kfme`, `kfme_eco` and `kfme_decision_eco`. Until it is made, release 1.0 (k7) is the block released with the release bars, and d11's figures below are from the recorded run.
+- The release run (section Status) rebuilt d11 exactly as d13 at 084accb, and `kfme_decision_eco` gives SIGNOFF PASS there with `--release`, as do `kfme` and `kfme_eco`. d11's figures below are those of its recorded run, and the release run's sign-off read the same setup, hold, power and changed cells.
 
-| target (release 1.1) | specification | measured on d11 | run, commit |
+| target (release 1.1) | specification | measured on d11 (= d13) | run, commit |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS `kfme_decision_eco` | SIGNOFF PASS, 30 groups passed, DRC with the kit's extra rules and LVS among them | d11: 854892b, record 9a45e94 |
+| sign-off | SIGNOFF PASS `kfme_decision_eco` | SIGNOFF PASS, 30 groups passed, DRC with the kit's extra rules and LVS among them (d11); SIGNOFF PASS with `--release`, 31 groups passed (d13) | d11: 854892b, record 9a45e94; d13: 084accb |
 | setup and hold | every mode and corner, OCV | setup +0.021 ns and hold +0.010 ns at sign-off's worst corner and mode (hold in shift at the fast corner); own timing sessions func +0.021 / +0.051 ns, shift and capture +21.596 / +0.024 ns | d11: 854892b |
 | clock | insertion at most 2.7 ns, skew at most 0.6 ns over every sink | `clk` 2.588 / 0.569 ns slow, 1.124 / 0.210 ns fast (func and shift); `pclk` 1.313 / 0.288 ns slow; sign-off's clocks group passes | d11: 854892b |
 | hold buffers | under 8% of cell area | 0.19% | d11: 854892b |

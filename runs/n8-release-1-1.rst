@@ -57,7 +57,7 @@ Each block's sign-off ran with ``--release``:
      - 0.20%
      - 1,047 (908 added, 113 removed, 15 resized, 11 moved)
 
-The frozen block's lock group did not run. Sign-off compares the locked files from the folder beside the checkout, and this clone sat in ``/var/cache``, where there is none, so the group reported ``there is no lock, so nothing was compared`` (N/A) and the verdict counts 29 groups where release 1.0's counted 30. Once this was seen, 65 minutes into the sign-off halves, the folder was made reachable from the clone's parent, so the two later sign-offs compared the lock (``PASS lock 1 of 1 items passed`` for ``kfme_eco`` and ``kfme_decision_eco``). ``signoff run signoff/kfme.toml --only lock`` in a second checkout of 084accb beside the locked files then gave ``PASS lock 2 of 2 items passed``. Every locked file (26) was also compared with ``cmp`` against the release clone, with no difference.
+The frozen block's lock group did not run. Sign-off compares the locked files from the folder beside the checkout, and this clone sat in ``/var/cache``, where there is none, so the group reported ``there is no lock, so nothing was compared`` (N/A) and the verdict counts 29 groups where release 1.0's counted 30. The halves began at 02:30 and the frozen sign-off ended at 02:57. Once its result was read, at 03:08, the folder was made reachable from the clone's parent, so the two later sign-offs compared the lock (``PASS lock 1 of 1 items passed`` for ``kfme_eco`` and ``kfme_decision_eco``). ``signoff run signoff/kfme.toml --only lock`` in a second checkout of 084accb beside the locked files then gave ``PASS lock 2 of 2 items passed``. Every locked file (26) was also compared with ``cmp`` against the release clone, with no difference.
 
 The release leaves out the kit's extra DRC rules, as sign-off does for a release of over 10,000 cells. They passed on each of these layouts in an earlier sign-off of the same layout: n7 (DRC-only run at c9cc84f), k6 (= k7, recorded at 4dd2bc6) and d11 (recorded at 9a45e94).
 
@@ -68,7 +68,7 @@ Every own check of the three halves passed:
 
 - Frozen block: ``clk`` insertion 2.494 ns slow and 1.084 ns fast, skew 0.577 and 0.205 ns over every sink, in func and shift; ``pclk`` 1.027 and 0.422 ns; hold buffers 0.15%; capture hold +0.154 ns slow and +0.024 ns fast; utilization 67.0% and every floorplan item; the scan shift simulation of the final netlist (8 chains of 1,710 flops, 0 of 512 bits wrong in each); the report at 1.1 times wire capacitance (-0.228 ns, 16 endpoints, the kit ECO's work list); the kit's antenna deck on the final GDS (0 markers).
 - Kit ECO: no banned cell; 101 of 110,328 instances changed (0.09%: 72 added, 29 resized, none moved); setup and hold in func, shift and capture at both corners (func +0.024 / +0.199 ns slow, +2.247 / +0.050 ns fast; shift and capture hold +0.032 ns fast); ``clk`` insertion 2.566 ns slow and 1.114 ns fast, skew 0.552 and 0.205 ns over every sink, in func and shift; ``pclk`` 1.032 and 0.423 ns; hold buffers 0.17%; capture hold +0.199 ns slow and +0.032 ns fast; the scan shift simulation of the ECO netlist (8 chains of 1,710 flops, 0 of 512 bits wrong in each).
-- Decision ECO: the patch difference (``PASS decision-diff``: 22 changed pins, 122 new registers, 3 new clock gates, 467 new cells); no banned cell; 1,070 of 110,400 instances changed (0.97%: 942 added, 113 removed, 15 resized, none moved), the same list as d11's; setup and hold in func, shift and capture at both corners (shift and capture hold +0.156 ns slow, +0.024 ns fast); ``clk`` insertion 2.588 ns slow and 1.124 ns fast, skew 0.569 and 0.210 ns over every sink, in func and shift; ``pclk`` 1.313 and 0.528 ns, skew 0.288 and 0.121 ns; hold buffers 0.19%; capture hold +0.156 ns slow and +0.024 ns fast; utilization 67.4% and every floorplan item, chains of 1,726 (two) and 1,725 (six) flops; the scan shift simulation of the ECO netlist (0 of 512 bits wrong in each chain); the four-state reset simulation of the patched RTL.
+- Decision ECO: the patch difference (``PASS decision-diff``: 22 changed pins, 122 new registers, 3 new clock gates, 467 new cells); no banned cell; 1,070 of 110,400 instances changed (0.97%: 942 added, 113 removed, 15 resized, none moved), the same list as d11's; setup and hold in func, shift and capture at both corners (func +0.021 / +0.193 ns slow, +2.212 / +0.051 ns fast; shift and capture hold +0.156 ns slow, +0.024 ns fast); ``clk`` insertion 2.588 ns slow and 1.124 ns fast, skew 0.569 and 0.210 ns over every sink, in func and shift; ``pclk`` 1.313 and 0.528 ns, skew 0.288 and 0.121 ns; hold buffers 0.19%; capture hold +0.156 ns slow and +0.024 ns fast; utilization 67.4% and every floorplan item, chains of 1,726 (two) and 1,725 (six) flops; the scan shift simulation of the ECO netlist (0 of 512 bits wrong in each chain); the four-state reset simulation of the patched RTL.
 
 Views
 -----

@@ -165,7 +165,7 @@ Each timing model is written in a session of its own, with only its corner's lib
 
 The SDC files are written by OpenSTA from a session with the layout and the slow-corner SPEF loaded, rather than copied from ``constraints/``. The committed files find the reference register of each port budget through the sign-off command's clock-arrival procedure, whereas the written files name it, so they stand alone with the netlist. They are meant for timing the block's netlist and SPEF, alone or flat in the top, not with the timing models.
 
-The views of n7 and k7 were written by ``make views THREADS=8`` in release 1.0's checkout (c9cc84f) after its ``make signoff``, and those of d11 by ``make views-decision`` in the same build folder. All three sets were checked in scripted OpenROAD, OpenSTA and KLayout sessions outside the flow (they are not part of ``make``). For each block the abstract has the outline above and 463 pins, and each of the 461 signal pins lies on exactly one edge (250 south, 77 north, 67 east and 67 west). A wrapper that places the abstract 60 um inside its die, with a top-level port for each pin placed by OpenROAD's pin placer on Metal2 and Metal3, was routed by OpenROAD's global and detailed router on Metal2 to Metal5. Pin access found all 463 pins, and detailed routing ended with 0 violations and every net wired. The same session on a copy of d11's abstract with ``e_valid`` moved 20 um into the block stopped in global routing. Each timing model has 463 pins, and OpenSTA read both models back with the wrapper and timed them with propagated clocks. ``e_valid`` then arrives 2.69 ns after ``clk`` slow and 1.19 ns fast on n7, 2.76 and 1.22 ns on k7, and 2.79 and 1.23 ns on d11. On the netlist and slow SPEF the written functional SDC gives every port's setup and hold slack (922 figures) exactly as the committed constraints give them on the layout with the same SPEF. A copy of k7's SDC with one input delay raised by 0.1 ns put that port 0.1 ns apart. Each GDS has the one top cell ``kfme`` with the outline as its box. Earlier, the same kinds of check were made on f8's views, where the written SDC agreed with the committed constraints within 0.2 ps.
+The views of n7 and k7 were written by ``make views THREADS=8`` in release 1.0's checkout (c9cc84f) after its ``make signoff``, and those of d11 by ``make views-decision`` in the same build folder. All three sets were checked in scripted OpenROAD, OpenSTA and KLayout sessions outside the flow (they are not part of ``make``). For each block the abstract has the outline above and 463 pins, and each of the 461 signal pins lies on exactly one edge (250 south, 77 north, 67 east and 67 west). A wrapper that places the abstract 60 um inside its die, with a top-level port for each pin placed by OpenROAD's pin placer on Metal2 and Metal3, was routed by OpenROAD's global and detailed router on Metal2 to Metal5. Pin access found all 463 pins, and detailed routing ended with 0 violations and every net wired. The same session on a copy of d11's abstract with ``e_valid`` moved 20 um into the block stopped in global routing. Each timing model has 463 pins, and OpenSTA read both models back with the wrapper and timed them with propagated clocks. ``e_valid`` then arrives 2.69 ns after ``clk`` slow and 1.19 ns fast on n7, 2.76 and 1.22 ns on k7, and 2.79 and 1.23 ns on d11. On the netlist and slow SPEF the written functional SDC gives every port's setup and hold slack (922 figures) exactly as the committed constraints give them on the layout with the same SPEF. A copy of k7's SDC with one input delay raised by 0.1 ns put that port 0.1 ns apart. Each GDS has the one top cell ``kfme`` with the outline as its box. Earlier, the same kinds of check were made on f8's views, where the written SDC agreed with the committed constraints within 0.2 ps. In release 1.1's release run, ``make views-decision`` wrote d13's views, whose abstract, timing models, SDC files and netlist equal d11's byte for byte (its SPEF files differ only in their date line), so these checks hold for them.
 
 Open items
 ----------

@@ -254,4 +254,4 @@ with no FAIL line. The first sign-off (``make signoff-decision-run SIGNOFF_ARGS=
 
 Its figures went to ``runs/signoff.csv`` (9a45e94): setup +0.021 ns, hold +0.010 ns (shift, fast corner), 156.98 mW, IR drop 0.20%, 971 cycles a pair, and ``eco_changed_cells`` 1,047 (908 added, 113 removed, 15 resized, 11 moved), which is the own count of 1,070 less 34 antenna diodes and plus the 11 resized cells that legalization shifted. ``make views-decision`` then wrote d11's views (463 pins in the abstract and in each timing model), and ``make picture`` its layout picture. A clean clone of 06edae3 passed ``.ci/run`` with an empty HOME in 16.4 minutes (4 passed, 0 failed).
 
-The release run of release 1.1 followed at 084accb and rebuilt d11 exactly as d13 (the same DEF and netlist) (``n8-release-1-1.rst``). The router and wrapper checks of d11's views are in the integration notes (section Views).
+The release run of release 1.1 followed at 084accb and rebuilt d11 exactly as d13, with the same DEF and netlist (``n8-release-1-1.rst``). The router and wrapper checks of d11's views are in the integration notes (section Views).

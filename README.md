@@ -4,7 +4,7 @@ Kithairon-FME is the field/frame adaptive sub-pel refinement block of a 1080i H.
 
 ![placed layout](runs/kfme_layout.png)
 
-The picture is the newest routed layout, d11, release 1.1's decision ECO on the kit-update ECO block k7 of release 1.0 (`make picture PICTURE_DB=build/kfme/13_decision.odb`), coloured by unit, with the clock trunk and H-tree in black. The luma even pair and chroma even stand against the north edge with their pins down, and the luma odd pair and chroma odd against the south edge with their pins up, packed east, 5 um apart within a row. The north pins sit in the gap of the north row, and `clk` and every other south pin in the gap at the west end of the south row. The source pair is at the west edge, the interpolator in the west of the band between the rows with the lanes round it, and chroma and the east output in the east.
+The picture is the newest routed layout, d11 (the same layout as d13 of the release run), release 1.1's decision ECO on the kit-update ECO block k7 of release 1.0 (`make picture PICTURE_DB=build/kfme/13_decision.odb`), coloured by unit, with the clock trunk and H-tree in black. The luma even pair and chroma even stand against the north edge with their pins down, and the luma odd pair and chroma odd against the south edge with their pins up, packed east, 5 um apart within a row. The north pins sit in the gap of the north row, and `clk` and every other south pin in the gap at the west end of the south row. The source pair is at the west edge, the interpolator in the west of the band between the rows with the lanes round it, and chroma and the east output in the east.
 
 The decision unit, drawn in the east output's colour, sits in three main places, each next to the logic that it talks to (figures of k7's placement, which d11 keeps). Its pass capture and vector difference (`base_x`, `base_y`, `diff_x`, `diff_y`, 64 flops and about 530 cells) sit in the northwest beside the west input's candidate table, from which they select a candidate's vector and predictor. The vector cost, the pass's candidate number and the best half-sample offset (29 flops) follow just east of them, next to the sequencer registers that take the offset. The pass control, the running best, the half-pass results and the head of the SATD queue (188 flops, about 1,120 cells) sit in the north middle among the fill's registers, which they do not connect to. They are placed at the SATD outputs of lanes 0 and 1 (lane 0's valid starts each pass), and the rest of the queue (108 flops) lies east of them towards lanes 2 to 7, whose SATDs it takes. The refined vectors, the six totals, the sums, the decision and the result beats (353 flops, about 2,380 cells) sit in the east beside chroma, whose SATDs the totals add, and the east output, which registers the beats. The decision ECO's new registers (`pair_control`, `frame_threshold`, 41 flops) stand in that east group beside the sums and the decision that they extend.
 

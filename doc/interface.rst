@@ -146,16 +146,16 @@ A fill is one header beat, then 636 data beats, with ``n_last`` on the last data
      - ``{bank[2:0], word[6:0]}``
      - the word
 
-Banks 0 to 3 are luma even left, even right, odd left and odd right, and banks 4 and 5 are chroma even and chroma odd. The block writes each word into the half of that bank that no pair is using, so the fill never names a half. When both halves are free (after a reset or a memory test) the fill takes half 0, and a west packet likewise takes source 0. Data beats may come in any order, and a word written twice keeps the last value. Every run of beats that ends with ``n_last`` is one fill. A fill is well formed when it starts with a header beat and has exactly 636 data beats, every one to bank 0 to 5, with ``n_last`` on the last. Any other fill is discarded whole and counted once in ``NORTH_DROPS`` at its ``n_last``. A header beat in the middle of a fill makes that fill malformed.
+Banks 0 to 3 are luma even left, even right, odd left and odd right, and banks 4 and 5 are chroma even and chroma odd. The block writes each word into the half of that bank that no pair is using, so the fill never names a half. Whenever both halves are free, as after a reset, a memory test or the last pair, the fill takes half 0, and a west packet likewise takes source 0. Data beats may come in any order, and a word written twice keeps the last value. Every run of beats that ends with ``n_last`` is one fill. A fill is well formed when it starts with a header beat and has exactly 636 data beats, every one to bank 0 to 5, with ``n_last`` on the last. Any other fill is discarded whole and counted once in ``NORTH_DROPS`` at its ``n_last``. A header beat in the middle of a fill makes that fill malformed.
 
 The layouts of the luma and chroma words in the banks are fixed in the plan (section Reference store). The fetch engine writes every word of both layouts for every pair.
 
 Pairing
 -------
 
-The west side holds at most two complete packets and the north side at most two complete windows (one in use by the pair being scored, one waiting). A pair starts when the previous pair's last result beat has left and the oldest waiting packet and the oldest waiting window carry the same pair number. When they differ, the one whose number is older is discarded and counted (``WEST_DROPS`` or ``NORTH_DROPS``). Older means that the 16-bit difference, taken as signed, is negative. Each discard frees the buffer at once, so a lost or extra ``last`` costs at most the pairs in flight.
+The west side holds at most two complete packets and the north side at most two complete windows (one in use by the pair being scored, one waiting). A pair starts when the previous pair's last result beat has left and the oldest waiting packet and the oldest waiting window carry the same pair number. When they differ, the one whose number is older is discarded and counted (``WEST_DROPS`` or ``NORTH_DROPS``). Older means that the 16-bit difference, taken as signed, is negative. At a difference of exactly ``0x8000`` the west packet is the older. Each discard frees the buffer at once, so a lost or extra ``last`` costs at most the pairs in flight.
 
-While both sides' buffers are full, ``w_ready`` or ``n_ready`` stays low. A pair's buffer is freed when its last result beat has left.
+While both buffers of a side are held, that side's ``w_ready`` or ``n_ready`` is low. A pair starts, or the older input is discarded, within 8 cycles of becoming possible. A pair's buffer is freed when its last result beat has left.
 
 East result
 -----------
@@ -201,7 +201,7 @@ Each started pair gives exactly one result of 7 beats, in start order, with ``e_
 
 Bits 17 and 18 and both sums are the scores of the plan's Decision section, without ``FIELD_BIAS``, whatever ``DECISION`` holds. Only bit 16 follows ``DECISION`` (section Decision control), and bit 19 tells a forced decision from a scored one.
 
-The beats wait for ``e_ready``, and ``e_valid``, ``e_data`` and ``e_last`` hold while a beat waits. While ``e_valid`` is low, ``e_data`` and ``e_last`` keep the last beat that left, and from ``rst_n`` until the first beat after it they are 0. So ``e_data`` changes only at an edge after which ``e_valid`` is high, and a testbench can check it in every cycle. The skid register behind the port is never seen: while a beat waits, ``e_data`` holds that beat, and the parked beat follows it. ``rst_n`` clears ``e_data`` and ``e_last`` to 0 even when it cuts a result or a waiting beat, and ``presetn`` does not touch them. A pair's result leaves within 1,080 cycles of the later of its ``w_last`` and ``n_last`` beats, provided the previous pair's last input beat was at least 1,080 cycles earlier and ``e_ready`` stays high.
+The beats wait for ``e_ready``, and ``e_valid``, ``e_data`` and ``e_last`` hold while a beat waits. While ``e_valid`` is low, ``e_data`` and ``e_last`` keep the last beat that left, and from ``rst_n`` until the first beat after it they are 0. So ``e_data`` changes only at an edge after which ``e_valid`` is high, and a testbench can check it in every cycle. The skid register behind the port is never seen: while a beat waits, ``e_data`` holds that beat, and the parked beat follows it. ``rst_n`` clears ``e_data`` and ``e_last`` to 0 even when it cuts a result or a waiting beat, and ``presetn`` does not touch them. A pair's last result beat leaves within 1,080 cycles of the later of its ``w_last`` and ``n_last`` beats, provided the previous pair's last result beat has left by then and ``e_ready`` stays high.
 
 APB registers
 -------------
@@ -255,11 +255,11 @@ APB3 with ``pstrb`` (APB4 write strobes). Every access completes with ``apb_prea
      - ``STATE``
      - RO
      - 0
-     - ``0`` configuration landed in the ``clk`` domain, ``1`` SRAM test mode active
+     - ``0`` configuration landed in the ``clk`` domain, ``1`` SRAM test mode active, from one cycle before ``mt_ready`` rises until one cycle after it falls
 
 Bits of a register that the table does not name read 0 and ignore writes. ``pstrb[i]`` writes byte ``i`` of a register. ``LAMBDA`` has only byte 0, and ``DECISION`` has ``FORCE`` and ``FORCE_FIELD`` in byte 0 and the low and high byte of ``FIELD_BIAS`` in bytes 2 and 3, so byte 1 of ``DECISION`` holds nothing. A write to ``LAMBDA`` or ``DECISION`` with ``pstrb`` 0 completes without error and changes nothing.
 
-``PAIRS``, the three drop counters and ``STATE`` are copies that the ``clk`` domain sends to the ``pclk`` domain. A copy is at most 40 ``pclk`` cycles old. Each counter stops at ``0xFFFF`` rather than wrap, except ``PAIRS``.
+``PAIRS``, the three drop counters and ``STATE`` are copies that the ``clk`` domain sends to the ``pclk`` domain. A copy is at most 40 ``pclk`` cycles behind the events at the ports that change it. Each counter stops at ``0xFFFF`` rather than wrap, except ``PAIRS``.
 
 Decision control
 ----------------
@@ -293,12 +293,12 @@ One send carries the registers as they stood at one ``pclk`` edge. Two writes in
 SRAM test port
 --------------
 
-``mt_en`` asks for test access. From the second rising edge after it is sampled high no pair starts, and ``w_ready`` and ``n_ready`` are low. Once the pair being scored, if any, has sent its last result beat, the SRAMs are switched to the test port and ``mt_ready`` rises. At that moment every west packet and every window that the block holds, complete or part-received, is invalidated and counted once in ``TEST_DROPS``. While ``mt_ready`` is high, a cycle with ``mt_wen`` writes ``mt_wdata`` to word ``mt_addr`` of macro ``mt_sel``, and a cycle with ``mt_ren`` reads it. When ``mt_ren`` is sampled high at rising edge k, ``mt_rdata`` holds the word from edge k + 3 until the next read's word replaces it. ``mt_wen`` and ``mt_ren`` together write. Macros 0 to 5 are the reference banks in bank-code order and 6 and 7 are source 0 and 1, whose upper 32 data bits are ignored on write and read as 0. ``mt_addr`` includes the half bit (bit 7). Accesses while ``mt_ready`` is low, or while ``rst_n`` is asserted, do nothing. When ``mt_en`` falls, ``mt_ready`` falls in the next cycle and functional traffic resumes with empty buffers. The remaining beats of a packet or window that was cut off by test mode are discarded up to and including its ``last``, and that input is not counted again.
+``mt_en`` asks for test access. ``mt_en`` must stay high until ``mt_ready`` has risen. If edge k first samples ``mt_en`` high, no pair starts and no beat is taken at edge k + 2 or later. Once the pair being scored, if any, has sent its last result beat, the SRAMs are switched to the test port and ``mt_ready`` rises. ``mt_ready`` rises within 8 cycles of edge k + 2, or of the last result beat of the pair in progress, and ``w_ready`` and ``n_ready`` return within 8 cycles of ``mt_ready`` falling. At that moment every west packet and every window that the block holds, complete or part-received, is invalidated and counted once in ``TEST_DROPS``. While ``mt_ready`` is high, a cycle with ``mt_wen`` writes ``mt_wdata`` to word ``mt_addr`` of macro ``mt_sel``, and a cycle with ``mt_ren`` reads it. When ``mt_ren`` is sampled high at rising edge k, ``mt_rdata`` holds the word from edge k + 3 until the next read's word replaces it. ``mt_wen`` and ``mt_ren`` together write, and ``mt_rdata`` keeps the last read's word. Macros 0 to 5 are the reference banks in bank-code order and 6 and 7 are source 0 and 1, whose upper 32 data bits are ignored on write and read as 0. ``mt_addr`` includes the half bit (bit 7). Accesses while ``mt_ready`` is low, or while ``rst_n`` is asserted, do nothing. When ``mt_en`` falls, ``mt_ready`` falls in the next cycle and functional traffic resumes with empty buffers. The remaining beats of a packet or window that was cut off by test mode are discarded up to and including its ``last``, and that input is not counted again.
 
 Resets
 ------
 
-Both resets are asserted and released through a two-flop synchronizer on their own clock, so every flop and every port changes only at a clock edge, and the clock must run during reset. The block sees each reset two cycles of its clock after the pin, at assertion and at release.
+Both resets are asserted and released through a two-flop synchronizer on their own clock, so every flop and every port changes only at a clock edge, and the clock must run during reset. Either clock may stop in functional use once the configuration has landed. Each side keeps its landed copy, and a write lands within 40 ``pclk`` cycles once both clocks run. The block sees each reset two cycles of its clock after the pin, at assertion and at release.
 
 .. list-table::
    :header-rows: 1
@@ -309,14 +309,14 @@ Both resets are asserted and released through a two-flop synchronizer on their o
      - the other domain
    * - ``rst_n``
      - 4 ``clk`` cycles
-     - the ``clk`` control state: buffers empty, pair in progress dropped, ``e_valid`` low, ``e_data`` and ``e_last`` 0, counters 0, no configuration landed
+     - the ``clk`` control state: buffers empty, pair in progress dropped, ``e_valid`` low, ``e_data`` and ``e_last`` 0, ``mt_rdata`` 0, counters 0, no configuration landed
      - keeps running, and its side of each crossing returns to idle without hanging
    * - ``presetn``
      - 4 ``pclk`` cycles
      - the ``pclk`` control state: registers to their reset values (``LAMBDA`` 16, ``DECISION`` 0)
      - keeps using its last landed ``LAMBDA`` and ``DECISION`` until the reset values land, within 40 ``pclk`` cycles of release
 
-The held words of the two crossings and the synchronizer flops have no reset. A held word is loaded at the start of each send, so a reset never lets a stale or unknown word land. The ``clk`` side's copy of the configuration is cleared by ``rst_n`` and filled again by the next send, and no pair starts until that send has landed. So after ``rst_n`` alone every pair uses the ``LAMBDA`` and ``DECISION`` that the registers hold, and the cleared copy is never used. After ``rst_n`` alone, the status side holds its request low for at least 8 ``clk`` cycles before it sends again, so that a request cut by the reset has left the ``pclk`` synchronizer. This is what lets the ``rst_n`` minimum stay at 4 ``clk`` cycles, shorter than the 3 ``pclk`` periods the other side needs.
+The held words of the two crossings have no reset. A held word is loaded at the start of each send, so a reset never lets a stale or unknown word land. The ``clk`` side's copy of the configuration is cleared by ``rst_n`` and filled again by the next send, and no pair starts until that send has landed. So after ``rst_n`` alone every pair uses the ``LAMBDA`` and ``DECISION`` that the registers hold, and the cleared copy is never used. After ``rst_n`` alone, the status side holds its request low for at least 8 ``clk`` cycles before it sends again, so that a request cut by the reset has left the ``pclk`` synchronizer. This is what lets the ``rst_n`` minimum stay at 4 ``clk`` cycles, shorter than the 3 ``pclk`` periods the other side needs.
 
 While ``rst_n`` is seen asserted, and until the first configuration has landed after it, ``w_ready``, ``n_ready`` and ``mt_ready`` are low and ``e_valid`` is low. A pair in progress when ``rst_n`` asserts gives no result. A packet or window cut by ``rst_n`` is lost, and its remaining beats, accepted after the reset, are discarded as malformed because they have no header or the wrong length.
 

@@ -105,7 +105,7 @@ Each reference bank is a 256x64 SRAM, split into halves by address bit 7. The fi
 Luma
 ~~~~
 
-A candidate's luma window is 22 lines of 22 samples, starting three samples left of and three lines above its block at the integer vector. Window column ``k`` is in word ``k >> 3``, pixel ``k & 7``, and pixels 22 and 23 of word 2 are zero.
+A candidate's luma window is 22 lines of 22 samples, starting three samples left of and three lines above its block at the integer vector. Window column ``k`` is in word ``k >> 3``, pixel ``k & 7``, and pixels 22 and 23 of word 2 are not used, and their value is free.
 
 Each parity has 66 bank lines. Frame candidates put window line ``L`` in parity ``L & 1`` at bank line ``base + (L >> 1)``, with base 0 for candidate 0 and 11 for candidate 1. Field candidates put all 22 lines in their reference field's parity at ``base + L``:
 

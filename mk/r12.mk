@@ -1,0 +1,71 @@
+# Release 1.2: the fill's write order and the test-mode drop count, as
+# patches on release 1.1's sources, applied to copies under build/kfme/r12
+
+R12 = build/kfme/r12
+R12_PATCHES = eco/r12_rtl.patch eco/r12_tb.patch
+R12_DESIGN = $(R12)/design.json
+
+.PHONY: r12-sources
+
+r12-sources: $(R12)/sources.stamp $(R12_DESIGN)
+
+# release 1.1's patched copies, then the patches of 1.2. A make that builds
+# the layout from these copies (DESIGN set to them) must not rewrite them, so
+# the rules stand only in the top-level make.
+ifeq ($(DESIGN),design.json)
+$(R12)/sources.stamp: $(R12_PATCHES) eco/decision_rtl.patch eco/decision_tb.patch $(RTL_FILES) $(DECISION_TB_FILES) FORCE
+	@$(MAKE) --no-print-directory BUILD=build/kfme decision-sources > /dev/null
+	@mkdir -p $(R12)
+	@$(STAMP) $@.inputs $(filter-out FORCE,$^)
+	@if ! cmp -s $@.inputs $@; then \
+		rm -rf $(R12)/rtl $(R12)/tb && mkdir -p $(R12)/rtl $(R12)/tb && \
+		cp build/kfme/decision/rtl/*.sv $(R12)/rtl/ && cp build/kfme/decision/tb/*.sv $(R12)/tb/ && \
+		patch -p1 -s -d $(R12) < eco/r12_rtl.patch && \
+		patch -p1 -s -d $(R12) < eco/r12_tb.patch && \
+		cp $@.inputs $@ && echo "r12: patches applied under $(R12)"; \
+	fi
+
+$(R12_DESIGN): design.json eco/r12_design.jq | $(R12)/sources.stamp
+	jq --arg prefix $(R12)/ -f eco/r12_design.jq design.json > $@
+endif
+
+# Layout: the frozen flow's stages on the patched sources in build/kfme_r12,
+# at its own thread count, then the kit-update ECO into the derived kit
+R12_BUILD ?= build/kfme_r12
+R12_THREADS ?= 6
+R12_CONFIG = signoff/kfme_r12.toml
+R12_OVERLAY ?= flow/settings_r12.tcl
+R12_MAKE = $(MAKE) --no-print-directory BUILD=$(R12_BUILD) THREADS=$(R12_THREADS) DESIGN=$(R12_DESIGN) \
+	SETTINGS_OVERLAY=$(R12_OVERLAY) SIGNOFF_CONFIG=$(R12_CONFIG) SCAN_SIM_DIR=build/scan_sim_r12 RESET_SIM_DIR=build/reset_sim_r12 \
+	SIGNOFF_OUT=build/signoff-r12
+
+.PHONY: ci-r12 r12-place r12-flow r12-kit r12-ci-flow
+
+r12-place: r12-sources
+	@$(R12_MAKE) place
+
+# through the closure ECO, then the kit-update ECO
+r12-flow: r12-sources
+	@$(R12_MAKE) eco
+
+r12-kit: r12-sources
+	@$(R12_MAKE) kit-eco
+
+# landing checks through placement: floorplan and constraint checks,
+# sign-off's early check and the scan shift simulation
+r12-ci-flow: r12-place
+	@$(R12_MAKE) kit > /dev/null
+	@status=0; \
+	$(R12_MAKE) flow-check || status=1; \
+	$(R12_MAKE) early || status=1; \
+	$(R12_MAKE) scan-sim || status=1; \
+	exit $$status
+
+# sign-off's function checks of the patched sources and their four-state
+# reset simulation
+ci-r12: r12-sources
+	@status=0; \
+	signoff run $(R12_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-r12 || status=1; \
+	$(MAKE) --no-print-directory reset-sim RESET_SIM_RTL="$$(jq -r '.files[]' $(R12_DESIGN))" \
+		RESET_SIM_DIR=build/reset_sim_r12 || status=1; \
+	exit $$status

@@ -137,13 +137,39 @@ proc size_electrical {rounds} {
         foreach name [electrical_violators] {
             # The report prints names without the database's escapes.
             set slash [string last / $name]
-            set inst [$block findInst [string map {\[ \\\[ \] \\\]} [string range $name 0 [expr {$slash - 1}]]]]
-            if {$inst eq "NULL"} {
-                error "eco: no instance for $name in the electrical report"
-            }
-            set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
-            if {![$iterm isOutputSignal]} {
-                set iterm [net_driver $iterm]
+            if {$slash < 0} {
+                # An input port over its driving cell's limit drives a long
+                # wire itself (w3: mt_wdata[50] at 0.758 pF against 0.6 pF),
+                # so it gets a strong buffer at its pin. A port that the
+                # block drives is repaired at its driver.
+                set bterm [$block findBTerm $name]
+                if {$bterm eq "NULL"} {
+                    error "eco: no port or instance for $name in the electrical report"
+                }
+                if {[$bterm getIoType] eq "INPUT"} {
+                    set driver [list $name ""]
+                    if {$driver ni $stuck} {
+                        lappend stuck $driver
+                    }
+                    continue
+                }
+                set iterm NULL
+                if {[$bterm getNet] ne "NULL"} {
+                    foreach other [[$bterm getNet] getITerms] {
+                        if {[$other isOutputSignal]} {
+                            set iterm $other
+                        }
+                    }
+                }
+            } else {
+                set inst [$block findInst [string map {\[ \\\[ \] \\\]} [string range $name 0 [expr {$slash - 1}]]]]
+                if {$inst eq "NULL"} {
+                    error "eco: no instance for $name in the electrical report"
+                }
+                set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+                if {![$iterm isOutputSignal]} {
+                    set iterm [net_driver $iterm]
+                }
             }
             if {$iterm eq "NULL"} continue
             set driver [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
@@ -199,15 +225,25 @@ proc buffer_at_drivers {drivers cell} {
         if {$driver in $::eco_buffered} continue
         lappend ::eco_buffered $driver
         lassign $driver name mterm
-        set inst [$block findInst $name]
-        set iterm [$inst findITerm $mterm]
-        set net [$iterm getNet]
-        lassign [$iterm getAvgXY] ok x y
+        if {$mterm eq ""} {
+            set bterm [$block findBTerm $name]
+            set net [$bterm getNet]
+            set box [$bterm getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set master port
+        } else {
+            set inst [$block findInst $name]
+            set iterm [$inst findITerm $mterm]
+            set net [$iterm getNet]
+            lassign [$iterm getAvgXY] ok x y
+            set master [[$inst getMaster] getName]
+        }
         set buffer_name "eco_drive_[incr ::eco_drive_index]"
         insert_buffer -net [$net getName] -buffer_cell $cell \
             -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
             -buffer_name $buffer_name -net_name $buffer_name
-        puts "eco: $buffer_name on [$net getName] after $name/$mterm ([[$inst getMaster] getName])"
+        puts "eco: $buffer_name on [$net getName] after $name/$mterm ($master)"
         incr count
     }
     return $count

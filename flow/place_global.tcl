@@ -97,6 +97,12 @@ if {$spare_clusters > 0} {
     source flow/spares.tcl
 }
 
+# Keep-outs of partial density (release 1.2)
+foreach keepout $pin_keepouts {
+    lassign $keepout x1 y1 x2 y2 density
+    create_blockage -region [list $x1 $y1 $x2 $y2] -max_density $density
+}
+
 global_placement -timing_driven -routability_driven -density $place_density
 dict for {name inst} $pinned {
     $inst setPlacementStatus PLACED

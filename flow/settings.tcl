@@ -164,6 +164,8 @@ proc set_flow_rc {{cap_factor 1.0} {corner ""}} {
 
 # placement
 set place_density 0.62
+# keep-outs of partial density, {x1 y1 x2 y2 percent} in um: none in 1.x
+set pin_keepouts {}
 
 # clock tree
 set trunk_cell sg13g2_buf_16

@@ -696,6 +696,55 @@ Budget
 
 The changed cells, clock cells included, may be at most 1% of stage 12's 110,328 instances, so 1,103 (the configuration's own goal). The change needs the 122 flops, the 23-bit subtraction and compare (the kit has no full-adder cell, so on the order of a hundred gates), the read multiplexer and gate enables of ``DECISION``, three clock gates with their copies, the leaf buffers, the port buffers and the cells that the old compare leaves behind. We expect a few hundred changed cells, well under the goal (an estimate). Every target of the specification holds for the result, no SRAM, pin or unchanged cell moves, and no banned cell appears. The run record of stage 13 gives the changed cells by kind, the clock figures, the chain lengths and the slack before and after.
 
+Release 1.2
+-----------
+
+Release 1.2 mends two faults that releases 1.0 and 1.1 share, and changes nothing else. In both, the fill hands its data beats to the reference store one at a time in arrival order, and the store holds a beat while its bank is read, so a beat for a bank being read stops every later beat, even those for free banks. A fill whose order follows the banks being read then gets in only in their free cycles, and a pair takes 1,143 to 1,160 cycles. The second fault is at the entry to test mode. The sequencer flushes the west and north beat buffers one edge after the request, before a last beat taken at that edge has reached its packet or fill check, so a malformed input that ends then is counted in ``TEST_DROPS`` instead of ``WEST_DROPS`` or ``NORTH_DROPS``.
+
+As in release 1.1, the change is a set of patches in ``eco/`` (``r12_rtl.patch``, ``r12_tb.patch``), which make applies to copies of release 1.1's patched sources under ``build/kfme/r12``. The RTL changes ``kfme_fill``, ``kfme_ref_store``, ``kfme_seq``, ``kfme_west`` and their connections in ``kfme``.
+
+Write queue
+~~~~~~~~~~~
+
+The fill still checks beats in arrival order from its two-entry beat buffer. A checked data beat goes into a write queue of eight entries, each behind a clock gate of its own, and each cycle the oldest entry whose bank is not read in that cycle is written. The store tells the fill which banks are read (``bank_busy``) instead of whether one bank is free. Taking the oldest writable entry keeps two beats to the same word in arrival order, since both wait on the same bank. A half turns ready once its fill has passed the check and none of its words is left in the queue, which costs one cycle: the workload run gives 972 cycles where release 1.1 gives 971.
+
+The queue can only grow in a cycle with no write, and while every entry waits on a bank being read the port takes no beat. A field pass reads both banks of its parity in 44 of its 64 cycles, and the two field chroma rounds read both chroma banks for 72 cycles in a row, so an order that offers only such banks stalls the port in those stretches, and each entry buys about four cycles. A cycle model of the queue (``model/fill_queue.py``) runs against the read enables of the workload pairs, which a harness outside the bench (``model/fill_queue_tb.sv``) dumps from the RTL, and the same harness replays the model's orders on the RTL. ``make fill-model`` prints every figure below. The model bounds the last write of a fill whose header comes 20 cycles into a pair, with no limit on the words of each bank:
+
+.. list-table::
+   :header-rows: 1
+
+   * - queue entries
+     - last write, cycles from the pair's start (bound)
+   * - 8
+     - 1,160
+   * - 24
+     - 1,103
+   * - 28
+     - 1,079
+   * - 32
+     - 1,072
+
+A guarantee for every order therefore needs about 28 entries. At 32 the synthesis grows by 191,030 um2 more than at eight, which the frozen outline cannot hold under the floorplan's utilization ceiling, so the queue has eight. With it the order that follows the banks being read gives one pair every 971 cycles on the RTL when each fill's header comes with its pair and every 996 cycles when it comes 20 cycles later, and the bench's form of that order (``stalls``) gives 984.6 cycles a pair, with every slot's last beats at cycle 1,060 in fixed slots. Fills in fixed orders (by candidate with its chroma, by bank, by window line, by column, field candidates first) with their header 0 to 320 cycles into a pair take at most 1,008 cycles from the header to the last beat. A local search on the model (60,000 fills) finds an order whose fill takes 1,122 cycles from a header at cycle 20, and ``make fill-worst`` replays it on the RTL at one pair every 1,148.6 cycles. So the requirement of at most 1,080 cycles a pair whatever the order of the beats is not met for such orders, and it stays open.
+
+The write request now leaves the queue through a select on the read enables instead of from a register. On the synthesized netlist at the slow corner without wires, the worst path from a read enable to the store's write data register takes 4.16 ns (2.84 ns of slack), where release 1.1's worst read-enable path took 4.41 ns, to ``n_ready``.
+
+Entry to test mode
+~~~~~~~~~~~~~~~~~~
+
+On a test request in idle the sequencer now waits in a state of its own (``PAIR_DRAIN``) with the ports closed until both beat buffers are empty, and only then flushes. Every beat taken before the ports closed has then passed its check, so a malformed input is counted as a drop and a well-formed one, complete or not, in ``TEST_DROPS``. ``mt_ready`` rises 2 to 4 cycles after edge k + 2 from idle, where release 1.1 took 1, and 6 cycles after the last result beat of a pair in progress, where it took 5 (bench runs; by reading, at most 5 from idle, since two source beats take 4 cycles through the west parser). Both stay within the interface's 8 cycles.
+
+Tests
+~~~~~
+
+Sign-off takes at most 12 bench runs, which release 1.1 already has, so the new tests ride in two of them. ``stalls`` then streams ten pairs with each fill in layout order and ten with each data beat chosen from the banks being read at that cycle of the pair (starting 0 or 20 cycles after the pair), and runs seven fixed 1,080-cycle slots. It fails when the mean period of the last seven pairs is over 1,080 cycles or a slot's inputs are not in by cycle 1,060. ``memtest`` then enters test mode with a malformed west packet and a malformed fill whose last beat is taken at edge k - 1, k and k + 1, and well-formed ones ending at k and k + 1, and checks the three drop counters after each, then scores a pair. Both runs fail on release 1.1's RTL and pass on release 1.2's. The pair start that the fill order follows is found from the ports (three edges after the later of the previous result's ``e_last`` and the pair's last input beats), since sign-off's bench check allows no reference into the design.
+
+Layout
+~~~~~~
+
+Release 1.2 is implemented again from its sources by the frozen flow, from synthesis in the kit as installed, in ``build/kfme_r12`` at 6 threads (``make r12-flow``), and taken into the derived kit by the kit-update ECO (``make r12-kit``), as the released block was, so that the floorplan, grid, trunk, H-tree and scan architecture are the same. A settings overlay (``flow/settings_r12.tcl``) holds two changes. The first global route of release 1.1's design from synthesis (run r0) overflowed in the chimney above the south pins and at the source pair's channel mouth, and its global route then stopped on the incremental route after the first repair, so placement now keeps the chimney at 30% density, and the incremental routes allow overflow as release 2.0's do. On the same synthesis this left no overflow anywhere and setup at -0.42 ns at global route (run r0k). The sign-off configuration is ``signoff/kfme_r12.toml`` (``kfme_r12``): the derived kit, the patched synthesis, the kit ECO's layout, and a frozen table from the 1.x floorplan that keeps ports, pins, pin order and outline.
+
+Release 2.0 waits for release 1.2 and is to take its sources.
+
 Release 2.0
 -----------
 

@@ -1,13 +1,5 @@
 # Release 1.2 over the 1.x settings (flow/settings.tcl)
 
-# global route
-# The first global route of the release 1.1 design from synthesis ends with
-# one track over capacity in nine gcells at the source pair's channel mouth
-# (x 418 to 425 um, y 770 to 800 um), and the first incremental route then
-# stops the stage (GRT-0232). As in release 2.0, the incremental routes and
-# the antenna repair allow it and leave it to detailed routing.
-set grt_incremental_flags {-allow_congestion}
-
 # global placement
 # The south gap holds 250 pins in 95 um beside clk, and above it the gap is
 # a chimney between the die edge and the south bank row up to the row's top
@@ -16,3 +8,28 @@ set grt_incremental_flags {-allow_congestion}
 # test port's pins detoured round it (mt_wdata[16]'s port buffer drove
 # 0.63 pF, 3.8 ns of slew). Placement leaves the chimney at 30% density.
 set pin_keepouts {{10.56 10.5 105.6 130.1 30}}
+
+# clock tree
+# The clock report now judges insertion at the late arrival and skew from
+# the latest late to the earliest early arrival less the common path's
+# pessimism. On n8's final layout (before its closure ECO) that reads
+# 0.566 ns of skew where the midpoint reads 0.390 ns, and the earliest sinks
+# are the SRAM clock pins, tapped 0.2 ns ahead of their regions. Their read
+# paths had 1.08 ns of setup to spare there, so they are tapped 0.1 ns ahead.
+set sram_clock_early 0.1
+
+# global route
+# Without the keep-out below, the first global route of the release 1.1
+# design from synthesis kept one track over capacity in the chimney and at
+# the source pair's channel mouth (x 418 to 425 um, y 735 to 800 um), and
+# the first incremental route then stopped the stage (GRT-0232). With it
+# there was no overflow, but the incremental routes and the antenna repair
+# still allow some, as in release 2.0, and leave it to detailed routing.
+set grt_incremental_flags {-allow_congestion}
+
+# closure ECO
+# Without a bound, n8's closure ECO clocked registers after the latest sink
+# for setup and took the midpoint skew from 0.390 to 0.577 ns, which the OCV
+# figure cannot hold under 0.6 ns. As in release 2.0, no register is clocked
+# after the latest register clock at the ECO's start.
+set eco_skew_bound 1

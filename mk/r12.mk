@@ -39,7 +39,11 @@ R12_MAKE = $(MAKE) --no-print-directory BUILD=$(R12_BUILD) THREADS=$(R12_THREADS
 	SETTINGS_OVERLAY=$(R12_OVERLAY) SIGNOFF_CONFIG=$(R12_CONFIG) SCAN_SIM_DIR=build/scan_sim_r12 RESET_SIM_DIR=build/reset_sim_r12 \
 	SIGNOFF_OUT=build/signoff-r12
 
-.PHONY: ci-r12 r12-place r12-flow r12-kit r12-ci-flow
+.PHONY: ci-r12 r12-place r12-flow r12-kit r12-ci-flow r12-derived-kit
+
+# the derived kit in release 1.2's build folder, which its sign-off names
+r12-derived-kit:
+	@$(R12_MAKE) kit > /dev/null
 
 r12-place: r12-sources
 	@$(R12_MAKE) place
@@ -53,8 +57,7 @@ r12-kit: r12-sources
 
 # landing checks through placement: floorplan and constraint checks,
 # sign-off's early check and the scan shift simulation
-r12-ci-flow: r12-place
-	@$(R12_MAKE) kit > /dev/null
+r12-ci-flow: r12-place r12-derived-kit
 	@status=0; \
 	$(R12_MAKE) flow-check || status=1; \
 	$(R12_MAKE) early || status=1; \
@@ -63,7 +66,7 @@ r12-ci-flow: r12-place
 
 # sign-off's function checks of the patched sources and their four-state
 # reset simulation
-ci-r12: r12-sources
+ci-r12: r12-sources r12-derived-kit
 	@status=0; \
 	signoff run $(R12_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-r12 || status=1; \
 	$(MAKE) --no-print-directory reset-sim RESET_SIM_RTL="$$(jq -r '.files[]' $(R12_DESIGN))" \

@@ -11,7 +11,7 @@ export HOME="${HOME:-/tmp}"
 export TMPDIR=/tmp
 mkdir -p build/ci
 
-make decision-sources r12-sources > build/ci/sources.log 2>&1 || { echo "FAIL sources"; cat build/ci/sources.log; exit 1; }
+make decision-sources r12-sources r12-derived-kit > build/ci/sources.log 2>&1 || { echo "FAIL sources"; cat build/ci/sources.log; exit 1; }
 
 make ci-cases reset-sim > build/ci/cases.log 2>&1 &
 cases=$!

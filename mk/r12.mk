@@ -72,3 +72,37 @@ ci-r12: r12-sources r12-derived-kit
 	$(MAKE) --no-print-directory reset-sim RESET_SIM_RTL="$$(jq -r '.files[]' $(R12_DESIGN))" \
 		RESET_SIM_DIR=build/reset_sim_r12 || status=1; \
 	exit $$status
+
+# sign-off and own checks of the kit ECO's result in release 1.2's build
+# folder (inside R12_MAKE): the kit ECO's checks with the clock report and
+# its bad inputs, the floorplan check with its chain item, the four-state
+# reset simulation of the patched RTL and the kit's antenna deck
+.PHONY: r12-signoff-run r12-final-checks r12-half signoff-r12
+
+r12-signoff-run:
+	@signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff-r12 $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1; status=$$?; \
+	grep -E '^(FAIL|OPEN|SIGNOFF)' $(BUILD)/signoff.log; exit $$status
+
+r12-final-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory -k kit-checks || status=1; \
+	$(MAKE) --no-print-directory clock-report-bad CLOCK_DB=$(KIT_FINAL).odb CLOCK_SPEF=$(KIT_FINAL) CHECK_TAG=12_kit_ || status=1; \
+	ODB=$(KIT_FINAL).odb $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/check_final.log 2>&1 || status=1; \
+	grep -hE '^(PASS|FAIL)|^Error' $(BUILD)/check_final.log; \
+	$(MAKE) --no-print-directory reset-sim RESET_SIM_RTL="$(RTL_FILES)" || status=1; \
+	$(MAKE) --no-print-directory antenna-deck ANTENNA_GDS=$(KIT_FINAL).gds || status=1; \
+	exit $$status
+
+# release 1.2 from its sources to sign-off and its own checks; make signoff
+# runs it beside the frozen flow
+r12-half: r12-sources
+	@$(R12_MAKE) kit-eco || { echo "FAIL release 1.2: the flow stopped before sign-off"; exit 1; }
+	@status=0; \
+	$(R12_MAKE) r12-signoff-run || status=1; \
+	$(R12_MAKE) -k r12-final-checks || status=1; \
+	exit $$status
+
+# the half alone; sign-off's frozen table reads the frozen floorplan
+signoff-r12: r12-sources
+	@$(MAKE) --no-print-directory floorplan
+	@$(MAKE) --no-print-directory r12-half

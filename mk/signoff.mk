@@ -12,15 +12,15 @@ SIGNOFF_ARGS ?=
 
 # Each half runs even when another one failed, and the target fails if any
 # did. The patched sources and the frozen floorplan come first, since release
-# 2.0 reads both. Then release 2.0 runs from its sources to its sign-off and
-# own checks (mk/v2.mk, at its own thread count) beside the frozen flow; once
-# the closure ECO is done, the frozen layout's sign-off and own checks run
-# beside the kit-update ECO and its sign-off and own checks. Each half writes
-# its output to a file of its own, printed when all have ended.
-signoff: decision-sources
+# 1.2 reads both. Then release 1.2 runs from its sources to its sign-off and
+# own checks (mk/r12.mk, at its own thread count) beside the frozen flow;
+# once the closure ECO is done, the frozen layout's sign-off and own checks
+# run beside the kit-update ECO and its sign-off and own checks. Each half
+# writes its output to a file of its own, printed when all have ended.
+signoff: decision-sources r12-sources
 	@$(MAKE) --no-print-directory floorplan
 	@status=0; \
-	mkdir -p $(V2_BUILD); $(MAKE) --no-print-directory v2-half > $(V2_BUILD)/signoff_v2.out 2>&1 & v2=$$!; \
+	mkdir -p $(R12_BUILD); $(MAKE) --no-print-directory r12-half > $(R12_BUILD)/signoff_r12.out 2>&1 & r12=$$!; \
 	if $(MAKE) --no-print-directory eco > $(BUILD)/signoff_frozen.out 2>&1; then \
 		$(MAKE) --no-print-directory signoff-frozen >> $(BUILD)/signoff_frozen.out 2>&1 & frozen=$$!; \
 		$(MAKE) --no-print-directory signoff-eco > $(BUILD)/signoff_kit.out 2>&1 & kit=$$!; \
@@ -28,14 +28,15 @@ signoff: decision-sources
 	else \
 		echo "no kit-update ECO: the frozen flow failed" > $(BUILD)/signoff_kit.out; status=1; \
 	fi; \
-	wait $$v2 || status=1; \
+	wait $$r12 || status=1; \
 	echo "== frozen block: sign-off and own checks"; cat $(BUILD)/signoff_frozen.out; \
 	echo "== kit-update ECO: sign-off and own checks"; cat $(BUILD)/signoff_kit.out; \
-	echo "== release 2.0: sign-off and own checks"; cat $(V2_BUILD)/signoff_v2.out; \
+	echo "== release 1.2: sign-off and own checks"; cat $(R12_BUILD)/signoff_r12.out; \
 	exit $$status
 
 # Release 1.1's decision ECO on the kit-update ECO's layout, its sign-off and
-# own checks (superseded by release 2.0 as the block to integrate)
+# own checks (release 1.2 replaces it as the block to integrate once signed
+# off; it last ran in full at 084accb)
 signoff-1.1: signoff-decision
 
 signoff-frozen:

@@ -1,6 +1,6 @@
-# Hand-off views of the frozen block, its kit-update ECO and release 2.0
-# (make views), and of release 1.1's decision ECO (make views-decision, after
-# make signoff-1.1)
+# Hand-off views of the frozen block, its kit-update ECO and release 1.2
+# (make views), of release 1.1's decision ECO (make views-decision, after
+# make signoff-1.1) and of release 2.0 (make views-v2)
 
 VIEWS = $(BUILD)/views
 KIT = $(BUILD)/kit
@@ -8,9 +8,9 @@ KIT_LIBS_slow ?= $(sort $(wildcard $(KIT)/*slow*.lib))
 KIT_LIBS_fast ?= $(sort $(wildcard $(KIT)/*fast*.lib))
 VIEW_INPUTS = .odb .gds .v .spef _slow.spef _fast.spef
 
-.PHONY: views views-frozen views-eco views-decision views-v2
+.PHONY: views views-frozen views-eco views-decision views-v2 views-r12
 
-views: views-frozen views-eco views-v2
+views: views-frozen views-eco views-r12
 
 views-frozen:
 	$(call write_views,$(BUILD)/11_eco,frozen)
@@ -28,6 +28,14 @@ views-v2: KIT_LIBS_slow = $(sort $(wildcard $(V2_BUILD)/kit/*slow*.lib))
 views-v2: KIT_LIBS_fast = $(sort $(wildcard $(V2_BUILD)/kit/*fast*.lib))
 views-v2:
 	$(call write_views,$(V2_BUILD)/11_eco,v2,kit)
+
+# release 1.2, the kit ECO's result in its own build folder and derived kit
+views-r12: VIEWS = $(R12_BUILD)/views
+views-r12: KIT = $(R12_BUILD)/kit
+views-r12: KIT_LIBS_slow = $(sort $(wildcard $(R12_BUILD)/kit/*slow*.lib))
+views-r12: KIT_LIBS_fast = $(sort $(wildcard $(R12_BUILD)/kit/*fast*.lib))
+views-r12:
+	$(call write_views,$(R12_BUILD)/12_kit,r12,kit)
 
 # $(1) stage, $(2) block, $(3) "kit" for the derived kit's standard cells
 # Every input is checked before the first session, and the folder is

@@ -1,0 +1,73 @@
+r0 to r1: release 1.2, the fill's write queue and the test-mode drain
+=====================================================================
+
+Release 1.2 mends two faults of releases 1.0 and 1.1 in the RTL (the plan's Release 1.2 section) and is implemented again from its sources by the frozen flow, then taken into the derived kit by the kit-update ECO. Each run below is the frozen flow's stages in a build folder of its own with the commit of its code; r0 and r0k ran at 4 threads as trials, r1 at release 1.2's own 6 threads (``make r12-flow``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - code
+     - what it was
+     - result
+   * - r0
+     - b3e0c45 (empty RTL patch)
+     - release 1.1's design from synthesis through the frozen flow, as a first read of a new implementation, in ``build/kfme_r12_base``
+     - placement and tree as n8 (after the tree +0.116 ns, hold +0.045 ns); the first global route kept 58 of overflow in 35 gcells, in the chimney above the south pins and at the source pair's channel mouth, and the first incremental route stopped the stage (GRT-0232); run again with the incremental routes allowing overflow, the stage ended with no overflow but at -1.953 ns, on SRAM test port inputs
+   * - r0k
+     - a56ef5c (trial, stages run by hand)
+     - r0's synthesis and grid with the chimney kept at 30% density in global placement
+     - no overflow on any layer in the first global route; global route ended at -0.419 ns, hold -0.026 ns, 1,873,103 um2
+   * - r1
+     - 6a38e47 (code of the stages as at that commit; the overlay's clock-tree and closure settings were added while global placement ran, see below)
+     - release 1.2's sources, the keep-out, SRAM clocks 0.1 ns ahead of their regions, useful skew bounded at the latest register
+     - after the tree +0.152 ns, hold +0.038 ns; global route no overflow, -0.474 ns, hold +0.034 ns, 1,930,712 um2 (69% with the SRAMs)
+
+r0: the chimney
+---------------
+
+The south gap is 95 um wide (x 10.56 to 105.6 um) and holds 250 pins beside ``clk``. Above it, up to the top of the south bank row (y 130 um), it is a chimney between the die edge and ``ref_store.bank[2]``, through which every south net leaves. r0's placement put 703 cells there (12,672 um2 below y 400 um, among them 311 ``sg13g2_buf_1`` and 127 registers). The first global route listed 35 overflowing gcells, 28 of them at x 0 to 94 um and y 21 to 72 um and the rest at the source pair's channel mouth (x 417 to 425 um, y 734 to 800 um). After the repairs the stage ended at -1.953 ns, all on the SRAM test port's inputs::
+
+     1    0.631    3.847    2.145    8.747 ^ input27595/X (sg13g2_buf_1)
+     1    0.060    0.205    2.388   11.135 ^ wire46931/X (sg13g2_buf_8)
+                                    -1.953   slack (VIOLATED)
+
+``input27595`` is the port buffer of ``mt_wdata[16]`` at (49, 11) um, and its net runs to a wire buffer at (469, 147) um: 0.63 pF, about three times the wire of its box, so the route went round the chimney. n8's placement has the same spread of ``mem_test.test_wdata`` registers (x 61 to 1,130 um) and its global route had no such net, so the chimney sits at the edge of its capacity and tips with small changes of placement.
+
+r0k: the keep-out
+-----------------
+
+``flow/place_global.tcl`` now places keep-outs of partial density from the setting ``pin_keepouts`` (none in 1.x), and release 1.2's overlay keeps the chimney (x 10.56 to 105.6 um, y 10.5 to 130.1 um) at 30%. On r0's synthesis and grid the first global route then had no overflow on any layer, the channel mouth included, and the stage ended at -0.419 ns and hold -0.026 ns (r0: -1.953 and -0.043 ns), with no slew or capacitance miss in its report.
+
+r1
+--
+
+Synthesis of release 1.2's sources: 87,338 cells and 1,403,672 um2 without ABC's buffers (release 1.1's sources: 86,096 and 1,367,796 um2), 14,395 scan flops after the swap.
+
+The overlay's settings for the tree (``sram_clock_early`` 0.1) and the closure ECO (``eco_skew_bound`` 1) were written while r1's global placement ran, after the clock report judged with OCV had read n8's layouts (section Clock with OCV in the plan). Global placement does not read them, and the stamps of stages 1 to 5 were written again by hand for the new settings so that later makes keep those stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup (ns)
+     - hold (ns)
+     - cell area (um2)
+     - seconds
+   * - 6_dpl
+     - -0.033
+     - -0.505 (before repair)
+     - 1,745,407
+     - 86
+   * - 7_cts
+     - +0.152
+     - +0.038
+     - 1,924,677
+     - 573
+   * - 8_grt
+     - -0.474
+     - +0.034
+     - 1,930,712
+     - 673
+
+The tree stage tapped the SRAM clock pins 0.08 to 0.19 ns ahead of their regions' means (2.117 to 2.185 ns against 2.261 to 2.333 ns on placement parasitics), where n8's were 0.2 ns ahead by setting. The gate copies number 3,699 (n8: 3,288), the queue's eight gates among their sources. With the SRAMs the placed area is 69% of the core after global route, over the floorplan check's 68% ceiling, which n8 met at 67.0%.

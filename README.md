@@ -12,7 +12,15 @@ So the spread is shorter but not gone, and it stays a weakness of the placement:
 
 ## Status
 
-Release 2.0 is in progress and not signed off, so release 1.1's decision ECO block stays the block to integrate (section Release 2.0). Release 2.0 implements release 1.1's design again in the updated kit with 62 spare clusters (`doc/plan.rst`, Release 2.0). Its flow passes through placement with every check in CI. Run w3, its first full build, routed clean (0 violations, 0 antenna nets), but on its own extraction before the closure ECO it misses setup by 0.621 ns and the clock insertion limit by 48 ps (2.748 ns against 2.7 ns), with 0.575 ns of skew against the 0.57 ns aim (`runs/w-release-2-0.rst`). `signoff/pending` lists these misses of w3 (`kfme_v2:slack`, `kfme_v2:electrical`, `v2-clock-insertion`) with their figures. Its closure ECO stopped in its first round, on two SRAM-test input ports over their driving cell's capacitance limit, which the repair did not expect in its report; and a closure ECO could not mend the insertion anyway, which the next run (w4) must take at its cause above the taps.
+Release 1.1's decision ECO block (d11, rebuilt exactly as d13 in its release run) is the block to integrate until release 1.2 is signed off. Every delivered block carries three known faults:
+
+- A fill whose data beats follow the banks being read slows the block to one pair every 1,143 to 1,160 cycles, over the 1,080 of the specification, because a word for a bank being read holds up every later word (release 1.0's frozen and kit ECO blocks and release 1.1's block alike).
+- A malformed west packet or fill whose last beat is taken as test mode is requested (edge k or k + 1) is counted in `TEST_DROPS` instead of `WEST_DROPS` or `NORTH_DROPS` (all three blocks).
+- Clock skew judged with OCV, as the specification states its targets, is over 0.6 ns, and the kit ECO block's insertion is over 2.7 ns. The own clock report judged on the midpoint of the early and late arrival before release 1.2. On the release blocks rebuilt from release 1.1's commit (n9 and k9, below) it reads at the slow corner: frozen block 2.648 ns of insertion (late arrival) and 0.747 ns of skew, kit ECO block 2.724 and 0.729 ns; the fast corner passes (1.158 / 0.287 and 1.196 / 0.292 ns). The decision ECO block has not been measured this way yet. `signoff/pending` lists these.
+
+Release 1.2 mends the first two in the RTL and judges the clock with OCV, as one change to the block to integrate, implemented again from its sources (section Release 1.2). It is in progress and not signed off.
+
+The release blocks were rebuilt from an empty build folder in a clone at 798fabc, the last commit before release 1.2, with `make decision-eco THREADS=8`: n9 (the frozen flow to its closure ECO), k9 (kit ECO) and d14 (decision ECO). n9's and k9's stage summaries (`11_eco.txt`, `12_kit.txt`) read as n8's and k8's line for line, and their clock reports' midpoint figures equal the released ones (2.494 / 0.577 ns and 2.566 / 0.552 ns at the slow corner). The original files are not on this machine, so the layouts were not compared byte for byte. The decision ECO scripts (`flow/decision_eco.tcl`, `mk/decision.mk`) stay in the tree for release 1.1 and run as they did at 084accb (its release run) and 798fabc; `make signoff` no longer runs them, and `make signoff-1.1` does.
 
 Release 1.1 is commit 084accb, and its release run is n8 with the kit ECO k8 and the decision ECO d13 (`runs/n8-release-1-1.rst`). One `make signoff THREADS=8 SIGNOFF_ARGS="--release -j 6"` ran in a clean clone of 084accb with an empty build folder, at that commit from start to end (00:02 to 06:24 UTC). It gave SIGNOFF PASS with `--release` on `kfme` (29 groups passed; its lock group found no locked files from that clone and was compared in a run of its own, see the record), `kfme_eco` (31 groups) and `kfme_decision_eco` (31 groups), and every own check of the three halves passed. n8, k8 and d13 repeat n7, k7 and d11 exactly (the same DEF, netlist and stage summary files, compared with `cmp`), so the figures below, from n7 and k7, and those of d11 in section Release 1.1 hold for the release. The block to integrate is the decision ECO block.
 
@@ -28,11 +36,11 @@ A release leaves out the kit's extra DRC rules, as sign-off does for a release o
 |---|---|---|---|
 | core clock | 135 MHz (7.407 ns), slow corner, OCV 5% | setup +0.261 ns at sign-off (+0.161 ns on the closure ECO's own extraction); hold +0.040 ns, met in every mode and corner (sign-off) | n7: c9cc84f |
 | kit update reserve | setup met at 1.1 times wire capacitance, 0.15 ns kept at freeze | +0.161 ns kept at the slow corner on the ECO's extraction; in the derived kit the frozen layout reads -0.228 ns (16 endpoints), so the reserve did not cover the kit update, and the kit ECO closes it (k7: +0.024 ns on its extraction, +0.024 ns at sign-off) | n7, k7: c9cc84f |
-| pair latency | at most 1,080 cycles from the last input beat | 971 cycles (`bench_pair_cycles`) | n7: c9cc84f |
+| pair latency | at most 1,080 cycles a pair | 971 cycles from the last input beat (`bench_pair_cycles`); missed for fills whose order follows the banks being read, one pair every 1,143 to 1,160 cycles | n7: c9cc84f |
 | size | about 32,000 cells (estimate; corrected to 85,000, ceiling 170,000) | 85,687 cells after synthesis and scan (RTL of s4) | n7: c9cc84f |
 | outline | die area of the frozen outline | 2,480.64 x 1,550.4 um (3,845,984 um2); 67.0% placed at the end (own ceiling 68%), 53.7% at the start | n7: c9cc84f |
-| clock insertion | at most 2.7 ns from the corner pin (2.6 ns frozen target) | 2.494 ns slow, 1.084 ns fast (own clock report over every sink, func and shift); 2.566 ns slow, 1.114 ns fast on the ECO block | n7, k7: c9cc84f |
-| clock skew | at most 0.6 ns over every sink | 0.577 ns slow, 0.205 ns fast; 0.552 ns slow, 0.205 ns fast on the ECO block; port registers within 0.5 ns of the mean and clock-pin slew within 150 ps (sign-off's clocks group, both blocks) | n7, k7: c9cc84f |
+| clock insertion | at most 2.7 ns from the corner pin, slow corner with OCV (2.6 ns frozen target) | judged with OCV (late arrival, func and shift): 2.648 ns slow, 1.158 ns fast; the ECO block missed, 2.724 ns slow, 1.196 ns fast. The release's own report read the midpoint, 2.494 and 2.566 ns slow | n9, k9 (= n7, k7): report of release 1.2; n7, k7: c9cc84f |
+| clock skew | at most 0.6 ns over every sink, with OCV | missed: judged with OCV (latest late less earliest early arrival less the common path's pessimism, over every pair), 0.747 ns slow and 0.287 ns fast, 0.729 and 0.292 ns on the ECO block. The release's own report read the midpoint, 0.577 and 0.552 ns slow. Port registers within 0.5 ns of the mean and clock-pin slew within 150 ps (sign-off's clocks group, both blocks) | n9, k9 (= n7, k7): report of release 1.2; n7, k7: c9cc84f |
 | hold | met at both corners, scan capture included | met in func and shift at every corner (sign-off, both blocks); capture +0.154 ns slow, +0.024 ns fast (own check), +0.199 and +0.032 ns on the ECO block | n7, k7: c9cc84f |
 | hold buffers | under 8% of cell area | 0.15% (n7); 0.17% (k7) | n7, k7: c9cc84f |
 | banned cells | none of the delay cells and `sg13g2_mux4_1` | 0 | n7, k7: c9cc84f |
@@ -57,16 +65,37 @@ Release 1.1 adds the `DECISION` register (rate control can bias or force the fra
 |---|---|---|---|
 | sign-off | SIGNOFF PASS `kfme_decision_eco` | SIGNOFF PASS, 30 groups passed, DRC with the kit's extra rules and LVS among them (d11); SIGNOFF PASS with `--release`, 31 groups passed (d13) | d11: 854892b, record 9a45e94; d13: 084accb |
 | setup and hold | every mode and corner, OCV | setup +0.021 ns and hold +0.010 ns at sign-off's worst corner and mode (hold in shift at the fast corner); own timing sessions func +0.021 / +0.051 ns, shift and capture +21.596 / +0.024 ns | d11: 854892b |
-| clock | insertion at most 2.7 ns, skew at most 0.6 ns over every sink | `clk` 2.588 / 0.569 ns slow, 1.124 / 0.210 ns fast (func and shift); `pclk` 1.313 / 0.288 ns slow; sign-off's clocks group passes | d11: 854892b |
+| clock | insertion at most 2.7 ns, skew at most 0.6 ns over every sink, with OCV | not yet judged with OCV (the rebuild d14 was still running); the release's report read the midpoint, `clk` 2.588 / 0.569 ns slow, 1.124 / 0.210 ns fast (func and shift), `pclk` 1.313 / 0.288 ns slow; the kit ECO block that it was built on misses both with OCV (section Status); sign-off's clocks group passes | d11: 854892b |
 | hold buffers | under 8% of cell area | 0.19% | d11: 854892b |
 | changed instances | at most 1% of stage 12's | 1,070 of 110,400 (0.97%), no unchanged cell moved, no banned cell (`runs/d11-decision-changes.txt`); sign-off's goal counts 1,047 against 1,103 | d11: 854892b |
 | scan | eight chains within 2%, every new flop in a chain, shift simulation passes | 2 x 1,726 and 6 x 1,725 flops; the shift simulation passes every chain | d11: 854892b |
 | reset | four-state simulation of the patched RTL | passes | d11: 854892b |
 | static IR drop | at most 2.5% per rail | 0.20% (sign-off's IR group) | d11: 854892b |
 | power | reported | 157.0 mW in the derived kit (k7: 155.7 mW) | d11: 854892b |
-| pair latency | at most 1,080 cycles | 971 cycles (sign-off's bench on the patched RTL) | d11: 854892b |
+| pair latency | at most 1,080 cycles a pair | 971 cycles (sign-off's bench on the patched RTL); missed for fills whose order follows the banks being read, as in release 1.0 | d11: 854892b |
+
+## Release 1.2
+
+Release 1.2 mends two faults of release 1.1 in the RTL, as patches on its sources (`eco/r12_rtl.patch`, `eco/r12_tb.patch`, applied by `make r12-sources`): the fill now writes from an 8-entry queue, the oldest entry whose bank is not being read first, so a word for a bank being read no longer holds up later words for other banks; and the sequencer lets both beat buffers drain through their packet and fill checks before the test-mode flush (`doc/plan.rst`, Release 1.2; `doc/interface.rst`, Releases). The own clock report now judges insertion at the late arrival and skew from the latest late to the earliest early arrival less the common path's pessimism, over every pair of sinks, at each corner and mode, and fails on three bad inputs (`make clock-report-bad`). The design is implemented again from its sources by the frozen flow in `build/kfme_r12` at 6 threads (`make r12-flow`), with a keep-out of partial density over the chimney above the south pins, SRAM clocks tapped 0.1 ns ahead of their regions and the closure ECO's useful skew bounded at the latest register (`flow/settings_r12.tcl`), then taken into the derived kit by the kit-update ECO (`make r12-kit`), and signs off as `kfme_r12` (`signoff/kfme_r12.toml`). Its runs are r0, r0k and r1 (`runs/r-release-1-2.rst`).
+
+The queue does not meet the requirement for every order of the fill's beats: an order found against it by a local search on the queue's cycle model gives one pair every 1,148.6 cycles on the RTL (`make fill-worst`, which fails). A guarantee needs about 28 entries, about 150,000 um2 more, which the frozen outline does not hold. `signoff/pending` lists it (`r12-fill-order`).
+
+| target (release 1.2) | specification | measured | run, commit |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS `kfme_r12` | not yet run on a layout; the function groups pass on the patched sources (lock, design, bench 16 of 16, coverage, mutants 29 of 30 and 19 of 20, the same survivors as release 1.1) | 6a38e47 |
+| pair throughput | at most 1,080 cycles a pair, whatever the order of the fill's beats | the bench's bank-following order 984.6 cycles a pair (release 1.1: 1,150), fixed 1,080-cycle slots in time (`stalls`); the layout order 971; missed for an order built against the queue, 1,148.6 (`make fill-worst`) | 6a38e47 |
+| pair latency | at most 1,080 cycles from the last input beat | 972 cycles (`bench_pair_cycles`) | 6a38e47 |
+| drop counters | a malformed input counted once in `WEST_DROPS` or `NORTH_DROPS` | met for last beats at edge k - 1, k and k + 1 of a test request (`memtest`; release 1.1 counts k and k + 1 in `TEST_DROPS`) | 6a38e47 |
+| reset | four-state simulation of the patched RTL | passes | 6a38e47 |
+| size | ceiling 170,000 cells | 87,338 cells after synthesis (release 1.1's sources: 86,096), 1,403,672 um2 without ABC's buffers | r1: 6a38e47 |
+| utilization | at most 68% placed (floorplan check) | 69% after global route with the SRAMs (1,930,712 um2 of cells) | r1: 6a38e47 |
+| routing | no overflow, no violation | no overflow in global route | r1: 6a38e47 |
+| setup and hold | every mode and corner, OCV | +0.152 / +0.038 ns after the tree, -0.474 / +0.034 ns at global route; not yet extracted | r1: 6a38e47 |
+| clock | insertion at most 2.7 ns, skew at most 0.6 ns, with OCV | not yet measured | - |
 
 ## Release 2.0
+
+Release 2.0 waits for release 1.2, whose sources it is to take. What follows describes it as it stood before release 1.2; its CI job is out of `make ci` meanwhile, and its targets still run by hand (`make v2-ci-flow`, `make signoff-v2`).
 
 Release 2.0 implements release 1.1's design again from its sources (the frozen RTL, testbench and design file with the patches of `eco/`), in the updated kit from synthesis on, with spare cells for metal-only ECOs, as a drop-in replacement for the decision ECO block: the same outline, ports, pin shapes, sides and order, port budgets, SRAM places, power grid, clock trunk and H-tree and scan architecture (`doc/plan.rst`, Release 2.0; `doc/integration.rst`, Release 2.0). It builds in `build/kfme_v2` at 6 threads (`make v2-flow`, `make signoff-v2`) and signs off as `kfme_v2` (`signoff/kfme_v2.toml`), beside the frozen block and the kit ECO in `make signoff`. Its runs are w0 to w3 (`runs/w-release-2-0.rst`).
 
@@ -99,8 +128,8 @@ The RTL is frozen as of commit 1029e9a, whose synthesis (run s1) gives 83,710 lo
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, top `kfme` |
 | `tb/` | the self-checking top-level testbench |
-| `eco/` | the patches of release 1.1 to the frozen RTL, testbench and design file |
-| `model/` | the bit-exact reference model and the case generator |
+| `eco/` | the patches of releases 1.1 and 1.2 to the frozen RTL, testbench and design file |
+| `model/` | the bit-exact reference model, the case generator and the fill queue's cycle model |
 | `tests/cases/` | testbench cases, generated by `model/gen_cases.py` |
 | `constraints/` | one SDC per mode (`func`, `shift`) and their shared part |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their settings |
@@ -117,12 +146,12 @@ The test command is
 
     make ci
 
-It checks that the committed cases match the model, runs the four-state reset simulation, runs `signoff run signoff/kfme.toml --only lock,design,bench,coverage,mutants`, and runs the frozen flow through detailed placement with the floorplan, scan and constraint checks and `signoff run --early` on the placed checkpoint, followed by the scan shift simulation of the placed netlist. It runs the same function checks and the reset simulation on the sources of release 1.1 too (`make ci-decision`: the patches of `eco/` applied to copies, checked against `signoff/kfme_decision_eco.toml`). And it runs release 2.0's flow through detailed placement (`make v2-ci-flow`, at 2.0's own 6 threads in `build/kfme_v2`): the floorplan, scan and constraint checks, `signoff run signoff/kfme_v2.toml --early`, the spare check and the spare check on seven bad inputs, each of which must fail its own item, and the scan shift simulation. It runs these in five jobs side by side (`scripts/ci.sh`) and ends with a line `N passed, N failed`; 1.0's flow through placement is kept. `.ci/run` installs what the checks need and calls `make ci`.
+It checks that the committed cases match the model, runs the four-state reset simulation, runs `signoff run signoff/kfme.toml --only lock,design,bench,coverage,mutants`, and runs the frozen flow through detailed placement with the floorplan, scan and constraint checks and `signoff run --early` on the placed checkpoint, followed by the scan shift simulation of the placed netlist. It runs the same function checks and the reset simulation on the sources of release 1.1 too (`make ci-decision`: the patches of `eco/` applied to copies, checked against `signoff/kfme_decision_eco.toml`). It runs them on release 1.2's sources (`make ci-r12`, against `signoff/kfme_r12.toml`), and runs release 1.2's flow through detailed placement (`make r12-ci-flow`, at its own 6 threads in `build/kfme_r12`): the floorplan, scan and constraint checks, `signoff run signoff/kfme_r12.toml --early` and the scan shift simulation. It runs these in six jobs side by side (`scripts/ci.sh`) and ends with a line `N passed, N failed`; 1.0's flow through placement is kept, and release 2.0's (`make v2-ci-flow`) is out while 2.0 waits. `.ci/run` installs what the checks need and calls `make ci`.
 
 The whole sign-off is
 
     make signoff
 
-which runs the flow to the closure ECO (stage 11_eco, whose database and GDS `signoff/kfme.toml` names), then `signoff run signoff/kfme.toml` (every group, both modes, every corner; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), then the own checks on the final layout: clock insertion and skew at each corner and mode, hold-buffer area, hold in scan capture, utilization and floorplan, the scan shift simulation of the final netlist, the report at 1.1 times wire capacitance, and the kit's KLayout antenna deck on the final GDS. It then derives the late kit release (`make kit`), takes it by ECO on the frozen layout (`make kit-eco`, stage 12_kit), and runs `signoff run signoff/kfme_eco.toml` and the ECO's own checks: the clock report, hold buffers, capture hold, the scan shift simulation of the ECO netlist, the changed-instance count against the 10% bar and the banned cells (`doc/kit_update.rst`). Beside the frozen flow it builds release 2.0 from the sources of release 1.1 (the patches of `eco/` applied to copies by `make decision-sources`) in `build/kfme_v2`, at 6 threads against the frozen flow's 8: every stage of the frozen flow with the 2.0 settings (`flow/settings_v2.tcl`: the derived kit from synthesis on, the spare cells, the leaf sizing, the bounded useful skew and the SRAM clock retap of the closure ECO; `doc/plan.rst`, Release 2.0), then `signoff run signoff/kfme_v2.toml` and 2.0's own checks: the clock report with the aims, hold buffers, capture hold, utilization and floorplan with the chain item, the spare check, the banned cells, the scan shift simulation of the final netlist, the four-state reset simulation of the patched RTL and the kit's antenna deck. The 2.0 half (its flow, sign-off and own checks) starts at once, and the frozen block's half (its sign-off and own checks) and the kit half (the kit ECO, its sign-off and own checks) run side by side once the frozen closure ECO is done, each into its own file (`build/kfme_v2/signoff_v2.out`, `build/kfme/signoff_frozen.out`, `build/kfme/signoff_kit.out`) that is printed when all have ended. Release 1.1's decision ECO and its sign-off and own checks are `make signoff-1.1`, on the kit ECO's layout: it applies the patches, synthesizes the patched RTL with the frozen script (`make decision-synth`), finds the functional difference (`make decision-diff`), takes it by ECO (`make decision-eco`, stage 13_decision), and runs `signoff run signoff/kfme_decision_eco.toml` and that ECO's own checks (`doc/plan.rst`, Release 1.1); it last ran in full in release 1.1's release run at 084accb. Each step runs even when an earlier one failed, and the target fails if any did. A release compares its figures with the committed record (`runs/signoff.csv`), and sign-off refuses `--release` together with `--record`, so the record is written first (`SIGNOFF_ARGS=--record`, or `--record --only GROUP` to renew one group's figures) and committed, and then each configuration runs with `--release`, where an open item fails (`signoff run signoff/kfme.toml --release`, `make signoff-eco-run SIGNOFF_ARGS=--release`). The own checks stand beside sign-off and cover only what it does not. `make views` then writes the hand-off views of the frozen block, the kit ECO block and release 2.0 (GDS, abstract LEF, a timing model for each corner, netlist, SPEF for each corner and the SDC of each mode) under `build/kfme/views/` and `build/kfme_v2/views/`, and `make views-decision` those of release 1.1's decision ECO block, as `doc/integration.rst` describes.
+which runs the flow to the closure ECO (stage 11_eco, whose database and GDS `signoff/kfme.toml` names), then `signoff run signoff/kfme.toml` (every group, both modes, every corner; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), then the own checks on the final layout: clock insertion and skew at each corner and mode, hold-buffer area, hold in scan capture, utilization and floorplan, the scan shift simulation of the final netlist, the report at 1.1 times wire capacitance, and the kit's KLayout antenna deck on the final GDS. It then derives the late kit release (`make kit`), takes it by ECO on the frozen layout (`make kit-eco`, stage 12_kit), and runs `signoff run signoff/kfme_eco.toml` and the ECO's own checks: the clock report, hold buffers, capture hold, the scan shift simulation of the ECO netlist, the changed-instance count against the 10% bar and the banned cells (`doc/kit_update.rst`). Beside the frozen flow it builds release 1.2 from its sources (the patches of `eco/` applied to copies by `make r12-sources`) in `build/kfme_r12`, at 6 threads against the frozen flow's 8: every stage of the frozen flow with the overlay `flow/settings_r12.tcl`, then the kit-update ECO in its own derived kit, then `signoff run signoff/kfme_r12.toml` and its own checks (`make r12-final-checks`): the kit ECO's checks with the clock report, the clock report on its bad inputs, the floorplan check with its chain item, the four-state reset simulation of the patched RTL and the kit's antenna deck. The release 1.2 half (`make r12-half`) starts at once, and the frozen block's half (its sign-off and own checks) and the kit half (the kit ECO, its sign-off and own checks) run side by side once the frozen closure ECO is done, each into its own file (`build/kfme_r12/signoff_r12.out`, `build/kfme/signoff_frozen.out`, `build/kfme/signoff_kit.out`) that is printed when all have ended. Release 1.1's decision ECO and its sign-off and own checks are `make signoff-1.1`, on the kit ECO's layout: it applies the patches, synthesizes the patched RTL with the frozen script (`make decision-synth`), finds the functional difference (`make decision-diff`), takes it by ECO (`make decision-eco`, stage 13_decision), and runs `signoff run signoff/kfme_decision_eco.toml` and that ECO's own checks (`doc/plan.rst`, Release 1.1); it last ran in full in release 1.1's release run at 084accb. Each step runs even when an earlier one failed, and the target fails if any did. A release compares its figures with the committed record (`runs/signoff.csv`), and sign-off refuses `--release` together with `--record`, so the record is written first (`SIGNOFF_ARGS=--record`, or `--record --only GROUP` to renew one group's figures) and committed, and then each configuration runs with `--release`, where an open item fails (`signoff run signoff/kfme.toml --release`, `make signoff-eco-run SIGNOFF_ARGS=--release`). The own checks stand beside sign-off and cover only what it does not. `make views` then writes the hand-off views of the frozen block, the kit ECO block and release 1.2 (GDS, abstract LEF, a timing model for each corner, each in a session of its own, netlist, SPEF for each corner and the SDC of each mode) under `build/kfme/views/` and `build/kfme_r12/views/`, `make views-decision` those of release 1.1's decision ECO block and `make views-v2` those of release 2.0, as `doc/integration.rst` describes.
 
-Other targets: `make place` (flow through detailed placement, `THREADS=8` by default), `make cts`, `make grt`, `make drt`, `make final` and `make eco` for each later stage, `make synth`, `make flow-check`, `make early`, `make clock-report`, `make hold-buffers`, `make capture-check`, `make reset-sim`, `make scan-sim`, `make picture`, `make area-classes` (cell area by class at each stage checkpoint), `make fanout-report` (registers over 32 loads in the synthesized netlist, each fixed or with a reason), `make antenna-deck`, `make kit`, `make kit-eco`, `make kit-changes`, `make kit-checks`, `make signoff-eco`, `make decision-sources`, `make decision-synth`, `make decision-diff`, `make decision-diff-faults` (three bad inputs that the difference must reject), `make decision-eco`, `make decision-checks`, `make signoff-decision`, `make v2-place`, `make v2-flow` (release 2.0 through placement or through its closure ECO), `make v2-ci-flow`, `make signoff-v2` (2.0's half of `make signoff` alone), `make spare-check`, `make views-v2`, `make bench TEST=workload` for one testbench run outside sign-off, and `make bench-all BENCH_DESIGN=build/kfme/decision/design.json` for every run of the patched testbench. A stage reruns only when the content of its inputs changes, and the thread count counts as an input, so a check run at another `THREADS` reruns the flow. `build/` holds every result and is never committed.
+Other targets: `make place` (flow through detailed placement, `THREADS=8` by default), `make cts`, `make grt`, `make drt`, `make final` and `make eco` for each later stage, `make synth`, `make flow-check`, `make early`, `make clock-report`, `make hold-buffers`, `make capture-check`, `make reset-sim`, `make scan-sim`, `make picture`, `make area-classes` (cell area by class at each stage checkpoint), `make fanout-report` (registers over 32 loads in the synthesized netlist, each fixed or with a reason), `make antenna-deck`, `make kit`, `make kit-eco`, `make kit-changes`, `make kit-checks`, `make signoff-eco`, `make decision-sources`, `make decision-synth`, `make decision-diff`, `make decision-diff-faults` (three bad inputs that the difference must reject), `make decision-eco`, `make decision-checks`, `make signoff-decision`, `make v2-place`, `make v2-flow` (release 2.0 through placement or through its closure ECO), `make v2-ci-flow`, `make signoff-v2` (2.0's half of `make signoff` alone), `make spare-check`, `make views-v2`, `make r12-sources`, `make r12-place`, `make r12-flow`, `make r12-kit`, `make signoff-r12` (release 1.2's half of `make signoff` alone), `make views-r12`, `make clock-report-bad` (the clock report on three bad inputs, each of which must fail its item), `make fill-model` (the fill queue's cycle model and the RTL replays behind the plan's figures), `make fill-worst` (the RTL replay of the worst order found, which fails, a listed miss), `make bench TEST=workload` for one testbench run outside sign-off, and `make bench-all BENCH_DESIGN=build/kfme/decision/design.json` for every run of the patched testbench. A stage reruns only when the content of its inputs changes, and the thread count counts as an input, so a check run at another `THREADS` reruns the flow. `build/` holds every result and is never committed.

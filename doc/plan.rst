@@ -435,7 +435,7 @@ The ``clk`` tree starts at the southwest pin and has two parts. The top part is 
 
 Run n3 tried a trunk in equal steps of 1,200 um along its whole path (three buffers instead of five) and no buffers at the last H-tree level, and brought the latest sink to 2.396 ns on the same placement (``runs/n-bank-rows.rst``).
 
-The 0.1 ns between the frozen target and the limit is for the kit update, which raises the wire capacitance by 10% and adds about 0.09 ns to the trunk. Skew must stay within 0.6 ns over every sink, SRAM clock pins included. The SRAM clock pins may be tapped up to 0.3 ns early within that skew. An early SRAM clock gives the read path to the wrapper register more time and eases the hold requirement of the SRAM inputs, whose registers are clocked later.
+The 0.1 ns between the frozen target and the limit is for the kit update, which raises the wire capacitance by 10% and adds about 0.09 ns to the trunk. Skew must stay within 0.6 ns over every sink, SRAM clock pins included. The SRAM clock pins may be tapped up to 0.3 ns early within that skew. The specification states both limits at the slow corner with OCV, so from release 1.2 the own clock report (``scripts/clock_report.tcl``) judges insertion at the latest late arrival (5% late derate on cells and nets), and skew as the latest late arrival less the earliest early arrival (5% early derate), less the pessimism of the clock path that the two share (its late less its early arrival), over every pair of sinks, at each corner and mode. The midpoint of the early and late arrival, which the report judged before, is printed beside them. The derates add about 6% to the insertion and, for sinks whose paths part near the root, about 0.17 ns to the skew: on n8's final layout before its closure ECO the skew reads 0.566 ns with OCV against 0.390 ns at the midpoint. So release 1.2 taps the SRAM clock pins 0.1 ns ahead of their regions and bounds the closure ECO's useful skew at the latest register clock. An early SRAM clock gives the read path to the wrapper register more time and eases the hold requirement of the SRAM inputs, whose registers are clocked later.
 
 Port budgets count from the mean clock arrival. A port register may be up to half the skew after the mean, so the east path keeps 7.407 - 3.0 - 0.222 - 0.3 = 3.9 ns for clock to output and the wire to the pin, which a register at the port meets easily.
 

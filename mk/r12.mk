@@ -69,7 +69,7 @@ r12-ci-flow: r12-place r12-derived-kit
 ci-r12: r12-sources r12-derived-kit
 	@status=0; \
 	signoff run $(R12_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-r12 || status=1; \
-	$(MAKE) --no-print-directory reset-sim RESET_SIM_RTL="$$(jq -r '.files[]' $(R12_DESIGN))" \
+	$(MAKE) --no-print-directory reset-sim RESET_SIM_RTL="$$(jq -r '.files | join(" ")' $(R12_DESIGN))" \
 		RESET_SIM_DIR=build/reset_sim_r12 || status=1; \
 	exit $$status
 

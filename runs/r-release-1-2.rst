@@ -44,7 +44,7 @@ r1
 
 Synthesis of release 1.2's sources: 87,338 cells and 1,403,672 um2 without ABC's buffers (release 1.1's sources: 86,096 and 1,367,796 um2), 14,395 scan flops after the swap.
 
-The overlay's settings for the tree (``sram_clock_early`` 0.1) and the closure ECO (``eco_skew_bound`` 1) were written while r1's global placement ran, after the clock report judged with OCV had read n8's layouts (section Clock with OCV in the plan). Global placement does not read them, and the stamps of stages 1 to 5 were written again by hand for the new settings so that later makes keep those stages.
+The overlay's settings for the tree (``sram_clock_early`` 0.1) and the closure ECO (``eco_skew_bound`` 1) were written while r1's global placement ran, after the clock report judged with OCV had read n8's layouts (the plan's Clock tree section). Global placement does not read them, and the stamps of stages 1 to 5 were written again by hand for the new settings so that later makes keep those stages.
 
 .. list-table::
    :header-rows: 1

@@ -30,13 +30,15 @@ $(R12_DESIGN): design.json eco/r12_design.jq | $(R12)/sources.stamp
 endif
 
 # Layout: the frozen flow's stages on the patched sources in build/kfme_r12,
-# at its own thread count, then the kit-update ECO into the derived kit
+# at its own thread count, then the kit-update ECO into the derived kit. The
+# floorplan check judges the start utilization of the frozen synthesis, which
+# set the outline, and reports release 1.2's own.
 R12_BUILD ?= build/kfme_r12
 R12_THREADS ?= 6
 R12_CONFIG = signoff/kfme_r12.toml
 R12_OVERLAY ?= flow/settings_r12.tcl
 R12_MAKE = $(MAKE) --no-print-directory BUILD=$(R12_BUILD) THREADS=$(R12_THREADS) DESIGN=$(R12_DESIGN) \
-	SETTINGS_OVERLAY=$(R12_OVERLAY) SIGNOFF_CONFIG=$(R12_CONFIG) SCAN_SIM_DIR=build/scan_sim_r12 RESET_SIM_DIR=build/reset_sim_r12 \
+	SETTINGS_OVERLAY=$(R12_OVERLAY) OUTLINE_SYNTHESIS=build/kfme/synth_stat_nobuf.txt SIGNOFF_CONFIG=$(R12_CONFIG) SCAN_SIM_DIR=build/scan_sim_r12 RESET_SIM_DIR=build/reset_sim_r12 \
 	SIGNOFF_OUT=build/signoff-r12
 
 .PHONY: ci-r12 r12-place r12-flow r12-kit r12-ci-flow r12-derived-kit

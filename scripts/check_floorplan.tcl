@@ -60,17 +60,31 @@ verdict [expr {$utilization <= $max_utilization}] utilization \
 
 # The outline is set from the synthesized cells (ABC buffers left out) and the
 # SRAMs, so read the synthesis report rather than the placed cells.
-set synth_area 0.0
-set report [open $build/synth_stat_nobuf.txt]
-foreach line [split [read $report] "\n"] {
-    if {[regexp {^\s+\d+\s+([0-9.eE+]+)\s+sg13g2_} $line -> area]} {
-        set synth_area [expr {$synth_area + $area}]
+proc synthesized_area {file} {
+    set area_sum 0.0
+    set report [open $file]
+    foreach line [split [read $report] "\n"] {
+        if {[regexp {^\s+\d+\s+([0-9.eE+]+)\s+sg13g2_} $line -> area]} {
+            set area_sum [expr {$area_sum + $area}]
+        }
     }
+    close $report
+    return $area_sum
 }
-close $report
+set synth_area [synthesized_area $build/synth_stat_nobuf.txt]
 set start [expr {100.0 * ($synth_area + $macro_area) / $core_area}]
-verdict [expr {$synth_area > 0 && abs($start - $start_utilization) <= 1.0}] start-utilization \
-    "[format %.1f $start]% (synthesized cells [format %.0f $synth_area] um2 and SRAM), target $start_utilization%"
+# A release whose RTL grows after freeze keeps the frozen outline (release
+# 1.2), so OUTLINE_SYNTHESIS names the frozen synthesis that set it: that
+# one is judged, and the release's own start is reported beside it.
+if {[info exists ::env(OUTLINE_SYNTHESIS)]} {
+    set outline_area [synthesized_area $::env(OUTLINE_SYNTHESIS)]
+    set outline_start [expr {100.0 * ($outline_area + $macro_area) / $core_area}]
+    verdict [expr {$synth_area > 0 && $outline_area > 0 && abs($outline_start - $start_utilization) <= 1.0}] start-utilization \
+        "[format %.1f $outline_start]% for the synthesis that set the outline ([format %.0f $outline_area] um2 and SRAM), target $start_utilization%; this synthesis [format %.1f $start]% ([format %.0f $synth_area] um2), reported"
+} else {
+    verdict [expr {$synth_area > 0 && abs($start - $start_utilization) <= 1.0}] start-utilization \
+        "[format %.1f $start]% (synthesized cells [format %.0f $synth_area] um2 and SRAM), target $start_utilization%"
+}
 
 # macros: legal, on the grid, apart
 set grid [$tech getManufacturingGrid]

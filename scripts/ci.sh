@@ -3,15 +3,16 @@
 # simulation; sign-off's function checks of the frozen sources, of release
 # 1.1's and of release 1.2's patched sources; the frozen flow through
 # placement with its scan shift simulation; and release 1.2's flow through
-# placement with its checks. The patched sources are written first, since
-# four jobs read them.
+# placement with its checks. The patched sources, release 1.2's derived kit
+# and the frozen synthesis come first, since several jobs read them (release
+# 1.2's floorplan check judges the outline on the frozen synthesis).
 set -u
 
 export HOME="${HOME:-/tmp}"
 export TMPDIR=/tmp
 mkdir -p build/ci
 
-make decision-sources r12-sources r12-derived-kit > build/ci/sources.log 2>&1 || { echo "FAIL sources"; cat build/ci/sources.log; exit 1; }
+make decision-sources r12-sources r12-derived-kit synth THREADS=8 > build/ci/sources.log 2>&1 || { echo "FAIL sources"; cat build/ci/sources.log; exit 1; }
 
 make ci-cases reset-sim > build/ci/cases.log 2>&1 &
 cases=$!

@@ -21,7 +21,7 @@ Release 1.2 mends two faults of releases 1.0 and 1.1 in the RTL (the plan's Rele
    * - r1
      - 6a38e47 (code of the stages as at that commit; the overlay's clock-tree and closure settings were added while global placement ran, see below)
      - release 1.2's sources, the keep-out, SRAM clocks 0.1 ns ahead of their regions, useful skew bounded at the latest register
-     - after the tree +0.152 ns, hold +0.038 ns; global route no overflow, -0.474 ns, hold +0.034 ns, 1,930,712 um2 (69% with the SRAMs)
+     - after the tree +0.152 ns, hold +0.038 ns; global route no overflow, -0.474 ns, hold +0.034 ns, 1,930,712 um2 (69% with the SRAMs); detailed route still running when this was written: 12 violations after 32 passes (50,681 after the first)
 
 r0: the chimney
 ---------------
@@ -71,3 +71,5 @@ The overlay's settings for the tree (``sram_clock_early`` 0.1) and the closure E
      - 673
 
 The tree stage tapped the SRAM clock pins 0.08 to 0.19 ns ahead of their regions' means (2.117 to 2.185 ns against 2.261 to 2.333 ns on placement parasitics), where n8's were 0.2 ns ahead by setting. The gate copies number 3,699 (n8: 3,288), the queue's eight gates among their sources. With the SRAMs the placed area is 69% of the core after global route, over the floorplan check's 68% ceiling, which n8 met at 67.0%.
+
+Detailed routing at 6 threads began with 50,681 violations after its first pass, stood at 110 (mostly Metal2 shorts, in one area whose worker took five minutes a pass) from the 13th to the 16th pass, rose to 401 when the router changed its costs at the 17th, and came down to 12 after the 32nd pass, two and three quarter hours into the stage (n8 at 8 threads: 0 after 66 minutes). Where the last violations sit is read from the stage's DRC report once it ends; the closure ECO, the kit ECO, sign-off and the clock report with OCV on r1 have not run.

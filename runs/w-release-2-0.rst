@@ -111,7 +111,7 @@ Stages 7 to 10 of the frozen flow were not rerun. Their scripts changed too, but
 w3: detailed route and the first extraction
 -------------------------------------------
 
-Detailed routing at 6 threads ended with 0 violations, and its two antenna rounds took the antenna nets from 170 to 17 and then 0 (``9_drt.txt``: ``route_violations 0``, ``antenna_nets 0``, ``antenna_rounds 2``). The final stage filled, extracted with the derived rules and wrote the GDS. The layout picture in ``runs/kfme_layout.png`` is w3's ``10_final.odb``.
+Detailed routing at 6 threads ended with 0 violations, and its two antenna rounds took the antenna nets from 170 to 17 and then 0 (``9_drt.txt``: ``route_violations 0``, ``antenna_nets 0``, ``antenna_rounds 2``). The final stage filled, extracted with the derived rules and wrote the GDS. The layout picture committed with this record (``runs/kfme_layout.png`` up to 798fabc) was w3's ``10_final.odb``.
 
 On that extraction, timed at the start of the closure ECO (both corners, func): ``before: setup WNS -0.621 ns, hold WNS -0.023 ns``, against n8's -0.076 and -0.038 ns. n8 gained 0.38 ns from global route to extraction, w3 only 0.09 ns. The clock report on the same extraction (``make clock-report`` in 2.0's settings, ``CLOCK_DB=build/kfme_v2/10_final.odb``), before any closure ECO::
 

@@ -4,11 +4,9 @@ Kithairon-FME is the field/frame adaptive sub-pel refinement block of a 1080i H.
 
 ![placed layout](runs/kfme_layout.png)
 
-The picture is the newest routed layout, w3 of release 2.0 before its closure ECO (`make picture BUILD=build/kfme_v2 PICTURE_DB=build/kfme_v2/10_final.odb`), coloured by unit, with the clock trunk and H-tree in black and the 62 spare clusters as short purple bars on their grid. The floorplan is 1.x's: the luma even pair and chroma even stand against the north edge with their pins down, and the luma odd pair and chroma odd against the south edge with their pins up, packed east, 5 um apart within a row; the north pins sit in the gap of the north row, and `clk` and every other south pin in the gap at the west end of the south row. The source pair is at the west edge. The placer put the interpolator in the west and middle of the band, the lanes round it to the north, east and south, the west input's candidate table in the northwest, and chroma and the east output in the east. The trunk's first segment runs east over the south bank row instead of up the west gap as in 1.x, which costs insertion (`runs/w-release-2-0.rst`).
+The picture is release 1.2's run r1 after global route (`make picture BUILD=build/kfme_r12 PICTURE_DB=build/kfme_r12/8_grt.odb`), coloured by unit, with the clock trunk and H-tree in black; the newest routed layouts are the rebuilt release blocks n9 and k9 (section Status), and r1 was still in detailed routing when this was written. The luma even pair and chroma even stand against the north edge with their pins down, and the luma odd pair and chroma odd against the south edge with their pins up, packed east, 5 um apart within a row; the north pins sit in the gap of the north row, and `clk` and every other south pin in the gap at the west end of the south row, whose chimney up to the row's top release 1.2 keeps at 30% density. The source pair is at the west edge. The interpolator fills the west and middle of the band, the lanes lie round it to the north, east and south, the west input's candidate table is in the northwest, and chroma and the east output are in the east. The fill with its new write queue runs along the north bank row under the north pins (the queue's 1,232 cells at x 611 to 1,504 um).
 
-The decision unit, drawn in the east output's colour, still sits in three main places in 2.0's placement, each next to the logic that it talks to, but closer together: it spans 672 to 2,462 um across, about 1.8 mm, where 1.x's placement spread it over 290 to 2,462 um, about 2.2 mm (figures of w3's placement, whose later stages keep its registers in place). Its pass capture and vector difference (`base_x`, `base_y`, `diff_x`, `diff_y`, 64 flops) sit in the northwest at x 672 to 836 um and y 1,268 to 1,374 um, at the east end of the west input's candidate table (x 304 to 1,051 um), from which they select a candidate's vector and predictor. The vector cost now stands in the middle with the pass control, the running best, the half-pass results and the head of the SATD queue (about 150 flops at x 1,181 to 1,431 um, y 928 to 1,151 um), and the rest of the queue (164 flops) spreads from x 1,224 to 2,273 um towards the lanes whose SATDs it takes. The refined vectors, the six totals, the sums, the decision and the result beats, with release 1.1's `frame_threshold` (about 380 flops), sit in the east at x 2,116 to 2,462 um beside chroma and the east output. Release 1.1's pair copy (`pair_control`, 18 flops) and the sequencer's `decision_control` that it copies each spread along the south of the band (x 1,038 to 2,238 um and 546 to 2,131 um), which their whole cycle from one pair's start to the next allows.
-
-So the spread is shorter but not gone, and it stays a weakness of the placement: the pass control steps the difference registers about 870 um to its northwest (Manhattan, centre to centre), the cost computed there comes back about 800 um, and the refined vectors take the candidate vector from the table about 1.75 mm to their west and the pass result from about 920 um. Release 2.0 changes no RTL, so the fix that the 1.x placement suggested, the unit's own copy of the pair's candidate vectors, predictors and integer SATDs beside the east output (about 420 flops), stays for a later RTL release. The slack of these links on 2.0 is to be read after its closure ECO.
+The decision unit still sits in three main places, each beside the logic that it talks to, from x 524 to 2,354 um, about 1.8 mm (1.x's placement: about 2.2 mm): its pass capture and vector difference in the north middle (x 1,128 to 1,334 um), the SATD queue from there towards the lanes (x 1,206 to 2,168 um), and the refined vectors, sums and decision with `frame_threshold` in the east (x 2,125 to 2,340 um). The fix that the 1.x placement suggested, the unit's own copy of the pair's candidate vectors, predictors and integer SATDs beside the east output, stays for a later RTL release.
 
 ## Status
 
@@ -76,7 +74,7 @@ Release 1.1 adds the `DECISION` register (rate control can bias or force the fra
 
 ## Release 1.2
 
-Release 1.2 mends two faults of release 1.1 in the RTL, as patches on its sources (`eco/r12_rtl.patch`, `eco/r12_tb.patch`, applied by `make r12-sources`): the fill now writes from an 8-entry queue, the oldest entry whose bank is not being read first, so a word for a bank being read no longer holds up later words for other banks; and the sequencer lets both beat buffers drain through their packet and fill checks before the test-mode flush (`doc/plan.rst`, Release 1.2; `doc/interface.rst`, Releases). The own clock report now judges insertion at the late arrival and skew from the latest late to the earliest early arrival less the common path's pessimism, over every pair of sinks, at each corner and mode, and fails on three bad inputs (`make clock-report-bad`). The design is implemented again from its sources by the frozen flow in `build/kfme_r12` at 6 threads (`make r12-flow`), with a keep-out of partial density over the chimney above the south pins, SRAM clocks tapped 0.1 ns ahead of their regions and the closure ECO's useful skew bounded at the latest register (`flow/settings_r12.tcl`), then taken into the derived kit by the kit-update ECO (`make r12-kit`), and signs off as `kfme_r12` (`signoff/kfme_r12.toml`). Its runs are r0, r0k and r1 (`runs/r-release-1-2.rst`).
+Release 1.2 mends two faults of release 1.1 in the RTL, as patches on its sources (`eco/r12_rtl.patch`, `eco/r12_tb.patch`, applied by `make r12-sources`): the fill now writes from an 8-entry queue, the oldest entry whose bank is not being read first, so a word for a bank being read no longer holds up later words for other banks; and the sequencer lets both beat buffers drain through their packet and fill checks before the test-mode flush (`doc/plan.rst`, Release 1.2; `doc/interface.rst`, Releases). The own clock report now judges insertion at the late arrival and skew from the latest late to the earliest early arrival less the common path's pessimism, over every pair of sinks, at each corner and mode, and fails on three bad inputs (`make clock-report-bad`). The design is implemented again from its sources by the frozen flow in `build/kfme_r12` at 6 threads (`make r12-flow`), with a keep-out of partial density over the chimney above the south pins, SRAM clocks tapped 0.1 ns ahead of their regions and the closure ECO's useful skew bounded at the latest register (`flow/settings_r12.tcl`), then taken into the derived kit by the kit-update ECO (`make r12-kit`), and signs off as `kfme_r12` (`signoff/kfme_r12.toml`). Its runs are r0, r0k and r1 (`runs/r-release-1-2.rst`); r1 was in detailed routing when this was written, so neither its closure ECO, its kit ECO, its sign-off nor its clock report with OCV has run.
 
 The queue does not meet the requirement for every order of the fill's beats: an order found against it by a local search on the queue's cycle model gives one pair every 1,148.6 cycles on the RTL (`make fill-worst`, which fails). A guarantee needs about 28 entries, about 150,000 um2 more, which the frozen outline does not hold. `signoff/pending` lists it (`r12-fill-order`).
 
@@ -89,7 +87,7 @@ The queue does not meet the requirement for every order of the fill's beats: an 
 | reset | four-state simulation of the patched RTL | passes | 6a38e47 |
 | size | ceiling 170,000 cells | 87,338 cells after synthesis (release 1.1's sources: 86,096), 1,403,672 um2 without ABC's buffers | r1: 6a38e47 |
 | utilization | at most 68% placed (floorplan check) | 69% after global route with the SRAMs (1,930,712 um2 of cells) | r1: 6a38e47 |
-| routing | no overflow, no violation | no overflow in global route | r1: 6a38e47 |
+| routing | no overflow, no violation | no overflow in global route; detailed route not yet done (12 violations after its 32nd pass) | r1: 6a38e47 |
 | setup and hold | every mode and corner, OCV | +0.152 / +0.038 ns after the tree, -0.474 / +0.034 ns at global route; not yet extracted | r1: 6a38e47 |
 | clock | insertion at most 2.7 ns, skew at most 0.6 ns, with OCV | not yet measured | - |
 

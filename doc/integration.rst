@@ -64,7 +64,7 @@ The specification's limit of 2.5% static IR drop per rail covers the whole path 
 Clocks
 ------
 
-``clk`` enters at its southwest pin and reaches every register through our own trunk of ``sg13g2_buf_16``, an H-tree to 16 taps and the tree builder's tree below each tap. On n7, the frozen block, the insertion from the pin is 2.494 ns at most at the slow corner and 1.084 ns at the fast corner, with skew of 0.577 ns and 0.205 ns over every sink (the project's clock report of the final layout, the same in functional and shift mode). The registers arrive at 1.966 to 2.494 ns at the slow corner, with a mean of 2.157 ns, and the SRAM clock pins at 1.917 to 2.027 ns. On k7, the ECO block, with the kit update's higher wire capacitance, the insertion is 2.566 ns slow and 1.114 ns fast, the registers arrive at 2.014 to 2.566 ns with a mean of 2.221 ns (0.910 to 1.114 ns, mean 0.989 ns, fast), the SRAM clock pins at 2.033 to 2.077 ns (0.923 to 0.952 ns fast), and the skew over every sink is 0.552 ns slow and 0.205 ns fast. The kit ECO taps ``ref_store.bank[3]``'s clock one ``sg13g2_buf_1`` later than the frozen block does, since on the new capacitance that pin alone would have taken the skew to 0.602 ns. The latest sink of both is a register of the interpolator's diagonal filter that the closure ECO clocks later on purpose (useful skew). ``pclk`` reaches the APB registers through a clock mux that selects ``clk`` when ``test_mode`` is high, and its insertion on n6 is 0.925 to 1.027 ns at the slow corner and up to 0.422 ns at the fast corner (k7: up to 1.032 and 0.423 ns). The specification limits the ``clk`` insertion to 2.7 ns and the skew to 0.6 ns at the slow corner with OCV. The figures above are the midpoints of the early and late arrival, as the project's clock report judged them before release 1.2. Judged with OCV (the latest late arrival, and the latest late less the earliest early arrival less their common path's pessimism over every pair), the rebuilt release blocks read 2.648 ns and 0.747 ns (frozen block) and 2.724 ns and 0.729 ns (ECO block) at the slow corner, so the skew of both and the ECO block's insertion are over the limits; the decision ECO block has not been judged so yet (see Open items).
+``clk`` enters at its southwest pin and reaches every register through our own trunk of ``sg13g2_buf_16``, an H-tree to 16 taps and the tree builder's tree below each tap. On n7, the frozen block, the insertion from the pin is 2.494 ns at most at the slow corner and 1.084 ns at the fast corner, with skew of 0.577 ns and 0.205 ns over every sink (the project's clock report of the final layout, the same in functional and shift mode). The registers arrive at 1.966 to 2.494 ns at the slow corner, with a mean of 2.157 ns, and the SRAM clock pins at 1.917 to 2.027 ns. On k7, the ECO block, with the kit update's higher wire capacitance, the insertion is 2.566 ns slow and 1.114 ns fast, the registers arrive at 2.014 to 2.566 ns with a mean of 2.221 ns (0.910 to 1.114 ns, mean 0.989 ns, fast), the SRAM clock pins at 2.033 to 2.077 ns (0.923 to 0.952 ns fast), and the skew over every sink is 0.552 ns slow and 0.205 ns fast. The kit ECO taps ``ref_store.bank[3]``'s clock one ``sg13g2_buf_1`` later than the frozen block does, since on the new capacitance that pin alone would have taken the skew to 0.602 ns. The latest sink of both is a register of the interpolator's diagonal filter that the closure ECO clocks later on purpose (useful skew). ``pclk`` reaches the APB registers through a clock mux that selects ``clk`` when ``test_mode`` is high, and its insertion on n6 is 0.925 to 1.027 ns at the slow corner and up to 0.422 ns at the fast corner (k7: up to 1.032 and 0.423 ns). The specification limits the ``clk`` insertion to 2.7 ns and the skew to 0.6 ns at the slow corner with OCV. The figures above are the midpoints of the early and late arrival, as the project's clock report judged them before release 1.2. Judged with OCV (the latest late arrival, and the latest late less the earliest early arrival less their common path's pessimism over every pair), the rebuilt release blocks read 2.648 ns and 0.747 ns (frozen block) and 2.724 ns and 0.729 ns (ECO block) at the slow corner, so the skew of both and the ECO block's insertion are over the limits; the decision ECO block, rebuilt as d14 (whose midpoints differ slightly from d11's), reads 2.735 ns and 0.745 ns, over both limits.
 
 Each timing model carries the insertion of both clocks as clock tree path arcs. A top timed with propagated clocks sees the block's insertion at the ``clk`` pin, and a top timed with ideal clocks sees the block as if its tree were balanced out.
 
@@ -188,7 +188,7 @@ The views of n7 and k7 were written by ``make views THREADS=8`` in release 1.0's
 Open items
 ----------
 
-Release 1.2 is not yet signed off: its first implementation (run r1) was in detailed routing when this was written, and its queue leaves one order of the fill's beats at one pair every 1,148.6 cycles. The clock of the delivered blocks misses the specification when judged with OCV (section Clocks), and the decision ECO block has not been measured so. ``signoff/pending`` lists these.
+Release 1.2 is not yet signed off: its first implementation (run r1) was in detailed routing when this was written, and its queue leaves one order of the fill's beats at one pair every 1,148.6 cycles. The clock of the delivered blocks misses the specification when judged with OCV (section Clocks), ``signoff/pending`` lists these.
 
 Release 2.0 is not yet signed off or released: its first full build (run w3) routed clean but misses the clock insertion limit and setup on its first extraction, its closure ECO stopped in the first round, and neither its sign-off nor its views have been run. Until its release run gives SIGNOFF PASS ``kfme_v2`` beside ``kfme`` and ``kfme_eco``, release 1.1's decision ECO block is the block to integrate, and the spare cells above describe what 2.0 will give. The trunk and H-tree of 2.0 keep the default rule, since the one attempt at a non-default rule failed in global route (the plan's Release 2.0 section, Trunk rule), so the item on crosstalk and electromigration below stands for 2.0 as well.
 

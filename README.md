@@ -14,7 +14,7 @@ Release 1.1's decision ECO block (d11, rebuilt exactly as d13 in its release run
 
 - A fill whose data beats follow the banks being read slows the block to one pair every 1,143 to 1,160 cycles, over the 1,080 of the specification, because a word for a bank being read holds up every later word (release 1.0's frozen and kit ECO blocks and release 1.1's block alike).
 - A malformed west packet or fill whose last beat is taken as test mode is requested (edge k or k + 1) is counted in `TEST_DROPS` instead of `WEST_DROPS` or `NORTH_DROPS` (all three blocks).
-- Clock skew judged with OCV, as the specification states its targets, is over 0.6 ns, and the kit ECO block's insertion is over 2.7 ns. The own clock report judged on the midpoint of the early and late arrival before release 1.2. On the release blocks rebuilt from release 1.1's commit (n9 and k9, below) it reads at the slow corner: frozen block 2.648 ns of insertion (late arrival) and 0.747 ns of skew, kit ECO block 2.724 and 0.729 ns; the fast corner passes (1.158 / 0.287 and 1.196 / 0.292 ns). The decision ECO block has not been measured this way yet. `signoff/pending` lists these.
+- Clock skew judged with OCV, as the specification states its targets, is over 0.6 ns, and the kit ECO block's insertion is over 2.7 ns. The own clock report judged on the midpoint of the early and late arrival before release 1.2. On the release blocks rebuilt from release 1.1's commit (n9 and k9, below) it reads at the slow corner: frozen block 2.648 ns of insertion (late arrival) and 0.747 ns of skew, kit ECO block 2.724 and 0.729 ns; the fast corner passes (1.158 / 0.287 and 1.196 / 0.292 ns). The decision ECO block, rebuilt as d14, reads 2.735 and 0.745 ns (fast 1.193 / 0.297 ns); d14's midpoints (2.577 / 0.566 ns) differ from d11's recorded 2.588 / 0.569 ns, so the decision ECO did not repeat exactly at 798fabc, and d11 itself was not measured. `signoff/pending` lists these.
 
 Release 1.2 mends the first two in the RTL and judges the clock with OCV, as one change to the block to integrate, implemented again from its sources (section Release 1.2). It is in progress and not signed off.
 
@@ -63,7 +63,7 @@ Release 1.1 adds the `DECISION` register (rate control can bias or force the fra
 |---|---|---|---|
 | sign-off | SIGNOFF PASS `kfme_decision_eco` | SIGNOFF PASS, 30 groups passed, DRC with the kit's extra rules and LVS among them (d11); SIGNOFF PASS with `--release`, 31 groups passed (d13) | d11: 854892b, record 9a45e94; d13: 084accb |
 | setup and hold | every mode and corner, OCV | setup +0.021 ns and hold +0.010 ns at sign-off's worst corner and mode (hold in shift at the fast corner); own timing sessions func +0.021 / +0.051 ns, shift and capture +21.596 / +0.024 ns | d11: 854892b |
-| clock | insertion at most 2.7 ns, skew at most 0.6 ns over every sink, with OCV | not yet judged with OCV (the rebuild d14 was still running); the release's report read the midpoint, `clk` 2.588 / 0.569 ns slow, 1.124 / 0.210 ns fast (func and shift), `pclk` 1.313 / 0.288 ns slow; the kit ECO block that it was built on misses both with OCV (section Status); sign-off's clocks group passes | d11: 854892b |
+| clock | insertion at most 2.7 ns, skew at most 0.6 ns over every sink, with OCV | missed on the rebuild d14 at 798fabc (not byte-equal to d11): 2.735 ns and 0.745 ns slow judged with OCV; the release's report read the midpoint, `clk` 2.588 / 0.569 ns slow, 1.124 / 0.210 ns fast (func and shift), `pclk` 1.313 / 0.288 ns slow; the kit ECO block that it was built on misses both with OCV (section Status); sign-off's clocks group passes | d11: 854892b |
 | hold buffers | under 8% of cell area | 0.19% | d11: 854892b |
 | changed instances | at most 1% of stage 12's | 1,070 of 110,400 (0.97%), no unchanged cell moved, no banned cell (`runs/d11-decision-changes.txt`); sign-off's goal counts 1,047 against 1,103 | d11: 854892b |
 | scan | eight chains within 2%, every new flop in a chain, shift simulation passes | 2 x 1,726 and 6 x 1,725 flops; the shift simulation passes every chain | d11: 854892b |

@@ -1348,6 +1348,17 @@ Every run of the flow that reached a stage, newest last. Timing is at the slow c
      - 1,859,682 (n9)
      - -
      - 0
+   * - d14
+     - 798fabc
+     - 13_decision, release 1.1's decision ECO rebuilt on k9; setup and hold as d13, clock midpoints 2.577 / 0.566 ns against d11's 2.588 / 0.569 ns; clk judged with OCV at the slow corner: insertion 2.735 ns, skew 0.745 ns
+     - +0.021
+     - 0
+     - +0.051
+     - 0
+     - 0 router violations, 0 antenna nets
+     - -
+     - -
+     - 0
    * - r0
      - b3e0c45
      - 8_grt of release 1.1's design from synthesis (4 threads, trial); 58 overflow in 35 gcells at the first route, GRT-0232 at the first incremental route; rerun with the incremental routes allowing overflow

@@ -73,3 +73,18 @@ The overlay's settings for the tree (``sram_clock_early`` 0.1) and the closure E
 The tree stage tapped the SRAM clock pins 0.08 to 0.19 ns ahead of their regions' means (2.117 to 2.185 ns against 2.261 to 2.333 ns on placement parasitics), where n8's were 0.2 ns ahead by setting. The gate copies number 3,699 (n8: 3,288), the queue's eight gates among their sources. With the SRAMs the placed area is 69% of the core after global route, over the floorplan check's 68% ceiling, which n8 met at 67.0%.
 
 Detailed routing at 6 threads began with 50,681 violations after its first pass, stood at 110 (mostly Metal2 shorts, in one area whose worker took five minutes a pass) from the 13th to the 16th pass, rose to 401 when the router changed its costs at the 17th, and came down to 12 after the 32nd pass, two and three quarter hours into the stage (n8 at 8 threads: 0 after 66 minutes). Where the last violations sit is read from the stage's DRC report once it ends; the closure ECO, the kit ECO, sign-off and the clock report with OCV on r1 have not run.
+
+n9, k9 and d14: the release blocks judged with OCV
+--------------------------------------------------
+
+The release blocks were rebuilt at 798fabc in a clone with an empty build folder (``make decision-eco THREADS=8``): n9 (stages 1 to 11_eco), k9 (12_kit) and d14 (13_decision, 10,736 s). ``11_eco.txt`` and ``12_kit.txt`` read as n8's and k8's line for line; d14's summary gives setup +0.021 ns and hold +0.051 ns as d13 did, but its clock midpoints (2.577 and 0.566 ns) differ from d11's recorded 2.588 and 0.569 ns, so the decision ECO did not repeat exactly at 798fabc (not read further). The clock report of release 1.2 (``scripts/clock_report.tcl`` at 203edf0), slow corner, func (shift reads the same)::
+
+    n9   insertion late      2.648 ns (rise at the sink) at luma_interp.diagonal_inner[4][17]$_DFF_P_/CLK
+         skew all pairs      0.747 ns ... less pessimism 0.095 ns at clk_htree_2_0_044667/X (4478 branching pins)
+         FAIL skew-clk-func-slow: 0.747 ns (all pairs) over 13572 sinks from ref_store.bank[3].sram.macro/A_CLK ...
+    k9   FAIL insertion-clk-func-slow: 2.724 ns late at luma_interp.diagonal_inner[4][17]$_DFF_P_/CLK, limit 2.7 ns
+         FAIL skew-clk-func-slow: 0.729 ns (all pairs) over 13572 sinks from ref_store.bank[1].sram.macro/A_CLK ...
+    d14  FAIL insertion-clk-func-slow: 2.735 ns late at luma_interp.diagonal_inner[4][17]$_DFF_P_/CLK, limit 2.7 ns
+         FAIL skew-clk-func-slow: 0.745 ns (all pairs) over 13649 sinks from ref_store.bank[1].sram.macro/A_CLK ...
+
+The midpoints of the same sessions equal the report of the release (n9 2.494 and 0.577 ns, k9 2.566 and 0.552 ns), so the misses come from the judgement, not from the layouts. The latest sink is in each case the interpolator register that the closure ECO clocks later for setup, and the earliest an SRAM clock pin tapped ahead of its region; the pessimism removed at their shared H-tree pin is 0.08 to 0.10 ns. On n9's layout before its closure ECO (``10_final``) the skew reads 0.566 ns, which is what release 1.2's bounded useful skew and later SRAM taps act on. The fast corner passes on all three (skew 0.287 to 0.297 ns).

@@ -2,10 +2,11 @@
 # sg13g2_df*), every SRAM clock pin (A_CLK) and every clock gate's clock pin
 # (kind gate). clock_sinks gives {latency pin kind instance} for each, with
 # the latency midway between the early and late arrival, so that the derates
-# cancel. The ECOs balance new leaves and list the SRAM clock pins to tap
-# later on these midpoints (flow/sram_clocks.tcl, flow/decision_eco.tcl).
-# The clock report judges on the late and early arrivals of clock_arrival
-# instead, and prints the midpoints only beside them.
+# cancel. The ECOs balance new leaves on these midpoints
+# (flow/decision_eco.tcl). The clock report judges on the late and early
+# arrivals of clock_arrival and the common path's pessimism of
+# node_pessimism instead, and prints the midpoints only beside them; the
+# SRAM clock list of the ECOs (flow/sram_clocks.tcl) uses the same.
 proc clock_sink_latency {pin} {
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
@@ -83,4 +84,26 @@ proc clock_arrival {pin clock_name side {transitions {rise fall}} {source_edges 
         $paths finish
     }
     return $best
+}
+
+proc finite {value} {
+    return [expr {[string is double -strict $value] && abs($value) < 1e3}]
+}
+
+# Late less early arrival at a pin of the tree, from one source edge. A pin
+# reached at both transitions from that edge has no single common path, so
+# it is an error rather than a guess.
+proc node_pessimism {pin clock_name edge} {
+    set late_rise [clock_arrival $pin $clock_name max rise $edge]
+    set late_fall [clock_arrival $pin $clock_name max fall $edge]
+    if {[llength $late_rise] && [llength $late_fall]} {
+        error "[get_full_name $pin] is reached at both transitions from the $edge edge of $clock_name"
+    }
+    set transition [expr {[llength $late_rise] ? "rise" : "fall"}]
+    set late [lindex [concat $late_rise $late_fall] 0]
+    set early [lindex [clock_arrival $pin $clock_name min $transition $edge] 0]
+    if {![finite $late] || ![finite $early]} {
+        error "[get_full_name $pin] has no arrival of $clock_name"
+    }
+    return [expr {$late - $early}]
 }

@@ -97,13 +97,22 @@ if {$spare_clusters > 0} {
     source flow/spares.tcl
 }
 
-# Keep-outs of partial density (release 1.2)
+# Keep-outs of partial density (release 1.2). They hold for global
+# placement only: detailed placement takes a blockage as full, so it would
+# empty the keep-out and pile the port buffers that come later against its
+# edge. They are removed once the placer has spread the logic.
+set blockages_before [[ord::get_db_block] getBlockages]
 foreach keepout $pin_keepouts {
     lassign $keepout x1 y1 x2 y2 density
     create_blockage -region [list $x1 $y1 $x2 $y2] -max_density $density
 }
 
 global_placement -timing_driven -routability_driven -density $place_density
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[lsearch -exact $blockages_before $blockage] < 0} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
 dict for {name inst} $pinned {
     $inst setPlacementStatus PLACED
 }

@@ -6,7 +6,8 @@
 # (y 130 um). In the first global route of the release 1.1 design from
 # synthesis it held 35 of the overflowing gcells, and nets from the SRAM
 # test port's pins detoured round it (mt_wdata[16]'s port buffer drove
-# 0.63 pF, 3.8 ns of slew). Placement leaves the chimney at 30% density.
+# 0.63 pF, 3.8 ns of slew). Global placement leaves the chimney at 30%
+# density; the port buffers and repairs after it may fill it further.
 set pin_keepouts {{10.56 10.5 105.6 130.1 30}}
 
 # clock tree
@@ -19,7 +20,7 @@ set pin_keepouts {{10.56 10.5 105.6 130.1 30}}
 set sram_clock_early 0.1
 
 # global route
-# Without the keep-out below, the first global route of the release 1.1
+# Without the keep-out above, the first global route of the release 1.1
 # design from synthesis kept one track over capacity in the chimney and at
 # the source pair's channel mouth (x 418 to 425 um, y 735 to 800 um), and
 # the first incremental route then stopped the stage (GRT-0232). With it

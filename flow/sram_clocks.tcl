@@ -2,50 +2,67 @@
 # 2.0's closure ECO (flow/eco.tcl, eco_sram_clock_target). Each sources
 # flow/clock_sinks.tcl first.
 #
-# The own clock report takes the skew over every sink of clk at one corner,
-# each sink's latency the mean of its early and late arrival (clock_sinks
-# in flow/clock_sinks.tcl, which both use). On the derived kit's
-# extraction the frozen block n6 read 0.602 ns at the slow corner
-# (limit 0.6 ns) before the ECO and after it (k5): from
-# ref_store.bank[3] A_CLK at 1.965 ns, 50 ps before the earliest register,
-# to the useful-skew register luma_interp.diagonal_inner[4][17] at
-# 2.567 ns. The SRAM clock pins are tapped early on purpose (the read path
-# binds; bank[3] kept 1.271 ns of setup on its outputs in k5), so each SRAM
-# clock pin that lies more than the target below the latest sink is listed,
-# in a session with the slow corner alone as in the clock report, and the
-# ECO taps it later (delay_sram_clocks). The target leaves 30 ps under the
-# limit for the difference between the ECO's extraction and sign-off's.
+# The own clock report judges skew at one corner as the late arrival of the
+# latest sink less the early arrival of the earliest, less the pessimism of
+# their common clock path. The SRAM clock pins are tapped early on purpose
+# (their read paths bind), so they are the earliest sinks. Each SRAM clock
+# pin whose skew to the latest register or SRAM clock pin, taken that way,
+# is above the target is listed, in a session with the slow corner alone as
+# in the clock report, with the move of its midpoint that closes the gap: a
+# stage that moves the midpoint by its delay moves the early arrival by 0.95
+# times it (the early derate). The ECO taps the pin later
+# (delay_sram_clocks). The target leaves 30 ps under the limit for the
+# difference between the ECO's extraction and sign-off's.
 proc write_sram_clock_list {file target} {
-    set latest 0.0
-    set latest_pin ""
+    set clock_name clk
+    set latest ""
     set srams {}
-    foreach entry [clock_sinks clk] {
-        lassign $entry latency pin kind inst
-        if {$kind eq "gate"} continue
-        if {$latency > $latest} {
-            set latest $latency
-            set latest_pin $pin
+    foreach candidate [clock_sink_candidates] {
+        lassign $candidate pin kind inst
+        if {$kind eq "gate" || ![pin_on_clock $pin $clock_name]} continue
+        set late [lindex [clock_arrival $pin $clock_name max rise rise] 0]
+        if {![finite $late]} {
+            error "sram_clocks: [get_full_name $pin] has no late arrival of $clock_name"
+        }
+        if {$latest eq "" || $late > [lindex $latest 0]} {
+            set latest [list $late $pin]
         }
         if {$kind eq "sram"} {
-            lappend srams [list $inst $latency]
+            lappend srams [list $inst $pin]
         }
     }
     if {![llength $srams]} {
-        error "kit_eco: no SRAM clock pin on clk"
+        error "sram_clocks: no SRAM clock pin on $clock_name"
     }
+    lassign $latest late latest_pin
+    set latest_trace [lindex [clock_arrival $latest_pin $clock_name max rise rise 1] 3]
     set list [open $file w]
     set count 0
     foreach sram $srams {
-        lassign $sram name latency
-        set needed [expr {$latest - $target - $latency}]
+        lassign $sram name pin
+        lassign [clock_arrival $pin $clock_name min rise rise 1] early - - trace
+        if {![finite $early]} {
+            error "sram_clocks: $name has no early arrival of $clock_name"
+        }
+        set common ""
+        foreach a [lreverse $latest_trace] b [lreverse $trace] {
+            if {$a ne $b} break
+            set common $a
+        }
+        if {$common eq ""} {
+            error "sram_clocks: $name shares no clock path with [get_full_name $latest_pin]"
+        }
+        set skew [expr {$late - $early - [node_pessimism $common $clock_name rise]}]
+        set needed [expr {($skew - $target) / 0.95}]
+        puts [format "kit-clock: %s skew %.3f ns to the latest sink" $name $skew]
         if {$needed > 0} {
-            puts $list [list $name [format %.4f $needed] [format %.4f $latency]]
+            puts $list [list $name [format %.4f $needed] [format %.4f $skew]]
             incr count
         }
     }
     close $list
-    puts [format "kit-clock: latest sink %s at %.3f ns, %d SRAM clock pins more than %.3f ns earlier" \
-        $latest_pin $latest $count $target]
+    puts [format "kit-clock: latest sink %s at %.3f ns late, %d SRAM clock pins more than %.3f ns of skew below it" \
+        [get_full_name $latest_pin] $late $count $target]
 }
 
 # Each listed SRAM clock pin gets sg13g2_buf_1 stages at the pin, one at a

@@ -34,7 +34,7 @@ endif
 # floorplan check judges the start utilization of the frozen synthesis, which
 # set the outline, and reports release 1.2's own.
 R12_BUILD ?= build/kfme_r12
-R12_THREADS ?= 6
+R12_THREADS ?= 8
 R12_CONFIG = signoff/kfme_r12.toml
 R12_OVERLAY ?= flow/settings_r12.tcl
 R12_MAKE = $(MAKE) --no-print-directory BUILD=$(R12_BUILD) THREADS=$(R12_THREADS) DESIGN=$(R12_DESIGN) \

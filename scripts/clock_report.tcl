@@ -75,28 +75,6 @@ if {$clock_break ne ""} {
     puts "break $clock_break at [lindex $victim 1] (leaf [$leaf getName])"
 }
 
-proc finite {value} {
-    return [expr {[string is double -strict $value] && abs($value) < 1e3}]
-}
-
-# Late less early arrival at a pin of the tree, from one source edge. A pin
-# reached at both transitions from that edge has no single common path, so
-# it is an error rather than a guess.
-proc node_pessimism {pin clock_name edge} {
-    set late_rise [clock_arrival $pin $clock_name max rise $edge]
-    set late_fall [clock_arrival $pin $clock_name max fall $edge]
-    if {[llength $late_rise] && [llength $late_fall]} {
-        error "[get_full_name $pin] is reached at both transitions from the $edge edge of $clock_name"
-    }
-    set transition [expr {[llength $late_rise] ? "rise" : "fall"}]
-    set late [lindex [concat $late_rise $late_fall] 0]
-    set early [lindex [clock_arrival $pin $clock_name min $transition $edge] 0]
-    if {![finite $late] || ![finite $early]} {
-        error "[get_full_name $pin] has no arrival of $clock_name"
-    }
-    return [expr {$late - $early}]
-}
-
 proc kind_range {sinks kind key} {
     set times [lmap sink $sinks {expr {[dict get $sink kind] eq $kind ? [dict get $sink $key] : [continue]}}]
     if {![llength $times]} {

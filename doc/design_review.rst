@@ -142,7 +142,7 @@ After the first full pass the reference banks were rearranged into two rows faci
      - The clock budget below a tap was short. ``sg13g2_slgcp_1`` drives about one buffer within the 150 ps clock-pin slew, so a gated group needs the gate and up to four buffer levels (about 0.9 to 1.0 ns at the slow corner), and the interpolator's registers span several tap regions. With 0.8 ns below a tap and the 5% late derate the estimate came to about 2.63 ns, over the frozen 2.6 ns.
      - serious
      - Gate copies placed with their few registers are the sinks of the tree below each tap, the budget below a tap is 1.0 ns, and the trunk and H-tree are held to 1.4 ns, so the estimate is 2.4 ns (2.5 ns derated).
-     - ``make clock-report`` on the extracted final layouts, every sink in func and shift: n7 2.494 ns insertion and 0.577 ns skew at the slow corner (1.084 and 0.205 ns fast), k7 2.566 and 0.552 ns (1.114 and 0.205 ns fast); sign-off's clocks group passes on both, and LVS is clean on both, so no trunk or H-tree net is left open as on n2. n7's 2.494 ns is within the derated estimate of 2.5 ns. The figures of each part of the tree were read on n2 only (the plan's Clock tree section)
+     - ``make clock-report`` on the extracted final layouts, every sink in func and shift, on the midpoint of each sink's early and late arrival as it then judged: n7 2.494 ns insertion and 0.577 ns skew at the slow corner (1.084 and 0.205 ns fast), k7 2.566 and 0.552 ns (1.114 and 0.205 ns fast). Judged with OCV as the specification states the targets, the rebuilds at 798fabc miss: n9 2.648 ns and 0.747 ns, k9 2.724 and 0.729 ns at the slow corner (``signoff/pending``). Sign-off's clocks group passes on both, and LVS is clean on both, so no trunk or H-tree net is left open as on n2. n7's 2.494 ns is within the derated estimate of 2.5 ns. The figures of each part of the tree were read on n2 only (the plan's Clock tree section)
    * - R21
      - The cells ceiling of twice the corrected plan (170,000) would not fit the frozen outline: at 15.8 um2 a cell it is about 2.7 mm2, near 89% of the band before the flow adds anything.
      - minor
@@ -172,7 +172,7 @@ Release 1.1 adds the ``DECISION`` register by functional ECO on the released blo
      - A leaf of the clock tree takes at most 8 sinks (the fanout limit) and a gate copy at most 5 registers within 40 um (the single-strength gate against the 150 ps clock-pin slew). The destination word or the pair copy, 18 flops each, on one existing leaf breaks both limits. ``DECISION`` cannot share ``LAMBDA``'s gate either, since that gate opens only on a ``LAMBDA`` write.
      - serious
      - Stage 13 adds leaf buffers and gate copies for each new group, hung on the node that feeds the group's neighbouring leaves and balanced to those leaves, and gives ``DECISION`` gates of its own. These cells count as changed cells.
-     - stage 13 run d11: 40 leaf buffers, 5 copies of full clock nodes and 3 gate copies; the clock report passes in func and shift (insertion 2.588 ns, skew 0.569 ns slow, against k7's 2.566 and 0.552 ns), and sign-off's clocks and electrical groups pass (on d6 the leaves had taken seven clock nodes past the fanout limit of 8)
+     - stage 13 run d11: 40 leaf buffers, 5 copies of full clock nodes and 3 gate copies; the clock report passed in func and shift on the midpoints (insertion 2.588 ns, skew 0.569 ns slow, against k7's 2.566 and 0.552 ns; with OCV the rebuild d14 reads 2.735 and 0.745 ns, over both limits), and sign-off's clocks and electrical groups pass (on d6 the leaves had taken seven clock nodes past the fanout limit of 8)
    * - R24
      - Synthesis names every cell and net other than the registers by a counter, so ``_NNNNNN_`` in the patched netlist is not the gate of that name in the routed database. A new net joined by name gains a second driver, and removing every cell of a changed cone takes out the APB address decode that unchanged cones still use (``LAMBDA``'s gate enable, read data bits 2 to 15).
      - serious
@@ -211,8 +211,8 @@ Release 2.0 implements release 1.1's design again from its sources, in the deriv
    * - R28
      - The 1.x tree read 0.577 ns of skew on its own kit (n7, n8) and 0.602 ns on the derived kit's extraction (n6), which only the kit-update ECO's SRAM clock retap brought to 0.552 ns, and 2.0 runs no kit-update ECO. The closure ECO's useful skew is unbounded, and on n5s it took the latest sink from 2.491 to 2.680 ns and the skew to 0.715 ns.
      - serious
-     - 2.0's closure ECO taps later every SRAM clock pin more than 0.54 ns below the latest sink (30 ps under the aim), with the kit-update ECO's procedure, and clocks no register after the latest register clock (``eco_sram_clock_target`` and ``eco_skew_bound`` in the 2.0 settings). The aims of 2.65 ns and 0.57 ns are judged by the clock report on the first build's extraction.
-     - open: on w3's own extraction before its closure ECO, ``clk`` insertion is 2.748 ns and skew 0.575 ns at the slow corner (func and shift), over the 2.7 ns limit and both aims, with the tree about 0.25 ns later than n8's, mostly above the taps (the trunk's first segment routed over the south bank row, and the derived kit's wire capacitance); the SRAM retap and the bound act only in the closure ECO and cannot mend insertion. The next run (w4) takes the insertion at its cause (``runs/w-release-2-0.rst``)
+     - 2.0's closure ECO taps later every SRAM clock pin whose skew to the latest sink is over 0.54 ns (30 ps under the aim), judged with OCV as the clock report judges it, with the kit-update ECO's procedure, and clocks no register after the latest register clock (``eco_sram_clock_target`` and ``eco_skew_bound`` in the 2.0 settings). The aims of 2.65 ns and 0.57 ns are judged by the clock report on the first build's extraction.
+     - open: on w3's own extraction before its closure ECO, ``clk`` insertion is 2.748 ns and skew 0.575 ns at the slow corner on the midpoints that the clock report then judged (func and shift), over the 2.7 ns limit and both aims, with the tree about 0.25 ns later than n8's, mostly above the taps (the trunk's first segment routed over the south bank row, and the derived kit's wire capacitance); the SRAM retap and the bound act only in the closure ECO and cannot mend insertion. The next run (w4) takes the insertion at its cause (``runs/w-release-2-0.rst``)
    * - R29
      - The requirements have ``make signoff`` rebuild every level to GDS, ECOs included, and the work is done when the frozen block and its ECO pass. The draft moved both to a target of their own.
      - serious

@@ -41,7 +41,7 @@ The ECO stage
 The stage runs these steps:
 
 1. The frozen layout is extracted with the derived rules in a session of its own, and the extraction is scaled to each corner as sign-off does (1.12 slow, 0.88 fast).
-2. Hold in scan capture mode is timed on that extraction at both corners, and its endpoints below zero are listed. The clock report's latencies are taken on it at the slow corner alone (the mean of each sink's early and late arrival), and every SRAM clock pin that lies more than 0.57 ns below the latest ``clk`` sink is listed with the amount (``build/kfme/12_kit_sram_clocks.txt``).
+2. Hold in scan capture mode is timed on that extraction at both corners, and its endpoints below zero are listed. The clock arrivals are taken on it at the slow corner alone, as the clock report takes them, and every SRAM clock pin whose skew to the latest register or SRAM clock pin of ``clk`` (its late arrival less the SRAM pin's early arrival, less their common path's pessimism) is over 0.57 ns is listed with the move of its latency that closes the gap (``build/kfme/12_kit_sram_clocks.txt``). The released blocks k6 to k9 were made with the list judged on the mean of each sink's early and late arrival instead.
 3. The ECO session reads the derived Liberty at both corners and drops the banned masters from the database's library, so that no repair can choose them and the layout matches the derived cell LEF. Every output pin with a Liberty capacitance limit is held to 97% of it in the session (``scripts/cap_limits.py`` reads the limits from the derived slow Liberty).
 4. Up to three rounds follow, each in ``func`` at both corners. Drivers of nets over the slew or capacitance limit are sized up one strength at a time. Setup is repaired by sizing only. A register that still misses setup is then clocked later by up to three ``sg13g2_buf_1`` at its clock pin, while the paths that it launches and its hold keep 0.1 ns and no register is clocked after the latest register clock at the start, and its scan input gets one buffer more than its clock for shift hold (``flow/skew.tcl``, as in the closure ECO). In the first round each listed SRAM clock pin gets ``sg13g2_buf_1`` stages at the pin, at most three, until its latency has moved by the listed amount, while the SRAM's outputs keep 0.3 ns of setup after the stage. Hold is repaired by buffers with 0.05 ns of margin. In the first round each capture hold endpoint gets ``sg13g2_buf_1`` buffers at its pin, one for each 40 ps that it needs plus 30 ps (an output port at the input of its port buffer; SRAM inputs are left to the ``func`` repair, where they miss too). The electrical sizing runs again. Last in the round, a driver that cannot grow gets one buffer at its output: ``sg13g2_buf_8`` where it is over a slew or capacitance limit, ``sg13g2_buf_4`` where it drives more than 0.3 ns of slew on a setup path below 0.02 ns.
 5. Only new and resized cells move in legalization, every other cell is locked, and only the nets whose pins changed or moved lose their wires. The incremental global route also takes the wires of the nets that the resizer's trial moves made dirty, so the detailed route runs whenever a net has no wire, and the stage stops if one is left. Antennas are repaired on the routed result.
@@ -176,11 +176,13 @@ Clock insertion and skew over every sink (own clock report, func and shift alike
      - 1.114
      - 0.205
 
+The report then took each sink's latency as the midpoint of its early and late arrival, and the figures above are those midpoints. The clock report now judges insertion at the late arrival and skew as the late arrival of the latest sink less the early arrival of the earliest, less their common path's pessimism, over every pair of sinks; on the rebuild of the ECO block at 798fabc (k9) that reads 2.724 ns of insertion and 0.729 ns of skew at the slow corner (``bank[1]`` to ``diagonal_inner[4][17]``), over both limits, which ``signoff/pending`` lists (``kit-eco-clock-ocv``). The SRAM clock list of Steps 2 and 4 now judges the SRAM clock pins the same way (``flow/sram_clocks.tcl``): on k9 it asks 0.08 to 0.17 ns of later tap at all eight pins against the 0.57 ns target.
+
 The frozen block n6 already pads ``scan_in[0]`` for capture hold, so none of the kit ECOs on it needed capture buffers.
 
 k6 changed 101 of n6's 110,328 instances (fill left out), or 0.09% against the 10% allowed: 51 ``sg13g2_buf_1`` (38 hold buffers, 12 useful-skew buffers at clock and scan pins and the one SRAM clock stage), 14 ``sg13g2_buf_4`` after weak drivers on setup paths, 2 ``sg13g2_buf_8`` after drivers over the slew limit and 5 antenna diodes added, and 29 cells sized up one strength, ``input27674`` among them. No cell was removed and no unchanged cell moved. The full list is ``runs/k6-kit-changes.txt``, written by ``scripts/kit_changes.py``. The netlist holds no banned cell, and the result has no router violation, no antenna net and no net without a wire.
 
-The own checks of ``make kit-checks`` on k6 (in its checkout) all pass: no banned cell, 101 instances changed and none moved, the timing above, the clock report above (insertion 2.566 ns and skew 0.552 ns at the slow corner, 1.114 and 0.205 ns at the fast), hold buffers 0.17% of the cell area, capture hold met at +0.199 ns slow and +0.032 ns fast, and the scan shift simulation of the ECO netlist.
+The own checks of ``make kit-checks`` on k6 (in its checkout) all pass: no banned cell, 101 instances changed and none moved, the timing above, the clock report above on the midpoints as it then judged (insertion 2.566 ns and skew 0.552 ns at the slow corner, 1.114 and 0.205 ns at the fast), hold buffers 0.17% of the cell area, capture hold met at +0.199 ns slow and +0.032 ns fast, and the scan shift simulation of the ECO netlist.
 
 Checks and sign-off
 -------------------

@@ -741,7 +741,7 @@ Sign-off takes at most 12 bench runs, which release 1.1 already has, so the new 
 Layout
 ~~~~~~
 
-Release 1.2 is implemented again from its sources by the frozen flow, from synthesis in the kit as installed, in ``build/kfme_r12`` at 6 threads (``make r12-flow``), and taken into the derived kit by the kit-update ECO (``make r12-kit``), as the released block was, so that the floorplan, grid, trunk, H-tree and scan architecture are the same. A settings overlay (``flow/settings_r12.tcl``) holds two changes. The first global route of release 1.1's design from synthesis (run r0) overflowed in the chimney above the south pins and at the source pair's channel mouth, and its global route then stopped on the incremental route after the first repair, so placement now keeps the chimney at 30% density, and the incremental routes allow overflow as release 2.0's do. On the same synthesis this left no overflow anywhere and setup at -0.42 ns at global route (run r0k). The sign-off configuration is ``signoff/kfme_r12.toml`` (``kfme_r12``): the derived kit, the patched synthesis, the kit ECO's layout, and a frozen table from the 1.x floorplan that keeps ports, pins, pin order and outline.
+Release 1.2 is implemented again from its sources by the frozen flow, from synthesis in the kit as installed, in ``build/kfme_r12`` at 8 threads (``make r12-flow``), and taken into the derived kit by the kit-update ECO (``make r12-kit``), as the released block was, so that the floorplan, grid, trunk, H-tree and scan architecture are the same. A settings overlay (``flow/settings_r12.tcl``) holds four changes. The first global route of release 1.1's design from synthesis (run r0) overflowed in the chimney above the south pins and at the source pair's channel mouth, and its global route then stopped on the incremental route after the first repair, so global placement now keeps the chimney at 30% density, and the incremental routes allow overflow as release 2.0's do. On the same synthesis this left no overflow anywhere and setup at -0.42 ns at global route (run r0k). The keep-out holds for global placement alone: detailed placement takes a placement blockage as full, and in run r1, which kept it, the chimney was emptied and the port buffers piled against its top edge at up to 100% utilization, where detailed routing took 35 passes. The SRAM clock pins are tapped 0.1 ns ahead of their regions instead of 0.2 ns, and the closure ECO clocks no register after the latest register clock, for the skew with OCV (Clock tree). The kit-update ECO lists the SRAM clock pins to tap later by their skew with OCV too (``flow/sram_clocks.tcl``). The sign-off configuration is ``signoff/kfme_r12.toml`` (``kfme_r12``): the derived kit, the patched synthesis, the kit ECO's layout, and a frozen table from the 1.x floorplan that keeps ports, pins, pin order and outline.
 
 Release 2.0 waits for release 1.2 and is to take its sources.
 
@@ -767,7 +767,7 @@ Reserve for later ECOs
 
 The frozen block kept 0.15 ns of setup at the slow corner for the kit update, which took it to +0.024 ns (k7). 2.0 is already in the updated kit, so that reserve goes, and a smaller one is kept for later metal-only ECOs: the closure aims at +0.05 ns of setup and +0.02 ns of hold at sign-off's worst corner and mode, and at 2.65 ns of insertion and 0.57 ns of skew over every sink at every corner and mode. The largest change so far, the decision ECO, moved insertion by 22 ps (2.566 to 2.588 ns) and skew by 17 ps (0.552 to 0.569 ns) on the released block, so the 50 ps and 30 ps left under the limits of 2.7 and 0.6 ns hold about two changes of that size, and a metal-only ECO that only uses spare flops adds no tree cell at all. The closure ECO repairs setup to 0.10 ns (``eco_setup_margin``), which leaves 0.05 ns for the difference between its own extraction and sign-off's, and hold to 0.02 ns as in 1.x. The clock report (``scripts/clock_report.tcl``) judges the clock aims beside the limits, as items of their own.
 
-Two closure changes keep the tree within the aims, as the design review's reading of change 2 asks (R28). The closure ECO's useful skew clocks no register after the latest register clock at the start of its round (``eco_skew_bound``); unbounded it took n5s's latest sink from 2.491 to 2.680 ns. And its first round taps later each SRAM clock pin that lies more than 0.54 ns below the latest sink (``eco_sram_clock_target``, 30 ps under the skew aim as the kit-update ECO kept 30 ps under the limit), with the kit-update ECO's procedure (``flow/sram_clocks.tcl``): the pins are listed on the start's extraction in a session of the slow corner alone, as the clock report times them, and each gets ``sg13g2_buf_1`` stages while the SRAM's outputs keep 0.3 ns of setup.
+Two closure changes keep the tree within the aims, as the design review's reading of change 2 asks (R28). The closure ECO's useful skew clocks no register after the latest register clock at the start of its round (``eco_skew_bound``); unbounded it took n5s's latest sink from 2.491 to 2.680 ns. And its first round taps later each SRAM clock pin whose skew to the latest sink, judged with OCV as the clock report judges it, is over 0.54 ns (``eco_sram_clock_target``, 30 ps under the skew aim as the kit-update ECO kept 30 ps under the limit), with the kit-update ECO's procedure (``flow/sram_clocks.tcl``): the pins are listed on the start's extraction in a session of the slow corner alone, as the clock report times them, and each gets ``sg13g2_buf_1`` stages while the SRAM's outputs keep 0.3 ns of setup.
 
 Spare cells
 ~~~~~~~~~~~

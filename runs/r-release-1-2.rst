@@ -72,7 +72,108 @@ The overlay's settings for the tree (``sram_clock_early`` 0.1) and the closure E
 
 The tree stage tapped the SRAM clock pins 0.08 to 0.19 ns ahead of their regions' means (2.117 to 2.185 ns against 2.261 to 2.333 ns on placement parasitics), where n8's were 0.2 ns ahead by setting. The gate copies number 3,699 (n8: 3,288), the queue's eight gates among their sources. With the SRAMs the placed area is 69% of the core after global route, over the floorplan check's 68% ceiling, which n8 met at 67.0%.
 
-Detailed routing at 6 threads began with 50,681 violations after its first pass, stood at 110 (mostly Metal2 shorts, in one area whose worker took five minutes a pass) from the 13th to the 16th pass, rose to 401 when the router changed its costs at the 17th, and came down to 12 after the 32nd pass, two and three quarter hours into the stage (n8 at 8 threads: 0 after 66 minutes). Where the last violations sit is read from the stage's DRC report once it ends; the closure ECO, the kit ECO, sign-off and the clock report with OCV on r1 have not run.
+Detailed routing at 6 threads began with 50,681 violations after its first pass, stood at 110 (mostly Metal2 shorts, in one area whose worker took five minutes a pass) from the 13th to the 16th pass, rose to 401 when the router changed its costs at the 17th, and reached 0 after the 35th pass, 3 h 2 min into the stage (n8 at 8 threads: 0 after 66 minutes). The antenna check then found 174 nets (200 pins), the repair inserted 318 diodes, and the detailed route that follows it stood at 1 violation after its 19th pass when the session ended and stopped the stage. Run again from r1's global route at the same 6 threads, the stage repeated the pass counts (50,681, 22,447, ..., 757 after the 6th pass, 424 after the 11th) and was stopped there once r2's detailed route had ended. The closure ECO, the kit ECO, sign-off and the clock report with OCV never ran on r1.
+
+The last DRC report of r1's first detailed route (after its 30th pass) put every violation but one at x 53 to 62 um and y 176 to 198 um, Metal2 shorts between port nets (``mt_wdata[40]``, ``mt_wdata[63]``, ``apb_psel``, ``apb_paddr[8]``) and their neighbours or the supply::
+
+    violation type: Short
+            srcs: net:mt_wdata[40] net:net28589
+            bbox = (53.2750, 198.0800) - (53.3800, 198.3700) on Layer Metal2
+
+Cell area by 20 um band over the chimney's width (x 10.5 to 106 um), centres of the cells, read from the databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - y (um)
+     - r1 5_gpl
+     - r1 8_grt
+     - r2 6_dpl
+   * - 10 to 30
+     - 14%
+     - 0%
+     - 83% (178 ``sg13g2_buf_1``)
+   * - 50 to 130
+     - 10 to 17%
+     - 0%
+     - 11 to 19%
+   * - 130 to 150
+     - 34%
+     - 87%
+     - 40%
+   * - 150 to 210
+     - 21 to 46%
+     - 91 to 103% (357 ``sg13g2_buf_1``)
+     - 22 to 38%
+   * - 210 to 230
+     - 14%
+     - 32%
+     - 14%
+
+Global placement had kept the chimney at the keep-out's density, but the keep-out stays in the database as a placement blockage (``max_density`` 30, not soft), and detailed placement takes a blockage as full: from 6_dpl on the chimney held no cell, and the port buffers of ``buffer_ports`` and the repairs after it were legalized against its top edge, where the south nets leave the chimney on Metal2 and Metal4 and the buffers' pins need Metal2 too.
+
+r2: the keep-out for global placement alone
+-------------------------------------------
+
+``flow/place_global.tcl`` removes the keep-outs once global placement is done (e2d887f), so the port buffers sit at their pins. The kit ECO's SRAM clock list judges skew with OCV in the same commit, and release 1.2 runs at 8 threads from it. r2 ran from synthesis in the build folder of a second checkout beside r1's second detailed route.
+
+Synthesis, scan, floorplan and grid repeat r1's. After detailed placement the chimney holds the port buffers at its foot (83% from y 10 to 30 um, 178 ``sg13g2_buf_1``) and 11 to 40% above, where r1 had 87 to 103%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup (ns)
+     - hold (ns)
+     - cell area (um2)
+     - seconds
+   * - 6_dpl
+     - -0.033
+     - -0.505 (before repair)
+     - 1,745,407
+     - 115
+   * - 7_cts
+     - +0.138
+     - +0.047
+     - 1,923,696
+     - 559
+   * - 8_grt
+     - -0.502
+     - +0.005
+     - 1,930,438
+     - 1,128
+   * - 9_drt
+     - 
+     - 
+     - 
+     - 5,128
+
+The first global route had no overflow on any layer after its extra iterations (Metal2 48.4%, Metal3 47.9% used), nor had the incremental routes. Detailed routing began with 49,571 violations after its first pass and 21,516 after its second, and reached 0 after the 17th pass, 55 minutes into the stage (r1: 35 passes, 3 h 2 min). The antenna check found 167 nets (185 pins), the first repair inserted 296 diodes and the second 35 for the 26 nets left, and each detailed route after them ended with no violation: the stage ends with 0 violations and 0 antenna nets in 5,128 s.
+
+The clock on r2's routed layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock report on r2's ``10_final`` (before the closure ECO, kit as installed, extracted, slow corner, func)::
+
+    insertion late      2.706 ns (rise at the sink) at luma_interp.ahead[1][88]$_DFFE_PP_/CLK
+    skew all pairs      0.742 ns = late 2.706 ns at luma_interp.ahead[1][88]$_DFFE_PP_/CLK
+                        less early 1.888 ns at chroma.engine[0].source[31]$_DFF_P_/CLK
+                        less pessimism 0.076 ns at clk_htree_1_0_046162/X (4780 branching pins)
+    register midpoint 1.991 to 2.553 ns, mean 2.184 ns; early 1.870 to 2.400 ns; late 2.112 to 2.706 ns
+    sram     midpoint 2.011 to 2.153 ns, mean 2.098 ns; early 1.896 to 2.031 ns; late 2.125 to 2.275 ns
+    FAIL insertion-clk-func-slow: 2.706 ns late ..., limit 2.7 ns
+    FAIL skew-clk-func-slow: 0.742 ns (all pairs) over 14242 sinks ..., limit 0.6 ns
+
+n9's ``10_final`` read 2.447 and 0.566 ns in the same report (midpoint skew 0.390 ns against r2's 0.562 ns). The registers alone span 0.56 ns at the midpoint, so the SRAM taps are not the cause this time. Arrivals of every tree cell's output were read on r2's layouts at three stages (placement parasitics after the tree, global-route parasitics on ``8_grt``, extraction of ``10_final``; slow corner, late arrival):
+
+- The five latest sinks (2.706 ns) are the registers of one clock-gate copy, ``luma_interp.gate.gate_cell_copy502`` at (229, 771) um, in the channel between the source pair, driven by ``clkbuf_leaf_46_clk_tap_0_2_net46125`` at (266, 934) um above ``src_store.slot[0]``. The leaf's output arrives at 2.106 ns on placement parasitics, 2.194 ns on global routes and 2.333 ns extracted, and the gate's output at 2.359, 2.528 and 2.704 ns: the leaf's net runs round the SRAM (the placement estimate takes 2 ps from the leaf to the gate, the extraction 64 ps), and the leaf's and its parent's delays grow from 0.18 and 0.24 ns to 0.27 and 0.28 ns with the load. The next two latest sinks (2.578 and 2.554 ns) hang on the same leaf.
+- Taps west of the middle came out later than the tree stage balanced them and taps east of it earlier: on the leaves, extracted less placement estimate, +0.06 to +0.11 ns on average under the eight west taps and -0.05 to +0.01 ns under the eight east taps; the taps' own outputs +0.04 to +0.07 ns west and -0.02 to +0.00 ns east. Global-route parasitics see only part of it (extracted less global-route estimate: +0.04 to +0.08 ns west, -0.06 to +0.01 ns east), so balancing again on the global routes would not remove it. The routed lengths (``10_final.def``) point at the H-tree's last level: the two west nodes of level 3 drive 7 loads each over 2,468 and 2,255 um of Metal4 and Metal5, the two east nodes 5 loads over 1,540 and 1,821 um. How the extra delay splits between that wire, the tap-balance buffers it feeds and the subtrees below is not read yet.
+- The tree builder clusters sinks across the source pair: the net of ``clkbuf_leaf_46`` is 775 um long (Metal4 175 um, Metal5 588 um) for four gate copies on both sides of ``src_store.slot[0]``, and its parent's 898 um.
+- The earliest sinks are the ``lane[7].scorer`` registers under tap 3_3 (early 1.870 ns), the tap that came out earliest.
+
+The closure ECO's bound keeps every register at or before the latest register clock at its start (2.706 ns), so insertion cannot fall below that in the ECOs, and the kit update adds to it. Figures after the ECOs are below.
+
+
 
 n9, k9 and d14: the release blocks judged with OCV
 --------------------------------------------------

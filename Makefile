@@ -62,11 +62,19 @@ $(BUILD)/2_scan.odb: $(BUILD)/2_scan.stamp
 	$(call stage,2_scan,$(OPENROAD) flow/scan.tcl)
 
 # floorplan
-$(BUILD)/3_floorplan.stamp: flow/floorplan.tcl $(LOAD) $(BUILD)/2_scan.odb FORCE
+$(BUILD)/3_floorplan.stamp: flow/floorplan.tcl flow/pins_1x.txt $(LOAD) $(BUILD)/2_scan.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(BUILD)/3_floorplan.odb: $(BUILD)/3_floorplan.stamp
 	$(call stage,3_floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+# The 1.x floorplan's pin list (flow/pins_1x.txt, committed), which the
+# releases built again from other sources place their pins from. It is
+# written again from the frozen floorplan only by hand.
+.PHONY: pin-list
+pin-list:
+	@$(MAKE) --no-print-directory BUILD=build/kfme floorplan
+	ODB=build/kfme/3_floorplan.odb OUT=flow/pins_1x.txt $(OPENROAD) scripts/pin_list.tcl
 
 # power grid
 $(BUILD)/4_pdn.stamp: flow/pdn.tcl $(LOAD) $(BUILD)/3_floorplan.odb FORCE

@@ -180,15 +180,57 @@ set_io_pin_constraint -pin_names $east_ports -region right:$band_bottom-$band_to
 
 # The clock enters at the southwest corner, beside the clock generator.
 set clk_x [expr {$core_lx + $clk_pin_offset}]
-place_pin -pin_name clk -layer $pin_ver_layer -location [list $clk_x 0] -pin_size {0.3 1.0} -force_to_die_boundary
 
 # South pins fill the south gap east of clk, on both layers, so they form
 # no ordered group (a group keeps to one layer).
 set south_lx [expr {$clk_x + 5.0}]
 set south_ux [expr {$south_gap_ux - $macro_halo}]
-set_io_pin_constraint -pin_names $south_ports -region bottom:$south_lx-$south_ux
 
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layers -min_distance $pin_spacing_um
+# The pin placer places the south pins by the netlist, so a block built
+# again from other sources (releases 1.2 and 2.0) takes every pin box from
+# the 1.x floorplan's list instead (pin_list), as the frozen table of its
+# sign-off asks.
+proc place_pins_from_list {block file} {
+    set tech [[ord::get_db] getTech]
+    set dbu [$block getDbUnitsPerMicron]
+    set stream [open $file]
+    set placed {}
+    foreach line [split [read $stream] "\n"] {
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        if {[llength $line] != 6} {
+            error "floorplan: unparsed line in $file: $line"
+        }
+        lassign $line name layer_name x1 y1 x2 y2
+        set bterm [$block findBTerm $name]
+        set layer [$tech findLayer $layer_name]
+        if {$bterm eq "NULL" || $layer eq "NULL"} {
+            error "floorplan: $file names $name on $layer_name, which the design does not have"
+        }
+        if {[llength [$bterm getBPins]] || [dict exists $placed $name]} {
+            error "floorplan: $name is placed twice"
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $layer [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+            [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+        $bpin setPlacementStatus PLACED
+        dict set placed $name 1
+    }
+    close $stream
+    foreach bterm [$block getBTerms] {
+        if {![dict exists $placed [$bterm getName]]} {
+            error "floorplan: $file does not place [$bterm getName]"
+        }
+    }
+    puts "floorplan: [dict size $placed] pins from $file"
+}
+
+if {$pin_list ne ""} {
+    place_pins_from_list $block $pin_list
+} else {
+    place_pin -pin_name clk -layer $pin_ver_layer -location [list $clk_x 0] -pin_size {0.3 1.0} -force_to_die_boundary
+    set_io_pin_constraint -pin_names $south_ports -region bottom:$south_lx-$south_ux
+    place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layers -min_distance $pin_spacing_um
+}
 
 report_design_area
 write_db $build/3_floorplan.odb

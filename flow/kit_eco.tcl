@@ -164,11 +164,14 @@ proc kit_round {round} {
 
     incr resized_electrical [size_electrical]
     repair_timing -setup -setup_margin $setup_margin_eco -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+    # Inside the incremental route each clock buffer below is legalized
+    # with the whole block, and in run r2 that moved 21 unchanged cells, so
+    # the unchanged cells are locked from here to the end of the hold repair.
+    set locked [lock_unchanged $masters]
     delay_capture_clocks $setup_margin_eco 0.1 0.15 3 1
     if {$round == 1 && [info exists ::env(CLOCK_LIST)]} {
         incr sram_clock_buffers [delay_sram_clocks $::env(CLOCK_LIST) 0.3 3]
     }
-    set locked [lock_unchanged $masters]
     repair_timing -hold -hold_margin $hold_margin_eco -max_buffer_percent 2
     unlock_cells $locked
     if {$round == 1 && [info exists ::env(HOLD_LIST)]} {

@@ -85,6 +85,9 @@ set macro_halo_pins 20.0
 set pin_hor_layer Metal3
 set pin_ver_layer Metal2
 set pin_spacing_um 0.48
+# pin boxes from a list instead of the pin placer (flow/floorplan.tcl): none
+# in 1.x, whose floorplan the list holds
+set pin_list ""
 # The 249 south pins share the south gap, about 95 um of edge, and the 77
 # north pins the north gap, so the top and bottom edges take pins on Metal2
 # and Metal4.

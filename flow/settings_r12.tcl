@@ -1,5 +1,11 @@
 # Release 1.2 over the 1.x settings (flow/settings.tcl)
 
+# floorplan
+# The pin placer places the south pins by the netlist, and on release 1.2's
+# netlist it moved 138 of them (run r2, sign-off's frozen table), so the pins
+# come from the 1.x floorplan's list.
+set pin_list flow/pins_1x.txt
+
 # global placement
 # The south gap holds 250 pins in 95 um beside clk, and above it the gap is
 # a chimney between the die edge and the south bank row up to the row's top

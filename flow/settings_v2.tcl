@@ -3,6 +3,10 @@
 # here replaces a 1.x value of flow/settings.tcl, whose own value stays the
 # default, so the 1.x builds are unchanged.
 
+# Pins from the 1.x floorplan's list: the pin placer places the south pins
+# by the netlist, and on release 1.2's netlist it moved 138 of them (run r2).
+set pin_list flow/pins_1x.txt
+
 # Kit from the first stage: the derived kit of the kit update, written by
 # scripts/derive_kit.py into the build's kit folder (the banned cells left
 # out of the cell Liberty and LEF, Metal1 to Metal5 capacitance times 1.1 in

@@ -1,7 +1,7 @@
-r0 to r1: release 1.2, the fill's write queue and the test-mode drain
+r0 to r2: release 1.2, the fill's write queue and the test-mode drain
 =====================================================================
 
-Release 1.2 mends two faults of releases 1.0 and 1.1 in the RTL (the plan's Release 1.2 section) and is implemented again from its sources by the frozen flow, then taken into the derived kit by the kit-update ECO. Each run below is the frozen flow's stages in a build folder of its own with the commit of its code; r0 and r0k ran at 4 threads as trials, r1 at release 1.2's own 6 threads (``make r12-flow``).
+Release 1.2 mends two faults of releases 1.0 and 1.1 in the RTL (the plan's Release 1.2 section) and is implemented again from its sources by the frozen flow, then taken into the derived kit by the kit-update ECO. Each run below is the frozen flow's stages in a build folder of its own with the commit of its code; r0 and r0k ran at 4 threads as trials, r1 at 6 threads and r2 at release 1.2's own 8 threads (``make r12-flow``, ``make r12-kit``).
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +21,11 @@ Release 1.2 mends two faults of releases 1.0 and 1.1 in the RTL (the plan's Rele
    * - r1
      - 6a38e47 (code of the stages as at that commit; the overlay's clock-tree and closure settings were added while global placement ran, see below)
      - release 1.2's sources, the keep-out, SRAM clocks 0.1 ns ahead of their regions, useful skew bounded at the latest register
-     - after the tree +0.152 ns, hold +0.038 ns; global route no overflow, -0.474 ns, hold +0.034 ns, 1,930,712 um2 (69% with the SRAMs); detailed route still running when this was written: 12 violations after 32 passes (50,681 after the first)
+     - after the tree +0.152 ns, hold +0.038 ns; global route no overflow, -0.474 ns, hold +0.034 ns, 1,930,712 um2 (69% with the SRAMs); detailed route 0 violations after 35 passes (3 h), then stopped in the reroute after the antenna repair by the end of the session; its keep-out had emptied the chimney in detailed placement
+   * - r2
+     - e2d887f (stages), 2ba1cb0 (checks and sign-off)
+     - r1 with the keep-out for global placement alone, the SRAM clock list of the kit ECO judged with OCV, 8 threads
+     - detailed route 0 violations after 17 passes (55 min); closure ECO +0.173 / +0.020 ns; kit ECO +0.030 / +0.041 ns; clock with OCV 2.829 ns and 0.806 ns at the slow corner (fail); sign-off fails frozen (pins) and clocks (clock-pin slew at the typical corner); kit ECO moved 21 unchanged cells
 
 r0: the chimney
 ---------------
@@ -117,7 +121,7 @@ r2: the keep-out for global placement alone
 
 ``flow/place_global.tcl`` removes the keep-outs once global placement is done (e2d887f), so the port buffers sit at their pins. The kit ECO's SRAM clock list judges skew with OCV in the same commit, and release 1.2 runs at 8 threads from it. r2 ran from synthesis in the build folder of a second checkout beside r1's second detailed route.
 
-Synthesis, scan, floorplan and grid repeat r1's. After detailed placement the chimney holds the port buffers at its foot (83% from y 10 to 30 um, 178 ``sg13g2_buf_1``) and 11 to 40% above, where r1 had 87 to 103%.
+Synthesis and scan repeat r1's (``1_synth.v`` and the scan chain list are equal byte for byte), and the floorplan and grid are the same scripts on the same netlist. After detailed placement the chimney holds the port buffers at its foot (83% from y 10 to 30 um, 178 ``sg13g2_buf_1``) and 11 to 40% above, where r1 had 87 to 103%.
 
 .. list-table::
    :header-rows: 1
@@ -167,11 +171,58 @@ The clock report on r2's ``10_final`` (before the closure ECO, kit as installed,
 n9's ``10_final`` read 2.447 and 0.566 ns in the same report (midpoint skew 0.390 ns against r2's 0.562 ns). The registers alone span 0.56 ns at the midpoint, so the SRAM taps are not the cause this time. Arrivals of every tree cell's output were read on r2's layouts at three stages (placement parasitics after the tree, global-route parasitics on ``8_grt``, extraction of ``10_final``; slow corner, late arrival):
 
 - The five latest sinks (2.706 ns) are the registers of one clock-gate copy, ``luma_interp.gate.gate_cell_copy502`` at (229, 771) um, in the channel between the source pair, driven by ``clkbuf_leaf_46_clk_tap_0_2_net46125`` at (266, 934) um above ``src_store.slot[0]``. The leaf's output arrives at 2.106 ns on placement parasitics, 2.194 ns on global routes and 2.333 ns extracted, and the gate's output at 2.359, 2.528 and 2.704 ns: the leaf's net runs round the SRAM (the placement estimate takes 2 ps from the leaf to the gate, the extraction 64 ps), and the leaf's and its parent's delays grow from 0.18 and 0.24 ns to 0.27 and 0.28 ns with the load. The next two latest sinks (2.578 and 2.554 ns) hang on the same leaf.
-- Taps west of the middle came out later than the tree stage balanced them and taps east of it earlier: on the leaves, extracted less placement estimate, +0.06 to +0.11 ns on average under the eight west taps and -0.05 to +0.01 ns under the eight east taps; the taps' own outputs +0.04 to +0.07 ns west and -0.02 to +0.00 ns east. Global-route parasitics see only part of it (extracted less global-route estimate: +0.04 to +0.08 ns west, -0.06 to +0.01 ns east), so balancing again on the global routes would not remove it. The routed lengths (``10_final.def``) point at the H-tree's last level: the two west nodes of level 3 drive 7 loads each over 2,468 and 2,255 um of Metal4 and Metal5, the two east nodes 5 loads over 1,540 and 1,821 um. How the extra delay splits between that wire, the tap-balance buffers it feeds and the subtrees below is not read yet.
+- Taps west of the middle came out later than the tree stage balanced them and taps east of it earlier: on the leaves, extracted less placement estimate, +0.06 to +0.11 ns on average under the eight west taps and -0.05 to +0.01 ns under the eight east taps; the taps' own outputs +0.04 to +0.07 ns west and -0.02 to +0.00 ns east. Global-route parasitics see only part of it (extracted less global-route estimate: +0.04 to +0.08 ns west, -0.06 to +0.01 ns east), so balancing again on the global routes would not remove it. The routed lengths (``10_final.def``) point at the H-tree's last level: the two west nodes of level 3 drive 7 loads each over 2,468 and 2,255 um of Metal4 and Metal5, the two east nodes 5 and 6 loads over 1,540 and 1,821 um. How the extra delay splits between that wire, the tap-balance buffers it feeds and the subtrees below is not read yet.
 - The tree builder clusters sinks across the source pair: the net of ``clkbuf_leaf_46`` is 775 um long (Metal4 175 um, Metal5 588 um) for four gate copies on both sides of ``src_store.slot[0]``, and its parent's 898 um.
 - The earliest sinks are the ``lane[7].scorer`` registers under tap 3_3 (early 1.870 ns), the tap that came out earliest.
 
-The closure ECO's bound keeps every register at or before the latest register clock at its start (2.706 ns), so insertion cannot fall below that in the ECOs, and the kit update adds to it. Figures after the ECOs are below.
+The closure ECO's bound keeps every register at or before the latest register clock at its start (2.706 ns), so insertion cannot fall below that in the ECOs, and the kit update adds to it.
+
+The ECOs and the own checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The closure ECO (2,384 s, three rounds) took setup from -0.489 to +0.173 ns and hold from -0.016 to +0.020 ns on its extraction, with 130 capture hold buffers, 4 drivers sized and 3 buffered for slew and capacitance, useful skew at 4 registers (14 buffers), 324 nets rerouted, 0 violations and 0 antenna nets. The kit ECO started at -0.141 ns in the derived kit and listed all eight SRAM clock pins by their skew with OCV to the latest sink (``kit-clock: latest sink luma_interp.ahead[3][88]$_DFFE_PP_/CLK at 2.830 ns late``; 0.614 to 0.788 ns), and tapped them later by 13 stages in all (0.098 to 0.316 ns). Its first round's extraction read -0.335 ns at ``mem_test.test_wdata[46]``, whose input ``mt_wdata[46]`` reached its register through a hold buffer of the round at the pin driving 0.406 pF (2.565 ns of slew); the second round's sizing cleared it, and the stage ended after two rounds at +0.030 ns and +0.041 ns with no pin over a limit, 533 nets rerouted, 0 violations and 0 antenna nets.
+
+The own checks of the kit ECO's result (``make r12-final-checks`` in the checkout of 2ba1cb0), in ns::
+
+    kit-timing func slow: setup 0.030 ns (0 endpoints below zero), hold 0.135 ns
+    kit-timing func fast: setup 2.223 ns, hold 0.041 ns
+    kit-timing shift and capture: setup 23.723 / 26.903 ns, hold 0.114 / 0.028 ns (slow / fast)
+    FAIL insertion-clk-func-slow: 2.829 ns late at luma_interp.ahead[3][88]$_DFFE_PP_/CLK, limit 2.7 ns
+    FAIL skew-clk-func-slow: 0.806 ns (all pairs) over 14242 sinks from chroma.engine[0].source[31]$_DFF_P_/CLK
+         to luma_interp.ahead[3][88]$_DFFE_PP_/CLK, limit 0.6 ns
+    FAIL insertion-clk-shift-slow: 2.840 ns late at apb.lambda[5]$_DFF_PN0_/CLK, limit 2.7 ns
+    FAIL skew-clk-shift-slow: 0.837 ns (all pairs) over 14403 sinks from lane[7].scorer.finished[21]$_DFF_P_/CLK ...
+    PASS insertion-clk-func-fast: 1.236 ns late; PASS skew-clk-func-fast: 0.331 ns (shift the same)
+    FAIL kit-changes: 21 unchanged cells moved: _268733_ _268735_ _268886_ _269101_ fanout46343 ...
+    PASS hold-buffers: 0.34% of cell area, limit 8.0%
+    PASS capture-hold-slow: worst hold 0.114 ns; PASS capture-hold-fast: worst hold 0.028 ns
+    FAIL utilization: 69.1% placed (cells 1935502 um2, SRAM 658060 um2), at most 68.0%
+    PASS scan-chains: lengths 1800 1800 1800 1799 1799 1799 1799 1799; SCAN SIM PASS; RESET SIM PASS
+    PASS clock-bad late-sink, early-sink, unclocked
+
+The kit's KLayout antenna deck on r2's GDS, the last of these checks, was still running when this was written.
+
+The kit ECO's log shows a legalization of the whole block (``Total cells: 112919``) after the useful-skew buffers and after each SRAM clock stage of the first round, which run inside the round's incremental route with no cell locked; the unchanged cells were locked only around the hold and antenna repairs. The 21 moved cells are buffers, inverters, ties and one fill-queue register. ``flow/kit_eco.tcl`` now locks them from the first clock buffer to the end of the hold repair (not run yet).
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/kfme_r12.toml -j 8`` on the kit ECO's layout (checkout of 2ba1cb0):
+
+Groups, in the order they ended::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock, design, size, structure, placement, antenna, crossings, grid, equiv, bench (16 of 16), coverage,
+          macros, parasitics, electrical (19 of 19), slack (42 of 42), corners, power, exceptions, constrained,
+          sdc, lvs (11 of 11), routing, ir, gatesim
+    FAIL  frozen       2 of 4 items passed
+    FAIL  clocks       11 of 13 items passed
+
+The ``drc`` group was still running when this was written (its decks run for about an hour on this block), so the run has no verdict line yet; with two groups failed it cannot end in SIGNOFF PASS.
+
+``frozen`` fails on the pins: the floorplan stage placed the south pins with the pin placer, which places them by the netlist, so on release 1.2's netlist 138 south pins moved and 173 changed places in the edge's order against the 1.x floorplan (``fail pins: 138 changes: apb_paddr[0] (was Metal2 37.82 0.0 38.02 0.72, is Metal2 24.86 0.0 25.06 0.72) ...``). Neither the floorplan check (sides, gaps, counts) nor sign-off's early check judges pin positions, so the CI job through placement did not see it. The floorplan now takes every pin box from the 1.x floorplan's list (``flow/pins_1x.txt``, written by ``scripts/pin_list.tcl``, ``make pin-list``) when the setting ``pin_list`` names it (releases 1.2 and 2.0); on r2's scan netlist the floorplan stage then gives the list's 461 pin boxes exactly, and the 1.x floorplan, which names no list, gives its own pins as before (both compared with ``diff`` on the lists written from the two databases).
+
+``clocks`` fails on the clock-pin slew at the typical corner: 177.97 ps at ``src_store.slot[1].sram.rdata[8]$_DFFE_PP_/CLK`` against 150 ps, 17 of 14,395 pins over, in func and shift.
 
 
 

@@ -100,7 +100,7 @@ Release 2.0 implements release 1.1's design again from its sources (the frozen R
 - 62 spare clusters of 17 cells (two scan flops on their own clock gate, two each of `inv_2`, `nand2_1` and `nor2_1`, one each of `a21oi_1`, `o21ai_1`, `mux2_1`, `xor2_1` and `buf_4`, and their ties) stand fixed on an 11 by 6 grid over the band. The count was set on w1's placement against the 68% ceiling of the floorplan check, which 2.0 raises to 68.5% by the spares' share, since they carry almost no signal wire and w1's first global route had no overflow.
 - The tree builder took `sg13g2_buf_8` for every leaf even with `sg13g2_buf_2` in its list, so the tree stage sizes the leaves after it (w3: 402 `buf_2`, 648 `buf_4`, 6 `buf_8`).
 - The one attempt at a non-default rule on the trunk and H-tree (w2) stopped in global route at the source SRAMs' channel (GRT-0183 after the router dropped the rule on an H-tree net); the nets keep the default rule.
-- The closure ECO bounds useful skew at the latest register clock and taps later the SRAM clock pins more than 0.54 ns below the latest sink.
+- The closure ECO bounds useful skew at the latest register clock and taps later the SRAM clock pins whose skew to the latest sink, judged with OCV, is over 0.54 ns.
 - The 1.x stages are unchanged by 2.0's settings: CI's frozen placement at 19d8c59 is n8's `6_dpl.odb` byte for byte, and the frozen closure ECO rerun at fe097fd on n8's final layout gave n8's `11_eco.def`, `11_eco.v` and stage summary byte for byte, and the kit ECO on that result (with the SRAM clock procedures moved to `flow/sram_clocks.tcl`) gave k8's `12_kit.def`, `12_kit.v`, stage summary and SRAM clock list byte for byte.
 
 | target (release 2.0) | specification or aim | measured | run, commit |

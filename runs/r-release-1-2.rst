@@ -200,7 +200,7 @@ The own checks of the kit ECO's result (``make r12-final-checks`` in the checkou
     PASS scan-chains: lengths 1800 1800 1800 1799 1799 1799 1799 1799; SCAN SIM PASS; RESET SIM PASS
     PASS clock-bad late-sink, early-sink, unclocked
 
-The kit's KLayout antenna deck on r2's GDS, the last of these checks, was still running when this was written.
+The kit's KLayout antenna deck on r2's GDS passes (``PASS antenna-deck: 0 markers``). The target fails on kit-changes, the clock report and utilization.
 
 The kit ECO's log shows a legalization of the whole block (``Total cells: 112919``) after the useful-skew buffers and after each SRAM clock stage of the first round, which run inside the round's incremental route with no cell locked; the unchanged cells were locked only around the hold and antenna repairs. The 21 moved cells are buffers, inverters, ties and one fill-queue register. ``flow/kit_eco.tcl`` now locks them from the first clock buffer to the end of the hold repair (not run yet).
 

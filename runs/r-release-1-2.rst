@@ -218,7 +218,7 @@ Groups, in the order they ended::
     FAIL  frozen       2 of 4 items passed
     FAIL  clocks       11 of 13 items passed
 
-The ``drc`` group was still running when this was written (its decks run for about an hour on this block), so the run has no verdict line yet; with two groups failed it cannot end in SIGNOFF PASS.
+The ``drc`` group had run for 1 h 40 min, one deck still open, when the run was stopped at landing, so the run has no verdict line and DRC on r2 is not judged; with two groups failed it could not end in SIGNOFF PASS.
 
 ``frozen`` fails on the pins: the floorplan stage placed the south pins with the pin placer, which places them by the netlist, so on release 1.2's netlist 138 south pins moved and 173 changed places in the edge's order against the 1.x floorplan (``fail pins: 138 changes: apb_paddr[0] (was Metal2 37.82 0.0 38.02 0.72, is Metal2 24.86 0.0 25.06 0.72) ...``). Neither the floorplan check (sides, gaps, counts) nor sign-off's early check judges pin positions, so the CI job through placement did not see it. The floorplan now takes every pin box from the 1.x floorplan's list (``flow/pins_1x.txt``, written by ``scripts/pin_list.tcl``, ``make pin-list``) when the setting ``pin_list`` names it (releases 1.2 and 2.0); on r2's scan netlist the floorplan stage then gives the list's 461 pin boxes exactly, and the 1.x floorplan, which names no list, gives its own pins as before (both compared with ``diff`` on the lists written from the two databases).
 

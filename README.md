@@ -80,7 +80,7 @@ The queue does not meet the requirement for every order of the fill's beats: an 
 
 | target (release 1.2) | specification | measured | run, commit |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS `kfme_r12` | not met on r2: FAIL on `frozen` (138 south pins moved, see above) and `clocks` (clock-pin slew 177.97 ps at the typical corner, 17 pins over 150 ps); every other group that had ended at landing passed, among them slack, electrical, power, LVS and routing, and the DRC group was still running; the function groups pass on the patched sources (bench 16 of 16, mutants 29 of 30 and 19 of 20, the same survivors as release 1.1) | r2: e2d887f, checks at 2ba1cb0 |
+| sign-off | SIGNOFF PASS `kfme_r12` | not met on r2: FAIL on `frozen` (138 south pins moved, see above) and `clocks` (clock-pin slew 177.97 ps at the typical corner, 17 pins over 150 ps); every other group that had ended at landing passed, among them slack, electrical, power, LVS and routing, and the DRC group was stopped unfinished at landing (not judged); the function groups pass on the patched sources (bench 16 of 16, mutants 29 of 30 and 19 of 20, the same survivors as release 1.1) | r2: e2d887f, checks at 2ba1cb0 |
 | pair throughput | at most 1,080 cycles a pair, whatever the order of the fill's beats | the bench's bank-following order 984.6 cycles a pair (release 1.1: 1,150), fixed 1,080-cycle slots in time (`stalls`); the layout order 971; missed for an order built against the queue, 1,148.6 (`make fill-worst`) | 6a38e47 |
 | pair latency | at most 1,080 cycles from the last input beat | 972 cycles (`bench_pair_cycles`) | 6a38e47 |
 | drop counters | a malformed input counted once in `WEST_DROPS` or `NORTH_DROPS` | met for last beats at edge k - 1, k and k + 1 of a test request (`memtest`; release 1.1 counts k and k + 1 in `TEST_DROPS`) | 6a38e47 |

@@ -194,7 +194,7 @@ proc place_pins_from_list {block file} {
     set tech [[ord::get_db] getTech]
     set dbu [$block getDbUnitsPerMicron]
     set stream [open $file]
-    set placed {}
+    set count 0
     foreach line [split [read $stream] "\n"] {
         if {$line eq "" || [string index $line 0] eq "#"} continue
         if {[llength $line] != 6} {
@@ -206,22 +206,22 @@ proc place_pins_from_list {block file} {
         if {$bterm eq "NULL" || $layer eq "NULL"} {
             error "floorplan: $file names $name on $layer_name, which the design does not have"
         }
-        if {[llength [$bterm getBPins]] || [dict exists $placed $name]} {
+        if {[llength [$bterm getBPins]]} {
             error "floorplan: $name is placed twice"
         }
         set bpin [odb::dbBPin_create $bterm]
         odb::dbBox_create $bpin $layer [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
             [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
         $bpin setPlacementStatus PLACED
-        dict set placed $name 1
+        incr count
     }
     close $stream
     foreach bterm [$block getBTerms] {
-        if {![dict exists $placed [$bterm getName]]} {
+        if {![llength [$bterm getBPins]]} {
             error "floorplan: $file does not place [$bterm getName]"
         }
     }
-    puts "floorplan: [dict size $placed] pins from $file"
+    puts "floorplan: $count pins from $file"
 }
 
 if {$pin_list ne ""} {

@@ -7,7 +7,7 @@ read_db $::env(ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set out [open $::env(OUT) w]
-puts $out "# Pins of the 1.x floorplan (build/kfme/3_floorplan.odb), written by"
+puts $out "# Pins of the 1.x floorplan ($::env(ODB)), written by"
 puts $out "# scripts/pin_list.tcl (make pin-list): port layer x1 y1 x2 y2 in um"
 set count 0
 foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {

@@ -293,7 +293,7 @@ One send carries the registers as they stood at one ``pclk`` edge. Two writes in
 SRAM test port
 --------------
 
-``mt_en`` asks for test access. ``mt_en`` must stay high until ``mt_ready`` has risen. If edge k first samples ``mt_en`` high, no pair starts and no beat is taken at edge k + 2 or later. Once the pair being scored, if any, has sent its last result beat, the SRAMs are switched to the test port and ``mt_ready`` rises. At that moment every west packet and every window that the block holds, complete or part-received, is invalidated and counted once in ``TEST_DROPS``. Every beat taken before edge k + 2 is checked first, so an input whose last beat was taken then is complete or malformed by that moment, and a malformed one is counted in ``WEST_DROPS`` or ``NORTH_DROPS`` and not in ``TEST_DROPS``. ``mt_ready`` rises within 8 cycles of edge k + 2, or of the last result beat of the pair in progress, and ``w_ready`` and ``n_ready`` return within 8 cycles of ``mt_ready`` falling. While ``mt_ready`` is high, a cycle with ``mt_wen`` writes ``mt_wdata`` to word ``mt_addr`` of macro ``mt_sel``, and a cycle with ``mt_ren`` reads it. When ``mt_ren`` is sampled high at rising edge k, ``mt_rdata`` holds the word from edge k + 3 until the next read's word replaces it. ``mt_wen`` and ``mt_ren`` together write, and ``mt_rdata`` keeps the last read's word. Macros 0 to 5 are the reference banks in bank-code order and 6 and 7 are source 0 and 1, whose upper 32 data bits are ignored on write and read as 0. ``mt_addr`` includes the half bit (bit 7). Accesses while ``mt_ready`` is low, or while ``rst_n`` is asserted, do nothing. When ``mt_en`` falls, ``mt_ready`` falls in the next cycle and functional traffic resumes with empty buffers. The remaining beats of a packet or window that was cut off by test mode are discarded up to and including its ``last``, and that input is not counted again.
+``mt_en`` asks for test access. ``mt_en`` must stay high until ``mt_ready`` has risen. If edge k first samples ``mt_en`` high, no pair starts and no beat is taken at edge k + 2 or later. Once the pair being scored, if any, has sent its last result beat, the SRAMs are switched to the test port and ``mt_ready`` rises. At that moment every west packet and every window that the block holds, complete or part-received, is invalidated and counted once in ``TEST_DROPS``. Every beat taken before edge k + 2 is checked first, so an input whose last beat was taken then is complete or malformed by that moment, and a malformed one is counted in ``WEST_DROPS`` or ``NORTH_DROPS`` and not in ``TEST_DROPS``. ``mt_ready`` rises within 8 cycles of edge k + 2, or of the last result beat of the pair in progress, and ``w_ready`` and ``n_ready`` return within 8 cycles of ``mt_ready`` falling, or of the first configuration landing after ``rst_n`` if that is later. While ``mt_ready`` is high, a cycle with ``mt_wen`` writes ``mt_wdata`` to word ``mt_addr`` of macro ``mt_sel``, and a cycle with ``mt_ren`` reads it. When ``mt_ren`` is sampled high at rising edge k, ``mt_rdata`` holds the word from edge k + 3 until the next read's word replaces it. ``mt_wen`` and ``mt_ren`` together write, and ``mt_rdata`` keeps the last read's word. Macros 0 to 5 are the reference banks in bank-code order and 6 and 7 are source 0 and 1, whose upper 32 data bits are ignored on write and read as 0. ``mt_addr`` includes the half bit (bit 7). Accesses while ``mt_ready`` is low, or while ``rst_n`` is asserted, do nothing. When ``mt_en`` falls, ``mt_ready`` falls in the next cycle and functional traffic resumes with empty buffers. The remaining beats of a packet or window that was cut off by test mode are discarded up to and including its ``last``, and that input is not counted again.
 
 Resets
 ------
@@ -318,7 +318,7 @@ Both resets are asserted and released through a two-flop synchronizer on their o
 
 The held words of the two crossings have no reset. A held word is loaded at the start of each send, so a reset never lets a stale or unknown word land. The ``clk`` side's copy of the configuration is cleared by ``rst_n`` and filled again by the next send, and no pair starts until that send has landed. So after ``rst_n`` alone every pair uses the ``LAMBDA`` and ``DECISION`` that the registers hold, and the cleared copy is never used. After ``rst_n`` alone, the status side holds its request low for at least 8 ``clk`` cycles before it sends again, so that a request cut by the reset has left the ``pclk`` synchronizer. This is what lets the ``rst_n`` minimum stay at 4 ``clk`` cycles, shorter than the 3 ``pclk`` periods the other side needs.
 
-While ``rst_n`` is seen asserted, and until the first configuration has landed after it, ``w_ready``, ``n_ready`` and ``mt_ready`` are low and ``e_valid`` is low. A pair in progress when ``rst_n`` asserts gives no result. A packet or window cut by ``rst_n`` is lost, and its remaining beats, accepted after the reset, are discarded as malformed because they have no header or the wrong length.
+While ``rst_n`` is seen asserted, ``w_ready``, ``n_ready``, ``mt_ready`` and ``e_valid`` are low, and ``w_ready`` and ``n_ready`` stay low until the first configuration has landed after it. Test mode does not wait for the landing. A pair in progress when ``rst_n`` asserts gives no result. A packet or window cut by ``rst_n`` is lost, and its remaining beats, accepted after the reset, are discarded as malformed because they have no header or the wrong length.
 
 While ``presetn`` is seen asserted ``apb_pready`` is low. An access whose setup phase falls in the two ``pclk`` cycles after the pin rises is held with ``apb_pready`` low and then completes normally. Status copies read 0 until the first status send after ``presetn`` lands, about 7 ``pclk`` cycles, and are not refreshed while ``rst_n`` is asserted. ``STATE`` bit 0 is itself such a copy.
 

@@ -222,12 +222,61 @@ proc region_of {iterm} {
     return [list [expr {min($side - 1, max(0, $i))}] [expr {min($side - 1, max(0, $j))}]]
 }
 
+# Channels (cts_channel_gap; none in 1.x)
+# A channel lies between two macros stacked one above the other, over the x
+# range that both cover, where the gap between them is at most
+# cts_channel_gap. Its sinks take a tap of their own at their centre, fed
+# beside the taps of the region that holds that centre. In a region's tap
+# the tree builder clustered them with sinks on the far side of a macro, and
+# their leaf nets ran round it (run r2, the source pair).
+set channels {}
+if {$cts_channel_gap > 0} {
+    set macro_boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    foreach lower $macro_boxes {
+        lassign $lower l_lx l_ly l_ux l_uy
+        foreach upper $macro_boxes {
+            lassign $upper u_lx u_ly u_ux u_uy
+            set lx [expr {max($l_lx, $u_lx)}]
+            set ux [expr {min($l_ux, $u_ux)}]
+            set gap [expr {$u_ly - $l_uy}]
+            if {$ux > $lx && $gap > 0 && $gap <= $cts_channel_gap * $dbu} {
+                lappend channels [list $lx $l_uy $ux $u_ly]
+            }
+        }
+    }
+}
+proc channel_of {iterm} {
+    global channels
+    lassign [$iterm getAvgXY] ok x y
+    set k 0
+    foreach channel $channels {
+        lassign $channel lx ly ux uy
+        if {$x > $lx && $x < $ux && $y > $ly && $y < $uy} {
+            return $k
+        }
+        incr k
+    }
+    return -1
+}
+
 set region_sinks {}
 set region_srams {}
 set region_muxes {}
 set region_extra {}
+set channel_sinks {}
 foreach iterm $sink_pins {
-    dict lappend region_sinks [region_of $iterm] [pin_name $iterm]
+    set k [channel_of $iterm]
+    if {$k >= 0} {
+        dict lappend channel_sinks $k $iterm
+    } else {
+        dict lappend region_sinks [region_of $iterm] [pin_name $iterm]
+    }
 }
 foreach iterm $sram_pins {
     dict lappend region_srams [region_of $iterm] $iterm
@@ -255,10 +304,33 @@ for {set i 0} {$i < $side} {incr i} {
     }
 }
 
+# channel taps, fed beside the taps of their centre's region
+dict for {k iterms} $channel_sinks {
+    set sum_x 0.0
+    set sum_y 0.0
+    set pins {}
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] ok x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        lappend pins [pin_name $iterm]
+    }
+    set x [expr {$sum_x / [llength $iterms] / double($dbu)}]
+    set y [expr {$sum_y / [llength $iterms] / double($dbu)}]
+    set tap [add_buffer -load_pins $pins -buffer_cell $trunk_cell -location [list $x $y] \
+        -buffer_name clk_tap_channel_$k -net_name clk_tap_channel_${k}_net]
+    lappend tap_nets [output_net $tap]
+    lappend tap_regions [list channel $k]
+    set region [region_of [$tap findITerm A]]
+    dict lappend region_extra $region "[$tap getName]/A"
+    puts [format "channel %d: %d sinks, tap at (%.1f, %.1f) um beside region %s" $k [llength $pins] $x $y $region]
+}
+
 # The SRAM clock pins and the APB clock mux hang beside the taps, on the
 # net that feeds them, so that they skip the tree below the tap. The SRAM
 # feeds are delayed later to sit a stated amount ahead of their region.
 set sram_feeds {}
+set feed_insts {}
 dict for {region iterms} $region_srams {
     foreach iterm $iterms {
         lassign [$iterm getAvgXY] ok x y
@@ -268,6 +340,7 @@ dict for {region iterms} $region_srams {
             -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
             -buffer_name $name -net_name ${name}_net]
         lappend sram_feeds [list $region $feed $pin]
+        lappend feed_insts $feed
         dict lappend region_extra $region "[$feed getName]/A"
     }
 }
@@ -275,6 +348,7 @@ dict for {region pins} $region_muxes {
     lassign $region i j
     set mux_feed [add_buffer -load_pins $pins -buffer_cell $trunk_cell -location $tap_point($i,$j) \
         -buffer_name clk_mux_feed -net_name clk_mux_feed_net]
+    lappend feed_insts $mux_feed
     dict lappend region_extra $region "[$mux_feed getName]/A"
 }
 
@@ -335,6 +409,25 @@ while {$level > 0} {
 }
 lassign [$root getLocation] root_x root_y
 set center [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]]
+
+# Feeds beside their node (cts_feeds_at_node; at their loads in 1.x)
+# Each SRAM and clock-mux feed moves to the buffer that drives its input, so
+# that the H-tree net carries a stub to it and the feed's own net the wire
+# to its load. The SRAM balance buffers below are placed at the feed, and
+# detailed placement legalizes them all after the tree builder.
+if {$cts_feeds_at_node} {
+    foreach feed $feed_insts {
+        set driver [[[$feed findITerm A] getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            error "clock tree: feed [$feed getName] has no driver"
+        }
+        lassign [[$driver getInst] getLocation] x y
+        $feed setLocation $x $y
+        $feed setPlacementStatus PLACED
+        puts [format "feed %s beside %s at (%.1f, %.1f) um" [$feed getName] [[$driver getInst] getName] \
+            [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+}
 
 # trunk
 # From the pin it climbs the south row's west gap to the band, then runs

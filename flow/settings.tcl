@@ -184,6 +184,12 @@ set htree_last_level_buffered 0
 # which helps the read path and the input hold (the plan allows up to 0.3 ns).
 set sram_clock_early 0.2
 set sram_balance_max_buffers 8
+# Sinks in a channel between two macros stacked with at most this gap (um)
+# take a tap of their own inside the channel; 0: none (1.x, see flow/cts.tcl)
+set cts_channel_gap 0
+# 1: the SRAM and clock-mux feeds sit beside the H-tree node that drives
+# them rather than at their loads; 0: at their loads (1.x, see flow/cts.tcl)
+set cts_feeds_at_node 0
 # The tree builder skips a net whose driver is one of its own buffer cells,
 # so the trunk and taps use a cell that is not in its list.
 set cts_root_cell sg13g2_buf_8

@@ -24,6 +24,17 @@ set pin_keepouts {{10.56 10.5 105.6 130.1 30}}
 # are the SRAM clock pins, tapped 0.2 ns ahead of their regions. Their read
 # paths had 1.08 ns of setup to spare there, so they are tapped 0.1 ns ahead.
 set sram_clock_early 0.1
+# On r2's layout the registers in the channel between the source SRAMs hung
+# on leaves of tap 0_2 above src_store.slot[0], whose nets ran round the
+# SRAM (the latest sinks, and the 178 ps clock-pin slew at the typical
+# corner). They take a tap of their own in the channel.
+set cts_channel_gap 100
+# On r2's layout the west H-tree nodes of the last level drove five SRAM
+# feeds at their SRAMs besides their taps, over 2.3 to 2.5 mm of routed wire
+# at 1.35 to 1.40 times the placement estimate's capacitance, and their taps
+# came out 0.06 to 0.11 ns later than the tree stage balanced them. The
+# feeds sit beside their node, and their own nets carry the wire to the SRAM.
+set cts_feeds_at_node 1
 
 # global route
 # Without the keep-out above, the first global route of the release 1.1

@@ -406,7 +406,7 @@ Clocks and resets
 Clock tree
 ~~~~~~~~~~
 
-The ``clk`` tree starts at the southwest pin and has two parts. The top part is our own: a trunk of ``sg13g2_buf_16`` from the pin up the south gap, east along the foot of the band and north to the centre of the ``clk`` sinks, then an H-tree of four levels to 16 taps, one at the middle of each region of a four-by-four split of the sinks' box. The trunk and H-tree nets are routed on Metal4 and Metal5. Run n2 gave them a non-default rule (0.4 um wide, 0.42 um apart), and the detailed router left 12 of the 21 nets open without reporting it, so they now take the default width. The tree builder works only below each tap, over its region. Each clock gate is copied so that a copy drives at most five registers within 40 um, because the gate cell has one strength and drives about one buffer within the 150 ps clock-pin slew. The copies are sinks of the tree below their tap. The taps are balanced on the latest arrival at the slow corner. Each SRAM clock pin hangs on a buffer beside its region's tap, delayed to 0.2 ns ahead of the region's mean (``sram_clock_early``). The budget at the slow corner, with the figures of run n2's tree stage on placement parasitics beside it:
+The ``clk`` tree starts at the southwest pin and has two parts. The top part is our own: a trunk of ``sg13g2_buf_16`` from the pin up the south gap, east along the foot of the band and north to the centre of the ``clk`` sinks, then an H-tree of four levels to 16 taps, one at the middle of each region of a four-by-four split of the sinks' box. The trunk and H-tree nets are routed on Metal4 and Metal5. Run n2 gave them a non-default rule (0.4 um wide, 0.42 um apart), and the detailed router left 12 of the 21 nets open without reporting it, so they now take the default width. The tree builder works only below each tap, over its region. Each clock gate is copied so that a copy drives at most five registers within 40 um, because the gate cell has one strength and drives about one buffer within the 150 ps clock-pin slew. The copies are sinks of the tree below their tap. The taps are balanced on the latest arrival at the slow corner. Each SRAM clock pin hangs on a buffer beside its region's tap, delayed to 0.2 ns ahead of the region's mean (``sram_clock_early``). Release 1.2 gives the channel between the source SRAMs a tap of its own and puts the SRAM and clock-mux feeds beside their H-tree node (release 1.2's Layout section). The budget at the slow corner, with the figures of run n2's tree stage on placement parasitics beside it:
 
 .. list-table::
    :header-rows: 1
@@ -741,7 +741,7 @@ Sign-off takes at most 12 bench runs, which release 1.1 already has, so the new 
 Layout
 ~~~~~~
 
-Release 1.2 is implemented again from its sources by the frozen flow, from synthesis in the kit as installed, in ``build/kfme_r12`` at 8 threads (``make r12-flow``), and taken into the derived kit by the kit-update ECO (``make r12-kit``), as the released block was, so that the floorplan, grid, trunk, H-tree and scan architecture are the same. A settings overlay (``flow/settings_r12.tcl``) holds five changes. The floorplan takes every pin box from the 1.x floorplan's list (``flow/pins_1x.txt``): the pin placer places the south pins by the netlist, and on release 1.2's netlist it moved 138 of them (run r2), which the frozen table of sign-off does not allow. The first global route of release 1.1's design from synthesis (run r0) overflowed in the chimney above the south pins and at the source pair's channel mouth, and its global route then stopped on the incremental route after the first repair, so global placement now keeps the chimney at 30% density, and the incremental routes allow overflow as release 2.0's do. On the same synthesis this left no overflow anywhere and setup at -0.42 ns at global route (run r0k). The keep-out holds for global placement alone: detailed placement takes a placement blockage as full, and in run r1, which kept it, the chimney was emptied and the port buffers piled against its top edge at up to 100% utilization, where detailed routing took 35 passes. The SRAM clock pins are tapped 0.1 ns ahead of their regions instead of 0.2 ns, and the closure ECO clocks no register after the latest register clock, for the skew with OCV (Clock tree). The kit-update ECO lists the SRAM clock pins to tap later by their skew with OCV too (``flow/sram_clocks.tcl``). The sign-off configuration is ``signoff/kfme_r12.toml`` (``kfme_r12``): the derived kit, the patched synthesis, the kit ECO's layout, and a frozen table from the 1.x floorplan that keeps ports, pins, pin order and outline.
+Release 1.2 is implemented again from its sources by the frozen flow, from synthesis in the kit as installed, in ``build/kfme_r12`` at 8 threads (``make r12-flow``), and taken into the derived kit by the kit-update ECO (``make r12-kit``), as the released block was, so that the floorplan, grid, trunk, H-tree and scan architecture are the same. A settings overlay (``flow/settings_r12.tcl``) holds seven changes. The floorplan takes every pin box from the 1.x floorplan's list (``flow/pins_1x.txt``): the pin placer places the south pins by the netlist, and on release 1.2's netlist it moved 138 of them (run r2), which the frozen table of sign-off does not allow. The first global route of release 1.1's design from synthesis (run r0) overflowed in the chimney above the south pins and at the source pair's channel mouth, and its global route then stopped on the incremental route after the first repair, so global placement now keeps the chimney at 30% density, and the incremental routes allow overflow as release 2.0's do. On the same synthesis this left no overflow anywhere and setup at -0.42 ns at global route (run r0k). The keep-out holds for global placement alone: detailed placement takes a placement blockage as full, and in run r1, which kept it, the chimney was emptied and the port buffers piled against its top edge at up to 100% utilization, where detailed routing took 35 passes. The SRAM clock pins are tapped 0.1 ns ahead of their regions instead of 0.2 ns, and the closure ECO clocks no register after the latest register clock, for the skew with OCV (Clock tree). Two change the tree above the builder (``flow/cts.tcl``). The sinks in the channel between the source SRAMs take a tap of their own in the channel (``cts_channel_gap``): in run r2 the builder hung them on leaves of the tap above ``src_store.slot[0]``, whose nets ran round the SRAM, and they were the latest sinks and the 178 ps clock-pin slew at the typical corner. And each SRAM and clock-mux feed sits beside the H-tree node that drives it, with its own net carrying the wire to its load (``cts_feeds_at_node``): in r2 the west nodes of the last level drove five SRAM feeds at their SRAMs, their routed nets carried 1.35 to 1.40 times the capacitance that placement estimated (the east ones 0.81 to 0.94), and the west taps came out 0.06 to 0.11 ns later than the tree stage balanced them. The kit-update ECO lists the SRAM clock pins to tap later by their skew with OCV too (``flow/sram_clocks.tcl``). The sign-off configuration is ``signoff/kfme_r12.toml`` (``kfme_r12``): the derived kit, the patched synthesis, the kit ECO's layout, and a frozen table from the 1.x floorplan that keeps ports, pins, pin order and outline.
 
 Release 2.0 waits for release 1.2 and is to take its sources.
 

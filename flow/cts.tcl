@@ -503,17 +503,24 @@ detailed_placement
 # Sinks that the tree builder left without a clock
 # In runs n2 and n4 the builder left one clock-gate copy with its CLK pin
 # unconnected, and the sign-off of n2 found its two registers unclocked. The
-# cause is not known. Such a pin joins the net of the nearest clocked sink.
+# cause is not known. Such a pin joins the net of the nearest sink that a
+# buffer of the tree clocks. A sink behind a clock gate is no candidate: in
+# run r3's first tree stage a gate copy so joined the output of another
+# unit's gate copy, which gated its registers twice.
 set clocked {}
 set orphans {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {$master ne $clock_gate_cell && ![string match sg13g2_sdf* $master]} continue
     set clock_pin [$inst findITerm CLK]
-    if {[$clock_pin getNet] eq "NULL"} {
+    set net [$clock_pin getNet]
+    if {$net eq "NULL"} {
         lappend orphans $clock_pin
-    } elseif {[[$clock_pin getNet] getName] ne [$clk_net getName]} {
-        lappend clocked $clock_pin
+    } elseif {[$net getName] ne [$clk_net getName]} {
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+            lappend clocked $clock_pin
+        }
     }
 }
 foreach orphan $orphans {

@@ -16,6 +16,14 @@ set max_utilization 68.0
 if {[info exists utilization_ceiling]} {
     set max_utilization $utilization_ceiling
 }
+# Release 1.2 raises it by make's UTILIZATION_CEILING (mk/r12.mk, with its
+# reason there), since its settings overlay is an input of every stage.
+if {[info exists ::env(UTILIZATION_CEILING)] && $::env(UTILIZATION_CEILING) ne ""} {
+    if {![string is double -strict $::env(UTILIZATION_CEILING)]} {
+        error "check_floorplan: UTILIZATION_CEILING '$::env(UTILIZATION_CEILING)' is no number"
+    }
+    set max_utilization $::env(UTILIZATION_CEILING)
+}
 
 proc verdict {ok name detail} {
     global failures

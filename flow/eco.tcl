@@ -352,7 +352,7 @@ proc eco_antenna_repair {} {
 
 proc eco_repair_round {round} {
     global build eco_rounds eco_drive_cell eco_setup_margin eco_hold_margin hold_buffer_percent rcx_rules spef_stage
-    global eco_skew_guard eco_skew_step eco_capture_setup_reserve eco_skew_bound eco_sram_clock_target
+    global eco_skew_guard eco_skew_step eco_capture_setup_reserve eco_skew_bound eco_sram_clock_target eco_hold_at_loads
     global electrical_resized electrical_buffered capture_buffers nets_rerouted route_label route_overflow
     set block [ord::get_db_block]
     set last [expr {$round == $eco_rounds}]
@@ -376,7 +376,11 @@ proc eco_repair_round {round} {
         global sram_clock_buffers
         incr sram_clock_buffers [delay_sram_clocks $build/11_eco_sram_clocks.txt 0.3 3]
     }
+    set holds [hold_buffer_names]
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+    if {$eco_hold_at_loads} {
+        puts "eco r$round: [move_hold_buffers_to_loads $holds] hold buffers beside their loads"
+    }
     incr capture_buffers [repair_capture_hold -margin $eco_hold_margin -parasitics $build/$spef_stage \
         -setup_reserve $eco_capture_setup_reserve]
     # The setup repair's larger cells load their drivers more. On the f6 layout

@@ -51,3 +51,8 @@ set grt_incremental_flags {-allow_congestion}
 # figure cannot hold under 0.6 ns. As in release 2.0, no register is clocked
 # after the latest register clock at the ECO's start.
 set eco_skew_bound 1
+# r3's closure ECO put 76 hold buffers at the SRAM test port's input
+# buffers, and their outputs took the ports' wires through the chimney
+# above the south pins, where detailed routing did not converge. The ECOs'
+# hold buffers move beside their loads.
+set eco_hold_at_loads 1

@@ -258,62 +258,6 @@ proc pad_capture_hold {list_files} {
 }
 set capture_index 0
 
-# Names of the hold buffers in the block, as a dict, before a hold repair
-proc hold_buffer_names {} {
-    set names {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match hold* [$inst getName]]} {
-            dict set names [$inst getName] 1
-        }
-    }
-    return $names
-}
-
-# Hold buffers beside their loads (eco_hold_at_loads; off in 1.x)
-# repair_timing -hold places its buffers at the driver. At an input port
-# that is the port buffer in the south gap, and the hold buffer's output then
-# carries the port's wire to its register: in r3's closure ECO 76 hold
-# buffers on the SRAM test port's inputs rerouted those nets through the
-# chimney above the south pins, where the incremental global route kept 422
-# of overflow and detailed routing did not converge (384 violations after
-# some 40 passes of the second round). Each buffer that the repair added
-# moves to the centre of its loads, the last of a chain first, so that the
-# wire stays on the net that carried it; legalization places it after.
-proc move_hold_buffers_to_loads {names_before} {
-    set block [ord::get_db_block]
-    set added {}
-    foreach inst [$block getInsts] {
-        if {[string match hold* [$inst getName]] && ![dict exists $names_before [$inst getName]]} {
-            lappend added $inst
-        }
-    }
-    # A chain of hold buffers settles over as many passes as it is long.
-    for {set pass 0} {$pass < 4} {incr pass} {
-        foreach inst $added {
-            set output [$inst getFirstOutput]
-            if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-                error "hold buffers: [$inst getName] drives no net"
-            }
-            set sum_x 0.0
-            set sum_y 0.0
-            set loads 0
-            foreach iterm [[$output getNet] getITerms] {
-                if {![$iterm isInputSignal]} continue
-                lassign [[$iterm getInst] getLocation] x y
-                set sum_x [expr {$sum_x + $x}]
-                set sum_y [expr {$sum_y + $y}]
-                incr loads
-            }
-            if {!$loads} {
-                error "hold buffers: [$inst getName] has no load"
-            }
-            $inst setLocation [expr {round($sum_x / $loads)}] [expr {round($sum_y / $loads)}]
-            $inst setPlacementStatus PLACED
-        }
-    }
-    return [llength $added]
-}
-
 proc port_buffer_input {port} {
     set bterm [[ord::get_db_block] findBTerm $port]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {

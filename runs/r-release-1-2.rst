@@ -29,7 +29,7 @@ Release 1.2 mends two faults of releases 1.0 and 1.1 in the RTL (the plan's Rele
    * - r3
      - 7c89975
      - r2 with the 1.x floorplan's pin list, a tap of its own for the channel between the source SRAMs, the SRAM and clock-mux feeds beside their H-tree node, orphaned clock pins joined only to tree nets, and the kit ECO's unchanged cells locked from its first clock buffer
-     - R3_RESULT
+     - tree stage +0.134 ns; global route no overflow, -0.563 ns; detailed route 0 violations after 9 passes and two antenna rounds; clock with OCV on ``10_final`` 2.594 ns and 0.573 ns at the slow corner in func (pass), 2.659 and 0.670 ns in shift (skew fails); closure ECO stopped twice, its detailed route not converging on the test port's nets in the chimney; sign-off's frozen group passes on ``10_final``
 
 r0: the chimney
 ---------------
@@ -252,7 +252,18 @@ The closure ECO's first start (7c89975) read -1.138 ns and hold -0.048 ns on the
 
 The ECOs now move each hold buffer that a repair added to the centre of its loads, the last of a chain first, before legalization (``eco_hold_at_loads``, ``flow/eco_repair.tcl``, a setting of release 1.2's overlay, 4616fea). The new setting is read only by the ECO stages, so the stamps of stages 1 to 10 in r3's build folder were written again by hand with the new hashes of the two settings files and their dates set back before their outputs, and make then started from the closure ECO. A first attempt that left the dates as ``sed`` wrote them started synthesis again and was stopped at once; it overwrote r3's synthesis log, but not the netlist, whose hash equals the one that the scan stage's stamp holds.
 
-R3_ECO
+The closure ECO's third start (ea2ad05, the procs in ``flow/eco_lib.tcl`` after the second start stopped on a missing procedure) moved the 76 hold buffers beside their loads, but its first round's incremental global route still kept 404 of overflow for 288 rerouted nets (Metal4 206, Metal2 103, Metal3 73, Metal5 22), and its detailed route stood at 373 to 535 violations from its 5th to its 30th pass (2,412 after the first, 128 after the 31st). So the move does not cure it: the nets whose pins the round changes are routed again through a chimney that the full detailed route had filled, and the hold buffers at the test port's registers are among them wherever they sit. The stage was stopped there, and r3 ends at ``10_final``; the closure ECO and the kit ECO have not run on it, and sign-off has not run on a final layout of it.
+
+The clock report on ``10_final`` in the other modes and corners (extracted, kit as installed)::
+
+    shift slow  insertion 2.659 ns late at apb.apb_prdata[31]$_DFFE_PN0P_/CLK (WARN over the 2.6 ns frozen target)
+                FAIL skew 0.670 ns from lane[6].scorer.half_total[10]$_DFF_P_/CLK to apb.apb_prdata[31]$_DFFE_PN0P_/CLK
+    func fast   1.192 / 0.275 ns;  shift fast 1.205 / 0.304 ns
+
+In shift the APB registers, behind the clock mux, are on ``clk``, and the builder's trees below the mux are not balanced against the taps; the mux feed now sits beside its node at (630, 398) um. r2's kit ECO layout read 2.840 / 0.837 ns in shift against 2.829 / 0.806 ns in func.
+
+Sign-off's ``frozen`` and ``clocks`` groups were run on ``10_final`` with a copy of the configuration that names it (``build/probe_r3_10final.toml``, not committed; derived kit as in ``kfme_r12``): ``frozen`` passes every item but the pending table's, which says that nothing fails under ``kfme_r12:frozen`` any more. ``clocks`` passes every item but the pending table's too (worst clock-pin slew 149.18 ps against 150 ps, 0.8 ps to spare; its own skew figure 0.495 ns and latency 2.295 ns at the slow corner), where r2's kit ECO layout read 177.97 ps at a source-channel register. Both pending rows were taken out; the ECOs have yet to keep both on a final layout.
+
 
 n9, k9 and d14: the release blocks judged with OCV
 --------------------------------------------------

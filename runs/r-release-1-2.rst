@@ -252,7 +252,7 @@ The closure ECO's first start (7c89975) read -1.138 ns and hold -0.048 ns on the
 
 The ECOs now move each hold buffer that a repair added to the centre of its loads, the last of a chain first, before legalization (``eco_hold_at_loads``, ``flow/eco_repair.tcl``, a setting of release 1.2's overlay, 4616fea). The new setting is read only by the ECO stages, so the stamps of stages 1 to 10 in r3's build folder were written again by hand with the new hashes of the two settings files and their dates set back before their outputs, and make then started from the closure ECO. A first attempt that left the dates as ``sed`` wrote them started synthesis again and was stopped at once; it overwrote r3's synthesis log, but not the netlist, whose hash equals the one that the scan stage's stamp holds.
 
-The closure ECO's third start (ea2ad05, the procs in ``flow/eco_lib.tcl`` after the second start stopped on a missing procedure) moved the 76 hold buffers beside their loads, but its first round's incremental global route still kept 404 of overflow for 288 rerouted nets (Metal4 206, Metal2 103, Metal3 73, Metal5 22), and its detailed route stood at 373 to 535 violations from its 5th to its 30th pass (2,412 after the first, 128 after the 31st). So the move does not cure it: the nets whose pins the round changes are routed again through a chimney that the full detailed route had filled, and the hold buffers at the test port's registers are among them wherever they sit. The stage was stopped there, and r3 ends at ``10_final``; the closure ECO and the kit ECO have not run on it, and sign-off has not run on a final layout of it.
+The closure ECO's third start (ea2ad05, the procs in ``flow/eco_lib.tcl`` after the second start stopped on a missing procedure) moved the 76 hold buffers beside their loads, but its first round's incremental global route still kept 404 of overflow for 288 rerouted nets (Metal4 206, Metal2 103, Metal3 73, Metal5 22), and its detailed route stood at 373 to 535 violations from its 5th to its 30th pass (2,412 after the first, 128 after the 31st). So the move does not cure it: the nets whose pins the round changes are routed again through a chimney that the full detailed route had filled, and the hold buffers at the test port's registers are among them wherever they sit. On ``10_final``'s fast-corner extraction in func, 55 endpoints have under 0.02 ns of hold, 39 of them the test port's registers (``mem_test.test_wdata`` 34, ``test_addr`` 4, ``test_we``), whose inputs come from the south pins through the chimney, and 16 in the interpolator and the reference store. The stage was stopped there, and r3 ends at ``10_final``; the closure ECO and the kit ECO have not run on it, and sign-off has not run on a final layout of it.
 
 The clock report on ``10_final`` in the other modes and corners (extracted, kit as installed)::
 

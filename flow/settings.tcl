@@ -246,7 +246,7 @@ set rcx_rules [expr {[info exists ::env(FLOW_HOME)] ? "$::env(FLOW_HOME)/platfor
 set eco_setup_margin 0.15
 set eco_skew_bound 0
 set eco_sram_clock_target ""
-# 1: the ECOs' hold buffers move beside their loads (flow/eco_repair.tcl);
+# 1: the ECOs' hold buffers move beside their loads (flow/eco_lib.tcl);
 # 0: they stay where the repair put them, at the driver (1.x)
 set eco_hold_at_loads 0
 

@@ -250,7 +250,7 @@ The clock report on ``10_final`` (extracted, kit as installed, slow corner, func
 
 The closure ECO's first start (7c89975) read -1.138 ns and hold -0.048 ns on the extraction of ``10_final``, the hold misses at the SRAM test port's ``mem_test.test_wdata`` registers. Its first round sized 34 cells for setup, clocked 4 registers later (16 buffers, latest register clock 2.562 ns) and inserted 76 hold buffers, which ``repair_timing -hold`` placed at the drivers: at the port buffers of ``mt_wdata`` and ``mt_wen`` in the south gap (x 16 to 90 um, y 11 to 19 um), so that their outputs took the ports' wires to the registers. The incremental global route kept 422 of overflow, in gcells at x 29 to 180 um and y 0 to 72 um, the chimney and the foot of ``ref_store.bank[2]``'s Metal5 straps (``11_eco_congestion_r1.rpt``: 16 ``mt_wdata`` nets in a gcell of 6 tracks); detailed routing ended at 103 violations after 33 minutes, among them ``mt_wdata`` wires on Metal5 shorted to the SRAM straps, the round's extraction read -1.969 ns, and the second round's detailed route stood at 380 to 556 violations for some 40 passes. The stage was stopped there. r2's closure ECO had started at hold -0.016 ns and its first incremental route kept 11 of overflow.
 
-The ECOs now move each hold buffer that a repair added to the centre of its loads, the last of a chain first, before legalization (``eco_hold_at_loads``, ``flow/eco_repair.tcl``, a setting of release 1.2's overlay, 4616fea). The new setting is read only by the ECO stages, so the stamps of stages 1 to 10 in r3's build folder were written again by hand with the new hashes of the two settings files and their dates set back before their outputs, and make then started from the closure ECO. A first attempt that left the dates as ``sed`` wrote them started synthesis again and was stopped at once; it overwrote r3's synthesis log, but not the netlist, whose hash equals the one that the scan stage's stamp holds.
+The ECOs now move each hold buffer that a repair added to the centre of its loads, the last of a chain first, before legalization (``eco_hold_at_loads``, ``flow/eco_lib.tcl``, a setting of release 1.2's overlay, 4616fea). The new setting is read only by the ECO stages, so the stamps of stages 1 to 10 in r3's build folder were written again by hand with the new hashes of the two settings files and their dates set back before their outputs, and make then started from the closure ECO; they were written so once more at landing, for a comment in ``flow/settings.tcl``. A first attempt that left the dates as ``sed`` wrote them started synthesis again and was stopped at once; it overwrote r3's synthesis log, but not the netlist, whose hash equals the one that the scan stage's stamp holds.
 
 The closure ECO's third start (ea2ad05, the procs in ``flow/eco_lib.tcl`` after the second start stopped on a missing procedure) moved the 76 hold buffers beside their loads, but its first round's incremental global route still kept 404 of overflow for 288 rerouted nets (Metal4 206, Metal2 103, Metal3 73, Metal5 22), and its detailed route stood at 373 to 535 violations from its 5th to its 30th pass (2,412 after the first, 128 after the 31st). So the move does not cure it: the nets whose pins the round changes are routed again through a chimney that the full detailed route had filled, and the hold buffers at the test port's registers are among them wherever they sit. On ``10_final``'s fast-corner extraction in func, 55 endpoints have under 0.02 ns of hold, 39 of them the test port's registers (``mem_test.test_wdata`` 34, ``test_addr`` 4, ``test_we``), whose inputs come from the south pins through the chimney, and 16 in the interpolator and the reference store. The stage was stopped there, and r3 ends at ``10_final``; the closure ECO and the kit ECO have not run on it, and sign-off has not run on a final layout of it.
 

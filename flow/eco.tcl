@@ -376,10 +376,9 @@ proc eco_repair_round {round} {
         global sram_clock_buffers
         incr sram_clock_buffers [delay_sram_clocks $build/11_eco_sram_clocks.txt 0.3 3]
     }
-    set holds [hold_buffer_names]
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
     if {$eco_hold_at_loads} {
-        puts "eco r$round: [move_hold_buffers_to_loads $holds] hold buffers beside their loads"
+        puts "eco r$round: [move_hold_buffers_to_loads $masters_before] hold buffers beside their loads"
     }
     incr capture_buffers [repair_capture_hold -margin $eco_hold_margin -parasitics $build/$spef_stage \
         -setup_reserve $eco_capture_setup_reserve]

@@ -105,17 +105,6 @@ proc stronger_master {master} {
     return $best
 }
 
-# Names of the hold buffers in the block, as a dict, before a hold repair
-proc hold_buffer_names {} {
-    set names {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match hold* [$inst getName]]} {
-            dict set names [$inst getName] 1
-        }
-    }
-    return $names
-}
-
 # Hold buffers beside their loads (eco_hold_at_loads; off in 1.x)
 # repair_timing -hold places its buffers at the driver. At an input port
 # that is the port buffer in the south gap, and the hold buffer's output then
@@ -126,11 +115,15 @@ proc hold_buffer_names {} {
 # some 40 passes of the second round). Each buffer that the repair added
 # moves to the centre of its loads, the last of a chain first, so that the
 # wire stays on the net that carried it; legalization places it after.
-proc move_hold_buffers_to_loads {names_before} {
+# On r3's third start of the closure ECO this alone did not cure it: the
+# round's incremental global route still kept 404 of overflow there.
+# masters is the round's cell_masters, taken before the hold repair, so a
+# hold buffer that it does not name is new.
+proc move_hold_buffers_to_loads {masters} {
     set block [ord::get_db_block]
     set added {}
     foreach inst [$block getInsts] {
-        if {[string match hold* [$inst getName]] && ![dict exists $names_before [$inst getName]]} {
+        if {[string match hold* [$inst getName]] && ![dict exists $masters [$inst getName]]} {
             lappend added $inst
         }
     }

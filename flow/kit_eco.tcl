@@ -172,10 +172,9 @@ proc kit_round {round} {
     if {$round == 1 && [info exists ::env(CLOCK_LIST)]} {
         incr sram_clock_buffers [delay_sram_clocks $::env(CLOCK_LIST) 0.3 3]
     }
-    set holds [hold_buffer_names]
     repair_timing -hold -hold_margin $hold_margin_eco -max_buffer_percent 2
     if {$::eco_hold_at_loads} {
-        puts "kit r$round: [move_hold_buffers_to_loads $holds] hold buffers beside their loads"
+        puts "kit r$round: [move_hold_buffers_to_loads $masters] hold buffers beside their loads"
     }
     unlock_cells $locked
     if {$round == 1 && [info exists ::env(HOLD_LIST)]} {

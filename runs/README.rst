@@ -1469,6 +1469,17 @@ Every run of the flow that reached a stage, newest last. Timing is at the slow c
      - 1,935,502
      - 69.1%
      - 0
+   * - r3t
+     - 1a5b910 (trial, stage run by hand at 4 threads)
+     - 7_cts of the channel tap and the feeds beside their node on a copy of r2's 6_dpl
+     - +0.132
+     - 0
+     - +0.030
+     - not run
+     - not run
+     - 1,927,385
+     - 69%
+     - 0
    * - r3
      - 7c89975
      - 6_dpl of release 1.2 with the 1.x floorplan's pin list (8 threads)

@@ -235,7 +235,7 @@ r3: the pin list and the clock tree
 
 r3 ran in a build folder of its own (``build/kfme_r12`` linked to a new cache folder; r2's stays as it was), from synthesis at 8 threads with ``make r12-place`` and then ``make r12-kit``. Synthesis and the scan swap equal r2's (the overlay's stamp changed with the pin list). The floorplan takes its pins from ``flow/pins_1x.txt``. After detailed placement setup stood at -0.636 ns (r2: -0.033 ns), on an interpolator path whose first register drove 0.130 pF through a placement buffer, which the tree stage's repair took up (+0.134 ns after the tree).
 
-The tree stage at 7c89975 gave the 74 sinks in the channel between ``src_store.slot[0]`` and ``slot[1]`` (x 11 to 428 um, y 742 to 801 um) a tap at their centre, (231.3, 773.7) um, fed beside the taps of region 0 1, and moved the eight SRAM feeds and the clock-mux feed to the H-tree buffers that drive them. On r2's tree 82 segments from a tree buffer to its loads crossed a macro whichever way they bent (a scratch script's count on ``7_cts.odb``); on r3's tree, and on a trial of the same change on r2's placement, none did but the eight feeds to the SRAM clock pins on the macros' edges. The taps' means came to 2.229 to 2.287 ns after four balance rounds (r2: 2.259 to 2.301 ns). The stage's first run (1a5b910) found three clock-gate copies that the tree builder had left without a clock, as in n2 and n4, and its repair joined one of them, ``west.table_slot[1].cand[0].vector_gate.gate_cell_copy9``, to the output of ``table_slot[0]``'s copy, the net of the nearest clocked register: slot 1's registers were gated twice and were the latest sinks on placement parasitics (2.539 ns late). The stage was stopped in global route and run again with the repair taking only nets that a tree buffer drives (7c89975); the three copies then joined leaf nets 3.6 to 11.6 um away, and the stage summary was the same. n9, r1 and r2 had no orphaned pin. The clock report on the tree stage's placement parasitics (slow, func): insertion 2.391 ns late, skew with OCV 0.476 ns (r2: 2.435 and 0.447 ns).
+The tree stage at 7c89975 gave the 74 sinks in the channel between ``src_store.slot[0]`` and ``slot[1]`` (x 11 to 428 um, y 742 to 801 um) a tap at their centre, (231.3, 773.7) um, fed beside the taps of region 0 1, and moved the eight SRAM feeds and the clock-mux feed to the H-tree buffers that drive them. On r2's tree 82 segments from a tree buffer to its loads crossed a macro whichever way they bent (a scratch script's count on ``7_cts.odb``); on r3's tree, and on a trial of the same change on a copy of r2's placement (r3t, the tree stage run by hand at 4 threads: +0.132 ns, hold +0.030 ns, 1,927,385 um2), none did but the eight feeds to the SRAM clock pins on the macros' edges. The taps' means came to 2.229 to 2.287 ns after four balance rounds (r2: 2.259 to 2.301 ns). The stage's first run (1a5b910) found three clock-gate copies that the tree builder had left without a clock, as in n2 and n4, and its repair joined one of them, ``west.table_slot[1].cand[0].vector_gate.gate_cell_copy9``, to the output of ``table_slot[0]``'s copy, the net of the nearest clocked register: slot 1's registers were gated twice and were the latest sinks on placement parasitics (2.539 ns late). The stage was stopped in global route and run again with the repair taking only nets that a tree buffer drives (7c89975); the three copies then joined leaf nets 3.6 to 11.6 um away, and the stage summary was the same. n9, r1 and r2 had no orphaned pin. The clock report on the tree stage's placement parasitics (slow, func): insertion 2.391 ns late, skew with OCV 0.476 ns (r2: 2.435 and 0.447 ns).
 
 Global route had no overflow on any layer (Metal2 49.9%, Metal3 47.7% of capacity used) and ended at -0.563 ns and hold -0.031 ns, 1,936,663 um2 (69.1% with the SRAMs), the worst path from ``mem_test.test_sel`` through a chain of placement buffers to ``src_store.slot[1]``'s ``A_MEN``. Detailed routing reached 0 violations after its 9th pass (48,036 after the first), the antenna check found 148 nets and the repair inserted 268 diodes, then 15 nets and 27 diodes, and each route after them ended with 0 violations: 0 violations and 0 antenna nets in 4,900 s.
 

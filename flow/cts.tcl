@@ -1,6 +1,7 @@
 # Clock tree: own trunk from the southwest pin, tree builder below the taps
 source flow/load.tcl
 source flow/repair.tcl
+source flow/clock_split.tcl
 read_db $build/6_dpl.odb
 read_sdc $sdc_func
 
@@ -344,11 +345,13 @@ dict for {region iterms} $region_srams {
         dict lappend region_extra $region "[$feed getName]/A"
     }
 }
+set mux_feeds {}
 dict for {region pins} $region_muxes {
     lassign $region i j
     set mux_feed [add_buffer -load_pins $pins -buffer_cell $trunk_cell -location $tap_point($i,$j) \
         -buffer_name clk_mux_feed -net_name clk_mux_feed_net]
     lappend feed_insts $mux_feed
+    lappend mux_feeds $mux_feed
     dict lappend region_extra $region "[$mux_feed getName]/A"
 }
 
@@ -541,6 +544,16 @@ foreach orphan $orphans {
     $orphan connect [$best getNet]
     puts [format "clock tree: %s had no clock, joined %s (%.1f um away)" [pin_name $orphan] \
         [[$best getNet] getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# Builder buffers over the fanout limit (cts_split_fanout; none in 1.x)
+# On r3's tree the builder rooted five register trees on a buffer that drove
+# 16 or 32 buffers, over the Liberty limit of 8: in shift the root below the
+# APB clock mux drove 0.40 pF with 0.32 ns of slew at the slow corner, and
+# the closure ECO split them after routing, out of the balance below. They
+# are split here, ahead of the balancing.
+if {$cts_split_fanout} {
+    split_clock_fanout "clock tree"
 }
 
 # propagated clocks from here on
@@ -739,6 +752,75 @@ foreach feed $sram_feeds {
     lassign $feed region inst pin
     puts [format "sram %s: %.3f ns, region mean %.3f ns" $pin [latency [get_pins $pin]] [dict get $region_mean $region]]
 }
+# The clock mux against the taps (cts_mux_balance; not in 1.x)
+# In shift and capture the APB registers run on clk through the clock mux,
+# whose feed hangs beside a node of the H-tree's last level. On r3's
+# extracted layout they were then the latest sinks in shift (2.659 ns late,
+# skew 0.670 ns, against 2.594 and 0.573 ns in func): the feed, the mux and
+# the builder's tree below it take longer than a tap's tree. With test_mode
+# and scan_en held high as in shift, the mean arrival of the registers below
+# the mux is set against the latest tap mean: if it is later by more than
+# the tolerance, the feed moves up one level of the H-tree, to the node that
+# drives its node, and then takes a buffer ahead of it each round while it
+# is more than the tolerance early. The aim lies cts_mux_early ahead of the
+# latest tap: on r3 the APB registers gained 0.07 ns more than the latest
+# func sink from the tree stage's placement parasitics to the extraction
+# (shift insertion 2.431 against 2.391 ns there, 2.659 against 2.594 ns on
+# the routed layout).
+proc sinks_through {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match spare_* [$inst getName]]} continue
+        if {[is_sink $inst]} {
+            lappend pins [get_pins [pin_name $iterm]]
+        } else {
+            set below [output_net $inst]
+            if {$below ne "NULL"} {
+                lappend pins {*}[sinks_through $below]
+            }
+        }
+    }
+    return $pins
+}
+if {$cts_mux_balance} {
+    set test_ports [get_ports {test_mode scan_en}]
+    set_case_analysis 1 $test_ports
+    set target [expr {[tcl::mathfunc::max {*}[tap_means]] - $cts_mux_early}]
+    foreach feed $mux_feeds {
+        set pins [sinks_through [output_net $feed]]
+        set mean [mean_latency $pins]
+        puts [format "clock mux feed %s: %d sinks, mean %.3f ns in shift, aim %.3f ns" \
+            [$feed getName] [llength $pins] $mean $target]
+        if {$mean > $target + $balance_tolerance} {
+            set input [$feed findITerm A]
+            set feed_node [[[$input getNet] getFirstOutput] getInst]
+            set upper_net [[$feed_node findITerm A] getNet]
+            set upper_driver [$upper_net getFirstOutput]
+            if {$upper_driver eq "NULL" || ![string match clk_htree_* [[$upper_driver getInst] getName]]} {
+                error "clock tree: the node above [$feed_node getName] is no H-tree buffer"
+            }
+            $input disconnect
+            $input connect $upper_net
+            lassign [[$upper_driver getInst] getLocation] x y
+            $feed setLocation $x $y
+            $feed setPlacementStatus PLACED
+            estimate_parasitics -placement
+            puts [format "clock mux feed %s: moved from %s to %s at (%.1f, %.1f) um, mean %.3f ns" \
+                [$feed getName] [$feed_node getName] [[$upper_driver getInst] getName] \
+                [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [mean_latency $pins]]
+        }
+        for {set round 0} {$round < $tap_balance_max_buffers} {incr round} {
+            if {[mean_latency $pins] >= $target - max($balance_tolerance, $buffer_step / 2)} break
+            add_buffer_before $feed clk_mux_balance
+            estimate_parasitics -placement
+        }
+        puts [format "clock mux feed %s: %d buffers ahead, mean %.3f ns in shift" [$feed getName] $round [mean_latency $pins]]
+    }
+    set_case_analysis 0 $test_ports
+}
+
 detailed_placement
 if {[llength $clock_ndr]} {
     assign_clock_ndr $clock_ndr

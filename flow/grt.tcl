@@ -1,5 +1,6 @@
 # Global route, antenna repair and timing on global-route parasitics
 source flow/load.tcl
+source flow/eco_lib.tcl
 read_db $build/7_cts.odb
 set ::clock_tree_built 1
 read_sdc $sdc_func
@@ -44,7 +45,33 @@ estimate_parasitics -global_routing
 # segmentation fault in GlobalRouter::removeNet, and in run f6 repair_timing
 # inside an incremental global route stopped with GRT-0229.
 repair_timing -setup -setup_margin 0.0 -skip_buffering
+# Hold of the data inputs on clk (grt_port_hold_margin; none in 1.x)
+# A path from an input to its register is timed against the register's own
+# clock arrival, so it moves with the whole tree above that register. On
+# r3 the SRAM test port's registers were repaired here to 0.05 ns of hold,
+# and on the extracted layout their clock came 0.10 ns later at the fast
+# corner (the clock mean of the inputs' reference 0.02 ns): 0.048 ns of
+# hold was missing, and the closure ECO's hold buffers on those nets could
+# not be routed again through the chimney. For the repair the inputs' least
+# delay is lowered by the margin, and the buffers that it adds move beside
+# their loads (flow/eco_lib.tcl), out of the south gap.
+if {$grt_port_hold_margin > 0} {
+    set margin_ports {}
+    foreach port [all_inputs] {
+        set name [get_full_name $port]
+        if {$name in {clk pclk rst_n presetn test_mode scan_en} || [string match apb_* $name]} continue
+        lappend margin_ports $port
+    }
+    set_input_delay {*}$::on_clk -min [expr {-$grt_port_hold_margin}] $margin_ports
+    set masters_before [cell_masters]
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+if {$grt_port_hold_margin > 0} {
+    # the least input delay of these ports in constraints/func.sdc
+    set_input_delay {*}$::on_clk -min 0.0 $margin_ports
+    puts [format "global route: %d inputs with %.2f ns more hold, %d hold buffers beside their loads" \
+        [llength $margin_ports] $grt_port_hold_margin [move_hold_buffers_to_loads $masters_before]]
+}
 global_route -start_incremental {*}$grt_incremental_flags
 detailed_placement
 global_route -end_incremental {*}$grt_incremental_flags -congestion_report_file $build/8_grt_congestion_timing.rpt

@@ -190,6 +190,14 @@ set cts_channel_gap 0
 # 1: the SRAM and clock-mux feeds sit beside the H-tree node that drives
 # them rather than at their loads; 0: at their loads (1.x, see flow/cts.tcl)
 set cts_feeds_at_node 0
+# 1: builder buffers over the fanout limit of 8 are split in the tree stage;
+# 0: only in the closure ECO (1.x, see flow/cts.tcl)
+set cts_split_fanout 0
+# 1: the clock mux's feed is balanced against the taps in shift; 0: it
+# stays beside its node unbalanced (1.x, see flow/cts.tcl)
+set cts_mux_balance 0
+# its aim ahead of the latest tap mean, ns
+set cts_mux_early 0.0
 # The tree builder skips a net whose driver is one of its own buffer cells,
 # so the trunk and taps use a cell that is not in its list.
 set cts_root_cell sg13g2_buf_8
@@ -208,6 +216,9 @@ set tap_balance_max_buffers 6
 set setup_margin 0.15
 set hold_margin 0.05
 set hold_buffer_percent 10
+# extra hold margin of the data inputs on clk in the global-route stage's
+# repair, ns: none in 1.x (see flow/grt.tcl)
+set grt_port_hold_margin 0.0
 
 # global route
 # The SRAM channel mouths, not detailed-route time, set these. At 0.65 and

@@ -35,8 +35,25 @@ set cts_channel_gap 100
 # came out 0.06 to 0.11 ns later than the tree stage balanced them. The
 # feeds sit beside their node, and their own nets carry the wire to the SRAM.
 set cts_feeds_at_node 1
+# On r3's tree the builder rooted five register trees on buffers that drove
+# 16 or 32 buffers; the one below the APB clock mux had 0.32 ns of slew.
+# They are split in the tree stage, before the balancing.
+set cts_split_fanout 1
+# On r3's extracted layout the APB registers, on clk through the clock mux
+# in shift, were the latest sinks (2.659 ns late, skew 0.670 ns in shift
+# against 0.573 ns in func). The mux feed is balanced against the taps.
+set cts_mux_balance 1
+# There the APB registers gained 0.07 ns more than the latest func sink from
+# the tree stage's placement parasitics to the extraction, so the mux aims
+# 0.1 ns ahead of the latest tap.
+set cts_mux_early 0.1
 
 # global route
+# On r3 the SRAM test port's registers, repaired here to 0.05 ns of hold,
+# lost 0.10 ns to their clock on the extracted layout, and the closure
+# ECO's hold buffers on those nets could not be routed again. The data
+# inputs take 0.12 ns more hold in this stage's repair.
+set grt_port_hold_margin 0.12
 # Without the keep-out above, the first global route of the release 1.1
 # design from synthesis kept one track over capacity in the chimney and at
 # the source pair's channel mouth (x 418 to 425 um, y 735 to 800 um), and

@@ -156,7 +156,7 @@ set drt_args [list -output_drc $build/12_kit_drc.rpt -verbose 1]
 proc kit_round {round} {
     global build setup_margin_eco hold_margin_eco kit_drive_cell
     global resized_electrical buffered_electrical buffered_setup antenna_rounds overflow kit_setup_cell
-    global sram_clock_buffers
+    global sram_clock_buffers lifted_leaves
     set before [net_signatures]
     set masters [cell_masters]
     file delete $build/12_kit_congestion_r$round.rpt
@@ -171,6 +171,10 @@ proc kit_round {round} {
     delay_capture_clocks $setup_margin_eco 0.1 0.15 3 1
     if {$round == 1 && [info exists ::env(CLOCK_LIST)]} {
         incr sram_clock_buffers [delay_sram_clocks $::env(CLOCK_LIST) 0.3 3]
+    }
+    # early leaves (kit_lift_target, flow/skew.tcl; none in 1.x)
+    if {$round == 1 && $::kit_lift_target ne ""} {
+        incr lifted_leaves [lift_early_leaves $::kit_lift_target $::cts_root_cell 0.1 0.05]
     }
     repair_timing -hold -hold_margin $hold_margin_eco -max_buffer_percent 2
     if {$::eco_hold_at_loads} {
@@ -210,6 +214,7 @@ set resized_electrical 0
 set buffered_electrical 0
 set buffered_setup 0
 set sram_clock_buffers 0
+set lifted_leaves 0
 set antenna_rounds 0
 set overflow 0
 set rerouted 0
@@ -262,6 +267,7 @@ puts $summary "electrical_resized $resized_electrical"
 puts $summary "electrical_buffered $buffered_electrical"
 puts $summary "setup_buffered $buffered_setup"
 puts $summary "sram_clock_buffers $sram_clock_buffers"
+puts $summary "lifted_leaves $lifted_leaves"
 puts $summary "rounds [expr {min($kit_round, $kit_rounds)}]"
 puts $summary "capture_hold_buffers $capture_index"
 puts $summary "nets_rerouted $rerouted"

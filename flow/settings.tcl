@@ -260,6 +260,10 @@ set eco_sram_clock_target ""
 # 1: the ECOs' hold buffers move beside their loads (flow/eco_lib.tcl);
 # 0: they stay where the repair put them, at the driver (1.x)
 set eco_hold_at_loads 0
+# kit-update ECO: leaves that reach a register more than this (ns) before
+# the latest register clock take a buffer ahead of them (flow/skew.tcl);
+# empty: none (1.x)
+set kit_lift_target ""
 
 # spare cells: none in 1.x (see flow/spares.tcl)
 set spare_columns 0

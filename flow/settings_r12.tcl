@@ -73,3 +73,11 @@ set eco_skew_bound 1
 # above the south pins, where detailed routing did not converge. The ECOs'
 # hold buffers move beside their loads.
 set eco_hold_at_loads 1
+
+# kit-update ECO
+# r4's extraction before the closure ECO, at the kit update's 1.1 times
+# the wire capacitance, read 0.613 ns of skew with OCV (0.585 ns as
+# installed), and r2's kit ECO had added 0.06 ns. Leaves that reach a
+# register more than 0.41 ns before the latest register clock (late, slow
+# corner) take a buffer ahead of them, which on that estimate gave 0.589 ns.
+set kit_lift_target 0.41

@@ -84,3 +84,85 @@ proc delay_capture_clocks {margin guard step max_steps {bound_latest 0}} {
     return $buffers
 }
 set skew_index 0
+
+# Early leaves lifted (the kit ECO's kit_lift_target; not in 1.x)
+# The kit update's wire capacitance takes the latest sinks later by more
+# than the earliest: r4's extraction before the closure ECO, at 1.1 times
+# the wire capacitance, read 2.649 ns and 0.613 ns of skew with OCV against
+# 2.584 and 0.585 ns. Every leaf of clk's tree, a tree buffer or gate copy
+# whose loads are register clock pins, that reaches a register more than
+# target before the latest register clock (late arrivals, slow corner) gets
+# one buffer (cell) ahead of it at its place, where its latest register
+# stays guard below the latest after 1.05 times the step, and every register
+# below it keeps step and guard of setup on the paths that it launches.
+# Leaves of SRAM clock pins are left to delay_sram_clocks. On a scratch
+# copy of r4's 10_final with the wire capacitance at 1.1 times (target
+# 0.41 ns, sg13g2_buf_8, step 0.1 ns, guard 0.05 ns) it lifted 184 leaves
+# and the clock report read 0.589 ns, the new nets unextracted.
+proc lift_early_leaves {target cell step guard} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set latest 0.0
+    set sinks {}
+    foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+        set late [get_property $pin arrival_max_rise]
+        if {![string is double -strict $late]} continue
+        set latest [expr {max($latest, $late)}]
+        lappend sinks [list [get_full_name $pin] $late]
+    }
+    set bound [expr {$latest - $target}]
+    set leaves [dict create]
+    foreach sink $sinks {
+        lassign $sink name late
+        set net [get_nets -of_objects [get_pins $name]]
+        set drivers [get_pins -of_objects $net -filter "direction==output"]
+        if {[llength $drivers] != 1} continue
+        dict lappend leaves [get_full_name [get_cells -of_objects [lindex $drivers 0]]] $sink
+    }
+    set lifted 0
+    set candidates 0
+    dict for {driver members} $leaves {
+        set ref [get_property [get_cells $driver] ref_name]
+        if {[string match sg13g2_buf_* $ref]} {
+            set input A
+        } elseif {$ref eq $::clock_gate_cell} {
+            set input CLK
+        } else {
+            continue
+        }
+        set late_min inf
+        set late_max 0.0
+        set launched inf
+        set sram 0
+        foreach member $members {
+            lassign $member name late
+            set late_min [expr {min($late_min, $late)}]
+            set late_max [expr {max($late_max, $late)}]
+            regexp {^(.*)/[^/]+$} $name -> reg
+            set outputs [get_pins -quiet $reg/Q]
+            if {![llength $outputs]} {
+                set sram 1
+                break
+            }
+            set slack [get_property $outputs slack_max]
+            if {[string is double -strict $slack]} {
+                set launched [expr {min($launched, $slack)}]
+            }
+        }
+        if {$sram || $late_min >= $bound} continue
+        incr candidates
+        if {$late_max + 1.05 * $step + $guard > $latest || $launched < $step + $guard} continue
+        set inst [$block findInst [string map {[ \\[ ] \\]} $driver]]
+        if {$inst eq "NULL"} {
+            error "lift_early_leaves: no instance $driver"
+        }
+        lassign [$inst getLocation] x y
+        set buffer "kit_lift_[incr ::kit_lift_index]"
+        insert_buffer -load_pins [get_pins $driver/$input] -buffer_cell $cell \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name $buffer -net_name ${buffer}_net
+        incr lifted
+    }
+    puts [format "skew: latest register clock %.3f ns; %d leaves reach a register before %.3f ns, %d lifted" $latest $candidates $bound $lifted]
+    return $lifted
+}

@@ -316,7 +316,12 @@ Sign-off on r4L's result (``signoff/kfme_r12.toml``, whose files name ``12_kit``
     N/A rebuilt, levels, faults; ERROR goals and record: "this run measured no figure" (they read the
     figures of the other groups of the same run, so they need a whole run)
 
-DRC (``--only drc``, -j 6) and LVS, power, IR drop and gate simulation (``--only lvs,power,ir,gatesim``, -j 4) were started beside them; what they gave by the landing is below. The function groups (lock, design, bench, coverage, mutants) did not run on r4L's configuration here; the landing checks run them on the same configuration and patched sources.
+DRC (``--only drc``, -j 6) and LVS, power, IR drop and gate simulation (``--only lvs,power,ir,gatesim``, -j 4) were started beside them::
+
+    --only lvs,power,ir,gatesim  (-j 4, 1,248 s)
+    PASS power 4/4 (167.41 mW), lvs 11/11, ir 2/2, gatesim 24/24
+
+The DRC group had not ended when the session landed (its KLayout decks had run for over 60 minutes) and was stopped, so DRC is not judged on r4L. Of the own checks of release 1.2's final checks the floorplan check on ``12_kit`` passed every item (69.4% placed, 1,947,811 um2 of cells), the clock report's three bad inputs each failed as they should (``clock-bad``), and the kit's stricter antenna deck was not run. The landing checks (``.ci/run`` from a clean clone with an empty HOME) passed at 16e2963 (6 passed, 0 failed, 1,859 s) and at 7c66bc1 (6 passed, 0 failed, 2,083 s, run beside the sign-off groups on separate cores). The function groups (lock, design, bench, coverage, mutants) did not run on r4L's configuration here; the landing checks run them on the same configuration and patched sources.
 
 
 n9, k9 and d14: the release blocks judged with OCV

@@ -321,7 +321,7 @@ DRC (``--only drc``, -j 6) and LVS, power, IR drop and gate simulation (``--only
     --only lvs,power,ir,gatesim  (-j 4, 1,248 s)
     PASS power 4/4 (167.41 mW), lvs 11/11, ir 2/2, gatesim 24/24
 
-The DRC group had not ended when the session landed (its KLayout decks had run for over 60 minutes) and was stopped, so DRC is not judged on r4L. Of the own checks of release 1.2's final checks the floorplan check on ``12_kit`` passed every item (69.4% placed, 1,947,811 um2 of cells), the clock report's three bad inputs each failed as they should (``clock-bad``), and the kit's stricter antenna deck was not run. The landing checks (``.ci/run`` from a clean clone with an empty HOME) passed at 16e2963 (6 passed, 0 failed, 1,859 s) and at 7c66bc1 (6 passed, 0 failed, 2,083 s, run beside the sign-off groups on separate cores). The function groups (lock, design, bench, coverage, mutants) did not run on r4L's configuration here; the landing checks run them on the same configuration and patched sources.
+The DRC group passed (3 of 3 items, 4,460 s). So 24 groups passed on r4L in partial runs; lock, design, bench, coverage and mutants did not run on it here, goals and record need a whole run, and rebuilt, levels and faults have nothing to judge. Of the own checks of release 1.2's final checks the floorplan check on ``12_kit`` passed every item (69.4% placed, 1,947,811 um2 of cells), the clock report's three bad inputs each failed as they should (``clock-bad``), and the kit's stricter antenna deck was not run. The landing checks (``.ci/run`` from a clean clone with an empty HOME) passed at 16e2963 (6 passed, 0 failed, 1,859 s) and at 7c66bc1 (6 passed, 0 failed, 2,083 s, run beside the sign-off groups on separate cores). The function groups (lock, design, bench, coverage, mutants) did not run on r4L's configuration here; the landing checks run them on the same configuration and patched sources.
 
 
 n9, k9 and d14: the release blocks judged with OCV

@@ -16,7 +16,7 @@ Release 1.1's decision ECO block (d11, rebuilt exactly as d13 in its release run
 - A malformed west packet or fill whose last beat is taken as test mode is requested (edge k or k + 1) is counted in `TEST_DROPS` instead of `WEST_DROPS` or `NORTH_DROPS` (all three blocks).
 - Clock skew judged with OCV, as the specification states its targets, is over 0.6 ns, and the kit ECO block's insertion is over 2.7 ns. The own clock report judged on the midpoint of the early and late arrival before release 1.2. On the release blocks rebuilt from release 1.1's commit (n9 and k9, below) it reads at the slow corner: frozen block 2.648 ns of insertion (late arrival) and 0.747 ns of skew, kit ECO block 2.724 and 0.729 ns; the fast corner passes (1.158 / 0.287 and 1.196 / 0.292 ns). The decision ECO block, rebuilt as d14, reads 2.735 and 0.745 ns (fast 1.193 / 0.297 ns); d14's midpoints (2.577 / 0.566 ns) differ from d11's recorded 2.588 / 0.569 ns, so the decision ECO did not repeat exactly at 798fabc, and d11 itself was not measured. `signoff/pending` lists these.
 
-Release 1.2 mends the first two in the RTL and judges the clock with OCV, as one change to the block to integrate, implemented again from its sources (section Release 1.2). It is not signed off yet. Its run r4L (the stages of r4 at 16e2963 and the kit-update ECO at 0a4e5f1) is the first layout of it that meets every own check that has run on it: after the kit ECO the clock with OCV reads 2.645 ns of insertion and 0.579 ns of skew at the slow corner in func and shift, setup +0.026 ns and hold +0.051 ns in the derived kit, 0 routing violations, 0.24% of instances changed by the kit ECO. Sign-off ran on it in parts: 23 groups passed (among them frozen, clocks, slack, electrical, routing, antenna, equiv, rtl, LVS, power, IR drop and gate simulation), the DRC group had not ended when this landed, goals and record need a whole run, and the function groups pass on the patched sources in the landing checks. A whole sign-off run on r4L is the next step.
+Release 1.2 mends the first two in the RTL and judges the clock with OCV, as one change to the block to integrate, implemented again from its sources (section Release 1.2). It is not signed off yet. Its run r4L (the stages of r4 at 16e2963 and the kit-update ECO at 0a4e5f1) is the first layout of it that meets every own check that has run on it: after the kit ECO the clock with OCV reads 2.645 ns of insertion and 0.579 ns of skew at the slow corner in func and shift, setup +0.026 ns and hold +0.051 ns in the derived kit, 0 routing violations, 0.24% of instances changed by the kit ECO. Sign-off ran on it in parts: 24 groups passed (among them frozen, clocks, slack, electrical, routing, antenna, equiv, rtl, DRC, LVS, power, IR drop and gate simulation), goals and record need a whole run, and the function groups pass on the same configuration in the landing checks. A whole sign-off run on r4L is the next step.
 
 The release blocks were rebuilt from an empty build folder in a clone at 798fabc, the last commit before release 1.2, with `make decision-eco THREADS=8`: n9 (the frozen flow to its closure ECO), k9 (kit ECO) and d14 (decision ECO). n9's and k9's stage summaries (`11_eco.txt`, `12_kit.txt`) read as n8's and k8's line for line, and their clock reports' midpoint figures equal the released ones (2.494 / 0.577 ns and 2.566 / 0.552 ns at the slow corner). The original files are not on this machine, so the layouts were not compared byte for byte. The decision ECO scripts (`flow/decision_eco.tcl`, `mk/decision.mk`) stay in the tree for release 1.1 and run as they did at 084accb (its release run) and 798fabc; `make signoff` no longer runs them, and `make signoff-1.1` does.
 
@@ -80,7 +80,7 @@ The queue does not meet the requirement for every order of the fill's beats: an 
 
 | target (release 1.2) | specification | measured | run, commit |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS `kfme_r12` | not yet: on r4L's kit ECO layout 23 groups pass in partial runs (placement, size, structure, crossings, antenna, equiv, grid, frozen, macros, electrical, parasitics, slack, corners, routing, constrained, clocks, exceptions, sdc, rtl, LVS, power 167.41 mW, IR drop, gate simulation); DRC had not ended at landing; goals and record need a whole run; the function groups pass on the patched sources (landing checks; bench 16 of 16, mutants 29 of 30 and 19 of 20, the same survivors as release 1.1) | r4L: 0a4e5f1 |
+| sign-off | SIGNOFF PASS `kfme_r12` | not yet: on r4L's kit ECO layout 24 groups pass in partial runs (placement, size, structure, crossings, antenna, equiv, grid, frozen, macros, electrical, parasitics, slack, corners, routing, constrained, clocks, exceptions, sdc, rtl, LVS, power 167.41 mW, IR drop, gate simulation, DRC); goals and record need a whole run; the function groups pass on the patched sources (landing checks; bench 16 of 16, mutants 29 of 30 and 19 of 20, the same survivors as release 1.1) | r4L: 0a4e5f1 |
 | pair throughput | at most 1,080 cycles a pair, whatever the order of the fill's beats | the bench's bank-following order 984.6 cycles a pair (release 1.1: 1,150), fixed 1,080-cycle slots in time (`stalls`); the layout order 971; missed for an order built against the queue, 1,148.6 (`make fill-worst`) | 6a38e47 |
 | pair latency | at most 1,080 cycles from the last input beat | 972 cycles (`bench_pair_cycles`) | 6a38e47 |
 | drop counters | a malformed input counted once in `WEST_DROPS` or `NORTH_DROPS` | met for last beats at edge k - 1, k and k + 1 of a test request (`memtest`; release 1.1 counts k and k + 1 in `TEST_DROPS`) | 6a38e47 |

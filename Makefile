@@ -110,7 +110,7 @@ $(BUILD)/7_cts.odb: $(BUILD)/7_cts.stamp
 	$(call stage,7_cts,$(OPENROAD) flow/cts.tcl)
 
 # global route, antennas and the derived corner of the kit update
-$(BUILD)/8_grt.stamp: flow/grt.tcl flow/eco_lib.tcl $(LOAD) $(SDC) $(BUILD)/7_cts.odb FORCE
+$(BUILD)/8_grt.stamp: flow/grt.tcl flow/eco_lib.tcl flow/diodes.tcl $(LOAD) $(SDC) $(BUILD)/7_cts.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(BUILD)/8_grt.odb: $(BUILD)/8_grt.stamp
@@ -131,7 +131,7 @@ $(BUILD)/10_final.odb: $(BUILD)/10_final.stamp
 	$(call stage,10_final,$(OPENROAD) flow/final.tcl)
 
 # closure ECO on extracted parasitics, with its own fill, views and GDS
-$(BUILD)/11_eco.stamp: flow/eco.tcl flow/eco_lib.tcl flow/clock_split.tcl flow/clock_sinks.tcl flow/sram_clocks.tcl $(call V2_ONLY,flow/sram_clock_list.tcl) flow/extract.tcl flow/names.tcl flow/skew.tcl flow/wires.tcl flow/capture.tcl constraints/capture.sdc scripts/def_to_gds.py scripts/scale_spef.py $(LOAD) $(SDC) $(BUILD)/10_final.odb FORCE
+$(BUILD)/11_eco.stamp: flow/eco.tcl flow/eco_lib.tcl flow/diodes.tcl flow/clock_split.tcl flow/clock_sinks.tcl flow/sram_clocks.tcl $(call V2_ONLY,flow/sram_clock_list.tcl) flow/extract.tcl flow/names.tcl flow/skew.tcl flow/wires.tcl flow/capture.tcl constraints/capture.sdc scripts/def_to_gds.py scripts/scale_spef.py $(LOAD) $(SDC) $(BUILD)/10_final.odb FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(BUILD)/11_eco.odb: $(BUILD)/11_eco.stamp

@@ -6,6 +6,7 @@ source flow/names.tcl
 source flow/skew.tcl
 source flow/wires.tcl
 source flow/eco_lib.tcl
+source flow/diodes.tcl
 source flow/clock_split.tcl
 source flow/clock_sinks.tcl
 source flow/sram_clocks.tcl
@@ -344,6 +345,11 @@ proc eco_repair_round {round} {
     incr electrical_resized $resized
     if {!$last} {
         incr electrical_buffered [buffer_at_drivers $stuck $eco_drive_cell]
+    }
+
+    # diodes that the round's splits left missing at the SRAMs' edges
+    if {[macro_diodes eco_r$round]} {
+        global_connect
     }
 
     lassign [legalize_and_reroute r$round $masters_before $before] touched overflow

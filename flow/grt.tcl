@@ -1,12 +1,21 @@
 # Global route, antenna repair and timing on global-route parasitics
 source flow/load.tcl
 source flow/eco_lib.tcl
+source flow/diodes.tcl
 read_db $build/7_cts.odb
 set ::clock_tree_built 1
 read_sdc $sdc_func
 set_dont_use $dont_use_cells
 
 set_flow_rc
+
+# diodes at the SRAMs' edges (flow/diodes.tcl), before the first route; the
+# repairs below may split their nets, so each incremental route adds any
+# that went missing
+if {[macro_diodes grt]} {
+    detailed_placement
+    global_connect
+}
 
 # global route
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_min_layer-$max_route_layer
@@ -35,6 +44,7 @@ unset_case_analysis $test_ports
 repair_design
 set_case_analysis 0 $test_ports
 global_route -start_incremental {*}$grt_incremental_flags
+macro_diodes grt_design
 detailed_placement
 global_route -end_incremental {*}$grt_incremental_flags -congestion_report_file $build/8_grt_congestion_design.rpt
 
@@ -73,6 +83,7 @@ if {$grt_port_hold_margin > 0} {
         [llength $margin_ports] $grt_port_hold_margin [move_hold_buffers_to_loads $masters_before]]
 }
 global_route -start_incremental {*}$grt_incremental_flags
+macro_diodes grt_timing
 detailed_placement
 global_route -end_incremental {*}$grt_incremental_flags -congestion_report_file $build/8_grt_congestion_timing.rpt
 
@@ -81,6 +92,7 @@ global_route -end_incremental {*}$grt_incremental_flags -congestion_report_file 
 # (w3 stopped there with GRT-0232 too).
 repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin {*}$grt_incremental_flags
 global_route -start_incremental {*}$grt_incremental_flags
+macro_diodes grt_antenna
 detailed_placement
 global_route -end_incremental {*}$grt_incremental_flags -congestion_report_file $build/8_grt_congestion_antenna.rpt
 
@@ -93,6 +105,7 @@ set grt_cap_margin 20
 estimate_parasitics -global_routing
 repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
 global_route -start_incremental {*}$grt_incremental_flags
+macro_diodes grt_final
 detailed_placement
 global_route -end_incremental {*}$grt_incremental_flags -congestion_report_file $build/8_grt_congestion_final.rpt
 check_placement -verbose
@@ -158,4 +171,5 @@ puts $summary "overflow_final $overflow_after"
 puts $summary "cell_area_um2 [format %.0f $cell_area]"
 puts $summary "hold_buffer_area_um2 [format %.0f $hold_area]"
 puts $summary "banned_cells $banned"
+puts $summary "macro_diodes [macro_diode_count]"
 close $summary

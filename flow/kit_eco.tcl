@@ -7,6 +7,7 @@ source flow/names.tcl
 source flow/skew.tcl
 source flow/wires.tcl
 source flow/eco_lib.tcl
+source flow/diodes.tcl
 source flow/clock_sinks.tcl
 source flow/eco_repair.tcl
 set eco_stage 12_kit
@@ -193,6 +194,10 @@ proc kit_round {round} {
     # those figures. The next round's extraction times them as routed.
     incr buffered_setup [buffer_weak_setup_drivers $setup_margin_eco $kit_setup_cell 0.3]
     incr buffered_electrical [buffer_stuck_drivers $kit_drive_cell]
+    # diodes that the round's splits left missing at the SRAMs' edges
+    if {[macro_diodes kit_r$round]} {
+        global_connect
+    }
     set touched [legalize_and_reroute r$round $masters $before]
 
     # antennas

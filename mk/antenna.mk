@@ -99,9 +99,89 @@ for name, category in categories.items():
         diode = f" has_diode {tags['has_diode']:.0f}" if "has_diode" in tags else ""
         lines.append(f"  {report.cell_by_id(item.cell_id()).name()} {place}{ratio}{diode}")
 
-verdict = "FAIL" if total and os.environ["ANTENNA_FAIL"] != "0" else "PASS" if not total else "WARN"
-print(f"{verdict} antenna-deck: {total} markers" + (f" ({broken})" if broken else ""))
+# With ANTENNA_STAND set (the strict deck), a metal marker (Ant.b or Ant.e)
+# whose ratio is at most that figure stands and is listed; every other
+# marker counts, and a marker whose ratio cannot be read counts too.
+name = os.environ.get("ANTENNA_NAME", "antenna-deck")
+stand = float(os.environ.get("ANTENNA_STAND") or 0)
+standing = []
+if stand:
+    for cat_name, category in categories.items():
+        if not counts[cat_name] or not cat_name.startswith(("Ant.b_", "Ant.e_")):
+            continue
+        for item in report.each_item_per_category(category.rdb_id()):
+            tags = {report.tag_name(v.tag_id): v.float() for v in item.each_value() if v.tag_id and v.is_float()}
+            ratio = tags.get(ratio_tag[cat_name])
+            if ratio is not None and ratio <= stand:
+                standing.append(f"{cat_name} ratio {ratio:.1f}")
+    total -= len(standing)
+
+fail = total and os.environ["ANTENNA_FAIL"] != "0"
+verdict = "FAIL" if fail else "PASS" if not (total or standing) else "WARN"
+print(f"{verdict} {name}: {total} markers" + (f" over {stand:g}" if stand else "")
+      + (f" ({broken})" if broken else "") + (f"; {len(standing)} standing at or under {stand:g}" if standing else ""))
+for line in standing:
+    print(f"  standing: {line}")
 print("\n".join(lines))
-sys.exit(1 if total and os.environ["ANTENNA_FAIL"] != "0" else 0)
+sys.exit(1 if fail else 0)
 endef
 export ANTENNA_COUNT
+
+# The kit's antenna deck in a strict form (make antenna-strict)
+# The kit's deck counts a diode, and a driver's diffusion, for a net once
+# either joins it on any metal, and it reads the hardened blocks' abstracts
+# only as far as their GDS goes. This copy counts a diode or driver on a
+# layer's check only where the metal up to that layer joins it, and drops
+# the deck's separate ratio with a diode: three substitutions in a run-time
+# copy under the build folder, each of which must take, or the check fails.
+# It runs on the final GDS with the SRAMs' own metal and gates. A metal
+# marker whose ratio is at most ANTENNA_STRICT_STAND (220, against the
+# technology LEF's 200) may stand and is listed; any other marker fails.
+ANTENNA_STRICT_GDS ?= $(ANTENNA_GDS)
+ANTENNA_STRICT_TOP ?= $(TOP)
+ANTENNA_STRICT_DIR ?= $(BUILD)/antenna_strict
+ANTENNA_STRICT_STAND ?= 220
+ANTENNA_STRICT_THREADS ?= 4
+KIT_ANTENNA_DECK = $(KIT_DRC)/rule_decks/antenna.drc
+
+.PHONY: antenna-strict antenna-strict-cases
+
+antenna-strict:
+	@test -s $(ANTENNA_STRICT_GDS) || { echo "FAIL antenna-strict: no $(ANTENNA_STRICT_GDS)"; exit 1; }
+	@test -f $(KIT_ANTENNA_DECK) || { echo "FAIL antenna-strict: no antenna deck $(KIT_ANTENNA_DECK)"; exit 1; }
+	@command -v klayout > /dev/null && $(ANTENNA_PYTHON) -c "import klayout.db, klayout.rdb" \
+		|| { echo "FAIL antenna-strict: no klayout binary or module for $(ANTENNA_PYTHON)"; exit 1; }
+	@rm -rf $(ANTENNA_STRICT_DIR) && mkdir -p $(ANTENNA_STRICT_DIR)
+	@sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+		-e "s|^ *script_dir = .*|script_dir = '$(KIT_DRC)/rule_decks'|" $(KIT_ANTENNA_DECK) > $(ANTENNA_STRICT_DIR)/strict.drc
+	@d=$(ANTENNA_STRICT_DIR)/strict.drc; \
+	grep -qF "put('has_diode', 0)" $$d && grep -qF '{ "d" => diode, var =>' $$d \
+		&& grep -qF "area(d) > 0.16 ? 0 : area(#{var}) / area" $$d && grep -qF "script_dir = '$(KIT_DRC)/rule_decks'" $$d \
+		|| { echo "FAIL antenna-strict: a substitution did not take on $(KIT_ANTENNA_DECK)"; exit 1; }
+	@echo "antenna-strict: $(ANTENNA_STRICT_GDS), $(ANTENNA_STRICT_THREADS) threads"
+	@start=$$(date +%s); \
+	timeout $(ANTENNA_TIMEOUT) klayout -b -r $(ANTENNA_STRICT_DIR)/strict.drc -rd input=$(abspath $(ANTENNA_STRICT_GDS)) \
+		-rd topcell=$(ANTENNA_STRICT_TOP) -rd report=$(abspath $(ANTENNA_STRICT_DIR))/antenna.lyrdb \
+		-rd threads=$(ANTENNA_STRICT_THREADS) > $(ANTENNA_STRICT_DIR)/run.log 2>&1; \
+	echo "klayout exit $$? after $$(( $$(date +%s) - start )) s" >> $(ANTENNA_STRICT_DIR)/run.log
+	@REPORT="$$(ls $(ANTENNA_STRICT_DIR)/antenna.lyrdb 2>/dev/null)" ANTENNA_FAIL=1 ANTENNA_NAME=antenna-strict \
+		ANTENNA_STAND=$(ANTENNA_STRICT_STAND) $(ANTENNA_PYTHON) -c "$$ANTENNA_COUNT" > $(ANTENNA_STRICT_DIR)/summary.txt; status=$$?; \
+	head -1 $(ANTENNA_STRICT_DIR)/summary.txt; grep '^  standing' $(ANTENNA_STRICT_DIR)/summary.txt; \
+	if [ $$status -eq 2 ]; then tail -5 $(ANTENNA_STRICT_DIR)/run.log; fi; exit $$status
+
+# The strict deck's own cases (tests/cases/antenna): a gate whose Metal1
+# plate gives a ratio of 240 must fail, one of 210 must stand (a warning),
+# one of 100 must pass, and one of 240 whose plate joins a diode on Metal1
+# must pass.
+ANTENNA_CASES = build/antenna_cases
+antenna-strict-cases:
+	@mkdir -p $(ANTENNA_CASES)
+	@status=0; for case in 240:FAIL 210:WARN 100:PASS 240diode:PASS; do \
+		ratio=$${case%%:*}; want=$${case##*:}; gds=$(ANTENNA_CASES)/ratio_$$ratio.gds; \
+		$(ANTENNA_PYTHON) tests/cases/antenna/antenna_case.py $$gds acase $${ratio%diode} \
+			$$(case $$ratio in *diode) echo diode;; esac) > /dev/null || { echo "FAIL antenna-strict case $$ratio: no GDS"; status=1; continue; }; \
+		got=$$($(MAKE) --no-print-directory antenna-strict ANTENNA_STRICT_GDS=$$gds ANTENNA_STRICT_TOP=acase \
+			ANTENNA_STRICT_DIR=$(ANTENNA_CASES)/ratio_$$ratio ANTENNA_STRICT_THREADS=1 2>&1 | grep -E '^(PASS|FAIL|WARN) ' | head -1); \
+		if [ "$${got%% *}" = "$$want" ]; then echo "PASS antenna-strict case ratio $$ratio: $$got"; \
+		else echo "FAIL antenna-strict case ratio $$ratio: wanted $$want, got: $$got"; status=1; fi; \
+	done; exit $$status

@@ -13,6 +13,7 @@ ci:
 
 ci-cases:
 	python3 model/gen_cases.py --check
+	$(MAKE) --no-print-directory antenna-strict-cases
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-function

@@ -30,7 +30,7 @@ $(KIT_FILES) &: scripts/derive_kit.py flow/settings.tcl | $(BUILD)
 # below zero are listed on that extraction and padded by the ECO, and the
 # SRAM clock pins that lie too far below the latest clock sink are listed
 # with the slow corner alone, as the clock report times them.
-$(BUILD)/12_kit.stamp: flow/kit_eco.tcl flow/eco_lib.tcl flow/eco_repair.tcl flow/clock_sinks.tcl flow/sram_clocks.tcl flow/extract.tcl flow/names.tcl flow/skew.tcl flow/wires.tcl scripts/cap_limits.py scripts/scale_spef.py scripts/def_to_gds.py $(SETTINGS) $(SDC) \
+$(BUILD)/12_kit.stamp: flow/kit_eco.tcl flow/eco_lib.tcl flow/diodes.tcl flow/eco_repair.tcl flow/clock_sinks.tcl flow/sram_clocks.tcl flow/extract.tcl flow/names.tcl flow/skew.tcl flow/wires.tcl scripts/cap_limits.py scripts/scale_spef.py scripts/def_to_gds.py $(SETTINGS) $(SDC) \
 		constraints/capture.sdc $(KIT_FILES) $(KIT_START_DEP) FORCE
 	@test -s $(KIT_START) || { echo "no frozen layout $(KIT_START)"; exit 1; }
 	@$(STAMP) $@ $(filter-out FORCE,$^)
@@ -82,7 +82,7 @@ kit-banned:
 	if [ "$$count" -ne 0 ]; then echo "FAIL kit-banned: $$count banned cells in $(KIT_FINAL).v"; exit 1; fi; \
 	echo "PASS kit-banned: no banned cell in $(KIT_FINAL).v"
 
-# the ECO's own checks on its result
+# the ECO's own checks on its result, the strict antenna deck among them
 kit-checks:
 	@status=0; \
 	$(MAKE) --no-print-directory kit-banned || status=1; \
@@ -92,6 +92,7 @@ kit-checks:
 	$(MAKE) --no-print-directory hold-buffers CLOCK_DB=$(KIT_FINAL).odb CHECK_TAG=12_kit_ || status=1; \
 	$(MAKE) --no-print-directory capture-check CLOCK_DB=$(KIT_FINAL).odb CLOCK_SPEF=$(KIT_FINAL) CHECK_TAG=12_kit_ || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_SIM_ODB=$(KIT_FINAL).odb SCAN_SIM_DIR=build/scan_sim_kit || status=1; \
+	$(MAKE) --no-print-directory antenna-strict ANTENNA_STRICT_GDS=$(KIT_FINAL).gds ANTENNA_STRICT_DIR=$(BUILD)/antenna_strict_kit || status=1; \
 	exit $$status
 
 # sign-off of the ECO's result, then its own checks

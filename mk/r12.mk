@@ -87,7 +87,8 @@ ci-r12: r12-sources r12-derived-kit
 # sign-off and own checks of the kit ECO's result in release 1.2's build
 # folder (inside R12_MAKE): the kit ECO's checks with the clock report and
 # its bad inputs, the floorplan check with its chain item, the four-state
-# reset simulation of the patched RTL and the kit's antenna deck
+# reset simulation of the patched RTL and the kit's antenna deck (the kit
+# ECO's checks run its strict form, mk/antenna.mk)
 .PHONY: r12-signoff-run r12-final-checks r12-half signoff-r12
 
 r12-signoff-run:

@@ -50,7 +50,8 @@ signoff-run:
 	grep -E '^(FAIL|OPEN|SIGNOFF)' $(SIGNOFF_LOG); exit $$status
 
 # clock insertion and skew, hold-buffer area, capture hold, utilization, the
-# scan shift and the kit's antenna deck, all on the final layout
+# scan shift, the kit's antenna deck and its strict form, all on the final
+# layout
 final-checks:
 	@status=0; \
 	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(FINAL) || status=1; \
@@ -61,6 +62,7 @@ final-checks:
 	$(MAKE) --no-print-directory scan-sim SCAN_SIM_ODB=$(FINAL_DB) SCAN_SIM_DIR=build/scan_sim_final || status=1; \
 	$(MAKE) --no-print-directory update-corner || status=1; \
 	$(MAKE) --no-print-directory antenna-deck ANTENNA_GDS=$(FINAL).gds || status=1; \
+	$(MAKE) --no-print-directory antenna-strict ANTENNA_STRICT_GDS=$(FINAL).gds || status=1; \
 	exit $$status
 
 # The derived corner of the kit update is a report, the ECO's work list. It

@@ -101,6 +101,7 @@ v2-final-checks:
 	$(MAKE) --no-print-directory scan-sim SCAN_SIM_ODB=$(FINAL_DB) SCAN_SIM_DIR=build/scan_sim_v2_final || status=1; \
 	$(MAKE) --no-print-directory reset-sim RESET_SIM_RTL="$(RTL_FILES)" || status=1; \
 	$(MAKE) --no-print-directory antenna-deck ANTENNA_GDS=$(FINAL).gds || status=1; \
+	$(MAKE) --no-print-directory antenna-strict ANTENNA_STRICT_GDS=$(FINAL).gds || status=1; \
 	exit $$status
 
 v2-signoff-run:

@@ -364,6 +364,11 @@ Power
 
 Signals use Metal1 to Metal5, and TopMetal1 and TopMetal2 carry power only. The grid is Metal1 rails in the rows, straps on TopMetal1 and TopMetal2 over the whole core, and Metal5 straps over each SRAM that reach its Metal4 supply pins. Static IR drop must stay within 2.5% on each rail.
 
+Antennas
+~~~~~~~~
+
+The router's antenna check and repair (``check_antennas``, ``repair_antennas``) read an SRAM pin from its abstract, a partial metal area and a gate area, and not the macro's own wires and gates; the kit's antenna deck reads those from the GDS, but counts a diode, or a driver's diffusion, for a net once any metal joins it. The layouts of the frozen flow and of release 1.2's kit ECO built at 0de4b66 passed sign-off's antenna check, and a measurement on their GDS, with the SRAMs' metal and gates and a diode or driver counted on a layer only where the metal up to that layer joins it, found four nets into SRAM address pins at ratios of 221 to 255 on Metal2 and Metal3 against the technology LEF's limit of 200. An SRAM's own wire takes up to 41% of that limit, which ``repair_antennas`` does not see, so a margin on its ratio does not cover it. So every SRAM signal input gets a diode (``sg13g2_antennanp``) in the nearest row outside its halo, on the side that the pin faces, and every gate input that an SRAM output drives gets one beside its cell (``flow/diodes.tcl``). The global-route stage adds them before the first route and again in each of its incremental routes, and the closure and kit-update ECOs in each round, wherever a repair has split such a net and left a pin without a diode within reach (45 um of a macro pin, 30 um of a gate pin). Inputs tied by a tie cell take none, since their tie cells are shared only within 20 um bins and stand beside the pins, nor do the SRAM clock pins, leaves of the clock tree, where a diode would be a load that the clock checks count as a sink. The final checks run the deck in that stricter form on the final GDS (``make antenna-strict``, ``mk/antenna.mk``): a metal marker at a ratio of at most 220 is listed and may stand, as the sign-off tool's notes for this kit allow, and any other marker fails.
+
 Clocks and resets
 -----------------
 

@@ -30,11 +30,11 @@
 # The kit's antenna deck in its strict form on the final GDS (make
 # antenna-strict) is the check of what this leaves.
 
-# A diode on the pin's net within this distance (um, centre to pin) serves
-# the pin, and a new one goes to the nearest free site within it. Where no
-# site is free that near, a diode within twice the distance serves, and a
-# new one goes within twice it: on run r5's placement three gate pins had no
-# free site within 20 um.
+# A diode on the pin's net within this distance (um, centre to pin), or one
+# put there for the pin, serves it. A new one goes to the nearest free site
+# within the distance, else within twice it, else beside the pin for
+# detailed placement to make room: on run r5's tree stage 29 gate pins had
+# no free site within 40 um.
 set diode_reach_macro 40.0
 set diode_reach_gate 20.0
 
@@ -47,20 +47,27 @@ proc diode_net_driver_master {net} {
     return ""
 }
 
-# distance in um from (x, y) in dbu to the nearest diode on the net
-proc diode_nearest {net x y} {
+# Whether a diode on the net serves the pin: one put there for it
+# (property "serves", kept wherever legalization took it), or any within
+# reach (um) of (x, y) in dbu.
+proc diode_serves {net pin x y reach} {
     global antenna_cell
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set best 1e9
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {[[$inst getMaster] getName] ne $antenna_cell} continue
+        set serves [odb::dbStringProperty_find $inst serves]
+        if {$serves ne "NULL" && [$serves getValue] eq $pin} {
+            return 1
+        }
         set box [$inst getBBox]
         set cx [expr {([$box xMin] + [$box xMax]) / 2.0}]
         set cy [expr {([$box yMin] + [$box yMax]) / 2.0}]
-        set best [expr {min($best, (abs($cx - $x) + abs($cy - $y)) / $dbu)}]
+        if {(abs($cx - $x) + abs($cy - $y)) / $dbu <= $reach} {
+            return 1
+        }
     }
-    return $best
+    return 0
 }
 
 # Free sites: the row segments, and for each row height the cells' spans
@@ -129,7 +136,26 @@ proc diode_spot {tx ty reach side y_limit} {
     return $best
 }
 
-proc diode_new {net spot} {
+# Where no site is free within twice the reach: the nearest row segment on
+# the pin's side that spans x, for detailed_placement to make room in.
+proc diode_row_spot {tx ty side y_limit} {
+    global diode_rows
+    set best {}
+    foreach row $diode_rows {
+        lassign $row y0 y1 x0 x1 site orient
+        if {$side eq "down" && $y1 > $y_limit} continue
+        if {$side eq "up" && $y0 < $y_limit} continue
+        if {$tx < $x0 || $tx > $x1} continue
+        set dy [expr {abs(($y0 + $y1) / 2.0 - $ty)}]
+        if {![llength $best] || $dy < [lindex $best 3]} {
+            set x [expr {$x0 + (($tx - $x0) / $site) * $site}]
+            set best [list $x $y0 $orient $dy]
+        }
+    }
+    return $best
+}
+
+proc diode_new {net pin spot} {
     global antenna_cell diode_spans
     lassign $spot x y orient
     set block [ord::get_db_block]
@@ -142,6 +168,7 @@ proc diode_new {net spot} {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $net
+    odb::dbStringProperty_create $inst serves $pin
     set box [$inst getBBox]
     lappend diode_spans($y) [list [$box xMin] [$box xMax]]
     set diode_spans($y) [lsort -integer -index 0 $diode_spans($y)]
@@ -173,9 +200,9 @@ proc diode_orphans {} {
     return $removed
 }
 
-# Adds the missing diodes and returns how many it added; the caller
-# legalizes them (detailed_placement) and connects their supplies
-# (global_connect).
+# Adds the missing diodes, removes those cut off from their macro, and
+# returns how many it added or removed; the caller legalizes the new ones
+# (detailed_placement) and connects their supplies (global_connect).
 proc macro_diodes {label} {
     global antenna_cell tie_high tie_low diode_reach_macro diode_reach_gate
     set block [ord::get_db_block]
@@ -185,10 +212,10 @@ proc macro_diodes {label} {
     set ties [list [lindex $tie_high 0] [lindex $tie_low 0]]
     set removed [diode_orphans]
     diode_sites
-    set full {}
-    set beyond 0
-    set at_inputs 0
-    set at_gates 0
+    set count(inputs) 0
+    set count(gates) 0
+    set count(beyond) 0
+    set count(legalized) 0
     set tied 0
     set clocks 0
     foreach macro [$block getInsts] {
@@ -197,9 +224,10 @@ proc macro_diodes {label} {
         foreach iterm [$macro getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            set pin "[$macro getName]/[[$iterm getMTerm] getName]"
             lassign [$iterm getAvgXY] ok px py
             if {!$ok} {
-                error "macro_diodes: no shape for [$macro getName]/[[$iterm getMTerm] getName]"
+                error "macro_diodes: no shape for $pin"
             }
             if {[$iterm isInputSignal]} {
                 if {[diode_net_driver_master $net] in $ties} {
@@ -210,8 +238,7 @@ proc macro_diodes {label} {
                     incr clocks
                     continue
                 }
-                set nearest [diode_nearest $net $px $py]
-                if {$nearest <= $diode_reach_macro} continue
+                if {[diode_serves $net $pin $px $py $diode_reach_macro]} continue
                 # rows on the side that the pin faces
                 if {$py - [$box yMin] < [$box yMax] - $py} {
                     set side down
@@ -220,54 +247,54 @@ proc macro_diodes {label} {
                     set side up
                     set limit [$box yMax]
                 }
-                set spot [diode_spot $px $py $reach_macro $side $limit]
-                if {![llength $spot]} {
-                    if {$nearest <= 2 * $diode_reach_macro} continue
-                    set spot [diode_spot $px $py [expr {2 * $reach_macro}] $side $limit]
-                    incr beyond [expr {[llength $spot] > 0}]
-                }
-                if {![llength $spot]} {
-                    lappend full "[$macro getName]/[[$iterm getMTerm] getName]"
-                    continue
-                }
-                diode_new $net $spot
-                incr at_inputs
+                diode_place $net $pin $px $py $reach_macro $side $limit [diode_row_spot $px $py $side $limit] count
+                incr count(inputs)
             } elseif {[$iterm isOutputSignal]} {
                 foreach load [$net getITerms] {
                     if {![$load isInputSignal]} continue
                     set inst [$load getInst]
                     set master [$inst getMaster]
                     if {[$master isBlock] || [$master getName] eq $antenna_cell} continue
+                    set pin "[$inst getName]/[[$load getMTerm] getName]"
                     lassign [$load getAvgXY] ok lx ly
                     if {!$ok} {
-                        error "macro_diodes: no shape for [$inst getName]/[[$load getMTerm] getName]"
+                        error "macro_diodes: no shape for $pin"
                     }
-                    set nearest [diode_nearest $net $lx $ly]
-                    if {$nearest <= $diode_reach_gate} continue
-                    set spot [diode_spot $lx $ly $reach_gate any 0]
-                    if {![llength $spot]} {
-                        if {$nearest <= 2 * $diode_reach_gate} continue
-                        set spot [diode_spot $lx $ly [expr {2 * $reach_gate}] any 0]
-                        incr beyond [expr {[llength $spot] > 0}]
-                    }
-                    if {![llength $spot]} {
-                        lappend full "[$inst getName]/[[$load getMTerm] getName]"
-                        continue
-                    }
-                    diode_new $net $spot
-                    incr at_gates
+                    if {[diode_serves $net $pin $lx $ly $diode_reach_gate]} continue
+                    # beside the gate in its own row, for legalization
+                    lassign [$inst getLocation] x y
+                    set fallback [list [expr {$x + [$master getWidth]}] $y [$inst getOrient]]
+                    diode_place $net $pin $lx $ly $reach_gate any 0 $fallback count
+                    incr count(gates)
                 }
             }
         }
     }
-    puts "macro_diodes $label: $at_inputs at macro inputs, $at_gates at gates that macros drive,\
-        $removed removed from nets without a macro pin, $beyond of them beyond reach;\
-        left: $tied tied inputs, $clocks clock inputs"
-    # A pin with no free site within reach is an error, not a skip.
-    if {[llength $full]} {
-        error "macro_diodes $label: no free site within twice the reach for [llength $full] pins: [lrange $full 0 9]"
+    puts "macro_diodes $label: $count(inputs) at macro inputs, $count(gates) at gates that macros drive\
+        ($count(beyond) of them beyond the reach, $count(legalized) left to legalization),\
+        $removed removed from nets without a macro pin; left: $tied tied inputs, $clocks clock inputs"
+    return [expr {$count(inputs) + $count(gates) + $removed}]
+}
+
+# A new diode at the nearest free site within reach, else within twice it,
+# else at the fallback spot, where detailed_placement makes room.
+proc diode_place {net pin tx ty reach side limit fallback count_name} {
+    upvar $count_name count
+    set spot [diode_spot $tx $ty $reach $side $limit]
+    if {![llength $spot]} {
+        set spot [diode_spot $tx $ty [expr {2 * $reach}] $side $limit]
+        if {[llength $spot]} {
+            incr count(beyond)
+        }
     }
-    return [expr {$at_inputs + $at_gates + $removed}]
+    if {![llength $spot]} {
+        if {![llength $fallback]} {
+            error "macro_diodes: no row beside $pin"
+        }
+        set spot $fallback
+        incr count(legalized)
+    }
+    diode_new $net $pin $spot
 }
 
 # diodes of this procedure in the block

@@ -169,7 +169,7 @@ antenna-strict:
 	head -1 $(ANTENNA_STRICT_DIR)/summary.txt; grep '^  standing' $(ANTENNA_STRICT_DIR)/summary.txt; \
 	if [ $$status -eq 2 ]; then tail -5 $(ANTENNA_STRICT_DIR)/run.log; fi; exit $$status
 
-# The strict deck's own cases (tests/cases/antenna): a gate whose Metal1
+# The strict deck's own cases, drawn by scripts/antenna_case.py: a gate whose Metal1
 # plate gives a ratio of 240 must fail, one of 210 must stand (a warning),
 # one of 100 must pass, and one of 240 whose plate joins a diode on Metal1
 # must pass.
@@ -178,7 +178,7 @@ antenna-strict-cases:
 	@mkdir -p $(ANTENNA_CASES)
 	@status=0; for case in 240:FAIL 210:WARN 100:PASS 240diode:PASS; do \
 		ratio=$${case%%:*}; want=$${case##*:}; gds=$(ANTENNA_CASES)/ratio_$$ratio.gds; \
-		$(ANTENNA_PYTHON) tests/cases/antenna/antenna_case.py $$gds acase $${ratio%diode} \
+		$(ANTENNA_PYTHON) scripts/antenna_case.py $$gds acase $${ratio%diode} \
 			$$(case $$ratio in *diode) echo diode;; esac) > /dev/null || { echo "FAIL antenna-strict case $$ratio: no GDS"; status=1; continue; }; \
 		got=$$($(MAKE) --no-print-directory antenna-strict ANTENNA_STRICT_GDS=$$gds ANTENNA_STRICT_TOP=acase \
 			ANTENNA_STRICT_DIR=$(ANTENNA_CASES)/ratio_$$ratio ANTENNA_STRICT_THREADS=1 2>&1 | grep -E '^(PASS|FAIL|WARN) ' | head -1); \

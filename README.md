@@ -10,11 +10,12 @@ The decision unit still sits in three main places, each beside the logic that it
 
 ## Status
 
-Release 1.1's decision ECO block (d11, rebuilt exactly as d13 in its release run) is the block to integrate until release 1.2 is signed off. Every delivered block carries three known faults:
+Release 1.1's decision ECO block (d11, rebuilt exactly as d13 in its release run) is the block to integrate until release 1.2 is signed off. Every delivered block carries three known faults, and a fourth was found on layouts built from the same stages:
 
 - A fill whose data beats follow the banks being read slows the block to one pair every 1,143 to 1,160 cycles, over the 1,080 of the specification, because a word for a bank being read holds up every later word (release 1.0's frozen and kit ECO blocks and release 1.1's block alike).
 - A malformed west packet or fill whose last beat is taken as test mode is requested (edge k or k + 1) is counted in `TEST_DROPS` instead of `WEST_DROPS` or `NORTH_DROPS` (all three blocks).
 - Clock skew judged with OCV, as the specification states its targets, is over 0.6 ns, and the kit ECO block's insertion is over 2.7 ns. The own clock report judged on the midpoint of the early and late arrival before release 1.2. On the release blocks rebuilt from release 1.1's commit (n9 and k9, below) it reads at the slow corner: frozen block 2.648 ns of insertion (late arrival) and 0.747 ns of skew, kit ECO block 2.724 and 0.729 ns; the fast corner passes (1.158 / 0.287 and 1.196 / 0.292 ns). The decision ECO block, rebuilt as d14, reads 2.735 and 0.745 ns (fast 1.193 / 0.297 ns); d14's midpoints (2.577 / 0.566 ns) differ from d11's recorded 2.588 / 0.569 ns, so the decision ECO did not repeat exactly at 798fabc, and d11 itself was not measured. `signoff/pending` lists these.
+- Antenna ratio at the SRAMs' edges. Counted on the GDS with the SRAMs' own metal and gates, and with a diode or driver counted on a layer only where the metal up to that layer joins it, the frozen flow's layout built at 0de4b66 had three nets into SRAM address pins at ratios of 235 to 255 on Metal2 and Metal3 (`ref_store.bank[1]` `A_ADDR[4]` and `A_ADDR[5]`, `ref_store.bank[4]` `A_ADDR[4]`), and release 1.2's kit ECO layout built there one at 221 on Metal3 (`ref_store.bank[0]` `A_ADDR[6]`), against the technology LEF's limit of 200; sign-off's antenna check passed both. The delivered blocks come from the same stages without diodes at the SRAMs, and were not measured so (their files are not on this machine). The flow now puts diodes beside the SRAMs' inputs and the gates that they drive, and the final checks run that count (`make antenna-strict`; `doc/plan.rst`, Antennas).
 
 Release 1.2 mends the first two in the RTL and judges the clock with OCV, as one change to the block to integrate, implemented again from its sources (section Release 1.2). It is not signed off yet. Its run r4L (the stages of r4 at 16e2963 and the kit-update ECO at 0a4e5f1) is the first layout of it that meets every own check that has run on it: after the kit ECO the clock with OCV reads 2.645 ns of insertion and 0.579 ns of skew at the slow corner in func and shift, setup +0.026 ns and hold +0.051 ns in the derived kit, 0 routing violations, 0.24% of instances changed by the kit ECO. Sign-off ran on it in parts: 24 groups passed (among them frozen, clocks, slack, electrical, routing, antenna, equiv, rtl, DRC, LVS, power, IR drop and gate simulation), goals and record need a whole run, and the function groups pass on the same configuration in the landing checks. A whole sign-off run on r4L is the next step.
 
@@ -144,12 +145,12 @@ The test command is
 
     make ci
 
-It checks that the committed cases match the model, runs the four-state reset simulation, runs `signoff run signoff/kfme.toml --only lock,design,bench,coverage,mutants`, and runs the frozen flow through detailed placement with the floorplan, scan and constraint checks and `signoff run --early` on the placed checkpoint, followed by the scan shift simulation of the placed netlist. It runs the same function checks and the reset simulation on the sources of release 1.1 too (`make ci-decision`: the patches of `eco/` applied to copies, checked against `signoff/kfme_decision_eco.toml`). It runs them on release 1.2's sources (`make ci-r12`, against `signoff/kfme_r12.toml`), and runs release 1.2's flow through detailed placement (`make r12-ci-flow`, at its own 8 threads in `build/kfme_r12`): the floorplan, scan and constraint checks, `signoff run signoff/kfme_r12.toml --early` and the scan shift simulation. It runs these in six jobs side by side (`scripts/ci.sh`) and ends with a line `N passed, N failed`; 1.0's flow through placement is kept, and release 2.0's (`make v2-ci-flow`) is out while 2.0 waits. `.ci/run` installs what the checks need and calls `make ci`.
+It checks that the committed cases match the model, runs the strict antenna deck on its four own cases (`make antenna-strict-cases`), runs the four-state reset simulation, runs `signoff run signoff/kfme.toml --only lock,design,bench,coverage,mutants`, and runs the frozen flow through detailed placement with the floorplan, scan and constraint checks and `signoff run --early` on the placed checkpoint, followed by the scan shift simulation of the placed netlist. It runs the same function checks and the reset simulation on the sources of release 1.1 too (`make ci-decision`: the patches of `eco/` applied to copies, checked against `signoff/kfme_decision_eco.toml`). It runs them on release 1.2's sources (`make ci-r12`, against `signoff/kfme_r12.toml`), and runs release 1.2's flow through detailed placement (`make r12-ci-flow`, at its own 8 threads in `build/kfme_r12`): the floorplan, scan and constraint checks, `signoff run signoff/kfme_r12.toml --early` and the scan shift simulation. It runs these in six jobs side by side (`scripts/ci.sh`) and ends with a line `N passed, N failed`; 1.0's flow through placement is kept, and release 2.0's (`make v2-ci-flow`) is out while 2.0 waits. `.ci/run` installs what the checks need and calls `make ci`.
 
 The whole sign-off is
 
     make signoff
 
-which runs the flow to the closure ECO (stage 11_eco, whose database and GDS `signoff/kfme.toml` names), then `signoff run signoff/kfme.toml` (every group, both modes, every corner; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), then the own checks on the final layout: clock insertion and skew at each corner and mode, hold-buffer area, hold in scan capture, utilization and floorplan, the scan shift simulation of the final netlist, the report at 1.1 times wire capacitance, and the kit's KLayout antenna deck on the final GDS. It then derives the late kit release (`make kit`), takes it by ECO on the frozen layout (`make kit-eco`, stage 12_kit), and runs `signoff run signoff/kfme_eco.toml` and the ECO's own checks: the clock report, hold buffers, capture hold, the scan shift simulation of the ECO netlist, the changed-instance count against the 10% bar and the banned cells (`doc/kit_update.rst`). Beside the frozen flow it builds release 1.2 from its sources (the patches of `eco/` applied to copies by `make r12-sources`) in `build/kfme_r12`, at 8 threads as the frozen flow: every stage of the frozen flow with the overlay `flow/settings_r12.tcl`, then the kit-update ECO in its own derived kit, then `signoff run signoff/kfme_r12.toml` and its own checks (`make r12-final-checks`): the kit ECO's checks with the clock report, the clock report on its bad inputs, the floorplan check with its chain item, the four-state reset simulation of the patched RTL and the kit's antenna deck. The release 1.2 half (`make r12-half`) starts at once, and the frozen block's half (its sign-off and own checks) and the kit half (the kit ECO, its sign-off and own checks) run side by side once the frozen closure ECO is done, each into its own file (`build/kfme_r12/signoff_r12.out`, `build/kfme/signoff_frozen.out`, `build/kfme/signoff_kit.out`) that is printed when all have ended. Release 1.1's decision ECO and its sign-off and own checks are `make signoff-1.1`, on the kit ECO's layout: it applies the patches, synthesizes the patched RTL with the frozen script (`make decision-synth`), finds the functional difference (`make decision-diff`), takes it by ECO (`make decision-eco`, stage 13_decision), and runs `signoff run signoff/kfme_decision_eco.toml` and that ECO's own checks (`doc/plan.rst`, Release 1.1); it last ran in full in release 1.1's release run at 084accb. Each step runs even when an earlier one failed, and the target fails if any did. A release compares its figures with the committed record (`runs/signoff.csv`), and sign-off refuses `--release` together with `--record`, so the record is written first (`SIGNOFF_ARGS=--record`, or `--record --only GROUP` to renew one group's figures) and committed, and then each configuration runs with `--release`, where an open item fails (`signoff run signoff/kfme.toml --release`, `make signoff-eco-run SIGNOFF_ARGS=--release`). The own checks stand beside sign-off and cover only what it does not. `make views` then writes the hand-off views of the frozen block, the kit ECO block and release 1.2 (GDS, abstract LEF, a timing model for each corner, each in a session of its own, netlist, SPEF for each corner and the SDC of each mode) under `build/kfme/views/` and `build/kfme_r12/views/`, `make views-decision` those of release 1.1's decision ECO block and `make views-v2` those of release 2.0, as `doc/integration.rst` describes.
+which runs the flow to the closure ECO (stage 11_eco, whose database and GDS `signoff/kfme.toml` names), then `signoff run signoff/kfme.toml` (every group, both modes, every corner; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), then the own checks on the final layout: clock insertion and skew at each corner and mode, hold-buffer area, hold in scan capture, utilization and floorplan, the scan shift simulation of the final netlist, the report at 1.1 times wire capacitance, the kit's KLayout antenna deck on the final GDS and its strict form (`make antenna-strict`: a diode or driver counts on a layer only where the metal up to that layer joins it; a marker at a ratio of at most 220 stands and is listed, any other fails). It then derives the late kit release (`make kit`), takes it by ECO on the frozen layout (`make kit-eco`, stage 12_kit), and runs `signoff run signoff/kfme_eco.toml` and the ECO's own checks: the clock report, hold buffers, capture hold, the scan shift simulation of the ECO netlist, the changed-instance count against the 10% bar, the banned cells (`doc/kit_update.rst`) and the strict antenna deck on the ECO's GDS. Beside the frozen flow it builds release 1.2 from its sources (the patches of `eco/` applied to copies by `make r12-sources`) in `build/kfme_r12`, at 8 threads as the frozen flow: every stage of the frozen flow with the overlay `flow/settings_r12.tcl`, then the kit-update ECO in its own derived kit, then `signoff run signoff/kfme_r12.toml` and its own checks (`make r12-final-checks`): the kit ECO's checks with the clock report, the clock report on its bad inputs, the floorplan check with its chain item, the four-state reset simulation of the patched RTL and the kit's antenna deck. The release 1.2 half (`make r12-half`) starts at once, and the frozen block's half (its sign-off and own checks) and the kit half (the kit ECO, its sign-off and own checks) run side by side once the frozen closure ECO is done, each into its own file (`build/kfme_r12/signoff_r12.out`, `build/kfme/signoff_frozen.out`, `build/kfme/signoff_kit.out`) that is printed when all have ended. Release 1.1's decision ECO and its sign-off and own checks are `make signoff-1.1`, on the kit ECO's layout: it applies the patches, synthesizes the patched RTL with the frozen script (`make decision-synth`), finds the functional difference (`make decision-diff`), takes it by ECO (`make decision-eco`, stage 13_decision), and runs `signoff run signoff/kfme_decision_eco.toml` and that ECO's own checks (`doc/plan.rst`, Release 1.1); it last ran in full in release 1.1's release run at 084accb. Each step runs even when an earlier one failed, and the target fails if any did. A release compares its figures with the committed record (`runs/signoff.csv`), and sign-off refuses `--release` together with `--record`, so the record is written first (`SIGNOFF_ARGS=--record`, or `--record --only GROUP` to renew one group's figures) and committed, and then each configuration runs with `--release`, where an open item fails (`signoff run signoff/kfme.toml --release`, `make signoff-eco-run SIGNOFF_ARGS=--release`). The own checks stand beside sign-off and cover only what it does not. `make views` then writes the hand-off views of the frozen block, the kit ECO block and release 1.2 (GDS, abstract LEF, a timing model for each corner, each in a session of its own, netlist, SPEF for each corner and the SDC of each mode) under `build/kfme/views/` and `build/kfme_r12/views/`, `make views-decision` those of release 1.1's decision ECO block and `make views-v2` those of release 2.0, as `doc/integration.rst` describes.
 
-Other targets: `make place` (flow through detailed placement, `THREADS=8` by default), `make cts`, `make grt`, `make drt`, `make final` and `make eco` for each later stage, `make synth`, `make flow-check`, `make early`, `make clock-report`, `make hold-buffers`, `make capture-check`, `make reset-sim`, `make scan-sim`, `make picture`, `make area-classes` (cell area by class at each stage checkpoint), `make fanout-report` (registers over 32 loads in the synthesized netlist, each fixed or with a reason), `make antenna-deck`, `make kit`, `make kit-eco`, `make kit-changes`, `make kit-checks`, `make signoff-eco`, `make decision-sources`, `make decision-synth`, `make decision-diff`, `make decision-diff-faults` (three bad inputs that the difference must reject), `make decision-eco`, `make decision-checks`, `make signoff-decision`, `make v2-place`, `make v2-flow` (release 2.0 through placement or through its closure ECO), `make v2-ci-flow`, `make signoff-v2` (2.0's half of `make signoff` alone), `make spare-check`, `make views-v2`, `make r12-sources`, `make r12-place`, `make r12-flow`, `make r12-kit`, `make signoff-r12` (release 1.2's half of `make signoff` alone), `make views-r12`, `make clock-report-bad` (the clock report on three bad inputs, each of which must fail its item), `make fill-model` (the fill queue's cycle model and the RTL replays behind the plan's figures), `make fill-worst` (the RTL replay of the worst order found, which fails, a listed miss), `make bench TEST=workload` for one testbench run outside sign-off, and `make bench-all BENCH_DESIGN=build/kfme/decision/design.json` for every run of the patched testbench. A stage reruns only when the content of its inputs changes, and the thread count counts as an input, so a check run at another `THREADS` reruns the flow. `build/` holds every result and is never committed.
+Other targets: `make place` (flow through detailed placement, `THREADS=8` by default), `make cts`, `make grt`, `make drt`, `make final` and `make eco` for each later stage, `make synth`, `make flow-check`, `make early`, `make clock-report`, `make hold-buffers`, `make capture-check`, `make reset-sim`, `make scan-sim`, `make picture`, `make area-classes` (cell area by class at each stage checkpoint), `make fanout-report` (registers over 32 loads in the synthesized netlist, each fixed or with a reason), `make antenna-deck`, `make antenna-strict` (the kit's antenna deck in its strict form on `ANTENNA_STRICT_GDS`), `make antenna-strict-cases` (its four own cases, one of which must fail), `make kit`, `make kit-eco`, `make kit-changes`, `make kit-checks`, `make signoff-eco`, `make decision-sources`, `make decision-synth`, `make decision-diff`, `make decision-diff-faults` (three bad inputs that the difference must reject), `make decision-eco`, `make decision-checks`, `make signoff-decision`, `make v2-place`, `make v2-flow` (release 2.0 through placement or through its closure ECO), `make v2-ci-flow`, `make signoff-v2` (2.0's half of `make signoff` alone), `make spare-check`, `make views-v2`, `make r12-sources`, `make r12-place`, `make r12-flow`, `make r12-kit`, `make signoff-r12` (release 1.2's half of `make signoff` alone), `make views-r12`, `make clock-report-bad` (the clock report on three bad inputs, each of which must fail its item), `make fill-model` (the fill queue's cycle model and the RTL replays behind the plan's figures), `make fill-worst` (the RTL replay of the worst order found, which fails, a listed miss), `make bench TEST=workload` for one testbench run outside sign-off, and `make bench-all BENCH_DESIGN=build/kfme/decision/design.json` for every run of the patched testbench. A stage reruns only when the content of its inputs changes, and the thread count counts as an input, so a check run at another `THREADS` reruns the flow. `build/` holds every result and is never committed.

@@ -4,7 +4,7 @@ Kithairon-FME is the field/frame adaptive sub-pel refinement block of a 1080i H.
 
 ![placed layout](runs/kfme_layout.png)
 
-The picture is release 1.2's run r4L after its kit-update ECO (`make picture BUILD=build/kfme_r12 PICTURE_DB=build/kfme_r12/12_kit.odb` at 0a4e5f1), the newest routed layout, coloured by unit, with the clock trunk, the H-tree, the source channel's tap feed and the clock mux's feed in black. The luma even pair and chroma even stand against the north edge with their pins down, and the luma odd pair and chroma odd against the south edge with their pins up, packed east, 5 um apart within a row; the north pins sit in the gap of the north row, and `clk` and every other south pin in the gap at the west end of the south row, whose chimney up to the row's top release 1.2 keeps at 30% density in global placement. The source pair is at the west edge. The interpolator fills the west and middle of the band, the lanes lie round it to the north, east and south, the west input's candidate table is in the northwest, and chroma and the east output are in the east. The fill with its new write queue runs along the north bank row under the north pins.
+The picture is release 1.2's run r5 after its kit-update ECO (its layout built at 3ad2ae9, drawn by `make picture BUILD=build/kfme_r12 PICTURE_DB=build/kfme_r12/12_kit.odb`), the newest routed layout, coloured by unit, with the clock trunk, the H-tree, the source channel's tap feed and the clock mux's feed in black. The luma even pair and chroma even stand against the north edge with their pins down, and the luma odd pair and chroma odd against the south edge with their pins up, packed east, 5 um apart within a row; the north pins sit in the gap of the north row, and `clk` and every other south pin in the gap at the west end of the south row, whose chimney up to the row's top release 1.2 keeps at 30% density in global placement. The source pair is at the west edge. The interpolator fills the west and middle of the band, the lanes lie round it to the north, east and south, the west input's candidate table is in the northwest, and chroma and the east output are in the east. The fill with its new write queue runs along the north bank row under the north pins.
 
 The decision unit still sits in three main places, each beside the logic that it talks to, from x 524 to 2,354 um, about 1.8 mm (1.x's placement: about 2.2 mm): its pass capture and vector difference in the north middle (x 1,128 to 1,334 um), the SATD queue from there towards the lanes (x 1,206 to 2,168 um), and the refined vectors, sums and decision with `frame_threshold` in the east (x 2,125 to 2,340 um). The fix that the 1.x placement suggested, the unit's own copy of the pair's candidate vectors, predictors and integer SATDs beside the east output, stays for a later RTL release.
 
@@ -17,7 +17,7 @@ Release 1.1's decision ECO block (d11, rebuilt exactly as d13 in its release run
 - Clock skew judged with OCV, as the specification states its targets, is over 0.6 ns, and the kit ECO block's insertion is over 2.7 ns. The own clock report judged on the midpoint of the early and late arrival before release 1.2. On the release blocks rebuilt from release 1.1's commit (n9 and k9, below) it reads at the slow corner: frozen block 2.648 ns of insertion (late arrival) and 0.747 ns of skew, kit ECO block 2.724 and 0.729 ns; the fast corner passes (1.158 / 0.287 and 1.196 / 0.292 ns). The decision ECO block, rebuilt as d14, reads 2.735 and 0.745 ns (fast 1.193 / 0.297 ns); d14's midpoints (2.577 / 0.566 ns) differ from d11's recorded 2.588 / 0.569 ns, so the decision ECO did not repeat exactly at 798fabc, and d11 itself was not measured. `signoff/pending` lists these.
 - Antenna ratio at the SRAMs' edges. Counted on the GDS with the SRAMs' own metal and gates, and with a diode or driver counted on a layer only where the metal up to that layer joins it, the frozen flow's layout built at 0de4b66 had three nets into SRAM address pins at ratios of 235 to 255 on Metal2 and Metal3 (`ref_store.bank[1]` `A_ADDR[4]` and `A_ADDR[5]`, `ref_store.bank[4]` `A_ADDR[4]`), and release 1.2's kit ECO layout built there one at 221 on Metal3 (`ref_store.bank[0]` `A_ADDR[6]`), against the technology LEF's limit of 200; sign-off's antenna check passed both. The delivered blocks come from the same stages without diodes at the SRAMs, and were not measured so (their files are not on this machine). The flow now puts diodes beside the SRAMs' inputs and the gates that they drive, and the final checks run that count (`make antenna-strict`; `doc/plan.rst`, Antennas).
 
-Release 1.2 mends the first two in the RTL and judges the clock with OCV, as one change to the block to integrate, implemented again from its sources (section Release 1.2). It is not signed off yet. Its run r4L (the stages of r4 at 16e2963 and the kit-update ECO at 0a4e5f1) is the first layout of it that meets every own check that has run on it: after the kit ECO the clock with OCV reads 2.645 ns of insertion and 0.579 ns of skew at the slow corner in func and shift, setup +0.026 ns and hold +0.051 ns in the derived kit, 0 routing violations, 0.24% of instances changed by the kit ECO. Sign-off ran on it in parts: 24 groups passed (among them frozen, clocks, slack, electrical, routing, antenna, equiv, rtl, DRC, LVS, power, IR drop and gate simulation), goals and record need a whole run, and the function groups pass on the same configuration in the landing checks. A whole sign-off run on r4L is the next step.
+Release 1.2 mends the first two in the RTL and judges the clock with OCV, as one change to the block to integrate, implemented again from its sources (section Release 1.2). It is not signed off yet. Its run r4L (the stages of r4 at 16e2963 and the kit-update ECO at 0a4e5f1) is the first layout of it that meets every own check that has run on it: after the kit ECO the clock with OCV reads 2.645 ns of insertion and 0.579 ns of skew at the slow corner in func and shift, setup +0.026 ns and hold +0.051 ns in the derived kit, 0 routing violations, 0.24% of instances changed by the kit ECO. Sign-off ran on it in parts: 24 groups passed (among them frozen, clocks, slack, electrical, routing, antenna, equiv, rtl, DRC, LVS, power, IR drop and gate simulation), goals and record need a whole run, and the function groups pass on the same configuration in the landing checks. r4L itself has an antenna fault at an SRAM pin (above), so its layout is not the one to sign off. Run r5 (3ad2ae9) builds release 1.2 again from an empty build folder with diodes at the SRAMs' edges: its kit ECO layout has no marker in the strict antenna count, and sign-off's and the kit's antenna checks pass, but it misses two targets by a few picoseconds: clock insertion 2.721 ns with OCV at the slow corner (limit 2.7 ns; skew 0.571 ns met) and hold in shift at the fast corner, -0.016 ns at sign-off on one endpoint (`scan_in[0]` to `apb.field_bias[1]`), so it is not signed off either (`runs/a2-sram-diodes.rst`, `signoff/pending`). The frozen flow built again the same way (n10) has no antenna marker over 220 and misses setup by 0.014 ns at one endpoint at sign-off.
 
 The release blocks were rebuilt from an empty build folder in a clone at 798fabc, the last commit before release 1.2, with `make decision-eco THREADS=8`: n9 (the frozen flow to its closure ECO), k9 (kit ECO) and d14 (decision ECO). n9's and k9's stage summaries (`11_eco.txt`, `12_kit.txt`) read as n8's and k8's line for line, and their clock reports' midpoint figures equal the released ones (2.494 / 0.577 ns and 2.566 / 0.552 ns at the slow corner). The original files are not on this machine, so the layouts were not compared byte for byte. The decision ECO scripts (`flow/decision_eco.tcl`, `mk/decision.mk`) stay in the tree for release 1.1 and run as they did at 084accb (its release run) and 798fabc; `make signoff` no longer runs them, and `make signoff-1.1` does.
 
@@ -45,7 +45,7 @@ A release leaves out the kit's extra DRC rules, as sign-off does for a release o
 | banned cells | none of the delay cells and `sg13g2_mux4_1` | 0 | n7, k7: c9cc84f |
 | scan | eight chains, equal within 2% | 8 x 1,710 flops; the shift simulation of each final netlist passes every chain | n7, k7: c9cc84f |
 | reset | no control output unknown after reset | four-state simulation passes | v3, fababf9 |
-| routing | signals on Metal1 to Metal5 | no router violation, no open net, no antenna net, LVS clean, DRC clean (release rules on both blocks; the extra rules on n7 and k6); antenna deck 0 markers | n7, k7: c9cc84f; k6: 4dd2bc6 |
+| routing | signals on Metal1 to Metal5 | no router violation, no open net, no antenna net, LVS clean, DRC clean (release rules on both blocks; the extra rules on n7 and k6); the kit's antenna deck 0 markers; the strict antenna count was not run on n7 or k7, and the frozen flow built at 0de4b66 had three SRAM address nets at 235 to 255 in it (section Status) | n7, k7: c9cc84f; k6: 4dd2bc6 |
 | static IR drop | at most 2.5% per rail | 0.18% on each rail (sign-off's IR group, every TopMetal2 pin at the supply) | n7: c9cc84f |
 | power | reported | 151.1 mW (n7), 155.7 mW in the derived kit (k7) | n7, k7: c9cc84f |
 | kit update | no banned cell, every target at 1.1 times capacitance, at most 10% of instances changed | k7: 101 of 110,328 instances changed (0.09%), none moved, no banned cell, setup +0.024 ns, hold +0.050 ns, no electrical miss on its extraction | k7: c9cc84f |
@@ -88,7 +88,10 @@ The queue does not meet the requirement for every order of the fill's beats: an 
 | reset | four-state simulation of the patched RTL | passes | 6a38e47 |
 | size | ceiling 170,000 cells | 87,338 cells after synthesis (release 1.1's sources: 86,096), 1,403,672 um2 without ABC's buffers | r1: 6a38e47 |
 | utilization | at most 70% placed for release 1.2 (floorplan check, raised from 1.x's 68% with its reason in `mk/r12.mk`) | r4L 69.4% after its kit ECO with the SRAMs (1,947,811 um2 of cells, the floorplan check on `12_kit`), r4 69.3% after its closure ECO; met | r4L: 0a4e5f1; r4: 16e2963 |
+| antennas | the technology LEF's ratio limits on the GDS (own strict count: a diode or driver counts only from the metal that joins it; up to 220 may stand) | r5's kit ECO layout: 0 markers (`make antenna-strict`); 978 diodes at the SRAMs' edges; sign-off's antenna group and the kit's deck pass; r4L's flow, built at 0de4b66, had one net at 221 on Metal3 (`ref_store.bank[0]` `A_ADDR[6]`) | r5: 3ad2ae9 |
 | routing | no overflow, no violation | r4: no overflow in global route, 0 violations after detailed routing and two antenna rounds, the closure ECO's incremental routes 0 overflow and 0 violations; r4L's kit ECO 0 violations and 0 antenna nets; sign-off's routing and antenna groups pass on r4L | r4: 16e2963; r4L: 0a4e5f1 |
+| setup and hold (r5) | every mode and corner, OCV | r5 after the kit ECO, derived kit: func +0.022 ns setup (slow) and +0.050 ns hold (fast) on its own extraction; shift and capture hold -0.006 ns (fast, own timing) and -0.016 ns at sign-off (`scan_in[0]` to `apb.field_bias[1]`, 1 of 33,159 endpoints); missed | r5: 3ad2ae9 |
+| clock (r5) | insertion at most 2.7 ns, skew at most 0.6 ns, with OCV | r5 after the kit ECO: 2.721 ns (at `src_store.slot[0].sram.rdata[31]`) and 0.571 ns at the slow corner in func and shift, 1.273 / 0.289 ns fast; insertion missed by 0.021 ns (40 early leaves lifted) | r5: 3ad2ae9 |
 | setup and hold | every mode and corner, OCV | r4L after the kit ECO, derived kit: func +0.026 ns setup (slow) and +0.049 ns hold (fast), shift and capture +0.008 ns hold (fast); sign-off's slack group passes (42 items) | r4L: 0a4e5f1 |
 | clock | insertion at most 2.7 ns, skew at most 0.6 ns, with OCV | met on r4L after the kit ECO: 2.645 ns and 0.579 ns at the slow corner in func and shift, 1.217 / 0.276 ns fast (insertion over the plan's 2.6 ns aim, a warning); r4's kit ECO without the lift missed (2.648 / 0.610 ns) | r4L: 0a4e5f1; r4: 16e2963 |
 

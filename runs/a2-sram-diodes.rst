@@ -64,3 +64,6 @@ r5's sign-off (``signoff run signoff/kfme_r12.toml -j 6``) was run from the work
 
     FAIL  slack        41 of 42 items passed, 787 s
             fail hold/shift/fast_1p32V_m40C: -0.016276 ns (at least 0), scan_in[0] to apb.field_bias[1]$_DFF_PN0_/SCD; 1 of 33159 endpoints miss, by 0.01628 ns in all
+
+The whole run ended ``SIGNOFF FAIL kfme_r12 (not signed off): 28 passed; failed: slack, record; not applicable: lock, rebuilt, levels, faults``. Among the groups passed are DRC (3 of 3 items, 5,265 s), LVS, antenna, frozen, clocks, electrical, routing, power, IR drop, gate simulation, rtl, mutants and goals; record failed because ``runs/signoff.csv`` has no row for ``kfme_r12`` yet (``--record`` is to be run on a layout that passes). r5's floorplan check on ``12_kit`` passes every item (69.4% placed, 1,949,961 um2 of cells, ceiling 70%; chains of 1,799 and 1,800 flops), the four-state reset simulation of the patched RTL passes, and the kit's deck as shipped gives 0 markers.
+

@@ -81,7 +81,7 @@ The queue does not meet the requirement for every order of the fill's beats: an 
 
 | target (release 1.2) | specification | measured | run, commit |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS `kfme_r12` | not yet: on r4L's kit ECO layout 24 groups pass in partial runs (placement, size, structure, crossings, antenna, equiv, grid, frozen, macros, electrical, parasitics, slack, corners, routing, constrained, clocks, exceptions, sdc, rtl, LVS, power 167.41 mW, IR drop, gate simulation, DRC); goals and record need a whole run; the function groups pass on the patched sources (landing checks; bench 16 of 16, mutants 29 of 30 and 19 of 20, the same survivors as release 1.1) | r4L: 0a4e5f1 |
+| sign-off | SIGNOFF PASS `kfme_r12` | not yet: on r5's kit ECO layout (3ad2ae9) one whole run gave SIGNOFF FAIL with 28 groups passed (DRC 3 of 3, LVS, antenna, frozen, clocks, electrical, routing, power, IR drop, gate simulation, rtl, mutants and goals among them), slack failed on one hold endpoint in shift (-0.016 ns) and record has no row for `kfme_r12` yet (lock not applicable in that work tree); earlier, on r4L's kit ECO layout 24 groups pass in partial runs (placement, size, structure, crossings, antenna, equiv, grid, frozen, macros, electrical, parasitics, slack, corners, routing, constrained, clocks, exceptions, sdc, rtl, LVS, power 167.41 mW, IR drop, gate simulation, DRC); goals and record need a whole run; the function groups pass on the patched sources (landing checks; bench 16 of 16, mutants 29 of 30 and 19 of 20, the same survivors as release 1.1) | r4L: 0a4e5f1 |
 | pair throughput | at most 1,080 cycles a pair, whatever the order of the fill's beats | the bench's bank-following order 984.6 cycles a pair (release 1.1: 1,150), fixed 1,080-cycle slots in time (`stalls`); the layout order 971; missed for an order built against the queue, 1,148.6 (`make fill-worst`) | 6a38e47 |
 | pair latency | at most 1,080 cycles from the last input beat | 972 cycles (`bench_pair_cycles`) | 6a38e47 |
 | drop counters | a malformed input counted once in `WEST_DROPS` or `NORTH_DROPS` | met for last beats at edge k - 1, k and k + 1 of a test request (`memtest`; release 1.1 counts k and k + 1 in `TEST_DROPS`) | 6a38e47 |

@@ -1612,6 +1612,28 @@ Every run of the flow that reached a stage, newest last. Timing is at the slow c
      - 1,947,811
      - 69.4%
      - 0
+   * - n10s
+     - c7e15b4 (first start of n10, stopped in detailed routing)
+     - 8_grt, first form of the diodes (1,035 at the end of the stage)
+     - -0.458
+     - -11.661
+     - +0.053
+     - 0
+     - not run
+     - 1,862,639
+     - not read
+     - 0
+   * - r5s
+     - c7e15b4 (first start of r5, stopped in detailed routing)
+     - 8_grt, first form of the diodes (1,583 at the end of the stage)
+     - -0.916
+     - -24.787
+     - -0.009
+     - 0
+     - not run
+     - 1,949,716
+     - not read
+     - 0
    * - n10
      - 3ad2ae9
      - 11_eco, diodes at the SRAMs' edges, from an empty build folder (sign-off: setup -0.014 ns at one endpoint)

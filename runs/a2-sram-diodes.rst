@@ -9,7 +9,7 @@ Changes
 - ``flow/diodes.tcl`` (c7e15b4, 409e275, 3ad2ae9): an ``sg13g2_antennanp`` beside each SRAM signal input and each gate input that an SRAM output drives, where no diode of the pin's net stands within reach (40 um of a macro pin, 20 um of a gate pin) and none was put there for the pin. A new diode goes to the nearest free site within the reach, else within twice it, else beside the pin for detailed placement to make room; each keeps the pin that it serves as a property, and one whose net has lost its macro pin is removed. The global-route stage calls it before the first route and in each incremental route, the closure and kit-update ECOs in each round ahead of legalization. Tied inputs (1,456, their tie cells shared within 20 um bins) and the eight SRAM clock pins take none (reasons in the file and in the plan, Antennas).
 - ``make antenna-strict`` (``mk/antenna.mk``): the kit's antenna deck with three substitutions in a run-time copy (a diode or driver counts on a layer's check only where the metal up to that layer joins it, and the deck's separate ratio with a diode is dropped), on the final GDS. A metal marker at a ratio of at most 220 stands and is listed; any other marker fails, as does a substitution that does not take, a missing report or rule, or a ratio that cannot be read. It runs in the frozen block's final checks and in the kit ECOs' checks. ``make antenna-strict-cases`` draws four small layouts (``scripts/antenna_case.py``) and runs the target on each, in the landing checks: a gate with a Metal1 ratio of 240 fails (7 markers, Metal1 to TopMetal2), 210 warns (the markers stand), 100 passes, and 240 with a diode on the plate passes.
 
-The first form put each diode in the nearest row at its pin and left the site to legalization. On release 1.2's global route the hold buffers that move beside the SRAM data pins filled those rows, legalization took diodes up to tens of microns away, and each later call added more: 1,583 diodes at the end of the stage where the first call had put 984, setup -0.916 ns against r4's -0.552 ns there. The second form (409e275) went straight to free sites and stopped the stage where none was free within twice the reach: 29 gate pins on r5's tree-stage placement. Both starts were stopped and the stage ran again at 3ad2ae9.
+The first form put each diode in the nearest row at its pin and left the site to legalization. On release 1.2's global route the hold buffers that move beside the SRAM data pins filled those rows, legalization took diodes up to tens of microns away, and each later call added more: 1,583 diodes at the end of the stage where the first call had put 984, setup -0.916 ns against r4's -0.552 ns there. The second form (409e275) went straight to free sites and stopped the stage where none was free within twice the reach: 29 gate pins on r5's tree-stage placement. The first starts (n10s and r5s in the run table, c7e15b4) ended the global-route stage and were stopped in detailed routing; the second (409e275) stopped in the global-route stage with that error, on both builds. The stage then ran again at 3ad2ae9.
 
 Runs
 ----

@@ -87,9 +87,9 @@ The queue does not meet the requirement for every order of the fill's beats: an 
 | drop counters | a malformed input counted once in `WEST_DROPS` or `NORTH_DROPS` | met for last beats at edge k - 1, k and k + 1 of a test request (`memtest`; release 1.1 counts k and k + 1 in `TEST_DROPS`) | 6a38e47 |
 | reset | four-state simulation of the patched RTL | passes | 6a38e47 |
 | size | ceiling 170,000 cells | 87,338 cells after synthesis (release 1.1's sources: 86,096), 1,403,672 um2 without ABC's buffers | r1: 6a38e47 |
-| utilization | at most 70% placed for release 1.2 (floorplan check, raised from 1.x's 68% with its reason in `mk/r12.mk`) | r4L 69.4% after its kit ECO with the SRAMs (1,947,811 um2 of cells, the floorplan check on `12_kit`), r4 69.3% after its closure ECO; met | r4L: 0a4e5f1; r4: 16e2963 |
+| utilization | at most 70% placed for release 1.2 (floorplan check, raised from 1.x's 68% with its reason in `mk/r12.mk`) | r4L 69.4% after its kit ECO with the SRAMs (1,947,811 um2 of cells, the floorplan check on `12_kit`), r4 69.3% after its closure ECO; r5 69.4% after its kit ECO with 978 diodes at the SRAMs' edges (1,949,961 um2); met | r4L: 0a4e5f1; r4: 16e2963; r5: 3ad2ae9 |
 | antennas | the technology LEF's ratio limits on the GDS (own strict count: a diode or driver counts only from the metal that joins it; up to 220 may stand) | r5's kit ECO layout: 0 markers (`make antenna-strict`); 978 diodes at the SRAMs' edges; sign-off's antenna group and the kit's deck pass; r4L's flow, built at 0de4b66, had one net at 221 on Metal3 (`ref_store.bank[0]` `A_ADDR[6]`) | r5: 3ad2ae9 |
-| routing | no overflow, no violation | r4: no overflow in global route, 0 violations after detailed routing and two antenna rounds, the closure ECO's incremental routes 0 overflow and 0 violations; r4L's kit ECO 0 violations and 0 antenna nets; sign-off's routing and antenna groups pass on r4L | r4: 16e2963; r4L: 0a4e5f1 |
+| routing | no overflow, no violation | r4: no overflow in global route, 0 violations after detailed routing and two antenna rounds, the closure ECO's incremental routes 0 overflow and 0 violations; r4L's kit ECO 0 violations and 0 antenna nets; sign-off's routing and antenna groups pass on r4L; r5: no overflow in global route, 0 violations after detailed routing, the closure and kit ECOs 0 violations and 0 antenna nets, sign-off's routing, antenna and DRC groups pass | r4: 16e2963; r4L: 0a4e5f1; r5: 3ad2ae9 |
 | setup and hold (r5) | every mode and corner, OCV | r5 after the kit ECO, derived kit: func +0.022 ns setup (slow) and +0.050 ns hold (fast) on its own extraction; shift and capture hold -0.006 ns (fast, own timing) and -0.016 ns at sign-off (`scan_in[0]` to `apb.field_bias[1]`, 1 of 33,159 endpoints); missed | r5: 3ad2ae9 |
 | clock (r5) | insertion at most 2.7 ns, skew at most 0.6 ns, with OCV | r5 after the kit ECO: 2.721 ns (at `src_store.slot[0].sram.rdata[31]`) and 0.571 ns at the slow corner in func and shift, 1.273 / 0.289 ns fast; insertion missed by 0.021 ns (40 early leaves lifted) | r5: 3ad2ae9 |
 | setup and hold | every mode and corner, OCV | r4L after the kit ECO, derived kit: func +0.026 ns setup (slow) and +0.049 ns hold (fast), shift and capture +0.008 ns hold (fast); sign-off's slack group passes (42 items) | r4L: 0a4e5f1 |

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/kfme.sv b/rtl/kfme.sv
---- a/rtl/kfme.sv	2026-12-27 19:23:16.721704092 +0000
-+++ b/rtl/kfme.sv	2026-12-27 20:24:04.647596103 +0000
+--- a/rtl/kfme.sv	2026-12-30 01:20:24.691897081 +0000
++++ b/rtl/kfme.sv	2026-12-30 01:20:24.696756652 +0000
 @@ -127,6 +127,7 @@
    logic [7:0]  src_wr_addr;
    logic [31:0] src_wr_data;
@@ -70,9 +70,9 @@ diff -ruN a/rtl/kfme.sv b/rtl/kfme.sv
      .west_drops        (status_west_drops),
      .north_drops       (status_north_drops),
 diff -ruN a/rtl/kfme_fill.sv b/rtl/kfme_fill.sv
---- a/rtl/kfme_fill.sv	2026-12-27 19:23:16.721081094 +0000
-+++ b/rtl/kfme_fill.sv	2026-12-27 21:15:32.544194870 +0000
-@@ -1,11 +1,15 @@
+--- a/rtl/kfme_fill.sv	2026-12-30 01:20:24.689789013 +0000
++++ b/rtl/kfme_fill.sv	2026-12-30 01:20:24.695673733 +0000
+@@ -1,11 +1,16 @@
  // North window fill input with the reference half queue.
 -// Beats are captured from the port into a two-entry buffer and checked as a
 -// fill, which is a bank-7 header followed by exactly 636 data beats to banks
@@ -84,18 +84,19 @@ diff -ruN a/rtl/kfme_fill.sv b/rtl/kfme_fill.sv
 +// Beats are captured from the port into a two-entry buffer and checked in
 +// arrival order as a fill, which is a bank-7 header followed by exactly 636
 +// data beats to banks 0 to 5 with n_last on the last one. Checked data beats
-+// wait in a small write queue, and each cycle the oldest entry whose bank is
-+// not being read goes to the reference store, so a beat for a busy bank never
-+// holds up beats for free ones. A half is claimed at the port with the first
-+// beat of a fill and turns ready once the fill has been checked and none of
-+// its words is left in the queue.
++// take their place in the banks (field candidates' luma lines alternate
++// between the parities) and wait in a write queue of four entries, and each
++// cycle the oldest entry whose bank is not being read goes to the reference
++// store, so a beat for a busy bank never holds up beats for free ones. A half
++// is claimed at the port with the first beat of a fill and turns ready once
++// the fill has been checked and none of its words is left in the queue.
 +module kfme_fill #(
-+  parameter int QUEUE_DEPTH = 8
++  parameter int QUEUE_DEPTH = 4
 +) (
    input  logic        clk,
    input  logic        rst_n,
    input  logic        test_en,
-@@ -19,12 +23,13 @@
+@@ -19,12 +24,13 @@
  
    output logic        fill_valid,
    output logic        fill_half,
@@ -111,7 +112,7 @@ diff -ruN a/rtl/kfme_fill.sv b/rtl/kfme_fill.sv
  
    output logic        head_valid,
    output logic        head_slot,
-@@ -47,6 +52,7 @@
+@@ -47,6 +53,7 @@
    localparam logic [2:0] UNUSED_BANK = 3'd6;
    localparam logic [9:0] LAST_DATA_COUNT = 10'd635;
    localparam logic [9:0] OVERLONG = 10'd636;
@@ -119,7 +120,7 @@ diff -ruN a/rtl/kfme_fill.sv b/rtl/kfme_fill.sv
  
    logic        accept;
    logic        push;
-@@ -77,13 +83,27 @@
+@@ -77,13 +84,27 @@
    logic        fill_good;
    logic [9:0]  data_count;
    logic        fill_complete;
@@ -152,7 +153,7 @@ diff -ruN a/rtl/kfme_fill.sv b/rtl/kfme_fill.sv
  
    slot_state_t slot_state [2];
    slot_state_t slot_settled [2];
-@@ -178,6 +198,8 @@
+@@ -178,6 +199,8 @@
  
    // fill checker
    assign beat_valid = buffer_count != 2'd0;
@@ -161,7 +162,7 @@ diff -ruN a/rtl/kfme_fill.sv b/rtl/kfme_fill.sv
    // data select, one pointer copy for each 16 bits
    for (genvar q = 0; q < 4; q++) begin : beat_quarter
      assign beat_data[q*16 +: 16] = data_pointer[q] ? entry[1].data[q*16 +: 16] : entry[0].data[q*16 +: 16];
-@@ -190,9 +212,8 @@
+@@ -190,9 +213,8 @@
    assign beat_is_header = beat_bank == HEADER_BANK;
    assign beat_is_write = (beat_bank != HEADER_BANK) && (beat_bank != UNUSED_BANK);
  
@@ -173,10 +174,61 @@ diff -ruN a/rtl/kfme_fill.sv b/rtl/kfme_fill.sv
    assign fill_complete = in_fill & fill_good & beat_is_write & (data_count == LAST_DATA_COUNT);
    assign fill_end = pop & beat_last;
  
-@@ -231,37 +252,137 @@
+@@ -231,37 +253,188 @@
      end
    end
  
++  // Luma placement. The fill names a word by the layout of the interface
++  // (bank line l of parity p, word w, index n = 3 l + w). Field candidates'
++  // windows are stored like frame candidates', window line L in parity
++  // L & 1 at bank line 11 c + (L >> 1), so that every luma pass reads each
++  // parity on every other window line. Words outside the layout keep their
++  // address.
++  function automatic logic [9:0] luma_place(input logic [2:0] bank, input logic [6:0] word);
++    logic [7:0]  index;
++    logic [15:0] scaled;
++    logic [6:0]  line;
++    logic [1:0]  column;
++    logic [6:0]  field_row;
++    logic        upper;
++    logic [4:0]  window_line;
++    logic [6:0]  base;
++    logic        parity;
++    logic [6:0]  placed_line;
++    logic [7:0]  placed_index;
++    index = {word, bank[0]};
++    scaled = 16'(index) * 16'd171;
++    line = scaled[15:9];
++    column = 2'(index - 8'(3 * line));
++    parity = bank[1];
++    placed_line = line;
++    if (line >= 7'd22) begin
++      field_row = line - 7'd22;
++      upper = field_row >= 7'd22;
++      window_line = upper ? 5'(field_row - 7'd22) : 5'(field_row);
++      case ({upper, bank[1]})
++        2'b00: base = 7'd22;
++        2'b01: base = 7'd33;
++        2'b11: base = 7'd44;
++        default: base = 7'd55;
++      endcase
++      parity = window_line[0];
++      placed_line = base + 7'(window_line[4:1]);
++    end
++    placed_index = 8'(3 * placed_line) + 8'(column);
++    if (bank[2] || index >= 8'd198) begin
++      luma_place = {bank, word};
++    end else begin
++      luma_place = {1'b0, parity, placed_index[0], placed_index[7:1]};
++    end
++  endfunction
++
++  logic [9:0]  placed_addr;
++  logic [2:0]  placed_bank;
++
++  assign placed_addr = luma_place(beat_bank, beat_addr[6:0]);
++  assign placed_bank = placed_addr[9:7];
++
 +  // write queue entries, one gated clock each
 +  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : queue
 +    kfme_clock_gate gate (
@@ -193,8 +245,8 @@ diff -ruN a/rtl/kfme_fill.sv b/rtl/kfme_fill.sv
 +
 +    always_ff @(posedge queue_clock[i]) begin
 +      data <= beat_data;
-+      word <= beat_addr[6:0];
-+      bank <= 6'(1) << beat_bank;
++      word <= placed_addr[6:0];
++      bank <= 6'(1) << placed_bank;
 +      half <= beat_slot;
 +    end
 +
@@ -264,8 +316,8 @@ diff -ruN a/rtl/kfme_fill.sv b/rtl/kfme_fill.sv
 +      fill_word = fill_word | selected_word[i];
 +      fill_data = fill_data | selected_data[i];
 +    end
-   end
- 
++  end
++
 +  assign fill_valid = |queue_select;
 +
 +  // next free entry
@@ -282,8 +334,8 @@ diff -ruN a/rtl/kfme_fill.sv b/rtl/kfme_fill.sv
 +        queue_target_next[i] = 1'b1;
 +      end
 +    end
-+  end
-+
+   end
+ 
 +  assign queue_space = |queue_target;
 +
    always_ff @(posedge clk or negedge rst_n) begin
@@ -305,18 +357,18 @@ diff -ruN a/rtl/kfme_fill.sv b/rtl/kfme_fill.sv
 -      end
 +      queue_valid <= queue_occupied & ~queue_select;
 +      queue_target <= queue_target_next;
-+    end
-+  end
-+
+     end
+   end
+ 
+-  assign half_ready = fill_valid & fill_ready & fill_done;
 +  // half completion
 +  always_comb begin
 +    for (int s = 0; s < 2; s++) begin
 +      half_pending[s] = |(queue_valid & (s == 1 ? queue_half : ~queue_half));
 +      half_ready[s] = fill_checked[s] & ~half_pending[s];
-     end
-   end
- 
--  assign half_ready = fill_valid & fill_ready & fill_done;
++    end
++  end
++
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      fill_checked <= 2'b00;
@@ -333,7 +385,7 @@ diff -ruN a/rtl/kfme_fill.sv b/rtl/kfme_fill.sv
  
    // half queue
    always_comb begin
-@@ -277,8 +398,10 @@
+@@ -277,8 +450,10 @@
      if (drop) begin
        slot_settled[oldest_slot] = FREE;
      end
@@ -346,9 +398,51 @@ diff -ruN a/rtl/kfme_fill.sv b/rtl/kfme_fill.sv
      end
      if (fill_end & ~fill_complete) begin
        slot_settled[beat_slot] = FREE;
+diff -ruN a/rtl/kfme_luma_interp.sv b/rtl/kfme_luma_interp.sv
+--- a/rtl/kfme_luma_interp.sv	2026-12-30 01:20:24.690129271 +0000
++++ b/rtl/kfme_luma_interp.sv	2026-12-30 01:20:24.696319553 +0000
+@@ -151,33 +151,12 @@
+ 
+   assign reader = plan_next ? next : own;
+ 
++  // Every candidate's window line L is stored in parity L & 1 at bank line
++  // 11 c + (L >> 1), field candidates as frame candidates (the fill places
++  // them so), so each pass reads the two parities on alternate lines.
+   always_comb begin
+-    parity = 1'b0;
+-    bank_line = 7'd0;
+-    case (reader.cand)
+-      3'd0: begin
+-        parity = plan_line[0];
+-        bank_line = {3'd0, plan_line[4:1]};
+-      end
+-      3'd1: begin
+-        parity = plan_line[0];
+-        bank_line = {3'd0, plan_line[4:1]} + 7'd11;
+-      end
+-      3'd2: begin
+-        bank_line = {2'd0, plan_line} + 7'd22;
+-      end
+-      3'd3: begin
+-        parity = 1'b1;
+-        bank_line = {2'd0, plan_line} + 7'd22;
+-      end
+-      3'd4: begin
+-        parity = 1'b1;
+-        bank_line = {2'd0, plan_line} + 7'd44;
+-      end
+-      default: begin
+-        bank_line = {2'd0, plan_line} + 7'd44;
+-      end
+-    endcase
++    parity = plan_line[0];
++    bank_line = {3'd0, plan_line[4:1]} + 7'(11 * reader.cand);
+     word_index = {1'b0, bank_line} + {bank_line, 1'b0} + {7'd0, reader.strip};
+   end
+ 
 diff -ruN a/rtl/kfme_ref_store.sv b/rtl/kfme_ref_store.sv
---- a/rtl/kfme_ref_store.sv	2026-12-27 19:23:16.721156876 +0000
-+++ b/rtl/kfme_ref_store.sv	2026-12-27 20:24:04.646597650 +0000
+--- a/rtl/kfme_ref_store.sv	2026-12-30 01:20:24.689968850 +0000
++++ b/rtl/kfme_ref_store.sv	2026-12-30 01:20:24.696185803 +0000
 @@ -1,6 +1,6 @@
  // Reference banks: request registers next to the six 256x64 macros.
 -// Reads take a bank ahead of fill writes, and fill_ready tells the fill unit
@@ -398,8 +492,8 @@ diff -ruN a/rtl/kfme_ref_store.sv b/rtl/kfme_ref_store.sv
      always_ff @(posedge clk or negedge rst_n) begin
        if (!rst_n) begin
 diff -ruN a/rtl/kfme_seq.sv b/rtl/kfme_seq.sv
---- a/rtl/kfme_seq.sv	2026-12-27 19:23:16.721468260 +0000
-+++ b/rtl/kfme_seq.sv	2026-12-27 20:24:19.045183356 +0000
+--- a/rtl/kfme_seq.sv	2026-12-30 01:20:24.690660095 +0000
++++ b/rtl/kfme_seq.sv	2026-12-30 01:20:24.696423958 +0000
 @@ -3,7 +3,8 @@
  // their numbers match, dropping the older of the two when they do not. A pair
  // issues the twelve luma passes in the fixed order, each as early as it may go,
@@ -468,8 +562,8 @@ diff -ruN a/rtl/kfme_seq.sv b/rtl/kfme_seq.sv
            pair_state <= PAIR_TEST;
            test_grant <= 1'b1;
 diff -ruN a/rtl/kfme_west.sv b/rtl/kfme_west.sv
---- a/rtl/kfme_west.sv	2026-12-27 19:23:16.720958253 +0000
-+++ b/rtl/kfme_west.sv	2026-12-27 20:24:04.648309331 +0000
+--- a/rtl/kfme_west.sv	2026-12-30 01:20:24.689436203 +0000
++++ b/rtl/kfme_west.sv	2026-12-30 01:20:24.696539204 +0000
 @@ -22,6 +22,7 @@
    output logic [31:0]      src_wr_data,
  

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/kfme.sv b/rtl/kfme.sv
---- a/rtl/kfme.sv	2026-12-30 01:20:24.691897081 +0000
-+++ b/rtl/kfme.sv	2026-12-30 01:20:24.696756652 +0000
+--- a/rtl/kfme.sv	2026-12-30 01:38:03.219075410 +0000
++++ b/rtl/kfme.sv	2026-12-30 01:38:03.224914274 +0000
 @@ -127,6 +127,7 @@
    logic [7:0]  src_wr_addr;
    logic [31:0] src_wr_data;
@@ -70,8 +70,8 @@ diff -ruN a/rtl/kfme.sv b/rtl/kfme.sv
      .west_drops        (status_west_drops),
      .north_drops       (status_north_drops),
 diff -ruN a/rtl/kfme_fill.sv b/rtl/kfme_fill.sv
---- a/rtl/kfme_fill.sv	2026-12-30 01:20:24.689789013 +0000
-+++ b/rtl/kfme_fill.sv	2026-12-30 01:20:24.695673733 +0000
+--- a/rtl/kfme_fill.sv	2026-12-30 01:38:03.218532563 +0000
++++ b/rtl/kfme_fill.sv	2026-12-30 01:38:03.224830057 +0000
 @@ -1,11 +1,16 @@
  // North window fill input with the reference half queue.
 -// Beats are captured from the port into a two-entry buffer and checked as a
@@ -84,12 +84,12 @@ diff -ruN a/rtl/kfme_fill.sv b/rtl/kfme_fill.sv
 +// Beats are captured from the port into a two-entry buffer and checked in
 +// arrival order as a fill, which is a bank-7 header followed by exactly 636
 +// data beats to banks 0 to 5 with n_last on the last one. Checked data beats
-+// take their place in the banks (field candidates' luma lines alternate
-+// between the parities) and wait in a write queue of four entries, and each
-+// cycle the oldest entry whose bank is not being read goes to the reference
-+// store, so a beat for a busy bank never holds up beats for free ones. A half
-+// is claimed at the port with the first beat of a fill and turns ready once
-+// the fill has been checked and none of its words is left in the queue.
++// take their bank (the luma words of a field candidate's odd window lines
++// swap parity) and wait in a write queue of four entries, and each cycle the
++// oldest entry whose bank is not being read goes to the reference store, so
++// a beat for a busy bank never holds up beats for free ones. A half is
++// claimed at the port with the first beat of a fill and turns ready once the
++// fill has been checked and none of its words is left in the queue.
 +module kfme_fill #(
 +  parameter int QUEUE_DEPTH = 4
 +) (
@@ -174,60 +174,36 @@ diff -ruN a/rtl/kfme_fill.sv b/rtl/kfme_fill.sv
    assign fill_complete = in_fill & fill_good & beat_is_write & (data_count == LAST_DATA_COUNT);
    assign fill_end = pop & beat_last;
  
-@@ -231,37 +253,188 @@
+@@ -231,37 +253,164 @@
      end
    end
  
-+  // Luma placement. The fill names a word by the layout of the interface
-+  // (bank line l of parity p, word w, index n = 3 l + w). Field candidates'
-+  // windows are stored like frame candidates', window line L in parity
-+  // L & 1 at bank line 11 c + (L >> 1), so that every luma pass reads each
-+  // parity on every other window line. Words outside the layout keep their
-+  // address.
-+  function automatic logic [9:0] luma_place(input logic [2:0] bank, input logic [6:0] word);
-+    logic [7:0]  index;
-+    logic [15:0] scaled;
-+    logic [6:0]  line;
-+    logic [1:0]  column;
-+    logic [6:0]  field_row;
-+    logic        upper;
-+    logic [4:0]  window_line;
-+    logic [6:0]  base;
-+    logic        parity;
-+    logic [6:0]  placed_line;
-+    logic [7:0]  placed_index;
-+    index = {word, bank[0]};
-+    scaled = 16'(index) * 16'd171;
-+    line = scaled[15:9];
-+    column = 2'(index - 8'(3 * line));
-+    parity = bank[1];
-+    placed_line = line;
-+    if (line >= 7'd22) begin
-+      field_row = line - 7'd22;
-+      upper = field_row >= 7'd22;
-+      window_line = upper ? 5'(field_row - 7'd22) : 5'(field_row);
-+      case ({upper, bank[1]})
-+        2'b00: base = 7'd22;
-+        2'b01: base = 7'd33;
-+        2'b11: base = 7'd44;
-+        default: base = 7'd55;
-+      endcase
-+      parity = window_line[0];
-+      placed_line = base + 7'(window_line[4:1]);
-+    end
-+    placed_index = 8'(3 * placed_line) + 8'(column);
-+    if (bank[2] || index >= 8'd198) begin
-+      luma_place = {bank, word};
-+    end else begin
-+      luma_place = {1'b0, parity, placed_index[0], placed_index[7:1]};
-+    end
-+  endfunction
++  // Stored bank. Word a of luma bank b has index n = 2 a + b[0] in its
++  // parity, on bank line n / 3. Field candidates hold bank lines 22 to 65
++  // (n from 66, a from 33), and a field window line L is bank line 22 + L or
++  // 44 + L, so L is odd with the bank line, that is when n mod 6, which is
++  // 2 (a mod 3) + b[0], is 3 or more. Those words go to the other parity at
++  // the same word, so that a field pass reads the parities on alternate
++  // lines. Words past the layout (a from 99) keep their bank.
++  logic [1:0] word_mod3;
++  logic       field_word;
++  logic       odd_line;
++  logic       parity_swap;
++  logic [2:0] stored_bank;
 +
-+  logic [9:0]  placed_addr;
-+  logic [2:0]  placed_bank;
++  always_comb begin
++    word_mod3 = 2'd0;
++    for (int k = 6; k >= 0; k--) begin
++      word_mod3 = (word_mod3 == 2'd0) ? {1'b0, beat_addr[k]} :
++                  (word_mod3 == 2'd1) ? (beat_addr[k] ? 2'd0 : 2'd2) :
++                                        (beat_addr[k] ? 2'd2 : 2'd1);
++    end
++  end
 +
-+  assign placed_addr = luma_place(beat_bank, beat_addr[6:0]);
-+  assign placed_bank = placed_addr[9:7];
++  assign field_word = (beat_addr[6:0] >= 7'd33) && (beat_addr[6:0] <= 7'd98);
++  assign odd_line = (word_mod3 == 2'd2) || ((word_mod3 == 2'd1) && beat_bank[0]);
++  assign parity_swap = ~beat_bank[2] & field_word & odd_line;
++  assign stored_bank = {beat_bank[2], beat_bank[1] ^ parity_swap, beat_bank[0]};
 +
 +  // write queue entries, one gated clock each
 +  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : queue
@@ -245,8 +221,8 @@ diff -ruN a/rtl/kfme_fill.sv b/rtl/kfme_fill.sv
 +
 +    always_ff @(posedge queue_clock[i]) begin
 +      data <= beat_data;
-+      word <= placed_addr[6:0];
-+      bank <= 6'(1) << placed_bank;
++      word <= beat_addr[6:0];
++      bank <= 6'(1) << stored_bank;
 +      half <= beat_slot;
 +    end
 +
@@ -385,7 +361,7 @@ diff -ruN a/rtl/kfme_fill.sv b/rtl/kfme_fill.sv
  
    // half queue
    always_comb begin
-@@ -277,8 +450,10 @@
+@@ -277,8 +426,10 @@
      if (drop) begin
        slot_settled[oldest_slot] = FREE;
      end
@@ -399,50 +375,44 @@ diff -ruN a/rtl/kfme_fill.sv b/rtl/kfme_fill.sv
      if (fill_end & ~fill_complete) begin
        slot_settled[beat_slot] = FREE;
 diff -ruN a/rtl/kfme_luma_interp.sv b/rtl/kfme_luma_interp.sv
---- a/rtl/kfme_luma_interp.sv	2026-12-30 01:20:24.690129271 +0000
-+++ b/rtl/kfme_luma_interp.sv	2026-12-30 01:20:24.696319553 +0000
-@@ -151,33 +151,12 @@
+--- a/rtl/kfme_luma_interp.sv	2026-12-30 01:38:03.218649442 +0000
++++ b/rtl/kfme_luma_interp.sv	2026-12-30 01:38:03.223778738 +0000
+@@ -151,6 +151,10 @@
  
    assign reader = plan_next ? next : own;
  
-+  // Every candidate's window line L is stored in parity L & 1 at bank line
-+  // 11 c + (L >> 1), field candidates as frame candidates (the fill places
-+  // them so), so each pass reads the two parities on alternate lines.
++  // A field candidate's window line L is at its bank line in its reference
++  // field's parity when L is even and in the other parity when L is odd
++  // (the fill places it so), so a field pass reads the two parities on
++  // alternate lines, as a frame pass does.
    always_comb begin
--    parity = 1'b0;
--    bank_line = 7'd0;
--    case (reader.cand)
--      3'd0: begin
--        parity = plan_line[0];
--        bank_line = {3'd0, plan_line[4:1]};
--      end
--      3'd1: begin
--        parity = plan_line[0];
--        bank_line = {3'd0, plan_line[4:1]} + 7'd11;
--      end
--      3'd2: begin
--        bank_line = {2'd0, plan_line} + 7'd22;
--      end
--      3'd3: begin
+     parity = 1'b0;
+     bank_line = 7'd0;
+@@ -164,17 +168,19 @@
+         bank_line = {3'd0, plan_line[4:1]} + 7'd11;
+       end
+       3'd2: begin
++        parity = plan_line[0];
+         bank_line = {2'd0, plan_line} + 7'd22;
+       end
+       3'd3: begin
 -        parity = 1'b1;
--        bank_line = {2'd0, plan_line} + 7'd22;
--      end
--      3'd4: begin
++        parity = ~plan_line[0];
+         bank_line = {2'd0, plan_line} + 7'd22;
+       end
+       3'd4: begin
 -        parity = 1'b1;
--        bank_line = {2'd0, plan_line} + 7'd44;
--      end
--      default: begin
--        bank_line = {2'd0, plan_line} + 7'd44;
--      end
--    endcase
-+    parity = plan_line[0];
-+    bank_line = {3'd0, plan_line[4:1]} + 7'(11 * reader.cand);
-     word_index = {1'b0, bank_line} + {bank_line, 1'b0} + {7'd0, reader.strip};
-   end
- 
++        parity = ~plan_line[0];
+         bank_line = {2'd0, plan_line} + 7'd44;
+       end
+       default: begin
++        parity = plan_line[0];
+         bank_line = {2'd0, plan_line} + 7'd44;
+       end
+     endcase
 diff -ruN a/rtl/kfme_ref_store.sv b/rtl/kfme_ref_store.sv
---- a/rtl/kfme_ref_store.sv	2026-12-30 01:20:24.689968850 +0000
-+++ b/rtl/kfme_ref_store.sv	2026-12-30 01:20:24.696185803 +0000
+--- a/rtl/kfme_ref_store.sv	2026-12-30 01:38:03.218594359 +0000
++++ b/rtl/kfme_ref_store.sv	2026-12-30 01:38:03.223660927 +0000
 @@ -1,6 +1,6 @@
  // Reference banks: request registers next to the six 256x64 macros.
 -// Reads take a bank ahead of fill writes, and fill_ready tells the fill unit
@@ -492,8 +462,8 @@ diff -ruN a/rtl/kfme_ref_store.sv b/rtl/kfme_ref_store.sv
      always_ff @(posedge clk or negedge rst_n) begin
        if (!rst_n) begin
 diff -ruN a/rtl/kfme_seq.sv b/rtl/kfme_seq.sv
---- a/rtl/kfme_seq.sv	2026-12-30 01:20:24.690660095 +0000
-+++ b/rtl/kfme_seq.sv	2026-12-30 01:20:24.696423958 +0000
+--- a/rtl/kfme_seq.sv	2026-12-30 01:38:03.218854747 +0000
++++ b/rtl/kfme_seq.sv	2026-12-30 01:38:03.223713405 +0000
 @@ -3,7 +3,8 @@
  // their numbers match, dropping the older of the two when they do not. A pair
  // issues the twelve luma passes in the fixed order, each as early as it may go,
@@ -562,8 +532,8 @@ diff -ruN a/rtl/kfme_seq.sv b/rtl/kfme_seq.sv
            pair_state <= PAIR_TEST;
            test_grant <= 1'b1;
 diff -ruN a/rtl/kfme_west.sv b/rtl/kfme_west.sv
---- a/rtl/kfme_west.sv	2026-12-30 01:20:24.689436203 +0000
-+++ b/rtl/kfme_west.sv	2026-12-30 01:20:24.696539204 +0000
+--- a/rtl/kfme_west.sv	2026-12-30 01:38:03.218414853 +0000
++++ b/rtl/kfme_west.sv	2026-12-30 01:38:03.223976578 +0000
 @@ -22,6 +22,7 @@
    output logic [31:0]      src_wr_data,
  

@@ -1,6 +1,6 @@
 diff -ruN a/tb/kfme_tb.sv b/tb/kfme_tb.sv
---- a/tb/kfme_tb.sv	2026-12-27 19:36:26.392445634 +0000
-+++ b/tb/kfme_tb.sv	2026-12-27 20:43:17.178785718 +0000
+--- a/tb/kfme_tb.sv	2026-12-30 01:38:03.219284251 +0000
++++ b/tb/kfme_tb.sv	2026-12-30 01:38:03.225090905 +0000
 @@ -1213,10 +1213,20 @@
  
      case (test_name)
@@ -33,7 +33,81 @@ diff -ruN a/tb/kfme_tb.sv b/tb/kfme_tb.sv
        default: fail($sformatf("unknown test %s", test_name));
      endcase
  
-@@ -2845,4 +2857,408 @@
+@@ -2126,6 +2138,22 @@
+     return (c == 2 || c == 3 ? 40 : 80) + 20 * k + 2 * line + w;
+   endfunction
+ 
++  // Where the block stores each window word (plan, Reference store): a
++  // field candidate's luma window line L at its bank line and word, in the
++  // other parity when L is odd; every other word at its address. The SRAM
++  // test port reads the stored words, so a read back expects at each stored
++  // word the fill's word from its address.
++  bit stored_used [0:5][0:127];
++  int stored_bank_of [0:5][0:127];
++  int stored_word_of [0:5][0:127];
++
++  function automatic int stored_bank_word(int c, int chroma, int k, int line, int w, output int bank);
++    int word;
++    word = layout_bank_word(c, chroma, k, line, w, bank);
++    if (!chroma && c >= 2 && line % 2 == 1) bank = bank ^ 2;
++    return word;
++  endfunction
++
+   // Checks a fill against the layout and returns its words by bank and word.
+   task automatic fill_image(int c, output logic [63:0] image [0:5][0:127]);
+     int hits [0:5][0:127];
+@@ -2133,6 +2161,7 @@
+       for (int w = 0; w < 128; w++) begin
+         hits[b][w] = 0;
+         layout_used[b][w] = 0;
++        stored_used[b][w] = 0;
+         image[b][w] = '0;
+       end
+     for (int i = 1; i < NORTH_BEATS; i++) begin
+@@ -2149,8 +2178,16 @@
+         for (int w = 0; w < 3; w++) begin
+           int bank;
+           int word;
++          int place_bank;
++          int place_word;
+           word = layout_bank_word(cand, 0, 0, line, w, bank);
+           layout_used[bank][word] = 1;
++          place_word = stored_bank_word(cand, 0, 0, line, w, place_bank);
++          if (stored_used[place_bank][place_word])
++            fail($sformatf("bench error: two luma words stored at bank %0d word %0d", place_bank, place_word));
++          stored_used[place_bank][place_word] = 1;
++          stored_bank_of[place_bank][place_word] = bank;
++          stored_word_of[place_bank][place_word] = word;
+           if (w == 2 && image[bank][word][63:48] != 16'h0)
+             fail($sformatf("luma window word 2 of candidate %0d line %0d has pixels 22 and 23 set", cand, line));
+         end
+@@ -2164,6 +2201,12 @@
+           word1 = layout_bank_word(cand, 1, k, line, 1, bank1);
+           layout_used[bank0][word0] = 1;
+           layout_used[bank1][word1] = 1;
++          stored_used[bank0][word0] = 1;
++          stored_used[bank1][word1] = 1;
++          stored_bank_of[bank0][word0] = bank0;
++          stored_word_of[bank0][word0] = word0;
++          stored_bank_of[bank1][word1] = bank1;
++          stored_word_of[bank1][word1] = word1;
+           if (image[bank0][word0][63:16] != image[bank1][word1][47:0])
+             fail($sformatf("chroma words of candidate %0d line %0d do not overlap by six samples", cand, line));
+         end
+@@ -2323,10 +2366,10 @@
+     for (int half = 0; half < 2; half++)
+       for (int b = 0; b < reference_banks; b++)
+         for (int w = 0; w < 128; w++)
+-          if (layout_used[b][w]) begin
++          if (stored_used[b][w]) begin
+             sels.push_back(b);
+             addresses.push_back(128 * half + w);
+-            expected_words.push_back(image[b][w]);
++            expected_words.push_back(image[stored_bank_of[b][w]][stored_word_of[b][w]]);
+           end
+     sels.push_back(7);
+     addresses.push_back(255);
+@@ -2845,4 +2888,500 @@
      wait_results();
      check_counters("functional mode after test mode");
    endtask
@@ -54,7 +128,11 @@ diff -ruN a/tb/kfme_tb.sv b/tb/kfme_tb.sv
 +  // 1,133 to 1,155 cycles a pair.
 +  localparam int START_EDGES = 3;
 +
-+  typedef enum int {EVEN_BANKS, ODD_BANKS, CHROMA_BANKS, NEXT_WORD} bank_group_t;
++  typedef enum int {EVEN_BANKS, ODD_BANKS, CHROMA_BANKS, CHROMA_EVEN, CHROMA_ODD, NEXT_WORD, ANY_WORD} bank_group_t;
++
++  // fill orders: layout order, the banks read in the cycle of each offer,
++  // and the banks read held for whole passes (below)
++  typedef enum int {ORDER_LAYOUT, ORDER_FOLLOW, ORDER_HOLD} fill_order_t;
 +
 +  // banks read in cycle t of a pair
 +  function automatic bank_group_t read_banks(longint t);
@@ -70,24 +148,75 @@ diff -ruN a/tb/kfme_tb.sv b/tb/kfme_tb.sv
 +  int fill_even [$];
 +  int fill_odd [$];
 +  int fill_chroma [$];
++  int fill_chroma_even [$];
++  int fill_chroma_odd [$];
 +  int fill_any [$];
++  int fill_left [0:5];
++  int fill_beat_bank [NORTH_BEATS];
++  int hold_pass = -1;
++  bank_group_t hold_frame_group = EVEN_BANKS;
++  bank_group_t hold_chroma_group = CHROMA_EVEN;
++  bit hold_chroma_chosen = 0;
++
++  // The order that holds to the banks being read: in an even-field pass
++  // (H2, Q2, H5, Q5) a word of bank 0 or 1, in an odd-field pass (H3, Q3,
++  // H4, Q4) of bank 2 or 3, in a frame pass of the luma parity with more
++  // words left as the pass begins, in the frame chroma rounds of the chroma
++  // bank with more words left as they begin, in the field chroma rounds of
++  // bank 4 or 5, else any word left at random. With the interface's layout
++  // stored as it is named, it keeps a queue full of words for the banks
++  // being read.
++  function automatic bank_group_t hold_banks(longint t);
++    int pass;
++    if (t < 0 || t >= CHROMA_END) return ANY_WORD;
++    if (t >= LUMA_CYCLES + 72) return CHROMA_BANKS;
++    if (t >= LUMA_CYCLES) begin
++      if (!hold_chroma_chosen) begin
++        hold_chroma_chosen = 1;
++        hold_chroma_group = fill_left[4] >= fill_left[5] ? CHROMA_EVEN : CHROMA_ODD;
++      end
++      return hold_chroma_group;
++    end
++    pass = int'(t / PASS_CYCLES);
++    case (pass)
++      3, 6, 9, 11: return EVEN_BANKS;
++      5, 7, 8, 10: return ODD_BANKS;
++      default: begin
++        if (pass != hold_pass) begin
++          hold_pass = pass;
++          hold_frame_group = fill_left[0] + fill_left[1] >= fill_left[2] + fill_left[3] ? EVEN_BANKS : ODD_BANKS;
++        end
++        return hold_frame_group;
++      end
++    endcase
++  endfunction
 +  bit fill_sent [NORTH_BEATS];
 +  bit fill_full_rate = 0;
 +  longint fill_head_edge = 0;
 +  longint scoring_start = -1_000_000;
 +
-+  // Takes the first beat not yet sent from the group, else from the whole fill.
-+  function automatic int take_fill_beat(bank_group_t group);
++  // Takes the first beat not yet sent from the group, else from the whole
++  // fill: the first one, or for ANY_WORD and in the hold order one at random.
++  function automatic int take_fill_beat(bank_group_t group, bit at_random);
 +    int beat;
 +    while (fill_even.size() > 0 && fill_sent[fill_even[0]]) void'(fill_even.pop_front());
 +    while (fill_odd.size() > 0 && fill_sent[fill_odd[0]]) void'(fill_odd.pop_front());
 +    while (fill_chroma.size() > 0 && fill_sent[fill_chroma[0]]) void'(fill_chroma.pop_front());
++    while (fill_chroma_even.size() > 0 && fill_sent[fill_chroma_even[0]]) void'(fill_chroma_even.pop_front());
++    while (fill_chroma_odd.size() > 0 && fill_sent[fill_chroma_odd[0]]) void'(fill_chroma_odd.pop_front());
 +    while (fill_sent[fill_any[0]]) void'(fill_any.pop_front());
 +    if (group == EVEN_BANKS && fill_even.size() > 0) beat = fill_even[0];
 +    else if (group == ODD_BANKS && fill_odd.size() > 0) beat = fill_odd[0];
 +    else if (group == CHROMA_BANKS && fill_chroma.size() > 0) beat = fill_chroma[0];
-+    else beat = fill_any[0];
++    else if (group == CHROMA_EVEN && fill_chroma_even.size() > 0) beat = fill_chroma_even[0];
++    else if (group == CHROMA_ODD && fill_chroma_odd.size() > 0) beat = fill_chroma_odd[0];
++    else if (at_random) begin
++      int unsent [$];
++      foreach (fill_any[i]) if (!fill_sent[fill_any[i]]) unsent.push_back(fill_any[i]);
++      beat = unsent[$urandom_range(unsent.size() - 1)];
++    end else beat = fill_any[0];
 +    fill_sent[beat] = 1'b1;
++    fill_left[fill_beat_bank[beat]]--;
 +    return beat;
 +  endfunction
 +
@@ -96,9 +225,10 @@ diff -ruN a/tb/kfme_tb.sv b/tb/kfme_tb.sv
 +
 +  // Offers a fill from edge first_edge at full rate, its last beat not before
 +  // edge last_edge. Each data beat is picked once the one before it has
-+  // moved: with follow_banks from the banks that the pair being scored reads
-+  // in the cycle of the offer, else in layout order.
-+  task automatic send_fill_ordered(int c, logic [15:0] number, bit follow_banks, longint first_edge,
++  // moved: in layout order, from the banks that the pair being scored reads
++  // in the cycle of the offer, or from the banks that it reads in the pass
++  // of the offer (hold_banks).
++  task automatic send_fill_ordered(int c, logic [15:0] number, fill_order_t order, longint first_edge,
 +                                   longint last_edge, output longint body_edge);
 +    north_beats_t beats;
 +    north_beats_t one;
@@ -106,15 +236,29 @@ diff -ruN a/tb/kfme_tb.sv b/tb/kfme_tb.sv
 +    fill_even.delete();
 +    fill_odd.delete();
 +    fill_chroma.delete();
++    fill_chroma_even.delete();
++    fill_chroma_odd.delete();
 +    fill_any.delete();
++    foreach (fill_left[b]) fill_left[b] = 0;
++    hold_pass = -1;
++    hold_chroma_chosen = 0;
 +    for (int b = 1; b < NORTH_BEATS; b++) begin
 +      beats[b][74] = 1'b0;
 +      fill_sent[b] = 1'b0;
 +      fill_any.push_back(b);
++      fill_beat_bank[b] = int'(beats[b][73:71]);
++      fill_left[beats[b][73:71]]++;
 +      case (beats[b][73:71])
 +        3'd0, 3'd1: fill_even.push_back(b);
 +        3'd2, 3'd3: fill_odd.push_back(b);
-+        default: fill_chroma.push_back(b);
++        3'd4: begin
++          fill_chroma.push_back(b);
++          fill_chroma_even.push_back(b);
++        end
++        default: begin
++          fill_chroma.push_back(b);
++          fill_chroma_odd.push_back(b);
++        end
 +      endcase
 +    end
 +
@@ -124,8 +268,12 @@ diff -ruN a/tb/kfme_tb.sv b/tb/kfme_tb.sv
 +    fill_full_rate = 1'b1;
 +    for (int i = 1; i < NORTH_BEATS; i++) begin
 +      bank_group_t group;
-+      group = follow_banks ? read_banks(cycle + 1 - scoring_start) : NEXT_WORD;
-+      one[0] = beats[take_fill_beat(group)];
++      case (order)
++        ORDER_FOLLOW: group = read_banks(cycle + 1 - scoring_start);
++        ORDER_HOLD: group = hold_banks(cycle + 1 - scoring_start);
++        default: group = NEXT_WORD;
++      endcase
++      one[0] = beats[take_fill_beat(group, order == ORDER_HOLD)];
 +      if (i < NORTH_BEATS - 1) begin
 +        drive_north(one, 0, 0);
 +      end else begin
@@ -179,9 +327,10 @@ diff -ruN a/tb/kfme_tb.sv b/tb/kfme_tb.sv
 +    join
 +  endtask
 +
-+  // Pairs back to back, each fill started 0 or 20 cycles after the pair
-+  // before it. Gives the mean period of the last seven results.
-+  task automatic fill_order_stream(int cases [$], bit follow_banks, output real period);
++  // Pairs back to back, each fill started offset cycles after the pair
++  // before it, or 0 and 20 in turn for a negative offset. Gives the mean
++  // period of the last seven results.
++  task automatic fill_order_stream(int cases [$], fill_order_t order, int offset, output real period);
 +    int pairs;
 +    int results_before;
 +    logic [15:0] numbers [$];
@@ -204,9 +353,9 @@ diff -ruN a/tb/kfme_tb.sv b/tb/kfme_tb.sv
 +            first_edge = 0;
 +            if (k > 0) begin
 +              wait (order_start[k-1] > 0);
-+              first_edge = order_start[k-1] + ((k % 2 == 1) ? 0 : 20);
++              first_edge = order_start[k-1] + (offset >= 0 ? offset : (k % 2 == 1) ? 0 : 20);
 +            end
-+            send_fill_ordered(cases[k], numbers[k], follow_banks, first_edge, 0, body_edge);
++            send_fill_ordered(cases[k], numbers[k], order, first_edge, 0, body_edge);
 +            order_north_last[k] = north_last_cycle;
 +            fill_cycles.push_back(north_last_cycle - fill_head_edge + 1);
 +          end
@@ -230,7 +379,7 @@ diff -ruN a/tb/kfme_tb.sv b/tb/kfme_tb.sv
 +
 +  // Fixed slots of 1,080 cycles. Each slot offers its packet and fill from
 +  // its start and holds both last beats to cycle 1,060 of the slot.
-+  task automatic fill_order_slots(int cases [$], bit follow_banks, output longint worst_body);
++  task automatic fill_order_slots(int cases [$], fill_order_t order, output longint worst_body);
 +    int pairs;
 +    int results_before;
 +    longint base;
@@ -265,7 +414,7 @@ diff -ruN a/tb/kfme_tb.sv b/tb/kfme_tb.sv
 +            longint slot_start;
 +            longint body_edge;
 +            slot_start = base + s * SLOT_CYCLES;
-+            send_fill_ordered(cases[s], numbers[s], follow_banks, slot_start, slot_start + SLOT_LAST_BEAT, body_edge);
++            send_fill_ordered(cases[s], numbers[s], order, slot_start, slot_start + SLOT_LAST_BEAT, body_edge);
 +            north_body[s] = body_edge;
 +            order_north_last[s] = north_last_cycle;
 +          end
@@ -327,7 +476,7 @@ diff -ruN a/tb/kfme_tb.sv b/tb/kfme_tb.sv
 +    // layout order as the control, then the order that follows the banks
 +    note("ten pairs back to back, fills in layout order");
 +    for (int p = 0; p < 10; p++) cases.push_back(first + p);
-+    fill_order_stream(cases, 0, period);
++    fill_order_stream(cases, ORDER_LAYOUT, -1, period);
 +    $display("FIGURE fill_period_layout %0.1f", period);
 +    if (period > SLOT_CYCLES)
 +      fail($sformatf("layout order: one pair every %0.1f cycles, over %0d", period, SLOT_CYCLES));
@@ -335,20 +484,37 @@ diff -ruN a/tb/kfme_tb.sv b/tb/kfme_tb.sv
 +    note("ten pairs back to back, fills following the banks being read");
 +    cases.delete();
 +    for (int p = 6; p < 16; p++) cases.push_back(first + p);
-+    fill_order_stream(cases, 1, period);
++    fill_order_stream(cases, ORDER_FOLLOW, -1, period);
 +    $display("FIGURE fill_period_banks %0.1f", period);
 +    if (period > SLOT_CYCLES)
 +      fail($sformatf("bank order: one pair every %0.1f cycles, over %0d", period, SLOT_CYCLES));
 +
++    // the order that holds to the banks being read for whole passes, with
++    // each fill 0, 20 and 40 cycles after the pair before it
++    for (int offset = 0; offset <= 40; offset += 20) begin
++      note($sformatf("ten pairs back to back, fills holding to the banks being read, %0d cycles after the pair", offset));
++      cases.delete();
++      for (int p = 0; p < 10; p++) cases.push_back(first + p);
++      fill_order_stream(cases, ORDER_HOLD, offset, period);
++      $display("FIGURE fill_period_hold_%0d %0.1f", offset, period);
++      if (period > SLOT_CYCLES)
++        fail($sformatf("hold order at %0d: one pair every %0.1f cycles, over %0d", offset, period, SLOT_CYCLES));
++    end
++
 +    note("fixed slots, fills in layout order");
 +    cases = '{first, first + 1, first + 2};
-+    fill_order_slots(cases, 0, body);
++    fill_order_slots(cases, ORDER_LAYOUT, body);
 +    note($sformatf("layout order: inputs but their last beats took at most %0d cycles of a slot", body));
 +
 +    note("fixed slots, fills following the banks being read");
 +    cases = '{first + 3, first + 4, first + 5, first + 6};
-+    fill_order_slots(cases, 1, body);
++    fill_order_slots(cases, ORDER_FOLLOW, body);
 +    $display("FIGURE fill_slot_inputs %0d", body);
++
++    note("fixed slots, fills holding to the banks being read");
++    cases = '{first + 7, first + 8, first + 9, first + 10};
++    fill_order_slots(cases, ORDER_HOLD, body);
++    $display("FIGURE fill_slot_inputs_hold %0d", body);
 +    check_counters("fill_order");
 +  endtask
 +

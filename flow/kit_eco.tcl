@@ -72,10 +72,14 @@ if {[info exists ::env(KIT_REPORT)]} {
     set hold_ends [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
     puts [format "kit-timing %s %s: setup %.3f ns (%d endpoints below zero), hold %.3f ns (%d endpoints below zero)" \
         $mode $corner $setup $setup_misses $hold [llength $hold_ends]]
-    # Hold endpoints below zero, for the ECO to pad in modes other than func
+    # Hold endpoints below the capture pad margin (flow/eco_repair.tcl), for
+    # the ECO to pad in modes other than func. Sign-off has read such an
+    # endpoint 10 ps below the ECO's own timing (r5: -0.016 against
+    # -0.006 ns), so endpoints a little above zero are padded too.
     if {[info exists ::env(HOLD_LIST)]} {
         set list [open $::env(HOLD_LIST) w]
-        foreach path_end $hold_ends {
+        foreach path_end [find_timing_paths -path_delay min -slack_max $capture_margin \
+                -group_path_count 100000 -endpoint_path_count 1] {
             set pin [get_full_name [$path_end pin]]
             puts $list "$pin [sta::format_time [$path_end slack] 4]"
         }
@@ -182,8 +186,12 @@ proc kit_round {round} {
         puts "kit r$round: [move_hold_buffers_to_loads $masters] hold buffers beside their loads"
     }
     unlock_cells $locked
+    # capture and shift hold: the start extraction's list in the first
+    # round, the last round's extraction's in each later one
     if {$round == 1 && [info exists ::env(HOLD_LIST)]} {
         pad_capture_hold $::env(HOLD_LIST)
+    } elseif {$round > 1} {
+        pad_capture_hold [capture_lists [expr {$round - 1}]]
     }
     incr resized_electrical [size_electrical]
     # Buffers at drivers come last in the round. The session's parasitics
@@ -214,6 +222,43 @@ proc kit_round {round} {
     return $touched
 }
 
+# Capture hold after a round, timed on its extraction in a session of its
+# own for each corner (this session holds func alone). In run r5 the
+# first round lifted early leaves and tapped an SRAM clock later, and a shift
+# and capture endpoint that the start extraction had above zero ended at
+# -0.006 ns (-0.016 ns at sign-off), which no later round saw. Returns the
+# list files; each lists the endpoints below the pad margin.
+proc capture_lists {round} {
+    global build corners
+    set prefix $build/12_kit_r$round
+    set lists {}
+    foreach corner $corners {
+        set list ${prefix}_capture_$corner.txt
+        file delete $list
+        exec env KIT_REPORT=capture CORNER=$corner ODB=$prefix.odb SPEF=${prefix}_$corner.spef HOLD_LIST=$list \
+            openroad -no_init -threads $::env(THREADS) -exit flow/kit_eco.tcl > ${prefix}_capture_$corner.log 2>@ stderr
+        if {![file exists $list]} {
+            error "kit_eco: no capture list $list"
+        }
+        lappend lists $list
+    }
+    return $lists
+}
+
+proc listed_endpoints {lists} {
+    set count 0
+    foreach list $lists {
+        set stream [open $list]
+        foreach line [split [read $stream] "\n"] {
+            if {$line ne ""} {
+                incr count
+            }
+        }
+        close $stream
+    }
+    return $count
+}
+
 remove_fillers
 set resized_electrical 0
 set buffered_electrical 0
@@ -230,9 +275,10 @@ for {set kit_round 1} {$kit_round <= $kit_rounds} {incr kit_round} {
     set setup [sta::worst_slack -max]
     set hold [sta::worst_slack -min]
     set electrical [llength [electrical_violators]]
-    puts [format "kit-eco r%d extracted: setup %.3f ns, hold %.3f ns, %d pins over a slew or capacitance limit" \
-        $kit_round $setup $hold $electrical]
-    if {$setup >= 0 && $hold >= 0 && !$electrical} break
+    set capture [listed_endpoints [capture_lists $kit_round]]
+    puts [format "kit-eco r%d extracted: setup %.3f ns, hold %.3f ns, %d pins over a slew or capacitance limit, %d capture endpoints below %.3f ns" \
+        $kit_round $setup $hold $electrical $capture $capture_margin]
+    if {$setup >= 0 && $hold >= 0 && !$electrical && !$capture} break
 }
 puts "kit-eco: [expr {min($kit_round, $kit_rounds)}] rounds"
 

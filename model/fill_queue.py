@@ -2,7 +2,10 @@
 """Cycle model of the fill's write queue against the bank reads of workload pairs.
 
 It bounds the last write over every fill order, runs the fixed orders, searches for a
-bad order, and writes orders as n_addr files for the RTL harness (fill_queue_tb.sv)."""
+bad order, and writes orders as n_addr files for the RTL harness (fill_queue_tb.sv).
+The queue holds words by the bank that stores them (stored_bank), and the read
+schedule is the RTL's, so the bound and the search cover every order of the
+interface's addresses."""
 
 import argparse
 import multiprocessing
@@ -18,15 +21,15 @@ BANKS = 6
 BANK_WORDS = (99, 99, 99, 99, 120, 120)
 FILL_BEATS = FILL_DATA_BEATS + 1
 HEADER = FILL_HEADER_BANK
-QUEUE_ENTRIES = 8
+QUEUE_ENTRIES = 4
 
 # pass schedule that the bench's bank-following order assumes
 PASS_CYCLES = 64
 LUMA_CYCLES = 12 * PASS_CYCLES
 CHROMA_END = LUMA_CYCLES + 4 * 36
 
-BOUND_ENTRIES = (8, 24, 28, 32)
-BOUND_OFFSET = 20
+BOUND_ENTRIES = (3, 4, 8)
+BOUND_OFFSETS = (0, 20, 40)
 SWEEP_OFFSETS = range(0, 321, 4)
 REPLAY_OFFSETS = (0, 20)
 
@@ -40,6 +43,17 @@ SEARCH_CLASSES = ((0, 1), (2, 3), (4,), (5,), (4, 5), ())
 # A group counts as read when either of its banks is read.
 GROUPS = ((0, 1), (2, 3), (4,), (5,))
 INFINITE = 1 << 20
+
+
+# stored placement (plan, Reference store)
+
+def stored_bank(bank, word):
+    """Bank that stores the fill's word at (bank, word): a field candidate's odd window
+    line (luma words 33 to 98 on an odd bank line) goes to the other parity."""
+    index = 2 * word + (bank & 1)
+    if bank < 4 and 66 <= index < 198 and (index // 3) % 2 == 1:
+        return bank ^ 2
+    return bank
 
 
 # read schedule
@@ -154,23 +168,18 @@ def fixed_order(banks):
     return lambda t, left: next(beats)
 
 
-def read_group(t):
-    """Banks that the bench's bank-following order offers in cycle t of a pair."""
-    if t < 0 or t >= CHROMA_END:
-        return ()
-    if t >= LUMA_CYCLES:
-        return (4, 5)
-    step = t // PASS_CYCLES
-    if step in (0, 1, 2, 4):
-        return (2, 3) if t % 2 == 0 else (0, 1)
-    if step in (3, 6, 9, 11):
-        return (0, 1)
-    return (2, 3)
-
-
-def follow_reads(t, left):
-    bank = first_left(left, read_group(t))
-    return first_left(left) if bank is None else bank
+def follow_reads(reads):
+    """The order that offers, in each cycle, a word stored in a bank read in that cycle,
+    else in the next cycle with a read, else the first word left."""
+    def choose(t, left):
+        for cycle in range(max(t, 0), len(reads)):
+            if reads[cycle]:
+                bank = first_left(left, [bank for bank in range(BANKS) if reads[cycle] >> bank & 1])
+                if bank is not None:
+                    return bank
+                break
+        return first_left(left)
+    return choose
 
 
 # window layout and fixed orders
@@ -210,11 +219,13 @@ def fixed_orders(words):
 
 
 def write_order(path, banks, words):
-    """Writes a bank sequence as n_addr lines, each bank's words in layout order."""
-    waiting = {bank: [word for word_bank, word in words if word_bank == bank] for bank in range(BANKS)}
+    """Writes a sequence of stored banks as n_addr lines, each stored bank's words in layout order."""
+    waiting = {bank: [(word_bank, word) for word_bank, word in words if stored_bank(word_bank, word) == bank]
+               for bank in range(BANKS)}
     with open(path, "w") as handle:
         for bank in banks:
-            handle.write(f"{bank << 7 | waiting[bank].pop(0):03x}\n")
+            word_bank, word = waiting[bank].pop(0)
+            handle.write(f"{word_bank << 7 | word:03x}\n")
     if any(waiting.values()) or len(banks) != FILL_DATA_BEATS:
         raise SystemExit(f"{path}: order does not cover the fill")
 
@@ -406,14 +417,12 @@ def report(arguments, pool):
     words = [word for luma, chroma in candidates for word in luma + chroma]
 
     # longest jobs first
-    sweeps = [pool.apply_async(sweep_job, (name, [bank for bank, _ in sequence], distinct))
+    sweeps = [pool.apply_async(sweep_job, (name, [stored_bank(bank, word) for bank, word in sequence], distinct))
               for name, sequence in fixed_orders(candidates).items()]
-    bounds = {entries: pool.apply_async(bound_job, (reads, entries, BOUND_OFFSET)) for entries in (32, 28)}
+    bounds = {(entries, offset): pool.apply_async(bound_job, (reads, entries, offset))
+              for entries in BOUND_ENTRIES for offset in BOUND_OFFSETS}
     searches = [pool.apply_async(search_job, (reads, QUEUE_ENTRIES, offset, arguments.evaluations, SEARCH_SEED))
                 for offset in SEARCH_OFFSETS]
-    for entries in BOUND_ENTRIES:
-        if entries not in bounds:
-            bounds[entries] = pool.apply_async(bound_job, (reads, entries, BOUND_OFFSET))
 
     first_read = next(t for t, busy in enumerate(reads) if busy)
     print(f"read schedule {arguments.reads}: {len(schedules)} pairs, {len(distinct)} distinct")
@@ -436,7 +445,7 @@ def report(arguments, pool):
     print(f"bank-following order, {QUEUE_ENTRIES} entries, pair {first_pair}")
     print(f"  {'header at':>9} {'fill cycles':>11} {'last beat':>9} {'last write':>10}  order file")
     for offset in REPLAY_OFFSETS:
-        order, last_beat, last_write = run_fill(reads, QUEUE_ENTRIES, offset, follow_reads)
+        order, last_beat, last_write = run_fill(reads, QUEUE_ENTRIES, offset, follow_reads(reads))
         path = write_replay(arguments.out, f"follow_{offset}", order, offset, words)
         print(f"  {offset:>9} {last_beat - offset + 1:>11} {last_beat:>9} {last_write:>10}  {path}")
     print()
@@ -456,13 +465,13 @@ def report(arguments, pool):
     print(f"  worst order, header at cycle {offset}: {path}")
     print()
 
-    print(f"bound on the last write, header at cycle {BOUND_OFFSET} of pair {first_pair}, no limit on words by bank")
-    print(f"  {'entries':>7} {'last write':>10} {'seconds':>8}")
-    results = sorted(job.get() for job in bounds.values())
-    for entries, last_write, seconds in results:
-        print(f"  {entries:>7} {last_write:>10} {seconds:>8.0f}")
-    slope = (results[0][1] - results[-1][1]) / (results[-1][0] - results[0][0])
-    print(f"  {slope:.1f} cycles an entry from {results[0][0]} to {results[-1][0]} entries")
+    print(f"bound on the last write, cycles from the start of pair {first_pair}, over every order, "
+          f"no limit on words by bank")
+    print(f"  {'entries':>7} " + " ".join(f"{f'header at {offset}':>13}" for offset in BOUND_OFFSETS) + f" {'seconds':>8}")
+    for entries in BOUND_ENTRIES:
+        results = [bounds[(entries, offset)].get() for offset in BOUND_OFFSETS]
+        print(f"  {entries:>7} " + " ".join(f"{last_write:>13}" for _, last_write, _ in results)
+              + f" {sum(seconds for _, _, seconds in results):>8.0f}")
 
 
 def main():

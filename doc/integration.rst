@@ -7,7 +7,7 @@ Release 1.1 adds the ``DECISION`` register by a functional ECO on k7 (stage ``13
 
 Release 1.2 mends two faults that every delivered block carries and is implemented again from its sources as a drop-in replacement for the decision ECO block, with the same outline, pins, pin order, SRAM places and power grid (the plan's Release 1.2 section). It becomes the block to integrate once it is signed off; it is not signed off yet (see Open items). Release 2.0 waits for it.
 
-The delivered blocks (release 1.0's frozen block n7 and kit ECO block k7, release 1.1's decision ECO block d11) share two functional faults: a fill whose data beats follow the banks being read gives one pair every 1,143 to 1,160 cycles, over the 1,080 of the specification, and a malformed west packet or fill whose last beat is taken as test mode is requested is counted in ``TEST_DROPS`` instead of ``WEST_DROPS`` or ``NORTH_DROPS``. An encoder that fills in layout order keeps one pair per 1,080 cycles with them (971 cycles a pair in the bench's layout-order control on release 1.1's RTL), and a drop counter that is one off at the entry to a memory test has no effect on the pairs.
+The delivered blocks (release 1.0's frozen block n7 and kit ECO block k7, release 1.1's decision ECO block d11) share two functional faults: a fill whose data beats follow the banks being read gives one pair every 1,143 to 1,176 cycles, over the 1,080 of the specification (bench runs on release 1.1's RTL, whose fill is release 1.0's), and a malformed west packet or fill whose last beat is taken as test mode is requested is counted in ``TEST_DROPS`` instead of ``WEST_DROPS`` or ``NORTH_DROPS``. An encoder that fills in layout order keeps one pair per 1,080 cycles with them (971 cycles a pair in the bench's layout-order control on release 1.1's RTL), and a drop counter that is one off at the entry to a memory test has no effect on the pairs.
 
 Outline and pins
 ----------------
@@ -188,7 +188,7 @@ The views of n7 and k7 were written by ``make views THREADS=8`` in release 1.0's
 Open items
 ----------
 
-Release 1.2 is not yet signed off. Its first full layout (run r2) missed the clock targets with OCV (2.829 ns of insertion and 0.806 ns of skew at the slow corner after its kit ECO), moved 138 south pins against the 1.x floorplan and had clock pins over the 150 ps slew limit at the typical corner, and run r3's closure ECO did not converge in the chimney above the south pins. Run r4L, from r3's placement with a changed tree and global route and a kit ECO that lifts the tree's early leaves, keeps the 1.x pins and meets the clock with OCV after the kit ECO (2.645 ns of insertion and 0.579 ns of skew at the slow corner in func and shift); sign-off has passed 24 of its groups on it in partial runs, and a whole run has not been made. Its layout will change, and no view of it is to be integrated. Its queue leaves one order of the fill's beats at one pair every 1,148.6 cycles. The clock of the delivered blocks misses the specification when judged with OCV (section Clocks), ``signoff/pending`` lists these.
+Release 1.2 is not yet signed off. Its first full layout (run r2) missed the clock targets with OCV (2.829 ns of insertion and 0.806 ns of skew at the slow corner after its kit ECO), moved 138 south pins against the 1.x floorplan and had clock pins over the 150 ps slew limit at the typical corner, and run r3's closure ECO did not converge in the chimney above the south pins. Run r4L, from r3's placement with a changed tree and global route and a kit ECO that lifts the tree's early leaves, keeps the 1.x pins and meets the clock with OCV after the kit ECO (2.645 ns of insertion and 0.579 ns of skew at the slow corner in func and shift); sign-off has passed 24 of its groups on it in partial runs, and a whole run has not been made. Its layout will change, and no view of it is to be integrated. Release 1.2's RTL as it now stands (e823e03) keeps one pair per 1,080 cycles for every order of the fill's beats, since it stores field candidates' odd window lines in the other parity (the plan's Release 1.2 section), and a filled window reads back on the SRAM test port as stored; its layout from these sources is run r6. The clock of the delivered blocks misses the specification when judged with OCV (section Clocks), ``signoff/pending`` lists these.
 
 Release 2.0 is not yet signed off or released: its first full build (run w3) routed clean but misses the clock insertion limit and setup on its first extraction, its closure ECO stopped in the first round, and neither its sign-off nor its views have been run. Until its release run gives SIGNOFF PASS ``kfme_v2`` beside ``kfme`` and ``kfme_eco``, release 1.1's decision ECO block is the block to integrate, and the spare cells above describe what 2.0 will give. The trunk and H-tree of 2.0 keep the default rule, since the one attempt at a non-default rule failed in global route (the plan's Release 2.0 section, Trunk rule), so the item on crosstalk and electromigration below stands for 2.0 as well.
 

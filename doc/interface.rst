@@ -146,7 +146,7 @@ A fill is one header beat, then 636 data beats, with ``n_last`` on the last data
      - ``{bank[2:0], word[6:0]}``
      - the word
 
-Banks 0 to 3 are luma even left, even right, odd left and odd right, and banks 4 and 5 are chroma even and chroma odd. The block writes each word into the half of that bank that no pair is using, so the fill never names a half. Whenever both halves are free, as after a reset, a memory test or the last pair, the fill takes half 0, and a west packet likewise takes source 0. Data beats may come in any order, and a word written twice keeps the last value. The block writes a word while its bank is not being read, and a word for a bank being read does not hold up the words behind it for other banks, unless eight such words are waiting. In the fill orders of the plan (section Release 1.2) this keeps one pair per 1,080 cycles, but an order built to keep offering the banks being read can stretch a pair to 1,149 cycles. Every run of beats that ends with ``n_last`` is one fill. A fill is well formed when it starts with a header beat and has exactly 636 data beats, every one to bank 0 to 5, with ``n_last`` on the last. Any other fill is discarded whole and counted once in ``NORTH_DROPS`` at its ``n_last``. A header beat in the middle of a fill makes that fill malformed.
+Banks 0 to 3 are luma even left, even right, odd left and odd right, and banks 4 and 5 are chroma even and chroma odd. The block writes each word into the half that no pair is using, so the fill never names a half, of the bank that stores it: the bank named, except that the luma words of a field candidate's odd window lines (words 33 to 98 of banks 0 to 3 on an odd bank line, plan, Reference store) are stored at the same word of the other parity's bank of the same column (plan, Release 1.2). Whenever both halves are free, as after a reset, a memory test or the last pair, the fill takes half 0, and a west packet likewise takes source 0. Data beats may come in any order, and a word written twice keeps the last value. The block writes a word while the bank that stores it is not being read, and a word for a bank being read waits in a queue of four entries while the words behind it for other banks go ahead. A fill offered at full rate from up to 40 cycles after its pair could start is written in full within 1,043 cycles of the start of the pair being scored, whatever the order of its data beats, so the block keeps one pair per 1,080 cycles (plan, Release 1.2). Every run of beats that ends with ``n_last`` is one fill. A fill is well formed when it starts with a header beat and has exactly 636 data beats, every one to bank 0 to 5, with ``n_last`` on the last. Any other fill is discarded whole and counted once in ``NORTH_DROPS`` at its ``n_last``. A header beat in the middle of a fill makes that fill malformed.
 
 The layouts of the luma and chroma words in the banks are fixed in the plan (section Reference store). The fetch engine writes every word of both layouts for every pair.
 
@@ -293,7 +293,7 @@ One send carries the registers as they stood at one ``pclk`` edge. Two writes in
 SRAM test port
 --------------
 
-``mt_en`` asks for test access. ``mt_en`` must stay high until ``mt_ready`` has risen. If edge k first samples ``mt_en`` high, no pair starts and no beat is taken at edge k + 2 or later. Once the pair being scored, if any, has sent its last result beat, the SRAMs are switched to the test port and ``mt_ready`` rises. At that moment every west packet and every window that the block holds, complete or part-received, is invalidated and counted once in ``TEST_DROPS``. Every beat taken before edge k + 2 is checked first, so an input whose last beat was taken then is complete or malformed by that moment, and a malformed one is counted in ``WEST_DROPS`` or ``NORTH_DROPS`` and not in ``TEST_DROPS``. ``mt_ready`` rises within 8 cycles of edge k + 2, or of the last result beat of the pair in progress, and ``w_ready`` and ``n_ready`` return within 8 cycles of ``mt_ready`` falling, or of the first configuration landing after ``rst_n`` if that is later. While ``mt_ready`` is high, a cycle with ``mt_wen`` writes ``mt_wdata`` to word ``mt_addr`` of macro ``mt_sel``, and a cycle with ``mt_ren`` reads it. When ``mt_ren`` is sampled high at rising edge k, ``mt_rdata`` holds the word from edge k + 3 until the next read's word replaces it. ``mt_wen`` and ``mt_ren`` together write, and ``mt_rdata`` keeps the last read's word. Macros 0 to 5 are the reference banks in bank-code order and 6 and 7 are source 0 and 1, whose upper 32 data bits are ignored on write and read as 0. ``mt_addr`` includes the half bit (bit 7). Accesses while ``mt_ready`` is low, or while ``rst_n`` is asserted, do nothing. When ``mt_en`` falls, ``mt_ready`` falls in the next cycle and functional traffic resumes with empty buffers. The remaining beats of a packet or window that was cut off by test mode are discarded up to and including its ``last``, and that input is not counted again.
+``mt_en`` asks for test access. ``mt_en`` must stay high until ``mt_ready`` has risen. If edge k first samples ``mt_en`` high, no pair starts and no beat is taken at edge k + 2 or later. Once the pair being scored, if any, has sent its last result beat, the SRAMs are switched to the test port and ``mt_ready`` rises. At that moment every west packet and every window that the block holds, complete or part-received, is invalidated and counted once in ``TEST_DROPS``. Every beat taken before edge k + 2 is checked first, so an input whose last beat was taken then is complete or malformed by that moment, and a malformed one is counted in ``WEST_DROPS`` or ``NORTH_DROPS`` and not in ``TEST_DROPS``. ``mt_ready`` rises within 8 cycles of edge k + 2, or of the last result beat of the pair in progress, and ``w_ready`` and ``n_ready`` return within 8 cycles of ``mt_ready`` falling, or of the first configuration landing after ``rst_n`` if that is later. While ``mt_ready`` is high, a cycle with ``mt_wen`` writes ``mt_wdata`` to word ``mt_addr`` of macro ``mt_sel``, and a cycle with ``mt_ren`` reads it. When ``mt_ren`` is sampled high at rising edge k, ``mt_rdata`` holds the word from edge k + 3 until the next read's word replaces it. ``mt_wen`` and ``mt_ren`` together write, and ``mt_rdata`` keeps the last read's word. Macros 0 to 5 are the reference banks in bank-code order and 6 and 7 are source 0 and 1, whose upper 32 data bits are ignored on write and read as 0. A filled window reads back as stored, with the luma words of field candidates' odd window lines in the other parity's bank (section North window fill). ``mt_addr`` includes the half bit (bit 7). Accesses while ``mt_ready`` is low, or while ``rst_n`` is asserted, do nothing. When ``mt_en`` falls, ``mt_ready`` falls in the next cycle and functional traffic resumes with empty buffers. The remaining beats of a packet or window that was cut off by test mode are discarded up to and including its ``last``, and that input is not counted again.
 
 Resets
 ------
@@ -327,7 +327,7 @@ A reset shorter than its minimum length has undefined effect.
 Releases
 --------
 
-Release 1.1 adds ``DECISION`` to release 1.0 and changes nothing else at the ports. A testbench of release 1.0 that reads address ``0x008`` expecting an error must move that check to an address that is still unmapped. Release 1.2 changes two behaviours of release 1.1 and nothing at the registers.
+Release 1.1 adds ``DECISION`` to release 1.0 and changes nothing else at the ports. A testbench of release 1.0 that reads address ``0x008`` expecting an error must move that check to an address that is still unmapped. Release 1.2 changes three behaviours of release 1.1 and nothing at the registers.
 
 .. list-table::
    :header-rows: 1
@@ -355,7 +355,15 @@ Release 1.1 adds ``DECISION`` to release 1.0 and changes nothing else at the por
    * - a word for a bank being read
      - holds up every later data beat of the fill
      - holds up every later data beat of the fill
-     - waits in a queue of eight while later words for other banks go ahead
+     - waits in a queue of four while later words for other banks go ahead
+   * - luma word of a field candidate's odd window line
+     - stored in the bank named
+     - stored in the bank named
+     - stored at the same word of the other parity's bank (seen on the SRAM test port)
+   * - one pair per 1,080 cycles
+     - for fills that do not follow the banks being read (1,143 to 1,160 cycles a pair when they do)
+     - for fills that do not follow the banks being read (1,143 to 1,160 cycles a pair when they do)
+     - for every order of the fill's data beats
    * - a malformed input whose last beat is taken at edge k or k + 1, where edge k first samples ``mt_en`` high
      - counted in ``TEST_DROPS``
      - counted in ``TEST_DROPS``

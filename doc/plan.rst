@@ -704,34 +704,44 @@ The changed cells, clock cells included, may be at most 1% of stage 12's 110,328
 Release 1.2
 -----------
 
-Release 1.2 mends two faults that releases 1.0 and 1.1 share, and changes nothing else. In both, the fill hands its data beats to the reference store one at a time in arrival order, and the store holds a beat while its bank is read, so a beat for a bank being read stops every later beat, even those for free banks. A fill whose order follows the banks being read then gets in only in their free cycles, and a pair takes 1,143 to 1,160 cycles. The second fault is at the entry to test mode. The sequencer flushes the west and north beat buffers one edge after the request, before a last beat taken at that edge has reached its packet or fill check, so a malformed input that ends then is counted in ``TEST_DROPS`` instead of ``WEST_DROPS`` or ``NORTH_DROPS``.
+Release 1.2 mends two faults that releases 1.0 and 1.1 share, and changes nothing else. In both, the fill hands its data beats to the reference store one at a time in arrival order, and the store holds a beat while its bank is read, so a beat for a bank being read stops every later beat, even those for free banks. A fill whose order follows the banks being read then gets in only in their free cycles, and a pair takes 1,143 to 1,176 cycles (1,143 to 1,160 with the beats that follow the reads cycle by cycle, 1,151 to 1,176 with those that hold to them for whole passes, bench runs). The second fault is at the entry to test mode. The sequencer flushes the west and north beat buffers one edge after the request, before a last beat taken at that edge has reached its packet or fill check, so a malformed input that ends then is counted in ``TEST_DROPS`` instead of ``WEST_DROPS`` or ``NORTH_DROPS``.
 
-As in release 1.1, the change is a set of patches in ``eco/`` (``r12_rtl.patch``, ``r12_tb.patch``), which make applies to copies of release 1.1's patched sources under ``build/kfme/r12``. The RTL changes ``kfme_fill``, ``kfme_ref_store``, ``kfme_seq``, ``kfme_west`` and their connections in ``kfme``.
+As in release 1.1, the change is a set of patches in ``eco/`` (``r12_rtl.patch``, ``r12_tb.patch``), which make applies to copies of release 1.1's patched sources under ``build/kfme/r12``. The RTL changes ``kfme_fill``, ``kfme_ref_store``, ``kfme_luma_interp``, ``kfme_seq``, ``kfme_west`` and their connections in ``kfme``.
 
-Write queue
-~~~~~~~~~~~
+Write queue and stored placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The fill still checks beats in arrival order from its two-entry beat buffer. A checked data beat goes into a write queue of eight entries, each behind a clock gate of its own, and each cycle the oldest entry whose bank is not read in that cycle is written. The store tells the fill which banks are read (``bank_busy``) instead of whether one bank is free. Taking the oldest writable entry keeps two beats to the same word in arrival order, since both wait on the same bank. A half turns ready once its fill has passed the check and none of its words is left in the queue, which costs one cycle: the workload run gives 972 cycles where release 1.1 gives 971.
+The fill still checks beats in arrival order from its two-entry beat buffer. A checked data beat goes into a write queue of four entries, each behind a clock gate of its own, and each cycle the oldest entry whose bank is not read in that cycle is written. The store tells the fill which banks are read (``bank_busy``) instead of whether one bank is free. Taking the oldest writable entry keeps two beats to the same word in arrival order, since both wait on the same bank. A half turns ready once its fill has passed the check and none of its words is left in the queue, which costs one cycle: the workload run gives 972 cycles where release 1.1 gives 971.
 
-The queue can only grow in a cycle with no write, and while every entry waits on a bank being read the port takes no beat. A field pass reads both banks of its parity in 44 of its 64 cycles, and the two field chroma rounds read both chroma banks for 72 cycles in a row, so an order that offers only such banks stalls the port in those stretches, and each entry buys about four cycles. A cycle model of the queue (``model/fill_queue.py``) runs against the read enables of the workload pairs, which a harness outside the bench (``model/fill_queue_tb.sv``) dumps from the RTL, and the same harness replays the model's orders on the RTL. ``make fill-model`` prints every figure below. The model bounds the last write of a fill whose header comes 20 cycles into a pair, with no limit on the words of each bank:
+A queue alone does not bound the fill for every order. With the words stored as the fill names them, a field candidate's whole luma window is in its reference field's parity, so a field pass reads both banks of that parity in 44 of its 64 cycles. An order that offers only the banks being read fills any short queue with their words, after which the port takes a beat only in their free cycles. With an eight-entry queue, the bench's order that holds to the banks being read for whole passes gives one pair every 1,076.1, 1,102.0 and 1,121.4 cycles with each fill 0, 20 and 40 cycles after the pair before, and the fill queue's cycle model bounds the last write at 1,145 to 1,172 cycles from the pair's start; about 28 entries would be needed.
+
+So release 1.2 stores the luma words of a field candidate's odd window lines in the other parity, at the same word of the bank of the same column: line ``L`` of candidates 2 and 5 is in the even parity when ``L`` is even and in the odd parity when ``L`` is odd, and the other way round for candidates 3 and 4, each at its bank line of section Reference store (``22 + L`` or ``44 + L``). Every luma pass then reads the two parities on alternate window lines, each in at most 22 of its 64 cycles, as frame passes always did. The fill finds such a word from its address alone: word ``a`` of luma bank ``b`` has index ``n = 2 a + b[0]`` and is on bank line ``n / 3``, which is a field line for ``a`` from 33 to 98 and odd when ``n mod 6``, that is ``2 (a mod 3) + b[0]``, is 3 or more. The interpolator reads a field candidate's line ``L`` from its reference parity xor ``L[0]``. Frame candidates, chroma and words past the layout keep their addresses, and the SRAM test port sees the words as stored. The field chroma rounds still read both chroma banks for 72 cycles in a row.
+
+The cycle model (``model/fill_queue.py``) runs against the read enables of the workload pairs, which a harness outside the bench (``model/fill_queue_tb.sv``) dumps from the RTL, holds each word by the bank that stores it, and bounds the last write over every order of the beats, with no limit on the words of each bank, by a search over the queue's contents by bank group. The same harness replays the model's orders on the RTL. ``make fill-model`` prints every figure below.
 
 .. list-table::
    :header-rows: 1
 
    * - queue entries
-     - last write, cycles from the pair's start (bound)
+     - last write, cycles from the pair's start (bound), header at cycle 0
+     - header at 20
+     - header at 40
+   * - 3
+     - 1,059
+     - 1,071
+     - 1,083
+   * - 4
+     - 1,016
+     - 1,030
+     - 1,043
    * - 8
-     - 1,160
-   * - 24
-     - 1,103
-   * - 28
-     - 1,079
-   * - 32
-     - 1,072
+     - 1,016
+     - 1,030
+     - 1,043
 
-A guarantee for every order therefore needs about 28 entries. At 32 the synthesis grows by 191,030 um2 more than at eight, which the frozen outline cannot hold under the floorplan's utilization ceiling, so the queue has eight. With it the order that follows the banks being read gives one pair every 971 cycles on the RTL when each fill's header comes with its pair and every 996 cycles when it comes 20 cycles later, and the bench's form of that order (``stalls``) gives 984.6 cycles a pair, with every slot's last beats at cycle 1,060 in fixed slots. Fills in fixed orders (by candidate with its chroma, by bank, by window line, by column, field candidates first) with their header 0 to 320 cycles into a pair take at most 1,008 cycles from the header to the last beat. A local search on the model (60,000 fills) finds an order whose fill takes 1,122 cycles from a header at cycle 20, and ``make fill-worst`` replays it on the RTL at one pair every 1,148.6 cycles. So the requirement of at most 1,080 cycles a pair whatever the order of the beats is not met for such orders, and it stays open.
+Four entries hold the fill of every order within 1,043 cycles of the pair's start with the header 40 cycles in, and more entries gain nothing, so the queue has four; the synthesis of release 1.2 is 1,382,854 um2 without ABC's buffers and 86,643 cells, where the eight-entry queue with the old placement gave 1,403,672 um2 and 87,338 cells (runs r6 and r5). A half turns ready one cycle after its last write and the next pair starts within a few cycles of that, so every order keeps to one pair per 1,080 cycles. Fills in fixed orders (by candidate with its chroma, by bank, by window line, by column, field candidates first) with their header 0 to 320 cycles into a pair take at most 892 cycles from the header to the last beat, the order that offers the banks read in each cycle takes 639 cycles, and a local search on the model (60,000 fills) finds none over 976 cycles; ``make fill-worst`` replays the search's worst order on the RTL at one pair every 996.9 cycles. The bench's order that holds to the banks being read gives 971.0 cycles a pair at 0, 20 and 40 cycles (section Tests).
 
-The write request now leaves the queue through a select on the read enables instead of from a register. On the synthesized netlist at the slow corner without wires, the worst path from a read enable to the store's write data register takes 4.16 ns (2.84 ns of slack), where release 1.1's worst read-enable path took 4.41 ns, to ``n_ready``.
+The write request leaves the queue through a select on the read enables instead of from a register, and the stored bank is found between the beat buffer and the queue.
 
 Entry to test mode
 ~~~~~~~~~~~~~~~~~~
@@ -741,7 +751,7 @@ On a test request in idle the sequencer now waits in a state of its own (``PAIR_
 Tests
 ~~~~~
 
-Sign-off takes at most 12 bench runs, which release 1.1 already has, so the new tests ride in two of them. ``stalls`` then streams ten pairs with each fill in layout order and ten with each data beat chosen from the banks being read at that cycle of the pair (starting 0 or 20 cycles after the pair), and runs seven fixed 1,080-cycle slots. It fails when the mean period of the last seven pairs is over 1,080 cycles or a slot's inputs are not in by cycle 1,060. ``memtest`` then enters test mode with a malformed west packet and a malformed fill whose last beat is taken at edge k - 1, k and k + 1, and well-formed ones ending at k and k + 1, and checks the three drop counters after each, then scores a pair. Both runs fail on release 1.1's RTL and pass on release 1.2's. The pair start that the fill order follows is found from the ports (three edges after the later of the previous result's ``e_last`` and the pair's last input beats), since sign-off's bench check allows no reference into the design.
+Sign-off takes at most 12 bench runs, which release 1.1 already has, so the new tests ride in two of them. ``stalls`` then streams ten pairs with each fill in layout order, ten with each data beat chosen from the banks being read at that cycle of the pair (starting 0 or 20 cycles after the pair), and ten at each of 0, 20 and 40 cycles after the pair with the order that holds to the banks being read for whole passes: in a field pass a word of its parity's banks, in a frame pass and in the frame chroma rounds of the group with more words left as they begin, in the field chroma rounds a chroma word, else a word at random. It then runs eleven fixed 1,080-cycle slots, three in layout order, four following the banks being read and four holding to them. It fails when the mean period of the last seven pairs is over 1,080 cycles or a slot's inputs are not in by cycle 1,060. On release 1.1's RTL the hold order gives 1,151.4, 1,163.4 and 1,176.4 cycles a pair, on release 1.2's RTL with the eight-entry queue and the old placement 1,076.1, 1,102.0 and 1,121.4 (slot inputs 1,072 to 1,074 cycles), and both fail; on release 1.2's RTL it gives 971.0 cycles a pair at each start and at most 725 cycles of slot inputs. ``memtest`` then enters test mode with a malformed west packet and a malformed fill whose last beat is taken at edge k - 1, k and k + 1, and well-formed ones ending at k and k + 1, and checks the three drop counters after each, then scores a pair; its read back of a filled window expects the words where release 1.2 stores them. Both runs fail on release 1.1's RTL and pass on release 1.2's. The pair start that the fill order follows is found from the ports (three edges after the later of the previous result's ``e_last`` and the pair's last input beats), since sign-off's bench check allows no reference into the design.
 
 Layout
 ~~~~~~

@@ -75,18 +75,18 @@ Release 1.1 adds the `DECISION` register (rate control can bias or force the fra
 
 ## Release 1.2
 
-Release 1.2 mends two faults of release 1.1 in the RTL, as patches on its sources (`eco/r12_rtl.patch`, `eco/r12_tb.patch`, applied by `make r12-sources`): the fill now writes from an 8-entry queue, the oldest entry whose bank is not being read first, so a word for a bank being read no longer holds up later words for other banks; and the sequencer lets both beat buffers drain through their packet and fill checks before the test-mode flush (`doc/plan.rst`, Release 1.2; `doc/interface.rst`, Releases). The own clock report now judges insertion at the late arrival and skew from the latest late to the earliest early arrival less the common path's pessimism, over every pair of sinks, at each corner and mode, and fails on three bad inputs (`make clock-report-bad`). The design is implemented again from its sources by the frozen flow in `build/kfme_r12` at 8 threads (`make r12-flow`), with the 1.x floorplan's pins from a list (`flow/pins_1x.txt`), a keep-out of partial density over the chimney above the south pins for global placement, SRAM clocks tapped 0.1 ns ahead of their regions, a clock tap of its own for the channel between the source SRAMs, the SRAM and clock-mux feeds beside their H-tree node, the builder's buffers over the fanout limit split in the tree stage, the clock mux's registers balanced against the taps in shift, 0.12 ns more hold on the data inputs in the global route's repair, the closure ECO's useful skew bounded at the latest register, the ECOs' hold buffers beside their loads and the kit ECO's early leaves lifted (`flow/settings_r12.tcl`), then taken into the derived kit by the kit-update ECO (`make r12-kit`), and signs off as `kfme_r12` (`signoff/kfme_r12.toml`). Its runs are r0, r0k, r1, r2, r3, r4 and r4L (`runs/r-release-1-2.rst`). r2 (e2d887f), the first full layout, missed the clock with OCV after its kit ECO (2.829 ns and 0.806 ns at the slow corner), sign-off's clock-pin slew at the typical corner and its frozen table on the south pins. r3 (ea2ad05) took the pins from the list and changed the tree above the builder, and met the clock in func before its closure ECO (2.594 / 0.573 ns) but not in shift (0.670 ns), where the APB registers behind the clock mux were the latest sinks, and its closure ECO did not converge: hold buffers at the SRAM test port's registers rerouted nets through the chimney above the south pins, which the full detailed route had filled. r4 (16e2963) continues r3's placement with three tree and route settings: the builder's buffers over the fanout limit are split before the balancing, the clock mux's registers are balanced against the taps in shift (the mux feed moved one H-tree level up), and the global route's hold repair sees the data inputs on `clk` 0.12 ns earlier. Its closure ECO converged in three rounds with no overflow and 0 violations (+0.139 ns, hold +0.024 ns; clock 2.584 / 0.582 ns with OCV in func and shift). Its kit ECO as before gave 2.648 ns and 0.610 ns of skew, over the limit, and r4L, the same kit ECO with the tree's early leaves lifted (`kit_lift_target` 0.41 ns, `flow/skew.tcl`), gave 2.645 / 0.579 ns. r4L's stages 1 to 11 were kept from r3's and r4's runs with their stamps rewritten by hand for settings that act only in later stages (the run record says which), so `make r12-kit` at 0a4e5f1 from an empty build folder is expected to repeat it but has not been run. Release 1.1's decision ECO block stays the block to integrate until release 1.2 is signed off.
+Release 1.2 mends two faults of release 1.1 in the RTL, as patches on its sources (`eco/r12_rtl.patch`, `eco/r12_tb.patch`, applied by `make r12-sources`): the fill now writes from a 4-entry queue, the oldest entry whose bank is not being read first, so a word for a bank being read no longer holds up later words for other banks, and it stores the luma words of field candidates' odd window lines in the other parity, so that every luma pass reads the two parities on alternate lines and no order of the beats can keep the queue full for long; and the sequencer lets both beat buffers drain through their packet and fill checks before the test-mode flush (`doc/plan.rst`, Release 1.2; `doc/interface.rst`, Releases). The own clock report now judges insertion at the late arrival and skew from the latest late to the earliest early arrival less the common path's pessimism, over every pair of sinks, at each corner and mode, and fails on three bad inputs (`make clock-report-bad`). The design is implemented again from its sources by the frozen flow in `build/kfme_r12` at 8 threads (`make r12-flow`), with the 1.x floorplan's pins from a list (`flow/pins_1x.txt`), a keep-out of partial density over the chimney above the south pins for global placement, SRAM clocks tapped 0.1 ns ahead of their regions, a clock tap of its own for the channel between the source SRAMs, the SRAM and clock-mux feeds beside their H-tree node, the builder's buffers over the fanout limit split in the tree stage, the clock mux's registers balanced against the taps in shift, 0.12 ns more hold on the data inputs in the global route's repair, the closure ECO's useful skew bounded at the latest register, the ECOs' hold buffers beside their loads and the kit ECO's early leaves lifted (`flow/settings_r12.tcl`), then taken into the derived kit by the kit-update ECO (`make r12-kit`), and signs off as `kfme_r12` (`signoff/kfme_r12.toml`). Its runs are r0, r0k, r1, r2, r3, r4 and r4L (`runs/r-release-1-2.rst`). r2 (e2d887f), the first full layout, missed the clock with OCV after its kit ECO (2.829 ns and 0.806 ns at the slow corner), sign-off's clock-pin slew at the typical corner and its frozen table on the south pins. r3 (ea2ad05) took the pins from the list and changed the tree above the builder, and met the clock in func before its closure ECO (2.594 / 0.573 ns) but not in shift (0.670 ns), where the APB registers behind the clock mux were the latest sinks, and its closure ECO did not converge: hold buffers at the SRAM test port's registers rerouted nets through the chimney above the south pins, which the full detailed route had filled. r4 (16e2963) continues r3's placement with three tree and route settings: the builder's buffers over the fanout limit are split before the balancing, the clock mux's registers are balanced against the taps in shift (the mux feed moved one H-tree level up), and the global route's hold repair sees the data inputs on `clk` 0.12 ns earlier. Its closure ECO converged in three rounds with no overflow and 0 violations (+0.139 ns, hold +0.024 ns; clock 2.584 / 0.582 ns with OCV in func and shift). Its kit ECO as before gave 2.648 ns and 0.610 ns of skew, over the limit, and r4L, the same kit ECO with the tree's early leaves lifted (`kit_lift_target` 0.41 ns, `flow/skew.tcl`), gave 2.645 / 0.579 ns. r4L's stages 1 to 11 were kept from r3's and r4's runs with their stamps rewritten by hand for settings that act only in later stages (the run record says which), so `make r12-kit` at 0a4e5f1 from an empty build folder is expected to repeat it but has not been run. Release 1.1's decision ECO block stays the block to integrate until release 1.2 is signed off.
 
-The queue does not meet the requirement for every order of the fill's beats: an order found against it by a local search on the queue's cycle model gives one pair every 1,148.6 cycles on the RTL (`make fill-worst`, which fails). A guarantee needs about 28 entries, about 150,000 um2 more, which the frozen outline does not hold. `signoff/pending` lists it (`r12-fill-order`).
+The fill of every order keeps to the requirement: the queue's cycle model, on the read enables of the RTL, bounds the last write over every order of the beats at 1,016, 1,030 and 1,043 cycles from the pair's start with the header 0, 20 and 40 cycles in (`make fill-model`), the bench's `stalls` run gives 971.0 cycles a pair for the order that holds to the banks being read at each of those starts (release 1.1: 1,151.4 to 1,176.4; release 1.2 with the eight-entry queue and the old placement: 1,076.1 to 1,121.4), and `make fill-worst` replays the model's worst order found at 996.9 cycles a pair (RTL of e823e03).
 
 | target (release 1.2) | specification | measured | run, commit |
 |---|---|---|---|
 | sign-off | SIGNOFF PASS `kfme_r12` | not yet: on r5's kit ECO layout (3ad2ae9) one whole run gave SIGNOFF FAIL with 28 groups passed (DRC 3 of 3, LVS, antenna, frozen, clocks, electrical, routing, power, IR drop, gate simulation, rtl, mutants and goals among them), slack failed on one hold endpoint in shift (-0.016 ns) and record has no row for `kfme_r12` yet (lock not applicable in that work tree); earlier, on r4L's kit ECO layout 24 groups pass in partial runs (placement, size, structure, crossings, antenna, equiv, grid, frozen, macros, electrical, parasitics, slack, corners, routing, constrained, clocks, exceptions, sdc, rtl, LVS, power 167.41 mW, IR drop, gate simulation, DRC); goals and record need a whole run; the function groups pass on the patched sources (landing checks; bench 16 of 16, mutants 29 of 30 and 19 of 20, the same survivors as release 1.1) | r4L: 0a4e5f1 |
-| pair throughput | at most 1,080 cycles a pair, whatever the order of the fill's beats | the bench's bank-following order 984.6 cycles a pair (release 1.1: 1,150), fixed 1,080-cycle slots in time (`stalls`); the layout order 971; missed for an order built against the queue, 1,148.6 (`make fill-worst`) | 6a38e47 |
-| pair latency | at most 1,080 cycles from the last input beat | 972 cycles (`bench_pair_cycles`) | 6a38e47 |
-| drop counters | a malformed input counted once in `WEST_DROPS` or `NORTH_DROPS` | met for last beats at edge k - 1, k and k + 1 of a test request (`memtest`; release 1.1 counts k and k + 1 in `TEST_DROPS`) | 6a38e47 |
-| reset | four-state simulation of the patched RTL | passes | 6a38e47 |
-| size | ceiling 170,000 cells | 87,338 cells after synthesis (release 1.1's sources: 86,096), 1,403,672 um2 without ABC's buffers | r1: 6a38e47 |
+| pair throughput | at most 1,080 cycles a pair, whatever the order of the fill's beats | met: last write at most 1,043 cycles from the pair's start over every order with the header up to 40 cycles in (model bound); the bench's layout, bank-following and bank-holding orders 971.0 cycles a pair, fixed 1,080-cycle slots with inputs in by cycle 725 (`stalls`); the model's worst order found 996.9 on the RTL (`make fill-worst`) | e823e03, 0a3f663 |
+| pair latency | at most 1,080 cycles from the last input beat | 972 cycles (`bench_pair_cycles`) | e823e03 |
+| drop counters | a malformed input counted once in `WEST_DROPS` or `NORTH_DROPS` | met for last beats at edge k - 1, k and k + 1 of a test request (`memtest`; release 1.1 counts k and k + 1 in `TEST_DROPS`) | e823e03 |
+| reset | four-state simulation of the patched RTL | passes | e823e03 |
+| size | ceiling 170,000 cells | 86,643 cells after synthesis (release 1.1's sources: 86,096; release 1.2 with the eight-entry queue: 87,338), 1,382,854 um2 without ABC's buffers | r6: e823e03 |
 | utilization | at most 70% placed for release 1.2 (floorplan check, raised from 1.x's 68% with its reason in `mk/r12.mk`) | r4L 69.4% after its kit ECO with the SRAMs (1,947,811 um2 of cells, the floorplan check on `12_kit`), r4 69.3% after its closure ECO; r5 69.4% after its kit ECO with 978 diodes at the SRAMs' edges (1,949,961 um2); met | r4L: 0a4e5f1; r4: 16e2963; r5: 3ad2ae9 |
 | antennas | the technology LEF's ratio limits on the GDS (own strict count: a diode or driver counts only from the metal that joins it; up to 220 may stand) | r5's kit ECO layout: 0 markers (`make antenna-strict`); 978 diodes at the SRAMs' edges; sign-off's antenna group and the kit's deck pass; r4L's flow, built at 0de4b66, had one net at 221 on Metal3 (`ref_store.bank[0]` `A_ADDR[6]`) | r5: 3ad2ae9 |
 | routing | no overflow, no violation | r4: no overflow in global route, 0 violations after detailed routing and two antenna rounds, the closure ECO's incremental routes 0 overflow and 0 violations; r4L's kit ECO 0 violations and 0 antenna nets; sign-off's routing and antenna groups pass on r4L; r5: no overflow in global route, 0 violations after detailed routing, the closure and kit ECOs 0 violations and 0 antenna nets, sign-off's routing, antenna and DRC groups pass | r4: 16e2963; r4L: 0a4e5f1; r5: 3ad2ae9 |
@@ -156,4 +156,4 @@ The whole sign-off is
 
 which runs the flow to the closure ECO (stage 11_eco, whose database and GDS `signoff/kfme.toml` names), then `signoff run signoff/kfme.toml` (every group, both modes, every corner; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), then the own checks on the final layout: clock insertion and skew at each corner and mode, hold-buffer area, hold in scan capture, utilization and floorplan, the scan shift simulation of the final netlist, the report at 1.1 times wire capacitance, the kit's KLayout antenna deck on the final GDS and its strict form (`make antenna-strict`: a diode or driver counts on a layer only where the metal up to that layer joins it; a marker at a ratio of at most 220 stands and is listed, any other fails). It then derives the late kit release (`make kit`), takes it by ECO on the frozen layout (`make kit-eco`, stage 12_kit), and runs `signoff run signoff/kfme_eco.toml` and the ECO's own checks: the clock report, hold buffers, capture hold, the scan shift simulation of the ECO netlist, the changed-instance count against the 10% bar, the banned cells (`doc/kit_update.rst`) and the strict antenna deck on the ECO's GDS. Beside the frozen flow it builds release 1.2 from its sources (the patches of `eco/` applied to copies by `make r12-sources`) in `build/kfme_r12`, at 8 threads as the frozen flow: every stage of the frozen flow with the overlay `flow/settings_r12.tcl`, then the kit-update ECO in its own derived kit, then `signoff run signoff/kfme_r12.toml` and its own checks (`make r12-final-checks`): the kit ECO's checks with the clock report, the clock report on its bad inputs, the floorplan check with its chain item, the four-state reset simulation of the patched RTL and the kit's antenna deck. The release 1.2 half (`make r12-half`) starts at once, and the frozen block's half (its sign-off and own checks) and the kit half (the kit ECO, its sign-off and own checks) run side by side once the frozen closure ECO is done, each into its own file (`build/kfme_r12/signoff_r12.out`, `build/kfme/signoff_frozen.out`, `build/kfme/signoff_kit.out`) that is printed when all have ended. Release 1.1's decision ECO and its sign-off and own checks are `make signoff-1.1`, on the kit ECO's layout: it applies the patches, synthesizes the patched RTL with the frozen script (`make decision-synth`), finds the functional difference (`make decision-diff`), takes it by ECO (`make decision-eco`, stage 13_decision), and runs `signoff run signoff/kfme_decision_eco.toml` and that ECO's own checks (`doc/plan.rst`, Release 1.1); it last ran in full in release 1.1's release run at 084accb. Each step runs even when an earlier one failed, and the target fails if any did. A release compares its figures with the committed record (`runs/signoff.csv`), and sign-off refuses `--release` together with `--record`, so the record is written first (`SIGNOFF_ARGS=--record`, or `--record --only GROUP` to renew one group's figures) and committed, and then each configuration runs with `--release`, where an open item fails (`signoff run signoff/kfme.toml --release`, `make signoff-eco-run SIGNOFF_ARGS=--release`). The own checks stand beside sign-off and cover only what it does not. `make views` then writes the hand-off views of the frozen block, the kit ECO block and release 1.2 (GDS, abstract LEF, a timing model for each corner, each in a session of its own, netlist, SPEF for each corner and the SDC of each mode) under `build/kfme/views/` and `build/kfme_r12/views/`, `make views-decision` those of release 1.1's decision ECO block and `make views-v2` those of release 2.0, as `doc/integration.rst` describes.
 
-Other targets: `make place` (flow through detailed placement, `THREADS=8` by default), `make cts`, `make grt`, `make drt`, `make final` and `make eco` for each later stage, `make synth`, `make flow-check`, `make early`, `make clock-report`, `make hold-buffers`, `make capture-check`, `make reset-sim`, `make scan-sim`, `make picture`, `make area-classes` (cell area by class at each stage checkpoint), `make fanout-report` (registers over 32 loads in the synthesized netlist, each fixed or with a reason), `make antenna-deck`, `make antenna-strict` (the kit's antenna deck in its strict form on `ANTENNA_STRICT_GDS`), `make antenna-strict-cases` (its four own cases, one of which must fail), `make kit`, `make kit-eco`, `make kit-changes`, `make kit-checks`, `make signoff-eco`, `make decision-sources`, `make decision-synth`, `make decision-diff`, `make decision-diff-faults` (three bad inputs that the difference must reject), `make decision-eco`, `make decision-checks`, `make signoff-decision`, `make v2-place`, `make v2-flow` (release 2.0 through placement or through its closure ECO), `make v2-ci-flow`, `make signoff-v2` (2.0's half of `make signoff` alone), `make spare-check`, `make views-v2`, `make r12-sources`, `make r12-place`, `make r12-flow`, `make r12-kit`, `make signoff-r12` (release 1.2's half of `make signoff` alone), `make views-r12`, `make clock-report-bad` (the clock report on three bad inputs, each of which must fail its item), `make fill-model` (the fill queue's cycle model and the RTL replays behind the plan's figures), `make fill-worst` (the RTL replay of the worst order found, which fails, a listed miss), `make bench TEST=workload` for one testbench run outside sign-off, and `make bench-all BENCH_DESIGN=build/kfme/decision/design.json` for every run of the patched testbench. A stage reruns only when the content of its inputs changes, and the thread count counts as an input, so a check run at another `THREADS` reruns the flow. `build/` holds every result and is never committed.
+Other targets: `make place` (flow through detailed placement, `THREADS=8` by default), `make cts`, `make grt`, `make drt`, `make final` and `make eco` for each later stage, `make synth`, `make flow-check`, `make early`, `make clock-report`, `make hold-buffers`, `make capture-check`, `make reset-sim`, `make scan-sim`, `make picture`, `make area-classes` (cell area by class at each stage checkpoint), `make fanout-report` (registers over 32 loads in the synthesized netlist, each fixed or with a reason), `make antenna-deck`, `make antenna-strict` (the kit's antenna deck in its strict form on `ANTENNA_STRICT_GDS`), `make antenna-strict-cases` (its four own cases, one of which must fail), `make kit`, `make kit-eco`, `make kit-changes`, `make kit-checks`, `make signoff-eco`, `make decision-sources`, `make decision-synth`, `make decision-diff`, `make decision-diff-faults` (three bad inputs that the difference must reject), `make decision-eco`, `make decision-checks`, `make signoff-decision`, `make v2-place`, `make v2-flow` (release 2.0 through placement or through its closure ECO), `make v2-ci-flow`, `make signoff-v2` (2.0's half of `make signoff` alone), `make spare-check`, `make views-v2`, `make r12-sources`, `make r12-place`, `make r12-flow`, `make r12-kit`, `make signoff-r12` (release 1.2's half of `make signoff` alone), `make views-r12`, `make clock-report-bad` (the clock report on three bad inputs, each of which must fail its item), `make fill-model` (the fill queue's cycle model and the RTL replays behind the plan's figures), `make fill-worst` (the RTL replay of the worst order that the model's search finds, which fails over 1,080 cycles a pair), `make bench TEST=workload` for one testbench run outside sign-off, and `make bench-all BENCH_DESIGN=build/kfme/decision/design.json` for every run of the patched testbench. A stage reruns only when the content of its inputs changes, and the thread count counts as an input, so a check run at another `THREADS` reruns the flow. `build/` holds every result and is never committed.

@@ -37,6 +37,20 @@ foreach corner $corners {
 set sdc_capture constraints/capture.sdc
 set ::clock_tree_built 1
 
+# A clock sink later than this (ns, late, slow corner) has the balance
+# buffer nearest its tap taken out (flow/skew.tcl); empty: none (1.x). Make
+# writes it to a file of the build folder (KIT_TRIM_AIM, mk/kit.mk), which
+# the stage's stamp includes.
+set kit_trim_aim ""
+if {[info exists ::env(KIT_TRIM_FILE)]} {
+    set stream [open $::env(KIT_TRIM_FILE)]
+    set kit_trim_aim [string trim [read $stream]]
+    close $stream
+    if {$kit_trim_aim ne "" && ![string is double -strict $kit_trim_aim]} {
+        error "kit_eco: cannot read the trim aim '$kit_trim_aim' in $::env(KIT_TRIM_FILE)"
+    }
+}
+
 # SRAM clock taps: write_sram_clock_list and delay_sram_clocks, shared with
 # release 2.0's closure ECO (flow/sram_clocks.tcl). The target leaves 30 ps
 # under the 0.6 ns skew limit for the difference between the ECO's
@@ -161,7 +175,7 @@ set drt_args [list -output_drc $build/12_kit_drc.rpt -verbose 1]
 proc kit_round {round} {
     global build setup_margin_eco hold_margin_eco kit_drive_cell
     global resized_electrical buffered_electrical buffered_setup antenna_rounds overflow kit_setup_cell
-    global sram_clock_buffers lifted_leaves
+    global sram_clock_buffers lifted_leaves trimmed_taps
     set before [net_signatures]
     set masters [cell_masters]
     file delete $build/12_kit_congestion_r$round.rpt
@@ -173,6 +187,10 @@ proc kit_round {round} {
     # with the whole block, and in run r2 that moved 21 unchanged cells, so
     # the unchanged cells are locked from here to the end of the hold repair.
     set locked [lock_unchanged $masters]
+    # late taps (kit_trim_aim, flow/skew.tcl; none in 1.x)
+    if {$round == 1 && $::kit_trim_aim ne ""} {
+        incr trimmed_taps [trim_late_taps $::kit_trim_aim 0.03]
+    }
     delay_capture_clocks $setup_margin_eco 0.1 0.15 3 1
     if {$round == 1 && [info exists ::env(CLOCK_LIST)]} {
         incr sram_clock_buffers [delay_sram_clocks $::env(CLOCK_LIST) 0.3 3]
@@ -265,6 +283,7 @@ set buffered_electrical 0
 set buffered_setup 0
 set sram_clock_buffers 0
 set lifted_leaves 0
+set trimmed_taps 0
 set antenna_rounds 0
 set overflow 0
 set rerouted 0
@@ -319,6 +338,9 @@ puts $summary "electrical_buffered $buffered_electrical"
 puts $summary "setup_buffered $buffered_setup"
 puts $summary "sram_clock_buffers $sram_clock_buffers"
 puts $summary "lifted_leaves $lifted_leaves"
+if {$kit_trim_aim ne ""} {
+    puts $summary "trimmed_taps $trimmed_taps"
+}
 puts $summary "rounds [expr {min($kit_round, $kit_rounds)}]"
 puts $summary "capture_hold_buffers $capture_index"
 puts $summary "nets_rerouted $rerouted"

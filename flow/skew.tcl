@@ -166,3 +166,149 @@ proc lift_early_leaves {target cell step guard} {
     puts [format "skew: latest register clock %.3f ns; %d leaves reach a register before %.3f ns, %d lifted" $latest $candidates $bound $lifted]
     return $lifted
 }
+
+# Late taps trimmed (the kit ECO's kit_trim_aim; not in 1.x)
+# The tree stage balances each tap's mean arrival to the latest tap's with
+# buffers ahead of the tap (clk_tap_balance*), and the kit update's wire
+# capacitance then takes every sink later. In run r5 the kit ECO ended at
+# 2.721 ns of insertion with OCV at the slow corner (limit 2.7 ns), at a
+# register below the source channel's tap, which four balance buffers
+# feed, where its closure ECO had read 2.651 ns. Where a sink's late arrival
+# (rise or fall at the sink, as the clock report judges it) is over the
+# aim, the balance buffer nearest the tap on its path is taken out, when
+# the tap's sinks keep their earliest arrival, less the buffer's delay and
+# guard, above the earliest sink of the clock, and each register below the
+# tap keeps setup of the buffer's delay and guard on the paths that it
+# captures. Where setup does not allow that, the buffer takes the largest
+# buffer cell instead, and keeps it only if the clock's latest sink comes
+# earlier by more than 5 ps and the tap's registers keep setup of the gain
+# and guard. Early arrivals are the earliest over the corners loaded.
+# Returns the count of buffers taken out or resized.
+proc tap_subtree_sinks {iterm} {
+    set sinks {}
+    set queue [list [$iterm getNet]]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach load [$net getITerms] {
+            if {[$load isOutputSignal]} continue
+            set inst [$load getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]
+                    || [string match sg13g2_*lgcp* $master]} {
+                set output [$inst getFirstOutput]
+                if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+                if {![string match sg13g2_*lgcp* $master]} continue
+            }
+            # STA names carry the brackets that the database escapes
+            lappend sinks "[string map {\\\[ \[ \\\] \]} [$inst getName]]/[[$load getMTerm] getName]"
+        }
+    }
+    return $sinks
+}
+
+proc latest_clock_sink {} {
+    set latest 0.0
+    foreach entry [clock_sinks clk] {
+        set late [lindex [clock_arrival [get_pins [lindex $entry 1]] clk max] 0]
+        if {[finite $late]} {
+            set latest [expr {max($latest, $late)}]
+        }
+    }
+    return $latest
+}
+
+proc trim_late_taps {aim guard {largest sg13g2_buf_16}} {
+    set block [ord::get_db_block]
+    set late_of [dict create]
+    set early_min inf
+    set latest 0.0
+    foreach entry [clock_sinks clk] {
+        lassign $entry mid name kind
+        set pin [get_pins $name]
+        set late [lindex [clock_arrival $pin clk max] 0]
+        set early [lindex [clock_arrival $pin clk min] 0]
+        if {![finite $late] || ![finite $early]} continue
+        dict set late_of $name [list $late $early]
+        set early_min [expr {min($early_min, $early)}]
+        set latest [expr {max($latest, $late)}]
+    }
+    set first_latest $latest
+    set trimmed 0
+    set over 0
+    set balance_seen {}
+    dict for {name figures} $late_of {
+        lassign $figures late early
+        if {$late <= $aim} continue
+        incr over
+        # the balance buffer nearest the sink on the sink's late path
+        set path [lindex [clock_arrival [get_pins $name] clk max {rise fall} {rise fall} 1] 3]
+        set balance ""
+        foreach path_pin $path {
+            if {[regexp {^(clk_tap_balance[^/]*)/} [get_full_name $path_pin] -> cell]} {
+                set balance $cell
+                break
+            }
+        }
+        if {$balance eq "" || $balance in $balance_seen} continue
+        lappend balance_seen $balance
+        set inst [$block findInst $balance]
+        set input [$inst findITerm A]
+        set output [$inst getFirstOutput]
+        set step [expr {[get_property [get_pins $balance/X] arrival_max_rise] - [get_property [get_pins $balance/A] arrival_max_rise]}]
+        set sinks [tap_subtree_sinks $output]
+        set tap_early inf
+        set tap_late 0.0
+        set setup inf
+        foreach sink $sinks {
+            if {![dict exists $late_of $sink]} continue
+            lassign [dict get $late_of $sink] sink_late sink_early
+            set tap_early [expr {min($tap_early, $sink_early)}]
+            set tap_late [expr {max($tap_late, $sink_late)}]
+            regexp {^(.*)/[^/]+$} $sink -> reg
+            foreach data [get_pins -quiet -of_objects [get_cells -quiet $reg] -filter "direction==input"] {
+                set slack [get_property $data slack_max]
+                if {[string is double -strict $slack]} {
+                    set setup [expr {min($setup, $slack)}]
+                }
+            }
+        }
+        set keep [expr {$tap_early - $step - $guard >= $early_min && $setup >= $step + $guard}]
+        puts [format "skew: %s ahead of %d sinks, %.3f ns; sinks %.3f to %.3f ns, capture setup %.3f ns, earliest sink %.3f ns: %s" \
+            $balance [llength $sinks] $step $tap_early $tap_late $setup $early_min [expr {$keep ? "taken out" : "kept"}]]
+        if {!$keep} {
+            set master [[$inst getMaster] getName]
+            if {$master eq $largest} continue
+            replace_cell $balance $largest
+            set now [latest_clock_sink]
+            set gain [expr {$latest - $now}]
+            if {$gain > 0.005 && $setup >= $gain + $guard && $tap_early - $gain - $guard >= $early_min} {
+                puts [format "skew: %s resized to %s, latest clock sink %.3f ns" $balance $largest $now]
+                set latest $now
+                incr trimmed
+            } else {
+                replace_cell $balance $master
+                puts [format "skew: %s resized to %s gives the latest clock sink %.3f ns; kept %s" $balance $largest $now $master]
+            }
+            continue
+        }
+        set source [$input getNet]
+        set loads [$output getNet]
+        $input disconnect
+        foreach load [$loads getITerms] {
+            if {[$load isOutputSignal]} continue
+            $load disconnect
+            $load connect $source
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $loads
+        incr trimmed
+        sta::arrivals_invalid
+        set latest [latest_clock_sink]
+    }
+    puts [format "skew: latest clock sink %.3f ns (rise or fall, late), %d sinks over %.3f ns, %d balance buffers taken out or resized, latest now %.3f ns" \
+        $first_latest $over $aim $trimmed $latest]
+    return $trimmed
+}

@@ -13,7 +13,13 @@ KIT_START = $(if $(KIT_DB),$(KIT_DB),$(BUILD)/11_eco.odb)
 KIT_START_DEP = $(if $(KIT_DB),,$(BUILD)/11_eco.odb)
 KIT_FILES = $(addprefix $(KIT)/,sg13g2_stdcell_slow_1p08V_125C.lib sg13g2_stdcell_typ_1p20V_25C.lib \
 	sg13g2_stdcell_fast_1p32V_m40C.lib sg13g2_stdcell.lef IHP_rcx_patterns.rules rc.tcl)
-KIT_ECO = KIT_START=$(KIT_START) $(OPENROAD) flow/kit_eco.tcl
+# The kit ECO's aim for the latest clock sink, where a later one has a
+# balance buffer of its tap taken out (flow/skew.tcl, trim_late_taps);
+# empty for 1.x, set by release 1.2 (mk/r12.mk). Written to a file that the
+# stage's stamp includes.
+KIT_TRIM_AIM ?=
+KIT_TRIM_FILE = $(BUILD)/12_kit_trim_aim.txt
+KIT_ECO = KIT_START=$(KIT_START) KIT_TRIM_FILE=$(KIT_TRIM_FILE) $(OPENROAD) flow/kit_eco.tcl
 
 .PHONY: kit kit-eco kit-timing kit-changes kit-banned kit-checks signoff-eco signoff-eco-run
 
@@ -31,7 +37,7 @@ $(KIT_FILES) &: scripts/derive_kit.py flow/settings.tcl | $(BUILD)
 # SRAM clock pins that lie too far below the latest clock sink are listed
 # with the slow corner alone, as the clock report times them.
 $(BUILD)/12_kit.stamp: flow/kit_eco.tcl flow/eco_lib.tcl flow/diodes.tcl flow/eco_repair.tcl flow/clock_sinks.tcl flow/sram_clocks.tcl flow/extract.tcl flow/names.tcl flow/skew.tcl flow/wires.tcl scripts/cap_limits.py scripts/scale_spef.py scripts/def_to_gds.py $(SETTINGS) $(SDC) \
-		constraints/capture.sdc $(KIT_FILES) $(KIT_START_DEP) FORCE
+		constraints/capture.sdc $(KIT_FILES) $(KIT_START_DEP) $(KIT_TRIM_FILE) FORCE
 	@test -s $(KIT_START) || { echo "no frozen layout $(KIT_START)"; exit 1; }
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
@@ -50,6 +56,10 @@ $(BUILD)/12_kit.odb: $(BUILD)/12_kit.stamp
 	$(call stage,12_kit,HOLD_LIST="$(BUILD)/12_kit_capture_slow.txt $(BUILD)/12_kit_capture_fast.txt" CLOCK_LIST=$(BUILD)/12_kit_sram_clocks.txt $(KIT_ECO))
 
 kit-eco: $(BUILD)/12_kit.odb
+
+$(KIT_TRIM_FILE): FORCE
+	@mkdir -p $(BUILD)
+	@echo "$(KIT_TRIM_AIM)" > $@.next; if cmp -s $@.next $@; then rm -f $@.next; else mv $@.next $@; fi
 
 # Setup and hold at each mode and corner, in the derived kit, of the frozen
 # layout on the start extraction (KIT_TIMED=start) or of the ECO's result

@@ -46,7 +46,14 @@ R12_OVERLAY ?= flow/settings_r12.tcl
 # global route with no overflow (Metal2 49.9%, Metal3 47.7%). So the ceiling
 # of release 1.2 is 70%.
 R12_UTILIZATION_CEILING = 70.0
-R12_MAKE = $(MAKE) --no-print-directory UTILIZATION_CEILING=$(R12_UTILIZATION_CEILING) BUILD=$(R12_BUILD) THREADS=$(R12_THREADS) DESIGN=$(R12_DESIGN) \
+# Run r5's kit ECO ended at 2.721 ns of clock insertion with OCV at the slow
+# corner (limit 2.7 ns), from 2.651 ns after its closure ECO, at a register
+# below the source channel's tap and its four balance buffers. A sink later
+# than 2.66 ns on the start extraction has the balance buffer nearest its
+# tap taken out, which leaves 40 ps to the limit for the ECO's rounds and
+# sign-off's extraction.
+R12_KIT_TRIM_AIM = 2.66
+R12_MAKE = $(MAKE) --no-print-directory UTILIZATION_CEILING=$(R12_UTILIZATION_CEILING) KIT_TRIM_AIM=$(R12_KIT_TRIM_AIM) BUILD=$(R12_BUILD) THREADS=$(R12_THREADS) DESIGN=$(R12_DESIGN) \
 	SETTINGS_OVERLAY=$(R12_OVERLAY) OUTLINE_SYNTHESIS=build/kfme/synth_stat_nobuf.txt SIGNOFF_CONFIG=$(R12_CONFIG) SCAN_SIM_DIR=build/scan_sim_r12 RESET_SIM_DIR=build/reset_sim_r12 \
 	SIGNOFF_OUT=build/signoff-r12
 

@@ -175,7 +175,8 @@ proc lift_early_leaves {target cell step guard} {
 # register below the source channel's tap, which four balance buffers
 # feed, where its closure ECO had read 2.651 ns. Where a sink's late arrival
 # (rise or fall at the sink, as the clock report judges it) is over the
-# aim, the balance buffer nearest the tap on its path is taken out, when
+# aim, the balance buffer nearest the sink on its path (the tree stage's
+# clk_tap_balance* ahead of a tap or clk_balance* within it) is taken out, when
 # the tap's sinks keep their earliest arrival, less the buffer's delay and
 # guard, above the earliest sink of the clock, and each register below the
 # tap keeps setup of the buffer's delay and guard on the paths that it
@@ -239,15 +240,19 @@ proc trim_late_taps {aim guard {largest sg13g2_buf_16}} {
     set trimmed 0
     set over 0
     set balance_seen {}
+    # sinks below a buffer already taken out or resized, whose figures here
+    # no longer hold: one change for each
+    set changed [dict create]
     dict for {name figures} $late_of {
         lassign $figures late early
         if {$late <= $aim} continue
         incr over
+        if {[dict exists $changed $name]} continue
         # the balance buffer nearest the sink on the sink's late path
         set path [lindex [clock_arrival [get_pins $name] clk max {rise fall} {rise fall} 1] 3]
         set balance ""
         foreach path_pin $path {
-            if {[regexp {^(clk_tap_balance[^/]*)/} [get_full_name $path_pin] -> cell]} {
+            if {[regexp {^(clk_(?:tap_)?balance[^/]*)/} [get_full_name $path_pin] -> cell]} {
                 set balance $cell
                 break
             }
@@ -288,6 +293,9 @@ proc trim_late_taps {aim guard {largest sg13g2_buf_16}} {
                 puts [format "skew: %s resized to %s, latest clock sink %.3f ns" $balance $largest $now]
                 set latest $now
                 incr trimmed
+                foreach sink $sinks {
+                    dict set changed $sink 1
+                }
             } else {
                 replace_cell $balance $master
                 puts [format "skew: %s resized to %s gives the latest clock sink %.3f ns; kept %s" $balance $largest $now $master]
@@ -305,6 +313,9 @@ proc trim_late_taps {aim guard {largest sg13g2_buf_16}} {
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $loads
         incr trimmed
+        foreach sink $sinks {
+            dict set changed $sink 1
+        }
         sta::arrivals_invalid
         set latest [latest_clock_sink]
     }

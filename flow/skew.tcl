@@ -14,20 +14,17 @@ proc delay_capture_clocks {margin guard step max_steps {bound_latest 0}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
 
-    # With bound_latest no register is clocked after the latest register clock
-    # pin at the start, so that insertion and skew do not grow. Without it the
+    # With bound_latest no register is clocked after the latest clock sink of
+    # clk at the start, so that insertion and skew do not grow. Without it the
     # kit ECO on n5s took the latest sink from 2.491 to 2.680 ns and the skew
-    # from 0.574 to 0.715 ns at the slow corner.
+    # from 0.574 to 0.715 ns at the slow corner. Arrivals are late ones, rise
+    # or fall at the sink, as the clock report judges insertion: bounded on
+    # the rise alone, a register below the latest rise can end about 40 ps
+    # later at its fall.
     set latest inf
     if {$bound_latest} {
-        set latest 0.0
-        foreach pin [all_registers -clock_pins] {
-            set arrival [get_property $pin arrival_max_rise]
-            if {[string is double -strict $arrival] && $arrival > $latest} {
-                set latest $arrival
-            }
-        }
-        puts [format "skew: latest register clock %.3f ns" $latest]
+        set latest [latest_clock_sink]
+        puts [format "skew: latest clock sink %.3f ns" $latest]
     }
 
     # The path list is freed by the next timing query, so only names are kept.
@@ -52,9 +49,9 @@ proc delay_capture_clocks {margin guard step max_steps {bound_latest 0}} {
             set setup [get_property [get_pins $name/D] slack_max]
             set launched [get_property [get_pins $name/Q] slack_max]
             set hold [get_property [get_pins $name/D] slack_min]
-            set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+            set arrival [expr {$bound_latest ? [lindex [clock_arrival [get_pins $name/CLK] clk max] 0] : 0.0}]
             if {$setup >= $margin || $launched - $step < $guard || $hold - $step < $guard
-                || $arrival + $step > $latest} break
+                || ![finite $arrival] || $arrival + $step > $latest} break
             lassign [[$inst findITerm CLK] getAvgXY] ok x y
             set buffer "skew_clock_[incr ::skew_index]"
             insert_buffer -load_pins [get_pins $name/CLK] -buffer_cell sg13g2_buf_1 \

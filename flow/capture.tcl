@@ -131,14 +131,21 @@ if {[info exists ::env(CAPTURE_DB)]} {
     source flow/load.tcl
     read_db $::env(CAPTURE_DB)
     set ::clock_tree_built 1
-    read_sdc constraints/capture.sdc
     set parasitics $::env(CAPTURE_PARASITICS)
     if {$parasitics in {placement global_routing}} {
+        read_sdc constraints/capture.sdc
         set_flow_rc
         estimate_parasitics -$parasitics
     } else {
-        foreach corner $corners {
-            read_spef -corner $corner ${parasitics}_$corner.spef
+        # an extraction before the SDC and again after it, so that each port
+        # budget counts from the extracted tree (scripts/write_views.tcl)
+        foreach pass {before after} {
+            foreach corner $corners {
+                read_spef -corner $corner ${parasitics}_$corner.spef
+            }
+            if {$pass eq "before"} {
+                read_sdc constraints/capture.sdc
+            }
         }
     }
 

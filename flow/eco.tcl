@@ -12,7 +12,6 @@ source flow/clock_sinks.tcl
 source flow/sram_clocks.tcl
 read_db $build/10_final.odb
 set ::clock_tree_built 1
-read_sdc $sdc_func
 
 # The flow's extraction rules are nominal, so the SPEF is scaled to each
 # corner's capacitance as sign-off takes it.
@@ -25,6 +24,12 @@ proc read_corner_spefs {stage} {
         read_spef -corner $corner $build/${stage}_$corner.spef
     }
 }
+# The extraction comes before the SDC, so that each port budget counts
+# from the register nearest the mean arrival of the extracted tree, and
+# again after it, since a port load set after a SPEF is not timed until the
+# SPEF is read again (scripts/write_views.tcl).
+read_corner_spefs 10_final
+read_sdc $sdc_func
 read_corner_spefs 10_final
 set_dont_use $dont_use_cells
 

@@ -75,6 +75,9 @@ if {[info exists ::env(KIT_REPORT)]} {
         read_liberty $lib
     }
     read_db $::env(ODB)
+    # SPEF, SDC, SPEF again: each port budget counts from the register
+    # nearest the mean arrival of the extracted tree (scripts/write_views.tcl)
+    read_spef $::env(SPEF)
     read_sdc [set sdc_$mode]
     read_spef $::env(SPEF)
     if {[info exists ::env(CLOCK_LIST)]} {
@@ -126,15 +129,25 @@ foreach name $banned_cells {
     }
     odb::dbMaster_destroy $master
 }
-read_sdc $sdc_func
-
-foreach corner $corners {
-    set spef $build/12_kit_start_$corner.spef
-    if {![file exists $spef]} {
-        error "kit_eco: no start extraction $spef"
+# The start extraction comes before the SDC, so that each port budget
+# counts from the register nearest the mean arrival of the extracted tree,
+# and again after it, since a port load set after a SPEF is not timed until
+# the SPEF is read again. Read before any parasitics, the SDC takes its
+# reference registers on arrivals without wire delay, as the hand-off views
+# once did (scripts/write_views.tcl).
+proc read_start_extraction {} {
+    global build corners
+    foreach corner $corners {
+        set spef $build/12_kit_start_$corner.spef
+        if {![file exists $spef]} {
+            error "kit_eco: no start extraction $spef"
+        }
+        read_spef -corner $corner $spef
     }
-    read_spef -corner $corner $spef
 }
+read_start_extraction
+read_sdc $sdc_func
+read_start_extraction
 set setup_start [sta::worst_slack -max]
 set hold_start [sta::worst_slack -min]
 puts [format "kit-eco start: setup %.3f ns, hold %.3f ns" $setup_start $hold_start]

@@ -7,10 +7,14 @@ foreach lib $corner_libs($corner) {
 }
 read_db $::env(ODB)
 set ::clock_tree_built 1
-read_sdc constraints/capture.sdc
 if {[info exists ::env(SPEF)]} {
+    # SPEF, SDC, SPEF again: each port budget counts from the register
+    # nearest the mean arrival of the extracted tree (scripts/write_views.tcl)
+    read_spef $::env(SPEF)
+    read_sdc constraints/capture.sdc
     read_spef $::env(SPEF)
 } else {
+    read_sdc constraints/capture.sdc
     set_flow_rc 1.0 $corner
     estimate_parasitics -placement
 }

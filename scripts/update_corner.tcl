@@ -7,6 +7,9 @@ foreach lib $corner_libs(slow) {
 }
 read_db $::env(ODB)
 set ::clock_tree_built 1
+# SPEF, SDC, SPEF again: each port budget counts from the register nearest
+# the mean arrival of the extracted tree (scripts/write_views.tcl)
+read_spef $::env(SPEF)
 read_sdc $sdc_func
 read_spef $::env(SPEF)
 

@@ -5,7 +5,7 @@ The block is one hard macro, ``kfme``, placed once in the encoder's top level. T
 
 Release 1.1 adds the ``DECISION`` register by a functional ECO on k7 (stage ``13_decision``, the plan's Release 1.1 section, and the decision ECO document). It keeps k7's outline, pins, SRAM placement and power grid, and its ports are the same, so it drops into the same place. Its layout is run d11 (854892b). Release 1.1's release run (commit 084accb, ``make signoff`` with the release bars from an empty build folder, ``runs/n8-release-1-1.rst``) rebuilt it exactly as d13 (the same DEF and netlist) and gave SIGNOFF PASS ``kfme_decision_eco``, beside ``kfme`` and ``kfme_eco``, so the decision ECO block is the block to integrate for release 1.1.
 
-Release 1.2 mends two faults that every delivered block carries and is implemented again from its sources as a drop-in replacement for the decision ECO block, with the same outline, pins, pin order, SRAM places and power grid (the plan's Release 1.2 section). It becomes the block to integrate once it is signed off; it is not signed off yet (see Open items). Release 2.0 waits for it.
+Release 1.2 mends the fill order and the test-entry drop count, which every delivered block carries, adds diodes at the SRAMs' edges, and is implemented again from its sources as a drop-in replacement for the decision ECO block, with the same outline, pins, pin order, SRAM places and power grid (the plan's Release 1.2 section). It becomes the block to integrate once it is signed off; it is not signed off yet (see Open items). Release 2.0 waits for it.
 
 The delivered blocks (release 1.0's frozen block n7 and kit ECO block k7, release 1.1's decision ECO block d11) share two functional faults: a fill whose data beats follow the banks being read gives one pair every 1,143 to 1,176 cycles, over the 1,080 of the specification (bench runs on release 1.1's RTL, whose fill is release 1.0's), and a malformed west packet or fill whose last beat is taken as test mode is requested is counted in ``TEST_DROPS`` instead of ``WEST_DROPS`` or ``NORTH_DROPS``. An encoder that fills in layout order keeps one pair per 1,080 cycles with them (971 cycles a pair in the bench's layout-order control on release 1.1's RTL), and a drop counter that is one off at the entry to a memory test has no effect on the pairs.
 
@@ -188,7 +188,14 @@ The views of n7 and k7 were written by ``make views THREADS=8`` in release 1.0's
 Open items
 ----------
 
-Release 1.2 is not yet signed off. Its first full layout (run r2) missed the clock targets with OCV (2.829 ns of insertion and 0.806 ns of skew at the slow corner after its kit ECO), moved 138 south pins against the 1.x floorplan and had clock pins over the 150 ps slew limit at the typical corner, and run r3's closure ECO did not converge in the chimney above the south pins. Run r4L, from r3's placement with a changed tree and global route and a kit ECO that lifts the tree's early leaves, keeps the 1.x pins and meets the clock with OCV after the kit ECO (2.645 ns of insertion and 0.579 ns of skew at the slow corner in func and shift); sign-off has passed 24 of its groups on it in partial runs, and a whole run has not been made. Its layout will change, and no view of it is to be integrated. Release 1.2's RTL as it now stands (e823e03) keeps one pair per 1,080 cycles for every order of the fill's beats, since it stores field candidates' odd window lines in the other parity (the plan's Release 1.2 section), and a filled window reads back on the SRAM test port as stored; its layout from these sources is run r6. The clock of the delivered blocks misses the specification when judged with OCV (section Clocks), ``signoff/pending`` lists these.
+Each delivered block carries these faults (release 1.0's frozen block n7 and kit ECO block k7, release 1.1's decision ECO block d11):
+
+- A legal order of the fill's beats slows the block below one pair per 1,080 cycles (all three: the fill has no write queue, so a word for a bank being read holds up every later word; the bench's ``stalls`` run on release 1.1's RTL gives 1,151.4 to 1,176.4 cycles a pair, and release 1.0's fill and store are the same sources).
+- A malformed west packet or fill whose last beat is taken as test mode is requested is counted in ``TEST_DROPS`` instead of ``WEST_DROPS`` or ``NORTH_DROPS`` (all three).
+- Nets into SRAM address pins over the technology LEF's antenna ratio limit, counted on the GDS with the SRAMs' own metal and gates (all three: none was built with diodes at the SRAMs' edges; the frozen flow's closure ECO layout built at 0de4b66 had ``ref_store.bank[1]`` ``A_ADDR[4]`` at 255 and ``A_ADDR[5]`` at 253 on Metal3 and ``ref_store.bank[4]`` ``A_ADDR[4]`` at 235 on Metal2; the delivered layouts themselves were not measured).
+- The clock with OCV over the limits at the slow corner (section Clocks).
+
+Release 1.2 mends the first three in its sources and flow and is not yet signed off, so no view of it is to be integrated. Its layout from the present sources is run r7 (b2d5276, from an empty build folder), which had not finished when this was written; run r6, the same sources through the same stages (stages 1 to 10 at e823e03, the ECOs at 966aa1e), finished its kit ECO but read -0.036 ns of setup at one endpoint in the kit's slow-corner timing session, failed one slack item at sign-off, and was lost with its machine before sign-off ended. Run r5 (3ad2ae9), with the eight-entry queue and the former placement of the fill's words, misses hold in shift by 0.016 ns at sign-off and clock insertion with OCV (2.721 ns). ``signoff/pending`` lists these.
 
 Release 2.0 is not yet signed off or released: its first full build (run w3) routed clean but misses the clock insertion limit and setup on its first extraction, its closure ECO stopped in the first round, and neither its sign-off nor its views have been run. Until its release run gives SIGNOFF PASS ``kfme_v2`` beside ``kfme`` and ``kfme_eco``, release 1.1's decision ECO block is the block to integrate, and the spare cells above describe what 2.0 will give. The trunk and H-tree of 2.0 keep the default rule, since the one attempt at a non-default rule failed in global route (the plan's Release 2.0 section, Trunk rule), so the item on crosstalk and electromigration below stands for 2.0 as well.
 

@@ -756,7 +756,7 @@ Sign-off takes at most 12 bench runs, which release 1.1 already has, so the new 
 Layout
 ~~~~~~
 
-Release 1.2 is implemented again from its sources by the frozen flow, from synthesis in the kit as installed, in ``build/kfme_r12`` at 8 threads (``make r12-flow``), and taken into the derived kit by the kit-update ECO (``make r12-kit``), as the released block was, so that the floorplan, grid, trunk, H-tree and scan architecture are the same. A settings overlay (``flow/settings_r12.tcl``) holds twelve changes, and the kit-update ECO two more. The floorplan takes every pin box from the 1.x floorplan's list (``flow/pins_1x.txt``): the pin placer places the south pins by the netlist, and on release 1.2's netlist it moved 138 of them (run r2), which the frozen table of sign-off does not allow. The first global route of release 1.1's design from synthesis (run r0) overflowed in the chimney above the south pins and at the source pair's channel mouth, and its global route then stopped on the incremental route after the first repair, so global placement now keeps the chimney at 30% density, and the incremental routes allow overflow as release 2.0's do. On the same synthesis this left no overflow anywhere and setup at -0.42 ns at global route (run r0k). The keep-out holds for global placement alone: detailed placement takes a placement blockage as full, and in run r1, which kept it, the chimney was emptied and the port buffers piled against its top edge at up to 100% utilization, where detailed routing took 35 passes. The SRAM clock pins are tapped 0.1 ns ahead of their regions instead of 0.2 ns, and the closure ECO clocks no register after the latest register clock, for the skew with OCV (Clock tree). Two change the tree above the builder (``flow/cts.tcl``). The sinks in the channel between the source SRAMs take a tap of their own in the channel (``cts_channel_gap``): in run r2 the builder hung them on leaves of the tap above ``src_store.slot[0]``, whose nets ran round the SRAM, and they were the latest sinks and the 178 ps clock-pin slew at the typical corner. And each SRAM and clock-mux feed sits beside the H-tree node that drives it, with its own net carrying the wire to its load (``cts_feeds_at_node``): in r2 the west nodes of the last level drove five SRAM feeds at their SRAMs, their routed nets carried 1.35 to 1.40 times the capacitance that placement estimated (the east ones 0.81 to 0.94), and the west taps came out 0.06 to 0.11 ns later than the tree stage balanced them. Two more act in the tree stage, from r3's extracted layout. The builder's buffers that drive more than the fanout limit of 8 are split before the balancing (``cts_split_fanout``), as the closure ECO split them after routing. And in shift, where the APB registers run on ``clk`` through the clock mux, the registers below the mux are balanced against the taps: on r3 they were the latest sinks in shift (skew with OCV 0.670 ns against 0.573 ns in func), so with the scan controls held high the stage sets their mean arrival 0.1 ns ahead of the latest tap mean, moving the mux feed one level up the H-tree where it is later than that, then adding buffers ahead of it while it is early (``cts_mux_balance``, ``cts_mux_early``). The global route's hold repair sees the data inputs on ``clk`` 0.12 ns earlier, and its buffers move beside their loads (``grt_port_hold_margin``): on r3 the SRAM test port's registers, repaired there to 0.05 ns, lost 0.10 ns of hold to their clock on the extracted layout. The hold buffers of the closure and kit ECOs move beside their loads (``eco_hold_at_loads``): the hold repair places them at the driver, and in run r3 the buffers at the SRAM test port's input buffers took the ports' wires through the chimney above the south pins, where the closure ECO's detailed route did not converge. On r3's third start of the closure ECO the move alone did not cure it: the nets that the round reroutes still kept 404 of overflow in the chimney. The kit-update ECO lists the SRAM clock pins to tap later by their skew with OCV too (``flow/sram_clocks.tcl``). In its first round the kit-update ECO also puts one buffer ahead of every leaf of ``clk`` that reaches a register more than 0.41 ns before the latest register clock (``kit_lift_target``, ``flow/skew.tcl``), where the leaf's latest register stays below the latest and its registers keep setup on the paths that they launch: the kit update's wire capacitance takes the latest sinks later by more than the earliest, and r4's extraction before the closure ECO, at 1.1 times the capacitance, read 0.613 ns of skew with OCV against 0.585 ns. Two more act in the kit-update ECO, from run r5, the first layout with the diodes at the SRAMs' edges. Its first round lifted early leaves and tapped an SRAM clock later, and a shift and capture endpoint that the start extraction had at +0.017 ns ended at -0.006 ns (-0.016 ns at sign-off), since the ECO's session times func alone and padded capture hold from the start's list only. Each round's extraction is now timed in capture at both corners in sessions of their own, the next round pads what they list, and every list takes the endpoints below 30 ps, the pad margin, rather than below zero. And r5 ended at 2.721 ns of clock insertion with OCV (2.651 ns after its closure ECO) at the source SRAMs' data registers below the channel's tap; a sink later than 2.66 ns on the start extraction (``KIT_TRIM_AIM``, ``mk/r12.mk``) has the tree stage's balance buffer nearest it taken out, where the buffer's subtree stays above the clock's earliest sink and its registers keep setup of the buffer's delay (``trim_late_taps``, ``flow/skew.tcl``). The sign-off configuration is ``signoff/kfme_r12.toml`` (``kfme_r12``): the derived kit, the patched synthesis, the kit ECO's layout, and a frozen table from the 1.x floorplan that keeps ports, pins, pin order and outline.
+Release 1.2 is implemented again from its sources by the frozen flow, from synthesis in the kit as installed, in ``build/kfme_r12`` at 8 threads (``make r12-flow``), and taken into the derived kit by the kit-update ECO (``make r12-kit``), as the released block was, so that the floorplan, grid, trunk, H-tree and scan architecture are the same. A settings overlay (``flow/settings_r12.tcl``) holds twelve changes, and the kit-update ECO two more. The floorplan takes every pin box from the 1.x floorplan's list (``flow/pins_1x.txt``): the pin placer places the south pins by the netlist, and on release 1.2's netlist it moved 138 of them (run r2), which the frozen table of sign-off does not allow. The first global route of release 1.1's design from synthesis (run r0) overflowed in the chimney above the south pins and at the source pair's channel mouth, and its global route then stopped on the incremental route after the first repair, so global placement now keeps the chimney at 30% density, and the incremental routes allow overflow as release 2.0's do. On the same synthesis this left no overflow anywhere and setup at -0.42 ns at global route (run r0k). The keep-out holds for global placement alone: detailed placement takes a placement blockage as full, and in run r1, which kept it, the chimney was emptied and the port buffers piled against its top edge at up to 100% utilization, where detailed routing took 35 passes. The SRAM clock pins are tapped 0.1 ns ahead of their regions instead of 0.2 ns, and the closure ECO clocks no register after the latest register clock, for the skew with OCV (Clock tree). Two change the tree above the builder (``flow/cts.tcl``). The sinks in the channel between the source SRAMs take a tap of their own in the channel (``cts_channel_gap``): in run r2 the builder hung them on leaves of the tap above ``src_store.slot[0]``, whose nets ran round the SRAM, and they were the latest sinks and the 178 ps clock-pin slew at the typical corner. And each SRAM and clock-mux feed sits beside the H-tree node that drives it, with its own net carrying the wire to its load (``cts_feeds_at_node``): in r2 the west nodes of the last level drove five SRAM feeds at their SRAMs, their routed nets carried 1.35 to 1.40 times the capacitance that placement estimated (the east ones 0.81 to 0.94), and the west taps came out 0.06 to 0.11 ns later than the tree stage balanced them. Two more act in the tree stage, from r3's extracted layout. The builder's buffers that drive more than the fanout limit of 8 are split before the balancing (``cts_split_fanout``), as the closure ECO split them after routing. And in shift, where the APB registers run on ``clk`` through the clock mux, the registers below the mux are balanced against the taps: on r3 they were the latest sinks in shift (skew with OCV 0.670 ns against 0.573 ns in func), so with the scan controls held high the stage sets their mean arrival 0.1 ns ahead of the latest tap mean, moving the mux feed one level up the H-tree where it is later than that, then adding buffers ahead of it while it is early (``cts_mux_balance``, ``cts_mux_early``). The global route's hold repair sees the data inputs on ``clk`` 0.12 ns earlier, and its buffers move beside their loads (``grt_port_hold_margin``): on r3 the SRAM test port's registers, repaired there to 0.05 ns, lost 0.10 ns of hold to their clock on the extracted layout. The hold buffers of the closure and kit ECOs move beside their loads (``eco_hold_at_loads``): the hold repair places them at the driver, and in run r3 the buffers at the SRAM test port's input buffers took the ports' wires through the chimney above the south pins, where the closure ECO's detailed route did not converge. On r3's third start of the closure ECO the move alone did not cure it: the nets that the round reroutes still kept 404 of overflow in the chimney. The kit-update ECO lists the SRAM clock pins to tap later by their skew with OCV too (``flow/sram_clocks.tcl``). In its first round the kit-update ECO also puts one buffer ahead of every leaf of ``clk`` that reaches a register more than 0.41 ns before the latest register clock (``kit_lift_target``, ``flow/skew.tcl``), where the leaf's latest register stays below the latest and its registers keep setup on the paths that they launch: the kit update's wire capacitance takes the latest sinks later by more than the earliest, and r4's extraction before the closure ECO, at 1.1 times the capacitance, read 0.613 ns of skew with OCV against 0.585 ns. Two more act in the kit-update ECO, from run r5, the first layout with the diodes at the SRAMs' edges. Its first round lifted early leaves and tapped an SRAM clock later, and a shift and capture endpoint that the start extraction had at +0.017 ns ended at -0.006 ns (-0.016 ns at sign-off), since the ECO's session times func alone and padded capture hold from the start's list only. Each round's extraction is now timed in capture at both corners in sessions of their own, the next round pads what they list, and every list takes the endpoints below 30 ps, the pad margin, rather than below zero. And r5 ended at 2.721 ns of clock insertion with OCV (2.651 ns after its closure ECO) at the source SRAMs' data registers below the channel's tap; a sink later than 2.66 ns on the start extraction (``KIT_TRIM_AIM``, ``mk/r12.mk``) has the tree stage's balance buffer nearest it taken out, where the buffer's subtree stays above the clock's earliest sink and its registers keep setup of the buffer's delay (``trim_late_taps``, ``flow/skew.tcl``). The closure and kit-update ECOs, the kit's timing sessions, the capture listings on an extraction and the capture hold check read the extraction before the SDC and again after it, so that each port budget counts from the register nearest the mean clock arrival of the extracted tree, as the hand-off views do: read before any parasitics, the SDC chose that register on arrivals without wire delay, and on r7's stage before the closure ECO the worst path from an input (``mt_wen``) read 41 ps better in the ECO's session of both corners than in a session of the slow corner alone with the extraction first, and 57 ps worse in the kit's former timing session (``scripts/port_reference.tcl``). The sign-off configuration is ``signoff/kfme_r12.toml`` (``kfme_r12``): the derived kit, the patched synthesis, the kit ECO's layout, and a frozen table from the 1.x floorplan that keeps ports, pins, pin order and outline.
 
 Release 2.0 waits for release 1.2 and is to take its sources.
 

@@ -4,20 +4,24 @@ Kithairon-FME is the field/frame adaptive sub-pel refinement block of a 1080i H.
 
 ![placed layout](runs/kfme_layout.png)
 
-The picture is release 1.2's run r5 after its kit-update ECO (its layout built at 3ad2ae9, drawn by `make picture BUILD=build/kfme_r12 PICTURE_DB=build/kfme_r12/12_kit.odb`), the newest routed layout, coloured by unit, with the clock trunk, the H-tree, the source channel's tap feed and the clock mux's feed in black. The luma even pair and chroma even stand against the north edge with their pins down, and the luma odd pair and chroma odd against the south edge with their pins up, packed east, 5 um apart within a row; the north pins sit in the gap of the north row, and `clk` and every other south pin in the gap at the west end of the south row, whose chimney up to the row's top release 1.2 keeps at 30% density in global placement. The source pair is at the west edge. The interpolator fills the west and middle of the band, the lanes lie round it to the north, east and south, the west input's candidate table is in the northwest, and chroma and the east output are in the east. The fill with its new write queue runs along the north bank row under the north pins.
+The picture is release 1.2's run r6 after its kit-update ECO (its stages to the final one built at e823e03, the closure and kit ECOs at 966aa1e; drawn by `make picture BUILD=build/kfme_r12 PICTURE_DB=build/kfme_r12/12_kit.odb`), the newest routed layout, coloured by unit, with the clock trunk, the H-tree, the source channel's tap feed and the clock mux's feed in black. The luma even pair and chroma even stand against the north edge with their pins down, and the luma odd pair and chroma odd against the south edge with their pins up, packed east, 5 um apart within a row; the north pins sit in the gap of the north row, and `clk` and every other south pin in the gap at the west end of the south row, whose chimney up to the row's top release 1.2 keeps at 30% density in global placement. The source pair is at the west edge. The interpolator fills the west and middle of the band, the lanes lie round it to the north, east and south, the west input's candidate table is in the northwest, and chroma and the east output are in the east. The fill with its write queue sits in the north middle under the north pins.
 
-The decision unit still sits in three main places, each beside the logic that it talks to, from x 524 to 2,354 um, about 1.8 mm (1.x's placement: about 2.2 mm): its pass capture and vector difference in the north middle (x 1,128 to 1,334 um), the SATD queue from there towards the lanes (x 1,206 to 2,168 um), and the refined vectors, sums and decision with `frame_threshold` in the east (x 2,125 to 2,340 um). The fix that the 1.x placement suggested, the unit's own copy of the pair's candidate vectors, predictors and integer SATDs beside the east output, stays for a later RTL release.
+On r5's layout (built at 3ad2ae9, with release 1.2's former eight-entry queue), the decision unit still sits in three main places, each beside the logic that it talks to, from x 524 to 2,354 um, about 1.8 mm (1.x's placement: about 2.2 mm): its pass capture and vector difference in the north middle (x 1,128 to 1,334 um), the SATD queue from there towards the lanes (x 1,206 to 2,168 um), and the refined vectors, sums and decision with `frame_threshold` in the east (x 2,125 to 2,340 um). The fix that the 1.x placement suggested, the unit's own copy of the pair's candidate vectors, predictors and integer SATDs beside the east output, stays for a later RTL release.
 
 ## Status
 
-Release 1.1's decision ECO block (d11, rebuilt exactly as d13 in its release run) is the block to integrate until release 1.2 is signed off. Every delivered block carries three known faults, and a fourth was found on layouts built from the same stages:
+Release 1.1's decision ECO block (d11, rebuilt exactly as d13 in its release run) stays the block to integrate: release 1.2, which mends the fill order and the test-entry drop count in its sources and carries diodes at the SRAMs' edges, is not signed off. Its layout from the present sources, run r7 (from an empty build folder at b2d5276, 8 threads), had finished its closure ECO when this was written (+0.112 ns of setup and +0.029 ns of hold on its extraction, four rounds, 0 routing violations, 0 antenna nets, 1,902,012 um2 of cells, r6's figures at that stage), and its kit-update ECO was running; no sign-off has run on it. The last layout of release 1.2 that finished is r6 (stages 1 to 10 at e823e03, its closure and kit ECOs at 966aa1e): after its kit ECO it met the clock with OCV (2.530 ns of insertion and 0.567 ns of skew at the slow corner, limits 2.7 and 0.6 ns), hold in every mode at the fast corner (+0.053 ns), 0 routing violations, 0 antenna nets, 95 of 112,679 instances changed (0.08%) and no banned cell, but read -0.036 ns of setup at one endpoint at the slow corner in the kit's timing session, and its sign-off failed one item of the slack group (not read) before the session that ran it ended; its databases were lost with that machine, so r6 cannot be signed off. r5 (3ad2ae9, with the eight-entry queue and the former placement of the fill's words), the last layout with a whole sign-off run, misses hold in shift by 0.016 ns at sign-off and clock insertion with OCV (2.721 ns). `signoff/pending` lists what is open.
 
-- A fill whose data beats follow the banks being read slows the block to one pair every 1,143 to 1,160 cycles, over the 1,080 of the specification, because a word for a bank being read holds up every later word (release 1.0's frozen and kit ECO blocks and release 1.1's block alike).
-- A malformed west packet or fill whose last beat is taken as test mode is requested (edge k or k + 1) is counted in `TEST_DROPS` instead of `WEST_DROPS` or `NORTH_DROPS` (all three blocks).
-- Clock skew judged with OCV, as the specification states its targets, is over 0.6 ns, and the kit ECO block's insertion is over 2.7 ns. The own clock report judged on the midpoint of the early and late arrival before release 1.2. On the release blocks rebuilt from release 1.1's commit (n9 and k9, below) it reads at the slow corner: frozen block 2.648 ns of insertion (late arrival) and 0.747 ns of skew, kit ECO block 2.724 and 0.729 ns; the fast corner passes (1.158 / 0.287 and 1.196 / 0.292 ns). The decision ECO block, rebuilt as d14, reads 2.735 and 0.745 ns (fast 1.193 / 0.297 ns); d14's midpoints (2.577 / 0.566 ns) differ from d11's recorded 2.588 / 0.569 ns, so the decision ECO did not repeat exactly at 798fabc, and d11 itself was not measured. `signoff/pending` lists these.
-- Antenna ratio at the SRAMs' edges. Counted on the GDS with the SRAMs' own metal and gates, and with a diode or driver counted on a layer only where the metal up to that layer joins it, the frozen flow's layout built at 0de4b66 had three nets into SRAM address pins at ratios of 235 to 255 on Metal2 and Metal3 (`ref_store.bank[1]` `A_ADDR[4]` and `A_ADDR[5]`, `ref_store.bank[4]` `A_ADDR[4]`), and release 1.2's kit ECO layout built there one at 221 on Metal3 (`ref_store.bank[0]` `A_ADDR[6]`), against the technology LEF's limit of 200; sign-off's antenna check passed both. The delivered blocks come from the same stages without diodes at the SRAMs, and were not measured so (their files are not on this machine). The flow now puts diodes beside the SRAMs' inputs and the gates that they drive, and the final checks run that count (`make antenna-strict`; `doc/plan.rst`, Antennas).
+Faults of the delivered blocks, most serious first. Release 1.0's blocks are the frozen block n7 (= n6) and the kit ECO block k7 (= k6), release 1.1's the decision ECO block d11 (= d13); release 1.2 mends each in its sources and flow (section Release 1.2).
 
-Release 1.2 mends the first two in the RTL and judges the clock with OCV, as one change to the block to integrate, implemented again from its sources (section Release 1.2). It is not signed off yet. Its run r4L (the stages of r4 at 16e2963 and the kit-update ECO at 0a4e5f1) is the first layout of it that meets every own check that has run on it: after the kit ECO the clock with OCV reads 2.645 ns of insertion and 0.579 ns of skew at the slow corner in func and shift, setup +0.026 ns and hold +0.051 ns in the derived kit, 0 routing violations, 0.24% of instances changed by the kit ECO. Sign-off ran on it in parts: 24 groups passed (among them frozen, clocks, slack, electrical, routing, antenna, equiv, rtl, DRC, LVS, power, IR drop and gate simulation), goals and record need a whole run, and the function groups pass on the same configuration in the landing checks. r4L itself has an antenna fault at an SRAM pin (above), so its layout is not the one to sign off. Run r5 (3ad2ae9) builds release 1.2 again from an empty build folder with diodes at the SRAMs' edges: its kit ECO layout has no marker in the strict antenna count, and sign-off's and the kit's antenna checks pass, but it misses two targets by a few picoseconds: clock insertion 2.721 ns with OCV at the slow corner (limit 2.7 ns; skew 0.571 ns met) and hold in shift at the fast corner, -0.016 ns at sign-off on one endpoint (`scan_in[0]` to `apb.field_bias[1]`), so it is not signed off either (`runs/a2-sram-diodes.rst`, `signoff/pending`). The frozen flow built again the same way (n10) has no antenna marker over 220 and misses setup by 0.014 ns at one endpoint at sign-off.
+| fault | release 1.0 frozen block (n7) | release 1.0 kit ECO block (k7) | release 1.1 decision ECO block (d11) |
+|---|---|---|---|
+| a legal fill order slows the block below one pair per 1,080 cycles: without a write queue, a word for a bank being read holds up every later word (`kfme_fill`, `kfme_ref_store`) | carries it: its `kfme_fill` and `kfme_ref_store` are release 1.1's (release 1.1's patch changes only `kfme.sv`, `kfme_apb.sv`, `kfme_decision.sv` and `kfme_seq.sv`); the `stalls` run was not run on release 1.0's RTL | carries it (release 1.0's RTL) | carries it: the bench's `stalls` run gives 1,151.4 to 1,176.4 cycles a pair for the order that holds to the banks being read with the fill 0, 20 or 40 cycles in |
+| a malformed west packet or fill whose last beat is taken as test mode is requested (edge k or k + 1) is counted in `TEST_DROPS` instead of `WEST_DROPS` or `NORTH_DROPS` (`kfme_seq` flushes the beat buffers before their checks) | carries it: its `kfme_seq` raises both flushes in `PAIR_IDLE` on `test_req`, as release 1.1's does (read in the RTL; `memtest` was run on release 1.1's RTL only) | carries it (release 1.0's RTL) | carries it (`memtest` fails on release 1.1's RTL) |
+| antenna ratio at the SRAMs' edges over the technology LEF's limit of 200 (strict count: a diode or driver counts on a layer only where the metal up to that layer joins it; up to 220 may stand) | missed: not rebuilt with the diodes as delivered; the frozen flow's closure ECO layout built at 0de4b66 has `ref_store.bank[1]` `A_ADDR[4]` at 255 and `A_ADDR[5]` at 253 on Metal3 and `ref_store.bank[4]` `A_ADDR[4]` at 235 on Metal2. The frozen flow built again with the diodes (n10, 3ad2ae9) has no marker over 220, but n10 misses setup by 0.014 ns at sign-off and the clock with OCV (`signoff/pending`), so it is no delivered block | missed: not rebuilt with the diodes; its own layout was not measured (its files are not on this machine), and it starts from the frozen flow's closure ECO layout, whose figures are in the column before | missed: not rebuilt with the diodes; its own layout was not measured, and it starts from the kit ECO block's layout |
+| clock with OCV (late arrival; latest late less earliest early arrival less the common path's pessimism), at the slow corner in func and shift | skew 0.747 ns (limit 0.6 ns), insertion 2.648 ns (limit 2.7 ns), rebuilt as n9 at 798fabc | 2.724 ns and 0.729 ns, both over, rebuilt as k9 | 2.735 ns and 0.745 ns, both over, rebuilt as d14 (whose midpoints differ slightly from d11's, so d11 itself was not measured) |
+
+The own clock report judged the midpoint of the early and late arrival before release 1.2, which met on all three blocks; the fast corner passes on all three (n9 1.158 / 0.287 ns, k9 1.196 / 0.292 ns, d14 1.193 / 0.297 ns). `signoff/pending` lists the clock rows of the three blocks.
 
 The release blocks were rebuilt from an empty build folder in a clone at 798fabc, the last commit before release 1.2, with `make decision-eco THREADS=8`: n9 (the frozen flow to its closure ECO), k9 (kit ECO) and d14 (decision ECO). n9's and k9's stage summaries (`11_eco.txt`, `12_kit.txt`) read as n8's and k8's line for line, and their clock reports' midpoint figures equal the released ones (2.494 / 0.577 ns and 2.566 / 0.552 ns at the slow corner). The original files are not on this machine, so the layouts were not compared byte for byte. The decision ECO scripts (`flow/decision_eco.tcl`, `mk/decision.mk`) stay in the tree for release 1.1 and run as they did at 084accb (its release run) and 798fabc; `make signoff` no longer runs them, and `make signoff-1.1` does.
 
@@ -75,25 +79,23 @@ Release 1.1 adds the `DECISION` register (rate control can bias or force the fra
 
 ## Release 1.2
 
-Release 1.2 mends two faults of release 1.1 in the RTL, as patches on its sources (`eco/r12_rtl.patch`, `eco/r12_tb.patch`, applied by `make r12-sources`): the fill now writes from a 4-entry queue, the oldest entry whose bank is not being read first, so a word for a bank being read no longer holds up later words for other banks, and it stores the luma words of field candidates' odd window lines in the other parity, so that every luma pass reads the two parities on alternate lines and no order of the beats can keep the queue full for long; and the sequencer lets both beat buffers drain through their packet and fill checks before the test-mode flush (`doc/plan.rst`, Release 1.2; `doc/interface.rst`, Releases). The own clock report now judges insertion at the late arrival and skew from the latest late to the earliest early arrival less the common path's pessimism, over every pair of sinks, at each corner and mode, and fails on three bad inputs (`make clock-report-bad`). The design is implemented again from its sources by the frozen flow in `build/kfme_r12` at 8 threads (`make r12-flow`), with the 1.x floorplan's pins from a list (`flow/pins_1x.txt`), a keep-out of partial density over the chimney above the south pins for global placement, SRAM clocks tapped 0.1 ns ahead of their regions, a clock tap of its own for the channel between the source SRAMs, the SRAM and clock-mux feeds beside their H-tree node, the builder's buffers over the fanout limit split in the tree stage, the clock mux's registers balanced against the taps in shift, 0.12 ns more hold on the data inputs in the global route's repair, the closure ECO's useful skew bounded at the latest register, the ECOs' hold buffers beside their loads and the kit ECO's early leaves lifted (`flow/settings_r12.tcl`), then taken into the derived kit by the kit-update ECO (`make r12-kit`), and signs off as `kfme_r12` (`signoff/kfme_r12.toml`). Its runs are r0, r0k, r1, r2, r3, r4 and r4L (`runs/r-release-1-2.rst`). r2 (e2d887f), the first full layout, missed the clock with OCV after its kit ECO (2.829 ns and 0.806 ns at the slow corner), sign-off's clock-pin slew at the typical corner and its frozen table on the south pins. r3 (ea2ad05) took the pins from the list and changed the tree above the builder, and met the clock in func before its closure ECO (2.594 / 0.573 ns) but not in shift (0.670 ns), where the APB registers behind the clock mux were the latest sinks, and its closure ECO did not converge: hold buffers at the SRAM test port's registers rerouted nets through the chimney above the south pins, which the full detailed route had filled. r4 (16e2963) continues r3's placement with three tree and route settings: the builder's buffers over the fanout limit are split before the balancing, the clock mux's registers are balanced against the taps in shift (the mux feed moved one H-tree level up), and the global route's hold repair sees the data inputs on `clk` 0.12 ns earlier. Its closure ECO converged in three rounds with no overflow and 0 violations (+0.139 ns, hold +0.024 ns; clock 2.584 / 0.582 ns with OCV in func and shift). Its kit ECO as before gave 2.648 ns and 0.610 ns of skew, over the limit, and r4L, the same kit ECO with the tree's early leaves lifted (`kit_lift_target` 0.41 ns, `flow/skew.tcl`), gave 2.645 / 0.579 ns. r4L's stages 1 to 11 were kept from r3's and r4's runs with their stamps rewritten by hand for settings that act only in later stages (the run record says which), so `make r12-kit` at 0a4e5f1 from an empty build folder is expected to repeat it but has not been run. Release 1.1's decision ECO block stays the block to integrate until release 1.2 is signed off.
+Release 1.2 mends two faults of release 1.1 in the RTL, as patches on its sources (`eco/r12_rtl.patch`, `eco/r12_tb.patch`, applied by `make r12-sources`): the fill now writes from a 4-entry queue, the oldest entry whose bank is not being read first, so a word for a bank being read no longer holds up later words for other banks, and it stores the luma words of field candidates' odd window lines in the other parity, so that every luma pass reads the two parities on alternate lines and no order of the beats can keep the queue full for long; and the sequencer lets both beat buffers drain through their packet and fill checks before the test-mode flush (`doc/plan.rst`, Release 1.2; `doc/interface.rst`, Releases). The own clock report now judges insertion at the late arrival and skew from the latest late to the earliest early arrival less the common path's pessimism, over every pair of sinks, at each corner and mode, and fails on three bad inputs (`make clock-report-bad`). The design is implemented again from its sources by the frozen flow in `build/kfme_r12` at 8 threads (`make r12-flow`), with the 1.x floorplan's pins from a list (`flow/pins_1x.txt`), a keep-out of partial density over the chimney above the south pins for global placement, SRAM clocks tapped 0.1 ns ahead of their regions, a clock tap of its own for the channel between the source SRAMs, the SRAM and clock-mux feeds beside their H-tree node, the builder's buffers over the fanout limit split in the tree stage, the clock mux's registers balanced against the taps in shift, 0.12 ns more hold on the data inputs in the global route's repair, diodes beside the SRAMs' inputs and the gates that they drive, the closure ECO's useful skew bounded at the latest register, the ECOs' hold buffers beside their loads and the kit ECO's early leaves lifted (`flow/settings_r12.tcl`), then taken into the derived kit by the kit-update ECO (`make r12-kit`), which also pads capture and shift hold after each round's extraction, takes out the balance buffer nearest a sink later than 2.66 ns (`KIT_TRIM_AIM`, `mk/r12.mk`) and bounds useful skew at the latest sink's late arrival. The closure and kit ECOs and the own timing sessions read the extraction before the SDC, so that the port budgets count from the extracted tree (`doc/plan.rst`, Release 1.2, Layout). It signs off as `kfme_r12` (`signoff/kfme_r12.toml`). Its runs are r0 to r4L (`runs/r-release-1-2.rst`), r5 (`runs/a2-sram-diodes.rst`), and r5k, r6 and r7 (`runs/a3-fill-order.rst`). r7 (b2d5276, from an empty build folder) is its layout from the present sources; it had finished its closure ECO when this was written (+0.112 ns of setup and +0.029 ns of hold on its extraction, four rounds, 0 routing violations, 0 antenna nets, 1,902,012 um2 of cells, r6's figures at that stage), and its kit-update ECO was running. r6 (stages 1 to 10 at e823e03, the ECOs at 966aa1e) is the last finished one, lost with its machine before its sign-off ended, and r5 (3ad2ae9) the last with a whole sign-off run (section Status).
 
 The fill of every order keeps to the requirement: the queue's cycle model, on the read enables of the RTL, bounds the last write over every order of the beats at 1,016, 1,030 and 1,043 cycles from the pair's start with the header 0, 20 and 40 cycles in (`make fill-model`), the bench's `stalls` run gives 971.0 cycles a pair for the order that holds to the banks being read at each of those starts (release 1.1: 1,151.4 to 1,176.4; release 1.2 with the eight-entry queue and the old placement: 1,076.1 to 1,121.4), and `make fill-worst` replays the model's worst order found at 996.9 cycles a pair (RTL of e823e03).
 
 | target (release 1.2) | specification | measured | run, commit |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS `kfme_r12` | not yet: on r5's kit ECO layout (3ad2ae9) one whole run gave SIGNOFF FAIL with 28 groups passed (DRC 3 of 3, LVS, antenna, frozen, clocks, electrical, routing, power, IR drop, gate simulation, rtl, mutants and goals among them), slack failed on one hold endpoint in shift (-0.016 ns) and record has no row for `kfme_r12` yet (lock not applicable in that work tree); earlier, on r4L's kit ECO layout 24 groups pass in partial runs (placement, size, structure, crossings, antenna, equiv, grid, frozen, macros, electrical, parasitics, slack, corners, routing, constrained, clocks, exceptions, sdc, rtl, LVS, power 167.41 mW, IR drop, gate simulation, DRC); goals and record need a whole run; the function groups pass on the patched sources (landing checks; bench 16 of 16, mutants 29 of 30 and 19 of 20, the same survivors as release 1.1) | r4L: 0a4e5f1 |
+| sign-off | SIGNOFF PASS `kfme_r12` | not yet. r7: not run. r6: groups lock, design, size, structure, crossings, equiv, grid, antenna, placement, bench (16 of 16), parasitics, electrical, corners and frozen passed, slack failed 1 of 43 items (not read), the other groups had not ended when the session stopped. r5: one whole run gave SIGNOFF FAIL with 28 groups passed (DRC 3 of 3, LVS, antenna, frozen, clocks, electrical, routing, power, IR drop, gate simulation, rtl, mutants and goals among them), slack failed on one hold endpoint in shift (-0.016 ns) and record had no row for `kfme_r12`. The function groups pass on the patched sources in the landing checks (bench 16 of 16, the mutants' survivors 11 and 96 as on release 1.1) | r7: b2d5276; r6: e823e03 and 966aa1e; r5: 3ad2ae9; landing checks: 966aa1e |
 | pair throughput | at most 1,080 cycles a pair, whatever the order of the fill's beats | met: last write at most 1,043 cycles from the pair's start over every order with the header up to 40 cycles in (model bound); the bench's layout, bank-following and bank-holding orders 971.0 cycles a pair, fixed 1,080-cycle slots with inputs in by cycle 725 (`stalls`); the model's worst order found 996.9 on the RTL (`make fill-worst`) | e823e03, 0a3f663 |
 | pair latency | at most 1,080 cycles from the last input beat | 972 cycles (`bench_pair_cycles`) | e823e03 |
 | drop counters | a malformed input counted once in `WEST_DROPS` or `NORTH_DROPS` | met for last beats at edge k - 1, k and k + 1 of a test request (`memtest`; release 1.1 counts k and k + 1 in `TEST_DROPS`) | e823e03 |
 | reset | four-state simulation of the patched RTL | passes | e823e03 |
-| size | ceiling 170,000 cells | 86,643 cells after synthesis (release 1.1's sources: 86,096; release 1.2 with the eight-entry queue: 87,338), 1,382,854 um2 without ABC's buffers | r6: e823e03 |
-| utilization | at most 70% placed for release 1.2 (floorplan check, raised from 1.x's 68% with its reason in `mk/r12.mk`) | r4L 69.4% after its kit ECO with the SRAMs (1,947,811 um2 of cells, the floorplan check on `12_kit`), r4 69.3% after its closure ECO; r5 69.4% after its kit ECO with 978 diodes at the SRAMs' edges (1,949,961 um2); met | r4L: 0a4e5f1; r4: 16e2963; r5: 3ad2ae9 |
-| antennas | the technology LEF's ratio limits on the GDS (own strict count: a diode or driver counts only from the metal that joins it; up to 220 may stand) | r5's kit ECO layout: 0 markers (`make antenna-strict`); 978 diodes at the SRAMs' edges; sign-off's antenna group and the kit's deck pass; r4L's flow, built at 0de4b66, had one net at 221 on Metal3 (`ref_store.bank[0]` `A_ADDR[6]`) | r5: 3ad2ae9 |
-| routing | no overflow, no violation | r4: no overflow in global route, 0 violations after detailed routing and two antenna rounds, the closure ECO's incremental routes 0 overflow and 0 violations; r4L's kit ECO 0 violations and 0 antenna nets; sign-off's routing and antenna groups pass on r4L; r5: no overflow in global route, 0 violations after detailed routing, the closure and kit ECOs 0 violations and 0 antenna nets, sign-off's routing, antenna and DRC groups pass | r4: 16e2963; r4L: 0a4e5f1; r5: 3ad2ae9 |
-| setup and hold (r5) | every mode and corner, OCV | r5 after the kit ECO, derived kit: func +0.022 ns setup (slow) and +0.050 ns hold (fast) on its own extraction; shift and capture hold -0.006 ns (fast, own timing) and -0.016 ns at sign-off (`scan_in[0]` to `apb.field_bias[1]`, 1 of 33,159 endpoints); missed | r5: 3ad2ae9 |
-| clock (r5) | insertion at most 2.7 ns, skew at most 0.6 ns, with OCV | r5 after the kit ECO: 2.721 ns (at `src_store.slot[0].sram.rdata[31]`) and 0.571 ns at the slow corner in func and shift, 1.273 / 0.289 ns fast; insertion missed by 0.021 ns (40 early leaves lifted) | r5: 3ad2ae9 |
-| setup and hold | every mode and corner, OCV | r4L after the kit ECO, derived kit: func +0.026 ns setup (slow) and +0.049 ns hold (fast), shift and capture +0.008 ns hold (fast); sign-off's slack group passes (42 items) | r4L: 0a4e5f1 |
-| clock | insertion at most 2.7 ns, skew at most 0.6 ns, with OCV | met on r4L after the kit ECO: 2.645 ns and 0.579 ns at the slow corner in func and shift, 1.217 / 0.276 ns fast (insertion over the plan's 2.6 ns aim, a warning); r4's kit ECO without the lift missed (2.648 / 0.610 ns) | r4L: 0a4e5f1; r4: 16e2963 |
+| size | ceiling 170,000 cells | 86,643 cells after synthesis (release 1.1's sources: 86,096; release 1.2 with the eight-entry queue: 87,338), 1,382,854 um2 without ABC's buffers | r7 = r6: b2d5276 |
+| utilization | at most 70% placed for release 1.2 (floorplan check, raised from 1.x's 68% with its reason in `mk/r12.mk`) | r5 69.4% after its kit ECO with 978 diodes at the SRAMs' edges (1,949,961 um2, the floorplan check on `12_kit`); r7 1,900,339 um2 of cells after global route (r6 1,902,012 um2 after its closure ECO), the floorplan check not run on either | r5: 3ad2ae9; r7: b2d5276 |
+| antennas | the technology LEF's ratio limits on the GDS (own strict count: a diode or driver counts only from the metal that joins it; up to 220 may stand) | r5's kit ECO layout: 0 markers (`make antenna-strict`), sign-off's antenna group and the kit's deck pass; r6: sign-off's antenna group passed, the strict count was not run; r7: 977 diodes at the SRAMs' edges, 1 antenna net left after detailed routing's 2 antenna rounds (the closure ECO repairs such nets), the strict count not run yet | r5: 3ad2ae9; r6; r7: b2d5276 |
+| routing | no overflow, no violation | r7: no overflow in global route, 0 violations after detailed routing; r6 and r5 as well, with 0 violations and 0 antenna nets after their kit ECOs | r7: b2d5276; r6; r5: 3ad2ae9 |
+| setup and hold | every mode and corner, OCV | r7 before its closure ECO: -0.024 ns setup (slow), -0.044 ns hold (fast); after its first round +0.050 / +0.029 ns. r6 after its kit ECO, derived kit: func setup -0.036 ns at one endpoint (slow, the kit's timing session; +0.018 ns in the ECO's session), hold +0.053 ns fast, shift and capture hold +0.101 ns slow and +0.053 ns fast; missed. r5: shift hold -0.016 ns at sign-off; missed | r7: b2d5276; r6: 966aa1e; r5: 3ad2ae9 |
+| clock | insertion at most 2.7 ns, skew at most 0.6 ns, with OCV | r7 before its closure ECO: 2.441 ns and 0.572 ns at the slow corner in func and shift, 1.118 / 0.252 ns fast. r6 after its kit ECO: 2.530 / 0.567 ns slow, 1.146 / 0.245 ns fast, met. r5 after its kit ECO: 2.721 ns, missed | r7: b2d5276; r6: 966aa1e; r5: 3ad2ae9 |
 
 ## Release 2.0
 

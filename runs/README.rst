@@ -1680,7 +1680,7 @@ Every run of the flow that reached a stage, newest last. Timing is at the slow c
      - 0
    * - r7
      - b2d5276 (from an empty build folder, started at 966aa1e)
-     - 11_eco, four rounds (stages 1 to 10 and the closure ECO's figures equal r6's; clock 2.441 / 0.572 ns with OCV on 10_final)
+     - 11_eco, four rounds (stages 1 to 10 and the closure ECO's figures equal r6's; clock 2.441 / 0.572 ns with OCV on 10_final); the kit ECO stopped in its first round at the session's end
      - +0.112
      - 0
      - +0.029

@@ -162,4 +162,4 @@ The closure ECO's first round (on ``10_final``'s extraction, setup -0.024 ns and
 
 The closure ECO ended after four rounds (+0.116 and +0.112 ns of setup after rounds 2 and 3, round 4 rerouting no net): +0.112 ns of setup, +0.029 ns of hold, 1 capture hold buffer, 127 nets rerouted, 1 antenna round, 0 violations, 0 antenna nets, 1,902,012 um2 of cells, the same summary figures as r6's closure ECO. The kit ECO's start sessions (the slow and fast corners each alone, the extraction first) listed 2 SRAM clock pins to tap later (latest sink ``luma_interp.ahead[0][51]`` at 2.526 ns late, as on r6) and read capture hold +0.068 ns slow and +0.026 ns fast.
 
-The kit ECO's first round (13 setup buffers on slow drivers, 163 nets rerouted, as on r6) was in its detailed route when the session ended, which stopped it; r7 has no kit ECO result, own checks on it or sign-off.
+The kit ECO's first round (no tap trimmed, the latest sink at 2.526 ns being under the 2.66 ns aim; 42 leaves lifted; 13 setup buffers on slow drivers; 163 nets rerouted, as on r6) read on its extraction, in its session of both corners with the extraction first: setup +0.018 ns, hold +0.053 ns, no pin over a slew or capacitance limit, no capture endpoint below 0.030 ns, so the loop ended after one round, as r6's did with the same figures. The session ended while the stage was writing its result, which stopped it; r7 has no kit ECO database, own checks on it or sign-off, so whether the kit's one-corner timing sessions now agree with the ECO's +0.018 ns is not yet read.

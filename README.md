@@ -10,7 +10,7 @@ On r5's layout (built at 3ad2ae9, with release 1.2's former eight-entry queue), 
 
 ## Status
 
-Release 1.1's decision ECO block (d11, rebuilt exactly as d13 in its release run) stays the block to integrate: release 1.2, which mends the fill order and the test-entry drop count in its sources and carries diodes at the SRAMs' edges, is not signed off. Its layout from the present sources, run r7 (from an empty build folder at b2d5276, 8 threads), had finished its closure ECO when this was written (+0.112 ns of setup and +0.029 ns of hold on its extraction, four rounds, 0 routing violations, 0 antenna nets, 1,902,012 um2 of cells, r6's figures at that stage), and its kit-update ECO was stopped in its first round's detailed route at the end of the session that ran it, so r7 has no kit ECO layout yet; no sign-off has run on it. The last layout of release 1.2 that finished is r6 (stages 1 to 10 at e823e03, its closure and kit ECOs at 966aa1e): after its kit ECO it met the clock with OCV (2.530 ns of insertion and 0.567 ns of skew at the slow corner, limits 2.7 and 0.6 ns), hold in every mode at the fast corner (+0.053 ns), 0 routing violations, 0 antenna nets, 95 of 112,679 instances changed (0.08%) and no banned cell, but read -0.036 ns of setup at one endpoint at the slow corner in the kit's timing session, and its sign-off failed one item of the slack group (not read) before the session that ran it ended; its databases were lost with that machine, so r6 cannot be signed off. r5 (3ad2ae9, with the eight-entry queue and the former placement of the fill's words), the last layout with a whole sign-off run, misses hold in shift by 0.016 ns at sign-off and clock insertion with OCV (2.721 ns). `signoff/pending` lists what is open.
+Release 1.1's decision ECO block (d11, rebuilt exactly as d13 in its release run) stays the block to integrate: release 1.2, which mends the fill order and the test-entry drop count in its sources and carries diodes at the SRAMs' edges, is not signed off. Its layout from the present sources, run r7 (from an empty build folder at b2d5276, 8 threads), had finished its closure ECO when this was written (+0.112 ns of setup and +0.029 ns of hold on its extraction, four rounds, 0 routing violations, 0 antenna nets, 1,902,012 um2 of cells, r6's figures at that stage), and its kit-update ECO, whose first round read +0.018 ns of setup and +0.053 ns of hold on its extraction, was stopped while writing its result at the end of the session that ran it, so r7 has no kit ECO layout yet; no sign-off has run on it. The last layout of release 1.2 that finished is r6 (stages 1 to 10 at e823e03, its closure and kit ECOs at 966aa1e): after its kit ECO it met the clock with OCV (2.530 ns of insertion and 0.567 ns of skew at the slow corner, limits 2.7 and 0.6 ns), hold in every mode at the fast corner (+0.053 ns), 0 routing violations, 0 antenna nets, 95 of 112,679 instances changed (0.08%) and no banned cell, but read -0.036 ns of setup at one endpoint at the slow corner in the kit's timing session, and its sign-off failed one item of the slack group (not read) before the session that ran it ended; its databases were lost with that machine, so r6 cannot be signed off. r5 (3ad2ae9, with the eight-entry queue and the former placement of the fill's words), the last layout with a whole sign-off run, misses hold in shift by 0.016 ns at sign-off and clock insertion with OCV (2.721 ns). `signoff/pending` lists what is open.
 
 Faults of the delivered blocks, most serious first. Release 1.0's blocks are the frozen block n7 (= n6) and the kit ECO block k7 (= k6), release 1.1's the decision ECO block d11 (= d13); release 1.2 mends each in its sources and flow (section Release 1.2).
 
@@ -79,7 +79,7 @@ Release 1.1 adds the `DECISION` register (rate control can bias or force the fra
 
 ## Release 1.2
 
-Release 1.2 mends two faults of release 1.1 in the RTL, as patches on its sources (`eco/r12_rtl.patch`, `eco/r12_tb.patch`, applied by `make r12-sources`): the fill now writes from a 4-entry queue, the oldest entry whose bank is not being read first, so a word for a bank being read no longer holds up later words for other banks, and it stores the luma words of field candidates' odd window lines in the other parity, so that every luma pass reads the two parities on alternate lines and no order of the beats can keep the queue full for long; and the sequencer lets both beat buffers drain through their packet and fill checks before the test-mode flush (`doc/plan.rst`, Release 1.2; `doc/interface.rst`, Releases). The own clock report now judges insertion at the late arrival and skew from the latest late to the earliest early arrival less the common path's pessimism, over every pair of sinks, at each corner and mode, and fails on three bad inputs (`make clock-report-bad`). The design is implemented again from its sources by the frozen flow in `build/kfme_r12` at 8 threads (`make r12-flow`), with the 1.x floorplan's pins from a list (`flow/pins_1x.txt`), a keep-out of partial density over the chimney above the south pins for global placement, SRAM clocks tapped 0.1 ns ahead of their regions, a clock tap of its own for the channel between the source SRAMs, the SRAM and clock-mux feeds beside their H-tree node, the builder's buffers over the fanout limit split in the tree stage, the clock mux's registers balanced against the taps in shift, 0.12 ns more hold on the data inputs in the global route's repair, diodes beside the SRAMs' inputs and the gates that they drive, the closure ECO's useful skew bounded at the latest register, the ECOs' hold buffers beside their loads and the kit ECO's early leaves lifted (`flow/settings_r12.tcl`), then taken into the derived kit by the kit-update ECO (`make r12-kit`), which also pads capture and shift hold after each round's extraction, takes out the balance buffer nearest a sink later than 2.66 ns (`KIT_TRIM_AIM`, `mk/r12.mk`) and bounds useful skew at the latest sink's late arrival. The closure and kit ECOs and the own timing sessions read the extraction before the SDC, so that the port budgets count from the extracted tree (`doc/plan.rst`, Release 1.2, Layout). It signs off as `kfme_r12` (`signoff/kfme_r12.toml`). Its runs are r0 to r4L (`runs/r-release-1-2.rst`), r5 (`runs/a2-sram-diodes.rst`), and r5k, r6 and r7 (`runs/a3-fill-order.rst`). r7 (b2d5276, from an empty build folder) is its layout from the present sources; it had finished its closure ECO when this was written (+0.112 ns of setup and +0.029 ns of hold on its extraction, four rounds, 0 routing violations, 0 antenna nets, 1,902,012 um2 of cells, r6's figures at that stage), and its kit-update ECO was stopped in its first round's detailed route at the end of the session that ran it, so r7 has no kit ECO layout yet. r6 (stages 1 to 10 at e823e03, the ECOs at 966aa1e) is the last finished one, lost with its machine before its sign-off ended, and r5 (3ad2ae9) the last with a whole sign-off run (section Status).
+Release 1.2 mends two faults of release 1.1 in the RTL, as patches on its sources (`eco/r12_rtl.patch`, `eco/r12_tb.patch`, applied by `make r12-sources`): the fill now writes from a 4-entry queue, the oldest entry whose bank is not being read first, so a word for a bank being read no longer holds up later words for other banks, and it stores the luma words of field candidates' odd window lines in the other parity, so that every luma pass reads the two parities on alternate lines and no order of the beats can keep the queue full for long; and the sequencer lets both beat buffers drain through their packet and fill checks before the test-mode flush (`doc/plan.rst`, Release 1.2; `doc/interface.rst`, Releases). The own clock report now judges insertion at the late arrival and skew from the latest late to the earliest early arrival less the common path's pessimism, over every pair of sinks, at each corner and mode, and fails on three bad inputs (`make clock-report-bad`). The design is implemented again from its sources by the frozen flow in `build/kfme_r12` at 8 threads (`make r12-flow`), with the 1.x floorplan's pins from a list (`flow/pins_1x.txt`), a keep-out of partial density over the chimney above the south pins for global placement, SRAM clocks tapped 0.1 ns ahead of their regions, a clock tap of its own for the channel between the source SRAMs, the SRAM and clock-mux feeds beside their H-tree node, the builder's buffers over the fanout limit split in the tree stage, the clock mux's registers balanced against the taps in shift, 0.12 ns more hold on the data inputs in the global route's repair, diodes beside the SRAMs' inputs and the gates that they drive, the closure ECO's useful skew bounded at the latest register, the ECOs' hold buffers beside their loads and the kit ECO's early leaves lifted (`flow/settings_r12.tcl`), then taken into the derived kit by the kit-update ECO (`make r12-kit`), which also pads capture and shift hold after each round's extraction, takes out the balance buffer nearest a sink later than 2.66 ns (`KIT_TRIM_AIM`, `mk/r12.mk`) and bounds useful skew at the latest sink's late arrival. The closure and kit ECOs and the own timing sessions read the extraction before the SDC, so that the port budgets count from the extracted tree (`doc/plan.rst`, Release 1.2, Layout). It signs off as `kfme_r12` (`signoff/kfme_r12.toml`). Its runs are r0 to r4L (`runs/r-release-1-2.rst`), r5 (`runs/a2-sram-diodes.rst`), and r5k, r6 and r7 (`runs/a3-fill-order.rst`). r7 (b2d5276, from an empty build folder) is its layout from the present sources; it had finished its closure ECO when this was written (+0.112 ns of setup and +0.029 ns of hold on its extraction, four rounds, 0 routing violations, 0 antenna nets, 1,902,012 um2 of cells, r6's figures at that stage), and its kit-update ECO, whose first round read +0.018 ns of setup and +0.053 ns of hold on its extraction, was stopped while writing its result at the end of the session that ran it, so r7 has no kit ECO layout yet. r6 (stages 1 to 10 at e823e03, the ECOs at 966aa1e) is the last finished one, lost with its machine before its sign-off ended, and r5 (3ad2ae9) the last with a whole sign-off run (section Status).
 
 The fill of every order keeps to the requirement: the queue's cycle model, on the read enables of the RTL, bounds the last write over every order of the beats at 1,016, 1,030 and 1,043 cycles from the pair's start with the header 0, 20 and 40 cycles in (`make fill-model`), the bench's `stalls` run gives 971.0 cycles a pair for the order that holds to the banks being read at each of those starts (release 1.1: 1,151.4 to 1,176.4; release 1.2 with the eight-entry queue and the old placement: 1,076.1 to 1,121.4), and `make fill-worst` replays the model's worst order found at 996.9 cycles a pair (RTL of e823e03).
 

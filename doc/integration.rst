@@ -195,7 +195,7 @@ Each delivered block carries these faults (release 1.0's frozen block n7 and kit
 - Nets into SRAM address pins over the technology LEF's antenna ratio limit, counted on the GDS with the SRAMs' own metal and gates (all three: none was built with diodes at the SRAMs' edges; the frozen flow's closure ECO layout built at 0de4b66 had ``ref_store.bank[1]`` ``A_ADDR[4]`` at 255 and ``A_ADDR[5]`` at 253 on Metal3 and ``ref_store.bank[4]`` ``A_ADDR[4]`` at 235 on Metal2; the delivered layouts themselves were not measured).
 - The clock with OCV over the limits at the slow corner (section Clocks).
 
-Release 1.2 mends the first three in its sources and flow and is not yet signed off, so no view of it is to be integrated. Its layout from the present sources is run r7 (b2d5276, from an empty build folder), which had not finished when this was written; run r6, the same sources through the same stages (stages 1 to 10 at e823e03, the ECOs at 966aa1e), finished its kit ECO but read -0.036 ns of setup at one endpoint in the kit's slow-corner timing session, failed one slack item at sign-off, and was lost with its machine before sign-off ended. Run r5 (3ad2ae9), with the eight-entry queue and the former placement of the fill's words, misses hold in shift by 0.016 ns at sign-off and clock insertion with OCV (2.721 ns). ``signoff/pending`` lists these.
+Release 1.2 mends the first three in its sources and flow and is not yet signed off, so no view of it is to be integrated, and its views have not been written. Its layout from the present sources is run r7 (b2d5276, from an empty build folder) through the kit-update ECO: in the derived kit it meets setup (+0.018 ns) and hold (+0.050 ns) in every mode and corner at sign-off, and the clock with OCV (2.530 ns of insertion and 0.567 ns of skew at the slow corner); sign-off's layout and timing groups pass on it in a partial run, and its whole sign-off, DRC and LVS among it, has not run. ``signoff/pending`` lists what the delivered blocks miss.
 
 Release 2.0 is not yet signed off or released: its first full build (run w3) routed clean but misses the clock insertion limit and setup on its first extraction, its closure ECO stopped in the first round, and neither its sign-off nor its views have been run. Until its release run gives SIGNOFF PASS ``kfme_v2`` beside ``kfme`` and ``kfme_eco``, release 1.1's decision ECO block is the block to integrate, and the spare cells above describe what 2.0 will give. The trunk and H-tree of 2.0 keep the default rule, since the one attempt at a non-default rule failed in global route (the plan's Release 2.0 section, Trunk rule), so the item on crosstalk and electromigration below stands for 2.0 as well.
 

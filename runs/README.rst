@@ -1680,18 +1680,18 @@ Every run of the flow that reached a stage, newest last. Timing is at the slow c
      - 0
    * - r7
      - b2d5276 (from an empty build folder, started at 966aa1e)
-     - 11_eco, four rounds (stages 1 to 10 and the closure ECO's figures equal r6's; clock 2.441 / 0.572 ns with OCV on 10_final); the kit ECO stopped in its first round at the session's end
-     - +0.112
+     - 12_kit, one round (every stage's figures equal r6's; clock 2.530 / 0.567 ns with OCV; sign-off's slack and 14 other groups pass in an ``--only`` run)
+     - +0.018
      - 0
-     - +0.029
+     - +0.050
      - 0
      - 0
-     - 1,902,012
-     - not read
+     - 1,903,427
+     - 68.2%
      - 0
 
 Records: ``p1-first-synthesis.rst`` (cell count against the plan, outline too small), ``p2-outline.rst`` (outline from 53% starting utilization), ``p2-signoff-probe.rst`` (netlist checks of sign-off on the placed checkpoint) ``c-clock-tree.rst`` (clock tree runs c1 to c5; c1 to c4 ran on scratch copies of p2), ``v1-reset-scan-mutants.rst`` (reset and scan simulations, mutant survivors), ``g-global-route.rst`` (global route trials g1 to g6 and floorplan runs r1 to r3) ``s1-register-names.rst`` (synthesis that keeps the RTL's register names) ``f-routed-runs.rst`` (the first routed layout f1 with its sign-off probe, the wire model, and runs f2 to f8, with the sign-offs of f6, f7 and f8 and the ECO trials e1 to e4) ``t-floorplan-trials.rst`` (floorplan, placement and clock trials t1 to t6), ``a1-area-growth.rst`` (f8's cell area by class and stage), ``s3-register-fanout.rst`` (control registers copied by the group that they drive), ``v2-test-mode-and-resets.rst`` (test-mode run and the named reset tests), ``v3-second-draw.rst`` (function checks on the merged RTL and the second mutant draw), ``e5-eco-procedure.rst`` (the closure ECO as one round procedure, with capture hold repair), ``ad1-antenna-deck.rst`` (the kit's antenna deck on f8's final GDS), ``n-bank-rows.rst`` (runs n1 to n3, the two bank rows and the trunk and H-tree), ``s4-broadcast-registers.rst`` (registers for the source row and the grid at the chroma engines and the rows of lanes, placed only), ``k1-kit-eco.rst`` (the kit-update ECO on f8; k2 on n5s is in ``doc/kit_update.rst`` with its list ``k2-kit-changes.txt``), ``e6-eco-annotation.rst`` (the closure ECO on fully annotated parasitics, without pin swaps) ``n5-routed.rst`` (run n5 and its ECO run n5s with useful skew) ``n6-release.rst`` (the release build n6 from an empty build folder, and the kit ECO runs k3 to k5; the list of k5's changed instances is ``k5-kit-changes.txt``) ``n7-release-build.rst`` (the kit ECO k6 that closes the clock skew, and the release build n7 with its kit ECO k7 in one build folder, both signed off with ``--release``; the list of k6's changed instances is ``k6-kit-changes.txt``), ``v4-decision-bench.rst`` (the testbench of release 1.1 on the patched RTL) ``d-decision-eco.rst`` (the decision ECO trials d1 to d12 of release 1.1, and the kit stage reruns k7c and k7d) ``n8-release-1-1.rst`` (release 1.1's release run, n8 with k8 and d13, all three signed off with ``--release``) ``w-release-2-0.rst`` (release 2.0's runs w0 to w3: the first placement with spares, the trunk rule's trial and the first full build; and n8x and k8x, the frozen closure ECO and the kit ECO rerun under the 2.0 scripts) ``r-release-1-2.rst`` (release 1.2's runs r0, r0k, r1, r2, r3, r4 and r4L) ``a2-sram-diodes.rst`` (diodes at the SRAMs' edges and the strict antenna count: the frozen flow n10 and release 1.2's r5, both from an empty build folder) and ``a3-fill-order.rst`` (release 1.2's stored placement and four-entry queue for every fill order, the kit ECO trial r5k on r5's closure ECO, and runs r6 and r7 from an empty build folder). n9 and k9 are release 1.1's blocks rebuilt at 798fabc on a new machine, whose earlier build folders were gone; the README's Status section gives their clock judged with OCV. From c5 on, hold is after repair. p3 is the landing check of the synthesis of s1 in the real flow, with chains of 1,648 and 1,649 flops (13,188 in all); it passed in 13.7 minutes from a clean clone with an empty HOME.
 
 s2 is the synthesis of the third change after freeze, a register for each chroma engine's selected samples (plan, Die size); its bench, coverage and mutants passed (``signoff run --only lock,design,bench,mutants,coverage,rtl``; the rtl group failed there as it must, comparing the new RTL with f7's netlist of the old one), and f8 is its first layout, signed off at 6024b13 (``f-routed-runs.rst``).
 
-``kfme_layout.png`` is r6's layout after its kit ECO (``make picture BUILD=build/kfme_r12 PICTURE_DB=build/kfme_r12/12_kit.odb`` on r6's layout, stages 1 to 10 at e823e03 and the ECOs at 966aa1e), drawn before r6's databases were lost.
+``kfme_layout.png`` is r7's layout after its kit ECO (``make picture BUILD=build/kfme_r12 PICTURE_DB=build/kfme_r12/12_kit.odb`` at b2d5276), the newest routed layout; it is byte for byte the picture drawn of r6's.

@@ -162,4 +162,57 @@ The closure ECO's first round (on ``10_final``'s extraction, setup -0.024 ns and
 
 The closure ECO ended after four rounds (+0.116 and +0.112 ns of setup after rounds 2 and 3, round 4 rerouting no net): +0.112 ns of setup, +0.029 ns of hold, 1 capture hold buffer, 127 nets rerouted, 1 antenna round, 0 violations, 0 antenna nets, 1,902,012 um2 of cells, the same summary figures as r6's closure ECO. The kit ECO's start sessions (the slow and fast corners each alone, the extraction first) listed 2 SRAM clock pins to tap later (latest sink ``luma_interp.ahead[0][51]`` at 2.526 ns late, as on r6) and read capture hold +0.068 ns slow and +0.026 ns fast.
 
-The kit ECO's first round (no tap trimmed, the latest sink at 2.526 ns being under the 2.66 ns aim; 42 leaves lifted; 13 setup buffers on slow drivers; 163 nets rerouted, as on r6) read on its extraction, in its session of both corners with the extraction first: setup +0.018 ns, hold +0.053 ns, no pin over a slew or capacitance limit, no capture endpoint below 0.030 ns, so the loop ended after one round, as r6's did with the same figures. The session ended while the stage was writing its result, which stopped it; r7 has no kit ECO database, own checks on it or sign-off, so whether the kit's one-corner timing sessions now agree with the ECO's +0.018 ns is not yet read.
+The kit ECO's first round (no tap trimmed, the latest sink at 2.526 ns being under the 2.66 ns aim; 2 SRAM clocks tapped later; 42 leaves lifted; 13 setup buffers on slow drivers; 163 nets rerouted, as on r6) read on its extraction, in its session of both corners with the extraction first: setup +0.018 ns, hold +0.053 ns, no pin over a slew or capacitance limit, no capture endpoint below 0.030 ns, so the loop ended after one round. Stage summary (``12_kit.txt``): setup +0.018 ns (start -0.151 ns), hold +0.053 ns (start +0.026 ns), 1 capture hold buffer, 1 antenna round, 0 violations, 0 antenna nets, no banned cell; the same figures as r6's kit ECO, and ``make picture`` on its database draws a PNG equal byte for byte to r6's.
+
+Own checks on ``12_kit`` (the targets of ``make r12-final-checks``, run as separate make calls side by side at b2d5276)::
+
+    PASS kit-banned: no banned cell in build/kfme_r12/12_kit.v
+    kit-changes: 95 of 112679 instances changed (0.08%): 76 added, 0 removed, 19 resized, 0 moved; list in build/kfme_r12/12_kit_changes.txt
+    PASS kit-changes: 0.08% of instances changed, limit 10%
+    kit-timing func slow: setup 0.018 ns (0 endpoints below zero), hold 0.101 ns (0 endpoints below zero)
+    kit-timing func fast: setup 2.210 ns (0 endpoints below zero), hold 0.053 ns (0 endpoints below zero)
+    kit-timing shift slow: setup 22.875 ns (0 endpoints below zero), hold 0.101 ns (0 endpoints below zero)
+    kit-timing shift fast: setup 26.668 ns (0 endpoints below zero), hold 0.050 ns (0 endpoints below zero)
+    kit-timing capture slow: setup 22.875 ns (0 endpoints below zero), hold 0.101 ns (0 endpoints below zero)
+    kit-timing capture fast: setup 26.668 ns (0 endpoints below zero), hold 0.050 ns (0 endpoints below zero)
+    PASS insertion-clk-func-slow: 2.530 ns late, target 2.6 ns
+    PASS skew-clk-func-slow: 0.567 ns (all pairs) over 13900 sinks, limit 0.6 ns
+    PASS insertion-clk-func-fast: 1.146 ns late, target 2.6 ns
+    PASS skew-clk-func-fast: 0.245 ns (all pairs) over 13900 sinks, limit 0.6 ns
+    PASS insertion-clk-shift-slow: 2.530 ns late, target 2.6 ns
+    PASS skew-clk-shift-slow: 0.567 ns (all pairs) over 14061 sinks, limit 0.6 ns
+    PASS insertion-pclk-func-slow: 1.303 ns late, target 2.6 ns
+    PASS skew-pclk-func-slow: 0.208 ns (all pairs) over 161 sinks, limit 0.6 ns
+    PASS hold-buffers: 0.43% of cell area, limit 8.0%
+    PASS capture-hold-slow: worst hold 0.101 ns
+    PASS capture-hold-fast: worst hold 0.050 ns
+    SCAN SIM PASS
+
+The kit's slow-corner timing session, which read -0.036 ns on r6 with the SDC read first, now reads +0.018 ns, the ECO's own figure. The strict antenna count (``make antenna-strict``, 4 threads, 49 minutes beside the other checks)::
+
+    WARN antenna-strict: 0 markers over 220 (Ant.b_Metal3 6, Ant.b_Metal4 6, Ant.b_Metal5 6, Ant.b_TopMetal1 6, Ant.b_TopMetal2 6); 30 standing at or under 220
+
+The standing markers are the two gate fingers of three scan flops' data inputs, at ratios 200.1 to 200.6 from Metal3 up: ``ref_store.write_data[33]`` at (957.1, 177.7) um, above ``ref_store.bank[3]``, ``chroma.engine[0].source[6]`` at (1,568.2, 396.9) um and ``chroma.engine[0].sum_valid`` at (2,234.9, 616.1) um (located from the report's polygons and the DEF). None is an SRAM pin or a gate that an SRAM drives.
+
+Sign-off groups (``signoff run signoff/kfme_r12.toml -j 6 --out build/signoff-r12-part --only lock,size,structure,placement,frozen,macros,grid,routing,antenna,parasitics,corners,slack,clocks,electrical,crossings,equiv`` from the main checkout, which holds the lock)::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  placement    3 of 3 items passed, 78 s
+    PASS  size         2 of 2 items passed, 102 s
+    PASS  structure    7 of 7 items passed, 102 s
+    PASS  crossings    6 of 6 items passed, 186 s
+    PASS  antenna      1 of 1 items passed, 195 s
+    PASS  frozen       4 of 4 items passed, 280 s
+    PASS  equiv        6 of 6 items passed, 321 s
+    PASS  grid         7 of 7 items passed, 386 s
+    PASS  parasitics   3 of 3 items passed, 391 s
+    PASS  electrical   19 of 19 items passed, 392 s
+    FAIL  slack        42 of 43 items passed, 396 s
+            fail pending/*: nothing fails under the pending row kfme_r12:slack: remove the row
+    PASS  corners      17 of 17 items passed, 398 s
+    PASS  macros       11 of 11 items passed, 972 s
+    PASS  clocks       13 of 13 items passed, 1037 s
+    PASS  routing      7 of 7 items passed, 1116 s
+    SIGNOFF FAIL kfme_r12 (not signed off): 15 passed; failed: slack; not run: design, bench, coverage, mutants, gatesim, rtl, power, ir, drc, lvs, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+
+Its figures: setup +0.018209 ns (func, slow), hold +0.050336 ns (shift, fast; func fast +0.053423 ns), clock-pin slew 142.4 ps, utilization 68.2%, 1,903,427 um2 of cells, 0 router violations. Every timing item passes; the pending row is gone. r6's sign-off had written record rows with the same setup and hold (+0.018209 and +0.050336 ns) before it ended (those rows were not kept), so r6's failing slack item was not a timing miss either, most likely the same pending row. The remaining groups (design, bench, coverage, mutants, gatesim, rtl, power, ir, drc, lvs, sdc, constrained, exceptions, goals, record) have not run on r7.

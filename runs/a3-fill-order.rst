@@ -192,7 +192,7 @@ The kit's slow-corner timing session, which read -0.036 ns on r6 with the SDC re
 
     WARN antenna-strict: 0 markers over 220 (Ant.b_Metal3 6, Ant.b_Metal4 6, Ant.b_Metal5 6, Ant.b_TopMetal1 6, Ant.b_TopMetal2 6); 30 standing at or under 220
 
-The standing markers are the two gate fingers of three scan flops' data inputs, at ratios 200.1 to 200.6 from Metal3 up: ``ref_store.write_data[33]`` at (957.1, 177.7) um, above ``ref_store.bank[3]``, ``chroma.engine[0].source[6]`` at (1,568.2, 396.9) um and ``chroma.engine[0].sum_valid`` at (2,234.9, 616.1) um (located from the report's polygons and the DEF). None is an SRAM pin or a gate that an SRAM drives.
+The standing markers are the two gate fingers of three scan flops' data inputs, at ratios 200.1 to 200.6 from Metal3 up: ``ref_store.write_data[33]`` at (957.1, 177.7) um, above ``ref_store.bank[3]``, ``chroma.engine[0].source[6]`` at (1,568.2, 396.9) um and ``chroma.engine[0].sum_valid`` at (2,234.9, 616.1) um (located from the report's polygons and the DEF). None is an SRAM pin or a gate that an SRAM drives. The kit's antenna deck as shipped (``make antenna-deck``) and the four-state reset simulation of ``make r12-final-checks`` were not run to their end on r7 (the deck was still running when the session stopped; the reset simulation of the patched RTL passes in the landing checks).
 
 Sign-off groups (``signoff run signoff/kfme_r12.toml -j 6 --out build/signoff-r12-part --only lock,size,structure,placement,frozen,macros,grid,routing,antenna,parasitics,corners,slack,clocks,electrical,crossings,equiv`` from the main checkout, which holds the lock)::
 
